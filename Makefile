@@ -23,7 +23,7 @@ ECP5_CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LPF         := constraints/gudgeon_pins.lpf constraints/gudgeon_clocks.lpf
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
-.PHONY: test lint model-test unit sim synth pack pnr pnr-seeds model mutation release clean pins-check
+.PHONY: test lint model-test unit sim synth pack pnr pnr-seeds signoff-test model mutation release clean pins-check
 
 # continuous integration set
 test: lint model-test unit sim synth pack pins-check mutation
@@ -68,10 +68,21 @@ pins-check:
 
 # place and route on the committed seed (outside CI)
 pnr: $(BUILD)/synth/$(TOP).json
-	flow/pnr.sh $(SEED) $(BUILD)/pnr/seed$(SEED)
+	flow/pnr.sh $(SEED) $(BUILD)/pnr/seed$(SEED) $<
+
+# the committed seed and three others side by side, then their table for runs/
+PNR_SEEDS   := $(SEED) $(shell cat flow/extra_seeds)
 
 pnr-seeds: $(BUILD)/synth/$(TOP).json
-	for seed in $(SEED) $$(cat flow/extra_seeds); do flow/pnr.sh $$seed $(BUILD)/pnr/seed$$seed & done; wait
+	mkdir -p $(BUILD)/pnr
+	for seed in $(PNR_SEEDS); do \
+	  flow/pnr.sh $$seed $(BUILD)/pnr/seed$$seed $< > $(BUILD)/pnr/seed$$seed.out 2>&1 & \
+	done; wait
+	python3 flow/seed_report.py $(addprefix $(BUILD)/pnr/seed,$(PNR_SEEDS))
+
+# sign-off checks against small routed designs with planted faults
+signoff-test:
+	flow/test_signoff_checks.sh $(BUILD)/signoff-test
 
 # model checking of the request lifecycle and transport (outside CI)
 model:

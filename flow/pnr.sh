@@ -1,32 +1,61 @@
 #!/usr/bin/env bash
-# Place and route of the whole prototype on one seed
+# Place and route of the whole prototype on one seed: pnr.sh SEED OUT [NETLIST]
 set -uo pipefail
 
 seed=$1
 out=$2
-json=build/synth/gudgeon_top.json
-mkdir -p "$out"
+json=${3:-${NETLIST:-build/synth/gudgeon_top.json}}
 
+if [ ! -f "$json" ]; then
+  echo "no synthesized netlist at $json"
+  exit 1
+fi
+mkdir -p "$out"
+rm -f "$out/status"
+
+start=$SECONDS
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$json" \
   --lpf constraints/gudgeon_pins.lpf --lpf constraints/gudgeon_clocks.lpf \
   --placer static --router router1 --seed "$seed" --threads 2 \
   --report "$out/report.json" --detailed-timing-report \
+  --sdf "$out/routed.sdf" \
   --textcfg "$out/gudgeon_top.config" \
   --write "$out/routed.json" \
   --log "$out/nextpnr.log" > /dev/null 2>&1
-status=$?
+nextpnr_status=$?
+seconds=$((SECONDS - start))
 
 # A clock that fails still leaves a routed design, so the picture, the bitstream
-# and the timing check are made whenever the route finished.
+# and the checks are made whenever the route finished.
 if ! grep -q "Routing complete" "$out/nextpnr.log"; then
-  echo "nextpnr did not finish routing (seed $seed, exit $status), see $out/nextpnr.log"
+  echo "nextpnr did not finish routing (seed $seed, exit $nextpnr_status), see $out/nextpnr.log"
   tail -20 "$out/nextpnr.log"
   exit 1
 fi
 
+status=0
 python3 flow/placement_picture.py --json "$out/routed.json" --out "$out/placement.png" || status=1
 ecppack --compress "$out/gudgeon_top.config" "$out/gudgeon_top.bit" || status=1
-python3 flow/check_timing.py --report "$out/report.json" --log "$out/nextpnr.log" | tee "$out/timing_summary.txt"
-[ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+
+python3 flow/check_timing.py --report "$out/report.json" --log "$out/nextpnr.log" > "$out/timing_summary.txt"
+timing_status=$?
+cat "$out/timing_summary.txt"
+
+python3 flow/check_crossings.py --json "$out/routed.json" --sdf "$out/routed.sdf" \
+  --report "$out/report.json" --lpf constraints/gudgeon_clocks.lpf > "$out/crossings.txt"
+crossing_status=$?
+tail -n 40 "$out/crossings.txt"
+
+# The seed report reads this file, and only a run that got this far writes it.
+cat > "$out/status" <<EOF
+seed $seed
+netlist $json
+nextpnr $nextpnr_status
+seconds $seconds
+timing $timing_status
+crossings $crossing_status
+EOF
+
+[ "$timing_status" -eq 0 ] && [ "$crossing_status" -eq 0 ] || status=1
 exit "$status"

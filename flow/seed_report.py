@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+"""Markdown table of the routed seeds for runs/, from the folders that flow/pnr.sh writes."""
+import argparse
+import json
+import os
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("folders", nargs="+", help="one folder per seed, the committed seed first")
+args = parser.parse_args()
+
+CLOCKS = ["core_clk", "sdram_clk", "tx_clk", "eth0_rxc", "eth1_rxc", "usb_clk"]
+RESOURCES = [("TRELLIS_COMB", "Logic cells"), ("TRELLIS_FF", "Flip-flops"), ("DP16KD", "Block RAM")]
+
+
+class Unfinished(Exception):
+    pass
+
+
+def read(folder, name):
+    path = os.path.join(folder, name)
+    if not os.path.isfile(path):
+        raise Unfinished(f"{name} is missing")
+    return open(path).read()
+
+
+def last_line(text, pattern, name):
+    lines = [line for line in text.splitlines() if re.search(pattern, line)]
+    if not lines:
+        raise Unfinished(f"{name} has no summary line")
+    return lines[-1]
+
+
+def load(folder):
+    status = dict(line.split(None, 1) for line in read(folder, "status").splitlines() if line.strip())
+    for key in ("seed", "nextpnr", "seconds", "timing", "crossings"):
+        if key not in status:
+            raise Unfinished(f"status has no {key} entry")
+
+    log = read(folder, "nextpnr.log")
+    if "Routing complete" not in log:
+        raise Unfinished("nextpnr.log has no finished route")
+    routing = re.search(r"Router[12] time ([\d.]+)s", log)
+    if not routing:
+        raise Unfinished("nextpnr.log has no routing time")
+
+    try:
+        report = json.loads(read(folder, "report.json"))
+    except ValueError as error:
+        raise Unfinished(f"report.json does not parse: {error}")
+    for section in ("fmax", "utilization"):
+        if not report.get(section):
+            raise Unfinished(f"report.json has no {section} section")
+
+    timing = read(folder, "timing_summary.txt")
+    hold = last_line(timing, r"^hold: ", "timing_summary.txt")
+    last_line(timing, r"clocks passed, \d+ failures$", "timing_summary.txt")
+    crossings = last_line(read(folder, "crossings.txt"), r"crossing bits in .* failures$", "crossings.txt")
+
+    clocks = {}
+    for name, figures in report["fmax"].items():
+        plain = re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^\$glbnet\$", "", name))
+        slack = 1000.0 / figures["constraint"] - 1000.0 / figures["achieved"]
+        clocks[plain] = (figures["constraint"], figures["achieved"], slack)
+
+    return dict(
+        seed=status["seed"].strip(), seconds=int(status["seconds"]), routing=float(routing.group(1)),
+        timing_ok=status["timing"].strip() == "0", crossings_ok=status["crossings"].strip() == "0",
+        hold=hold.split(":", 1)[1].strip(), crossings=crossings, clocks=clocks,
+        utilization=report["utilization"])
+
+
+runs = []
+problems = []
+for folder in args.folders:
+    try:
+        runs.append(load(folder))
+    except Unfinished as error:
+        problems.append(f"{folder}: {error}, so the run is missing or unfinished")
+
+for problem in problems:
+    print(f"FAIL: {problem}")
+if problems:
+    sys.exit(1)
+
+# per seed
+print("| Seed | Clocks and hold | Crossings | Routing s | nextpnr s | "
+      + " | ".join(label for _, label in RESOURCES) + " | Hold |")
+print("|---" * (6 + len(RESOURCES)) + "|")
+for run in runs:
+    used = [f"{run['utilization'].get(kind, {}).get('used', 0):,}" for kind, _ in RESOURCES]
+    failures = re.search(r"(\d+) failures$", run["crossings"]).group(1)
+    print(f"| {run['seed']} | {'met' if run['timing_ok'] else 'failed'} | "
+          f"{'bounded' if run['crossings_ok'] else failures + ' failures'} | {run['routing']:,.0f} | "
+          f"{run['seconds']:,} | " + " | ".join(used) + f" | {run['hold']} |")
+
+# per clock
+print()
+print("| Clock | Constraint MHz | " + " | ".join(f"Seed {run['seed']} MHz (slack ns)" for run in runs) + " |")
+print("|---" * (2 + len(runs)) + "|")
+names = CLOCKS + sorted({c for run in runs for c in run["clocks"]} - set(CLOCKS))
+for clock in names:
+    cells = []
+    constraint = None
+    for run in runs:
+        figures = run["clocks"].get(clock)
+        if figures is None:
+            cells.append("missing")
+            continue
+        constraint = figures[0]
+        cells.append(f"{figures[1]:.2f} ({figures[2]:+.3f})")
+    print(f"| {clock} | {constraint:.2f} | " if constraint else f"| {clock} | | ", end="")
+    print(" | ".join(cells) + " |")
+
+# release rule: the committed seed and one other
+committed, others = runs[0], runs[1:]
+passing = [run["seed"] for run in others if run["timing_ok"] and run["crossings_ok"]]
+committed_ok = committed["timing_ok"] and committed["crossings_ok"]
+print()
+print(f"Committed seed {committed['seed']} {'meets' if committed_ok else 'does not meet'} every clock, "
+      f"hold and crossing bound. Other seeds that do: {', '.join(passing) or 'none'}.")
+sys.exit(0 if committed_ok and passing else 1)

@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# Sign-off checks against routed test designs: each passes its clean case and fails its planted ones
+set -uo pipefail
+
+out=${1:-build/signoff/selftest}
+export TMPDIR=/tmp
+mkdir -p "$out"
+errors=0
+
+expect() {
+  local want=$1 name=$2 pattern=$3
+  shift 3
+  "$@" > "$out/$name.txt" 2>&1
+  local got=$?
+  if [ "$want" = pass ] && [ "$got" -eq 0 ]; then
+    echo "ok: $name passes"
+  elif [ "$want" = fail ] && [ "$got" -ne 0 ] && grep -q -- "$pattern" "$out/$name.txt"; then
+    echo "ok: $name fails with: $(grep -m1 -- "$pattern" "$out/$name.txt" | cut -c1-120)"
+  else
+    echo "WRONG: $name expected to $want (exit $got), see $out/$name.txt"
+    errors=$((errors + 1))
+  fi
+}
+
+route() {
+  local name=$1 lpf=$2
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$name.json" --lpf "$lpf" \
+    --placer static --router router1 --seed 1 --threads 1 \
+    --report "$out/$name.report.json" --detailed-timing-report --sdf "$out/$name.sdf" \
+    --write "$out/$name.routed.json" --log "$out/$name.log" > /dev/null 2>&1
+  grep -q "Routing complete" "$out/$name.log" || { echo "WRONG: $name did not route"; errors=$((errors + 1)); }
+}
+
+# crossings: clean, logic in front of a synchronizer
+crossing_sources="rtl/common/gdg_sync2.sv rtl/common/gdg_reset_sync.sv rtl/common/gdg_async_fifo.sv tests/cases/crossing/crossing_case.sv"
+crossing_lpf=tests/cases/crossing/crossing_case.lpf
+for plant in 0 1; do
+  yosys -q -l "$out/crossing_$plant.yosys.log" -p "read_slang $crossing_sources --top crossing_case -G PLANT_LOGIC=$plant; synth_ecp5 -top crossing_case -json $out/crossing_$plant.json" > /dev/null
+  route "crossing_$plant" "$crossing_lpf"
+done
+
+expect pass crossing_clean "" \
+  python3 flow/check_crossings.py --json "$out/crossing_0.routed.json" --sdf "$out/crossing_0.sdf" --lpf "$crossing_lpf" \
+  --report "$out/crossing_0.report.json" --rows-optional
+grep -q "bit arrivals agree" "$out/crossing_clean.txt" || { echo "WRONG: crossing_clean did not compare report.json"; errors=$((errors + 1)); }
+expect fail crossing_logic "logic between the launch flop" \
+  python3 flow/check_crossings.py --json "$out/crossing_1.routed.json" --sdf "$out/crossing_1.sdf" --lpf "$crossing_lpf" --rows-optional
+
+# crossings: one Gray bit routed 10 ns longer than it is
+python3 - "$out/crossing_0.sdf" "$out/crossing_late.sdf" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+pattern = r"(\(INTERCONNECT \S+/Q \S+wr_pointer_sync\.meta\S*/(?:M|DI) )\((\d+):(\d+):(\d+)\)"
+match = re.search(pattern, text)
+late = "(%d:%d:%d)" % tuple(int(match.group(i)) + 10000 for i in (2, 3, 4))
+open(sys.argv[2], "w").write(text[:match.start()] + match.group(1) + late + text[match.end():])
+EOF
+expect fail crossing_late "routed against one" \
+  python3 flow/check_crossings.py --json "$out/crossing_0.routed.json" --sdf "$out/crossing_late.sdf" --lpf "$crossing_lpf" --rows-optional
+grep -q "bit skew" "$out/crossing_late.txt" || { echo "WRONG: crossing_late does not report the skew"; errors=$((errors + 1)); }
+
+# crossings: nextpnr reports a crossing path longer than any bit the check found
+python3 - "$out/crossing_0.report.json" "$out/crossing_longer.report.json" <<'EOF'
+import json, sys
+report = json.load(open(sys.argv[1]))
+path = next(p for p in report["critical_paths"] if p["from"] != p["to"] and "<async>" not in (p["from"], p["to"]))
+path["path"][-1]["delay"] += 10.0
+json.dump(report, open(sys.argv[2], "w"))
+EOF
+expect fail crossing_missed_path "longer than every bit measured here" \
+  python3 flow/check_crossings.py --json "$out/crossing_0.routed.json" --sdf "$out/crossing_0.sdf" --lpf "$crossing_lpf" \
+  --report "$out/crossing_longer.report.json" --rows-optional
+
+# crossings: missing inputs
+grep -v INTERCONNECT "$out/crossing_0.sdf" > "$out/crossing_nowires.sdf"
+expect fail crossing_no_wires "no INTERCONNECT" \
+  python3 flow/check_crossings.py --json "$out/crossing_0.routed.json" --sdf "$out/crossing_nowires.sdf" --lpf "$crossing_lpf" --rows-optional
+expect fail crossing_unrouted "has not been routed" \
+  python3 flow/check_crossings.py --json "$out/crossing_0.json" --sdf "$out/crossing_0.sdf" --lpf "$crossing_lpf" --rows-optional
+expect fail crossing_rows "no synchronizer of the row" \
+  python3 flow/check_crossings.py --json "$out/crossing_0.routed.json" --sdf "$out/crossing_0.sdf" --lpf "$crossing_lpf"
+
+# hold: capture clock late through LUTs, and the mirror pair
+for late_capture in 1 0; do
+  yosys -q -l "$out/hold_$late_capture.yosys.log" -p "read_verilog -sv tests/cases/hold/hold_skew.sv; chparam -set LATE_CAPTURE $late_capture hold_skew; synth_ecp5 -top hold_skew -json $out/hold_$late_capture.json" > /dev/null
+  route "hold_$late_capture" tests/cases/hold/hold_skew.lpf
+  expect fail "hold_$late_capture" "clocks derived in fabric" \
+    python3 flow/check_timing.py --report "$out/hold_$late_capture.report.json" --log "$out/hold_$late_capture.log" --expect clk
+done
+grep -q "hold violations" "$out/hold_0.txt" || { echo "WRONG: hold_0 does not count the hold violations"; errors=$((errors + 1)); }
+
+# timing: log cut before the analysis, report without its sections
+sed '/Routing complete/q' "$out/hold_1.log" > "$out/hold_cut.log"
+expect fail timing_cut_log "no timing analysis after the route" \
+  python3 flow/check_timing.py --report "$out/hold_1.report.json" --log "$out/hold_cut.log" --expect clk
+echo '{"utilization": {}}' > "$out/empty_report.json"
+expect fail timing_no_fmax "report has no fmax section" \
+  python3 flow/check_timing.py --report "$out/empty_report.json" --log "$out/hold_1.log" --expect clk
+
+# seed report: a folder with a finished run and one without
+mkdir -p "$out/seed_done" "$out/seed_missing"
+cp "$out/crossing_0.log" "$out/seed_done/nextpnr.log"
+cp "$out/crossing_0.report.json" "$out/seed_done/report.json"
+cp "$out/crossing_clean.txt" "$out/seed_done/crossings.txt"
+python3 flow/check_timing.py --report "$out/crossing_0.report.json" --log "$out/crossing_0.log" \
+  --expect core_clk,tx_clk > "$out/seed_done/timing_summary.txt"
+printf 'seed 1\nnextpnr 0\nseconds 1\ntiming 0\ncrossings 0\n' > "$out/seed_done/status"
+expect pass seed_report_done "" python3 flow/seed_report.py "$out/seed_done" "$out/seed_done"
+expect fail seed_report_missing "seed_missing: status is missing" \
+  python3 flow/seed_report.py "$out/seed_done" "$out/seed_missing"
+
+echo "$errors wrong"
+[ "$errors" -eq 0 ]

@@ -1,0 +1,66 @@
+// Two-clock design with the project's own crossings, for the per-bit crossing check
+module crossing_case #(
+  parameter bit PLANT_LOGIC = 1'b0
+) (
+  input  logic       core_clk,
+  input  logic       tx_clk,
+  input  logic       button_n,
+  output logic [7:0] data_out,
+  output logic       flush
+);
+
+  logic core_rst;
+
+  reset_stub reset_control (.core_clk, .button_n, .core_rst);
+
+  port_stub #(.PLANT_LOGIC(PLANT_LOGIC)) port0 (.core_clk, .core_rst, .tx_clk, .data_out, .flush);
+
+endmodule
+
+module reset_stub (
+  input  logic core_clk,
+  input  logic button_n,
+  output logic core_rst
+);
+
+  gdg_reset_sync por_synchronizer (.clk(core_clk), .async_rst_in(~button_n), .rst_out(core_rst));
+
+endmodule
+
+module port_stub #(
+  parameter bit PLANT_LOGIC = 1'b0
+) (
+  input  logic       core_clk,
+  input  logic       core_rst,
+  input  logic       tx_clk,
+  output logic [7:0] data_out,
+  output logic       flush
+);
+
+  logic tx_rst;
+
+  gdg_reset_sync tx_reset (.clk(tx_clk), .async_rst_in(core_rst), .rst_out(tx_rst));
+
+  // data crossing
+  logic [7:0] count;
+  logic [7:0] tx_word;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) count <= '0;
+    else          count <= count + 8'd3;
+  end
+
+  gdg_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) tx_crossing (
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(1'b1), .wr_ready(), .wr_data(count), .wr_count(),
+    .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(), .rd_ready(1'b1), .rd_data(tx_word), .rd_count());
+
+  always_ff @(posedge tx_clk) data_out <= tx_word;
+
+  // level crossing, with a gate in front of the synchronizer when planted
+  logic flush_level;
+
+  assign flush_level = PLANT_LOGIC ? count[7] & ~count[6] : count[7];
+
+  gdg_sync2 tx_flush_sync (.clk(tx_clk), .rst(tx_rst), .d(flush_level), .q(flush));
+
+endmodule
