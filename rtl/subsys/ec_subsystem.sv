@@ -3,7 +3,8 @@
 // engines in posting order. The channel mux, return router and message router
 // connect the engines to the two host memory channels and the two Ethernet
 // ports, and the completion unit counts every engine's open traffic and writes
-// one completion record per request once its count has drained.
+// one completion record per request once its count has drained. Every edge of
+// this hub is a skid buffer or a register, so no path crosses it in one cycle.
 module ec_subsystem
   import gdg_pkg::*;
 (
@@ -143,6 +144,15 @@ module ec_subsystem
   logic [3:0]   ev_ecc_corrected;
   logic [3:0]   write_allowed;
   logic [7:0]   engine_destination;
+  logic [3:0]   engine_quiet;
+  logic [3:0]   routed_rd_valid;
+  logic [511:0] routed_rd_data;
+  logic [15:0]  routed_rd_tag;
+  logic [3:0]   routed_rd_last;
+  logic [3:0]   routed_rd_err;
+  logic [3:0]   routed_wr_resp_valid;
+  logic [15:0]  routed_wr_resp_tag;
+  logic [3:0]   routed_wr_resp_err;
 
   // The engines' own start pulses are not used for counting. The completion
   // unit counts the handshakes at the mux and router instead, which are the
@@ -172,6 +182,19 @@ module ec_subsystem
     logic wanted;
     logic wanted_before;
 
+    logic         read_valid;
+    logic         read_ready;
+    logic [30:0]  read_request;
+    logic [30:0]  read_queued;
+    logic         write_valid;
+    logic         write_ready;
+    logic [175:0] write_beat;
+    logic [175:0] write_queued;
+    logic         message_valid;
+    logic         message_ready;
+    logic [191:0] message_beat;
+    logic [191:0] message_queued;
+
     // The gate stays open one cycle after the engine is done, so a pulse from
     // its last clocked edge is cleared instead of frozen high.
     assign wanted = engine_busy[e] | ~engine_idle[e] | inject_arm[e];
@@ -200,35 +223,35 @@ module ec_subsystem
       .load_start       (load_start[e]),
       .idle             (engine_idle[e]),
       .abort            (engine_abort[e]),
-      .rd_req_valid     (rd_req_valid[e]),
-      .rd_req_ready     (rd_req_ready[e]),
-      .rd_req_addr      (rd_req_addr[23 * e +: 23]),
-      .rd_req_beats     (rd_req_beats[4 * e +: 4]),
-      .rd_req_tag       (rd_req_tag[4 * e +: 4]),
+      .rd_req_valid     (read_valid),
+      .rd_req_ready     (read_ready),
+      .rd_req_addr      (read_request[30:8]),
+      .rd_req_beats     (read_request[7:4]),
+      .rd_req_tag       (read_request[3:0]),
       .rd_valid         (rd_valid[e]),
       .rd_data          (rd_data[128 * e +: 128]),
       .rd_tag           (rd_tag[4 * e +: 4]),
       .rd_last          (rd_last[e]),
       .rd_err           (rd_err[e]),
-      .wr_valid         (wr_valid[e]),
-      .wr_ready         (wr_ready[e]),
-      .wr_addr          (wr_addr[23 * e +: 23]),
-      .wr_beats         (wr_beats[4 * e +: 4]),
-      .wr_tag           (wr_tag[4 * e +: 4]),
-      .wr_data          (wr_data[128 * e +: 128]),
-      .wr_strb          (wr_strb[16 * e +: 16]),
-      .wr_last          (wr_last[e]),
+      .wr_valid         (write_valid),
+      .wr_ready         (write_ready),
+      .wr_addr          (write_beat[175:153]),
+      .wr_beats         (write_beat[152:149]),
+      .wr_tag           (write_beat[148:145]),
+      .wr_data          (write_beat[144:17]),
+      .wr_strb          (write_beat[16:1]),
+      .wr_last          (write_beat[0]),
       .wr_resp_valid    (wr_resp_valid[e]),
       .wr_resp_tag      (wr_resp_tag[4 * e +: 4]),
       .wr_resp_err      (wr_resp_err[e]),
-      .msg_valid        (engine_msg_valid[e]),
-      .msg_ready        (engine_msg_ready[e]),
-      .msg_addr         (engine_msg_addr[32 * e +: 32]),
-      .msg_len          (engine_msg_len[11 * e +: 11]),
-      .msg_id           (engine_msg_id[4 * e +: 4]),
-      .msg_data         (engine_msg_data[128 * e +: 128]),
-      .msg_strb         (engine_msg_strb[16 * e +: 16]),
-      .msg_last         (engine_msg_last[e]),
+      .msg_valid        (message_valid),
+      .msg_ready        (message_ready),
+      .msg_addr         (message_beat[191:160]),
+      .msg_len          (message_beat[159:149]),
+      .msg_id           (message_beat[148:145]),
+      .msg_data         (message_beat[144:17]),
+      .msg_strb         (message_beat[16:1]),
+      .msg_last         (message_beat[0]),
       .ev_rd_issue      (ev_rd_issue[e]),
       .ev_wr_issue      (ev_wr_issue[e]),
       .ev_msg_issue     (ev_msg_issue[e]),
@@ -239,10 +262,106 @@ module ec_subsystem
       .ecc_inject_arm   (inject_arm[e])
     );
 
+    // engine edge of the hub
+    gdg_skid_buffer #(.WIDTH(31)) read_request_buffer (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (read_valid),
+      .in_ready  (read_ready),
+      .in_data   (read_request),
+      .out_valid (rd_req_valid[e]),
+      .out_ready (rd_req_ready[e]),
+      .out_data  (read_queued)
+    );
+
+    assign rd_req_addr[23 * e +: 23] = read_queued[30:8];
+    assign rd_req_beats[4 * e +: 4]  = read_queued[7:4];
+    assign rd_req_tag[4 * e +: 4]    = read_queued[3:0];
+
+    gdg_skid_buffer #(.WIDTH(176)) write_buffer (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (write_valid),
+      .in_ready  (write_ready),
+      .in_data   (write_beat),
+      .out_valid (wr_valid[e]),
+      .out_ready (wr_ready[e]),
+      .out_data  (write_queued)
+    );
+
+    assign wr_addr[23 * e +: 23]   = write_queued[175:153];
+    assign wr_beats[4 * e +: 4]    = write_queued[152:149];
+    assign wr_tag[4 * e +: 4]      = write_queued[148:145];
+    assign wr_data[128 * e +: 128] = write_queued[144:17];
+    assign wr_strb[16 * e +: 16]   = write_queued[16:1];
+    assign wr_last[e]              = write_queued[0];
+
+    gdg_skid_buffer #(.WIDTH(192)) message_buffer (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (message_valid),
+      .in_ready  (message_ready),
+      .in_data   (message_beat),
+      .out_valid (engine_msg_valid[e]),
+      .out_ready (engine_msg_ready[e]),
+      .out_data  (message_queued)
+    );
+
+    assign engine_msg_addr[32 * e +: 32]   = message_queued[191:160];
+    assign engine_msg_len[11 * e +: 11]    = message_queued[159:149];
+    assign engine_msg_id[4 * e +: 4]       = message_queued[148:145];
+    assign engine_msg_data[128 * e +: 128] = message_queued[144:17];
+    assign engine_msg_strb[16 * e +: 16]   = message_queued[16:1];
+    assign engine_msg_last[e]              = message_queued[0];
+
+    // A beat still in an edge buffer is not counted yet, so the engine only
+    // counts as idle for the completion unit once its buffers have drained.
+    assign engine_quiet[e] = engine_idle[e] && !rd_req_valid[e] && !wr_valid[e] && !engine_msg_valid[e];
+
+    // returns, registered next to the engine
+    logic         return_valid;
+    logic [133:0] return_beat;
+    logic         response_valid;
+    logic [4:0]   response;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        return_valid   <= 1'b0;
+        response_valid <= 1'b0;
+      end else begin
+        return_valid   <= routed_rd_valid[e];
+        response_valid <= routed_wr_resp_valid[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      return_beat <= {routed_rd_data[128 * e +: 128], routed_rd_tag[4 * e +: 4],
+                      routed_rd_last[e], routed_rd_err[e]};
+      response    <= {routed_wr_resp_tag[4 * e +: 4], routed_wr_resp_err[e]};
+    end
+
+    assign rd_valid[e]             = return_valid;
+    assign rd_data[128 * e +: 128] = return_beat[133:6];
+    assign rd_tag[4 * e +: 4]      = return_beat[5:2];
+    assign rd_last[e]              = return_beat[1];
+    assign rd_err[e]               = return_beat[0];
+    assign wr_resp_valid[e]        = response_valid;
+    assign wr_resp_tag[4 * e +: 4] = response[4:1];
+    assign wr_resp_err[e]          = response[0];
+
   end
 
   // host memory channels
-  logic [3:0] write_start;
+  logic [3:0]   write_start;
+  logic [1:0]   channel_valid;
+  logic [1:0]   channel_ready;
+  logic [1:0]   channel_write;
+  logic [43:0]  channel_addr;
+  logic [7:0]   channel_beats;
+  logic [11:0]  channel_tag;
+  logic [255:0] channel_data;
+  logic [31:0]  channel_strb;
+  logic [1:0]   channel_last;
 
   gdg_channel_mux channel_mux (
     .clk           (clk),
@@ -262,16 +381,45 @@ module ec_subsystem
     .wr_last       (wr_last),
     .write_allowed (write_allowed),
     .write_start   (write_start),
-    .mem_req_valid (mem_req_valid),
-    .mem_req_ready (mem_req_ready),
-    .mem_req_write (mem_req_write),
-    .mem_req_addr  (mem_req_addr),
-    .mem_req_beats (mem_req_beats),
-    .mem_req_tag   (mem_req_tag),
-    .mem_req_data  (mem_req_data),
-    .mem_req_strb  (mem_req_strb),
-    .mem_req_last  (mem_req_last)
+    .mem_req_valid (channel_valid),
+    .mem_req_ready (channel_ready),
+    .mem_req_write (channel_write),
+    .mem_req_addr  (channel_addr),
+    .mem_req_beats (channel_beats),
+    .mem_req_tag   (channel_tag),
+    .mem_req_data  (channel_data),
+    .mem_req_strb  (channel_strb),
+    .mem_req_last  (channel_last)
   );
+
+  for (genvar c = 0; c < 2; c++) begin : channel_edge
+
+    logic [177:0] queued;
+
+    gdg_skid_buffer #(.WIDTH(178)) request_buffer (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (channel_valid[c]),
+      .in_ready  (channel_ready[c]),
+      .in_data   ({channel_write[c], channel_addr[22 * c +: 22], channel_beats[4 * c +: 4],
+                   channel_tag[6 * c +: 6], channel_data[128 * c +: 128],
+                   channel_strb[16 * c +: 16], channel_last[c]}),
+      .out_valid (mem_req_valid[c]),
+      .out_ready (mem_req_ready[c]),
+      .out_data  (queued)
+    );
+
+    assign mem_req_addr[22 * c +: 22]   = queued[176:155];
+    assign mem_req_beats[4 * c +: 4]    = queued[154:151];
+    assign mem_req_tag[6 * c +: 6]      = queued[150:145];
+    assign mem_req_data[128 * c +: 128] = queued[144:17];
+    assign mem_req_strb[16 * c +: 16]   = queued[16:1];
+
+    // write and last are held low without valid, because the entries have no reset
+    assign mem_req_write[c] = mem_req_valid[c] && queued[177];
+    assign mem_req_last[c]  = mem_req_valid[c] && queued[0];
+
+  end
 
   gdg_return_router return_router (
     .clk               (clk),
@@ -284,18 +432,26 @@ module ec_subsystem
     .mem_wr_resp_valid (mem_wr_resp_valid),
     .mem_wr_resp_tag   (mem_wr_resp_tag),
     .mem_wr_resp_err   (mem_wr_resp_err),
-    .rd_valid          (rd_valid),
-    .rd_data           (rd_data),
-    .rd_tag            (rd_tag),
-    .rd_last           (rd_last),
-    .rd_err            (rd_err),
-    .wr_resp_valid     (wr_resp_valid),
-    .wr_resp_tag       (wr_resp_tag),
-    .wr_resp_err       (wr_resp_err)
+    .rd_valid          (routed_rd_valid),
+    .rd_data           (routed_rd_data),
+    .rd_tag            (routed_rd_tag),
+    .rd_last           (routed_rd_last),
+    .rd_err            (routed_rd_err),
+    .wr_resp_valid     (routed_wr_resp_valid),
+    .wr_resp_tag       (routed_wr_resp_tag),
+    .wr_resp_err       (routed_wr_resp_err)
   );
 
   // peer messages
-  logic [3:0] message_start;
+  logic [3:0]   message_start;
+  logic [1:0]   port_valid;
+  logic [1:0]   port_ready;
+  logic [63:0]  port_addr;
+  logic [21:0]  port_len;
+  logic [11:0]  port_id;
+  logic [255:0] port_data;
+  logic [31:0]  port_strb;
+  logic [1:0]   port_last;
 
   gdg_message_router message_router (
     .clk                (clk),
@@ -310,15 +466,55 @@ module ec_subsystem
     .engine_msg_strb    (engine_msg_strb),
     .engine_msg_last    (engine_msg_last),
     .message_start      (message_start),
-    .msg_valid          (msg_valid),
-    .msg_ready          (msg_ready),
-    .msg_addr           (msg_addr),
-    .msg_len            (msg_len),
-    .msg_id             (msg_id),
-    .msg_data           (msg_data),
-    .msg_strb           (msg_strb),
-    .msg_last           (msg_last)
+    .msg_valid          (port_valid),
+    .msg_ready          (port_ready),
+    .msg_addr           (port_addr),
+    .msg_len            (port_len),
+    .msg_id             (port_id),
+    .msg_data           (port_data),
+    .msg_strb           (port_strb),
+    .msg_last           (port_last)
   );
+
+  for (genvar p = 0; p < 2; p++) begin : port_edge
+
+    logic [193:0] queued;
+
+    gdg_skid_buffer #(.WIDTH(194)) message_buffer (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (port_valid[p]),
+      .in_ready  (port_ready[p]),
+      .in_data   ({port_addr[32 * p +: 32], port_len[11 * p +: 11], port_id[6 * p +: 6],
+                   port_data[128 * p +: 128], port_strb[16 * p +: 16], port_last[p]}),
+      .out_valid (msg_valid[p]),
+      .out_ready (msg_ready[p]),
+      .out_data  (queued)
+    );
+
+    assign msg_addr[32 * p +: 32]   = queued[193:162];
+    assign msg_len[11 * p +: 11]    = queued[161:151];
+    assign msg_id[6 * p +: 6]       = queued[150:145];
+    assign msg_data[128 * p +: 128] = queued[144:17];
+    assign msg_strb[16 * p +: 16]   = queued[16:1];
+    assign msg_last[p]              = msg_valid[p] && queued[0];
+
+  end
+
+  // confirmations, registered next to the completion unit
+  logic [1:0]  confirmation_valid;
+  logic [11:0] confirmation_id;
+  logic [5:0]  confirmation_status;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) confirmation_valid <= '0;
+    else     confirmation_valid <= msg_conf_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    confirmation_id     <= msg_conf_id;
+    confirmation_status <= msg_conf_status;
+  end
 
   // completions
   logic       record_valid;
@@ -339,7 +535,7 @@ module ec_subsystem
     .reject_ready       (reject_ready),
     .reject_tag         (reject_tag),
     .reject_status      (reject_status),
-    .engine_idle        (engine_idle),
+    .engine_idle        (engine_quiet),
     .engine_free        (engine_free),
     .engine_abort       (engine_abort),
     .engine_busy        (engine_busy),
@@ -352,9 +548,9 @@ module ec_subsystem
     .read_error         (rd_valid & rd_err),
     .write_response     (wr_resp_valid),
     .write_error        (wr_resp_valid & wr_resp_err),
-    .msg_conf_valid     (msg_conf_valid),
-    .msg_conf_id        (msg_conf_id),
-    .msg_conf_status    (msg_conf_status),
+    .msg_conf_valid     (confirmation_valid),
+    .msg_conf_id        (confirmation_id),
+    .msg_conf_status    (confirmation_status),
     .link_up            (link_up),
     .engine_done        (ev_issue_done),
     .ecc_error          (ev_ecc_error),

@@ -2,8 +2,8 @@
 // Each request goes to the channel of its host address bit 10 and the two
 // channels arbitrate round robin over the eight requesters (a read and a write
 // per engine). Once a write's first beat is taken the channel stays with that
-// engine until its last beat, and the engine's next beats pass straight through
-// because the port keeps ready high for the whole burst.
+// engine until its last beat, so the beats of one burst are never interleaved
+// with another even when the channel's edge buffer stalls in mid-burst.
 module gdg_channel_mux
   import gdg_pkg::*;
 (

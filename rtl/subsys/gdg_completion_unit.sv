@@ -183,6 +183,21 @@ module gdg_completion_unit
   end
 
   // state and count update from the event register
+  logic [7:0] writes_next [ENGINES];
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++)
+      writes_next[e] = writes[e] + 8'(event_write_start[e]) - 8'(event_write_response[e]);
+  end
+
+  // The limit flag is a flop that follows the count in the same cycle, so the
+  // channel mux reads a register instead of the count compare.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_allowed <= '1;
+    else
+      for (int e = 0; e < ENGINES; e++) write_allowed[e] <= writes_next[e] < 8'(WRITE_LIMIT);
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       active  <= '0;
@@ -225,7 +240,7 @@ module gdg_completion_unit
         // Counts take every event, also outside a request, so a stray event
         // leaves a nonzero count behind instead of vanishing.
         reads[e]    <= reads[e] + 4'(event_read_start[e]) - 4'(event_read_return[e]);
-        writes[e]   <= writes[e] + 8'(event_write_start[e]) - 8'(event_write_response[e]);
+        writes[e]   <= writes_next[e];
         messages[e] <= messages[e] + 8'(event_message_start[e]) - 8'(event_confirmed[e]);
       end
     end
@@ -243,7 +258,6 @@ module gdg_completion_unit
       engine_abort[e]                = aborted[e] && started[e];
       engine_busy[e]                 = active[e];
       engine_destination[2 * e +: 2] = destination[e];
-      write_allowed[e]               = writes[e] < 8'(WRITE_LIMIT);
     end
   end
 

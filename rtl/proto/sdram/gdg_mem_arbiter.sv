@@ -2,7 +2,8 @@
 // in turn ahead of everything, then the subsystem, then the host-memory window. A
 // grant is registered and held from the first beat to the last, so a write burst is
 // never split, and the requester number goes out in the top two tag bits to route
-// read data and write responses back.
+// read data and write responses back. Every requester and the channel side sit
+// behind a skid buffer, so the long wires to the landing and the subsystem end on flops.
 module gdg_mem_arbiter (
   input  logic         clk,
   input  logic         rst,
@@ -46,6 +47,25 @@ module gdg_mem_arbiter (
   input  logic         mem_wr_resp_err
 );
 
+  // requester buffers, beat = {write, addr, beats, tag, data, strb, last}
+  logic [3:0]   queued_valid;
+  logic [3:0]   queued_ready;
+  logic [177:0] queued [4];
+
+  for (genvar r = 0; r < 4; r++) begin : requester
+    gdg_skid_buffer #(.WIDTH(178)) request_buffer (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (req_valid[r]),
+      .in_ready  (req_ready[r]),
+      .in_data   ({req_write[r], req_addr[22 * r +: 22], req_beats[4 * r +: 4], req_tag[6 * r +: 6],
+                   req_data[128 * r +: 128], req_strb[16 * r +: 16], req_last[r]}),
+      .out_valid (queued_valid[r]),
+      .out_ready (queued_ready[r]),
+      .out_data  (queued[r])
+    );
+  end
+
   logic       granted;
   logic [1:0] grant;
   logic       landing_turn;
@@ -55,18 +75,24 @@ module gdg_mem_arbiter (
   // next grant
   always_comb begin
     choice_valid = 1'b1;
-    if (req_valid[0] && (!req_valid[1] || !landing_turn)) choice = 2'd0;
-    else if (req_valid[1])                                choice = 2'd1;
-    else if (req_valid[2])                                choice = 2'd2;
-    else if (req_valid[3])                                choice = 2'd3;
+    if (queued_valid[0] && (!queued_valid[1] || !landing_turn)) choice = 2'd0;
+    else if (queued_valid[1])                                   choice = 2'd1;
+    else if (queued_valid[2])                                   choice = 2'd2;
+    else if (queued_valid[3])                                   choice = 2'd3;
     else begin
       choice       = 2'd0;
       choice_valid = 1'b0;
     end
   end
 
-  logic transfer_last;
-  assign transfer_last = mem_req_valid && mem_req_ready && mem_req_last;
+  logic         channel_valid;
+  logic         channel_ready;
+  logic [177:0] channel_beat;
+  logic         transfer_last;
+
+  assign channel_valid = granted && queued_valid[grant];
+  assign channel_beat  = queued[grant];
+  assign transfer_last = channel_valid && channel_ready && channel_beat[0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -85,20 +111,32 @@ module gdg_mem_arbiter (
     end
   end
 
-  // request path
-  assign mem_req_valid = granted && req_valid[grant];
-  assign mem_req_write = req_write[grant];
-  assign mem_req_addr  = req_addr[22 * grant +: 22];
-  assign mem_req_beats = req_beats[4 * grant +: 4];
-  assign mem_req_tag   = {grant, req_tag[6 * grant +: 6]};
-  assign mem_req_data  = req_data[128 * grant +: 128];
-  assign mem_req_strb  = req_strb[16 * grant +: 16];
-  assign mem_req_last  = req_last[grant];
-
   always_comb begin
-    req_ready = '0;
-    req_ready[grant] = granted && mem_req_ready;
+    queued_ready = '0;
+    queued_ready[grant] = granted && channel_ready;
   end
+
+  // channel buffer, the requester number joins the tag here
+  logic [179:0] outgoing;
+
+  gdg_skid_buffer #(.WIDTH(180)) channel_buffer (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (channel_valid),
+    .in_ready  (channel_ready),
+    .in_data   ({channel_beat[177:151], grant, channel_beat[150:0]}),
+    .out_valid (mem_req_valid),
+    .out_ready (mem_req_ready),
+    .out_data  (outgoing)
+  );
+
+  assign mem_req_write = mem_req_valid && outgoing[179];
+  assign mem_req_addr  = outgoing[178:157];
+  assign mem_req_beats = outgoing[156:153];
+  assign mem_req_tag   = outgoing[152:145];
+  assign mem_req_data  = outgoing[144:17];
+  assign mem_req_strb  = outgoing[16:1];
+  assign mem_req_last  = mem_req_valid && outgoing[0];
 
   // responses
   always_ff @(posedge clk or posedge rst) begin

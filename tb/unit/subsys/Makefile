@@ -3,7 +3,7 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 BUILD := $(ROOT)/build/subsys
 HERE  := $(ROOT)/tb/unit/subsys
 
-COMMON := $(ROOT)/rtl/common/gdg_pkg.sv $(ROOT)/rtl/common/gdg_fifo.sv
+COMMON := $(ROOT)/rtl/common/gdg_pkg.sv $(ROOT)/rtl/common/gdg_fifo.sv $(ROOT)/rtl/common/gdg_skid_buffer.sv
 SUBSYS := $(addprefix $(ROOT)/rtl/subsys/, gdg_sram_fifo.sv gdg_request_queue.sv gdg_channel_mux.sv \
             gdg_return_router.sv gdg_message_router.sv gdg_completion_unit.sv gdg_completion_queue.sv \
             ec_subsystem.sv)
@@ -19,8 +19,14 @@ TB     := $(HERE)/subsys_tb_pkg.sv $(HERE)/gdg_engine_model.sv $(HERE)/tb_memory
 all: lint lint-engine test reset-check
 
 # The design's assertions are counted by the testbench, so the run goes on past them.
-test: $(BUILD)/sim/Vtb_subsys
+test: $(BUILD)/sim/Vtb_subsys $(BUILD)/skid/Vtb_skid_buffer
+	$(BUILD)/skid/Vtb_skid_buffer
 	$(BUILD)/sim/Vtb_subsys +verilator+error+limit+1000
+
+$(BUILD)/skid/Vtb_skid_buffer: $(ROOT)/rtl/common/gdg_skid_buffer.sv $(HERE)/tb_skid_buffer.sv
+	@mkdir -p $(BUILD)/skid
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_skid_buffer \
+	  -Mdir $(BUILD)/skid -o Vtb_skid_buffer $^
 
 $(BUILD)/sim/Vtb_subsys: $(COMMON) $(SUBSYS) $(BEHAV) $(TB)
 	@mkdir -p $(BUILD)/sim

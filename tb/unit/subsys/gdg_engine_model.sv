@@ -240,10 +240,12 @@ module gdg_engine #(
     end
   end
 
-  // a started burst must move on every cycle
+  // A started burst can wait at its edge buffer while the channel or port is busy,
+  // so a pause is counted rather than reported. The boundary models still fail any
+  // gap inside a burst.
   always_ff @(posedge gated_clk) begin
     if (gated_enable && burst_open && !(wr_valid && wr_ready) && !(msg_valid && msg_ready))
-      model_error($sformatf("engine %0d burst stalled mid-way", ENGINE_ID));
+      burst_pauses[ENGINE_ID]++;
   end
 
   wire unused = &{1'b0, clk, rd_data[127:22], rd_err, wr_resp_tag, wr_resp_err};

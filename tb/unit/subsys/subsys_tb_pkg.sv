@@ -15,6 +15,7 @@ package subsys_tb_pkg;
   // message port settings, per port
   int confirm_latency [2] = '{30, 30};
   int confirm_status  [2];
+  bit port_hold       [2];
 
   // boundary bookkeeping, per engine
   int open_reads    [4];
@@ -22,6 +23,7 @@ package subsys_tb_pkg;
   int open_messages [4];
   int messages_seen [4];
   longint last_answer [4];
+  int burst_pauses [4];
   longint cycle;
 
   function automatic void model_error(string text);

@@ -31,7 +31,8 @@ module tb_message_port #(
   int       beat;
   logic [5:0] message_id;
 
-  assign msg_ready = !rst;
+  // a held port still takes the rest of a message it has started
+  assign msg_ready = !rst && (in_message || !port_hold[PORT]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

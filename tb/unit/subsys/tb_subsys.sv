@@ -165,6 +165,15 @@ module tb_subsys;
     if ((dut.write_start & dut.wr_resp_valid) != '0) start_meets_response++;
   end
 
+  // back-pressure at the boundary edge buffers
+  int channel_waits;
+  int port_waits;
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 2; c++) if (mem_req_valid[c] && !mem_req_ready[c]) channel_waits++;
+    for (int p = 0; p < 2; p++) if (msg_valid[p] && !msg_ready[p]) port_waits++;
+  end
+
   // completion reader
   task automatic read_head(output logic [31:0] record [CPL_WORDS]);
     for (int w = 0; w < CPL_WORDS; w++) begin
@@ -313,6 +322,64 @@ module tb_subsys;
     expect_result(7, ST_SUCCESS, 1);
     post();
     wait_for(7);
+    wait_idle();
+  endtask
+
+  // Both ports and both channels refuse new bursts at random while four requests
+  // run, so beats pile up in the edge buffers and drain in bursts.
+  bit holding;
+
+  task automatic case_edge_back_pressure();
+    $display("case: back-pressure through the edge buffers");
+    holding = 1'b1;
+    fork
+      while (holding) begin
+        @(posedge clk);
+        for (int i = 0; i < 2; i++) begin
+          channel_hold[i] = $urandom_range(3) != 0;
+          port_hold[i]    = $urandom_range(3) != 0;
+        end
+      end
+    join_none
+    build(40, 1, script_word(2, 6, 4, 8, 0));
+    expect_result(40, ST_SUCCESS, 1);
+    post();
+    build(41, 2, script_word(2, 6, 4, 8, 0));
+    expect_result(41, ST_SUCCESS, 1);
+    post();
+    build(42, 0, script_word(4, 6, 4, 16, 0), 32'h0010_0000, 32'h0230_0000);
+    expect_result(42, ST_SUCCESS, 1);
+    post();
+    build(43, 0, script_word(4, 6, 4, 1, 0), 32'h0010_0000, 32'h0240_0000);
+    expect_result(43, ST_SUCCESS, 1);
+    post();
+    for (int t = 40; t <= 43; t++) wait_for(t, 40000);
+    holding = 1'b0;
+    @(posedge clk);
+    for (int i = 0; i < 2; i++) begin
+      channel_hold[i] = 1'b0;
+      port_hold[i]    = 1'b0;
+    end
+    wait_idle();
+
+    // Engine 0 holds channel 0 with a long burst, so the only write of engine 1
+    // waits in its edge buffer after engine 1 has gone idle. That request must
+    // not complete before its write has been answered.
+    channel_hold[0] = 1'b1;
+    channel_hold[1] = 1'b1;
+    build(44, 0, script_word(0, 1, 1, 16, 0), 32'h0010_0000, 32'h0260_0000);
+    expect_result(44, ST_SUCCESS, 1);
+    post();
+    build(45, 0, script_word(0, 1, 1, 1, 0), 32'h0010_0000, 32'h0270_0000);
+    expect_result(45, ST_SUCCESS, 1);
+    post();
+    settle(600);
+    check(dut.wr_valid[1] && dut.engine_idle[1], "engine 1 write did not wait in its edge buffer");
+    check(completions[45] == 0, "request completed with its write in an edge buffer");
+    channel_hold[0] = 1'b0;
+    channel_hold[1] = 1'b0;
+    wait_for(44);
+    wait_for(45);
     wait_idle();
   endtask
 
@@ -692,12 +759,17 @@ module tb_subsys;
     case_completion_queue_full();
     case_ecc();
     case_model_scenarios();
+    case_edge_back_pressure();
 
     for (int t = 0; t < 256; t++)
       if (completions[t] > 1) check(1'b0, $sformatf("tag %0d completed %0d times", t, completions[t]));
     check(read_queue_pushes > 0, "no read beat waited in the channel 1 queue");
     check(response_queue_pushes > 0, "no write response waited in the channel 1 queue");
     check(start_meets_response > 0, "no write start met a write response of its engine");
+    check(channel_waits > 0 && port_waits > 0, "no beat waited at a channel or port edge buffer");
+    check(burst_pauses.sum() > 0, "no started burst waited at an engine edge buffer");
+    $display("edge buffer waits: %0d channel cycles, %0d port cycles, %0d engine burst pauses",
+             channel_waits, port_waits, burst_pauses.sum());
     $display("channel 1 queue use: %0d read beats, %0d write responses, %0d starts with a response",
              read_queue_pushes, response_queue_pushes, start_meets_response);
     check(dut.completion_unit.assertion_failures == 0 && dut.return_router.assertion_failures == 0,
