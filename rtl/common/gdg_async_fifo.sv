@@ -6,10 +6,14 @@
 // of reset too, so no transfer is taken while the logic behind the other port is in
 // reset. Full and empty compare the Gray pointers directly. The counts come from
 // registered conversions of the synchronized pointers, so they lag by a cycle and
-// can only understate what is there or overstate what is used.
+// can only understate what is there or overstate what is used. With BLOCK_RAM set,
+// the words sit in block RAM that is read every cycle at the next read pointer, so
+// the head word is already out when rd_valid rises. The handshakes and counts are
+// those of the LUT RAM version, and rd_valid rises one read cycle later.
 module gdg_async_fifo #(
   parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit BLOCK_RAM  = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -69,19 +73,19 @@ module gdg_async_fifo #(
 
   // pointers
   logic [DEPTH_LOG2:0] rd_binary;
+  logic [DEPTH_LOG2:0] rd_binary_next;
+  logic [DEPTH_LOG2:0] rd_gray_next;
   logic [DEPTH_LOG2:0] rd_gray_for_wr;
   logic [DEPTH_LOG2:0] wr_gray_at_rd;
   logic [DEPTH_LOG2:0] wr_binary_at_rd;
   logic                rd_fire;
   logic [DEPTH_LOG2:0] wr_binary;
+  logic [DEPTH_LOG2:0] wr_binary_next;
   logic [DEPTH_LOG2:0] wr_gray;
   logic [DEPTH_LOG2:0] rd_gray_at_wr;
   logic [DEPTH_LOG2:0] rd_binary_at_wr;
   logic                full;
   logic                wr_fire;
-
-  // storage
-  logic [WIDTH-1:0] storage [DEPTH];
 
   // write side
 
@@ -98,17 +102,17 @@ module gdg_async_fifo #(
   assign wr_ready = wr_alive & rd_alive_at_wr & ~full;
   assign wr_fire  = wr_valid & wr_ready;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_fire) storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
-  end
-
+  // The incremented pointer is kept in its own register, so a push only selects
+  // between registers.
   always_ff @(posedge wr_clk or posedge wr_side_rst) begin
     if (wr_side_rst) begin
-      wr_binary <= '0;
-      wr_gray   <= '0;
+      wr_binary      <= '0;
+      wr_binary_next <= (DEPTH_LOG2 + 1)'(1);
+      wr_gray        <= '0;
     end else if (wr_fire) begin
-      wr_binary <= wr_binary + 1'b1;
-      wr_gray   <= to_gray(wr_binary + 1'b1);
+      wr_binary      <= wr_binary_next;
+      wr_binary_next <= wr_binary_next + 1'b1;
+      wr_gray        <= to_gray(wr_binary_next);
     end
   end
 
@@ -123,18 +127,64 @@ module gdg_async_fifo #(
   end
 
   assign rd_count = wr_binary_at_rd - rd_binary;
-  assign rd_valid = rd_alive & wr_alive_at_rd & (wr_gray_at_rd != rd_gray_for_wr);
   assign rd_fire  = rd_valid & rd_ready;
-  assign rd_data  = storage[rd_binary[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_side_rst) begin
     if (rd_side_rst) begin
       rd_binary      <= '0;
+      rd_binary_next <= (DEPTH_LOG2 + 1)'(1);
+      rd_gray_next   <= to_gray((DEPTH_LOG2 + 1)'(1));
       rd_gray_for_wr <= '0;
     end else if (rd_fire) begin
-      rd_binary      <= rd_binary + 1'b1;
-      rd_gray_for_wr <= to_gray(rd_binary + 1'b1);
+      rd_binary      <= rd_binary_next;
+      rd_binary_next <= rd_binary_next + 1'b1;
+      rd_gray_next   <= to_gray(rd_binary_next + 1'b1);
+      rd_gray_for_wr <= rd_gray_next;
     end
+  end
+
+  // storage and read flag
+  if (BLOCK_RAM) begin : block_storage
+    // A word is read one cycle after its address, so the address is the read pointer
+    // after this cycle's pop. The head word was written at least a read cycle before
+    // the synchronized write pointer shows it, so it is never read while written.
+    (* ram_style = "block" *) logic [WIDTH-1:0] storage [DEPTH];
+    logic [DEPTH_LOG2-1:0] read_address;
+    logic                  not_empty;
+    logic                  not_empty_after_pop;
+    logic                  not_empty_without_pop;
+
+    assign read_address = rd_fire ? rd_binary_next[DEPTH_LOG2-1:0] : rd_binary[DEPTH_LOG2-1:0];
+
+    // The pop drives the read address, so the empty compare is registered to keep
+    // it off that path. It then sees the write pointer a cycle later, as rd_count
+    // does.
+    assign not_empty_after_pop   = wr_gray_at_rd != rd_gray_next;
+    assign not_empty_without_pop = wr_gray_at_rd != rd_gray_for_wr;
+
+    always_ff @(posedge rd_clk or posedge rd_side_rst) begin
+      if (rd_side_rst) not_empty <= 1'b0;
+      else             not_empty <= rd_fire ? not_empty_after_pop : not_empty_without_pop;
+    end
+
+    assign rd_valid = rd_alive & wr_alive_at_rd & not_empty;
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_fire) storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      rd_data <= storage[read_address];
+    end
+  end else begin : lut_storage
+    logic [WIDTH-1:0] storage [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_fire) storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    assign rd_data  = storage[rd_binary[DEPTH_LOG2-1:0]];
+    assign rd_valid = rd_alive & wr_alive_at_rd & (wr_gray_at_rd != rd_gray_for_wr);
   end
 
 endmodule

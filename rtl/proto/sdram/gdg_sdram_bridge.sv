@@ -128,13 +128,15 @@ module gdg_sdram_bridge #(
   logic         unused_response_ready;
   logic [RESPONSE_DEPTH_LOG2:0] unused_response_count;
 
-  gdg_async_fifo #(.WIDTH(144), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
+  gdg_async_fifo #(.WIDTH(144), .DEPTH_LOG2(COMMAND_DEPTH_LOG2), .BLOCK_RAM(1'b1)) command_fifo (
     .wr_clk(core_clk), .wr_rst(1'b0),
     .wr_valid(command_push), .wr_ready(command_ready), .wr_data(command_entry),
     .wr_count(command_used),
     .rd_clk(sdram_clk), .rd_rst(crossing_clear),
     .rd_valid(cmd_valid), .rd_ready(cmd_ready), .rd_data(cmd_data), .rd_count(cmd_count));
 
+  // The read FIFO is left in LUT RAM mode, because Yosys already maps it to block RAM
+  // by merging mem_rd_data into the read port. Block RAM mode would add 128 flops.
   gdg_async_fifo #(.WIDTH(128), .DEPTH_LOG2(READ_DEPTH_LOG2)) read_fifo (
     .wr_clk(sdram_clk), .wr_rst(crossing_clear),
     .wr_valid(read_valid), .wr_ready(unused_read_ready), .wr_data(read_data), .wr_count(read_count),

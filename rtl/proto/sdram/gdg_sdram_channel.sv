@@ -73,7 +73,7 @@ module gdg_sdram_channel #(
   logic [12:0]  io_addr;
   logic [3:0]   io_dqm;
   logic [31:0]  io_dq_out;
-  logic         io_dq_oe;
+  logic         io_dq_oe_n;
   logic [31:0]  io_dq_in;
 
   gdg_sdram_bridge #(
@@ -103,12 +103,12 @@ module gdg_sdram_channel #(
     .read_valid, .read_data, .read_count,
     .rsp_valid, .rsp_data, .rsp_count,
     .io_cke, .io_cs_n, .io_ras_n, .io_cas_n, .io_we_n, .io_ba, .io_addr, .io_dqm,
-    .io_dq_out, .io_dq_oe, .io_dq_in);
+    .io_dq_out, .io_dq_oe_n, .io_dq_in);
 
   gdg_sdram_io io (
     .clk(sdram_clk), .clk_pin(sdram_clk_pin),
     .io_cke, .io_cs_n, .io_ras_n, .io_cas_n, .io_we_n, .io_ba, .io_addr, .io_dqm,
-    .io_dq_out, .io_dq_oe, .io_dq_in,
+    .io_dq_out, .io_dq_oe_n, .io_dq_in,
     .dram_clk, .dram_cke, .dram_cs_n, .dram_ras_n, .dram_cas_n, .dram_we_n,
     .dram_ba, .dram_a, .dram_dqm, .dram_dq);
 

@@ -45,7 +45,7 @@ module gdg_sdram_ctrl #(
   output logic [12:0]  io_addr,
   output logic [3:0]   io_dqm,
   output logic [31:0]  io_dq_out,
-  output logic         io_dq_oe,
+  output logic         io_dq_oe_n,
   input  logic [31:0]  io_dq_in
 );
 
@@ -111,6 +111,14 @@ module gdg_sdram_ctrl #(
       powered <= 1'b1;
   end
 
+  // head of the command FIFO
+  // The controller reads the FIFO head only through this copy, one cycle old, so the
+  // FIFO can sit in block RAM. The copy is current while head_fresh is set.
+  logic [143:0] head_entry;
+  logic         head_fresh;
+
+  always_ff @(posedge clk) head_entry <= cmd_data;
+
   // header fields
   logic [21:0] header_address;
   logic [3:0]  header_beats;
@@ -118,11 +126,11 @@ module gdg_sdram_ctrl #(
   logic        header_write;
   logic [1:0]  header_generation;
 
-  assign header_address    = cmd_data[21:0];
-  assign header_beats      = cmd_data[25:22];
-  assign header_tag        = cmd_data[33:26];
-  assign header_write      = cmd_data[34];
-  assign header_generation = cmd_data[36:35];
+  assign header_address    = head_entry[21:0];
+  assign header_beats      = head_entry[25:22];
+  assign header_tag        = head_entry[33:26];
+  assign header_write      = head_entry[34];
+  assign header_generation = head_entry[36:35];
 
   // burst in progress
   logic        burst_write;
@@ -133,14 +141,19 @@ module gdg_sdram_ctrl #(
   logic        burst_masked;
   logic        burst_bank_open;
   logic        burst_row_hit;
+  logic        burst_last;
+  logic        burst_precharge_done;
 
   // bank state
   logic [3:0]  bank_open;
   logic [3:0][12:0] bank_row;
+  logic [3:0]  row_equal;
   logic [2:0]  precharge_wait [4];
+  logic        all_precharge_done;
 
   // timers
   logic [3:0]  wait_count;
+  logic        wait_done;
   logic        activate_wait;
   logic [2:0]  write_wait;
   logic [1:0]  init_refreshes;
@@ -179,7 +192,6 @@ module gdg_sdram_ctrl #(
   // the copy of the head it was made from is stale until then. The counts behind
   // it are up to three cycles old, which is safe because bursts start at least
   // seven cycles apart and the core side only ever frees entries.
-  logic        any_precharge_wait;
   logic [READ_DEPTH_LOG2+1:0] read_headroom;
   logic [READ_DEPTH_LOG2:0]   read_count_q;
   logic [READ_DEPTH_LOG2:0]   read_reserved_q;
@@ -189,14 +201,8 @@ module gdg_sdram_ctrl #(
   logic        write_data_seen;
   logic        start_check;
   logic        can_start;
-  logic        beat_ready;
   logic        head_valid;
-  logic        head_write;
-  logic [3:0]  head_beats;
   logic        popped;
-
-  assign any_precharge_wait = (precharge_wait[0] != '0) | (precharge_wait[1] != '0) |
-                              (precharge_wait[2] != '0) | (precharge_wait[3] != '0);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -208,17 +214,13 @@ module gdg_sdram_ctrl #(
       response_room   <= 1'b0;
       write_data_seen <= 1'b0;
       start_check     <= 1'b0;
-      beat_ready      <= 1'b0;
       head_valid      <= 1'b0;
-      head_write      <= 1'b0;
-      head_beats      <= '0;
+      head_fresh      <= 1'b0;
       popped          <= 1'b0;
     end else begin
       head_valid      <= cmd_valid;
-      head_write      <= header_write;
-      head_beats      <= header_beats;
+      head_fresh      <= cmd_valid && !cmd_ready;
       popped          <= cmd_ready;
-      beat_ready      <= cmd_count > (COMMAND_DEPTH_LOG2 + 1)'(cmd_ready);
       read_count_q    <= read_count;
       read_reserved_q <= read_reserved;
       read_headroom   <= (READ_DEPTH_LOG2 + 2)'(READ_DEPTH) - (READ_DEPTH_LOG2 + 2)'(read_count_q) -
@@ -229,29 +231,45 @@ module gdg_sdram_ctrl #(
                          (RESPONSE_DEPTH_LOG2 + 2)'(RESPONSE_DEPTH);
       write_data_seen <= cmd_count >= 2;
       start_check     <= head_valid && !cmd_ready && !popped && response_room && pending_count < 3'd4 &&
-                         (head_write ? write_data_seen : (READ_DEPTH_LOG2 + 2)'(head_beats) < read_headroom);
+                         (header_write ? write_data_seen : (READ_DEPTH_LOG2 + 2)'(header_beats) < read_headroom);
     end
   end
 
   assign can_start = start_check & ~drain;
 
   // current burst
+  logic        beat_start;
   logic        word_available;
   logic        write_allowed;
   logic        write_clear;
   logic        burst_end;
+  logic [95:0] beat_words;
+  logic [11:0] beat_strobes;
 
-  assign word_available = beat_ready | drain | burst_masked;
+  // A write beat is popped at its first column and its other three words are kept
+  // here, so the next beat has three cycles to reach head_entry.
+  assign beat_start     = burst_column[1:0] == 2'd0;
+  assign word_available = !beat_start | head_fresh | drain | burst_masked;
   assign write_allowed  = write_clear & word_available;
 
-  assign cmd_ready = (state == ST_IDLE && wait_count == '0 && !refresh_pending && can_start) ||
-                     (state == ST_COLUMN && burst_write && write_allowed && beat_ready &&
-                      !burst_masked && burst_column[1:0] == 2'd3);
+  logic        start_burst;
+  logic        beat_pop;
 
-  assign burst_end = state == ST_COLUMN && burst_words_left == '0 &&
+  assign start_burst = state == ST_IDLE && wait_done && !refresh_pending && can_start;
+  assign beat_pop    = state == ST_COLUMN && burst_write && write_clear && beat_start && head_fresh &&
+                       !burst_masked;
+
+  // The pop is registered to keep the sequencer off the FIFO's read address. The
+  // head is used from head_entry anyway, so the late pop only delays the next copy.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) cmd_ready <= 1'b0;
+    else     cmd_ready <= start_burst || beat_pop;
+  end
+
+  assign burst_end = state == ST_COLUMN && burst_last &&
                      (!burst_write || write_allowed);
 
-  assign pending_push = state == ST_IDLE && cmd_ready;
+  assign pending_push = start_burst;
   assign pending_pop  = (burst_end && burst_write) || (capture && capture_last);
 
   assign idle = state == ST_IDLE && read_pipe == '0 && !pending_valid;
@@ -262,7 +280,7 @@ module gdg_sdram_ctrl #(
   logic [12:0] command_addr;
   logic [3:0]  command_dqm;
   logic [31:0] command_dq;
-  logic        command_oe;
+  logic        command_oe_n;
   logic        read_command;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -271,6 +289,7 @@ module gdg_sdram_ctrl #(
       initialized     <= 1'b0;
       powerup_count   <= '0;
       wait_count      <= '0;
+      wait_done       <= 1'b1;
       activate_wait   <= 1'b0;
       write_wait      <= '0;
       init_refreshes  <= '0;
@@ -283,28 +302,60 @@ module gdg_sdram_ctrl #(
       burst_row       <= '0;
       burst_column    <= '0;
       burst_words_left <= '0;
+      burst_last      <= 1'b0;
       burst_masked    <= 1'b0;
       burst_bank_open <= 1'b0;
       burst_row_hit   <= 1'b0;
+      burst_precharge_done <= 1'b1;
+      all_precharge_done   <= 1'b1;
       command_dq      <= '0;
+      beat_words      <= '0;
+      beat_strobes    <= '0;
       command         <= CMD_INHIBIT;
       command_bank    <= '0;
       command_addr    <= '0;
-      command_oe      <= 1'b0;
+      command_oe_n    <= 1'b1;
       command_dqm     <= 4'hF;
+      row_equal       <= '0;
       for (int b = 0; b < 4; b++) precharge_wait[b] <= '0;
     end else begin
       command      <= CMD_NOP;
-      command_oe   <= 1'b0;
+      command_oe_n <= 1'b1;
       command_dqm  <= 4'h0;
-      command_bank <= burst_bank;
-      command_addr <= {4'b0000, burst_column};
 
-      if (wait_count != '0) wait_count <= wait_count - 1'b1;
+      // Only ACTIVE, READ, WRITE, PRECHARGE and MODE use the address pins, and each is
+      // issued from one state, so the address follows the state and not the issue
+      // decision.
+      unique case (state)
+        ST_INIT_MODE:               command_addr <= MODE_VALUE;
+        ST_INIT_PRECHARGE, ST_IDLE: command_addr <= 13'h0400;
+        ST_OPEN:                    command_addr <= burst_bank_open ? 13'h0000 : burst_row;
+        default:                    command_addr <= {4'b0000, burst_column};
+      endcase
+      command_bank <= state == ST_INIT_MODE ? 2'd0 : burst_bank;
+
+      // timers
+      if (wait_count != '0) begin
+        wait_count <= wait_count - 1'b1;
+        wait_done  <= wait_count == 4'd1;
+      end
       if (write_wait != '0) write_wait <= write_wait - 1'b1;
       activate_wait <= 1'b0;
       for (int b = 0; b < 4; b++)
         if (precharge_wait[b] != '0) precharge_wait[b] <= precharge_wait[b] - 1'b1;
+
+      // These flags look one cycle ahead. The burst flag is exact wherever ST_OPEN
+      // reads it, since no counter of the burst bank is reloaded between ST_LOOKUP and
+      // a precharge. The flag for all banks is held low after ST_COLUMN, whose writes
+      // may reload a counter in the same cycle.
+      burst_precharge_done <= precharge_wait[burst_bank] <= 3'd1;
+      all_precharge_done   <= state != ST_COLUMN &&
+                              precharge_wait[0] <= 3'd1 && precharge_wait[1] <= 3'd1 &&
+                              precharge_wait[2] <= 3'd1 && precharge_wait[3] <= 3'd1;
+
+      // The rows are compared with the FIFO head in every cycle, so that ST_LOOKUP
+      // only selects the result of the burst's bank.
+      for (int b = 0; b < 4; b++) row_equal[b] <= bank_row[b] == header_address[21:9];
 
       // refresh interval
       if (initialized) begin
@@ -332,18 +383,19 @@ module gdg_sdram_ctrl #(
         end
 
         ST_INIT_PRECHARGE: begin
-          command         <= CMD_PRECHARGE;
-          command_addr    <= 13'h0400;
-          wait_count      <= 4'(T_RP - 1);
-          init_refreshes  <= 2'd2;
-          state           <= ST_INIT_REFRESH;
+          command        <= CMD_PRECHARGE;
+          wait_count     <= 4'(T_RP - 1);
+          wait_done      <= 1'b0;
+          init_refreshes <= 2'd2;
+          state          <= ST_INIT_REFRESH;
         end
 
         ST_INIT_REFRESH: begin
-          if (wait_count == '0) begin
+          if (wait_done) begin
             if (init_refreshes != '0) begin
               command        <= CMD_REFRESH;
               wait_count     <= 4'(T_RFC - 1);
+              wait_done      <= 1'b0;
               init_refreshes <= init_refreshes - 1'b1;
             end else begin
               state <= ST_INIT_MODE;
@@ -352,27 +404,26 @@ module gdg_sdram_ctrl #(
         end
 
         ST_INIT_MODE: begin
-          command      <= CMD_MODE;
-          command_bank <= 2'd0;
-          command_addr <= MODE_VALUE;
-          wait_count   <= 4'(T_MRD - 1);
-          initialized  <= 1'b1;
+          command       <= CMD_MODE;
+          wait_count    <= 4'(T_MRD - 1);
+          wait_done     <= 1'b0;
+          initialized   <= 1'b1;
           refresh_timer <= REFRESH_BITS'(REFRESH_PERIOD - 1);
-          state        <= ST_IDLE;
+          state         <= ST_IDLE;
         end
 
         ST_IDLE: begin
-          if (wait_count != '0) begin
+          if (!wait_done) begin
             // tRP, tRFC or tMRD still running
           end else if (refresh_pending) begin
             if (bank_open == '0) begin
               state <= ST_REFRESH;
-            end else if (!any_precharge_wait) begin
-              command      <= CMD_PRECHARGE;
-              command_addr <= 13'h0400;
-              bank_open    <= '0;
-              wait_count   <= 4'(T_RP - 1);
-              state        <= ST_REFRESH;
+            end else if (all_precharge_done) begin
+              command    <= CMD_PRECHARGE;
+              bank_open  <= '0;
+              wait_count <= 4'(T_RP - 1);
+              wait_done  <= 1'b0;
+              state      <= ST_REFRESH;
             end
           end else if (can_start) begin
             burst_write      <= header_write;
@@ -380,15 +431,17 @@ module gdg_sdram_ctrl #(
             burst_row        <= header_address[21:9];
             burst_column     <= {header_address[6:0], 2'b00};
             burst_words_left <= {header_beats, 2'b11};
+            burst_last       <= 1'b0;
             burst_masked     <= 1'b0;
             state            <= ST_LOOKUP;
           end
         end
 
         ST_REFRESH: begin
-          if (wait_count == '0) begin
+          if (wait_done) begin
             command         <= CMD_REFRESH;
             wait_count      <= 4'(T_RFC - 1);
+            wait_done       <= 1'b0;
             refresh_pending <= 1'b0;
             state           <= ST_IDLE;
           end
@@ -396,32 +449,32 @@ module gdg_sdram_ctrl #(
 
         ST_LOOKUP: begin
           burst_bank_open <= bank_open[burst_bank];
-          burst_row_hit   <= bank_open[burst_bank] && bank_row[burst_bank] == burst_row;
+          burst_row_hit   <= bank_open[burst_bank] && row_equal[burst_bank];
           state           <= ST_OPEN;
         end
 
         ST_OPEN: begin
-          if (wait_count != '0) begin
+          if (!wait_done) begin
             // tRP or tRCD
           end else if (burst_row_hit) begin
             state <= ST_COLUMN;
           end else if (burst_bank_open) begin
-            if (precharge_wait[burst_bank] == '0) begin
+            if (burst_precharge_done) begin
               command               <= CMD_PRECHARGE;
-              command_addr          <= 13'h0000;
               bank_open[burst_bank] <= 1'b0;
               burst_bank_open       <= 1'b0;
               wait_count            <= 4'(T_RP - 1);
+              wait_done             <= 1'b0;
             end
           end else if (!activate_wait) begin
             command                    <= CMD_ACTIVE;
-            command_addr               <= burst_row;
             bank_open[burst_bank]      <= 1'b1;
             bank_row[burst_bank]       <= burst_row;
             burst_bank_open            <= 1'b1;
             burst_row_hit              <= 1'b1;
             precharge_wait[burst_bank] <= 3'(T_RAS - 1);
             wait_count                 <= 4'(T_RCD - 2);
+            wait_done                  <= 1'b0;
             activate_wait              <= T_RRD > 1;
           end
         end
@@ -430,23 +483,32 @@ module gdg_sdram_ctrl #(
           if (!burst_write || write_allowed) begin
             burst_column     <= burst_column + 1'b1;
             burst_words_left <= burst_words_left - 1'b1;
-            if (burst_words_left == '0) state <= ST_IDLE;
+            burst_last       <= burst_words_left == 6'd1;
+            if (burst_last) state <= ST_IDLE;
 
             if (burst_write) begin
-              command    <= CMD_WRITE;
-              command_oe <= 1'b1;
-              if (beat_ready && !burst_masked) begin
-                command_dq  <= cmd_data[32 * burst_column[1:0] +: 32];
-                command_dqm <= ~cmd_data[128 + 4 * burst_column[1:0] +: 4];
-              end else begin
+              command      <= CMD_WRITE;
+              command_oe_n <= 1'b0;
+              if (burst_masked || (beat_start && !head_fresh)) begin
                 // Data lost to a core reset is never made up: the rest of the
                 // burst goes out fully masked.
                 command_dq   <= '0;
                 command_dqm  <= 4'hF;
                 burst_masked <= 1'b1;
+              end else if (beat_start) begin
+                command_dq   <= head_entry[31:0];
+                command_dqm  <= ~head_entry[131:128];
+                beat_words   <= head_entry[127:32];
+                beat_strobes <= head_entry[143:132];
+              end else begin
+                command_dq   <= beat_words[31:0];
+                command_dqm  <= ~beat_strobes[3:0];
+                beat_words   <= beat_words >> 32;
+                beat_strobes <= beat_strobes >> 4;
               end
-              if (precharge_wait[burst_bank] <= 3'(T_WR - 1))
-                precharge_wait[burst_bank] <= 3'(T_WR - 1);
+              for (int b = 0; b < 4; b++)
+                if (burst_bank == 2'(b) && precharge_wait[b] <= 3'(T_WR - 1))
+                  precharge_wait[b] <= 3'(T_WR - 1);
             end else begin
               command    <= CMD_READ;
               write_wait <= 3'(T_READ_TO_WRITE - 1);
@@ -476,14 +538,14 @@ module gdg_sdram_ctrl #(
     end else begin
       read_pipe      <= {read_pipe[PIPE_LENGTH-2:0], read_command};
       write_clear    <= !read_command && write_wait <= 3'd1 && read_pipe[PIPE_LENGTH-2:0] == '0;
-      read_last_pipe <= {read_last_pipe[PIPE_LENGTH-2:0], read_command && burst_words_left == '0};
+      read_last_pipe <= {read_last_pipe[PIPE_LENGTH-2:0], read_command && burst_last};
       read_valid     <= capture && capture_word == 2'd3;
       rsp_valid      <= pending_pop;
 
       if (capture) capture_word <= capture_word + 1'b1;
 
-      if (pending_push && !head_write)
-        read_reserved <= read_reserved + (READ_DEPTH_LOG2 + 1)'(head_beats) + 1'b1 -
+      if (pending_push && !header_write)
+        read_reserved <= read_reserved + (READ_DEPTH_LOG2 + 1)'(header_beats) + 1'b1 -
                          (READ_DEPTH_LOG2 + 1)'(read_valid);
       else if (read_valid)
         read_reserved <= read_reserved - 1'b1;
@@ -503,7 +565,7 @@ module gdg_sdram_ctrl #(
   assign io_addr   = command_addr;
   assign io_dqm    = command_dqm;
   assign io_dq_out = command_dq;
-  assign io_dq_oe  = command_oe;
+  assign io_dq_oe_n = command_oe_n;
 
 `ifdef GDG_ASSERT
   always_ff @(posedge clk) begin
@@ -516,6 +578,18 @@ module gdg_sdram_ctrl #(
         $error("sdram ctrl: completion without a pending response");
       if (burst_end && burst_write && capture && capture_last)
         $error("sdram ctrl: read and write completion in one cycle");
+      if (state == ST_LOOKUP && row_equal[burst_bank] != (bank_row[burst_bank] == burst_row))
+        $error("sdram ctrl: row compare taken from another header");
+      if (wait_done != (wait_count == '0))
+        $error("sdram ctrl: wait flag out of step with its counter");
+      if (state == ST_COLUMN && burst_last != (burst_words_left == '0))
+        $error("sdram ctrl: last-word flag out of step with the word count");
+      if (state == ST_OPEN && wait_done && !burst_row_hit && burst_bank_open &&
+          burst_precharge_done != (precharge_wait[burst_bank] == '0))
+        $error("sdram ctrl: bank precharge flag out of step with its counter");
+      if (state == ST_IDLE && all_precharge_done &&
+          (precharge_wait[0] | precharge_wait[1] | precharge_wait[2] | precharge_wait[3]) != '0)
+        $error("sdram ctrl: precharge of all banks before tRAS or tWR");
     end
   end
 `endif

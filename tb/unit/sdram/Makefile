@@ -2,19 +2,31 @@
 ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/sdram
 ASYNC_FIFO ?= $(ROOT)/rtl/common/gdg_async_fifo.sv
-COMMON  := $(addprefix $(ROOT)/rtl/common/,gdg_pkg.sv gdg_sync2.sv gdg_reset_sync.sv gdg_fifo.sv) $(ASYNC_FIFO)
+COMMON  := $(addprefix $(ROOT)/rtl/common/,gdg_pkg.sv gdg_sync2.sv gdg_reset_sync.sv gdg_fifo.sv gdg_skid_buffer.sv) \
+           $(ASYNC_FIFO)
 SDRAM   := $(addprefix $(ROOT)/rtl/proto/sdram/,gdg_sdram_ctrl.sv gdg_sdram_bridge.sv gdg_sdram_channel.sv gdg_mem_arbiter.sv gdg_mem_window.sv)
 IO_SIM  := $(ROOT)/rtl/proto/sdram/io_sim/gdg_sdram_io.sv
 IO_ECP5 := $(ROOT)/rtl/proto/sdram/io_ecp5/gdg_sdram_io.sv
 TB      := tb_sdram_pkg.sv sdram_model.sv tb_requester.sv tb_sdram.sv
 
-.PHONY: all sim test lint timing clean
+.PHONY: all sim fifo test lint timing iologic clean
 
-test: sim
-all: sim
+test: sim fifo
+all: sim fifo
 
 sim: $(BUILD)/obj/Vtb_sdram
 	$(BUILD)/obj/Vtb_sdram
+
+# both storages of the dual-clock FIFO
+FIFO_RTL := $(addprefix $(ROOT)/rtl/common/,gdg_pkg.sv gdg_sync2.sv gdg_reset_sync.sv) $(ASYNC_FIFO)
+
+fifo: $(BUILD)/fifo/Vtb_async_fifo
+	$(BUILD)/fifo/Vtb_async_fifo
+
+$(BUILD)/fifo/Vtb_async_fifo: $(FIFO_RTL) tb_async_fifo.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 2 --quiet --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-ZERODLY -DGDG_ASSERT \
+	  --top-module tb_async_fifo -Mdir $(BUILD)/fifo $(FIFO_RTL) tb_async_fifo.sv
 
 $(BUILD)/obj/Vtb_sdram: $(COMMON) $(SDRAM) $(IO_SIM) $(TB)
 	mkdir -p $(BUILD)
@@ -23,7 +35,8 @@ $(BUILD)/obj/Vtb_sdram: $(COMMON) $(SDRAM) $(IO_SIM) $(TB)
 
 lint:
 	verilator --lint-only -Wall --top-module gdg_sdram_channel $(COMMON) $(SDRAM) $(IO_SIM)
-	verilator --lint-only -Wall --top-module gdg_mem_arbiter $(ROOT)/rtl/proto/sdram/gdg_mem_arbiter.sv
+	verilator --lint-only -Wall --top-module gdg_mem_arbiter $(ROOT)/rtl/common/gdg_skid_buffer.sv \
+	  $(ROOT)/rtl/proto/sdram/gdg_mem_arbiter.sv
 	verilator --lint-only -Wall --top-module gdg_mem_window $(ROOT)/rtl/proto/sdram/gdg_mem_window.sv
 	iverilog -g2012 -o /dev/null $(COMMON) $(SDRAM) $(IO_SIM)
 	yosys -q -p "read_slang $(COMMON) $(SDRAM) $(IO_SIM) --top gdg_sdram_channel; hierarchy -top gdg_sdram_channel; proc; check -assert"
@@ -32,8 +45,9 @@ lint:
 # Out-of-context place and route of each part. The channel is run without its I/O
 # module, because nextpnr cannot pack I/O-cell flops without pads.
 OOC      ?= $(BUILD)/ooc
+SEED     ?= 1
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-            --threads 2 --pre-pack ooc_clocks.py
+            --threads 2 --seed $(SEED) --pre-pack ooc_clocks.py
 
 timing:
 	mkdir -p $(OOC)
@@ -48,7 +62,8 @@ timing:
 	  synth_ecp5 -nowidelut -top gdg_sdram_channel -json $(OOC)/channel.json; tee -q -o $(OOC)/channel-stat.txt stat"
 	$(NEXTPNR) --json $(OOC)/channel.json --log $(OOC)/channel-nextpnr.log --report $(OOC)/channel-report.json \
 	  > /dev/null 2>&1 || true
-	yosys -q -l $(OOC)/arbiter-yosys.log -p "read_slang $(ROOT)/rtl/proto/sdram/gdg_mem_arbiter.sv \
+	yosys -q -l $(OOC)/arbiter-yosys.log -p "read_slang $(ROOT)/rtl/common/gdg_skid_buffer.sv \
+	  $(ROOT)/rtl/proto/sdram/gdg_mem_arbiter.sv \
 	  --top gdg_mem_arbiter; synth_ecp5 -nowidelut -top gdg_mem_arbiter -json $(OOC)/arbiter.json; \
 	  tee -q -o $(OOC)/arbiter-stat.txt stat"
 	CLK_MHZ=67 $(NEXTPNR) --json $(OOC)/arbiter.json --log $(OOC)/arbiter-nextpnr.log \
@@ -62,3 +77,8 @@ timing:
 
 clean:
 	rm -rf $(BUILD)
+
+# I/O registers of both channels in a netlist packed from the whole design, for example
+# nextpnr-ecp5 ... --pack-only --write packed.json
+iologic:
+	python3 check_iologic.py --json $(PACKED) --selftest

@@ -5,7 +5,7 @@ module tb_sdram;
 
   // The pin clock lags sdram_clk by the PLL phase plus the clock pin's output
   // delay, because the I/O model itself has no delays.
-  localparam real PIN_CLOCK_DELAY = 6.5;
+  localparam real PIN_CLOCK_DELAY = 6.3;
 
   localparam logic [1:0] MODE_IDLE             = 2'd0;
   localparam logic [1:0] MODE_RANDOM           = 2'd1;
@@ -633,6 +633,7 @@ module tb_sdram;
                write_rate, write_rate / 5.3333, read_rate, read_rate / 5.3333);
       check(write_rate > 0.7 * 533.3, "sequential write above 70 % of peak");
       check(read_rate > 0.7 * 533.3, "sequential read above 70 % of peak");
+      check(write_rate > 0.93 * 533.3, "sequential write bursts as fast as read bursts");
       check(requester_sum("mismatches") == 0, "sequential reads match");
     end
 

@@ -12,7 +12,7 @@ module gdg_sdram_io (
   input  logic [12:0] io_addr,
   input  logic [3:0]  io_dqm,
   input  logic [31:0] io_dq_out,
-  input  logic        io_dq_oe,
+  input  logic        io_dq_oe_n,
   output logic [31:0] io_dq_in,
 
   output logic        dram_clk,
@@ -58,7 +58,7 @@ module gdg_sdram_io (
     logic pad_in;
 
     OFS1P3DX dq_out   (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(io_dq_out[i]), .Q(out_q));
-    OFS1P3BX dq_tri   (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(~io_dq_oe),    .Q(tristate_q));
+    OFS1P3BX dq_tri   (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(io_dq_oe_n),  .Q(tristate_q));
     BB       dq_pad   (.I(out_q), .T(tristate_q), .O(pad_in), .B(dram_dq[i]));
     IFS1P3DX dq_in    (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pad_in),        .Q(io_dq_in[i]));
   end

@@ -12,7 +12,7 @@ module gdg_sdram_io (
   input  logic [12:0] io_addr,
   input  logic [3:0]  io_dqm,
   input  logic [31:0] io_dq_out,
-  input  logic        io_dq_oe,
+  input  logic        io_dq_oe_n,
   output logic [31:0] io_dq_in,
 
   output logic        dram_clk,
@@ -28,7 +28,7 @@ module gdg_sdram_io (
 );
 
   logic [31:0] dq_q;
-  logic        oe_q;
+  logic        oe_n_q;
 
   assign dram_clk = clk_pin;
 
@@ -42,10 +42,10 @@ module gdg_sdram_io (
     dram_a     <= io_addr;
     dram_dqm   <= io_dqm;
     dq_q       <= io_dq_out;
-    oe_q       <= io_dq_oe;
+    oe_n_q     <= io_dq_oe_n;
     io_dq_in   <= dram_dq;
   end
 
-  assign dram_dq = oe_q ? dq_q : 'z;
+  assign dram_dq = oe_n_q ? 'z : dq_q;
 
 endmodule

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Check in a packed nextpnr-ecp5 netlist that every SDRAM pin is registered in its I/O cell."""
+import argparse
+import copy
+import json
+import sys
+
+OUTPUT_PINS = ["cke", "cs_n", "ras_n", "cas_n", "we_n"] + [f"ba[{i}]" for i in range(2)] + \
+              [f"a[{i}]" for i in range(13)] + [f"dqm[{i}]" for i in range(4)]
+DATA_PINS = [f"dq[{i}]" for i in range(32)]
+
+
+def load(path):
+    data = json.load(open(path))
+    top = [module for module in data["modules"].values() if module.get("attributes", {}).get("top")]
+    if len(top) != 1:
+        sys.exit(f"{path}: no single top module")
+    return top[0]
+
+
+def index(module):
+    nets = {}
+    for name, net in module["netnames"].items():
+        for position, bit in enumerate(net["bits"]):
+            nets.setdefault(bit, []).append((name, position))
+    drivers, loads = {}, {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            direction = cell["port_directions"].get(port, "input")
+            for bit in bits:
+                if isinstance(bit, str):
+                    continue
+                (drivers if direction == "output" else loads).setdefault(bit, []).append((name, port))
+    return nets, drivers, loads
+
+
+def pad_cell(module, nets, loads, drivers, pin):
+    """The TRELLIS_IO cell on the top-level port of this name."""
+    port = module["ports"].get(pin.split("[")[0])
+    if port is None:
+        return None
+    position = int(pin.split("[")[1].rstrip("]")) if "[" in pin else 0
+    bit = port["bits"][position]
+    for name, _ in loads.get(bit, []) + drivers.get(bit, []):
+        if module["cells"][name]["type"] == "TRELLIS_IO":
+            return name
+    return None
+
+
+def driver_of(module, drivers, cell, port):
+    bits = module["cells"][cell]["connections"].get(port, [])
+    if not bits or isinstance(bits[0], str):
+        return None
+    found = drivers.get(bits[0], [])
+    return found[0] if found else None
+
+
+def check(module, prefixes):
+    nets, drivers, loads = index(module)
+    errors = []
+    checked = 0
+    for prefix in prefixes:
+        # clock pin from an ODDRX1F
+        io = pad_cell(module, nets, loads, drivers, f"{prefix}_clk")
+        source = io and driver_of(module, drivers, io, "IOLDO")
+        if not source or module["cells"][source[0]]["type"] != "IOLOGIC" or \
+           module["cells"][source[0]]["parameters"].get("MODE") != "IDDRX1_ODDRX1":
+            errors.append(f"{prefix}_clk: not driven by an ODDRX1F in its IOLOGIC")
+        checked += 1
+
+        # command, address and mask pins from the output register
+        for pin in OUTPUT_PINS:
+            name = f"{prefix}_{pin}"
+            io = pad_cell(module, nets, loads, drivers, name)
+            if io is None:
+                errors.append(f"{name}: no I/O cell")
+                continue
+            source = driver_of(module, drivers, io, "IOLDO")
+            cell = source and module["cells"][source[0]]
+            if not cell or cell["type"] != "IOLOGIC" or source[1] != "IOLDO" or \
+               cell["parameters"].get("OUTREG.OUTREGMODE") != "FF":
+                errors.append(f"{name}: output not from the IOLOGIC output register")
+            checked += 1
+
+        # data pins: output, tristate and input registers
+        for pin in DATA_PINS:
+            name = f"{prefix}_{pin}"
+            io = pad_cell(module, nets, loads, drivers, name)
+            if io is None:
+                errors.append(f"{name}: no I/O cell")
+                continue
+            source = driver_of(module, drivers, io, "IOLDO")
+            enable = driver_of(module, drivers, io, "IOLTO")
+            cell = source and module["cells"][source[0]]
+            parameters = cell["parameters"] if cell else {}
+            if not cell or cell["type"] != "IOLOGIC" or source[1] != "IOLDO" or \
+               parameters.get("OUTREG.OUTREGMODE") != "FF":
+                errors.append(f"{name}: output not from the IOLOGIC output register")
+            if not enable or enable[0] != (source and source[0]) or enable[1] != "IOLTO" or \
+               parameters.get("TSREG.OUTREGMODE") != "FF":
+                errors.append(f"{name}: output enable not from the IOLOGIC tristate register")
+            pad_in = module["cells"][io]["connections"].get("O", [None])[0]
+            capture = [load for load in loads.get(pad_in, [])
+                       if module["cells"][load[0]]["type"] == "IOLOGIC" and load[1] in ("PADDI", "DI")]
+            if not capture or parameters.get("FF.INREGMODE") != "FF" or \
+               not module["cells"][capture[0][0]]["connections"].get("INFF"):
+                errors.append(f"{name}: input not captured in the IOLOGIC input register")
+            checked += 1
+    return checked, errors
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--json", required=True, help="netlist written by nextpnr --pack-only --write")
+    parser.add_argument("--prefix", action="append", default=None, help="pin prefix of one channel")
+    parser.add_argument("--selftest", action="store_true", help="also check that a broken copy fails")
+    args = parser.parse_args()
+    prefixes = args.prefix or ["sdrama", "sdramb"]
+
+    module = load(args.json)
+    checked, errors = check(module, prefixes)
+    for error in errors:
+        print("FAIL:", error)
+    print(f"{checked} SDRAM pins checked, {len(errors)} failures")
+
+    if args.selftest:
+        # turn one address output register into a plain output and expect a failure
+        broken = copy.deepcopy(module)
+        nets, drivers, loads = index(broken)
+        io = pad_cell(broken, nets, loads, drivers, f"{prefixes[0]}_a[3]")
+        source = io and driver_of(broken, drivers, io, "IOLDO")
+        if source:
+            broken["cells"][source[0]]["parameters"]["OUTREG.OUTREGMODE"] = "NONE"
+        _, broken_errors = check(broken, prefixes)
+        if not broken_errors:
+            print("FAIL: self-test, a netlist without the a[3] output register passed")
+            errors.append("selftest")
+        else:
+            print("self-test: the broken copy fails with", broken_errors[0])
+
+    sys.exit(1 if errors or checked == 0 else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,67 +1,100 @@
 # SDRAM channel, out-of-context timing
 
-We place and route each part of host memory alone on the LFE5U-85F-8 (CABGA381) with `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --out-of-context --placer static`. The targets carry a third of margin: 178 MHz for `sdram_clk` and 67 MHz for `core_clk`. The runs are `make -C tb/unit/sdram timing`, which prints the summary below and fails if any clock misses its target.
+We place and route each part of host memory alone on the LFE5U-85F-8 (CABGA381) with `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --out-of-context --placer static`. The targets carry a third of margin: 178 MHz for `sdram_clk` and 67 MHz for `core_clk`. The runs are `make -C tb/unit/sdram timing SEED=n`, which prints the summary below and fails if any clock misses its target.
 
-The channel cannot be run out of context with its ECP5 I/O module. nextpnr stops with "Failed to pack flipflop 'io.we_out' with 'syn_useioff' set into IOLOGIC", because there are no pads to pack the I/O-cell flops into. The channel run therefore removes the I/O module after elaboration and makes its controller-side signals ports. The I/O cells themselves add no fabric path, since every pin is registered in its cell, and their timing is covered by the interface budget.
+The channel cannot be run out of context with its ECP5 I/O module, because nextpnr has no pads to pack the I/O-cell flops into ("Failed to pack flipflop 'io.we_out' with 'syn_useioff' set into IOLOGIC"). The channel run therefore removes the I/O module after elaboration and makes its controller-side signals ports. Every pin is registered in its I/O cell (checked below), so the I/O cells add no fabric path, and their timing is in the SDRAM interface timing budget.
 
-## Results
+## Result
 
-| Part | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | Fmax |
-|---|---|---|---|---|---|---|
-| `gdg_sdram_ctrl` | 534 | 46 | 4 | 517 | 0 | 207.2 MHz (sdram_clk, pass) |
-| `gdg_sdram_channel` without I/O | 967 | 98 | 88 | 738 | 4 | 128.1 MHz sdram_clk (fail), 93.4 MHz core_clk (pass) |
-| `gdg_mem_arbiter` | 559 | 0 | 0 | 155 | 0 | 432.3 MHz (pass) |
-| `gdg_mem_window` | 214 | 0 | 0 | 99 | 0 | 347.3 MHz (pass) |
+The channel now meets both targets on seeds 1, 2 and 3. Its 144-bit command FIFO sits in block RAM, which takes about 500 logic cells out of it. These are the summaries of `make -C tb/unit/sdram timing` with `SEED=1`, `2` and `3`:
 
-The channel figure includes the controller, the three crossing FIFOs and the core side of the bridge. The read data FIFO is in four block RAMs and the command FIFO (144 x 32) in distributed RAM. nextpnr counts about 1,690 LUT4s for the channel in all (logic, carry and distributed RAM), so with its arbiter a channel takes about 2,250 LUTs and 4 block RAMs, against the 2,000 LUTs and 4 block RAMs estimated. The window adds 214 LUTs once.
+| Part | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| `gdg_sdram_ctrl` | 569 | 46 | 4 | 773 | 0 | 215.8 MHz | 231.7 MHz | 234.7 MHz |
+| `gdg_sdram_channel` without I/O, sdram_clk | 927 | 98 | 16 | 1,077 | 8 | 192.5 MHz | 190.7 MHz | 190.9 MHz |
+| `gdg_sdram_channel` without I/O, core_clk | | | | | | 111.5 MHz | 118.5 MHz | 116.0 MHz |
+| `gdg_mem_arbiter` | 1,321 | 0 | 0 | 1,969 | 0 | 182.1 MHz | 176.1 MHz | 177.3 MHz |
+| `gdg_mem_window` | 214 | 0 | 0 | 99 | 0 | 339.0 MHz | 285.1 MHz | 349.2 MHz |
 
-## What limited the controller
+Before this work the channel reached 168.4 MHz (seed 1) and 157.5 MHz (seed 2) for sdram_clk with the same flow, and the controller alone 207.2 MHz. The arbiter figures are those of its RTL as it is being reworked elsewhere, at its 67 MHz target.
 
-The first controller run reached 139 MHz. Its critical path ran from the read FIFO count through the room check for a new read burst, the start decision and the FIFO pop into the burst registers:
+The worst sdram_clk path of the channel is now the block RAM itself, from the DP16KD clock to the controller's copy of the head, and it has no logic level left to remove:
 
 ```
-Info: Max frequency for clock 'clk': 138.95 MHz (FAIL at 178.03 MHz)
-Info: 2.44 ns logic, 4.75 ns routing
+Info: 4.26 ns logic, 0.93 ns routing
+Info: Max frequency for clock 'sdram_clk': 192.53 MHz (PASS at 178.03 MHz)
 ```
 
-We registered the room checks in steps (counts first, then the headroom, then the decision for the head of the FIFO) and cleared a check for two cycles after every pop, because bursts start at least seven cycles apart and the core side only ever frees entries. The row hit of a new burst is now looked up one cycle after the header is taken (state `ST_LOOKUP`), with the open rows in flops rather than distributed RAM. The write path uses a registered "next beat present" flag instead of the FIFO's `rd_valid`, and the command registers are loaded every cycle instead of through enables. The extra lookup cycle costs about 1.5 % of bandwidth.
+nextpnr counts 1,329 logic cells (TRELLIS_COMB) and 16 LUT RAM write ports for the channel after the change, against 1,831 and 88 before. The flops grow by 308, mostly the controller's copy of the FIFO head (144) and the three remaining words of the current write beat (108).
 
-| Run | Controller alone | Channel without I/O |
+## What limited the channel
+
+Before the change the worst sdram_clk path alternated, with placement, between the controller's command multiplexers and the async FIFO flags. The first full route failed on the first kind, from the command state to `command_addr` through the whole issue decision. We made the following changes, each run on the channel without I/O:
+
+1. The address and bank registers now follow the state alone. Only ACTIVE, READ, WRITE, PRECHARGE and MODE use the address pins, and each is issued from one state, so the issue decision no longer reaches `command_addr`. The wait counter, the tRAS and tWR counters and the last-word test each got a flag that is registered a cycle ahead (`wait_done`, `burst_precharge_done`, `all_precharge_done`, `burst_last`), and testbench assertions check every flag against its counter.
+2. The FIFO keeps its incremented pointers in registers, so a push or pop only selects between registers.
+3. The command FIFO moved to block RAM. A DP16KD without its output register has 4.26 ns from clock to data, so a first attempt that fed the head word straight into the write data multiplexer reached only 151.7 MHz. The controller now reads the head only through a registered copy (`head_entry`). It pops a write beat at its first column and keeps the other three words itself, which gives the next beat three cycles to reach the copy.
+4. The open rows are compared with the FIFO head in every cycle (`row_equal`), so the row lookup only selects one bank's result.
+5. The pop is registered, and in block RAM mode the FIFO's empty compare is registered with both outcomes computed ahead. The pop drives the block RAM read address, and these two changes took the controller's decision logic off that path.
+
+| Run | Change | LUT4 | FF | DPR16X4 | DP16KD | sdram_clk | core_clk | Seed |
+|---|---|---|---|---|---|---|---|---|
+| a | before (commit 32dfc96) | 991 | 769 | 88 | 4 | 164.7 MHz | 114.5 MHz | 1 |
+| a | before, `--threads 2` and auto-named netlist | 991 | 769 | 88 | 4 | 168.4 MHz, 157.5 MHz | 111.5 MHz, 110.0 MHz | 1, 2 |
+| b | 1 | 995 | 773 | 88 | 4 | 174.2 MHz | 111.2 MHz | 1 |
+| c | 1, 2, both FIFOs in block RAM, head read directly | 882 | 937 | 16 | 8 | 151.7 MHz, 157.1 MHz | 111.7 MHz, 109.4 MHz | 1, 2 |
+| d | 1, 2, read FIFO only in block RAM | 997 | 937 | 88 | 4 | 188.3 MHz, 184.3 MHz | 107.3 MHz, 113.8 MHz | 1, 2 |
+| e | 1 to 3, read FIFO in block RAM | 918 | 1,184 | 16 | 8 | 180.1 MHz, 171.9 MHz | 112.2 MHz, 111.8 MHz | 1, 2 |
+| f | 1 to 4, registered empty flag, read FIFO inferred | 931 | 1,062 | 16 | 8 | 171.9, 175.9, 169.7 MHz | 116.4, 123.6, 111.5 MHz | 1, 2, 3 |
+| g | 1 to 5 (final) | 927 | 1,077 | 16 | 8 | 189.0 MHz, 192.2 MHz | 123.3 MHz, 114.4 MHz | 1, 2 |
+| h | g with `make timing` | 927 | 1,077 | 16 | 8 | 192.5, 190.7, 190.9 MHz | 111.5, 118.5, 116.0 MHz | 1, 2, 3 |
+
+Runs a to g used `--threads 1` and a netlist written before Yosys's final renaming, so that the critical path report names the RTL signals. Run h is the Makefile flow (two threads, renamed netlist). The same RTL gave 168.4 MHz one way and 164.7 MHz the other on seed 1, which is about the spread we see between seeds.
+
+Run e failed on seed 2 through the row lookup, from `burst_bank` through a 13-bit compare to `burst_row_hit` (7 LUT levels, 3.90 ns routing). Run f failed through the pop into the block RAM address:
+
+```
+Info:    routing  1.04  3.60 Net cmd_ready (65,43) -> (62,47)
+Info:    routing  0.52  4.30 Net bridge.command_fifo.rd_fire (62,47) -> (62,51)
+Info: 1.65 ns logic, 4.16 ns routing
+ERROR: Max frequency for clock 'sdram_clk': 171.94 MHz (FAIL at 178.03 MHz)
+```
+
+The read FIFO is left in LUT RAM mode. Yosys already maps it to four DP16KD, because it merges the bridge's `mem_rd_data` register into the read port, and the block RAM mode would add 128 flops for the same RAMs (run d against run b).
+
+## Behaviour
+
+The unit testbench passed at every run from b on, and at run g `make -C tb/unit/sdram test` passes 94 checks and the 8 of the new FIFO testbench, which runs both storages side by side. Popping write beats early removed the two-cycle gap after a write burst, which a new check holds at 93 % of peak:
+
+| Unit testbench figure | Before | After |
 |---|---|---|
-| First version | 139.0 MHz | not run |
-| Start checks registered, row hit taken from the header | 198.7 MHz | 110.0 MHz |
-| Row lookup cycle, counts registered, write beat flag, command FIFO 32 deep | not run | 131.5 MHz |
-| Command registers without enables | 199.6 MHz | 148.9 MHz |
-| Read reservation from the registered head copy (final) | 207.2 MHz | 128.1 MHz |
+| Sequential write | 485.9 MB/s (91.1 %) | 499.3 MB/s (93.6 %) |
+| Sequential read | 499.2 MB/s (93.6 %) | 498.7 MB/s (93.5 %) |
+| Longest refresh interval, whole run | 1,030 cycles | 1,031 cycles |
 
-The last two channel figures differ by placement more than by logic. In both, more than two thirds of the path is routing.
+The top-level CI cases (25) pass with this RTL on commit 32dfc96, both with the phase of that commit and with `PIN_FPHASE` 5 and the testbench's SDRAM clock delay of 3.25 ns that the interface timing budget asks for.
 
-## What limits the channel
+## Block RAM inference
 
-In the channel the sdram_clk path alternates between two places, depending on placement. One runs entirely inside `gdg_async_fifo`, on the write side of the read data FIFO. The read pointer from the synchronizer is converted from Gray code in a serial chain, subtracted, and the full flag gates the write enable of the RAM:
+The synthesis log of run g shows both crossings in block RAM:
 
 ```
-Info: clk-to-q  0.40  0.40 Source bridge.read_fifo.full_CCU2C_S0_B0_TRELLIS_FF_Q.Q
-Info:    setup  0.20  6.72 Source bridge.read_fifo.storage.0.3.ADA1
-ERROR: Max frequency for clock 'sdram_clk': 148.93 MHz (FAIL at 178.03 MHz)
+found attribute 'ram_style = block' on memory gdg_sdram_channel.bridge.command_fifo.block_storage.storage, forced mapping to block RAM
+mapping memory gdg_sdram_channel.bridge.command_fifo.block_storage.storage via $__PDPW16KD_
+mapping memory gdg_sdram_channel.bridge.read_fifo.lut_storage.storage via $__PDPW16KD_
 ```
 
-The other runs from the controller state through the command address multiplexer into `command_addr`, and in the final run it is the worst one:
+## Pin registers
+
+nextpnr-ecp5 0.11.1 moves a flop into the IOLOGIC of its pin when the flop carries `syn_useioff`, which Yosys sets on the OFS1P3BX, OFS1P3DX and IFS1P3DX cells of the I/O module. The output, tristate and input flops of one DQ pin share one IOLOGIC (mode IREG_OREG), and the clock pin's ODDRX1F is its own IOLOGIC. We synthesized the whole design (commit 32dfc96 with this host-memory RTL and `PIN_FPHASE` 5, `synth_ecp5 -abc9`), packed it with `nextpnr-ecp5 --pack-only --write` and checked the packed netlist with `make -C tb/unit/sdram iologic PACKED=...`:
 
 ```
-Info: 2.19 ns logic, 5.61 ns routing
-ERROR: Max frequency for clock 'sdram_clk': 128.12 MHz (FAIL at 178.03 MHz)
+114 SDRAM pins checked, 0 failures
+self-test: the broken copy fails with sdrama_a[3]: output not from the IOLOGIC output register
 ```
 
-We tried a copy of the FIFO, kept in the build folder only, in which the full and empty flags compare Gray pointers directly and the converted pointers are registered. With it the channel reaches 164.9 MHz (24 % over 133.33 MHz), the FIFO paths drop out of the worst list, and what is left is the controller state through the FIFO pop and the command multiplexers (2.63 ns logic, 6.15 ns routing). The unit testbench passes with either FIFO. The FIFO belongs to the shared library, so the change is left to its owner.
-
-| FIFO | Channel sdram_clk | Channel core_clk |
-|---|---|---|
-| `rtl/common/gdg_async_fifo.sv` as it is | 128.1 MHz | 93.4 MHz |
-| Gray-compare flags, registered conversion | 164.9 MHz | 114.0 MHz |
-
-The controller alone closes with 55 % of margin, so the rest of the gap is placement of the controller next to the 144-bit distributed-RAM command FIFO. The next steps are a one-hot state register with the command fields chosen one cycle ahead, and a floorplan region for the channel in the full design. The sdram_clk target of 178 MHz is not met for the channel yet.
+The check follows each SDRAM pin of both channels from its pad. Every command, address and mask pin is driven by an IOLOGIC output register, every DQ pin by an output and a tristate register and captured by an input register, and each clock pin by an ODDRX1F. The packer log lists 114 IOLOGIC cells under `sdram_a.io` and `sdram_b.io`. The routed netlist of the first full route passes the same check, so the pins were already registered in their I/O cells before this work. The DQ output enable now comes from a register that is already inverted (`command_oe_n`). Before, a LUT inverted it in front of the 32 tristate registers, and in the first full route that LUT sat next to the pins while its flop sat in the middle of the device.
 
 ## Not checked
 
-Only the default seed was run, and the spread between runs of almost the same logic was 20 MHz. Cross-domain paths are reported by nextpnr but not constrained, and the synchronizer and Gray-pointer paths still need their routed-delay bound in the full design. The ECP5 I/O module has been elaborated by Yosys but not placed, so the packing of its output enable flops into the I/O cells is unverified.
+The routed timing of the pin registers in the full device is not in this record, and cross-domain paths are still not constrained. In the full device at 133.33 MHz the block RAM path above leaves about 2.3 ns for routing, and whether the placer keeps the head copy next to the four DP16KD there was not checked.

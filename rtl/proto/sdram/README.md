@@ -6,7 +6,7 @@ Host memory is two channels of 16M x 32 SDR SDRAM at 133.33 MHz, 64 MB each. A c
 
 The arbiter takes requests from the landing of port 0 and port 1 (served in turn, ahead of everything), the subsystem, and the window, in that order of priority. It registers a grant, holds it until the last beat of the request, and puts the requester number in the top two bits of the 8-bit tag. Read data and write responses are routed back by those bits one cycle later. Note that the window gets nothing while the other three keep the channel busy.
 
-The bridge writes a header entry and then the write beats into the command FIFO (144 bits: data and strobes). A write is accepted only when the FIFO has room for its header and all its beats. The core side also keeps a queue of open requests in request order, which it needs when the channel goes down.
+The bridge writes a header entry and then the write beats into the command FIFO (144 bits: data and strobes, in block RAM). A write is accepted only when the FIFO has room for its header and all its beats. The core side also keeps a queue of open requests in request order, which it needs when the channel goes down.
 
 The controller runs the device with burst length 1. A request of n beats becomes 4n consecutive READ or WRITE commands in one row, because a burst never leaves its aligned 256-byte block. One row is kept open per bank. A read starts only when the read FIFO has room for all its beats, and its response goes into the response FIFO after its last word is captured. The core side releases the burst only when all of it is in the read FIFO, then on consecutive cycles. A write starts as soon as its first beat is in the FIFO, and its response is queued after its last WRITE. Refresh is requested every 950 cycles and waits for the end of the current burst.
 
@@ -40,4 +40,4 @@ No port is ready while the logic behind it is in reset. A request presented in t
 
 ## Testbench
 
-`make -C tb/unit/sdram` runs the unit testbench (Verilator) against a model of the SDRAM that checks tRCD, tRP, tRAS, tRC, tWR, tRFC, tRRD, tMRD, the refresh interval, the power-up wait, the mode register value and the READ-to-WRITE turnaround. `make -C tb/unit/sdram timing` runs the out-of-context place and route, and `make -C tb/unit/sdram lint` the three front ends.
+`make -C tb/unit/sdram` runs the unit testbench (Verilator) against a model of the SDRAM that checks tRCD, tRP, tRAS, tRC, tWR, tRFC, tRRD, tMRD, the refresh interval, the power-up wait, the mode register value and the READ-to-WRITE turnaround. It also runs the dual-clock FIFO with LUT RAM and with block RAM side by side under random traffic and resets. `make -C tb/unit/sdram iologic PACKED=...` checks in a packed netlist of the whole design that every SDRAM pin is registered in its I/O cell. `make -C tb/unit/sdram timing` runs the out-of-context place and route, and `make -C tb/unit/sdram lint` the three front ends.
