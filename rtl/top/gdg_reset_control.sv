@@ -12,13 +12,17 @@ module gdg_reset_control (
   input  logic       pll_core_locked,
   input  logic       pll_sdram_locked,
   input  logic       core_reset_request,
-  input  logic [4:0] reset_pulse,
-  input  logic [3:0] reset_hold,
+  input  logic [8:0] reset_pulse,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0] reset_hold,  // bit 4 is reserved
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic       core_rst,
   output logic [1:0] sdram_rst,
   output logic       usb_rst,
-  output logic [1:0] port_rst_async
+  output logic [1:0] port_rst_async,
+  output logic [1:0] port_tx_rst_async,
+  output logic [1:0] port_rx_rst_async
 );
 
   // power-on reset
@@ -33,19 +37,19 @@ module gdg_reset_control (
 
   gdg_reset_sync por_synchronizer (.clk(core_clk), .async_rst_in(por_async), .rst_out(por));
 
-  // pulse stretchers: core, SDRAM A, SDRAM B, port 0, port 1, USB
-  logic [5:0] stretch_start;
-  logic [5:0] stretch_active;
-  logic [5:0] [5:0] stretch_count;
+  // pulse stretchers: core, then RESET_PULSE bits 0 to 8
+  logic [9:0] stretch_start;
+  logic [9:0] stretch_active;
+  logic [9:0] [5:0] stretch_count;
 
-  assign stretch_start = {reset_pulse[4], reset_pulse[3:0], core_reset_request};
+  assign stretch_start = {reset_pulse, core_reset_request};
 
   always_ff @(posedge core_clk or posedge por) begin
     if (por) begin
       stretch_active <= '0;
       stretch_count  <= '0;
     end else begin
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 10; i++) begin
         if (stretch_start[i]) begin
           stretch_active[i] <= 1'b1;
           stretch_count[i]  <= '0;
@@ -68,6 +72,12 @@ module gdg_reset_control (
   assign port_rst_async[0]  = por | stretch_active[3] | reset_hold[2];
   assign port_rst_async[1]  = por | stretch_active[4] | reset_hold[3];
   assign usb_rst_async      = por | stretch_active[5];
+
+  // transmit and receive domains of each port alone
+  assign port_tx_rst_async[0] = stretch_active[6] | reset_hold[5];
+  assign port_rx_rst_async[0] = stretch_active[7] | reset_hold[6];
+  assign port_tx_rst_async[1] = stretch_active[8] | reset_hold[7];
+  assign port_rx_rst_async[1] = stretch_active[9] | reset_hold[8];
 
   // per-domain release
   gdg_reset_sync core_synchronizer (.clk(core_clk), .async_rst_in(core_rst_async), .rst_out(core_rst));

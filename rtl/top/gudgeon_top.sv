@@ -73,8 +73,9 @@ module gudgeon_top (
   gdg_pll_core pll_core (
     .clk_ref(clk25), .core_clk, .tx_clk, .tx_clk_90, .locked(pll_core_locked));
 
-  // The pin clock leads by 135 degrees, the read-capture phase of the SDRAM interface budget.
-  gdg_pll_sdram #(.PIN_CPHASE(2), .PIN_FPHASE(4)) pll_sdram (
+  // The pin clock lags sdram_clk by 146 degrees, which splits the margin between
+  // command setup and read setup in the SDRAM interface budget.
+  gdg_pll_sdram #(.PIN_CPHASE(2), .PIN_FPHASE(5)) pll_sdram (
     .clk_ref(clk25), .sdram_clk, .sdram_clk_pin, .locked(pll_sdram_locked));
 
   // resets
@@ -82,14 +83,16 @@ module gudgeon_top (
   logic [1:0] sdram_rst;
   logic       usb_rst;
   logic [1:0] port_rst_async;
+  logic [1:0] port_tx_rst_async;
+  logic [1:0] port_rx_rst_async;
   logic       core_reset_request;
-  logic [4:0] reset_pulse;
-  logic [3:0] reset_hold;
+  logic [8:0] reset_pulse;
+  logic [8:0] reset_hold;
 
   gdg_reset_control reset_control (
     .core_clk, .sdram_clk, .usb_clk, .button_n, .pll_core_locked, .pll_sdram_locked,
     .core_reset_request, .reset_pulse, .reset_hold,
-    .core_rst, .sdram_rst, .usb_rst, .port_rst_async);
+    .core_rst, .sdram_rst, .usb_rst, .port_rst_async, .port_tx_rst_async, .port_rx_rst_async);
 
   // housekeeping tick
   logic hk_tick;
@@ -312,7 +315,8 @@ module gudgeon_top (
 
   // Ethernet ports
   gdg_eth_port #(.PORT_ID(0)) port0 (
-    .core_clk, .core_rst, .tx_clk, .tx_clk_90, .port_rst_async(port_rst_async[0]), .hk_tick,
+    .core_clk, .core_rst, .tx_clk, .tx_clk_90, .port_rst_async(port_rst_async[0]),
+    .tx_rst_async(port_tx_rst_async[0]), .rx_rst_async(port_rx_rst_async[0]), .hk_tick,
     .msg_valid(msg_valid[0]), .msg_ready(msg_ready[0]), .msg_addr(msg_addr[31:0]),
     .msg_len(msg_len[10:0]), .msg_id(msg_id[5:0]), .msg_data(msg_data[127:0]),
     .msg_strb(msg_strb[15:0]), .msg_last(msg_last[0]),
@@ -338,7 +342,8 @@ module gudgeon_top (
     .mdc(eth0_mdc), .mdio(eth0_mdio), .phy_reset_n(eth0_reset_n));
 
   gdg_eth_port #(.PORT_ID(1)) port1 (
-    .core_clk, .core_rst, .tx_clk, .tx_clk_90, .port_rst_async(port_rst_async[1]), .hk_tick,
+    .core_clk, .core_rst, .tx_clk, .tx_clk_90, .port_rst_async(port_rst_async[1]),
+    .tx_rst_async(port_tx_rst_async[1]), .rx_rst_async(port_rx_rst_async[1]), .hk_tick,
     .msg_valid(msg_valid[1]), .msg_ready(msg_ready[1]), .msg_addr(msg_addr[63:32]),
     .msg_len(msg_len[21:11]), .msg_id(msg_id[11:6]), .msg_data(msg_data[255:128]),
     .msg_strb(msg_strb[31:16]), .msg_last(msg_last[1]),

@@ -105,7 +105,9 @@ module gdg_eth_landing (
     mem_req_last  = {2{burst_left == 5'd1}};
   end
 
-  assign beat_rd_en   = state == READ || send_fire;
+  // The last beat of a burst reads nothing ahead, because READ fetches the next
+  // beat again and the ring may be taking the next frame's beats there.
+  assign beat_rd_en   = state == READ || (send_fire && burst_left != 5'd1);
   assign beat_rd_addr = ring_address;
 
   // burst sequencing

@@ -5,7 +5,8 @@
 // whole in the receive buffer until checked, then the transport decides whether they
 // land, and messages from the subsystem wait in the transmit buffer until the framer
 // sends them as WRITE frames. A port reset or a core reset reaches the receive and
-// transmit domains through their own synchronizers.
+// transmit domains through their own synchronizers, and each of those two domains
+// can also be reset alone, which takes the link down until it ends.
 /* verilator lint_off UNUSEDPARAM */
 module gdg_eth_port #(
   parameter int PORT_ID = 0
@@ -17,7 +18,12 @@ module gdg_eth_port #(
   /* verilator lint_on SYNCASYNCNET */
   input  logic         tx_clk,
   input  logic         tx_clk_90,
+  // The three port resets come from core flops, so they also serve as core data.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         port_rst_async,
+  input  logic         tx_rst_async,
+  input  logic         rx_rst_async,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         hk_tick,
 
   // messages from the subsystem
@@ -111,9 +117,13 @@ module gdg_eth_port #(
   logic port_side_rst;
   logic tx_rst;
   logic tx_flush;
+  logic tx_count_rst;
+  logic tx_domain_reset;
+  logic framer_rst;
   logic rx_status_rst;
   logic rx_mac_rst;
   logic rx_hold;
+  logic rx_domain_reset;
 
   gdg_reset_sync core_port_reset (.clk(core_clk), .async_rst_in(port_rst_async), .rst_out(port_rst_core));
   gdg_sync2 port_reset_sync (.clk(core_clk), .rst(core_rst), .d(port_rst_core), .q(port_reset_level));
@@ -137,12 +147,25 @@ module gdg_eth_port #(
   assign port_side_rst = core_rst | port_rst_core | landing_reset_due;
 
   // The link stays down, and the transport treats the port as reset, until the
-  // landing is back out of reset too.
+  // landing is back out of reset too, and while either MAC domain is reset alone.
   logic port_held;
+  logic link_held;
+  logic link_up_monitor;
 
   assign port_held = port_reset_level | landing_reset_due;
+  assign link_held = port_held | tx_domain_reset | rx_domain_reset;
 
-  gdg_reset_sync tx_reset (.clk(tx_clk), .async_rst_in(port_rst_async), .rst_out(tx_rst));
+  // transmit domain
+  gdg_reset_sync tx_reset (.clk(tx_clk), .async_rst_in(port_rst_async | tx_rst_async), .rst_out(tx_rst));
+  gdg_reset_sync tx_domain_reset_sync (.clk(core_clk), .async_rst_in(tx_rst_async), .rst_out(tx_domain_reset));
+
+  // The framer goes down with the transmit domain, because the crossing loses the
+  // words of its frame.
+  assign framer_rst = port_side_rst | tx_domain_reset;
+
+  // The frame counter's toggle is left out of the port and transmit resets, since
+  // resetting it could fake a frame-sent event.
+  gdg_reset_sync tx_count_reset (.clk(tx_clk), .async_rst_in(core_rst), .rst_out(tx_count_rst));
 
   // The core reset is also sampled as data in tx_clk, so the transmit MAC can
   // end a frame with a bad FCS instead of stopping mid-frame.
@@ -150,15 +173,22 @@ module gdg_eth_port #(
 
   assign rx_hold = ~status_rx_clock_good;
 
-  gdg_reset_sync rx_status_reset (.clk(rx_clk), .async_rst_in(port_rst_async), .rst_out(rx_status_rst));
-  gdg_reset_sync rx_mac_reset (.clk(rx_clk), .async_rst_in(port_rst_async | core_rst | rx_hold),
+  // receive domain
+  gdg_reset_sync rx_status_reset (.clk(rx_clk), .async_rst_in(port_rst_async | rx_rst_async),
+                                  .rst_out(rx_status_rst));
+  gdg_reset_sync rx_mac_reset (.clk(rx_clk), .async_rst_in(port_rst_async | rx_rst_async | core_rst | rx_hold),
                                .rst_out(rx_mac_rst));
+  gdg_reset_sync rx_domain_reset_sync (.clk(core_clk), .async_rst_in(rx_rst_async), .rst_out(rx_domain_reset));
 
   // link
   gdg_eth_link_monitor monitor (
     .rx_clk, .rx_rst(rx_status_rst), .rx_dv, .rx_er, .rx_link_bit(rx_data[0]),
-    .clk(core_clk), .rst(core_rst), .hk_tick, .enable(cfg_enable), .port_reset(port_held),
-    .rx_clock_good(status_rx_clock_good), .link_up);
+    .clk(core_clk), .rst(core_rst), .hk_tick, .enable(cfg_enable), .port_reset(link_held),
+    .rx_clock_good(status_rx_clock_good), .link_up(link_up_monitor));
+
+  // The monitor's registered link_up would still be 1 in the first cycle of a reset,
+  // so the reset requests clear it directly.
+  assign link_up = link_up_monitor & ~(port_rst_async | tx_rst_async | rx_rst_async);
 
   // receive MAC and crossing
   logic        rx_wr_valid;
@@ -199,7 +229,7 @@ module gdg_eth_port #(
   logic         buffer_dropped;
 
   gdg_eth_rx_buffer rx_buffer (
-    .clk(core_clk), .rst(port_side_rst), .flush(rx_hold), .local_mac(cfg_local_mac),
+    .clk(core_clk), .rst(port_side_rst), .flush(rx_hold | rx_domain_reset), .local_mac(cfg_local_mac),
     .in_valid(rx_word_valid), .in_ready(rx_word_ready), .in_data(rx_word),
     .frame_valid, .frame_ready, .frame_opcode, .frame_epoch, .frame_sequence, .frame_address,
     .frame_length, .frame_status, .frame_start, .frame_beats,
@@ -243,8 +273,22 @@ module gdg_eth_port #(
   logic [7:0]   write_epoch;
   logic [15:0]  write_sequence;
 
+  // No new message is taken while any part of the port is in reset, nor in the first
+  // cycle after. The register releases the hold a cycle late, and the reset levels
+  // themselves assert it at once.
+  logic admit_hold;
+  logic admit_hold_late;
+
+  assign admit_hold = port_rst_async | tx_rst_async | rx_rst_async | port_rst_core | port_held |
+                      tx_domain_reset | rx_domain_reset;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) admit_hold_late <= 1'b0;
+    else          admit_hold_late <= admit_hold;
+  end
+
   gdg_eth_tx_buffer tx_buffer (
-    .clk(core_clk), .rst(core_rst), .enable(admit_enable && !core_rst),
+    .clk(core_clk), .rst(core_rst), .enable(admit_enable && !core_rst && !admit_hold && !admit_hold_late),
     .msg_valid, .msg_ready, .msg_addr, .msg_len, .msg_id, .msg_data, .msg_strb, .msg_last,
     .head_valid, .head_address, .head_length, .head_id, .head_start, .head_beats,
     .head_pop(write_done | head_discard),
@@ -258,16 +302,17 @@ module gdg_eth_port #(
   logic [15:0] control_sequence;
   logic [7:0]  control_status;
   logic        framer_idle;
+  logic        write_taken;
   logic        frame_landed;
   logic        frame_rejected;
 
   gdg_eth_transport transport (
-    .clk(core_clk), .rst(core_rst), .hk_tick, .link_up, .port_reset(port_held),
+    .clk(core_clk), .rst(core_rst), .hk_tick, .link_up, .port_reset(link_held),
     .frame_valid, .frame_ready, .frame_opcode, .frame_epoch, .frame_sequence, .frame_status,
     .land_valid, .land_ready, .land_accept,
     .landed_valid, .landed_epoch, .landed_sequence, .landed_error,
     .control_valid, .control_ready, .control_opcode, .control_epoch, .control_sequence, .control_status,
-    .head_valid, .head_id, .head_discard, .framer_idle,
+    .head_valid, .head_id, .head_discard, .framer_idle, .write_taken,
     .write_valid, .write_done, .write_epoch, .write_sequence,
     .admit_enable, .msg_conf_valid, .msg_conf_id, .msg_conf_status,
     .landing_idle, .tx_epoch(status_tx_epoch), .rx_epoch(status_rx_epoch),
@@ -287,15 +332,16 @@ module gdg_eth_port #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   gdg_eth_tx_framer framer (
-    .clk(core_clk), .rst(port_side_rst), .local_mac(cfg_local_mac), .peer_mac(cfg_peer_mac),
+    .clk(core_clk), .rst(framer_rst), .local_mac(cfg_local_mac), .peer_mac(cfg_peer_mac),
     .control_valid, .control_ready, .control_opcode, .control_epoch, .control_sequence, .control_status,
     .write_valid, .write_done, .write_epoch, .write_sequence,
     .head_address, .head_length, .head_start, .head_beats,
     .beat_rd_en(tx_beat_rd_en), .beat_rd_addr(tx_beat_rd_addr), .beat_rd_data(tx_beat_rd_data),
-    .out_valid(tx_in_valid), .out_ready(tx_in_ready), .out_data(tx_in_data), .idle(framer_idle));
+    .out_valid(tx_in_valid), .out_ready(tx_in_ready), .out_data(tx_in_data), .idle(framer_idle),
+    .write_taken);
 
   gdg_async_fifo #(.WIDTH(36), .DEPTH_LOG2(4)) tx_crossing (
-    .wr_clk(core_clk), .wr_rst(port_side_rst), .wr_valid(tx_in_valid), .wr_ready(tx_in_ready),
+    .wr_clk(core_clk), .wr_rst(framer_rst), .wr_valid(tx_in_valid), .wr_ready(tx_in_ready),
     .wr_data(tx_in_data), .wr_count(),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(tx_word_valid), .rd_ready(tx_word_ready),
     .rd_data(tx_word), .rd_count(tx_word_count));
@@ -309,7 +355,7 @@ module gdg_eth_port #(
   logic tx_frame_sent_core;
 
   gdg_pulse_sync tx_frame_event (
-    .src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(tx_frame_sent),
+    .src_clk(tx_clk), .src_rst(tx_count_rst), .src_pulse(tx_frame_sent),
     .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(tx_frame_sent_core));
 
   always_ff @(posedge core_clk or posedge core_rst) begin

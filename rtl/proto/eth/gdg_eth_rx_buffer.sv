@@ -1,11 +1,11 @@
 // Store-and-forward receive buffer
 //
-// Words from the receive crossing are parsed into the frame header, and the payload
-// words, already in their memory lanes, are stacked into 128-bit beats with strobes
-// and written to a 512-beat ring. A frame is committed (its header pushed to the frame
-// queue) only when its end word reports a good FCS and the header passes the checks
-// below; otherwise the write pointer falls back and nothing of it is ever seen. A
-// frame that starts without room for the largest frame is dropped whole.
+// Words from the receive crossing are parsed into the frame header, and each payload
+// word, already in its memory lane, is written straight into that lane of a 512-beat
+// ring kept as four 36-bit memories. A frame is committed (its header pushed to the
+// frame queue) only when its end word reports a good FCS and the header passes the
+// checks below; otherwise the write pointer falls back and nothing of it is ever seen.
+// A frame that starts without room for the largest frame is dropped whole.
 module gdg_eth_rx_buffer (
   input  logic         clk,
   input  logic         rst,
@@ -44,22 +44,21 @@ module gdg_eth_rx_buffer (
 
   state_t      state;
   logic [2:0]  header_word;
-  logic [47:0] destination;
-  logic [15:0] ethertype;
+  logic        destination_match;
+  logic        ethertype_match;
   logic [7:0]  opcode;
   logic [7:0]  epoch;
   logic [15:0] sequence_number;
   logic [31:0] address;
   logic [15:0] length;
   logic [7:0]  status;
-  logic [15:0] bytes_left;
+  logic [10:0] bytes_left;
   logic [1:0]  group;
   logic [6:0]  beats;
   logic [9:0]  write_pointer;
   logic [9:0]  start_pointer;
-  logic [127:0] beat_data;
-  logic [15:0]  beat_strobe;
-  logic         no_room;
+  logic        first_word;
+  logic        no_room;
 
   logic [3:0]  strobe;
   logic [31:0] word;
@@ -79,29 +78,36 @@ module gdg_eth_rx_buffer (
   assign used = write_pointer - release_pointer;
 
   // payload word accounting
-  logic [2:0]   word_bytes;
-  logic         last_word;
-  logic [127:0] merged_data;
-  logic [15:0]  merged_strobe;
-  logic         beat_write;
+  logic [2:0] word_bytes;
+  logic       last_word;
+  logic       payload_take;
+  logic [3:0] lane_write;
 
-  assign word_bytes = 3'(strobe[0]) + 3'(strobe[1]) + 3'(strobe[2]) + 3'(strobe[3]);
-  assign last_word  = bytes_left <= 16'(word_bytes);
+  assign word_bytes   = 3'(strobe[0]) + 3'(strobe[1]) + 3'(strobe[2]) + 3'(strobe[3]);
+  assign last_word    = bytes_left <= 11'(word_bytes);
+  assign payload_take = take && !is_end && state == PAYLOAD && !no_room && beats != MAX_BEATS[6:0];
 
+  // Lanes below the first word and above the last one are written with no strobes
+  // in the same cycle, so a beat never keeps strobes of an older frame.
   always_comb begin
-    merged_data   = beat_data;
-    merged_strobe = beat_strobe;
-    merged_data[32*group +: 32] = word;
-    merged_strobe[4*group +: 4] = strobe;
+    for (int i = 0; i < 4; i++)
+      lane_write[i] = payload_take && (group == 2'(i) || (first_word && 2'(i) < group) ||
+                                       (last_word && 2'(i) > group));
   end
 
-  assign beat_write = take && !is_end && state == PAYLOAD && !no_room && beats != MAX_BEATS[6:0] &&
-                      (group == 2'd3 || last_word);
+  // ring lanes
+  for (genvar i = 0; i < 4; i++) begin : lane
+    logic [35:0] lane_rd_data;
 
-  gdg_sram_1r1w #(.WIDTH(144), .DEPTH(RING_BEATS)) ring (
-    .clk(clk), .clk_en(1'b1),
-    .wr_en(beat_write), .wr_addr(write_pointer[8:0]), .wr_data({merged_strobe, merged_data}),
-    .rd_en(beat_rd_en), .rd_addr(beat_rd_addr), .rd_data(beat_rd_data));
+    gdg_sram_1r1w #(.WIDTH(36), .DEPTH(RING_BEATS), .NO_COLLISION(1'b1)) ring (
+      .clk(clk), .clk_en(1'b1),
+      .wr_en(lane_write[i]), .wr_addr(write_pointer[8:0]),
+      .wr_data({group == 2'(i) ? strobe : 4'b0000, word}),
+      .rd_en(beat_rd_en), .rd_addr(beat_rd_addr), .rd_data(lane_rd_data));
+
+    assign beat_rd_data[32*i +: 32]   = lane_rd_data[31:0];
+    assign beat_rd_data[128+4*i +: 4] = lane_rd_data[35:32];
+  end
 
   // frame checks at the end word
   logic        verdict_good;
@@ -112,13 +118,13 @@ module gdg_eth_rx_buffer (
 
   assign verdict_good = word[31];
   assign byte_count   = word[10:0];
-  assign header_good  = header_word == 3'd7 && destination == local_mac && ethertype == ETHERTYPE &&
+  assign header_good  = header_word == 3'd7 && destination_match && ethertype_match &&
                         opcode >= FR_WRITE && opcode <= FR_STATUS;
   assign length_good  = opcode != FR_WRITE ||
-                        (length != 16'd0 && length <= 16'd1024 && {6'd0, address[9:0]} + length <= 16'd1024 &&
-                         bytes_left == 16'd0);
+                        (length != 16'd0 && length <= 16'd1024 && {2'd0, address[9:0]} + length[11:0] <= 12'd1024 &&
+                         bytes_left == 11'd0);
   assign commit = take && is_end && verdict_good && !no_room && header_good && length_good &&
-                  byte_count >= 11'd64 && {5'd0, byte_count} >= 16'd30 + (opcode == FR_WRITE ? length : 16'd0);
+                  byte_count >= 11'd64 && {1'b0, byte_count} >= 12'd30 + (opcode == FR_WRITE ? length[11:0] : 12'd0);
 
   logic        queue_valid;
   logic        queue_pop;
@@ -155,7 +161,7 @@ module gdg_eth_rx_buffer (
       beats         <= '0;
       group         <= '0;
       bytes_left    <= '0;
-      beat_strobe   <= '0;
+      first_word    <= 1'b0;
       frame_dropped <= 1'b0;
       opcode        <= '0;
     end else begin
@@ -164,12 +170,10 @@ module gdg_eth_rx_buffer (
       if (flush) begin
         state         <= HEADER;
         header_word   <= '0;
-        beat_strobe   <= '0;
         write_pointer <= start_pointer;
       end else if (take && is_end) begin
         state       <= HEADER;
         header_word <= '0;
-        beat_strobe <= '0;
         if (commit) begin
           start_pointer <= write_pointer;
         end else begin
@@ -182,16 +186,16 @@ module gdg_eth_rx_buffer (
             header_word <= header_word + 1'b1;
             unique case (header_word)
               3'd0: begin
-                destination[47:16] <= {word[7:0], word[15:8], word[23:16], word[31:24]};
+                destination_match <= {word[7:0], word[15:8], word[23:16], word[31:24]} == local_mac[47:16];
                 no_room <= used > 10'(RING_BEATS - MAX_BEATS) || !queue_ready;
                 beats   <= '0;
               end
               3'd1: begin
-                destination[15:0] <= {word[7:0], word[15:8]};
+                destination_match <= destination_match && {word[7:0], word[15:8]} == local_mac[15:0];
               end
               3'd2: ;
               3'd3: begin
-                ethertype <= {word[7:0], word[15:8]};
+                ethertype_match <= {word[7:0], word[15:8]} == ETHERTYPE;
                 opcode    <= word[23:16];
                 epoch     <= word[31:24];
               end
@@ -205,9 +209,9 @@ module gdg_eth_rx_buffer (
               end
               3'd6: begin
                 status      <= word[7:0];
-                bytes_left  <= opcode == FR_WRITE ? length : 16'd0;
+                bytes_left  <= opcode == FR_WRITE ? length[10:0] : 11'd0;
                 group       <= address[3:2];
-                beat_strobe <= '0;
+                first_word  <= 1'b1;
                 state       <= state_t'(opcode == FR_WRITE ? PAYLOAD : DISCARD);
               end
               default: state <= DISCARD;
@@ -215,17 +219,12 @@ module gdg_eth_rx_buffer (
           end
 
           PAYLOAD: begin
-            bytes_left <= last_word ? 16'd0 : bytes_left - 16'(word_bytes);
+            bytes_left <= last_word ? 11'd0 : bytes_left - 11'(word_bytes);
             group      <= group + 1'b1;
-            if (group == 2'd3 || last_word) begin
-              beat_strobe <= '0;
-              if (beat_write) begin
-                write_pointer <= write_pointer + 1'b1;
-                beats         <= beats + 1'b1;
-              end
-            end else begin
-              beat_data   <= merged_data;
-              beat_strobe <= merged_strobe;
+            first_word <= 1'b0;
+            if ((group == 2'd3 || last_word) && payload_take) begin
+              write_pointer <= write_pointer + 1'b1;
+              beats         <= beats + 1'b1;
             end
             if (last_word) state <= DISCARD;
           end

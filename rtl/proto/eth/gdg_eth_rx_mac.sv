@@ -33,8 +33,8 @@ module gdg_eth_rx_mac (
   logic        error_seen;
   logic        overflow;
   logic [1:0]  address_low;
-  logic [15:0] length;
-  logic [15:0] payload_left;
+  logic [10:0] length;
+  logic [10:0] payload_left;
   logic        payload_more;
   logic        payload_last;
   logic        header_last;
@@ -49,23 +49,21 @@ module gdg_eth_rx_mac (
   // byte placement
   logic        in_header;
   logic        in_payload;
-  logic [1:0]  place;
   logic [31:0] word_next;
   logic [3:0]  strobe_next;
   logic        emit;
 
   assign in_payload = !in_header && payload_more;
-  assign place      = in_header ? count[1:0] : lane;
 
   always_comb begin
     word_next   = word;
     strobe_next = strobe;
-    word_next[8*place +: 8] = rx_data;
-    strobe_next[place]      = 1'b1;
+    word_next[8*lane +: 8] = rx_data;
+    strobe_next[lane]      = 1'b1;
   end
 
   assign emit = state == FRAME && rx_dv && !overflow && (in_header || in_payload) &&
-                (place == 2'd3 || header_last || (in_payload && payload_last));
+                (lane == 2'd3 || header_last || (in_payload && payload_last));
 
   // crossing register
   //
@@ -123,6 +121,7 @@ module gdg_eth_rx_mac (
             in_header  <= 1'b1;
             header_last <= 1'b0;
             count      <= '0;
+            lane       <= '0;
             crc        <= 32'hFFFFFFFF;
             strobe     <= '0;
             error_seen <= 1'b0;
@@ -138,14 +137,14 @@ module gdg_eth_rx_mac (
             else                          overflow <= 1'b1;
 
             if (in_header || in_payload) begin
-              if (emit || (!in_header && place == 2'd3) || overflow) strobe <= '0;
+              if (emit || (!in_header && lane == 2'd3) || overflow) strobe <= '0;
               else                                                   strobe <= strobe_next;
               word <= word_next;
+              lane <= lane + 1'b1;
               if (!in_header) begin
-                lane         <= lane + 1'b1;
                 payload_left <= payload_left - 1'b1;
-                payload_more <= payload_left != 16'd1;
-                payload_last <= payload_left == 16'd2;
+                payload_more <= payload_left != 11'd1;
+                payload_last <= payload_left == 11'd2;
               end
             end
 
@@ -153,13 +152,15 @@ module gdg_eth_rx_mac (
             if (count == 11'(HEADER_BYTES - 1)) in_header <= 1'b0;
             header_last <= count == 11'(HEADER_BYTES - 2);
             if (count == 11'd21) address_low <= rx_data[1:0];
-            if (count == 11'd22) length[15:8] <= rx_data;
+            // A length over 2047 is cut to 11 bits here, and the receive buffer
+            // drops the frame for its full length.
+            if (count == 11'd22) length[10:8] <= rx_data[2:0];
             if (count == 11'd23) length[7:0]  <= rx_data;
             if (count == 11'd25) begin
               lane         <= address_low;
               payload_left <= length;
-              payload_more <= length != 16'd0;
-              payload_last <= length == 16'd1;
+              payload_more <= length != 11'd0;
+              payload_last <= length == 11'd1;
             end
           end else begin
             state       <= IDLE;

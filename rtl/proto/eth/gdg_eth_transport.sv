@@ -45,6 +45,7 @@ module gdg_eth_transport (
   input  logic [5:0]  head_id,
   output logic        head_discard,
   input  logic        framer_idle,
+  input  logic        write_taken,
   output logic        write_valid,
   input  logic        write_done,
   output logic [7:0]  write_epoch,
@@ -276,10 +277,10 @@ module gdg_eth_transport (
   assign head_discard = discard_now;
 
   // Messages wait outside while the port is syncing, and are taken and failed while
-  // it is down or held in reset, so an engine is never held in the middle of a
-  // message. The message buffer and this logic run on the core reset alone, so they
-  // are not in reset when they take a message during a port reset.
-  assign admit_enable = tx_state != TX_SYNCING;
+  // it is down, so an engine is never held in the middle of a message. They also wait
+  // in the cycle in which the link comes back, so none is taken for a port about to
+  // sync, and the port holds them back while part of it is in reset.
+  assign admit_enable = tx_state == TX_SYNCED || (tx_state == TX_DOWN && !link_usable);
 
   // A sweep waits while a WRITE finishes, so the frame joins the window first.
   assign sweep_step = sweep_active && !write_done;
@@ -346,12 +347,12 @@ module gdg_eth_transport (
       end
     end else begin
       // frame in flight through the framer
-      if (write_valid && framer_idle && !control_valid) begin
+      if (write_taken) begin
         write_started       <= 1'b1;
         write_started_epoch <= tx_epoch;
       end
-      // a port reset also resets the framer, which then never reports the frame
-      if (write_done || port_reset) write_started <= 1'b0;
+      // a port or transmit reset also resets the framer, which then never reports the frame
+      if (write_done || (port_reset && framer_idle)) write_started <= 1'b0;
 
       if (accept_write) begin
         entry_id[next_sequence[3:0]]       <= head_id;

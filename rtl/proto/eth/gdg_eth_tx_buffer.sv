@@ -59,7 +59,7 @@ module gdg_eth_tx_buffer (
   assign msg_ready = in_message || (enable && msg_valid && room);
   assign fire      = msg_valid && msg_ready;
 
-  gdg_sram_1r1w #(.WIDTH(144), .DEPTH(RING_BEATS)) ring (
+  gdg_sram_1r1w #(.WIDTH(144), .DEPTH(RING_BEATS), .NO_COLLISION(1'b1)) ring (
     .clk(clk), .clk_en(1'b1),
     .wr_en(fire), .wr_addr(write_pointer[8:0]), .wr_data({msg_strb, msg_data}),
     .rd_en(beat_rd_en), .rd_addr(beat_rd_addr), .rd_data(beat_rd_data));

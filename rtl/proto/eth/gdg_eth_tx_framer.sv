@@ -34,7 +34,8 @@ module gdg_eth_tx_framer (
   output logic         out_valid,
   input  logic         out_ready,
   output logic [35:0]  out_data,
-  output logic         idle
+  output logic         idle,
+  output logic         write_taken
 );
 
   import gdg_pkg::*;
@@ -62,8 +63,17 @@ module gdg_eth_tx_framer (
   logic        pick_control;
   logic        start;
 
+  // The reset leaves the state at IDLE, so a start also waits for this flag to
+  // keep control frames and messages from being taken while we are in reset.
+  logic running;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
+  end
+
   assign pick_control      = control_valid;
-  assign start             = state == IDLE && (control_valid || write_valid);
+  assign start             = state == IDLE && running && (control_valid || write_valid);
   assign last_payload_byte = {10'd0, head_address[1:0]} + {1'b0, head_length} - 12'd1;
   assign payload_words     = last_payload_byte[12-1:2] + 11'd1;
 
@@ -146,10 +156,12 @@ module gdg_eth_tx_framer (
 
   assign group_advance = state == PAYLOAD && (word_fire || payload_strobe == 4'b0000);
 
-  assign beat_rd_en   = (start && !pick_control) || (group_advance && group == 2'd3);
+  // No read past the last beat, because the message buffer may be writing there.
+  assign beat_rd_en   = write_taken || (group_advance && group == 2'd3 && beats_left != 7'd1);
   assign beat_rd_addr = start ? head_start : ring_address;
 
   assign control_ready = start && pick_control;
+  assign write_taken   = start && !pick_control;
 
   // Registered, because the strobes come straight from the block RAM and the
   // transport and the message buffer both act on this pulse.

@@ -21,8 +21,8 @@ module gdg_regs (
   input  logic         pll_core_locked,
   input  logic         pll_sdram_locked,
   input  logic [1:0]   sdram_ready,
-  output logic [3:0]   reset_hold,
-  output logic [4:0]   reset_pulse,
+  output logic [8:0]   reset_hold,
+  output logic [8:0]   reset_pulse,
 
   // subsystem
   input  logic [3:0]   req_free,
@@ -91,6 +91,11 @@ module gdg_regs (
   logic        port_select;
   logic [7:0]  port_offset;
 
+  // PLL lock bits
+  logic [1:0] pll_locked;
+
+  gdg_sync2 #(.WIDTH(2)) lock_sync (.clk(clk), .rst(rst), .d({pll_sdram_locked, pll_core_locked}), .q(pll_locked));
+
   assign access      = reg_valid & reg_ready;
   // A pending acknowledgement holds the bus, so a second one cannot overwrite it.
   assign reg_ready   = state == IDLE && !cpl_ack_valid;
@@ -129,8 +134,8 @@ module gdg_regs (
         8'h00: plain_rdata = ID_VALUE;
         8'h04: plain_rdata = VERSION_VALUE;
         8'h08: plain_rdata = scratch;
-        8'h0C: plain_rdata = {26'd0, port_link_up, sdram_ready, pll_sdram_locked, pll_core_locked};
-        8'h10: plain_rdata = {28'd0, reset_hold};
+        8'h0C: plain_rdata = {26'd0, port_link_up, sdram_ready, pll_locked};
+        8'h10: plain_rdata = {23'd0, reset_hold};
         8'h20: plain_rdata = {28'd0, req_free};
         8'h24: plain_rdata = {16'd0, desc_rejected_count + post_rejected_count};
         8'h30: plain_rdata = {27'd0, cpl_count};
@@ -173,8 +178,8 @@ module gdg_regs (
     if (rst) begin
       state                 <= IDLE;
       scratch               <= 32'd0;
-      reset_hold            <= 4'd0;
-      reset_pulse           <= 5'd0;
+      reset_hold            <= 9'd0;
+      reset_pulse           <= 9'd0;
       cpl_word_index        <= 6'd0;
       cpl_ack_valid         <= 1'b0;
       cpl_ack_sequence      <= 16'd0;
@@ -200,7 +205,7 @@ module gdg_regs (
       reg_rvalid            <= 1'b0;
       reg_rdata             <= 32'd0;
     end else begin
-      reset_pulse           <= 5'd0;
+      reset_pulse           <= 9'd0;
       ecc_inject_arm        <= 1'b0;
       trace_control_write   <= 1'b0;
       trace_read_addr_write <= 1'b0;
@@ -212,8 +217,9 @@ module gdg_regs (
         IDLE: if (access && reg_write) begin
           case (reg_addr)
             16'h0008: scratch <= reg_wdata;
-            16'h0010: reset_hold <= reg_wdata[3:0];
-            16'h0014: reset_pulse <= reg_wdata[4:0];
+            // RESET_HOLD has no USB bit, so bit 4 stays 0
+            16'h0010: reset_hold <= reg_wdata[8:0] & 9'h1EF;
+            16'h0014: reset_pulse <= reg_wdata[8:0];
             16'h0034: begin
               cpl_ack_valid    <= 1'b1;
               cpl_ack_sequence <= reg_wdata[15:0];

@@ -22,7 +22,7 @@ CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 JOBS ?= 2
 TB_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique
 
-.PHONY: all test port datapath lint ooc ooc-macs clean
+.PHONY: all test port datapath lint ooc ooc-macs area clean
 
 all: test
 
@@ -53,6 +53,7 @@ lint:
 ooc: ooc-macs $(BUILD)/ooc_port/report.json
 
 ooc-macs:
+	@mkdir -p $(BUILD)
 	bash $(ROOT)/flow/ooc.sh gdg_eth_rx_mac 167 $(BUILD)/ooc_rx_mac $(ROOT)/rtl/common/gdg_pkg.sv \
 	  $(ETH)/gdg_eth_crc32.sv $(ETH)/gdg_eth_rx_mac.sv | tee $(BUILD)/ooc_rx_mac.txt
 	grep -q "PASS at 167" $(BUILD)/ooc_rx_mac.txt && ! grep -q "FAIL" $(BUILD)/ooc_rx_mac.txt
@@ -71,6 +72,13 @@ $(BUILD)/ooc_port/report.json: $(OOC_RTL) ooc_clocks.py
 	  { tail -n 5 $(BUILD)/ooc_port/nextpnr.log; rm -f $(BUILD)/ooc_port/report.json; exit 1; }
 	grep -E "Max frequency for clock" $(BUILD)/ooc_port/nextpnr.log | tail -n 4
 	grep -E "LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|TRELLIS_FF" $(BUILD)/ooc_port/utilization.txt
+
+# one port synthesized with its hierarchy kept, for the cells of each submodule
+area:
+	mkdir -p $(BUILD)/area
+	yosys -q -l $(BUILD)/area/yosys.log -p "read_slang $(CELLS) $(OOC_RTL) --top gdg_eth_port --keep-hierarchy -DSYNTHESIS; \
+	  synth_ecp5 -nowidelut -abc9 -noflatten -top gdg_eth_port; tee -o $(BUILD)/area/hierarchy.txt stat"
+	grep -E "^=== |LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD" $(BUILD)/area/hierarchy.txt
 
 clean:
 	rm -rf $(BUILD)/port $(BUILD)/datapath

@@ -42,6 +42,8 @@ module tb_eth;
   // resets and housekeeping tick
   logic core_rst = 1'b1;
   logic port_rst_async [2];
+  logic tx_rst_async [2];
+  logic rx_rst_async [2];
   logic hk_tick = 1'b0;
   int   hk_count = 0;
 
@@ -104,7 +106,7 @@ module tb_eth;
 
   gdg_eth_port #(.PORT_ID(0)) port0 (
     .core_clk, .core_rst, .tx_clk(tx_clk[0]), .tx_clk_90(tx_clk_90[0]),
-    .port_rst_async(port_rst_async[0]), .hk_tick,
+    .port_rst_async(port_rst_async[0]), .tx_rst_async(tx_rst_async[0]), .rx_rst_async(rx_rst_async[0]), .hk_tick,
     .msg_valid(msg_valid[0]), .msg_ready(msg_ready[0]), .msg_addr(msg_addr[0]), .msg_len(msg_len[0]),
     .msg_id(msg_id[0]), .msg_data(msg_data[0]), .msg_strb(msg_strb[0]), .msg_last(msg_last[0]),
     .msg_conf_valid(msg_conf_valid[0]), .msg_conf_id(msg_conf_id[0]), .msg_conf_status(msg_conf_status[0]),
@@ -125,7 +127,7 @@ module tb_eth;
 
   gdg_eth_port #(.PORT_ID(1)) port1 (
     .core_clk, .core_rst, .tx_clk(tx_clk[1]), .tx_clk_90(tx_clk_90[1]),
-    .port_rst_async(port_rst_async[1]), .hk_tick,
+    .port_rst_async(port_rst_async[1]), .tx_rst_async(tx_rst_async[1]), .rx_rst_async(rx_rst_async[1]), .hk_tick,
     .msg_valid(msg_valid[1]), .msg_ready(msg_ready[1]), .msg_addr(msg_addr[1]), .msg_len(msg_len[1]),
     .msg_id(msg_id[1]), .msg_data(msg_data[1]), .msg_strb(msg_strb[1]), .msg_last(msg_last[1]),
     .msg_conf_valid(msg_conf_valid[1]), .msg_conf_id(msg_conf_id[1]), .msg_conf_status(msg_conf_status[1]),
@@ -419,18 +421,76 @@ module tb_eth;
 
   // nothing is taken while the logic behind a port is in reset
   int taken_in_reset = 0;
+  bit reset_checks = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    // A message may be taken during a port reset, because the message buffer and the
-    // transport run on the core reset alone. It must then fail with link down, which
-    // the confirmation checks see.
+    // A message already under way goes on through any reset but the core reset.
     if (core_rst && msg_valid[0] && msg_ready[0]) begin
       taken_in_reset++;
       $display("FAIL at %t: message taken during the core reset", $realtime);
     end
+    if (reset_checks && port0.admit_hold && msg_valid[0] && msg_ready[0] && !port0.tx_buffer.in_message) begin
+      taken_in_reset++;
+      $display("FAIL at %t: new message taken during a reset of port 0", $realtime);
+    end
     if (!core_rst && port0.landing_rst && mem_req_valid[0] != 2'b00) begin
       taken_in_reset++;
       $display("FAIL at %t: landing request during the port reset", $realtime);
+    end
+    if (reset_checks && (port_rst_async[0] || tx_rst_async[0] || rx_rst_async[0]) && link_up[0]) begin
+      taken_in_reset++;
+      $display("FAIL at %t: link_up high during a reset of port 0", $realtime);
+    end
+    if (reset_checks && port0.framer_rst && (port0.control_ready || port0.write_taken)) begin
+      taken_in_reset++;
+      $display("FAIL at %t: framer took a frame in reset", $realtime);
+    end
+    if (reset_checks && port0.framer_rst && port0.tx_in_valid && port0.tx_in_ready) begin
+      taken_in_reset++;
+      $display("FAIL at %t: transmit crossing took a word in reset", $realtime);
+    end
+    if (reset_checks && port0.rx_domain_reset && port0.rx_word_valid && port0.rx_word_ready) begin
+      taken_in_reset++;
+      $display("FAIL at %t: receive crossing gave a word in the receive reset", $realtime);
+    end
+  end
+
+  always_ff @(posedge tx_clk[0]) begin
+    if (reset_checks && port0.tx_rst && port0.tx_word_valid && port0.tx_word_ready) begin
+      taken_in_reset++;
+      $display("FAIL at %t: transmit MAC took a word in reset", $realtime);
+    end
+    if (reset_checks && port0.tx_rst && port0.tx_en) begin
+      taken_in_reset++;
+      $display("FAIL at %t: TX_CTL high in the transmit reset", $realtime);
+    end
+  end
+
+  always_ff @(posedge port0.rx_clk) begin
+    if (reset_checks && port0.rx_mac_rst && port0.rx_wr_valid && port0.rx_wr_ready) begin
+      taken_in_reset++;
+      $display("FAIL at %t: receive crossing took a word in reset", $realtime);
+    end
+  end
+
+  // the first core cycle after a transmit or receive reset of port 0
+  logic tx_domain_reset_seen = 1'b0;
+  logic rx_domain_reset_seen = 1'b0;
+  int   first_cycle_checks = 0;
+
+  always_ff @(posedge core_clk) begin
+    tx_domain_reset_seen <= port0.tx_domain_reset;
+    rx_domain_reset_seen <= port0.rx_domain_reset;
+    if (reset_checks && ((tx_domain_reset_seen && !port0.tx_domain_reset) ||
+                         (rx_domain_reset_seen && !port0.rx_domain_reset))) begin
+      first_cycle_checks++;
+      check(!link_up[0], "first cycle after a domain reset: link_up 0");
+      if (tx_domain_reset_seen)
+        check(!port0.control_ready && !port0.write_taken && !port0.tx_in_ready,
+              "first cycle after the transmit reset: framer and crossing take nothing");
+      else
+        check(!port0.rx_word_valid, "first cycle after the receive reset: no receive word");
+      check(!msg_ready[0] || port0.tx_buffer.in_message, "first cycle after a domain reset: no new message");
     end
   end
 
@@ -449,6 +509,10 @@ module tb_eth;
       waited++;
     end
     check(open_count(0) == 0 && open_count(1) == 0, "every message confirmed");
+    if (open_count(0) != 0 || open_count(1) != 0)
+      $display("open %0d %0d tx_state %0d %0d head %b %b window %0d %0d link %b %b", open_count(0), open_count(1),
+               port0.transport.tx_state, port1.transport.tx_state, port0.head_valid, port1.head_valid,
+               port0.transport.window_used, port1.transport.window_used, link_up[0], link_up[1]);
   endtask
 
   task automatic wait_link(input int limit_us);
@@ -626,6 +690,49 @@ module tb_eth;
           "port reset: 30 delivered after it");
   endtask
 
+  // A reset of port 0's transmit or receive domain alone, in the middle of a frame in
+  // that direction. The link goes down for the reset, and traffic after it lands.
+  task automatic phase_domain_reset(input bit receive, input int length_ns);
+    int cut;
+    int link_down_before;
+    $display("%t phase: %s reset of %0d ns", $realtime, receive ? "receive" : "transmit", length_ns);
+    faults_allowed[0] = 1'b1;
+    faults_allowed[1] = 1'b1;
+    link_down_before = confirmed[0][CONF_LINK_DOWN];
+    queue_random(0, 20, 0, 0);
+    queue_random(1, 20, 0, 0);
+    #10us;
+    if (receive) @(posedge tx_ctl[1]);
+    else         @(posedge tx_ctl[0]);
+    #500ns;
+    cut = bad_fcs_frames;
+    if (receive) rx_rst_async[0] = 1'b1;
+    else         tx_rst_async[0] = 1'b1;
+    #200ns;
+    check(!link_up[0], "domain reset: link_up 0 during it");
+    #(length_ns * 1ns - 200ns);
+    if (!receive) check(!port0.tx_en, "transmit reset: TX_CTL low");
+    if (receive) check(port0.status_rx_clock_good == (length_ns < 2000),
+                       "receive reset: the receive clock counts as lost only in a hold over 3 us");
+    rx_rst_async[0] = 1'b0;
+    tx_rst_async[0] = 1'b0;
+    wait_sent();
+    wait_link(1500);
+    wait_drained(600);
+    check(confirmed[0][CONF_LINK_DOWN] > link_down_before, "domain reset: open messages fail with link down");
+    #30us;
+    faults_allowed[0] = 1'b0;
+    faults_allowed[1] = 1'b0;
+    delivered[0] = confirmed[0][CONF_DELIVERED];
+    delivered[1] = confirmed[1][CONF_DELIVERED];
+    queue_random(0, 15, 0, 0);
+    queue_random(1, 15, 0, 0);
+    wait_sent();
+    wait_drained(400);
+    check(confirmed[0][CONF_DELIVERED] == delivered[0] + 15 && confirmed[1][CONF_DELIVERED] == delivered[1] + 15,
+          "domain reset: 30 delivered after it");
+  endtask
+
   task automatic phase_clock_lost();
     $display("%t phase: receive clock lost", $realtime);
     faults_allowed[0] = 1'b1;
@@ -692,6 +799,8 @@ module tb_eth;
     $timeformat(-9, 1, " ns", 0);
     for (int p = 0; p < 2; p++) begin
       port_rst_async[p] = 1'b1;
+      tx_rst_async[p]   = 1'b0;
+      rx_rst_async[p]   = 1'b0;
       stop_clock[p]     = 1'b0;
       flip_bit[p]       = 1'b0;
       msg_valid[p]      = 1'b0;
@@ -704,6 +813,7 @@ module tb_eth;
     core_rst = 1'b0;
     port_rst_async[0] = 1'b0;
     port_rst_async[1] = 1'b0;
+    reset_checks = 1'b1;
 
     wait_link(1500);
     #30us;
@@ -716,6 +826,11 @@ module tb_eth;
     phase_memory_error();
     phase_lost_status();
     phase_port_reset();
+    phase_domain_reset(1'b0, 1280);
+    phase_domain_reset(1'b1, 1280);
+    phase_domain_reset(1'b0, 6000);
+    phase_domain_reset(1'b1, 6000);
+    check(first_cycle_checks == 4, $sformatf("four domain resets ended (%0d)", first_cycle_checks));
     phase_clock_lost();
     phase_core_reset();
 
@@ -736,7 +851,7 @@ module tb_eth;
 
   // watchdog
   initial begin
-    #20ms;
+    #30ms;
     $display("FAIL: watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "watchdog");

@@ -191,10 +191,12 @@ module tb_eth_datapath;
   logic        ring_strobes [512][16];
 
   always_ff @(posedge core_clk) begin
-    if (rx_buffer.beat_write) begin
-      for (int i = 0; i < 16; i++) begin
-        ring_bytes[rx_buffer.write_pointer[8:0]][i]   <= rx_buffer.merged_data[8*i +: 8];
-        ring_strobes[rx_buffer.write_pointer[8:0]][i] <= rx_buffer.merged_strobe[i];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rx_buffer.lane_write[lane]) begin
+        for (int i = 0; i < 4; i++) begin
+          ring_bytes[rx_buffer.write_pointer[8:0]][4*lane+i]   <= rx_buffer.word[8*i +: 8];
+          ring_strobes[rx_buffer.write_pointer[8:0]][4*lane+i] <= rx_buffer.group == 2'(lane) && rx_buffer.strobe[i];
+        end
       end
     end
   end

@@ -61,8 +61,8 @@ module tb_regs;
   logic        window_rsp_err = 1'b0;
 
   // outputs
-  logic [3:0]  reset_hold;
-  logic [4:0]  reset_pulse;
+  logic [8:0]  reset_hold;
+  logic [8:0]  reset_pulse;
   logic [5:0]  cpl_word_index;
   logic        cpl_ack_valid;
   logic [15:0] cpl_ack_sequence;
@@ -232,7 +232,7 @@ module tb_regs;
 
   // count one-cycle pulses of a strobe over a window
   int reset_pulse_cycles = 0;
-  logic [4:0] reset_pulse_seen = 5'd0;
+  logic [8:0] reset_pulse_seen = 9'd0;
   int arm_cycles = 0;
   logic [5:0] inject_at_arm = 6'd0;
   int control_pulses = 0;
@@ -242,7 +242,7 @@ module tb_regs;
 
   always @(posedge clk) begin
     if (!rst) begin
-      if (reset_pulse != 5'd0) begin
+      if (reset_pulse != 9'd0) begin
         reset_pulse_cycles++;
         reset_pulse_seen = reset_pulse;
       end
@@ -379,8 +379,8 @@ module tb_regs;
     end
     value = $urandom;
     bus_write(16'h0010, value);
-    expect_read("RESET_HOLD", 16'h0010, {28'd0, value[3:0]});
-    check("reset_hold output", 32'(reset_hold), 32'(value[3:0]));
+    expect_read("RESET_HOLD", 16'h0010, {23'd0, value[8:5], 1'b0, value[3:0]});
+    check("reset_hold output", 32'(reset_hold), {23'd0, value[8:5], 1'b0, value[3:0]});
     bus_write(16'h0010, 32'h0000_0005);
     check("reset_hold output held", 32'(reset_hold), 32'h5);
     bus_write(16'h0010, 32'd0);
@@ -418,7 +418,7 @@ module tb_regs;
     bus_write(16'h0014, 32'hFFFF_FFFF);
     repeat (5) @(posedge clk);
     check("RESET_PULSE one cycle", 32'(reset_pulse_cycles), 32'd1);
-    check("RESET_PULSE bits", 32'(reset_pulse_seen), 32'h1F);
+    check("RESET_PULSE bits", 32'(reset_pulse_seen), 32'h1FF);
     reset_pulse_cycles = 0;
     bus_write(16'h0014, 32'h0000_0004);
     repeat (5) @(posedge clk);

@@ -41,6 +41,25 @@ In both, the crossing's pointer decode and count fed our own handshake decode in
 | Header and payload flags, CRC one byte behind | 67.9 MHz | 147.2 MHz | 159.1 MHz | 4,352 |
 | Registered `write_done`, head load enable, last header flag | 77.5 MHz | 181.5 MHz | 180.4 MHz | 4,346 |
 
+## Smaller port and separate domain resets
+
+After the area work of `runs/eth-area.md` and the separate transmit and receive domain resets, the port was closed again with the same target. Every clock still passes, and the port takes 2,367 LUT4, 370 CCU2C, 71 TRELLIS_DPR16X4, 1,502 flip-flops and 8 DP16KD, which nextpnr counts as 3,821 TRELLIS_COMB cells. The receive MAC alone reaches 257.1 MHz and the transmit MAC alone 223.5 MHz.
+
+```
+Info: Max frequency for clock    'tx_clk': 176.87 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'rgmii_rxc': 197.08 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock  'core_clk': 76.34 MHz (PASS at 67.00 MHz)
+```
+
+| Step | `core_clk` | `tx_clk` | receive clock | TRELLIS_COMB |
+|---|---|---|---|---|
+| Rings without collision logic, receive lanes, narrower counts | 78.4 MHz | 169.3 MHz | 195.5 MHz | 3,804 |
+| Shared ACK and NACK STATUS count | 73.3 MHz | 176.8 MHz | 186.9 MHz | 3,777 |
+| Count reverted, 11-bit receive MAC length, domain resets | 78.6 MHz | 175.3 MHz | 169.8 MHz | 3,826 |
+| Receive byte lane from one register | 76.3 MHz | 176.9 MHz | 197.1 MHz | 3,821 |
+
+The shared count put a subtraction behind the adder tree into `sweep_remote_fail`, which became the worst `core_clk` path, so it was reverted. The receive clock's worst path then ran through the receive MAC's choice between the header count and the payload lane, and one lane register for both removed that level. The final netlist placed with seeds 2 and 3 gives 81.8, 178.4 and 177.6 MHz and 79.2, 174.1 and 172.4 MHz (core, transmit, receive), so the fast clocks still move by up to 25 MHz with placement alone.
+
 ## Open
 
 Between runs the placement alone moved the two fast clocks by 10 to 20 MHz, so their margin over 167 MHz is thin. In a trial with an earlier version of the port, registering the decoded Gray pointers in a copy of `gdg_async_fifo` raised the receive clock from 164 to 195 MHz. The port is well above its estimate of 2,600 LUTs and 6 block RAMs. The full top level, with the real DDR and DELAYG cells placed, was not run here.
