@@ -135,7 +135,7 @@ module gdg_drain (
 
 `ifdef GDG_ASSERT
   always @(posedge clk) begin
-    if (enable && !rst) begin
+    if (enable) begin
       assert (fifo_count <= 4'd8 && reserved >= fifo_count)
         else $error("gdg_drain: FIFO slots miscounted (%0d reserved, %0d held)", reserved, fifo_count);
     end

@@ -196,9 +196,9 @@ module gdg_gather (
   logic [3:0]  request_first_byte, request_last_byte;
 
   assign block_left            = 9'd256 - {1'b0, address[7:0]};
-  assign element_short         = element_left < {16'd0, block_left};
-  assign segment_short         = segment_left < {4'd0, block_left};
-  assign segment_under_element = {12'd0, segment_left} < element_left;
+  assign element_short         = element_left[24:9] == '0 && element_left[8:0] < block_left;
+  assign segment_short         = segment_left[12:9] == '0 && segment_left[8:0] < block_left;
+  assign segment_under_element = element_left[24:13] != '0 || segment_left < element_left[12:0];
 
   always_ff @(posedge clk) begin
     if (enable && state == PLAN) begin
@@ -380,7 +380,8 @@ module gdg_gather (
   // reorder buffer, one 256-byte slot per tag
   logic [127:0] buffer_data;
 
-  gdg_sram_1r1w #(.WIDTH(128), .DEPTH(128)) reorder (
+  // A beat is read only after the cycle that wrote it, so the two ports never meet.
+  gdg_sram_1r1w #(.WIDTH(128), .DEPTH(128), .NO_COLLISION(1'b1)) reorder (
     .clk     (clk),
     .clk_en  (enable),
     .wr_en   (rd_valid),

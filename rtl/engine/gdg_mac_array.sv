@@ -4,7 +4,8 @@
 // product bit is the parity of the lane byte ANDed with one matrix row. While a
 // source streams, the matrices of the next one are loaded into a register set per
 // group of lanes. Each group copies them into its working set as the first lane of
-// the new source moves up, and products appear two cycles after the lane is taken.
+// the new source moves up, and the products of a lane are registered in stage 4,
+// where the accumulate loop adds them to the corrected word.
 module gdg_mac_array #(
   parameter int GROUPS = 4
 ) (
@@ -49,7 +50,7 @@ module gdg_mac_array #(
   logic [63:0]             expanded;
   logic [GROUPS*256-1:0]   next_matrix;
   logic [GROUPS*256-1:0]   current_matrix;
-  logic                    swap;
+  logic                    swap, swap_delayed;
 
   assign expanded = expand(coefficient);
 
@@ -62,24 +63,33 @@ module gdg_mac_array #(
       end
 
       always_ff @(posedge clk) begin
-        if (enable && swap) current_matrix[256*g + 64*r +: 64] <= next_matrix[256*g + 64*r +: 64];
+        if (enable && swap_delayed) current_matrix[256*g + 64*r +: 64] <= next_matrix[256*g + 64*r +: 64];
       end
     end
   end
 
   // lane registers and source change
+  // The working set is copied at the end of stage 2, one cycle before the next
+  // prefetch can first write, and the lane data waits a cycle to stay in step.
   logic [127:0] taken_data;
+  logic [127:0] waiting_data;
   logic [127:0] multiply_data;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)         swap <= 1'b0;
-    else if (enable) swap <= lane_take & lane_source_start;
+    if (rst) begin
+      swap         <= 1'b0;
+      swap_delayed <= 1'b0;
+    end else if (enable) begin
+      swap         <= lane_take & lane_source_start;
+      swap_delayed <= swap;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (enable) begin
       if (lane_take) taken_data <= lane_data;
-      multiply_data <= taken_data;
+      waiting_data  <= taken_data;
+      multiply_data <= waiting_data;
     end
   end
 
@@ -96,5 +106,14 @@ module gdg_mac_array #(
       end
     end
   end
+
+`ifdef GDG_ASSERT
+  always @(posedge clk) begin
+    if (enable && swap) begin
+      assert (!coefficient_valid)
+        else $error("gdg_mac_array: next matrices written before the working set copied them");
+    end
+  end
+`endif
 
 endmodule

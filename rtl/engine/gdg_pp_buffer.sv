@@ -4,8 +4,8 @@
 // the segment parity, bits 7:0 the lane) of {cw1, cw0} words. Lanes of the first
 // source are encoded and written without a read. Later lanes are read, registered,
 // decoded, corrected, XORed with their products and re-encoded, and the write lands
-// six cycles after the lane was taken, long before the address comes back 256 lanes
-// later. Drain reads take the cycles in which the loop does not read.
+// six cycles after the lane was taken. Drain reads take the cycles in which the loop
+// does not read and go through the decoders of the output they read.
 module gdg_pp_buffer (
   input  logic         clk,
   input  logic         rst,
@@ -42,7 +42,7 @@ module gdg_pp_buffer (
 
   // stage valids and lane control
   logic       valid1, valid2, valid3, valid4, valid5, valid6;
-  logic       first1, first2;
+  logic       first1;
   logic       last1, last2, last3, last4, last5, last6;
   logic [8:0] address1, address2, address3, address4, address5, address6;
 
@@ -76,7 +76,6 @@ module gdg_pp_buffer (
       address4 <= address3;
       address5 <= address4;
       address6 <= address5;
-      first2   <= first1;
       last2    <= last1;
       last3    <= last2;
       last4    <= last3;
@@ -86,9 +85,8 @@ module gdg_pp_buffer (
   end
 
   // read port arbitration
-  logic       accumulate_read;
-  logic       drain_valid1, drain_valid2, drain_valid3;
-  logic [1:0] drain_output1;
+  logic        accumulate_read;
+  logic        drain_valid1, drain_valid2, drain_valid3;
   logic [11:0] drain_tag1, drain_tag2, drain_tag3;
 
   assign accumulate_read = valid1 & ~first1;
@@ -108,46 +106,63 @@ module gdg_pp_buffer (
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      drain_output1 <= drain_output;
-      drain_tag1    <= drain_tag;
-      drain_tag2    <= drain_tag1;
-      drain_tag3    <= drain_tag2;
+      drain_tag1 <= drain_tag;
+      drain_tag2 <= drain_tag1;
+      drain_tag3 <= drain_tag2;
     end
   end
 
   // per-output SRAM and loop
   logic [3:0][143:0] read_data;
   logic [3:0][143:0] raw;
-  logic [3:0][127:0] product_held;
+  logic [3:0][127:0] decoded;
   logic [3:0][127:0] sum;
   logic [3:0][143:0] codeword;
   logic [3:0]        write_enable;
+  logic [3:0]        read_enable, read_taken, raw_taken;
+  logic [3:0]        accumulate2, accumulate3, accumulate4;
   logic [3:0][1:0]   corrected;
   logic [3:0][1:0]   uncorrectable;
 
   for (genvar r = 0; r < 4; r++) begin : outputs
 
-    gdg_sram_1r1w #(.WIDTH(144), .DEPTH(512)) ram (
+    assign read_enable[r] = (accumulate_read & output_active[r]) |
+                            (drain_grant && drain_output == 2'(r));
+
+    gdg_sram_1r1w #(.WIDTH(144), .DEPTH(512), .NO_COLLISION(1'b1)) ram (
       .clk     (clk),
       .clk_en  (enable),
       .wr_en   (write_enable[r]),
       .wr_addr (address6),
       .wr_data (codeword[r]),
-      .rd_en   ((accumulate_read & output_active[r]) | (drain_grant && drain_output == 2'(r))),
+      .rd_en   (read_enable[r]),
       .rd_addr (accumulate_read ? address1 : drain_address),
       .rd_data (read_data[r])
     );
 
-    // The first source has nothing to read, and its zero word decodes clean.
-    always_ff @(posedge clk) begin
-      if (enable) begin
-        raw[r]          <= first2 ? '0 : read_data[r];
-        product_held[r] <= products[128*r +: 128];
+    // An output that was not read registers a zero word, which decodes clean. Stage 4
+    // adds the decoded word only when the read was the loop's own.
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        read_taken[r]  <= 1'b0;
+        raw_taken[r]   <= 1'b0;
+        accumulate2[r] <= 1'b0;
+        accumulate3[r] <= 1'b0;
+        accumulate4[r] <= 1'b0;
+      end else if (enable) begin
+        read_taken[r]  <= read_enable[r];
+        raw_taken[r]   <= read_taken[r];
+        accumulate2[r] <= accumulate_read & output_active[r];
+        accumulate3[r] <= accumulate2[r];
+        accumulate4[r] <= accumulate3[r];
       end
     end
 
-    logic [127:0] decoded;
-    logic [15:0]  check;
+    always_ff @(posedge clk) begin
+      if (enable) raw[r] <= read_taken[r] ? read_data[r] : '0;
+    end
+
+    logic [15:0] check;
 
     for (genvar h = 0; h < 2; h++) begin : halves
       gdg_secded codec (
@@ -156,16 +171,17 @@ module gdg_pp_buffer (
         .enable               (enable),
         .encode_data          (sum[r][64*h +: 64]),
         .encode_check         (check[8*h +: 8]),
-        .decode_valid         (valid3 & output_active[r]),
+        .decode_valid         (raw_taken[r]),
         .decode_codeword      (raw[r][72*h +: 72]),
-        .decode_data          (decoded[64*h +: 64]),
+        .decode_data          (decoded[r][64*h +: 64]),
         .decode_corrected     (corrected[r][h]),
         .decode_uncorrectable (uncorrectable[r][h])
       );
     end
 
+    // A first-source lane adds to zero, and the decoder may hold a drain word then.
     always_ff @(posedge clk) begin
-      if (enable) sum[r] <= decoded ^ product_held[r];
+      if (enable) sum[r] <= (accumulate4[r] ? decoded[r] : '0) ^ products[128*r +: 128];
     end
 
     // Injection flips data bit 0, or bits 0 and 1, of cw0 after encoding.
@@ -188,36 +204,10 @@ module gdg_pp_buffer (
 
   end
 
-  // drain read data
-  logic [143:0] drain_raw;
-  logic [127:0] drain_decoded;
-  logic [1:0]   drain_corrected;
-  logic [1:0]   drain_uncorrectable;
-
-  always_ff @(posedge clk) begin
-    if (enable) drain_raw <= read_data[drain_output1];
-  end
-
-  for (genvar h = 0; h < 2; h++) begin : drain_halves
-    gdg_secded codec (
-      .clk                  (clk),
-      .rst                  (rst),
-      .enable               (enable),
-      .encode_data          (64'h0),
-      // drain decoders never encode
-      /* verilator lint_off PINCONNECTEMPTY */
-      .encode_check         (),
-      /* verilator lint_on PINCONNECTEMPTY */
-      .decode_valid         (drain_valid2),
-      .decode_codeword      (drain_raw[72*h +: 72]),
-      .decode_data          (drain_decoded[64*h +: 64]),
-      .decode_corrected     (drain_corrected[h]),
-      .decode_uncorrectable (drain_uncorrectable[h])
-    );
-  end
-
+  // Drain return. A granted drain read is the only read in its slot, so the other
+  // three decoders hold zero and an XOR picks the word without a wide multiplexer.
   assign drain_return_valid = drain_valid3;
-  assign drain_return_data  = drain_decoded;
+  assign drain_return_data  = decoded[0] ^ decoded[1] ^ decoded[2] ^ decoded[3];
   assign drain_return_tag   = drain_tag3;
 
   // events
@@ -228,8 +218,8 @@ module gdg_pp_buffer (
       segment_written        <= 1'b0;
       segment_written_buffer <= 1'b0;
     end else if (enable) begin
-      ecc_corrected          <= (|corrected) | (|drain_corrected);
-      ecc_uncorrectable      <= (|uncorrectable) | (|drain_uncorrectable);
+      ecc_corrected          <= |corrected;
+      ecc_uncorrectable      <= |uncorrectable;
       segment_written        <= valid6 & last6 & (address6[7:0] == 8'hFF);
       segment_written_buffer <= address6[8];
     end
@@ -255,6 +245,10 @@ module gdg_pp_buffer (
               !(valid5 && address5 == read_address) &&
               !(valid6 && address6 == read_address))
         else $error("gdg_pp_buffer: read of address %h with a write in flight", read_address);
+    end
+    if (enable && drain_valid2) begin
+      assert ($onehot(raw_taken))
+        else $error("gdg_pp_buffer: drain word shares its slot with another read (%b)", raw_taken);
     end
   end
 `endif

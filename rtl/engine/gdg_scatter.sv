@@ -150,7 +150,7 @@ module gdg_scatter (
   logic [3:0]  cut_element;
 
   assign lane_avail   = 5'd16 - lane_used;
-  assign element_ends = element_left <= {20'd0, lane_avail};
+  assign element_ends = element_left[24:5] == '0 && element_left[4:0] <= lane_avail;
   assign piece_bytes  = element_ends ? element_left[4:0] : lane_avail;
   assign lane_ends    = !element_ends || element_left[4:0] == lane_avail;
   assign segment_ends = lane_ends && lane_end_of_segment;
@@ -452,7 +452,9 @@ module gdg_scatter (
   logic         buffer_read;
   logic [143:0] buffer_entry;
 
-  gdg_sram_1r1w #(.WIDTH(144), .DEPTH(256)) beats (
+  // Reads stay inside bursts that are already buffered, and the room check keeps
+  // the write pointer from lapping them, so the two ports never meet.
+  gdg_sram_1r1w #(.WIDTH(144), .DEPTH(256), .NO_COLLISION(1'b1)) beats (
     .clk     (clk),
     .clk_en  (enable),
     .wr_en   (beat_valid && !aborting),
