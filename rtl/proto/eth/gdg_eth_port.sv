@@ -273,22 +273,11 @@ module gdg_eth_port #(
   logic [7:0]   write_epoch;
   logic [15:0]  write_sequence;
 
-  // No new message is taken while any part of the port is in reset, nor in the first
-  // cycle after. The register releases the hold a cycle late, and the reset levels
-  // themselves assert it at once.
-  logic admit_hold;
-  logic admit_hold_late;
-
-  assign admit_hold = port_rst_async | tx_rst_async | rx_rst_async | port_rst_core | port_held |
-                      tx_domain_reset | rx_domain_reset;
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) admit_hold_late <= 1'b0;
-    else          admit_hold_late <= admit_hold;
-  end
-
+  // The message buffer and the transport run on the core reset alone, so they go on
+  // taking whole messages while the port or either of its domains is in reset. The
+  // transport is then down and fails each one with link down.
   gdg_eth_tx_buffer tx_buffer (
-    .clk(core_clk), .rst(core_rst), .enable(admit_enable && !core_rst && !admit_hold && !admit_hold_late),
+    .clk(core_clk), .rst(core_rst), .enable(admit_enable && !core_rst),
     .msg_valid, .msg_ready, .msg_addr, .msg_len, .msg_id, .msg_data, .msg_strb, .msg_last,
     .head_valid, .head_address, .head_length, .head_id, .head_start, .head_beats,
     .head_pop(write_done | head_discard),

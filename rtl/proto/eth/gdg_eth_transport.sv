@@ -277,9 +277,9 @@ module gdg_eth_transport (
   assign head_discard = discard_now;
 
   // Messages wait outside while the port is syncing, and are taken and failed while
-  // it is down, so an engine is never held in the middle of a message. They also wait
-  // in the cycle in which the link comes back, so none is taken for a port about to
-  // sync, and the port holds them back while part of it is in reset.
+  // it is down or any part of it is in reset, so an engine is never held in the middle
+  // of a message. They also wait in the cycle in which the link comes back, so none is
+  // taken for a port about to sync.
   assign admit_enable = tx_state == TX_SYNCED || (tx_state == TX_DOWN && !link_usable);
 
   // A sweep waits while a WRITE finishes, so the frame joins the window first.

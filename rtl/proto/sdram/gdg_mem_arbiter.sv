@@ -3,7 +3,8 @@
 // grant is registered and held from the first beat to the last, so a write burst is
 // never split, and the requester number goes out in the top two tag bits to route
 // read data and write responses back. Every requester and the channel side sit
-// behind a skid buffer, so the long wires to the landing and the subsystem end on flops.
+// behind a buffer with registered valid and ready, so the long wires to the landing
+// and the subsystem end on flops. The subsystem's buffer is four beats deep.
 module gdg_mem_arbiter (
   input  logic         clk,
   input  logic         rst,
@@ -53,17 +54,65 @@ module gdg_mem_arbiter (
   logic [177:0] queued [4];
 
   for (genvar r = 0; r < 4; r++) begin : requester
-    gdg_skid_buffer #(.WIDTH(178)) request_buffer (
-      .clk       (clk),
-      .rst       (rst),
-      .in_valid  (req_valid[r]),
-      .in_ready  (req_ready[r]),
-      .in_data   ({req_write[r], req_addr[22 * r +: 22], req_beats[4 * r +: 4], req_tag[6 * r +: 6],
-                   req_data[128 * r +: 128], req_strb[16 * r +: 16], req_last[r]}),
-      .out_valid (queued_valid[r]),
-      .out_ready (queued_ready[r]),
-      .out_data  (queued[r])
-    );
+    logic [177:0] incoming;
+
+    assign incoming = {req_write[r], req_addr[22 * r +: 22], req_beats[4 * r +: 4], req_tag[6 * r +: 6],
+                       req_data[128 * r +: 128], req_strb[16 * r +: 16], req_last[r]};
+
+    if (r == 2) begin : subsystem
+      // The subsystem's input holds four beats, because the grant cycle and the bridge's
+      // header cycle each hold a beat back. Ready then stays high from the first beat of
+      // an unloaded burst to the last, which the trace depth counts on. As in the skid
+      // buffer, valid, ready and the read pointer are flops.
+      logic [177:0] entry [4];
+      logic [1:0]   write_pointer;
+      logic [1:0]   read_pointer;
+      logic [2:0]   count;
+      logic [2:0]   count_next;
+      logic         in_ready;
+      logic         out_valid;
+      logic         in_fire;
+      logic         out_fire;
+
+      assign in_fire    = req_valid[r] && in_ready;
+      assign out_fire   = out_valid && queued_ready[r];
+      assign count_next = count + 3'(in_fire) - 3'(out_fire);
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+          write_pointer <= '0;
+          read_pointer  <= '0;
+          count         <= '0;
+          in_ready      <= 1'b0;
+          out_valid     <= 1'b0;
+        end else begin
+          if (in_fire)  write_pointer <= write_pointer + 1'b1;
+          if (out_fire) read_pointer  <= read_pointer + 1'b1;
+          count     <= count_next;
+          in_ready  <= count_next != 3'd4;
+          out_valid <= count_next != 3'd0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (in_fire) entry[write_pointer] <= incoming;
+      end
+
+      assign req_ready[r]    = in_ready;
+      assign queued_valid[r] = out_valid;
+      assign queued[r]       = entry[read_pointer];
+    end else begin : landing_or_window
+      gdg_skid_buffer #(.WIDTH(178)) request_buffer (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (req_valid[r]),
+        .in_ready  (req_ready[r]),
+        .in_data   (incoming),
+        .out_valid (queued_valid[r]),
+        .out_ready (queued_ready[r]),
+        .out_data  (queued[r])
+      );
+    end
   end
 
   logic       granted;

@@ -193,6 +193,18 @@ module tb_eth;
   int          watch_serial [2] = '{-1, -1};
   int          watch_status [2];
 
+  // Messages that port 0 takes while it or either of its domains is in reset. Each must
+  // fail with link down, or be sent in the epoch that follows when the link is back
+  // before its last beat.
+  logic port0_in_reset;
+  bit   must_fail [64];
+  logic [7:0] taken_epoch [64];
+  int   taken_during_reset = 0;
+  int   taken_after_reset = 0;
+
+  assign port0_in_reset = port_rst_async[0] | tx_rst_async[0] | rx_rst_async[0] | port0.port_held |
+                          port0.tx_domain_reset | port0.rx_domain_reset;
+
   function automatic bit memory_matches(input int p, input int id);
     for (int k = 0; k < id_length[p][id]; k++) begin
       logic [19:0] a;
@@ -215,6 +227,13 @@ module tb_eth;
         end else begin
           open_id[p][id] = 1'b0;
           confirmed[p][msg_conf_status[p]]++;
+          if (p == 0 && must_fail[id] && msg_conf_status[p] != CONF_LINK_DOWN &&
+              !(msg_conf_status[p] == CONF_DELIVERED && port0.transport.tx_epoch != taken_epoch[id])) begin
+            $display("FAIL at %t: port 0 message %0d taken in reset confirmed with status %0d", $realtime,
+                     id_serial[p][id], msg_conf_status[p]);
+            unexpected[p]++;
+          end
+          if (p == 0) must_fail[id] = 1'b0;
           last_status[p] = int'(msg_conf_status[p]);
           if (id_serial[p][id] == watch_serial[p]) watch_status[p] = int'(msg_conf_status[p]);
           if (msg_conf_status[p] == CONF_DELIVERED && !memory_matches(p, id)) begin
@@ -424,14 +443,16 @@ module tb_eth;
   bit reset_checks = 1'b0;
 
   always_ff @(posedge core_clk) begin
+    if (reset_checks && !core_rst && port0_in_reset && msg_valid[0] && msg_ready[0] &&
+        !port0.tx_buffer.in_message) begin
+      must_fail[msg_id[0]] = 1'b1;
+      taken_during_reset++;
+      taken_epoch[msg_id[0]] = port0.transport.tx_epoch;
+    end
     // A message already under way goes on through any reset but the core reset.
     if (core_rst && msg_valid[0] && msg_ready[0]) begin
       taken_in_reset++;
       $display("FAIL at %t: message taken during the core reset", $realtime);
-    end
-    if (reset_checks && port0.admit_hold && msg_valid[0] && msg_ready[0] && !port0.tx_buffer.in_message) begin
-      taken_in_reset++;
-      $display("FAIL at %t: new message taken during a reset of port 0", $realtime);
     end
     if (!core_rst && port0.landing_rst && mem_req_valid[0] != 2'b00) begin
       taken_in_reset++;
@@ -490,7 +511,11 @@ module tb_eth;
               "first cycle after the transmit reset: framer and crossing take nothing");
       else
         check(!port0.rx_word_valid, "first cycle after the receive reset: no receive word");
-      check(!msg_ready[0] || port0.tx_buffer.in_message, "first cycle after a domain reset: no new message");
+      if (msg_valid[0] && msg_ready[0] && !port0.tx_buffer.in_message) begin
+        must_fail[msg_id[0]] = 1'b1;
+        taken_after_reset++;
+        taken_epoch[msg_id[0]] = port0.transport.tx_epoch;
+      end
     end
   end
 
@@ -781,6 +806,7 @@ module tb_eth;
     request_address[1].delete();
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < 64; i++) open_id[p][i] = 1'b0;
+    for (int i = 0; i < 64; i++) must_fail[i] = 1'b0;
     @(negedge core_clk);
     core_rst = 1'b0;
     wait_link(1500);
@@ -837,6 +863,9 @@ module tb_eth;
     check(underruns[0] == 0 && underruns[1] == 0, "no transmit underrun");
     check(bad_fcs_unexpected == 0, "port 0 sent a bad FCS only in frames cut by a reset");
     check(taken_in_reset == 0, "nothing taken while a port is in reset");
+    $display("port 0: %0d messages taken in its resets, %0d in the first cycle after one", taken_during_reset,
+             taken_after_reset);
+    check(taken_during_reset > 0, "port 0 takes messages while it is in reset");
     check(unexpected[0] == 0 && unexpected[1] == 0, "no unexpected confirmation");
     check(bad_data[0] == 0 && bad_data[1] == 0, "delivered data matches");
     check(memory0.protocol_errors == 0 && memory1.protocol_errors == 0, "landing bursts follow the memory port rules");

@@ -251,6 +251,18 @@ module tb_sdram;
       ready_in_reset++;
   end
 
+  // beats and stalls of the subsystem requester on channel 0 while a burst is watched
+  bit burst_watch = 0;
+  int burst_beats = 0;
+  int burst_stalls = 0;
+
+  always @(posedge core_clk) begin
+    if (burst_watch && arb_req_valid[0][2]) begin
+      if (arb_req_ready[0][2]) burst_beats++;
+      else burst_stalls++;
+    end
+  end
+
   // window accesses
   logic [31:0] window_shadow [int];
 
@@ -454,6 +466,21 @@ module tb_sdram;
     check(window_done > 50 && window_errors == 0 && window_mismatches == 0, "window accesses on both channels");
     check(model0.refreshes - refreshes_before >= int'(($realtime - phase_start) / 7800.0),
           "refresh under load keeps up with 7.8 us");
+
+    // An unloaded 16-beat write of the subsystem requester sees its ready high from the
+    // first beat to the last, which the trace depth counts on.
+    burst_beats = 0;
+    burst_stalls = 0;
+    burst_watch = 1;
+    requester_mode[2] = MODE_SEQUENTIAL_WRITE;
+    for (int i = 0; i < 1000 && burst_beats == 0; i++) @(posedge core_clk);
+    requester_mode[2] = MODE_IDLE;
+    for (int i = 0; i < 1000 && burst_beats < 16; i++) @(posedge core_clk);
+    burst_watch = 0;
+    $display("unloaded write burst of the subsystem requester: %0d beats, %0d cycles with ready low",
+             burst_beats, burst_stalls);
+    check(burst_beats == 16 && burst_stalls == 0, "unloaded write burst keeps the subsystem ready high");
+    stop_traffic();
 
     // SDRAM reset in mid-traffic
     for (int r = 0; r < 3; r++) requester_mode[r] = MODE_RANDOM;
