@@ -128,6 +128,10 @@ module gdg_eth_tx_mac #(
       underrun_wait <= '0;
       crc_run    <= 1'b0;
     end else begin
+      // TX_ER is also cleared outside reset, because read_slang drops a flop that only
+      // its reset assigns. The undriven net became a constant low second half of TX_CTL
+      // in the netlist, which sent every frame with TX_ER.
+      tx_er      <= 1'b0;
       frame_sent <= 1'b0;
       underrun   <= 1'b0;
       crc_run    <= 1'b0;
