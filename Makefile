@@ -23,10 +23,10 @@ ECP5_CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LPF         := constraints/gudgeon_pins.lpf constraints/gudgeon_clocks.lpf
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
-.PHONY: test lint model-test unit sim synth pack pnr pnr-seeds signoff-test model mutation release clean pins-check
+.PHONY: test lint model-test unit sim synth pack pnr pnr-seeds signoff-test model mutation release clean pins-check netlist
 
 # continuous integration set
-test: lint model-test unit sim synth pack pins-check mutation
+test: lint model-test unit sim synth pack pins-check signoff-test mutation
 
 # lint
 lint:
@@ -57,14 +57,19 @@ $(BUILD)/synth/$(TOP).json: $(RTL_FPGA) flow/synth.tcl
 # packing only, for CI
 pack: $(BUILD)/synth/$(TOP).json
 	mkdir -p $(BUILD)/pack
-	$(NEXTPNR) --json $< $(addprefix --lpf ,$(LPF)) --pack-only --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 \
-	  || (tail -30 $(BUILD)/pack/nextpnr.log; exit 1)
+	$(NEXTPNR) --json $< $(addprefix --lpf ,$(LPF)) --pack-only --write $(BUILD)/pack/packed.json \
+	  --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 || (tail -30 $(BUILD)/pack/nextpnr.log; exit 1)
 	python3 flow/check_pins.py --lpf constraints/gudgeon_pins.lpf --json $< 
+	python3 tb/unit/sdram/check_iologic.py --json $(BUILD)/pack/packed.json --selftest
 
 pins-check:
 	python3 flow/check_pins.py --lpf constraints/gudgeon_pins.lpf --selftest
 	python3 flow/make_pin_table.py --check
 	python3 flow/check_clocks.py
+
+# smoke case on the synthesized netlist, and the same case failing on late block RAM reads (outside CI)
+netlist: $(BUILD)/synth/$(TOP).json
+	$(MAKE) -C tb/netlist test JSON=$(abspath $<) OUT=$(abspath $(BUILD))/netlist
 
 # place and route on the committed seed (outside CI)
 pnr: $(BUILD)/synth/$(TOP).json
