@@ -3,9 +3,11 @@
 
 draw: picks lines at random from the named files and adds a row per line, with a
 fault taken from the fixed operator list. run: applies each row to a copy of the
-tree and runs the row's check there, which must fail. A row whose anchor line can
-no longer be found fails the run, so a moved or rewritten line is noticed and its
-row updated by hand to follow it.
+tree and runs the row's check there, which must fail with a verdict of its own. A
+row whose anchor line can no longer be found fails the run, so a moved or rewritten
+line is noticed and its row updated by hand to follow it. A check that stops without
+a verdict (the mutated copy does not build, a tool is missing, a time-out) has not
+caught the fault, and the run fails on it too.
 """
 import argparse
 import csv
@@ -13,6 +15,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -30,6 +33,24 @@ OPERATORS = {
     "io-standard-swapped": (r"LVCMOS33", "LVCMOS25"),
 }
 COPY = ["rtl", "tb", "flow", "constraints", "model", "tests", "doc", "Makefile"]
+
+# A check's own verdict on a fault: a FAIL line, a pass count with failures or a
+# simulation assertion that fired
+VERDICT = re.compile(r"^\s*FAIL\b|\b\d+ passed, [1-9]\d* failed\b|%Error: .*Assertion failed in ", re.MULTILINE)
+
+# Signs that the check stopped before it could judge: the copy did not build or a
+# tool or file was missing. These win over a verdict in the same log.
+STOPPED = [
+    (re.compile(r"^%Error: Exiting due to", re.MULTILINE), "the mutated copy does not build (Verilator)"),
+    (re.compile(r"testbench build failed|does not compile", re.MULTILINE), "the mutated copy does not build"),
+    (re.compile(r"syntax error|I give up\.|error\(s\) during elaboration", re.MULTILINE),
+     "the mutated copy does not build"),
+    (re.compile(r"^ERROR: ", re.MULTILINE), "a Yosys step stopped"),
+    (re.compile(r"command not found|No such file or directory|No rule to make target", re.MULTILINE),
+     "a tool or file is missing"),
+    (re.compile(r"^\s*SyntaxError: ", re.MULTILINE), "the mutated copy does not build (Python)"),
+    (re.compile(r"^Traceback \(most recent call last\)", re.MULTILINE), "the check crashed"),
+]
 FIELDS = ["id", "file", "operator", "anchor", "check"]
 
 
@@ -105,20 +126,46 @@ def run(args):
             missed += 1
             continue
         open(target, "w").write(text)
+        label = f"fault {row['id']}: {row['operator']} in {row['file']}"
         started = time.time()
-        result = subprocess.run(row["check"], shell=True, cwd=work, stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
+        # The check runs in a session of its own, so a time-out stops all of it.
+        process = subprocess.Popen(row["check"], shell=True, cwd=work, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True, start_new_session=True)
+        try:
+            output, _ = process.communicate(timeout=args.timeout)
+            code = process.returncode
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            output, _ = process.communicate()
+            code = None
         seconds = time.time() - started
         with open(os.path.join(work, "check.log"), "w") as log:
-            log.write(result.stdout)
-        if result.returncode != 0:
-            print(f"fault {row['id']}: {row['operator']} in {row['file']}: caught ({seconds:.0f} s)")
+            log.write(output)
+        verdict, reason = judge(output, code, args.timeout)
+        if verdict:
+            print(f"{label}: caught ({seconds:.0f} s)")
             caught += 1
         else:
-            print(f"fault {row['id']}: {row['operator']} in {row['file']}: MISSED, the check passed ({seconds:.0f} s)")
+            print(f"{label}: NOT CAUGHT, {reason} ({seconds:.0f} s, log {work}/check.log)")
             missed += 1
     print(f"{caught} passed, {missed} failed")
     sys.exit(1 if missed else 0)
+
+
+def judge(output, code, timeout):
+    """A fault is caught only when the check ran to its own failing verdict."""
+    if code is None:
+        return False, f"the check timed out after {timeout} s"
+    if code == 0:
+        return False, "the check passed"
+    if code in (126, 127):
+        return False, f"the check could not be started (exit {code})"
+    for pattern, reason in STOPPED:
+        if pattern.search(output):
+            return False, f"{reason}, so the check gave no verdict (exit {code})"
+    if not VERDICT.search(output):
+        return False, f"the check stopped without a verdict (exit {code})"
+    return True, ""
 
 
 def main():

@@ -32,6 +32,30 @@ package gdg_tb_pkg;
 
   localparam logic [15:0] ETHERTYPE = 16'h88B5;
 
+  // Handshake checks around resets, shared by the checkers bound into the design
+  int handshake_checks = 0;
+  int handshake_errors = 0;
+  int handshake_reported = 0;
+  int after_reset_seen [string];
+  int after_reset_presented [string];
+  int crossing_high_water [string];
+  int crossing_depth [string];
+
+  function automatic void handshake_fail(string text);
+    handshake_errors++;
+    if (handshake_reported < 30) begin
+      handshake_reported++;
+      $display("%0t handshake: ERROR %s", $time, text);
+    end
+  endfunction
+
+  // Hierarchical name of the instance a bound checker sits in
+  function automatic string instance_of(string path);
+    for (int i = path.len() - 1; i > 0; i--)
+      if (path.getc(i) == ".") return path.substr(0, i - 1);
+    return path;
+  endfunction
+
   // Ethernet FCS, reflected CRC-32
   function automatic logic [31:0] crc32_update(logic [31:0] crc, logic [7:0] value);
     logic [31:0] next = crc ^ {24'h0, value};

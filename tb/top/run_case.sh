@@ -1,22 +1,20 @@
 #!/usr/bin/env bash
-# Build the top-level testbench once and run a list of cases, two at a time
+# Build the top-level testbench for one configuration and run a list of cases on it
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build="$root/build/tb"
 target=build
 coverage=0
 jobs=${JOBS:-2}
 
 usage() {
-  echo "usage: $0 [--coverage] --ci | --all | CASE_FILE..." >&2
+  echo "usage: $0 [--coverage] --ci | --all | --full | CASE_FILE..." >&2
   exit 2
 }
 
 # Coverage runs use their own instrumented build and keep one data file per case
 if [ "${1:-}" = "--coverage" ]; then
-  build="$root/build/coverage"
   target=coverage-build
   coverage=1
   shift
@@ -25,10 +23,11 @@ fi
 [ $# -ge 1 ] || usage
 cases=()
 case "$1" in
-  --ci)  mapfile -t cases < <(grep -l '^ci[[:space:]]\+1' "$root"/tests/cases/*.case) ;;
-  --all) mapfile -t cases < <(ls "$root"/tests/cases/*.case) ;;
-  -*)    usage ;;
-  *)     cases=("$@") ;;
+  --ci)   mapfile -t cases < <(grep -l '^ci[[:space:]]\+1' "$root"/tests/cases/*.case) ;;
+  --full) mapfile -t cases < <(grep -L '^ci[[:space:]]\+1' "$root"/tests/cases/*.case) ;;
+  --all)  mapfile -t cases < <(ls "$root"/tests/cases/*.case) ;;
+  -*)     usage ;;
+  *)      cases=("$@") ;;
 esac
 if [ ${#cases[@]} -eq 0 ]; then
   echo "no cases selected"
@@ -36,11 +35,27 @@ if [ ${#cases[@]} -eq 0 ]; then
   exit 1
 fi
 
-if ! make -C "$here" "$target" JOBS="$jobs" > /dev/null; then
+# The RTL list, defines and build root come from the caller's make, if any
+settings=(JOBS="$jobs")
+[ -z "${BUILD:-}" ] || settings+=(BUILD="$BUILD")
+[ -z "${RTL:-}" ] || settings+=(RTL="$RTL")
+[ -z "${DEFINES:-}" ] || settings+=(DEFINES="$DEFINES")
+[ -z "${COVERAGE_BUILD:-}" ] || settings+=(COVERAGE_BUILD="$COVERAGE_BUILD")
+
+if ! build=$(make -s -C "$here" --no-print-directory build-dir "${settings[@]}"); then
+  echo "cannot find the build folder"
+  echo "0 passed, ${#cases[@]} failed"
+  exit 1
+fi
+if [ "$coverage" -eq 1 ]; then
+  build="${COVERAGE_BUILD:-$root/build/coverage}/$(basename "$build")"
+fi
+if ! make -C "$here" "$target" "${settings[@]}" > /dev/null; then
   echo "testbench build failed"
   echo "0 passed, ${#cases[@]} failed"
   exit 1
 fi
+echo "build $build"
 
 mkdir -p "$build/logs"
 [ "$coverage" -eq 0 ] || mkdir -p "$build/data"
@@ -66,7 +81,7 @@ run_one() {
   timeout "$limit" "$build/top/tb_top" +case="$file" "${extra[@]}" > "$log" 2>&1
   local code=$?
   local seconds=$(( $(date +%s) - start ))
-  if [ $code -eq 0 ] && tail -n 20 "$log" | grep -q '^[0-9]\+ passed, 0 failed$' &&
+  if [ $code -eq 0 ] && tail -n 40 "$log" | grep -q '^[0-9]\+ passed, 0 failed$' &&
      { [ "$coverage" -eq 0 ] || [ -s "$build/data/$name.dat" ]; }; then
     echo "PASS $name (${seconds} s)" | tee "$build/logs/$name.result"
   else

@@ -83,10 +83,11 @@ module tb_top;
   );
 
   // The simulation I/O cells have no output delay, so the clock reaches the SDRAM
-  // models 3.7 ns late to stand for the clock pin's output delay and the board
-  // (assumed typical figures). Without it, read data would arrive before the
-  // controller's capture edge instead of around it.
-  localparam real BOARD_CLOCK_DELAY = 3.7;
+  // models 3.25 ns after the pin clock to stand for the ODDRX1F, the output buffer
+  // and the board (assumed typical figures), 6.3 ns after sdram_clk in all. Without
+  // it, read data would arrive before the controller's capture edge instead of
+  // around it. It must stay under 3.65 ns, or the models see command hold fail.
+  localparam real BOARD_CLOCK_DELAY = 3.25;
 
   logic sdram_clk_board [2];
 
@@ -120,6 +121,70 @@ module tb_top;
     .txc(eth_txc[1]), .tx_ctl(eth_tx_ctl[1]), .txd(eth_txd[1]),
     .rxc(eth_rxc[1]), .rx_ctl(eth_rx_ctl[1]), .rxd(eth_rxd[1]), .phy_reset_n(eth_reset_n[1])
   );
+
+`ifndef GDG_NETLIST
+  // Handshake checks around resets, on every crossing and at the subsystem boundary
+  bind gdg_async_fifo gdg_tb_crossing_check #(.DEPTH_LOG2(DEPTH_LOG2)) crossing_check (.*);
+
+  logic [1:0] landing_fire;
+  assign landing_fire  = {|(dut.land_req_valid[1] & dut.land_req_ready[1]),
+                          |(dut.land_req_valid[0] & dut.land_req_ready[0])};
+
+  gdg_tb_boundary_check boundary_check (
+    .core_clk(dut.core_clk), .sdram_clk(dut.sdram_clk), .usb_clk(usb_clk), .tx_clk(dut.tx_clk),
+    .rx_clk({eth_rxc[1], eth_rxc[0]}),
+    .core_rst(dut.core_rst), .sdram_rst(dut.sdram_rst), .usb_rst(dut.usb_rst),
+    .port_rst(dut.port_rst_async), .tx_rst(dut.port_tx_rst_async), .rx_rst(dut.port_rx_rst_async),
+    .port_core_rst({dut.port1.port_rst_core, dut.port0.port_rst_core}),
+    .tx_core_rst({dut.port1.tx_domain_reset, dut.port0.tx_domain_reset}),
+    .rx_core_rst({dut.port1.rx_domain_reset, dut.port0.rx_domain_reset}),
+    .rx_clock_lost(~dut.port_rx_clock_good),
+    .rx_mac_rst({dut.port1.rx_mac_rst, dut.port0.rx_mac_rst}),
+    .framer_rst({dut.port1.framer_rst, dut.port0.framer_rst}),
+    .desc_valid(dut.desc_valid), .desc_ready(dut.desc_ready), .desc_last(dut.desc_last),
+    .cpl_ack_valid(dut.cpl_ack_valid), .cpl_ack_ready(dut.cpl_ack_ready), .req_free(dut.req_free),
+    .cpl_count(dut.cpl_count), .cpl_word(dut.cpl_word),
+    .mem_req_valid(dut.mem_req_valid), .mem_req_ready(dut.mem_req_ready),
+    .mem_rd_valid(dut.mem_rd_valid), .mem_wr_resp_valid(dut.mem_wr_resp_valid),
+    .msg_valid(dut.msg_valid), .msg_ready(dut.msg_ready), .msg_last(dut.msg_last),
+    .msg_conf_valid(dut.msg_conf_valid), .msg_conf_status(dut.msg_conf_status), .link_up(dut.link_up),
+    .engine_busy(dut.engine_busy),
+    .reg_valid(dut.reg_valid), .reg_ready(dut.reg_ready), .land_fire(landing_fire),
+    .window_fire(|(dut.win_req_valid & dut.win_req_ready)),
+    .dram_req_valid({dut.dram_req_valid[1], dut.dram_req_valid[0]}),
+    .dram_req_ready({dut.dram_req_ready[1], dut.dram_req_ready[0]}),
+    .command_write({dut.sdram_b.bridge.command_fifo.wr_valid && dut.sdram_b.bridge.command_fifo.wr_ready,
+                    dut.sdram_a.bridge.command_fifo.wr_valid && dut.sdram_a.bridge.command_fifo.wr_ready}),
+    .command_read({dut.sdram_b.bridge.command_fifo.rd_valid && dut.sdram_b.bridge.command_fifo.rd_ready,
+                   dut.sdram_a.bridge.command_fifo.rd_valid && dut.sdram_a.bridge.command_fifo.rd_ready}),
+    .read_data_write({dut.sdram_b.bridge.read_fifo.wr_valid && dut.sdram_b.bridge.read_fifo.wr_ready,
+                      dut.sdram_a.bridge.read_fifo.wr_valid && dut.sdram_a.bridge.read_fifo.wr_ready}),
+    .read_data_read({dut.sdram_b.bridge.read_fifo.rd_valid && dut.sdram_b.bridge.read_fifo.rd_ready,
+                     dut.sdram_a.bridge.read_fifo.rd_valid && dut.sdram_a.bridge.read_fifo.rd_ready}),
+    .response_write({dut.sdram_b.bridge.response_fifo.wr_valid && dut.sdram_b.bridge.response_fifo.wr_ready,
+                     dut.sdram_a.bridge.response_fifo.wr_valid && dut.sdram_a.bridge.response_fifo.wr_ready}),
+    .response_read({dut.sdram_b.bridge.response_fifo.rd_valid && dut.sdram_b.bridge.response_fifo.rd_ready,
+                    dut.sdram_a.bridge.response_fifo.rd_valid && dut.sdram_a.bridge.response_fifo.rd_ready}),
+    .rx_write({dut.port1.rx_crossing.wr_valid && dut.port1.rx_crossing.wr_ready,
+               dut.port0.rx_crossing.wr_valid && dut.port0.rx_crossing.wr_ready}),
+    .rx_read({dut.port1.rx_crossing.rd_valid && dut.port1.rx_crossing.rd_ready,
+              dut.port0.rx_crossing.rd_valid && dut.port0.rx_crossing.rd_ready}),
+    .tx_write({dut.port1.tx_crossing.wr_valid && dut.port1.tx_crossing.wr_ready,
+               dut.port0.tx_crossing.wr_valid && dut.port0.tx_crossing.wr_ready}),
+    .tx_read({dut.port1.tx_crossing.rd_valid && dut.port1.tx_crossing.rd_ready,
+              dut.port0.tx_crossing.rd_valid && dut.port0.tx_crossing.rd_ready}),
+    .message_room({dut.port1.tx_buffer.room, dut.port0.tx_buffer.room}),
+    .framer_offer({dut.port1.control_valid || dut.port1.write_valid, dut.port0.control_valid || dut.port0.write_valid}),
+    .framer_take({(dut.port1.control_valid && dut.port1.framer.control_ready) || dut.port1.framer.write_taken,
+                  (dut.port0.control_valid && dut.port0.framer.control_ready) || dut.port0.framer.write_taken}),
+    .host_write(dut.usb_bridge.host_to_core.wr_valid && dut.usb_bridge.host_to_core.wr_ready),
+    .host_pending(dut.usb_bridge.host_to_core.rd_valid),
+    .host_read(dut.usb_bridge.host_to_core.rd_valid && dut.usb_bridge.host_to_core.rd_ready),
+    .reply_write(dut.usb_bridge.core_to_host.wr_valid && dut.usb_bridge.core_to_host.wr_ready),
+    .reply_read(dut.usb_bridge.core_to_host.rd_valid && dut.usb_bridge.core_to_host.rd_ready),
+    .usb_rxf_n(usb_rxf_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
+    .eth_tx_ctl({eth_tx_ctl[1], eth_tx_ctl[0]}), .eth_rx_ctl({eth_rx_ctl[1], eth_rx_ctl[0]}));
+`endif
 
   // Results
   int passed = 0;
@@ -161,6 +226,7 @@ module tb_top;
 
   // Peers by port number
   function automatic void peer_queue(int port, gdg_tb_message message);
+    if (rate_recording) rate_frames[port].push_back(message);
     if (port == 0) peer0.queue_write(message);
     else peer1.queue_write(message);
   endfunction
@@ -360,7 +426,8 @@ module tb_top;
     request.accepted = parse_status_set(expect_text, request.use_model_status);
     request.post_time = $realtime;
     outstanding[request.tag] = request;
-    usb.post(words, answer);
+    if (capture_name != "") run_capture(request, words, answer);
+    else usb.post(words, answer);
     if (answer != 0) outstanding.delete(request.tag);
   endtask
 
@@ -436,6 +503,206 @@ module tb_top;
     check(answer == 0, $sformatf("%s: POST accepted", request.label));
   endtask
 
+  // Trace captures through the host program
+  import "DPI-C" function int gdg_host_start(input string command);
+  import "DPI-C" function int gdg_host_take();
+  import "DPI-C" function void gdg_host_give(input int value, input int lost);
+  import "DPI-C" function int gdg_host_finish();
+
+  string capture_name = "";
+  string capture_pattern = "";
+  bit    capture_after_reset = 0;
+  int    capture_drop_byte = -1;
+  bit    capture_overflow = 0;
+
+  // The host program owns the FT232H model while it runs. Bytes go through pipes,
+  // and the byte numbered drop_byte (counting from 0) from the FPGA is lost on the way.
+  task automatic run_host(string command, int drop_byte, output int exit_status);
+    int delivered = 0;
+    bit closed = 0;
+    usb.lock();
+    exit_status = -1;
+    if (gdg_host_start(command) != 0) begin
+      check(0, $sformatf("host program starts (%s)", command));
+      usb.unlock();
+      return;
+    end
+    while (!closed || usb.to_fpga.size() != 0) begin
+      @(posedge usb.clkout);
+      while (!closed && usb.to_fpga.size() < 64) begin
+        int value = gdg_host_take();
+        if (value == -2) closed = 1;
+        if (value < 0) break;
+        usb.to_fpga.push_back(8'(value));
+      end
+      while (usb.from_fpga.size() != 0) begin
+        logic [7:0] value = usb.from_fpga.pop_front();
+        gdg_host_give(int'(value), int'(delivered++ == drop_byte));
+      end
+    end
+    exit_status = gdg_host_finish();
+
+    // A host program that gave up leaves replies to its last commands behind
+    repeat (exit_status == 0 ? 200 : 6000) @(posedge usb.clkout);
+    if (exit_status == 0)
+      check(usb.from_fpga.size() == 0, $sformatf("no reply left over after the host program (%0d bytes)",
+                                                usb.from_fpga.size()));
+    usb.from_fpga.delete();
+    usb.unlock();
+  endtask
+
+  // Every byte of every source element, 64 to a line
+  function automatic void write_capture_memory(string path, logic [31:0] words [$]);
+    int fd = $fopen(path, "w");
+    check(fd != 0, $sformatf("%s can be written", path));
+    if (fd == 0) return;
+    for (int e = 0; e < int'(words[1][6:0]); e++) begin
+      int unsigned address = words[34 + 2 * e];
+      int unsigned length = words[35 + 2 * e];
+      for (int unsigned offset = 0; offset < length; offset += 64) begin
+        string line = $sformatf("%07X ", address + offset);
+        for (int unsigned i = offset; i < length && i < offset + 64; i++)
+          line = {line, $sformatf("%02X", host_peek(address + i))};
+        $fdisplay(fd, "%s", line);
+      end
+    end
+    $fclose(fd);
+  endfunction
+
+  // Posts the request through the host program, which arms the trace, waits for the
+  // completion and writes the capture folder. The completion record comes back through
+  // a file so that the scoreboard checks it as usual.
+  task automatic run_capture(gdg_tb_request request, logic [31:0] words [$], output int answer);
+    string root;
+    string work;
+    string host;
+    string rtl = "unknown";
+    string folder;
+    string descriptor_file;
+    string completion_file;
+    string command;
+    string destination;
+    int fd;
+    int exit_status;
+    bit netlist = 0;
+`ifdef GDG_NETLIST
+    netlist = 1;
+`endif
+
+    answer = -1;
+    check(capture_after_reset, $sformatf("capture %s starts after its own core reset", capture_name));
+    capture_after_reset = 0;
+    if (!$value$plusargs("capture_root=%s", root) || !$value$plusargs("host_program=%s", host)) begin
+      check(0, "+capture_root and +host_program given for a capture");
+      return;
+    end
+    void'($value$plusargs("capture_rtl=%s", rtl));
+    work = root;
+    void'($value$plusargs("capture_work=%s", work));
+    folder = {root, "/", capture_name};
+    descriptor_file = {work, "/", capture_name, ".descriptor"};
+    completion_file = {work, "/", capture_name, ".completion"};
+    void'($system($sformatf("rm -rf %s %s %s && mkdir -p %s %s", folder, descriptor_file, completion_file, folder,
+                            work)));
+
+    fd = $fopen(descriptor_file, "w");
+    foreach (words[i]) $fdisplay(fd, "%08X", words[i]);
+    $fclose(fd);
+    write_capture_memory({folder, "/memory.txt"}, words);
+
+    case (words[0][22:21])
+      2'd1: destination = "peer0";
+      2'd2: destination = "peer1";
+      default: destination = "host";
+    endcase
+    command = $sformatf("%s --link fd:3,4 --timeout 120 capture %s %s --completion %s", host, descriptor_file,
+                        folder, completion_file);
+    command = {command, $sformatf(" --info pattern=%s --info k=%0d --info m=%0d --info destination=%s", capture_pattern,
+                                  words[0][17:12], words[0][20:18], destination)};
+    command = {command, $sformatf(" --info netlist=%0d --info rtl=%s", netlist, rtl)};
+    pause_poller();
+    $display("%0t capture %s: %s", $time, capture_name, command);
+
+    // A planted overflow holds the flag behind TRACE_STATUS, which exists only in the RTL
+    if (capture_overflow) begin
+`ifndef GDG_NETLIST
+      force dut.trace.overflow = 1'b1;
+`else
+      check(0, "a planted trace overflow needs the RTL");
+`endif
+    end
+    run_host(command, capture_drop_byte, exit_status);
+`ifndef GDG_NETLIST
+    if (capture_overflow) release dut.trace.overflow;
+`endif
+
+    if (capture_drop_byte >= 0 || capture_overflow) begin
+      check(exit_status == 1, $sformatf("capture %s with a planted fault is refused (exit %0d)", capture_name,
+                                        exit_status));
+      fd = $fopen({folder, "/trace.txt"}, "r");
+      check(fd == 0, $sformatf("refused capture %s has no trace", capture_name));
+      if (fd != 0) $fclose(fd);
+      void'($system($sformatf("rm -rf %s", folder)));
+      outstanding.delete(request.tag);
+      answer = 0;
+    end else begin
+      logic [31:0] record [$];
+      check(exit_status == 0, $sformatf("host program captures %s (exit %0d)", capture_name, exit_status));
+      fd = 0;
+      if (exit_status == 0) fd = $fopen(completion_file, "r");
+      if (fd != 0) begin
+        logic [31:0] value;
+        while ($fscanf(fd, "%h", value) == 1) record.push_back(value);
+        $fclose(fd);
+      end
+      if (record.size() == CPL_WORDS) begin
+        cpl_visible_time = $realtime;
+        answer = 0;
+        handle_completion(record);
+      end else begin
+        check(0, $sformatf("capture %s returns a completion record (%0d words)", capture_name, record.size()));
+        outstanding.delete(request.tag);
+      end
+    end
+    $display("%0t capture %s done", $time, capture_name);
+    capture_drop_byte = -1;
+    capture_overflow = 0;
+    capture_name = "";
+    poller_enable = 1;
+  endtask
+
+  // A core reset that leaves both ports disabled, for captures that need no link. Setting
+  // the ports up again would cost the millisecond the PHY models take to link.
+  task automatic step_capture_reset();
+    logic [31:0] value;
+    bit ok;
+    pause_poller();
+    usb.core_reset();
+    #300.0;
+    usb.reg_read(REG_ID, value, ok);
+    check(ok && value == 32'h4745_4331, "register read right after a core reset");
+    capture_after_reset = 1;
+    outstanding.delete();
+    expected_sequence = 0;
+    allow_cut_frame(0);
+    allow_cut_frame(1);
+    poller_enable = 1;
+  endtask
+
+  task automatic step_capture();
+    capture_name = tokens[1];
+    if (tokens[2] == "recover" && arguments(3)) begin
+      capture_pattern = $sformatf("0x%03x", tokens[3].atohex());
+      step_recover(tokens[3].atohex(), "ok");
+    end else if (tokens[2] == "encode" && arguments(5)) begin
+      capture_pattern = "encode";
+      step_post(tokens[3].atoi(), tokens[4].atoi(), destination_code(tokens[5]), 1, "ok", 0);
+    end else begin
+      check(0, $sformatf("capture %s: unknown kind '%s'", tokens[1], tokens[2]));
+    end
+    capture_name = "";
+  endtask
+
   // Host memory through the register window, checked at the SDRAM pins
   task automatic step_window(int count);
     int unsigned base = allocate_host(4 * count + 64, 4) + 4 * $urandom_range(7);
@@ -470,6 +737,21 @@ module tb_top;
   int  acks_seen = 0;
   int  stable_cycles = 0;
 
+`ifdef GDG_NETLIST
+  // The netlist keeps no cpl_count net, so the count is rebuilt from the queue's own
+  // strobes: a record is counted when its last word is written and dropped on removal.
+  logic [4:0] cpl_count = '0;
+
+  always @(posedge dut.core_clk or posedge dut.core_rst) begin
+    if (dut.core_rst) cpl_count <= '0;
+    else cpl_count <= cpl_count + 5'(dut.\subsystem.completion_queue.writing  &&
+                                     dut.\subsystem.completion_queue.write_word  == 6'(CPL_WORDS - 1))
+                                - 5'(dut.\subsystem.completion_queue.remove );
+  end
+`else
+  wire [4:0] cpl_count = dut.cpl_count;
+`endif
+
   always @(posedge dut.core_clk) begin
     int total;
     if (dut.core_rst) begin
@@ -478,7 +760,7 @@ module tb_top;
       stable_cycles = 0;
     end else begin
       if (dut.cpl_ack_valid && dut.cpl_ack_ready) acks_seen++;
-      total = int'(dut.cpl_count) + acks_seen;
+      total = int'(cpl_count) + acks_seen;
       stable_cycles = total > records_seen ? stable_cycles + 1 : 0;
       if (stable_cycles >= 3) begin
         for (int sequence_number = records_seen; sequence_number < total; sequence_number++)
@@ -676,6 +958,7 @@ module tb_top;
     real start = $realtime;
     int bytes = 0;
     landing_start = start;
+    rate_begin();
     for (int r = 0; r < rounds; r++) begin
       gdg_tb_message messages [$];
       int unsigned base = allocate_host(16384 * k, 1024);
@@ -709,6 +992,144 @@ module tb_top;
     $display("%0t landed %0d bytes on two ports in %.1f us (%.1f MB/s)", $time, bytes,
              ($realtime - start) / 1000.0, 1000.0 * bytes / ($realtime - start));
   endtask
+
+  // Landing rate against the wire. Each port's frames are taken in the order the peer
+  // sent them, and the steady part is the middle three quarters of them, so the ramp at
+  // the start and the drain at the end are left out. The wire rate is their payload over
+  // the time between the first and the last of them leaving the peer, and the landed rate
+  // is the same payload over the time between the first and the last of them reaching
+  // the SDRAM pins in full.
+  bit            rate_recording = 0;
+  gdg_tb_message rate_frames [2][$];
+  real           rate_start_time = 0.0;
+  real           steady_low = 0.0;
+  real           steady_high = 0.0;
+  real           sample_time [$];
+  longint        sample_cycles [2][$];
+  longint        sample_beats [2][$];
+
+  logic [31:0] dropped_at_start [2];
+
+  task automatic rate_begin();
+    rate_recording = 1;
+    rate_frames[0].delete();
+    rate_frames[1].delete();
+    rate_start_time = $realtime;
+    reg_read_checked(REG_PORT_BASE + 16'h0C, dropped_at_start[0]);
+    reg_read_checked(REG_PORT_BASE + 16'h10C, dropped_at_start[1]);
+  endtask
+
+  always begin
+    #1000.0;
+    if (rate_recording) begin
+      sample_time.push_back($realtime);
+      sample_cycles[0].push_back(sdram_a.cycle);
+      sample_cycles[1].push_back(sdram_b.cycle);
+      sample_beats[0].push_back(longint'(sdram_a.read_beats) + longint'(sdram_a.write_beats));
+      sample_beats[1].push_back(longint'(sdram_b.read_beats) + longint'(sdram_b.write_beats));
+    end
+  end
+
+  function automatic real frame_landed_at(gdg_tb_message message);
+    real last = -1.0;
+    foreach (message.payload[i]) begin
+      real written = host_written_at(message.address + i);
+      if (written > last) last = written;
+    end
+    return last;
+  endfunction
+
+  // Share of SDRAM cycles with a data beat on channel c between two times
+  function automatic real channel_busy(int c, real low, real high);
+    int first = -1;
+    int last = -1;
+    foreach (sample_time[i]) begin
+      if (first < 0 && sample_time[i] >= low) first = i;
+      if (sample_time[i] <= high) last = i;
+    end
+    if (first < 0 || last <= first) return -1.0;
+    return real'(sample_beats[c][last] - sample_beats[c][first]) /
+           real'(sample_cycles[c][last] - sample_cycles[c][first]);
+  endfunction
+
+  task automatic expect_line_rate(real tolerance);
+    steady_low = 1.0e18;
+    steady_high = 0.0;
+    for (int p = 0; p < 2; p++) begin
+      gdg_tb_message frames [$] = rate_frames[p];
+      int count = frames.size();
+      int low = count / 8;
+      int high = count - 1 - count / 8;
+      real bytes = 0.0;
+      real on_wire;
+      real landed;
+      real landed_low;
+      real landed_high;
+      int retried = 0;
+      check(count >= 16, $sformatf("port %0d landed enough frames for a rate (%0d)", p, count));
+      if (count < 16) continue;
+      frames.sort() with (item.sent_time);
+      foreach (frames[i]) if (frames[i].attempts != 1) retried++;
+      for (int i = low; i < high; i++) bytes += frames[i].length();
+      landed_low = frame_landed_at(frames[low]);
+      landed_high = frame_landed_at(frames[high]);
+      on_wire = 1000.0 * bytes / (frames[high].sent_time - frames[low].sent_time);
+      landed = landed_high > landed_low ? 1000.0 * bytes / (landed_high - landed_low) : 0.0;
+      if (landed_low < steady_low) steady_low = landed_low;
+      if (landed_high > steady_high) steady_high = landed_high;
+      $display("rate: port %0d frames %0d to %0d of %0d, %.0f bytes, wire %.2f MB/s, landed %.2f MB/s (%.2f %%), %0d sent twice",
+               p, low, high, count, bytes, on_wire, landed, 100.0 * landed / on_wire, retried);
+      check(retried == 0, $sformatf("port %0d landed every frame without a retry (%0d were sent twice)", p, retried));
+      begin
+        logic [31:0] dropped;
+        reg_read_checked(REG_PORT_BASE + 16'(256 * p + 'h0C), dropped);
+        check(dropped == dropped_at_start[p], $sformatf("port %0d dropped no frame while landing (PORT_RX_DROPPED %0d to %0d)",
+                                                        p, dropped_at_start[p], dropped));
+      end
+      check(landed >= on_wire * (1.0 - tolerance / 100.0) && landed <= on_wire * (1.0 + tolerance / 100.0),
+            $sformatf("port %0d lands %.2f MB/s, within %.1f %% of %.2f MB/s on the wire", p, landed, tolerance, on_wire));
+    end
+  endtask
+
+  // Channel busy shares over the steady part, and buffer and crossing high-water marks
+  task automatic rate_report();
+    real moved = 0.0;
+    real first = 1.0e18;
+    real last = rate_start_time;
+    foreach (finished[i])
+      if (finished[i].post_time >= rate_start_time && finished[i].destination == 0) begin
+        moved += 16384.0 * (finished[i].k + finished[i].m);
+        if (finished[i].post_time < first) first = finished[i].post_time;
+        if (finished[i].complete_time > last) last = finished[i].complete_time;
+      end
+    if (last > first && moved > 0.0) begin
+      $display("rate: engines read and wrote %.0f bytes of host memory in %.1f us (%.2f MB/s)", moved,
+               (last - first) / 1000.0, 1000.0 * moved / (last - first));
+      for (int c = 0; c < 2; c++)
+        $display("rate: channel %s busy %.1f %% of SDRAM cycles with a data beat while the engines ran, from %.1f to %.1f us",
+                 c == 0 ? "A" : "B", 100.0 * channel_busy(c, first, last), first / 1000.0, last / 1000.0);
+    end
+    if (steady_high > steady_low)
+      for (int c = 0; c < 2; c++)
+        $display("rate: channel %s busy %.1f %% of SDRAM cycles with a data beat in the steady part, from %.1f to %.1f us",
+                 c == 0 ? "A" : "B", 100.0 * channel_busy(c, steady_low, steady_high), steady_low / 1000.0,
+                 steady_high / 1000.0);
+`ifndef GDG_NETLIST
+    $display("rate: receive ring of port 0 high-water %0d of %0d", ring_high_water[0], dut.port0.rx_buffer.RING_BEATS);
+    $display("rate: receive ring of port 1 high-water %0d of %0d", ring_high_water[1], dut.port1.rx_buffer.RING_BEATS);
+    foreach (crossing_high_water[path])
+      $display("rate: crossing %s high-water %0d of %0d", path, crossing_high_water[path], crossing_depth[path]);
+`endif
+  endtask
+
+`ifndef GDG_NETLIST
+  int ring_high_water [2] = '{0, 0};
+
+  always @(posedge dut.core_clk) begin
+    if (int'(dut.port0.rx_buffer.used) > ring_high_water[0]) ring_high_water[0] = int'(dut.port0.rx_buffer.used);
+    if (int'(dut.port1.rx_buffer.used) > ring_high_water[1]) ring_high_water[1] = int'(dut.port1.rx_buffer.used);
+  end
+`endif
 
   // Registers
   logic [31:0] reset_hold = 0;
@@ -767,6 +1188,10 @@ module tb_top;
       "port0":   return 2;
       "port1":   return 3;
       "usb":     return 4;
+      "port0_tx": return 5;
+      "port0_rx": return 6;
+      "port1_tx": return 7;
+      "port1_rx": return 8;
       default: begin
         check(0, $sformatf("unknown reset domain '%s'", name));
         return 0;
@@ -774,15 +1199,128 @@ module tb_top;
     endcase
   endfunction
 
+  // Port of a port or port-domain reset bit, -1 for the others
+  function automatic int domain_port(int position);
+    case (position)
+      2, 5, 6: return 0;
+      3, 7, 8: return 1;
+      default: return -1;
+    endcase
+  endfunction
+
+  // A reset of the whole port or of its transmit domain cuts the frame on the wire
+  function automatic void allow_reset_cut(int position);
+    if (position inside {2, 3, 5, 7}) allow_cut_frame(domain_port(position));
+  endfunction
+
+  // First cycles after resets, as the boundary checker saw them. A mark is taken at
+  // the first reset of a domain after the last expect_presented of it.
+  int reset_marks [string];
+  int presented_marks [string];
+  int resets_issued [string];
+
+  function automatic void mark_reset(string domain);
+`ifndef GDG_NETLIST
+    foreach (after_reset_seen[key])
+      if (key.len() > domain.len() && key.substr(0, domain.len()) == {domain, " "} && !reset_marks.exists(key)) begin
+        reset_marks[key] = after_reset_seen[key];
+        presented_marks[key] = after_reset_presented.exists(key) ? after_reset_presented[key] : 0;
+        resets_issued[key] = 0;
+      end
+    foreach (resets_issued[key])
+      if (key.len() > domain.len() && key.substr(0, domain.len()) == {domain, " "}) resets_issued[key]++;
+`endif
+  endfunction
+
+  // Wait until an engine holds a message that the port has no room for yet
+  task automatic wait_message_held(int port, real limit);
+`ifndef GDG_NETLIST
+    real start = $realtime;
+    bit held = 0;
+    while (!held && $realtime - start < limit) begin
+      @(posedge dut.core_clk);
+      held = dut.msg_valid[port] && !dut.msg_ready[port] && dut.link_up[port];
+    end
+    check(held, $sformatf("a message waits for room on port %0d", port));
+`else
+    check(0, "wait_message_held needs the boundary signals, which a netlist build leaves out");
+`endif
+  endtask
+
+  // The framer's control request is held high from the next cycle in which the framer
+  // is in reset through the first cycle after its reset, so that the checker sees a
+  // transfer offered then. A framer that works takes nothing meanwhile, so nothing
+  // of the forced request goes anywhere.
+  task automatic offer_to_framer(int port);
+`ifndef GDG_NETLIST
+    if (port == 0) begin
+      do @(negedge dut.core_clk); while (!dut.port0.framer_rst);
+      force dut.port0.control_valid = 1'b1;
+      do @(negedge dut.core_clk); while (dut.port0.framer_rst);
+      @(negedge dut.core_clk);
+      release dut.port0.control_valid;
+    end else begin
+      do @(negedge dut.core_clk); while (!dut.port1.framer_rst);
+      force dut.port1.control_valid = 1'b1;
+      do @(negedge dut.core_clk); while (dut.port1.framer_rst);
+      @(negedge dut.core_clk);
+      release dut.port1.control_valid;
+    end
+`else
+    check(0, "offer_to_framer needs the port's internal signals, which a netlist build leaves out");
+`endif
+  endtask
+
+  // A RESET_PULSE bit raised by the testbench in the next cycle rather than through a
+  // register write, so that the reset starts while the message still waits
+  task automatic reset_now(string name);
+`ifndef GDG_NETLIST
+    int position = domain_bit(name);
+    allow_reset_cut(position);
+    mark_reset(name);
+    @(negedge dut.core_clk);
+    force dut.reset_pulse = 9'(1) << position;
+    @(negedge dut.core_clk);
+    release dut.reset_pulse;
+`else
+    check(0, "reset_now needs the reset control signals, which a netlist build leaves out");
+`endif
+  endtask
+
+  task automatic expect_presented(string domain, string port, real limit);
+`ifndef GDG_NETLIST
+    string key = {domain, " ", port};
+    int mark = reset_marks.exists(key) ? reset_marks[key] : 0;
+    int presented_mark = presented_marks.exists(key) ? presented_marks[key] : 0;
+    int issued = resets_issued.exists(key) && resets_issued[key] > 0 ? resets_issued[key] : 1;
+    real start = $realtime;
+    while ((!after_reset_seen.exists(key) || after_reset_seen[key] < mark + issued) && $realtime - start < limit)
+      #100.0;
+    check(after_reset_seen.exists(key) && after_reset_seen[key] >= mark + issued,
+          $sformatf("all %0d %s resets ended with the %s port watched", issued, domain, port));
+    if (after_reset_seen.exists(key) && after_reset_seen[key] > mark)
+      check(after_reset_presented[key] > presented_mark,
+            $sformatf("a transfer was presented at the %s port in the first cycle after %0d %s resets",
+                      port, after_reset_seen[key] - mark, domain));
+    reset_marks.delete(key);
+    presented_marks.delete(key);
+    resets_issued.delete(key);
+`else
+    check(0, "expect_presented needs the boundary checker, which a netlist build leaves out");
+`endif
+  endtask
+
   task automatic step_reset(string name);
     logic [31:0] value;
     bit ok;
     if (name == "core") begin
       pause_poller();
+      mark_reset(name);
       usb.core_reset();
       #300.0;
       usb.reg_read(REG_ID, value, ok);
       check(ok && value == 32'h4745_4331, "register read right after a core reset");
+      capture_after_reset = 1;
       outstanding.delete();
       expected_sequence = 0;
       allow_cut_frame(0);
@@ -792,13 +1330,15 @@ module tb_top;
       poller_enable = 1;
     end else if (name == "usb") begin
       pause_poller();
+      mark_reset(name);
       usb.reg_write(REG_RESET_PULSE, 32'h10);
       #400.0;
       usb.reg_read(REG_ID, value, ok);
       check(ok && value == 32'h4745_4331, "register read queued behind a USB reset");
       poller_enable = 1;
     end else begin
-      if (domain_bit(name) >= 2) allow_cut_frame(domain_bit(name) - 2);
+      allow_reset_cut(domain_bit(name));
+      mark_reset(name);
       usb.reg_write(REG_RESET_PULSE, 32'(1) << domain_bit(name));
     end
   endtask
@@ -806,9 +1346,12 @@ module tb_top;
   task automatic step_hold(string name, int value);
     int position = domain_bit(name);
     reset_hold[position] = value[0];
-    if (position >= 2 && value != 0) allow_cut_frame(position - 2);
+    if (value != 0) begin
+      allow_reset_cut(position);
+      mark_reset(name);
+    end
     usb.reg_write(REG_RESET_HOLD, reset_hold);
-    if (position >= 2) gdg_model_set_link(position - 2, value == 0);
+    if (domain_port(position) >= 0) gdg_model_set_link(domain_port(position), value == 0);
   endtask
 
   // A completion read, a USB reset, and the same completion read again
@@ -888,6 +1431,9 @@ module tb_top;
   // Stalls inside the design. These force internal signals by name, so a rename in
   // the RTL breaks the build here rather than silently stalling nothing.
   task automatic step_stall_channel(int channel, bit stall);
+`ifdef GDG_NETLIST
+    check(0, "stall_channel needs the controller signals, which a netlist build leaves out");
+`else
     if (stall) begin
       if (channel == 0) force dut.sdram_a.ctrl.start_check = 1'b0;
       else force dut.sdram_b.ctrl.start_check = 1'b0;
@@ -897,9 +1443,13 @@ module tb_top;
           $sformatf("channel %0d held open requests while it was stalled", channel));
     if (channel == 0) release dut.sdram_a.ctrl.start_check;
     else release dut.sdram_b.ctrl.start_check;
+`endif
   endtask
 
   task automatic step_stall_landing(int port, bit stall);
+`ifdef GDG_NETLIST
+    check(0, "stall_landing needs the port signals, which a netlist build leaves out");
+`else
     if (port == 0) begin
       if (stall) force dut.port0.land_ready = 1'b0;
       else release dut.port0.land_ready;
@@ -907,12 +1457,16 @@ module tb_top;
       if (stall) force dut.port1.land_ready = 1'b0;
       else release dut.port1.land_ready;
     end
+`endif
   endtask
 
   // Reset a channel a set number of its cycles after a whole read burst has entered
   // its crossing, which the response entry behind its data marks (MC-3). The reset
   // is as long as a RESET_PULSE one.
   task automatic step_reset_after_read(int channel, int cycles);
+`ifdef GDG_NETLIST
+    check(0, "reset_after_read needs the bridge signals, which a netlist build leaves out");
+`else
     if (channel == 0) begin
       do @(posedge dut.sdram_clk); while (!(dut.sdram_a.bridge.rsp_valid && !dut.sdram_a.bridge.rsp_data[12]));
       repeat (cycles) @(posedge dut.sdram_clk);
@@ -926,11 +1480,15 @@ module tb_top;
     @(negedge dut.sdram_clk);
     if (channel == 0) release dut.sdram_a.sdram_rst;
     else release dut.sdram_b.sdram_rst;
+`endif
   endtask
 
   // Wait until a message sits in the port's transmit buffer while the link is synced
   // (transport state 2)
   task automatic wait_tx_queued(int port, real limit);
+`ifdef GDG_NETLIST
+    check(0, "wait_tx_queued needs the transport state, which a netlist build leaves out");
+`else
     real start = $realtime;
     bit queued = 0;
     while (!queued && $realtime - start < limit) begin
@@ -939,6 +1497,7 @@ module tb_top;
                          : dut.port1.head_valid && dut.port1.transport.tx_state == 2'd2;
     end
     check(queued, $sformatf("a message queued for transmit on port %0d", port));
+`endif
   endtask
 
   // Nothing from before a link loss may reach the peer after it (MC-15)
@@ -1167,6 +1726,15 @@ module tb_top;
       "delay_us": if (arguments(1)) #(1000.0 * tokens[1].atoreal());
       "reset": if (arguments(1)) step_reset(tokens[1]);
       "hold": if (arguments(2)) step_hold(tokens[1], tokens[2].atoi());
+      "expect_presented": if (arguments(2)) expect_presented(tokens[1], tokens[2], 100000.0);
+      "offer_to_framer": if (arguments(1)) begin
+        int port = tokens[1].atoi();
+        fork offer_to_framer(port); join_none
+      end
+      "reset_when_held": if (arguments(2)) begin
+        wait_message_held(tokens[2].atoi(), 2.0e6);
+        reset_now(tokens[1]);
+      end
       "cable_pull": if (arguments(1)) begin
         allow_cut_frame(tokens[1].atoi());
         fence_running_requests(tokens[1].atoi());
@@ -1214,9 +1782,9 @@ module tb_top;
         else peer1.requeue_on_loss = 0;
       end
       "expect_outstanding": if (arguments(1))
-        check(outstanding.size() == tokens[1].atoi() && dut.cpl_count == 0,
+        check(outstanding.size() == tokens[1].atoi() && cpl_count == 0,
               $sformatf("%s requests outstanding and no record queued (%0d outstanding, %0d queued)",
-                        tokens[1], outstanding.size(), dut.cpl_count));
+                        tokens[1], outstanding.size(), cpl_count));
       "expect_nacks": if (arguments(2)) begin
         int count = tokens[1].atoi() == 0 ? peer0.nacks_received : peer1.nacks_received;
         check(count == tokens[2].atoi(), $sformatf("peer %s received %0d NACK, expected %s", tokens[1], count,
@@ -1234,6 +1802,11 @@ module tb_top;
         usb.tx_stall_percent = tokens[2].atoi();
       end
       "trace_arm": usb.reg_write(REG_TRACE_CTRL, 32'h5);
+      "capture": if (tokens.size() >= 3) step_capture();
+                 else check(0, "capture takes a name and a kind");
+      "capture_drop": if (arguments(1)) capture_drop_byte = tokens[1].atoi();
+      "capture_overflow": capture_overflow = 1;
+      "capture_reset": step_capture_reset();
       "window": if (arguments(1)) step_window(tokens[1].atoi());
       "scratch": begin
         logic [31:0] readback [$];
@@ -1268,6 +1841,9 @@ module tb_top;
         check(count == tokens[2].atoi(), $sformatf("%0d completions with status %s, expected %s", count,
                                                    tokens[1], tokens[2]));
       end
+      "rate_begin": rate_begin();
+      "expect_line_rate": if (arguments(1)) expect_line_rate(tokens[1].atoreal());
+      "rate_report": rate_report();
       "expect_landing_rate": if (arguments(1)) begin
         real last = landing_start;
         real bytes = 0.0;
@@ -1378,6 +1954,12 @@ module tb_top;
     check(sdram_a.errors == 0, $sformatf("SDRAM A timing clean (%0d errors)", sdram_a.errors));
     check(sdram_b.errors == 0, $sformatf("SDRAM B timing clean (%0d errors)", sdram_b.errors));
     check(usb.errors == 0, $sformatf("FT232H protocol clean (%0d errors)", usb.errors));
+`ifdef GDG_NETLIST
+    $display("not run: handshakes around resets, whose checkers watch signals a netlist build leaves out");
+`else
+    check(handshake_errors == 0, $sformatf("no handshake while the logic behind it was in reset (%0d of %0d checks)",
+                                           handshake_errors, handshake_checks));
+`endif
     check(peer0.errors == 0, $sformatf("port 0 frames well formed (%0d errors)", peer0.errors));
     check(peer1.errors == 0, $sformatf("port 1 frames well formed (%0d errors)", peer1.errors));
     $display("%0d requests completed, %0d landing frames checked", finished.size(), landing_checked);

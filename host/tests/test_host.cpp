@@ -1,0 +1,222 @@
+// Host program against an emulated board, clean and with planted faults
+#include "gdg_host.hpp"
+
+#include <cstdio>
+#include <deque>
+#include <fstream>
+#include <iostream>
+#include <sstream>
+#include <string>
+
+using namespace gdg_host;
+
+namespace {
+
+int failures = 0;
+
+void check(bool condition, const std::string& what) {
+    std::cout << (condition ? "PASS " : "FAIL ") << what << "\n";
+    if (!condition) ++failures;
+}
+
+enum class Fault { NONE, OVERFLOW, FULL, DROP_BYTE, BAD_KIND, SECOND_START, STUCK_ADDRESS, NO_COMPLETION, QUEUE_FULL };
+
+// Register block, completion queue and trace of the board, behind the USB command set
+class EmulatedBoard : public Link {
+public:
+    explicit EmulatedBoard(Fault fault) : fault_(fault) {
+        trace_.push_back(uint64_t(2) << 34 | 123456789);
+        trace_.push_back(run(0x00003, 0));
+        trace_.push_back(run(0xC0000, 40));
+        trace_.push_back(run(0xC0010, 1));
+        trace_.push_back(response(0, 1, 17, 0, 123456830 & 0x3FFFFF));
+        trace_.push_back(run(0xC0300, 3));
+        trace_.push_back(response(1, 0, 40, 1, 5));
+        trace_.push_back(response(2, 1, 63, 4, 0x3FFFFF));
+        trace_.push_back(run(0xC000C, 16383));
+        if (fault == Fault::BAD_KIND) trace_[4] |= uint64_t(3) << 34;
+        if (fault == Fault::SECOND_START) trace_[5] = uint64_t(2) << 34 | 5;
+    }
+
+    void send(const std::vector<uint8_t>& bytes) override {
+        pending_.insert(pending_.end(), bytes.begin(), bytes.end());
+        while (execute()) {}
+    }
+
+    void receive(uint8_t* bytes, size_t count) override {
+        for (size_t i = 0; i < count; ++i) {
+            if (replies_.empty()) throw LinkError("no answer on the link");
+            bytes[i] = replies_.front();
+            replies_.pop_front();
+        }
+    }
+
+    const std::vector<uint64_t>& trace() const { return trace_; }
+
+private:
+    static uint64_t run(uint32_t probe, uint32_t stored_length) { return uint64_t(probe) << 14 | stored_length; }
+
+    static uint64_t response(unsigned source, unsigned unit, unsigned tag, unsigned status, uint32_t cycle22) {
+        return uint64_t(1) << 34 | uint64_t(source) << 32 | uint64_t(unit) << 31 | uint64_t(tag) << 25 |
+               uint64_t(status) << 22 | cycle22;
+    }
+
+    void reply(uint8_t value) {
+        if (fault_ == Fault::DROP_BYTE && ++reply_bytes_ == 250) return;
+        replies_.push_back(value);
+    }
+
+    void reply32(uint32_t value) {
+        for (int i = 0; i < 4; ++i) reply(uint8_t(value >> (8 * i)));
+    }
+
+    uint32_t read_register(uint16_t address) {
+        uint32_t used = uint32_t(trace_.size());
+        uint32_t status = armed_ | (triggered_ ? 2u : 0u) | used << 16;
+        if (fault_ == Fault::OVERFLOW) status |= TRACE_OVERFLOW;
+        if (fault_ == Fault::FULL) status |= TRACE_FULL;
+        switch (address) {
+        case REG_ID: return ID_VALUE;
+        case REG_CPL_COUNT: return completions_;
+        case REG_TRACE_CONTROL: return armed_ | (triggered_ ? 2u : 0u) | (armed_ && !triggered_ ? 4u : 0u);
+        case REG_TRACE_STATUS: return triggered_ ? status : armed_;
+        case REG_TRACE_READ_ADDR: return read_address_;
+        case REG_TRACE_DATA_LO: return read_address_ < used ? uint32_t(trace_[read_address_]) : 0;
+        case REG_TRACE_DATA_HI: {
+            uint32_t high = read_address_ < used ? uint32_t(trace_[read_address_] >> 32) : 0;
+            if (fault_ != Fault::STUCK_ADDRESS || read_address_ != 3) ++read_address_;
+            return high;
+        }
+        default: break;
+        }
+        if (address >= REG_CPL_HEAD && address < REG_CPL_HEAD + 4 * CPL_WORDS && completions_ != 0) {
+            unsigned word = (address - REG_CPL_HEAD) / 4;
+            if (word == 0) return 0x00040000u | tag_;
+            if (word == 1) return 7;
+        }
+        return 0;
+    }
+
+    void write_register(uint16_t address, uint32_t value) {
+        if (address == REG_TRACE_CONTROL) {
+            if (value & TRACE_CLEAR) armed_ = 0, triggered_ = false;
+            else if (value & TRACE_ARM) armed_ = 1;
+        } else if (address == REG_TRACE_READ_ADDR) {
+            read_address_ = value & 0xFFFF;
+        } else if (address == REG_CPL_ACK && completions_ != 0 && value == 7) {
+            completions_ = 0;
+        }
+    }
+
+    bool execute() {
+        if (pending_.empty()) return false;
+        uint8_t command = pending_[0];
+        size_t length = 1;
+        if (command == CMD_WRITE) length = 7;
+        if (command == CMD_READ) length = 3;
+        if (command == CMD_POST) length = 1 + 4 * DESC_WORDS;
+        if (pending_.size() < length) return false;
+        uint16_t address = uint16_t(pending_[1] | pending_[2] << 8);
+        uint32_t value = uint32_t(pending_[3]) | uint32_t(pending_[4]) << 8 | uint32_t(pending_[5]) << 16 |
+                         uint32_t(pending_[6]) << 24;
+        if (command == CMD_WRITE) {
+            write_register(address, value);
+        } else if (command == CMD_READ) {
+            reply(REPLY_READ);
+            reply32(read_register(address));
+        } else if (command == CMD_POST) {
+            tag_ = pending_[1];
+            reply(REPLY_POST);
+            reply(fault_ == Fault::QUEUE_FULL ? 1 : 0);
+            if (fault_ != Fault::QUEUE_FULL) {
+                triggered_ = armed_ != 0;
+                if (fault_ != Fault::NO_COMPLETION) completions_ = 1;
+            }
+        }
+        pending_.erase(pending_.begin(), pending_.begin() + long(length));
+        return true;
+    }
+
+    Fault fault_;
+    std::vector<uint64_t> trace_;
+    std::vector<uint8_t> pending_;
+    std::deque<uint8_t> replies_;
+    uint32_t armed_ = 0;
+    bool triggered_ = false;
+    uint32_t read_address_ = 0;
+    uint32_t completions_ = 0;
+    uint8_t tag_ = 0;
+    unsigned reply_bytes_ = 0;
+};
+
+std::vector<uint32_t> test_descriptor() {
+    std::vector<uint32_t> words(DESC_WORDS, 0);
+    words[0] = (2u << 8) | (8u << 12) | (4u << 18) | 0x2A;
+    for (unsigned i = 1; i < DESC_WORDS; ++i) words[i] = 0x01000000u * i + i;
+    return words;
+}
+
+const char* const CLEAN_TRACE =
+    "# TRACE_STATUS 0x00090003\n"
+    "# entries 9\n"
+    "start 123456789\n"
+    "run 00003 1\n"
+    "run C0000 41\n"
+    "run C0010 2\n"
+    "resp read 1 17 0 1822014\n"
+    "run C0300 4\n"
+    "resp write 0 40 1 5\n"
+    "resp conf 1 63 4 4194303\n"
+    "run C000C 16384\n";
+
+void refused(Fault fault, const std::string& what) {
+    EmulatedBoard board(fault);
+    Usb usb(board);
+    CaptureOptions options;
+    options.poll_limit = 50;
+    options.batch_entries = 4;
+    std::string message;
+    try {
+        capture(usb, test_descriptor(), options);
+    } catch (const std::runtime_error& error) {
+        message = error.what();
+    }
+    check(!message.empty(), "refused: " + what + (message.empty() ? "" : " (" + message + ")"));
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    // Clean capture, written where the caller asks so that the folder checks can use it
+    {
+        EmulatedBoard board(Fault::NONE);
+        Usb usb(board);
+        CaptureOptions options;
+        options.batch_entries = 4;
+        CaptureResult result = capture(usb, test_descriptor(), options);
+        check(result.entries == board.trace(), "clean capture reads every entry");
+        check(result.status == 0 && result.acks.size() == 1 && result.acks[0] == 7, "completion read and acknowledged");
+        check(trace_text(result.trace_status, result.entries) == CLEAN_TRACE, "trace text of the clean capture");
+        std::string inputs = inputs_text(result.descriptor, result.acks);
+        check(inputs.rfind("desc 0010822A\ndesc 01000001\n", 0) == 0 && inputs.size() == 14 * DESC_WORDS + 6,
+              "inputs text of the clean capture");
+        if (argc == 2) {
+            write_capture(argv[1], result, {{"pattern", "0x00f"}, {"k", "8"}, {"m", "4"}, {"destination", "host"},
+                                            {"netlist", "0"}, {"rtl", "emulated"}});
+            std::ofstream memory(std::string(argv[1]) + "/memory.txt");
+            memory << "0100000 00112233445566778899AABBCCDDEEFF\n";
+        }
+    }
+
+    refused(Fault::OVERFLOW, "TRACE_STATUS with overflow");
+    refused(Fault::FULL, "TRACE_STATUS with the trace full");
+    refused(Fault::DROP_BYTE, "a reply byte lost in the readout");
+    refused(Fault::BAD_KIND, "an entry of kind 11");
+    refused(Fault::SECOND_START, "a start entry after the first");
+    refused(Fault::STUCK_ADDRESS, "a readout address that stops advancing");
+    refused(Fault::NO_COMPLETION, "no completion within the poll limit");
+    refused(Fault::QUEUE_FULL, "a POST answered with queue full");
+
+    std::cout << failures << " failed\n";
+    return failures == 0 ? 0 : 1;
+}

@@ -6,7 +6,7 @@ The simulator is Verilator with `--binary --timing`. The models are also tested 
 
 ## Models
 
-The SDRAM model is 16M x 32 in 4 banks at CL 3. Its memory is indexed by the word address {row, bank, column}, which is also the channel byte address divided by 4, so the backdoor (`peek_byte`, `poke_byte`) uses the same addresses as the controller. Every byte written at the pins is logged with its time (`byte_written_at`). Read data is held for tOH after the clock edge, is inverted until tAC and then valid, so a controller that samples at the wrong phase reads wrong data in a two-state simulator. The timing figures are assumed -7 grade values. The simulation I/O cells have no output delay, so the testbench delays the clock into each SDRAM model by 3.7 ns for the clock pin's output delay and the board (assumed typical figures). With the pin clock at 135 degrees the SDRAM then sees its clock 6.5 ns after `sdram_clk`, and read data is valid from 26.9 ns to 31.7 ns after a READ leaves the controller, around the capture edge at 30 ns.
+The SDRAM model is 16M x 32 in 4 banks at CL 3. Its memory is indexed by the word address {row, bank, column}, which is also the channel byte address divided by 4, so the backdoor (`peek_byte`, `poke_byte`) uses the same addresses as the controller. Every byte written at the pins is logged with its time (`byte_written_at`). Read data is held for tOH after the clock edge, is inverted until tAC and then valid, so a controller that samples at the wrong phase reads wrong data in a two-state simulator. The timing figures are assumed -7 grade values. The simulation I/O cells have no output delay, so the testbench delays the clock into each SDRAM model by 3.25 ns after the pin clock, for the ODDRX1F, the output buffer and the board (assumed typical figures). With the pin clock at 146 degrees the SDRAM then sees its clock 6.3 ns after `sdram_clk`, and read data is valid from 26.7 ns to 31.5 ns after a READ leaves the controller, around the capture edge at 30 ns.
 
 | Check | Limit |
 |---|---|
@@ -41,8 +41,36 @@ The FT232H model runs CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns afte
 | Frames we transmit are well formed (DR-8) | every frame |
 | SDRAM timing, FT232H protocol and model errors are zero | end of case |
 | No unknown control output after reset | every clk25 edge, meaningful only in a four-state simulator (`make xcheck`) |
+| No crossing, boundary port or pin moves a transfer while the logic behind it is in reset | every clock edge of every case |
+| A transfer presented in the first cycle after a reset is accepted or refused as the specification's boundary tables say | first cycle after every reset |
+| Each port lands the steady part of its frames within a set share of the payload rate on the wire, none sent twice and none dropped | `expect_line_rate` |
 
 The time a record enters the completion queue is taken from `cpl_count` and the acknowledgement handshake inside `gudgeon_top` (`dut.cpl_count`, `dut.cpl_ack_valid`, `dut.cpl_ack_ready`, `dut.core_clk`, `dut.core_rst`). The USB round trip takes about a microsecond, which is more than a completion that overtakes its last write would be ahead by, so a check at the time the host reads the record would pass a broken completion unit. In our runs the last output byte reached the pins at least 930 ns before its record entered the queue. With the write count removed from the completion condition, skewed_latency sees records up to 890 ns ahead of their last write and fails.
+
+## Handshakes around resets
+
+A checker (`gdg_tb_reset_check.sv`) watches every handshake of `gudgeon_top` against the resets of the logic on both of its sides. Its rules are these:
+
+* Every `gdg_async_fifo` has a checker bound into it, and neither side of the crossing may move a word while either of its reset inputs is high.
+* The same crossings are checked against the domain resets themselves (`core_rst`, `sdram_rst`, `usb_rst` and each port's reset, transmit reset and receive reset), so a crossing whose own reset misses a domain is caught as well.
+* At the subsystem boundary, no descriptor, acknowledgement, memory request, message or register access moves in a core reset, and no read data, write response, confirmation or `link_up` is shown.
+* In a USB reset, no register access and no new descriptor is taken, and RD#, WR# and OE# stay high. In a port or transmit reset, TX_CTL is low.
+
+A reset counts at a clock edge only if it was already high at the falling edge before, so a reset that rises in the same time step as the edge is not blamed for it. In a reset of a port or of either of its domains, `link_up` must be 0 and every confirmation must be link down from the first cycle, and the framer takes nothing. Messages are still taken then, because the message buffer and the transport run on the core reset alone, so the message port is not checked against those resets. TX_CTL is checked from the second edge of `tx_clk`, after its pin register, as the specification allows. The SDRAM side of a channel is not checked against a core reset, since the controller finishes its burst then and the crossing is cleared behind it.
+
+In the first cycle after each reset, the checker records what every port was presented and whether it took it, and compares that with the boundary tables. The SDRAM bridge intake must take a request. The message port of a reset port must take a message that is offered while the link is still down and the transmit ring has room for it. The framer, the crossings of the reset domain, the receive MAC (a frame on the receive pins), the register bus and the FT232H read strobe after a USB reset must refuse theirs. The step `expect_presented` then requires that a transfer was presented at the named port after the resets since the last such step, so a case cannot pass without exercising that cycle.
+
+Two steps time a presentation that traffic alone would leave to chance. `reset_when_held` raises the RESET_PULSE bit from the testbench in the cycle after an engine is seen holding a message that the port has no room for yet, so the reset starts while a message is offered. `offer_to_framer` forces the transport's control request to the framer high from the last cycles of the framer's reset through the first cycle after it. Nothing else offers the framer anything then, because the port is down and its transport has no frame to send. A framer that keeps to the specification takes nothing in those cycles, so the forced request never reaches the wire. Every other reset goes through the registers.
+
+The checker was seen to fail on two planted faults in copies of the RTL. With `wr_ready` of `gdg_async_fifo` no longer waiting for both sides to be alive, reset_alone_sdram_a reports command-crossing writes during the channel reset. With the framer's start no longer waiting for its `running` flag, reset_alone_port0_tx reports the framer taking the offered control frame during its reset and in the first cycle after it.
+
+The checker, the crossing high-water marks and the receive ring probes use hierarchical names, so they are compiled only without `GDG_NETLIST`. A netlist build leaves them out, and a case that needs them (`expect_presented`, `reset_when_held`, `offer_to_framer`) fails there.
+
+## Rates
+
+`expect_line_rate` judges the landing of both ports. Each port's frames, recorded from `land_encode` or `rate_begin` on, are taken in the order the peer sent them. The steady part is the middle three quarters of them, which leaves out the first eighth, while the receive ring and the channels fill, and the last eighth, while they drain. The rate on the wire is the payload of those frames over the time between the first and the last of them leaving the peer. The landed rate is the same payload over the time between the first and the last of them reaching the SDRAM pins in full. The two must agree within the given percentage, no frame may be sent twice, and PORT_RX_DROPPED must not move. The peer's own ACK frames take wire time too, so a port that carries our parity to its peer has a lower payload rate on the wire than 119.2 MB/s.
+
+`rate_report` prints each channel's busy share (SDRAM cycles with a data beat at the pins, from the models' counters), over the steady part and over the time the host-to-host requests ran, the engines' rate, the high-water mark of each receive ring and the high-water fill of every crossing.
 
 ## Case files
 
@@ -59,8 +87,11 @@ A case is a text file in `tests/cases/`, one step per line, run in order after b
 | `land_encode` | k m destination rounds | both ports land k strips per round, each round is encoded once it has landed |
 | `wait`, `wait_landed` | | wait for every request, or every landing frame |
 | `delay_us` | time | |
-| `reset` | domain | pulse `sdram_a`, `sdram_b`, `port0`, `port1`, `usb` or `core`, with an access queued to start as it ends |
+| `reset` | domain | pulse `sdram_a`, `sdram_b`, `port0`, `port1`, `port0_tx`, `port0_rx`, `port1_tx`, `port1_rx`, `usb` or `core`, with an access queued to start as it ends |
 | `hold` | domain 0 or 1 | set or clear a RESET_HOLD bit |
+| `reset_when_held` | domain port | wait until an engine holds a message on the port, then pulse the domain's reset from the next cycle |
+| `offer_to_framer` | port | offer a control frame to the port's framer at the end of its next reset |
+| `expect_presented` | domain port | a transfer was presented at the port (`intake`, `message`, `host_bytes`, `pins` and others of the checker) in the first cycle after one of the domain's resets since the last such step |
 | `cable_pull`, `cable_return`, `clock_stop`, `clock_start` | port | |
 | `link` | port 0 or 1 | wait for the link bit in STATUS |
 | `corrupt_tx`, `corrupt_rx`, `remote_error` | port n | corrupt the peer's n-th next frame, treat our n-th next frame as corrupt, or answer it with a STATUS memory error |
@@ -77,18 +108,29 @@ A case is a text file in `tests/cases/`, one step per line, run in order after b
 | `usb_reset_completion` | | read a completion, reset USB, read it again and acknowledge it |
 | `usb_gaps` | rx% tx% | FT232H stall shares |
 | `trace_arm`, `trace_read` | n | arm the trace on the first descriptor, read n entries |
+| `capture_reset` | | a core reset that leaves both ports disabled, for captures that need no link |
+| `capture` | name `recover` mask, or name `encode` k m destination | post the request through the host program (`+host_program=PATH`), which writes the capture folder `name` under `+capture_root=DIR`. A core reset must come first |
+| `capture_drop` | n | the next capture loses the n-th byte from the FPGA and must be refused |
+| `capture_overflow` | | the next capture sees the trace overflow flag forced on and must be refused (RTL only) |
 | `window` | n | write n words through MEMWIN, check them at the SDRAM and read them back |
 | `scratch` | | burst write and burst read of SCRATCH |
 | `expect_register` | address mask value | hex |
 | `expect_status_count` | status count | completions so far with that status |
 | `expect_landing_rate` | percent | landing since the last `land_encode` reached that share of 238.4 MB/s (two ports of 1,024-byte frames) |
+| `rate_begin` | | record the landing frames from here on for `expect_line_rate` |
+| `expect_line_rate` | percent | each port's landed rate over the steady part is within that share of its rate on the wire |
+| `rate_report` | | print the channel busy shares, the engines' rate and the buffer and crossing high-water marks |
 | `no_retries`, `clean_channel` | channel | no landing frame was sent twice (on that channel) |
 
 ## Running
 
-`make -C tb/top build` builds once into `build/tb/top/`. `tb/top/run_case.sh --ci` runs the CI set and `--all` runs every case, two at a time, with logs in `build/tb/logs/`. Both print `N passed, N failed` and exit non-zero on any failure. `make -C tb/top ci` runs the model and scoreboard self-tests first. One case runs with `make -C tb/top run CASE=tests/cases/encode_1_1.case`. The CI set takes about two minutes on two cores, most of it in the 1 ms that every case spends bringing both links up.
+Each RTL list and define set builds in a folder of its own, `build/tb/CONFIG/`, where CONFIG is the first ten hex digits of the SHA-1 of the file list and `DEFINES`. The folder holds the binary (`top/tb_top`), its `config.txt` and the case logs (`logs/`), so builds of different trees or netlists can run side by side. `make -C tb/top build` builds the default list of rtl/. `BUILD`, `RTL` and `DEFINES` can be given to make, and `tb/top/run_case.sh` takes them from the environment, so `make -C tb/top ci BUILD=... RTL="..."` builds and runs in the same folder. `make -C tb/top build-dir` prints the folder.
+
+`tb/top/run_case.sh --ci` runs the CI set, `--full` the cases outside it and `--all` every case, `JOBS` at a time (2 by default). Each prints `N passed, N failed` and exits non-zero on any failure. `make -C tb/top ci` runs the model and scoreboard self-tests first, and `make -C tb/top full` runs every case. One case runs with `make -C tb/top run CASE=tests/cases/encode_1_1.case`. The CI set of 39 cases took between 3 minutes 32 seconds and 5 minutes 28 seconds with `JOBS=3` on this machine, the build included, depending on what else was running, so it stays under six minutes on the four cores of CI. Most of each case is the 1 ms of bringing both links up. The rate runs (`land_encode_32_4`, `land_host_encode_32_4`, `host_encode_32_4`) take about two minutes each and are in the full set only.
 
 Verilator is a two-state simulator, so the unknown-output check is made by `make -C tb/top xcheck`, a short Icarus run of `gudgeon_top` on an idle board (`CHECK_US` sets its length, 100 us by default).
+
+The same testbench also runs on the synthesized netlist, built with `GDG_NETLIST` (tb/netlist/README.md).
 
 | Case | Set | Covers |
 |---|---|---|
@@ -115,6 +157,19 @@ Verilator is a two-state simulator, so the unknown-output check is made by `make
 | nack_behind_held_write | CI | MC-10, NACK behind a frame whose landing is held |
 | status_window_reset | CI | MC-11, 15 frames failed by STATUS, then a peer reset before its ACK |
 | link_loss_queued | CI | MC-15, link loss with frames queued in both directions |
-| land_encode_32_4 | long | rate run, 32 + 4 at line rate on both ports with drift at the limit |
+| reset_alone_core | CI | core reset alone in mid-traffic, host bytes presented as it ends |
+| reset_alone_sdram_a, reset_alone_sdram_b | CI | five resets of one channel in mid-traffic, a request presented at the bridge as one of them ends |
+| reset_alone_port0, reset_alone_port1 | CI | whole-port reset in mid-traffic, started while a message is offered, a frame on the receive pins as it ends |
+| reset_alone_port0_tx, reset_alone_port1_tx | CI | transmit-domain reset alone, started while a message is offered, then a second one with a control frame offered to the framer as it ends |
+| reset_alone_port0_rx, reset_alone_port1_rx | CI | receive-domain reset alone, started while a message is offered, a frame on the receive pins as it ends |
+| reset_alone_usb | CI | USB reset alone in mid-traffic, RXF# low as it ends |
+| clock_loss_port0, clock_loss_port1 | CI | receive clock lost for 30 us and restored in mid-traffic |
+| review_hold_streaming_tx | CI | DR-6, transmit domain of port 0 held while four engines offer messages to it |
+| netlist_smoke | CI | short encodes to host and peer, a recovery and landing on both ports, also run on the synthesized netlist (tb/netlist) |
+| land_encode_32_4 | full | rate run, 32 + 4 at line rate on both ports with drift at the limit, within 2 % of the wire |
+| land_host_encode_32_4 | full | eight 32 + 4 encodes host to host while both ports land, the engines throttled by the channels |
+| host_encode_32_4 | full | the same eight encodes with no landing, the engines' own rate |
 
-link_loss_queued fails on the current design. Complete WRITE frames that wait in the receive buffer when the cable is pulled are kept, and once the landing takes them after the rejoin they land in the old epoch and are acknowledged with the old epoch, ahead of the peer's new SYNC. The case reports six such ACK frames and 6,144 bytes landed from frames that the peer had given up.
+Every reset case has traffic on every interface when its reset starts: landing on both ports and both channels, an 8 + 4 request to host memory and one to each peer, and the completion poller on USB. After the reset the same kinds of traffic run again, and every request and landing frame must end with the model's bytes and exactly one completion. The core reset is the exception the specification makes, since it empties both queues and the requests it finds are lost.
+
+link_loss_queued failed on the design before a link loss also dropped the receive sequence state. Complete WRITE frames that waited in the receive buffer when the cable was pulled were kept, landed after the rejoin in the old epoch and were acknowledged with the old epoch, ahead of the peer's new SYNC. It passes now.

@@ -1,0 +1,79 @@
+# Host program
+
+`gdg_host` is the PC side of the board's trace comparison. It talks to the FT232H with the USB commands of the interface document, arms the trace unit, posts one request, waits for its completion, reads every trace entry and writes a capture folder that the replay of `ec_subsystem` on behavioral memories takes as its input. The same code runs against the board and against the top-level testbench. Only the link underneath differs.
+
+| Link | Option | Where it is used |
+|---|---|---|
+| FT232H in synchronous FIFO mode, through libftdi1 | `--link ft232h[:DESCRIPTION]` (the default) | the board |
+| Two file descriptors, bytes from the FPGA in and commands out | `--link fd:IN,OUT` | the testbench, which runs the program as a child with its descriptors 3 and 4 on pipes to the FT232H model |
+
+The FT232H link is compiled only where pkg-config finds libftdi1, and a program built without it answers `--link ft232h` with an error. CI does not install libftdi1. The link has been compiled against libftdi1 1.5 (Debian package libftdi1-dev) but never run, since no FT232H was attached, so its set-up sequence is unproven. The FT232H's EEPROM must select the 245 FIFO mode before the program can switch it to synchronous FIFO.
+
+## Building and testing
+
+```
+make -C host                  # build/host/gdg_host
+make -C host test             # against an emulated board, with planted faults
+```
+
+## Commands
+
+| Command | Action |
+|---|---|
+| `read ADDRESS` | print a register |
+| `write ADDRESS VALUE` | write a register |
+| `reset` | CORE_RESET |
+| `capture DESCRIPTOR FOLDER [--info KEY=VALUE]... [--completion FILE] [--poll-limit N]` | trace one request and write the capture folder |
+
+The descriptor file has one hex word per line, 194 words, and `#` starts a comment, as for the model's command line. `--info` adds a line to case.txt, and `--completion` writes the 36 words of the completion record to a file of its own. The exit status is 0 for a capture written, 1 for a capture refused and 2 for a usage, link or file error.
+
+## Capture
+
+A capture must start after a core reset, so the subsystem at the trigger is in its reset state plus idle cycles. On the board the sequence is `gdg_host reset`, the port set-up if the request needs a link, then `gdg_host capture`. The capture itself goes as follows:
+
+1. Read ID, clear the trace, arm it with TRACE_CONTROL bits 0 and 2, and check that TRACE_CONTROL reads armed and waiting.
+2. Check that no completion is waiting, then POST the descriptor, which must be accepted.
+3. Read CPL_COUNT until a record waits, read its 36 words and acknowledge it with CPL_ACK. The tag must be the descriptor's.
+4. Read TRACE_STATUS once. The trace goes on recording idle runs while it is read, so the count of that read is the capture's length.
+5. Write TRACE_READ_ADDR to 0 and read TRACE_DATA_LO and TRACE_DATA_HI for each entry. We send 64 entries' reads before taking their replies, which keeps the 640 reply bytes inside the FT232H's 1 KB buffer.
+6. Read TRACE_READ_ADDR, which must equal the count, and TRACE_STATUS again.
+
+A capture is refused, and no folder is written, when any of these holds:
+
+| Condition | Why |
+|---|---|
+| TRACE_STATUS shows overflow, at either read | an entry was lost in a source queue |
+| TRACE_STATUS shows the trace full | the request did not fit |
+| not triggered, or 0 entries | the descriptor never reached the boundary |
+| a reply with a wrong header byte, or missing bytes | a byte was lost on the link |
+| TRACE_DATA_HI with bits above 3 set | not an entry |
+| the first entry not a start entry, a second start entry, kind 11 or response source 3 | not a trace the unit writes |
+| TRACE_READ_ADDR not at the count after the readout | an entry was skipped or read twice |
+| a POST answered with queue full, a completion already waiting, no completion within the poll limit, or a completion of another tag | the capture would not be of this request |
+
+## Capture folder
+
+One folder per capture, all text. The host program writes trace.txt, inputs.txt and case.txt, and memory.txt comes from whoever can see host memory (the testbench takes it through the SDRAM backdoor).
+
+| File | Contents |
+|---|---|
+| `trace.txt` | `# TRACE_STATUS 0x...` and `# entries N`, then one line per entry in memory order: `start CYCLE` (the 34-bit cycle counter at the trigger, decimal), `run PROBE LENGTH` (five hex digits of the probe vector, and the stored length plus 1 in decimal), `resp SOURCE UNIT TAG STATUS CYCLE22` (SOURCE `read`, `write` or `conf`, UNIT the channel or port, then the tag or message id, the status and the low 22 bits of the cycle counter, all decimal) |
+| `inputs.txt` | `desc WORD` for each descriptor word in posting order (eight hex digits), then `ack SEQUENCE` for each CPL_ACK (decimal) |
+| `memory.txt` | `ADDRESS BYTES` lines, the host byte address in hex and up to 64 bytes as hex pairs, covering every byte of every source element |
+| `case.txt` | `key value` lines: `pattern` (the erasure mask in hex, or `encode`), `k` and `m` of the descriptor (a recovery's m is the number of strips it rebuilds), `destination` (`host`, `peer0` or `peer1`), `netlist` (0 or 1), `rtl` (git describe of the tree), `entries` and `result` (the completion status by name, such as `SUCCESS`) |
+
+A response entry's cycle relative to the trigger is its CYCLE22 minus the low 22 bits of the start cycle, modulo 2^22. For example, a trace that starts at cycle 997 and has `resp read 0 5 0 1241` saw that read burst begin 244 cycles after the trigger.
+
+## Captures in simulation
+
+The testbench steps `capture_reset`, `capture`, `capture_drop` and `capture_overflow` (tb/top/README.md) run the program through the pipe link. The testbench builds the descriptor on the reference model, writes memory.txt, runs `gdg_host capture` and hands the returned completion record to its scoreboard, so every captured request is also checked byte for byte against the model. The link waits for the program whenever every reply has been delivered, because the program then either sends again or exits. The simulated time at which a command arrives therefore does not depend on how the host process is scheduled, and a case gives the same traces each time it runs.
+
+The capture cases in tests/cases/replay are generated by `tb/replay/make_cases.py`. They cover every erasure pattern of up to four of the twelve strips of an 8 + 4 stripe (793 patterns, one capture each, recovered from eight survivors after an encode has written the parity), an 8 + 4 encode to host memory and one to peer 0, a recovery while port 1 lands 256 KB on channel B, and two captures that must be refused, one losing a byte in its readout and one with the trace overflow flag forced on. Source and output lists are split at random unaligned points, so elements end inside strips and lanes. The recovery patterns are dealt round robin into 46 cases, each with its own seed and encode, and a core reset comes before every capture.
+
+| Target (in tb/replay) | What it runs |
+|---|---|
+| `make capture JOBS=8` | every capture case, with captures in build/capture/captures and the summary in build/capture/summary.txt |
+| `make capture-ci` | the host program's tests, a four-erasure and a one-erasure capture, and the folder checks against planted faults |
+| `make capture-netlist` | one four-erasure capture on the netlist bench of tb/netlist (after `make synth`), with a wall limit of six hours |
+
+`tb/replay/run_captures.py` runs the cases in parallel and checks every capture folder as strictly as the replay reads it: every line parses, the TRACE_STATUS comment shows a trigger and neither overflow nor full, its count equals the entries, every source byte is in memory.txt, case.txt agrees with the descriptor and the result is SUCCESS. A capture passes if its folder is accepted and no testbench check failed between the reset before it and its end. A failure outside every capture, a time-out or a crash fails every capture of its case. The summary lists each capture with its pattern, entries and verdict, each run with its time, the largest trace against 8,192 entries and the wall time. `run_captures.py --selftest FOLDER` plants nine faults in copies of a good folder (overflow, a missing run entry, an unparsable response entry, a trace cut short, a run of length 0, a missing memory line, a missing descriptor word, no acknowledgement, no result) and fails unless each is refused.
