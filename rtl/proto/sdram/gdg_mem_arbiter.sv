@@ -64,7 +64,7 @@ module gdg_mem_arbiter (
       // header cycle each hold a beat back. Ready then stays high from the first beat of
       // an unloaded burst to the last, which the trace depth counts on. As in the skid
       // buffer, valid, ready and the read pointer are flops.
-      (* ram_style = "registers" *) logic [177:0] entry [4];
+      logic [177:0] entry [4];
       logic [1:0]   write_pointer;
       logic [1:0]   read_pointer;
       logic [2:0]   count;
