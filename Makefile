@@ -23,10 +23,10 @@ ECP5_CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LPF         := constraints/gudgeon_pins.lpf constraints/gudgeon_clocks.lpf
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
-.PHONY: test lint model-test unit sim synth pack pnr pnr-seeds signoff-test model mutation release clean pins-check netlist
+.PHONY: test lint model-test unit sim replay-ci replay synth pack pnr pnr-seeds signoff-test model mutation release clean pins-check netlist
 
 # continuous integration set
-test: lint model-test unit sim synth pack pins-check signoff-test mutation
+test: lint model-test unit sim replay-ci synth pack pins-check signoff-test mutation
 
 # lint
 lint:
@@ -44,6 +44,16 @@ unit:
 # top-level testbench, short cases
 sim:
 	$(MAKE) -C tb/top ci BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
+
+# trace capture through the host program and its replay on the subsystem alone, short set
+replay-ci:
+	$(MAKE) -C tb/replay replay-ci JOBS=$(JOBS) BUILD=$(abspath $(BUILD))/replay \
+	  CAPTURE_BUILD=$(abspath $(BUILD))/capture TB_BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
+
+# every erasure pattern of an 8 + 4 stripe, captured and replayed (outside CI)
+replay:
+	$(MAKE) -C tb/replay replay JOBS=$(JOBS) BUILD=$(abspath $(BUILD))/replay \
+	  CAPTURE_BUILD=$(abspath $(BUILD))/capture TB_BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
 
 # synthesis of the whole design
 synth: $(BUILD)/synth/$(TOP).json
