@@ -6,7 +6,10 @@ The plan was reviewed before any design work against the requirements alone, by
 working concrete cases through it until it broke. Each row below is a fault that was
 shown with a failing case, with the fix that is now in the design. Rows
 DR-1 to DR-10 come from that review of the plan. Rows DR-11 to DR-15 are cases that
-still held for the plan and are fixed in the design. Rows MC-1 to MC-15 are the
+still held for the plan and are fixed in the design. Rows DR-16 to DR-21 come from the
+same kind of review of the changes made for timing closure (the hub edge buffers, the
+SDRAM controller pipeline and pin registers, the separate transmit and receive resets
+and the memory wrapper's collision option). Rows MC-1 to MC-15 are the
 counterexamples of the model checks (``runs/model-check.md``), each the shortest
 sequence of events that breaks one rule when the rule is left out. MC-1 to MC-5 are
 lifecycle plants 1 to 5, MC-6 to MC-11 transport plants 1 to 6, MC-12 to MC-14
@@ -46,7 +49,9 @@ was run and failed is marked "fails".
      - Any reset, rejoin, timeout or NACK starts a SYNC exchange with a new epoch,
        repeated until acknowledged, and frames of another epoch are dropped.
      - transport model, passes. ``tb/unit/eth`` phases "port reset" and "receive clock
-       lost", pass. ``tests/cases/port_resync.case``, passes
+       lost", pass. ``tests/cases/port_resync.case``, passes.
+       ``tests/cases/clock_loss_port0.case`` and ``clock_loss_port1.case`` (receive
+       clock lost in mid-traffic), pass
    * - DR-3
      - The last burst of a 32 + 4 request goes to channel B and is answered while an
        earlier burst still waits on channel A, so the request completes before its last
@@ -73,17 +78,25 @@ was run and failed is marked "fails".
      - medium
      - Every crossing is reset as a unit, both sides hold valid and ready low until both
        are out of reset, and SDRAM responses carry a generation that drops stale ones.
-     - ``tests/cases/domain_resets.case``, passes
+     - ``tests/cases/domain_resets.case``, passes. ``tests/cases/reset_alone_*.case``
+       (core, each SDRAM channel, each port, each port's transmit and receive domain and
+       USB, each alone in mid-traffic, with the top-level handshake checker on every
+       crossing and a transfer presented in the first cycle after the reset), pass
    * - DR-6
      - Four requests forwarding to port 0 hold all engines while port 0 is held in
        reset. Queued host requests wait as long as the reset lasts, and when the port
        returns the engines push data of requests that already failed.
      - medium
      - Any error aborts the engine, which drops its remaining lanes and is freed when
-       its counts reach zero. A request for a port that is down fails at dispatch. Note
-       that a port in reset admits no new message, so an engine that has already raised
-       ``msg_valid`` for one waits for the end of the reset.
-     - ``tests/cases/port_hold_queue.case``, passes
+       its counts reach zero. A request for a port that is down fails at dispatch. A
+       port in reset, or with its transmit or receive domain in reset, takes whole
+       messages and confirms each with link down, as while the link is down, so no
+       engine waits for the end of the reset.
+     - ``tests/cases/port_hold_queue.case``, passes. ``tests/cases/review_hold_streaming_tx.case``
+       (port 0 transmit domain held 1 ms while four engines offer messages, two host requests
+       finish during the hold), passes. ``tests/cases/reset_alone_port0.case`` and the
+       other port and port-domain reset cases (each reset started while an engine offers a
+       message to the port), pass
    * - DR-7
      - An 8 + 4 encode splits every segment over both channels. Landing traffic slows
        channel A, so tag 4 from B is answered before tag 3 from A. The trace holds only
@@ -91,7 +104,11 @@ was run and failed is marked "fails".
      - high
      - A response entry records the tag, channel and status of every read burst, write
        response and message confirmation.
-     - Planned: trace replay comparison with landing traffic on one channel
+     - ``make -C tb/replay replay``, capture ``landing_r0c3`` (port 1 lands on
+       channel B during an 8 + 4 recovery), passes. ``make -C tb/replay replay-ci``,
+       recorder pair ``skewed_channel_a`` (channel A late and stalled), passes, and
+       ``tests/cases/replay_bad`` cases ``swapped_tags`` and ``unrequested_tag``,
+       reported as mismatches
    * - DR-8
      - An 8 + 4 request to a peer takes about 27,500 cycles at line rate. With the
        transmit crossing full, its ready toggles once per beat, about 8,190 entries for
@@ -111,7 +128,8 @@ was run and failed is marked "fails".
      - A reset with a stable clock re-initializes in about 33 cycles, and a channel that
        is down answers at once with ``err``, so the frames for it fail (STATUS) and the
        ring keeps draining.
-     - ``tests/cases/sdram_reset_landing.case``, passes
+     - ``tests/cases/sdram_reset_landing.case``, passes.
+       ``tests/cases/reset_alone_sdram_a.case`` and ``reset_alone_sdram_b.case``, pass
    * - DR-10
      - Each engine corrects and re-encodes eight 72-bit codewords per cycle, about 2,000
        LUTs against the 600 estimated, so the device is about 64 % full and not 57 %.
@@ -144,7 +162,7 @@ was run and failed is marked "fails".
        (masked write, discarded read, cut frame with a bad FCS) before the crossing is
        cleared and reopened.
      - ``tb/unit/eth`` phase "core reset", passes. ``tests/cases/domain_resets.case``,
-       passes
+       passes. ``tests/cases/reset_alone_core.case``, passes
    * - DR-14
      - A USB reset lost a completion that had already left the queue.
      - medium
@@ -158,6 +176,58 @@ was run and failed is marked "fails".
        or corrupt frame ends the epoch.
      - transport model, passes. ``tb/unit/eth`` phase "memory error", passes.
        ``tests/cases/remote_error.case``, passes
+   * - DR-16
+     - Four 8 + 4 requests offer messages to port 0 when RESET_HOLD holds port 0, or
+       only its transmit or receive domain. With the separate domain resets a port in
+       reset took no message, so all four engines kept their aborted requests for the
+       whole hold, and two host requests posted during it waited for the release (the
+       case of DR-6 again).
+     - medium
+     - The transmit buffer and the transport run on the core reset, so they take whole
+       messages while the port or either of its domains is in reset and confirm each
+       with link down.
+     - ``tests/cases/review_hold_streaming_tx.case``, failed first, passes.
+       ``tb/unit/eth`` messages taken during resets, passes
+   * - DR-17
+     - An unloaded 16-beat write saw ``mem_req_ready`` fall twice, in the arbiter's
+       grant cycle and the bridge's header cycle, because the arbiter's subsystem input
+       was a two-entry skid buffer. At 7 entries per read and 9 per write the split host
+       request needs 6,842 trace entries, which fits 8,192 but not with a quarter in
+       reserve.
+     - medium
+     - The arbiter's subsystem input holds four beats with a registered ready, so ready
+       stays high through an unloaded burst and a burst costs 5 entries.
+     - ``tb/unit/sdram`` unloaded-burst check, failed on the two-entry buffer, passes.
+       ``tests/cases/trace_depth_host.case`` (3,874 entries), passes
+   * - DR-18
+     - After a core reset the boundary takes four beats (two in each arbiter edge
+       buffer) while the SDRAM crossing is still closed, where the boundary table says
+       two.
+     - low
+     - The boundary table gives what the buffers take.
+     - ``tests/cases/reset_alone_core.case`` with the reset checker, passes
+   * - DR-19
+     - The boundary table for a transmit or receive reset said the landing goes on, so
+       ``mem_req_valid[p]`` could be 1. The landing is not at the subsystem boundary,
+       and ``mem_req_valid`` is per channel.
+     - low
+     - The table says that the subsystem's own memory traffic goes on.
+     - ``tests/cases/reset_alone_port0_tx.case`` and the other domain cases, pass
+   * - DR-20
+     - The SDRAM budget gave write data and DQM the command setup slack, as if they were
+       in the clock pin's bank. ``sdrama_clk`` is in bank 7 with ``dq[7:31]`` in bank 6,
+       and ``sdramb_clk`` in bank 2 with ``dq[9:31]`` in bank 3. With 0.5 ns of assumed
+       skew across banks the write data setup slack is 0.27 ns.
+     - low
+     - Not fixed. The budget's figures are assumed, and the thin write setup stands in
+       the known issues until the board's figures are known.
+     - ``runs/sdram-interface-budget.md``, listed as a known issue
+   * - DR-21
+     - The resources table still showed 8 block RAMs for the SDRAM units and 151 in
+       all, without the hub's edge buffers, while synthesis gives 159.
+     - low
+     - The table takes its figures from the four-seed route and the unit records.
+     - ``runs/pnr-closure.md``, passes
    * - MC-1
      - A peer request admits both messages and completes before either is confirmed.
      - high

@@ -54,9 +54,9 @@ with channel or port 0 in the low bits (``mem_req_addr[21:0]`` is channel A,
    Memory request, per       ``mem_req_valid``, ``mem_req_ready``,       out    Valid and ready, one beat per transfer.
    channel                   ``mem_req_write``, ``mem_req_addr[21:0]``,         Header fields on the first beat. A read is
                              ``mem_req_beats[3:0]``,                            one beat. A write is ``beats`` + 1 beats,
-                             ``mem_req_tag[5:0]``,                              and ready, once given at the first beat,
-                             ``mem_req_data[127:0]``,                           stays high to the last.
-                             ``mem_req_strb[15:0]``, ``mem_req_last``
+                             ``mem_req_tag[5:0]``,                              and valid stays high from the first to
+                             ``mem_req_data[127:0]``,                           the last. Ready comes from the arbiter's
+                             ``mem_req_strb[15:0]``, ``mem_req_last``           edge buffer and can fall in mid-burst.
    Read data, per channel    ``mem_rd_valid``, ``mem_rd_data[127:0]``,   in     No ready. A burst comes on consecutive
                              ``mem_rd_tag[5:0]``, ``mem_rd_last``,              cycles, with tag and ``err`` on every beat.
                              ``mem_rd_err``
@@ -76,6 +76,13 @@ with channel or port 0 in the low bits (``mem_req_addr[21:0]`` is channel A,
                              ``desc_rejected_count[15:0]``
    Housekeeping              ``hk_tick``                                 in     High one cycle in 50.
    ========================  ==========================================  =====  ==========================================
+
+Memory requests and messages leave the subsystem from its edge buffers, and their ready
+inputs end in those buffers (the hub edge buffers of the specification's Host memory
+section), so a beat can wait a cycle or two in a buffer on either side of the boundary.
+A memory burst still enters the SDRAM bridge whole and back to back, because the
+arbiter holds its grant from the first beat to the last and the bridge takes a write
+only with room for all of it.
 
 A memory tag is {engine[1:0], local[3:0]}. Local read tags are 0 to 7 and local write
 tags 0 to 15, and the two are told apart by whether they come back as read data or as a
@@ -124,10 +131,13 @@ read-only registers are ignored.
    0x0008          SCRATCH            RW      0
    0x000C          STATUS             RO                   [0] PLL A locked, [1] PLL B locked, [2] SDRAM A ready,
                                                            [3] SDRAM B ready, [4] link 0 up, [5] link 1 up
-   0x0010          RESET_HOLD         RW      0            [0] SDRAM A, [1] SDRAM B, [2] port 0, [3] port 1, each
-                                                           held in reset while 1
+   0x0010          RESET_HOLD         RW      0            [0] SDRAM A, [1] SDRAM B, [2] port 0, [3] port 1,
+                                                           [5] port 0 transmit, [6] port 0 receive, [7] port 1
+                                                           transmit, [8] port 1 receive, each held in reset
+                                                           while 1. Bit 4 reads 0
    0x0014          RESET_PULSE        WO      0            [0] SDRAM A, [1] SDRAM B, [2] port 0, [3] port 1,
-                                                           [4] USB, each a reset of 64 core cycles
+                                                           [4] USB, [5] to [8] as in RESET_HOLD, each a reset
+                                                           of 64 core cycles
    0x0020          REQ_FREE           RO      8            [3:0] free request slots
    0x0024          REQ_REJECTED       RO      0            [15:0] descriptors dropped by a full request queue,
                                                            POSTs answered with status 1 included
@@ -276,12 +286,15 @@ Two requests with the same tag
 
 A register write during a running request
    The write takes effect at once and only through the unit it names. PORT_CONTROL
-   enable 0, RESET_HOLD or RESET_PULSE of a port end that port's running requests with
-   LINK_DOWN, and an SDRAM reset ends the requests with memory traffic open or still to
-   come on that channel with MEMORY_ERROR. A change of PORT_MAC or PORT_PEER applies from
-   the next frame, so frames the peer no longer accepts are lost and their requests end
-   with MESSAGE_FAILED. ECC_INJECT applies to the next partial-parity write. SCRATCH, the
-   trace registers and the window address do not touch running requests.
+   enable 0, and RESET_HOLD or RESET_PULSE of a port or of its transmit or receive
+   domain, end that port's running requests with LINK_DOWN, and an SDRAM reset ends the
+   requests with memory traffic open or still to come on that channel with MEMORY_ERROR.
+   A port in reset still takes whole messages and confirms each one with link down, so
+   no engine waits for the reset to end.
+   A change of PORT_MAC or PORT_PEER applies from the next frame, so frames the peer no
+   longer accepts are lost and their requests end with MESSAGE_FAILED. ECC_INJECT applies
+   to the next partial-parity write. SCRATCH, the trace registers and the window address
+   do not touch running requests.
 
 A descriptor posted while the request queue is full
    Through USB, the POST reply has status 1, the descriptor is dropped, no completion

@@ -73,14 +73,14 @@ VCO range, so there are two. Both use CLKOP as feedback.
    A          CLKOS2                       4             5        125 MHz ``tx_clk_90``, +2 ns
    B          CLKOP     3          16      4             1        133.33 MHz ``sdram_clk``
    B          CLKOS                        4             2        133.33 MHz ``sdram_clk_pin``,
-                                                                  FPHASE 4, 135 degrees
+                                                                  FPHASE 5, 146 degrees
    =========  ========  =========  ======  ============  =======  ==============================
 
 PLL A has a 500 MHz VCO (25 x 2 x 10) and PLL B a 533.33 MHz VCO (25 / 3 x 16 x 4). A
 CPHASE step is one VCO period, 2 ns (90 degrees of 125 MHz) on PLL A and 1.875 ns on PLL
 B, and an FPHASE step is an eighth of that. The SDRAM pin clock leaves through an
 ODDRX1F and takes its phase from two parameters. The top level sets ``PIN_CPHASE`` 2 and
-``PIN_FPHASE`` 4, which puts its edges 135 degrees (2.81 ns) after those of
+``PIN_FPHASE`` 5, which puts its edges 146 degrees (3.05 ns) after those of
 ``sdram_clk``, the phase of the SDRAM interface budget
 (``runs/sdram-interface-budget.md``).
 
@@ -132,7 +132,8 @@ GF(2^8) with the polynomial 0x11D. Each coefficient is applied as the 8 x 8 bit 
 of multiplication by it. While a source streams, engine control reads the next source's
 coefficients from the matrix store and loads them into the array one output and one
 group of four lanes per cycle (16 cycles), and the first lane of a source waits only if
-that load has not finished. Products leave the array two cycles after the lane is taken.
+that load has not finished. The products of a lane are registered in stage 4, where the
+corrected word meets them.
 
 .. table:: Accumulate pipeline, stage n is n cycles after the lane is taken
 
@@ -140,9 +141,9 @@ that load has not finished. Products leave the array two cycles after the lane i
    Stage  Work
    =====  ==========================================================================
    1      SRAM read of the lane's word (not for the first source)
-   2      read data registered, forced to zero for the first source
+   2      read data registered, or zero if this output was not read
    3      syndrome of both codewords
-   4      correction, XOR with the products
+   4      correction, XOR with the products (products alone for the first source)
    5      re-encoding, and the injected bit flips if an injection is armed
    6      SRAM write
    =====  ==========================================================================
@@ -154,8 +155,10 @@ no read reaches an address whose write is still in the loop.
 Partial-parity buffer ports
 ---------------------------
 
-The wrapper has one read port and one write port with a one-cycle read. Read and write
-of one address in the same cycle return the old data.
+The wrapper has one read port and one write port with a one-cycle read. No read ever
+meets the write of its own address (the assertion above checks it), so the buffers are
+instantiated with ``NO_COLLISION`` and the FPGA wrapper maps them onto block RAM without
+a bypass for that case.
 
 .. table:: Use of the partial-parity SRAM ports
 
@@ -168,6 +171,13 @@ of one address in the same cycle return the old data.
    Write         accumulate loop, stage 6        only writer
    ============  ==============================  =======================================
 
+A drain read is decoded by the two decoders of the output it reads. The loop does not
+read in that cycle, and an output that was not read decodes a zero word, so the drain
+word is the XOR of the four outputs' decoded words. When the slot also carries a
+first-source lane, stage 4 adds that lane's products to zero instead of to the decoded
+drain word. For example, a drain read of output 2 granted next to a first-source lane
+returns output 2's corrected word, while outputs 0 to m-1 write the lane's products.
+
 .. table:: Ports of the accumulate and buffer block (``gdg_pp_buffer``)
 
    ===============================  =====  =======================================================
@@ -179,8 +189,8 @@ of one address in the same cycle return the old data.
    ``lane_index[7:0]``,             in     lane address, segment buffer (p mod 2), first and last
    ``lane_buffer``,                        source of the segment
    ``lane_first``, ``lane_last``
-   ``products[511:0]``              in     the lane's 4 x 128-bit products, two cycles after the
-                                           lane, output r in bits 128r + 127 to 128r
+   ``products[511:0]``              in     the lane's 4 x 128-bit products, registered in stage
+                                           4, output r in bits 128r + 127 to 128r
    ``drain_request``,               in     drain read of output ``drain_output`` at address
    ``drain_output[1:0]``,                  ``drain_address`` (buffer bit and lane), with a tag
    ``drain_address[8:0]``,                 that comes back with the data
@@ -235,10 +245,11 @@ space.
 ECC
 ---
 
-Both codewords of a word are decoded on every accumulate read and every drain read. The
-code is a Hsiao code (``rtl/engine/gdg_secded.sv`` lists its columns). A single-bit
-error is corrected and counted, and the corrected data is used. A double-bit error ends
-the request with ECC_ERROR, whether it is found by the loop or by the drain.
+Both codewords of a word are decoded on every accumulate read and every drain read, by
+the two decoders of the output that was read. An engine has eight decoders and eight
+encoders. The code is a Hsiao code (``rtl/engine/gdg_secded.sv`` lists its columns). A
+single-bit error is corrected and counted, and the corrected data is used. A double-bit
+error ends the request with ECC_ERROR, whether it is found by the loop or by the drain.
 
 An injection armed through the ECC_INJECT register flips data bit 0 of cw0 (single) or
 bits 0 and 1 (double) in the next partial-parity write of the chosen engine and output,
@@ -411,16 +422,63 @@ Burst rules
 A burst is 1 to 16 beats of 128 bits and lies inside one aligned 256-byte block of host
 address space, so it never crosses the channel interleave or an SDRAM row. Write beat
 byte i sits at channel byte address 16 x beat + i, and byte strobes mark the bytes
-written. A read is a single request beat. A write is beats + 1 request beats moved back
-to back, and the receiver raises ready at the first beat only if it has room for the
-whole burst. Read data of a burst is released only when all of it has arrived and then
-on consecutive cycles, and there is no ready on read data or write responses. Each
-channel answers one requester in request order, and the two channels are independent.
+written. A read is a single request beat. A write is beats + 1 request beats. Its sender
+keeps valid high from the first beat to the last, and the SDRAM bridge raises ready at
+the first beat only if it has room for the whole burst, so the burst enters the bridge
+back to back. The edge buffers in front of the bridge (below) can drop ready in the
+middle of a burst while the stage after them waits. Read data of a burst is released
+only when all of it has arrived and then on consecutive cycles, and there is no ready on
+read data or write responses. Each channel answers one requester in request order, and
+the two channels are independent.
 
 Each channel has an arbiter (``gdg_mem_arbiter``) with four requesters: the landing of
 port 0 and of port 1, served first and in turn because the wire cannot be held, then the
 subsystem, then the host-memory window. A grant is held from the first beat to the last,
 and the requester number goes out in the top two bits of the 8-bit channel tag.
+
+Hub edge buffers
+----------------
+
+The engines, the routers, the arbiters and both ports' landing meet in the middle of the
+device, and their wires are long. We therefore put a register on every edge of this hub,
+so no core path crosses it in one cycle. An edge with a ready is a skid buffer
+(``gdg_skid_buffer``) of two entries, whose valid, ready and entry select are flops. The
+second entry takes the beat that was already on its way when ready fell, so the buffer
+moves one beat per cycle and adds one cycle of latency. The downstream ready only moves
+the read pointer and never reaches the enables of the data flops. An edge without a
+ready (read data, write responses, confirmations) is a plain register. Each buffer sits
+at the unit that is farther from the hub, where it cuts the long wire.
+
+.. table:: Registers at the hub edges
+
+   ===================================  ============  =====  ===============================
+   Edge                                 Placed in     Bits   Kind
+   ===================================  ============  =====  ===============================
+   Engine read request, per engine      ec_subsystem  31     skid buffer
+   Engine write beat, per engine        ec_subsystem  176    skid buffer
+   Engine message beat, per engine      ec_subsystem  192    skid buffer
+   Read data and write response to      ec_subsystem  139    register
+   each engine
+   Channel mux output, per channel      ec_subsystem  178    skid buffer
+   Message router output, per port      ec_subsystem  194    skid buffer
+   Confirmations, both ports            ec_subsystem  18     register
+   Arbiter input, landings and window   arbiter       178    skid buffer
+   Arbiter input, subsystem             arbiter       178    four-beat buffer, registered
+                                                             valid and ready
+   Arbiter output to the SDRAM bridge   arbiter       180    skid buffer
+   ===================================  ============  =====  ===============================
+
+None of them changes what is counted or in what order. Starts are counted where the
+channel mux and the message router take them, behind the engine's edge buffers, so the
+completion unit sees an engine as idle only when the engine reports idle and its three
+edge buffers are empty. Without that, a write that the engine had handed to its edge
+buffer just before going idle could be counted after the completion check had already
+passed. Read returns and write responses are counted at the register next to the
+engine, as the engine sees them, so a request never completes while one of its beats is
+still on its way to the engine. Confirmations are counted after their register. Every
+buffer is reset with the core, holds ready low in reset and in the first cycle after it,
+and depends on nothing outside the subsystem ports, so a replay of ``ec_subsystem`` on
+behavioral memories still reproduces the boundary cycle for cycle.
 
 SDRAM controller
 ----------------
@@ -430,6 +488,12 @@ The controller runs it with burst length 1 (mode register 0x0030: CAS latency 3,
 sequential, burst writes), so a burst of n beats becomes 4n column commands in one row,
 and it keeps one row open per bank. A read starts only when the read FIFO has room for
 all of it, and a write as soon as its first beat is in the crossing.
+
+The command crossing is in block RAM, and the controller reads its head only through a
+copy registered one cycle later. It pops a header one cycle after it starts the burst,
+and a write beat one cycle after the beat's first WRITE, and it keeps the other three
+words of the beat itself. The next beat therefore has three cycles to reach the copy,
+and a write burst runs without gaps as long as its beats keep up.
 
 .. table:: SDRAM timing in cycles of 7.5 ns (assumed -7 grade figures)
 
@@ -556,19 +620,23 @@ Link and rejoin
 ---------------
 
 A port is down when its receive clock stops, when the PHY's in-band status (RXD[0]
-between frames) reports no link, when PORT_CONTROL.enable is 0, or while the port is in
-reset. The receive clock counts as lost when a divided copy of it shows no edge for
-three housekeeping ticks (2 to 3 us), and as good again after 1,000 ticks (1 ms) without
-a loss. Going down fails every open message (link down), drops partial frames and
-latches LINK_DOWN on the port's running requests. A port that is down still admits whole
-messages and confirms each one with link down, so an engine in the middle of a message
-is never held. The exception is a port in reset, whose transmit buffer admits nothing
-new until the reset ends. Every admitted message gets exactly one confirmation. The port
-rejoins through the SYNC exchange once the clock is good again, the in-band status shows
-link and the port is enabled and out of reset. A port reset also stops the divided copy
-of the receive clock. A RESET_PULSE (1.28 us) is shorter than the loss detection, so the
-port comes back from it without the 1 ms wait, but a port held in RESET_HOLD for more
-than 3 us counts its clock as lost and waits 1 ms after the hold ends.
+between frames) reports no link, when PORT_CONTROL.enable is 0, or while the port, its
+transmit domain or its receive domain is in reset. The receive clock counts as lost when
+a divided copy of it shows no edge for three housekeeping ticks (2 to 3 us), and as good
+again after 1,000 ticks (1 ms) without a loss. Going down fails every open message (link
+down), drops partial frames and latches LINK_DOWN on the port's running requests. A port
+that is down still admits whole messages and confirms each one with link down, so an
+engine in the middle of a message is never held. This also holds while the port, its
+transmit domain or its receive domain is in reset, because the transmit buffer and the
+transport run on the core reset alone and are never in reset then. A message that is
+still in the transmit buffer when the link comes back is sent after the SYNC exchange
+instead. Every admitted message gets exactly one confirmation. The
+port rejoins through the SYNC exchange once the clock is good again, the in-band status
+shows link and the port is enabled and out of reset. A port reset or a receive reset
+also stops the divided copy of the receive clock. A RESET_PULSE (1.28 us) is shorter
+than the loss detection, so the port comes back from it without the 1 ms wait, but a
+port held in RESET_HOLD for more than 3 us counts its clock as lost and waits 1 ms after
+the hold ends.
 
 The transmit MAC starts a frame only when its crossing holds all of the frame or is
 full, and the framer refills the crossing at 200 MB/s against the line's 125 MB/s, so a
@@ -607,12 +675,77 @@ toggle synchronizer ``gdg_pulse_sync``.
    Domain resets and holds                    core, each   1 each      reset sync
    Lost receive clock into receive MAC reset  core, rxc    1           reset sync
    PLL B lock into the controller             none, sdram  1           reset sync
+   PLL A lock into power-on reset             none, core   1           reset sync
    Button                                     none, core   1           sync2
+   PLL lock bits into STATUS                  none, core   2           sync2
    =========================================  ===========  ==========  ==========  ========
 
 The capacities are 200 MB/s for the Ethernet crossings (4 bytes per core cycle), 800
 MB/s for commands (16 bytes per core cycle), 533 MB/s for SDRAM read data (16 bytes
 every four SDRAM cycles) and 50 MB/s for USB (one byte per core cycle).
+
+Crossing delay bounds
+---------------------
+
+Each synchronizer bit must go from its launch flop straight into the first flop of its
+synchronizer, with no logic between, and that first flop must drive nothing but the
+second stage. Logic in front of a synchronizer can glitch, and the synchronizer would
+then catch a value that was never meant. Two cases are allowed. An input pin may pass
+one inverter, because a function of a single input cannot glitch (``button_n`` does).
+The asynchronous reset of a reset synchronizer may be the OR of several reset sources,
+because the assertion is asynchronous anyway and the release still passes both stages.
+
+The routed delay of a bit is the launch flop's clock-to-output time, plus the routed
+wire and any reset logic up to the synchronizer, plus the setup time of the synchronizer
+input (0.29 ns on a reset input, none on a data input), all as nextpnr gives them for
+the routed design. Every clock of the prototype runs on a primary clock network, which
+nextpnr models with no skew, so that delay is the whole timing of the bit. Each kind of
+crossing has its own bound.
+
+.. table:: Bounds on the routed delay of a crossing bit
+
+   ==========================  ======================================  ====================
+   Bit                         Bound                                   With our clocks
+   ==========================  ======================================  ====================
+   Gray pointer bit            Under one period of the capture clock,  7.5 ns between core
+                               and the spread between the bits of one  and sdram, 8 ns
+                               pointer under one period of the faster  between core and tx
+                               of the two clocks                       or rxc, 16.7 ns
+                                                                       between core and usb
+   Level, alive or toggle bit  Under one period of the capture clock   7.5 to 20 ns
+   Reset synchronizer input    Under one period of the capture clock   7.5 to 20 ns
+                               for the release, none for the
+                               assertion
+   Pin or PLL lock             None
+   FIFO storage                Read side in the read clock only
+   ==========================  ======================================  ====================
+
+A Gray pointer moves at most once per cycle of its own clock, one bit at a time. If the
+bits of one pointer stay closer together than that cycle, every change arrives in the
+order it was made, and the reader sees either the old or the new value, never a mix. We
+take the faster of the two clocks, so one figure serves both pointers of a FIFO and
+leaves some margin on the slower side. For example, the write pointer of a command FIFO
+moves at most every 20 ns, but its bits must stay within 7.5 ns of each other.
+
+A synchronizer takes two to three capture cycles, and the FIFO counts, the alive
+hand-shake and the reset releases of the next section assume no more. A wire longer than
+one capture period would add a cycle without anyone noticing, so every bit, the reset
+releases included, must arrive within one capture period. A pin or a PLL lock has no
+clock to count from, so it has no bound.
+
+A FIFO's storage is written on the write clock and read on the read clock, and nextpnr
+has no timing arc from the write clock through a LUT RAM or block RAM to the read
+data. The word at the head is written at least two read cycles before the reader can
+see it, because the write pointer has to pass the two-flop synchronizer first. So we
+only check that the storage is read by the read side and belongs to a FIFO of the
+table.
+
+Every flop input whose fan-in reaches another clock, an input pin or a PLL lock is a
+crossing. Input pins captured on the clock of their own interface (RGMII receive data on
+its receive clock, the FT232H bus on ``usb_clk``, SDRAM data on ``sdram_clk``, MDIO on
+the core clock) are interface paths and not crossings. A crossing that is not a
+synchronizer or FIFO storage of a row above fails the check, and so does a row with no
+synchronizer in the routed design.
 
 Resets
 ------
@@ -650,11 +783,39 @@ valid and ready low until both are out of reset.
                                              the old crossing are dropped by a 2-bit
                                              generation.
    Port           RESET_PULSE or RESET_HOLD  ``link_up`` falls, so running requests to the port
-                  bits 2, 3                  end with LINK_DOWN. No new message is admitted. The
-                                             landing is reset once its bursts and responses are
-                                             done. The MACs, the receive buffer and the framer
-                                             are cleared and the transport resynchronizes with
-                                             SYNC. Frame counters keep counting.
+                  bits 2, 3                  end with LINK_DOWN. Messages are still admitted and
+                                             confirmed with link down. The landing is reset once
+                                             its bursts and responses are done. The MACs, the
+                                             receive buffer and the framer are cleared and the
+                                             transport resynchronizes with SYNC. Frame counters
+                                             keep counting.
+   Port           RESET_PULSE or RESET_HOLD  Clears the transmit MAC, the transmit crossing and
+   transmit       bits 5 (port 0), 7         the framer. TX_CTL falls within two transmit clock
+                  (port 1)                   cycles, so the frame on the wire is cut and the peer
+                                             drops it. The words in the crossing and the framer's
+                                             frame are dropped. The port is down while the reset
+                                             lasts. The transport acts as on a lost link: every
+                                             open message fails with link down, the message the
+                                             framer was sending included, messages offered
+                                             meanwhile are admitted and fail the same way, and the
+                                             port rejoins with SYNC in a new epoch after the
+                                             reset. The receive MAC, the receive buffer, the
+                                             landing and the frame counters keep running, but as
+                                             on a lost link the receiver drops WRITE frames until
+                                             the next SYNC.
+   Port           RESET_PULSE or RESET_HOLD  Clears the receive MAC, the receive crossing and the
+   receive        bits 6 (port 0), 8         receive-clock side of the link monitor. A frame
+                  (port 1)                   being received is cut, and the receive buffer
+                                             drops what it holds of it without counting it. The
+                                             port is down while the reset lasts and until the
+                                             in-band status has been seen again between frames.
+                                             The transport acts as for a transmit reset. Whole
+                                             frames already in the receive buffer do not land,
+                                             because the receiver waits for a SYNC, and the
+                                             WRITE frames among them count in PORT_RX_DROPPED.
+                                             As with a port reset, a hold of more than 3 us
+                                             counts as a lost receive clock and the port waits
+                                             1 ms after it ends.
    USB            RESET_PULSE bit 4          Clears the FIFO interface, both USB crossings and
                                              the command decoder. A half-received command is
                                              dropped. A descriptor already streaming into the
@@ -678,8 +839,12 @@ the subsystem boundary shows during each reset and in the first cycle after it.
    ``req_free``                             8            8
    ``cpl_count``, ``cpl_word``              0            0
    ``mem_req_valid``, ``msg_valid``         0            0
-   ``mem_req_ready``                        0            0 until the SDRAM crossing has
-                                                         reopened, a few cycles later
+   ``mem_req_ready``                        0            0, and 1 from the second cycle.
+                                                         Up to six beats (four in the
+                                                         arbiter's subsystem input, two
+                                                         in its output buffer) then
+                                                         wait until the SDRAM crossing
+                                                         has reopened.
    ``mem_rd_valid``, ``mem_wr_resp_valid``  0            0
    ``msg_ready``                            0            1 only with ``msg_valid`` and room
    ``msg_conf_valid``, ``link_up``          0            0
@@ -694,12 +859,18 @@ the subsystem boundary shows during each reset and in the first cycle after it.
    SDRAM channel c  ``mem_req_ready[c]`` takes every        the same, until the controller is
                     request and the channel answers it      initialized and the crossing reopens
                     with ``err``, open requests first
-   Port p           ``link_up[p]`` 0, ``msg_ready[p]`` 0    the same until the landing has been
-                    except for a message already under      reset too. Then ``link_up[p]``
-                    way, one ``msg_conf_valid[p]`` with     returns within a few cycles if the
-                    link down for each open message         receive clock stayed good, and
-                                                            ``msg_ready[p]`` once the SYNC
-                                                            exchange is done
+   Port p           ``link_up[p]`` 0. Whole messages are    the same until the landing has been
+                    taken, and each of them and every open  reset too. Then as after a transmit
+                    message gets one ``msg_conf_valid[p]``  reset
+                    with link down
+   Port p           as for a port reset, from the first     the same for three cycles. From the
+   transmit or      cycle of the request. The subsystem's   fourth, ``link_up[p]`` is 1 when the
+   receive          own memory requests go on               receive clock is good and the
+                                                            in-band status shows link. While
+                                                            ``link_up[p]`` is 0, whole messages
+                                                            are taken and confirmed with link
+                                                            down. Once it is 1, ``msg_ready[p]``
+                                                            is 0 until the SYNC exchange is done
    USB              ``desc_valid`` finishes a descriptor    no command until the host sends one
                     already streaming, then 0, and no new
                     register access
@@ -709,7 +880,25 @@ The bridge's channel-state synchronizers have no reset, so after a core reset it
 side knows in the first cycle whether the channel is ready. At the pins, the SDRAM
 command outputs are set flops and show COMMAND INHIBIT from configuration on, the USB
 strobes (RD#, WR#, OE#) are high and the data bus is released during a USB reset, and
-TX_CTL is low during a port reset.
+TX_CTL is low during a port reset or a transmit reset from the second transmit clock
+edge on, because the DDR output register follows the MAC by one cycle.
+
+The request of a transmit or receive reset is the OR of its RESET_HOLD bit and its
+stretched RESET_PULSE (``port_tx_rst_async`` and ``port_rx_rst_async`` of
+``gdg_reset_control``), and it comes from core flops. It clears ``link_up`` in the same
+cycle, asserts the reset at once in its own domain and in the core, and is released
+through a two-flop synchronizer in each. The framer takes no
+control frame or message while it is in reset or in the first cycle after it. Each
+crossing is reset as a unit with its MAC, so in the first cycle after a transmit reset
+the transmit crossing takes no word from the framer, and in the first cycle after a
+receive reset the receive crossing offers no word to the receive buffer.
+
+For example, a RESET_PULSE write of bit 5 in cycle 0 requests the transmit reset of port
+0 in cycles 2 to 65 (a RESET_HOLD write requests it from cycle 1). From cycle 2
+``link_up[0]`` is 0, the framer is cleared and the frame on TX_CTL is cut. An engine
+that offers a message to port 0 meanwhile has it taken and confirmed with link down.
+The core side is released in cycle 68, and if the link was good ``link_up[0]`` is 1
+again from cycle 69, while ``msg_ready[0]`` stays 0 for the SYNC exchange.
 
 Rates and buffer depths
 =======================
@@ -747,10 +936,11 @@ SDRAM efficiency
 ----------------
 
 A burst costs 3 cycles on top of its column commands (idle, the row lookup and open).
-The start check is cleared for two cycles after every pop from the command crossing, so
-a burst that follows a write starts 2 cycles later. Write after read must wait until the
-last read data has left the pins, 7 cycles after the last READ, and a row miss adds a
-precharge and an activate (5 cycles). A refresh costs about 16 cycles: precharge-all,
+The start check is cleared for two cycles after every pop from the command crossing. A
+write pops its last beat two cycles before its last WRITE, so the burst that follows is
+not delayed by that. Write after read must wait until the last read data has left the
+pins, 7 cycles after the last READ, and a row miss adds a precharge and an activate (5
+cycles). A refresh costs about 16 cycles: precharge-all,
 tRP, REFRESH, tRFC and one more activate for the next burst.
 
 .. table:: Cycles per 256-byte burst at 133.33 MHz
@@ -759,16 +949,16 @@ tRP, REFRESH, tRFC and one more activate for the next burst.
    Case                                   Cycles  Efficiency
    =====================================  ======  ==========
    Read after read, row hit               67      95.5 %
-   Row hit after a write                  69      92.8 %
+   Row hit after a write                  67      95.5 %
    Bank closed (after a refresh)          69      92.8 %
    Write after read, row hit              70      91.4 %
    Row miss after a read                  72      88.9 %
-   Row miss after a write                 74      86.5 %
+   Row miss after a write                 72      88.9 %
    =====================================  ======  ==========
 
-Every burst a row miss after a write, with refresh (1 - 16 / 950), gives 64 / 74 x 0.983
-= 85.0 %, which is 453 MB/s per channel against the 281 MB/s needed. A 128-byte burst in
-the same case gives 32 / 42 x 0.983 = 74.9 % and a 64-byte one 60.5 %, so the
+Every burst a row miss, with refresh (1 - 16 / 950), gives 64 / 72 x 0.983 = 87.4 %,
+which is 466 MB/s per channel against the 281 MB/s needed. A 128-byte burst in the same
+case gives 32 / 40 x 0.983 = 78.6 % and a 64-byte one 65.5 %, so the
 requirement's 70 % holds for every burst of 128 bytes or more. Bursts shorter than that
 come only from unaligned element ends, which is why the engines fetch and write in
 bursts of up to 256 bytes.
@@ -786,7 +976,7 @@ Buffer depths
                                                      enters once two beats of the burst ahead
                                                      have left, about 56 cycles before that
                                                      burst ends. The pointer synchronization
-                                                     takes 4 to 6 cycles, so the controller
+                                                     takes 5 to 7 cycles, so the controller
                                                      never waits for the next header.
    SDRAM read crossing             64 beats (1 KB)   A read starts only with room for all of it.
                                                      The core releases a burst at 800 MB/s
@@ -843,11 +1033,12 @@ Two of these latencies need adding up. A landing burst waits at most for a held 
 (17 core cycles, 0.34 us), the burst in progress and the one queued behind it in the
 command crossing (148 SDRAM cycles, 1.1 us) and a refresh (0.12 us), and a frame's own
 four bursts take 2.2 us more before the last write response crosses back (about 0.1 us),
-so a frame holds its slot for about 3.9 us. A port delivers a largest frame every 8.6 us
-(1,074 bytes at 8 ns), and even with both ports landing on one channel that channel is
-busy half the time. An unloaded engine read takes about 20 core cycles (arbitration,
-intake, release of 16 beats, routing) and 73 SDRAM cycles (pointer synchronization both
-ways and a 67-cycle burst), 0.95 us in all.
+so a frame holds its slot for about 3.9 us. The two arbiter edge buffers add 2 cycles
+(0.04 us) to that. A port delivers a largest frame every 8.6 us (1,074 bytes at 8 ns),
+and even with both ports landing on one channel that channel is busy half the time. An
+unloaded engine read takes about 25 core cycles (arbitration, five hub edge registers,
+intake, release of 16 beats, routing) and 74 SDRAM cycles (pointer synchronization both
+ways and a 67-cycle burst), 1.06 us in all.
 
 Trace
 =====
@@ -904,14 +1095,23 @@ memory is full.
 Depth
 -----
 
-The trace is 8,192 entries in 16 block RAMs (512 x 36 each). A read burst moves its
-request valid up, its ready up a cycle later (the grants are registered) and both down
-together, then its read data valid up and down, and adds one response entry, so it costs
-at most 6 entries. A write burst costs the same (3 for the request, 2 for the response
-pulse, 1 response entry) and so does a message. The descriptor, the completion
-acknowledgement, the start entry and full run counters add about 10. An 8 + 4 request
-takes about 10,000 cycles to host memory and about 27,500 cycles to a peer, where it is
-paced by the line.
+The trace is 8,192 entries in 16 block RAMs (512 x 36 each). An unloaded read burst
+costs 5 entries: its request valid rises and falls, its read data valid rises and falls,
+and it adds one response entry. A write burst costs the same (2 for the request, 2 for
+the response pulse, 1 response entry), and so does a message. The request ready stays
+high through an unloaded burst of any length from 1 to 16 beats, because the arbiter
+holds four beats of the subsystem requester in its input buffer with a registered ready.
+The arbiter's grant cycle and the bridge's header cycle each hold back one beat, which
+made the two-entry buffer used before drop the ready twice in every unloaded write. The
+SDRAM unit testbench checks that an unloaded 16-beat write of the subsystem requester
+sees no cycle with ready low, and a shorter burst is held back by the same two cycles.
+The ready falls only while
+the arbiter serves another requester or the bridge waits for room, and each fall costs 2
+more entries. The rows below assume 5 entries a burst. If the ready of every burst fell
+once (7 entries), the split host row would need 6,268 entries, which fits 8,192 but not
+with a quarter in reserve. The descriptor, the completion acknowledgement, the start
+entry and full run counters add about 10. An 8 + 4 request takes about 10,000 cycles to
+host memory and about 27,500 cycles to a peer, where it is paced by the line.
 
 .. table:: Trace entries of one 8 + 4 request
 
@@ -919,11 +1119,11 @@ paced by the line.
    Request                     Reads   Writes  Messages       Entries   With a quarter
                                                                         in reserve
    ==========================  ======  ======  =============  ========  ===============
-   Host, aligned lists         512     256                    4,618     6,157
-   Host, lists split           607     287                    5,374     7,165
+   Host, aligned lists         512     256                    3,850     5,133
+   Host, lists split           607     287                    4,480     5,973
    mid-element
-   Peer, aligned lists         512             64             3,466     4,621
-   Peer, lists split           607             95             4,222     5,630
+   Peer, aligned lists         512             64             2,890     3,853
+   Peer, lists split           607             95             3,520     4,693
    mid-element
    ==========================  ======  ======  =============  ========  ===============
 
@@ -931,15 +1131,72 @@ The split rows take the worst case of the test requests. A 4 KB segment of a sou
 any byte offset spans at most 17 aligned 256-byte blocks, and each of the other 63
 source element ends (15 output element ends) inside a segment adds a burst. Every row
 fits 8,192 entries with a quarter in reserve, so 16 block RAMs are enough for one
-request per capture. A host request and a peer request in one capture need 9,596
-entries, which do not fit 8,192 even without reserve, and with a quarter in reserve they
-would need 12,795, that is 16,384 entries in 32 block RAMs. We capture one request at a
-time.
+request per capture. A host request and a peer request in one capture need 8,000
+entries, which just fit 8,192 without reserve, and with a quarter in reserve they would
+need 10,667, that is 16,384 entries in 32 block RAMs. We capture one request at a time.
 
 The top-level cases ``trace_depth_host`` and ``trace_depth_peer`` capture a whole 8 + 4
 request from its descriptor with lists split mid-element and check that it fits three
-quarters of the trace. The host request took 4,231 entries and the peer request 3,502,
-with no overflow.
+quarters of the trace. In the CI run with the hub edge buffers (``runs/subsys-timing.md``)
+the host request took 4,520 entries and the peer request 2,958, with no overflow. With
+the four-beat subsystem input of the arbiter, a run of the two cases with
+``tb/top/run_case.sh`` took 3,874 and 2,958 entries, again with no overflow.
+
+Replay
+------
+
+A capture is replayed on ``ec_subsystem`` alone, built from the RTL with the
+behavioral wrappers, by the replay bench in ``tb/replay``. The trace unit's cycle
+counter starts at the core reset, so the bench releases reset, holds every valid low
+and the other inputs at the first run's levels for as many cycles as the start entry
+gives, and then drives the trigger cycle as cycle 0. From there every input of every
+cycle is rebuilt from the capture folder.
+
+.. table:: Inputs of the replay
+
+   ====================================  =================================================
+   Input                                 Taken from
+   ====================================  =================================================
+   ``desc_valid``, ``cpl_ack_valid``,    the probe vector of the cycle
+   ``mem_req_ready``, ``msg_ready``,
+   ``link_up``
+   ``desc_data``, ``desc_last``          the next descriptor word of ``inputs.txt``,
+                                         ``desc_last`` on word 193
+   ``cpl_ack_sequence``                  the next acknowledgement of ``inputs.txt``
+   ``mem_rd_valid``                      the probe vector. A burst starts at a read
+                                         response entry
+   ``mem_rd_tag``, ``mem_rd_err``        the read response entry of the burst
+   ``mem_rd_last``                       the beat count of the request that the
+                                         subsystem made with that tag on that channel
+   ``mem_rd_data``                       ``memory.txt`` at that request's address,
+                                         and 0 for bytes that it does not hold
+   ``mem_wr_resp_*``, ``msg_conf_*``     the response entry of the cycle
+   ``hk_tick``                           every 50th cycle from the reset, as the
+                                         housekeeping divider gives it
+   ``cpl_word_index``, ``ecc_inject*``   0, since neither is recorded
+   ====================================  =================================================
+
+A response entry belongs to the cycle of its stamp minus the low 22 bits of the start
+cycle, modulo 2^22. For example, the CI capture ``r0c3`` starts at cycle 917 and its
+first read response is stamped 1,427, so that burst's first beat is in replay cycle 510.
+
+In every cycle the bench compares ``desc_ready``, ``cpl_ack_ready``, both
+``mem_req_valid`` and both ``msg_valid`` with the probe vector. Every byte that the
+subsystem writes to host memory or sends in a message is compared, in the cycle it
+leaves, with the reference model's result for the same descriptor on the same memory
+image. An input that the subsystem makes impossible is a mismatch too: a read burst for
+a tag with no read open on that channel, a burst that starts before the previous one
+has all its beats or stops short of them, and a write response or confirmation for
+which nothing of that tag is open. The first mismatch ends the replay with its cycle and
+signal. When the trace ends, every posted request must have completed with the status
+that the host read, a request that the model rejects must carry the model's status, and
+a request that succeeded must have written every byte of its outputs.
+
+A capture that the bench cannot decide on fails as well. That covers a missing file, a
+line that does not parse, TRACE_STATUS with overflow or with an entry count other than
+the file's, a valid bit without its response entry or the reverse, and descriptor words
+or acknowledgements that the trace never takes. ECC injection is not recorded, so a capture taken with ECC_INJECT armed cannot be
+replayed.
 
 Pins and banks
 ==============
@@ -966,11 +1223,11 @@ to be low, because correcting and re-encoding eight 72-bit codewords per engine 
 cycle costs about 2,000 LUTs rather than 600, and so 53,000 to 56,000 LUTs in all (64 to
 67 % of 83,640). The design is larger still. The measured columns are the out-of-context
 figures of each unit times its count, from the unit records (``runs/eth-port-closure.md``,
-``runs/sdram-ooc-timing.md``, ``runs/subsys-timing.md`` and the unit testbench folders),
-and the total is the whole placed design (``runs/pnr-first.md``). An engine has ten
-SECDED decoders (eight in the accumulate loop, two on the drain), and gather and scatter
-need four 36-bit block RAMs for every 128- or 144-bit buffer. Four of the queues' block
-RAMs are the channel 1 read return queue, which the estimate did not foresee.
+``runs/sdram-ooc-timing.md``, ``runs/subsys-timing.md``, ``runs/engine-area.md`` and the
+unit testbench folders), and the total is the whole placed design (``runs/pnr-first.md``).
+Gather and scatter need four 36-bit block RAMs for every 128- or 144-bit buffer. Four of
+the queues' block RAMs are the channel 1 read return queue, which the estimate did not
+foresee.
 
 .. table:: Resources per unit
 
@@ -978,20 +1235,46 @@ RAMs are the channel 1 read return queue, which the estimate did not foresee.
    Unit                                    Count  Estimate  Estimate   Measured     Measured
                                                   LUTs      RAMs       LUTs         RAMs
    ======================================  =====  ========  =========  ===========  ===========
-   RGMII MAC and framing                   2      5,200     12         8,692        16
+   RGMII MAC and framing                   2      5,200     12         7,642        16
    SDRAM controller, bridge and arbiter    2      4,000     8          4,500        8
    USB bridge and register bus             1      1,500     2          1,305        1
    Trace capture                           1      2,000     16         544          16
    Request and completion queues           1      3,500     8          4,360        10
-   Gather and scatter with realignment     4      12,000    12         18,276       36
-   Multiply-accumulate array, matrix       4      19,600    68         29,944       64
+   Gather and scatter with realignment     4      12,000    12         16,936       36
+   Multiply-accumulate array, matrix       4      19,600    68         25,256       64
    store and partial-parity buffers
    Total, of 83,640 LUTs and 208 RAMs             47,800    126        68,182       151
    ======================================  =====  ========  =========  ===========  ===========
 
-The Ethernet figure counts logic cells with carry and LUT RAM (4,346 per port), the
-engine rows split the 11,970 cells of a whole engine into gather and scatter (4,569) and
-the rest (7,486), and the total is nextpnr's count of logic cells after placement.
+The Ethernet figure counts logic cells with carry and LUT RAM (3,821 per port, from
+``runs/eth-area.md``, which is also newer than the placed total), and the total is
+nextpnr's count of logic cells after placement. The engine rows come from the
+out-of-context runs in ``runs/engine-area.md``, which are newer than the placed total.
+Gather and scatter are 2,093 and 2,141 cells alone, the engine core (multiplier array,
+matrix store, partial-parity buffers, control and drain) is 6,314, and a whole engine is
+10,400, which is 1,570 cells less than each engine takes in the placed total.
+
+Both engine rows are still over their estimates, for these reasons:
+
+* Gather and scatter each rotate a 128-bit lane by a byte count, and each rotator is 528
+  LUT4s. Four levels of 2:1 multiplexers are the fewest that a 16-way byte rotation
+  needs in LUT4s. Their address and length arithmetic is 25 to 32 bits wide, because
+  element lengths and host addresses are, and takes 335 carry cells between them.
+* The multiplier array alone is 2,604 LUT4s, because each of its 512 product bits is
+  the parity of 8 ANDed pairs, and 16 inputs need five LUT4s. The eight SECDED codecs
+  that correct and re-encode four 144-bit words per cycle add about 2,400 LUT4s, which
+  the requirements' 600 LUTs for the partial-parity buffers leave out.
+
+The Ethernet ports are 525 cells each smaller than in the placed total. A port still
+exceeds its estimate, although its 2,367 plain LUT4s are below it, for these reasons:
+
+* A carry cell fills two logic cells, and a port has 370 of them, mostly in its three
+  32-bit frame counters and in the 16-bit sequence arithmetic that the frame header
+  sets. The crossings and queues add 71 LUT RAM cells.
+* The transport's 15-frame window and the landing's 16 slots, with the response counts
+  that the transport rules need, take 1,154 of the LUT4s.
+* Each ring holds 144-bit beats, and a block RAM port is at most 36 bits wide, so each
+  ring takes four block RAMs where the estimate allows three.
 
 Model checking
 ==============
