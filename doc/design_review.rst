@@ -108,7 +108,9 @@ was run and failed is marked "fails".
        channel B during an 8 + 4 recovery), passes. ``make -C tb/replay replay-ci``,
        recorder pair ``skewed_channel_a`` (channel A late and stalled), passes, and
        ``tests/cases/replay_bad`` cases ``swapped_tags`` and ``unrequested_tag``,
-       reported as mismatches
+       reported as mismatches. The 793 erasure patterns, two encodes and the landing
+       capture replay exactly, and so does a capture from the synthesized netlist
+       (``runs/replay.md``)
    * - DR-8
      - An 8 + 4 request to a peer takes about 27,500 cycles at line rate. With the
        transmit crossing full, its ready toggles once per beat, about 8,190 entries for
@@ -118,8 +120,9 @@ was run and failed is marked "fails".
        only with room for all of it and a frame starts only when it is buffered. The
        specification derives the depth per request, and one 8 + 4 request fits 8,192
        entries with a quarter in reserve.
-     - Specification, trace depth. ``tests/cases/trace_depth_host.case`` (4,231 entries)
-       and ``tests/cases/trace_depth_peer.case`` (3,502 entries), pass
+     - Specification, trace depth. ``tests/cases/trace_depth_host.case`` (3,874 entries)
+       and ``tests/cases/trace_depth_peer.case`` (2,958 entries), pass. The largest of
+       the 796 replay captures took 4,021 entries
    * - DR-9
      - Channel B is reset in mid-traffic and reruns its 100 us power-up. Each port
        receives about 12.5 KB meanwhile, more than its buffers hold, and frames for the
@@ -135,9 +138,11 @@ was run and failed is marked "fails".
        LUTs against the 600 estimated, so the device is about 64 % full and not 57 %.
      - low
      - The resource table carries the expected and the measured figures. The design
-       measures 68,182 logic cells (81 %), above the plan's 64 %, and placement regions
-       per engine broke both placers, so the engines are placed without regions.
-     - ``runs/pnr-first.md``, utilization per unit: fails the plan's figure
+       measured 68,182 logic cells (81 %) at the first route and 65,137 (78 %) after the
+       area work, above the plan's 64 %, and placement regions per engine broke both
+       placers, so the engines are placed without regions.
+     - ``runs/pnr-first.md`` and ``runs/pnr-closure.md``, utilization per unit: fails
+       the plan's figure
    * - DR-11
      - An aborted request freed its engine and tags while its reads were in flight, so a
        stale read burst reached the next request on that engine.

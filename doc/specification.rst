@@ -1224,7 +1224,8 @@ cycle costs about 2,000 LUTs rather than 600, and so 53,000 to 56,000 LUTs in al
 67 % of 83,640). The design is larger still. The measured columns are the out-of-context
 figures of each unit times its count, from the unit records (``runs/eth-port-closure.md``,
 ``runs/sdram-ooc-timing.md``, ``runs/subsys-timing.md``, ``runs/engine-area.md`` and the
-unit testbench folders), and the total is the whole placed design (``runs/pnr-first.md``).
+unit testbench folders and ``runs/unit-ooc.md``), and the total is the whole placed design
+(``runs/pnr-closure.md``, the routed seed 3 of the release RTL).
 Gather and scatter need four 36-bit block RAMs for every 128- or 144-bit buffer. Four of
 the queues' block RAMs are the channel 1 read return queue, which the estimate did not
 foresee.
@@ -1236,23 +1237,25 @@ foresee.
                                                   LUTs      RAMs       LUTs         RAMs
    ======================================  =====  ========  =========  ===========  ===========
    RGMII MAC and framing                   2      5,200     12         7,642        16
-   SDRAM controller, bridge and arbiter    2      4,000     8          4,500        8
-   USB bridge and register bus             1      1,500     2          1,305        1
-   Trace capture                           1      2,000     16         544          16
-   Request and completion queues           1      3,500     8          4,360        10
+   SDRAM controller, bridge and arbiter    2      4,000     8          5,490        16
+   USB bridge and register bus             1      1,500     2          1,302        1
+   Trace capture                           1      2,000     16         1,204        16
+   Request and completion queues           1      3,500     8          7,079        10
    Gather and scatter with realignment     4      12,000    12         16,936       36
    Multiply-accumulate array, matrix       4      19,600    68         25,256       64
    store and partial-parity buffers
-   Total, of 83,640 LUTs and 208 RAMs             47,800    126        68,182       151
+   Total, of 83,640 LUTs and 208 RAMs             47,800    126        65,137       159
    ======================================  =====  ========  =========  ===========  ===========
 
-The Ethernet figure counts logic cells with carry and LUT RAM (3,821 per port, from
-``runs/eth-area.md``, which is also newer than the placed total), and the total is
-nextpnr's count of logic cells after placement. The engine rows come from the
-out-of-context runs in ``runs/engine-area.md``, which are newer than the placed total.
-Gather and scatter are 2,093 and 2,141 cells alone, the engine core (multiplier array,
-matrix store, partial-parity buffers, control and drain) is 6,314, and a whole engine is
-10,400, which is 1,570 cells less than each engine takes in the placed total.
+The Ethernet, SDRAM and engine figures count logic cells with carry and LUT RAM (3,821
+per port from ``runs/eth-area.md``, 1,329 per SDRAM channel and 1,416 per arbiter, and
+the engine rows from ``runs/engine-area.md``), the USB, trace and queue figures count
+LUT4s, and the total is nextpnr's count of logic cells after placement. Gather and
+scatter are 2,093 and 2,141 cells alone, the engine core (multiplier array, matrix store,
+partial-parity buffers, control and drain) is 6,314, and a whole engine is 10,400. The
+queues' figure is the subsystem alone less its four stand-in engines, and about 2,750 of
+its LUT4s and 5,360 flops are the hub's edge buffers. Each SDRAM channel's command FIFO
+takes four block RAMs, which the estimate did not foresee either.
 
 Both engine rows are still over their estimates, for these reasons:
 

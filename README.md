@@ -14,42 +14,50 @@ The machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, I
 make test
 ```
 
-That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases, Yosys synthesis of the whole design, nextpnr packing with the pin check against the netlist, the pin-plan, pin-table and clock-constraint checks, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME it took 13 minutes 56 seconds on this machine.
+That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing), two trace captures through the host program with their replay on the subsystem alone and the replay's failing cases, Yosys synthesis of the whole design, nextpnr packing with the pin check and the I/O register check of every SDRAM pin, the pin-plan, pin-table and clock-constraint checks, the sign-off checks against small routed designs with planted hold and crossing faults, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME, on a fresh clone of commit ff2e4d4, it took 12 minutes 46 seconds on this machine while place-and-route runs shared it.
 
 Longer runs are outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make pnr` | place and route of the whole design on the committed seed (flow/seed), then the timing check, the placement picture and the bitstream |
-| `make pnr-seeds` | the same on the committed seed and the three seeds of flow/extra_seeds, side by side |
+| `make pnr` | place and route of the whole design on the committed seed (flow/seed), then the timing and hold check, the per-bit crossing check, the placement picture and the bitstream |
+| `make pnr-seeds` | the same on the committed seed and the three seeds of flow/extra_seeds, side by side, and their table (flow/seed_report.py) |
+| `make replay` | every erasure pattern of up to four strips of an 8 + 4 stripe, the two encodes and a capture with landing, each captured through the host program in the whole prototype and replayed on `ec_subsystem` alone (`JOBS` at a time) |
+| `make netlist` | the smoke case on the synthesized netlist, and the same case failing on late block RAM reads |
 | `make model` | the Murphi models of the request lifecycle, the transport and the completion pipeline, and their planted bugs; needs the Debian package rumur |
-| `make -C tb/top full` | every top-level case, including the rate run |
+| `make -C tb/top full` | every top-level case, including the rate runs |
 | `make -C tb/top xcheck` | the four-state run of the whole top level in Icarus |
 | `make -C tb/top coverage` | line coverage of the RTL over the CI cases, failing under COVERAGE_MIN (90 by default) |
 
-Build output goes to build/, which is never committed.
+The board's host program for the trace is in host/ (README there), and the replay in tb/replay. Build output goes to build/, which is never committed.
 
 ## Status
 
-The figures below come from the runs named, on commit 3772a35 or later. The place and route figures are from runs/pnr-first.md (run_h, RTL of commit 3772a35, seed 1).
+The RTL whose figures are given is that of commit f92d6fa (later commits change testbenches, flow and documents only). Each row names its run record.
 
 | Target | State |
 |---|---|
 | Reference model and its unit tests | met: 4,808 checks, including every erasure pattern of up to four strips in an 8 + 4 stripe |
 | Model check of the lifecycle, transport and completion pipeline | met: three models pass with liveness, and 15 planted bugs are caught (runs/model-check.md) |
 | Unit testbenches | met: all pass (engine, gather and scatter, subsystem, SDRAM, Ethernet, USB, registers and trace) |
-| Top-level testbench at full strip size | met: 25 of 25 CI cases pass (tests/cases; `make -C tb/top ci`), and each model-check counterexample has a case |
-| Both ports at line rate while encoding 32 + 4 and forwarding parity | 234.3 MB/s landed against 238.4 MB/s of payload on the wire (case land_encode_32_4) |
-| Trace depth for a whole 8 + 4 request with a quarter in reserve | met: 4,231 entries to host memory, 3,502 to a peer, of 8,192 |
-| No unknown control output after reset (Icarus, four-state) | met for 100 us after reset |
-| Synthesis and packing of the whole design, pins and banks | met: 165 pins, each bus in a bank of its own voltage |
-| Place and route of the whole design | routed once on seed 1 after 2 h 11 min; the bitstream packs |
-| core_clk at 50 MHz after routing | met: 52.94 MHz (6 % margin) |
-| Ethernet and USB clocks after routing | met: tx_clk 182.52, eth0_rxc 171.26, eth1_rxc 161.08, usb_clk 217.01 MHz |
-| sdram_clk at 133.33 MHz after routing | not met: 117.88 MHz |
-| Hold | not checked: nextpnr 0.11.1 reports none |
-| Line coverage of the RTL by the top-level testbench | met: 97.1 % of RTL lines on the CI cases (runs/coverage.md; `make -C tb/top coverage`, outside CI) |
-| Four seeds, per-bit crossing delays, netlist smoke test, trace replay comparison | not built |
+| Top-level testbench at full strip size | met: 39 of 39 CI cases pass, with the reset checker on every crossing and boundary port (tests/cases; `make sim`) |
+| Each domain reset alone, with a transfer in the first cycle after it | met: core, each SDRAM channel, each port, each port's transmit and receive domain and USB, and each port's receive clock lost and restored, all in mid-traffic (reset_alone_*, clock_loss_*) |
+| Both ports at line rate while encoding 32 + 4 and forwarding parity | met: each port lands within 0.08 % of the payload on its wire over the steady part, with nothing sent twice (runs/rates.md) |
+| Speed bridges throttle the engines without loss | met: eight 32 + 4 host encodes run at 940.6 MB/s alone and 695.9 MB/s while both ports land, channels 88 % busy, no frame lost (runs/rates.md) |
+| Trace replay comparison of every erasure pattern (DR-7) | met: 796 of 796 captures (793 patterns on split lists, two encodes, one with landing) replay cycle for cycle and byte for byte, largest trace 4,021 of 8,192 entries; a one-cycle shift and one more cycle of memory read latency are reported as mismatches (runs/replay.md, runs/trace-capture.md) |
+| Trace depth for a whole 8 + 4 request with a quarter in reserve | met: 3,874 entries to host memory and 2,958 to a peer (trace_depth_host, trace_depth_peer), under 6,144 |
+| Smoke test on the synthesized netlist | met: netlist_smoke passes on the netlist of d9a6941 (64 checks, completions at the same times as the RTL run), and fails with block RAM reads one clock late (runs/netlist-smoke.md; `make netlist`, about 22 minutes, outside CI). A capture from the netlist simulation replays exactly on the RTL (runs/replay.md) |
+| No unknown control output after reset (Icarus, four-state) | met for 100 us after reset (`make -C tb/top xcheck`, RTL of f92d6fa) |
+| Line coverage of the RTL by the top-level testbench | met: 97.3 % (runs/coverage.md, RTL of ac48416, equal to f92d6fa's) |
+| Every unit alone with a third of margin | met: runs/unit-ooc.md |
+| Place and route on four seeds, every clock met on the committed seed and one other | not met: of the release RTL's four seeds only seed 3 routed, missing sdram_clk by 24 ps (132.91 MHz); seeds 1, 2 and 4 did not finish routing (runs/pnr-closure.md) |
+| core_clk at 50 MHz after routing | met on every routed run: 54.98 MHz on seed 3 of the release RTL, 55.39 MHz on seed 1 of 124b739 |
+| sdram_clk at 133.33 MHz after routing | met at 147.80 MHz on seed 1 of 124b739, missed at 132.91 MHz on seed 3 of the release RTL |
+| Ethernet and USB clocks after routing | met on every routed run: tx_clk 161.11, eth0_rxc 188.82, eth1_rxc 165.98, usb_clk 198.10 MHz on seed 3 of the release RTL |
+| Pins, banks and I/O standards | met: 165 pins, each bus in a bank of its own voltage, every SDRAM pin registered in its I/O cell |
+| Hold | met on both routed runs: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
+| Every crossing bounded per bit in the routed delays | met on both routed runs: 2,065 crossing bits in 86 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives (flow/check_crossings.py, runs/hold-analysis.md) |
+| SDRAM and RGMII interface budgets | written, with assumed board and SDRAM figures marked (runs/sdram-interface-budget.md, runs/rgmii-interface-budget.md); the thinnest slack is 0.27 ns on SDRAM write data setup across banks |
 
 ## Known issues
 
@@ -57,15 +65,17 @@ Every missed target, failing test and part not yet built is listed here with its
 
 | Item | State and reason |
 |---|---|
-| Routing | Only router1 on seed 1 finished, after 717,434 iterations and 7,137 s of routing. router2, HeAP and the other runs stalled in the hub where the engines, message router, channel mux, SDRAM bridges and landing meet (runs/pnr-first.md). The engine clock enables, the first congestion, now ride global networks. |
-| sdram_clk | 117.88 MHz after routing against 133.33 MHz, three quarters of the worst path being routing inside the controller. The channel with its crossing reaches 128 to 165 MHz alone, short of the 178 MHz third-of-margin target (runs/sdram-ooc-timing.md). |
-| core_clk margin | 52.94 MHz meets 50 MHz by 6 % only. The worst path crosses the hub from the landing through the arbiter and channel mux to an engine's gather, 14 of its 18.9 ns in routing. |
-| Utilization | 68,182 logic cells (81 %) against the 47,800 LUTs of the estimate and the plan's 53,000 to 56,000. Each engine takes 11,970 cells. Block RAMs are 151 of 208 against 126. |
-| Hold analysis | nextpnr 0.11.1 prints none, and flow/check_timing.py fails a run without it, so hold needs another source before sign-off. |
-| Trace replay comparison | Not built. The trace records the boundary handshakes and response order, but no testbench yet replays a capture on behavioral memories and compares the output timing. |
-| Netlist smoke test, per-bit crossing delay check | Not built. The routed report gives only the worst path of each clock pair (all under 5.6 ns). |
+| Routing on four seeds | Not met. Of the release RTL's seeds only seed 3 finished routing, in 4,560 s. Seeds 1, 2 and 4 placed with more wire than the seeds of 124b739 and stalled in router1 with thousands of wires overused; where they stall is not yet known (runs/pnr-closure.md). The committed seed of 124b739, the same design before the fixes of DR-16 and DR-17, met every clock. |
+| sdram_clk on the full device | 132.91 MHz on the one routed seed of the release RTL, 24 ps short. A pop of the command FIFO reaches its block RAM's address, which the placer put near the hub, and comes back to the controller in one cycle. The fix is to register the SDRAM side of every crossing block RAM (runs/pnr-closure.md). |
+| core_clk margin | 54.98 MHz, 10 %. The worst path runs from a port's transmit buffer through `msg_ready` into the trace unit's probe compare, most of it routing; a registered probe vector would cut it. |
+| Utilization | 65,137 logic cells (78 %) and 159 of 208 block RAMs on the routed seed 3 against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are still over their estimates, for the reasons in the specification's resources section (byte rotators, the multiplier array and the SECDED codecs, carry cells and the transport's tables). The hub's edge buffers add about 2,750 LUT4 and 5,360 flops in the subsystem. |
+| SDRAM interface budget | Its board and SDRAM figures are assumed, not taken from data sheets. The slack of command setup is 0.57 ns and of write data setup across banks 0.27 ns (DR-20), and both depend on those figures. |
+| Trace confirmation queue | A link loss confirms every open message of the port in consecutive cycles. With more than four open and other response entries queued, the confirmation queue of the trace overflows and the capture is refused (seen with the replay's own port model, not yet with the Ethernet port). |
+| Replay inputs | A capture taken with ECC_INJECT armed cannot be replayed, because the injection is not in the trace. One capture of the netlist simulation was replayed, by hand, and `make replay` takes its captures from the RTL only. |
+| Netlist simulation | The PLLs, DELAYG and DCCA are models driven from time, and the DP16KD model follows Yosys's own mapping rules, as the Lattice memory guide was not at hand; the handshake checks inside the design are compiled out in the netlist build (tb/netlist/README.md). |
+| Undriven nets in the netlist | read_slang makes no flip-flop for a variable assigned only in its reset branch, which left TX_ER undriven until f92d6fa. The synthesized JSON still has 97 other named nets with undefined bits, mostly unused register bits and state encodings, and only TX_ER was traced. flow/check_synth.py does not flag the pattern. |
+| FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists; CI builds only the pipe link of the simulation. |
+| Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
 | Per-strip checksum | Not built (next release). The completion record already has its words, which read as 0. |
-| Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss now drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
-| Trace replay comparison (DR-7) | Planned, as above; the response entries it needs are recorded. |
 | Reserved descriptor bits | Reserved bits of word 1 and of the length words widen the count or length beside them, so they fail as a bad list rather than a bad opcode, in the model and the RTL alike. |
-| SDRAM interface and RGMII budgets | Their figures are assumed, not taken from data sheets (runs/sdram-interface-budget.md, runs/rgmii-interface-budget.md); the read setup slack at the chosen SDRAM clock phase is 0.3 ns. |
+| Rate cases | Each ran on one seed, and the peer model sends without the transport's 15-frame window (runs/rates.md). |

@@ -109,4 +109,21 @@ A sweep of 80 recorder captures with random sizes, channel latencies, stall shar
 
 ## Not run
 
-The netlist captures (`netlist 1`) were not replayed, since none had been taken. The replay always runs the RTL, so such a capture would compare the netlist against the RTL. ECC injection is not in the trace, so no capture with ECC_INJECT armed can be replayed. `make -C tb/replay replay-ci` and `replay` were not run as make targets here, because both retake the captures in the capture runner's folders. Their replay halves were run by the commands above.
+The replay always runs the RTL, so the netlist capture below compares the netlist against the RTL. ECC injection is not in the trace, so no capture with ECC_INJECT armed can be replayed. `make -C tb/replay replay-ci` and `replay` were not run as make targets here, because both retake the captures in the capture runner's folders. Their replay halves were run by the commands above.
+
+## Capture from the synthesized netlist
+
+One capture was taken from a simulation of the synthesized netlist (tb/netlist, netlist of the RTL of d9a6941, which equals f92d6fa's) with the same host program, and replayed on the behavioral memories of the RTL. It passes cycle for cycle, so the block RAM mapping of the prototype wrappers keeps the one-cycle read at the subsystem boundary.
+
+```
+python3 tb/replay/run_captures.py --bench build/netlist/final3/netlist/tb/c7451df234/top/tb_top \
+  --host build/capture/host/gdg_host --out build/capture/netlist --jobs 1 --rtl d9a6941 tests/cases/replay/netlist.case
+captures 1, passed 1, failed 0
+largest trace 3913 of 8192 entries (47.8 %), capture r0c3
+wall time 209 s on 1 jobs, 209 s of runs
+
+python3 tb/replay/run_replay.py --bench build/replay/bench/replay_bench --jobs 1 build/capture/netlist/captures
+PASS r0c3 cycles 13653 entries 3913 reads 550 writes 278 messages 0 overtakes 140 bytes 65536 status SUCCESS seconds 0.1 | pattern 0x0c3 k 8 m 4 destination host
+```
+
+`make -C tb/replay capture-netlist` takes the same capture, building the netlist bench first (about 12 minutes of Verilator on top of synthesis).
