@@ -1,0 +1,101 @@
+# Closing every clock on the full device
+
+The first route (runs/pnr-first.md, RTL of 3772a35) met core_clk at 52.94 MHz and failed sdram_clk at 117.88 MHz, after router1 had needed 7,137 s to clear the congestion in the hub. Three changes followed, each on the cause that report showed:
+
+1. Every edge of the hub is registered (runs/subsys-timing.md). The engines' requests, writes and messages, the channel mux and message router outputs, and each arbiter's inputs and output pass through skid buffers whose ready and valid are flops, so no core path crosses the hub in one cycle.
+2. The SDRAM controller is pipelined and every SDRAM pin is registered in its I/O cell (runs/sdram-ooc-timing.md). The channel alone went from 168 to 191 MHz, and the 144-bit command FIFO moved to block RAM.
+3. The engines and the Ethernet ports lost their wasted logic (runs/engine-area.md, runs/eth-area.md), above all the collision bypass that Yosys added to every block RAM that is never read and written at one address in the same cycle.
+
+Every unit then met a third of margin alone (runs/unit-ooc.md). The runs below are the whole design with `flow/pnr.sh` (static placer, router1, `--threads 2`), one seed per process, side by side with each other and with the simulation runs of the same hours, so their times are longer than on a quiet machine.
+
+## Runs
+
+| Run | RTL | Seed | Placed wirelength (HPWL) | Result |
+|---|---|---|---|---|
+| t1 | 124b739 | 1 | 524,862 | routed in 2,517 s, every clock met, hold none reported, 2,065 crossing bits bounded |
+| t1 | 124b739 | 2, 3, 4 | 550,276, 561,741, 571,458 | stopped after about 30 min of routing, because the review of the changes (DR-16, DR-17) changed the RTL |
+| t2 | f92d6fa | 3 | 593,018 | routed in 4,560 s, sdram_clk 132.91 MHz (slack -0.024 ns), every other clock met, crossings bounded |
+| t2 | f92d6fa | 1 | 597,740 | stalled: 17,873 wires overused after 1,050,000 iterations and 7,923 s of routing, at 120 s per thousand iterations and rising, then stopped |
+| t2 | f92d6fa | 2 | 621,800 | stopped after a first 1,956 s of routing when the LUT RAM hypothesis below was tried, then rerun: 103,591 wires overused after 592,000 iterations and 4,200 s, still falling, stopped at the end of the session's time |
+| t2 | f92d6fa | 4 | 590,669 | stalled twice at about 215,000 wires overused and 145,000 to 155,000 iterations, at 65 to 840 s per thousand iterations (1,720 s and 4,175 s of routing), then stopped |
+| t3 | 02a2e88 | 1 to 4 | 622,313, 632,940, 586,805, 585,382 | placement only, then stopped (below) |
+
+f92d6fa is the RTL of the release: t1 plus the fixes of DR-16 (a port in reset takes whole messages again), DR-17 (a four-beat subsystem input in each arbiter) and the TX_ER flop that read_slang had dropped (runs/netlist-smoke.md).
+
+## t1, seed 1
+
+```
+Info: Max frequency for clock               '$glbnet$core_clk': 55.39 MHz (PASS at 50.00 MHz)
+Info: Max frequency for clock              '$glbnet$sdram_clk': 147.80 MHz (PASS at 133.33 MHz)
+Info: Max frequency for clock                 '$glbnet$tx_clk': 172.86 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$eth0_rxc$TRELLIS_IO_IN': 166.78 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$eth1_rxc$TRELLIS_IO_IN': 181.29 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$usb_clk$TRELLIS_IO_IN': 135.52 MHz (PASS at 60.00 MHz)
+Info: Router1 time 2516.84s
+2065 crossing bits in 86 synchronizers and 12 FIFO memories, 0 failures
+```
+
+The hub fixes worked as intended. Routing took a third of run_h's time, core_clk gained 2.45 MHz and sdram_clk 30 MHz. The worst core path no longer crosses the hub. It starts at `port1.tx_buffer.fire`, whose room compare makes `msg_ready` at the subsystem boundary, and ends at the clock enable of the trace unit's `last_probe`, which samples that ready (18.05 ns, 13.74 ns of it routing from the port at the top edge to the trace). The worst sdram_clk path starts at a read FIFO pointer synchronizer of `sdram_b` and ends at the write address of the read FIFO's block RAM (6.77 ns, 5.45 ns routing), because that block RAM was placed at x = 46 while the controller sits at x = 114 next to its pins.
+
+## t2, the release RTL
+
+| Clock | Constraint MHz | t1 seed 1 MHz (slack ns) | t2 seed 3 MHz (slack ns) |
+|---|---|---|---|
+| core_clk | 50.00 | 55.39 (+1.946) | 54.98 (+1.812) |
+| sdram_clk | 133.33 | 147.80 (+0.734) | 132.91 (-0.024) |
+| tx_clk | 125.00 | 172.86 (+2.215) | 161.11 (+1.793) |
+| eth0_rxc | 125.00 | 166.78 (+2.004) | 188.82 (+2.704) |
+| eth1_rxc | 125.00 | 181.29 (+2.484) | 165.98 (+1.975) |
+| usb_clk | 60.00 | 135.52 (+9.287) | 198.10 (+11.618) |
+
+| Resource | t1 seed 1 | t2 seed 3 | run_h |
+|---|---|---|---|
+| Logic cells (TRELLIS_COMB) | 64,712 (77 %) | 65,137 (78 %) | 68,182 (81 %) |
+| Flip-flops | 43,117 | 42,409 | 44,404 |
+| LUT RAM write ports | 738 | 828 | 882 |
+| Block RAM | 159 | 159 | 151 |
+| IOLOGIC, SIOLOGIC | 114, 22 | 114, 22 | |
+
+t2 seed 3 misses sdram_clk by 24 ps on the same kind of path as t1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source sdram_b.bridge.command_fifo.rd_valid_..._TRELLIS_FF_Q_1.Q
+Info:    routing  2.57  5.28 Net sdram_b.ctrl.command_dqm_..._B[2] (123,32) -> (75,24)
+Info:    routing  2.06  7.52 Net sdram_b.bridge.crossing_clear_..._LUT4_C_Z (75,24) -> (114,26)
+Info: 1.12 ns logic, 6.41 ns routing
+```
+
+The command FIFO's block RAM is written from the hub in core_clk and read by the controller in sdram_clk. The placer put it, with the read-side logic that drives its address (the pop decides the next read address in the same cycle), near the middle of the device at x = 75, so a pop path leaves the controller, turns round at the block RAM and comes back within one 7.5 ns cycle. Out of context the same path had the block RAM next to the controller, which is why the channel alone reached 191 MHz.
+
+Hold is "none reported" on both routed runs, which runs/hold-analysis.md shows to mean zero violations for clocks on global networks. The crossing check found every bit of the 17 crossing rows flop to flop and within its bound on both.
+
+## Routing that did not converge
+
+Of t2's four seeds only seed 3 finished. Seeds 1, 2 and 4 placed with 591k to 622k of wirelength against t1's 525k to 571k and then stalled in router1, with the time per thousand iterations rising from under 10 s to 50 to 800 s while thousands of wires stayed overused. The router's log gives no location for the overuse, and router2, whose heat map would, stalled on this design before (runs/pnr-first.md).
+
+We suspected the four-beat buffer of DR-17, which Yosys had put into 45 LUT RAM cells per arbiter in the middle of the hub, and forced it into flops (t3, 02a2e88). The four seeds of t3 placed with 585k to 633k of wirelength, no better than t2, so the LUT RAM was not the cause and the change was reverted. The wirelength difference between t1 and t2 is therefore not explained. The netlists differ by the arbiter's deeper subsystem input, the port's message intake and the TX_ER flop, and four seeds of each are too few to tell a real difference from the spread of the static placer.
+
+To see where the routing stalls, seed 1 of t2 was placed again and routed with router2 for its congestion heat maps only (stopped at iteration 10). Its overuse fell to 28,375 wires by iteration 7 and then stayed there, twice the 14,383 of run_g on the first design. Half of the overuse lies in 1,440 of the 6,372 tiles that have any, so it is spread over the engines rather than one hotspot, and the nets that carry it have moved from the hub into the engines' accumulate loops:
+
+| Nets (router2, iteration 9, seed 1 of t2) | Share of overuse |
+|---|---|
+| Engine partial-parity buffers (`pp_buffer`: raw and corrected words, sums, codewords, codec) | 27.0 % |
+| Engine drain (`drain.return_data`, the XOR of the four outputs' decoded words) | 10.6 % |
+| Engine multiplier arrays (lane data, matrices, products) | 11.1 % |
+| Engine edge buffers (writes, messages) | 11.2 % |
+| Arbiters, channel and port edge buffers, landing data | 12.7 % |
+| Everything else | 27.4 % |
+
+The engine area work (runs/engine-area.md) made the drain read through the loop's own decoders and take the XOR of all four outputs' decoded words, and removed the product register, so the accumulate loop of each engine now carries four 128-bit words more to one place and longer product wires. That saved 1,570 cells per engine and kept its out-of-context timing, but it concentrates wire in the engines, which router1 had previously cleared without trouble. t1 had the same engines and routed on seed 1, so this does not prove that the engines stop routing, only that they now carry most of the overuse.
+
+## What is left and the next fixes
+
+The release target, every clock on the committed seed and on one other, is not met: the committed seed 1 did not finish routing, and the one routed seed misses sdram_clk by 24 ps. The next fixes follow from the paths above:
+
+1. Register the SDRAM side of every crossing block RAM, so that the controller's logic never reaches a block RAM pin in the cycle it decides (a registered read address with a second head register in the command FIFO, a registered write port with the write pointer published a cycle later in the read FIFO). Then the block RAM can sit anywhere between the hub and the pins.
+2. Take the trace unit's probe from flops. The trace samples `msg_ready` and the other boundary handshakes directly, so every port's ready logic reaches the trace in one cycle. A registered probe vector delays every bit alike and changes no entry.
+3. Take the drain's word from the one output it reads through a registered multiplexer instead of the XOR of all four outputs, and measure on the heat map of the same seed whether the engines' share of overuse falls, before any other change for congestion.
+
+## Not checked
+
+No seed of the release RTL meets every clock, so no bitstream of it is a release bitstream (t2 seed 3's packs). The runs shared the machine with up to eight simulations, so the times are not those of a quiet machine. Clock skew on the global networks is outside nextpnr's model (runs/hold-analysis.md).
