@@ -1105,9 +1105,8 @@ The arbiter's grant cycle and the bridge's header cycle each hold back one beat,
 made the two-entry buffer used before drop the ready twice in every unloaded write. The
 SDRAM unit testbench checks that an unloaded 16-beat write of the subsystem requester
 sees no cycle with ready low, and a shorter burst is held back by the same two cycles.
-The ready falls only while
-the arbiter serves another requester or the bridge waits for room, and each fall costs 2
-more entries. The rows below assume 5 entries a burst. If the ready of every burst fell
+The ready falls only while the arbiter serves another requester or the bridge waits for
+room, and each fall costs 2 more entries. The rows below assume 5 entries a burst. If the ready of every burst fell
 once (7 entries), the split host row would need 6,268 entries, which fits 8,192 but not
 with a quarter in reserve. The descriptor, the completion acknowledgement, the start
 entry and full run counters add about 10. An 8 + 4 request takes about 10,000 cycles to
@@ -1137,10 +1136,9 @@ need 10,667, that is 16,384 entries in 32 block RAMs. We capture one request at 
 
 The top-level cases ``trace_depth_host`` and ``trace_depth_peer`` capture a whole 8 + 4
 request from its descriptor with lists split mid-element and check that it fits three
-quarters of the trace. In the CI run with the hub edge buffers (``runs/subsys-timing.md``)
-the host request took 4,520 entries and the peer request 2,958, with no overflow. With
-the four-beat subsystem input of the arbiter, a run of the two cases with
-``tb/top/run_case.sh`` took 3,874 and 2,958 entries, again with no overflow.
+quarters of the trace. On the RTL of f92d6fa the host request took 3,874 entries and the
+peer request 2,958, with no overflow, and the largest of the 796 replay captures
+(``runs/replay.md``) took 4,021.
 
 Replay
 ------
