@@ -16,7 +16,7 @@ Every unit then met a third of margin alone (runs/unit-ooc.md). The runs below a
 | t1 | 124b739 | 2, 3, 4 | 550,276, 561,741, 571,458 | stopped after about 30 min of routing, because the review of the changes (DR-16, DR-17) changed the RTL |
 | t2 | f92d6fa | 3 | 593,018 | routed in 4,560 s, sdram_clk 132.91 MHz (slack -0.024 ns), every other clock met, crossings bounded |
 | t2 | f92d6fa | 1 | 597,740 | stalled: 17,873 wires overused after 1,050,000 iterations and 7,923 s of routing, at 120 s per thousand iterations and rising, then stopped |
-| t2 | f92d6fa | 2 | 621,800 | stopped after a first 1,956 s of routing when the LUT RAM hypothesis below was tried, then rerun: 103,591 wires overused after 592,000 iterations and 4,200 s, still falling, stopped at the end of the session's time |
+| t2 | f92d6fa | 2 | 621,800 | stopped after a first 1,956 s of routing when the LUT RAM hypothesis below was tried, then rerun: 103,591 wires overused after 592,000 iterations and 4,200 s, still falling, then stopped |
 | t2 | f92d6fa | 4 | 590,669 | stalled twice at about 215,000 wires overused and 145,000 to 155,000 iterations, at 65 to 840 s per thousand iterations (1,720 s and 4,175 s of routing), then stopped |
 | t3 | 02a2e88 | 1 to 4 | 622,313, 632,940, 586,805, 585,382 | placement only, then stopped (below) |
 
