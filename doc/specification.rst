@@ -489,8 +489,13 @@ sequential, burst writes), so a burst of n beats becomes 4n column commands in o
 and it keeps one row open per bank. A read starts only when the read FIFO has room for
 all of it, and a write as soon as its first beat is in the crossing.
 
-The command crossing is in block RAM, and the controller reads its head only through a
-copy registered one cycle later. It pops a header one cycle after it starts the burst,
+The command crossing is in block RAM. Its head word waits in a register, and the block
+RAM reads the word after it at an address taken from flops, so a pop takes the next word
+at once and never reaches the block RAM in the cycle it is made. The read data crossing
+writes its block RAM from registers one cycle after the push and shows the new word to
+the core side only then. Either block RAM can therefore sit anywhere between the hub and
+the pins. The controller reads the command head only through a copy registered one
+cycle later. It pops a header one cycle after it starts the burst,
 and a write beat one cycle after the beat's first WRITE, and it keeps the other three
 words of the beat itself. The next beat therefore has three cycles to reach the copy,
 and a write burst runs without gaps as long as its beats keep up.
@@ -877,7 +882,9 @@ the subsystem boundary shows during each reset and in the first cycle after it.
    ===============  ======================================  ======================================
 
 The bridge's channel-state synchronizers have no reset, so after a core reset its core
-side knows in the first cycle whether the channel is ready. At the pins, the SDRAM
+side knows in the first cycle whether the channel is ready. A write request is never
+taken in its first cycle, in reset or not, because the bridge pushes the header then
+and takes the beats from the next cycle on. At the pins, the SDRAM
 command outputs are set flops and show COMMAND INHIBIT from configuration on, the USB
 strobes (RD#, WR#, OE#) are high and the data bus is released during a USB reset, and
 TX_CTL is low during a port reset or a transmit reset from the second transmit clock

@@ -7,13 +7,15 @@
 // reset. Full and empty compare the Gray pointers directly. The counts come from
 // registered conversions of the synchronized pointers, so they lag by a cycle and
 // can only understate what is there or overstate what is used. With BLOCK_RAM set,
-// the words sit in block RAM that is read every cycle at the next read pointer, so
-// the head word is already out when rd_valid rises. The handshakes and counts are
-// those of the LUT RAM version, and rd_valid rises one read cycle later.
+// the words sit in block RAM behind a head register, rd_valid rises a read cycle
+// later than in LUT RAM, and back-to-back pops leave a one-cycle gap. With
+// WRITE_REGISTER set, a push is written one write cycle later from registers and
+// published to the read side then.
 module gdg_async_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit BLOCK_RAM  = 1'b0
+  parameter bit BLOCK_RAM      = 1'b0,
+  parameter bit WRITE_REGISTER = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -116,18 +118,47 @@ module gdg_async_fifo #(
     end
   end
 
+  // write port
+  logic                  store_valid;
+  logic [DEPTH_LOG2-1:0] store_address;
+  logic [WIDTH-1:0]      store_data;
+  logic [DEPTH_LOG2:0]   wr_gray_for_rd;
+
+  if (WRITE_REGISTER) begin : write_register
+    // The pointer is published with the registered write, so the read side never
+    // sees a word before it is in the memory.
+    always_ff @(posedge wr_clk or posedge wr_side_rst) begin
+      if (wr_side_rst) begin
+        store_valid    <= 1'b0;
+        wr_gray_for_rd <= '0;
+      end else begin
+        store_valid    <= wr_fire;
+        wr_gray_for_rd <= wr_gray;
+      end
+    end
+
+    always_ff @(posedge wr_clk) begin
+      store_address <= wr_binary[DEPTH_LOG2-1:0];
+      store_data    <= wr_data;
+    end
+  end else begin : write_direct
+    assign store_valid    = wr_fire;
+    assign store_address  = wr_binary[DEPTH_LOG2-1:0];
+    assign store_data     = wr_data;
+    assign wr_gray_for_rd = wr_gray;
+  end
+
   // read side
 
   gdg_sync2 #(.WIDTH(DEPTH_LOG2 + 1)) wr_pointer_sync (
-    .clk(rd_clk), .rst(rd_side_rst), .d(wr_gray), .q(wr_gray_at_rd));
+    .clk(rd_clk), .rst(rd_side_rst), .d(wr_gray_for_rd), .q(wr_gray_at_rd));
 
   always_ff @(posedge rd_clk or posedge rd_side_rst) begin
     if (rd_side_rst) wr_binary_at_rd <= '0;
     else             wr_binary_at_rd <= from_gray(wr_gray_at_rd);
   end
 
-  assign rd_count = wr_binary_at_rd - rd_binary;
-  assign rd_fire  = rd_valid & rd_ready;
+  assign rd_fire = rd_valid & rd_ready;
 
   always_ff @(posedge rd_clk or posedge rd_side_rst) begin
     if (rd_side_rst) begin
@@ -145,46 +176,61 @@ module gdg_async_fifo #(
 
   // storage and read flag
   if (BLOCK_RAM) begin : block_storage
-    // A word is read one cycle after its address, so the address is the read pointer
-    // after this cycle's pop. The head word was written at least a read cycle before
-    // the synchronized write pointer shows it, so it is never read while written.
+    // The head word sits in its own register, and the block RAM reads the word after
+    // it, so a pop takes the next word from the block RAM output without a read in
+    // between. The read address is a register, so the pop never reaches the block RAM
+    // in the cycle it is made. Only a pop right after a pop finds the output stale, and
+    // the head is then reloaded a cycle later.
     (* ram_style = "block" *) logic [WIDTH-1:0] storage [DEPTH];
-    logic [DEPTH_LOG2-1:0] read_address;
-    logic                  not_empty;
-    logic                  not_empty_after_pop;
-    logic                  not_empty_without_pop;
+    logic [WIDTH-1:0]      ram_word;
+    logic [DEPTH_LOG2-1:0] ram_address;
+    logic [DEPTH_LOG2:0]   words_seen;
+    logic                  head_full;
+    logic                  ram_ready;
+    logic                  readable;
+    logic                  load;
 
-    assign read_address = rd_fire ? rd_binary_next[DEPTH_LOG2-1:0] : rd_binary[DEPTH_LOG2-1:0];
-
-    // The pop drives the read address, so the empty compare is registered to keep
-    // it off that path. It then sees the write pointer a cycle later, as rd_count
-    // does.
-    assign not_empty_after_pop   = wr_gray_at_rd != rd_gray_next;
-    assign not_empty_without_pop = wr_gray_at_rd != rd_gray_for_wr;
+    // A word can be read once the synchronized write pointer shows it, because it
+    // was written before that pointer left the write side.
+    assign words_seen  = wr_binary_at_rd - rd_binary;
+    assign readable    = head_full ? words_seen >= (DEPTH_LOG2 + 1)'(2) : wr_gray_at_rd != rd_gray_for_wr;
+    assign ram_address = head_full ? rd_binary_next[DEPTH_LOG2-1:0] : rd_binary[DEPTH_LOG2-1:0];
+    assign load        = ram_ready && (!head_full || rd_fire);
 
     always_ff @(posedge rd_clk or posedge rd_side_rst) begin
-      if (rd_side_rst) not_empty <= 1'b0;
-      else             not_empty <= rd_fire ? not_empty_after_pop : not_empty_without_pop;
-    end
-
-    assign rd_valid = rd_alive & wr_alive_at_rd & not_empty;
-
-    always_ff @(posedge wr_clk) begin
-      if (wr_fire) storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+      if (rd_side_rst) begin
+        head_full <= 1'b0;
+        ram_ready <= 1'b0;
+      end else begin
+        head_full <= load || (head_full && !rd_fire);
+        ram_ready <= readable && !load;
+      end
     end
 
     always_ff @(posedge rd_clk) begin
-      rd_data <= storage[read_address];
+      if (load) rd_data <= ram_word;
+    end
+
+    assign rd_valid = rd_alive & wr_alive_at_rd & head_full;
+    assign rd_count = head_full ? words_seen : '0;
+
+    always_ff @(posedge wr_clk) begin
+      if (store_valid) storage[store_address] <= store_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      ram_word <= storage[ram_address];
     end
   end else begin : lut_storage
     logic [WIDTH-1:0] storage [DEPTH];
 
     always_ff @(posedge wr_clk) begin
-      if (wr_fire) storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+      if (store_valid) storage[store_address] <= store_data;
     end
 
     assign rd_data  = storage[rd_binary[DEPTH_LOG2-1:0]];
     assign rd_valid = rd_alive & wr_alive_at_rd & (wr_gray_at_rd != rd_gray_for_wr);
+    assign rd_count = wr_binary_at_rd - rd_binary;
   end
 
 endmodule

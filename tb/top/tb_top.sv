@@ -153,6 +153,8 @@ module tb_top;
     .window_fire(|(dut.win_req_valid & dut.win_req_ready)),
     .dram_req_valid({dut.dram_req_valid[1], dut.dram_req_valid[0]}),
     .dram_req_ready({dut.dram_req_ready[1], dut.dram_req_ready[0]}),
+    .dram_req_header({dut.dram_req_write[1] && dut.sdram_b.bridge.intake_state == 2'd0,
+                      dut.dram_req_write[0] && dut.sdram_a.bridge.intake_state == 2'd0}),
     .command_write({dut.sdram_b.bridge.command_fifo.wr_valid && dut.sdram_b.bridge.command_fifo.wr_ready,
                     dut.sdram_a.bridge.command_fifo.wr_valid && dut.sdram_a.bridge.command_fifo.wr_ready}),
     .command_read({dut.sdram_b.bridge.command_fifo.rd_valid && dut.sdram_b.bridge.command_fifo.rd_ready,

@@ -137,7 +137,8 @@ module gdg_sdram_bridge #(
 
   // The read FIFO is left in LUT RAM mode, because Yosys already maps it to block RAM
   // by merging mem_rd_data into the read port. Block RAM mode would add 128 flops.
-  gdg_async_fifo #(.WIDTH(128), .DEPTH_LOG2(READ_DEPTH_LOG2)) read_fifo (
+  // Its write port is registered, so the block RAM can sit away from the controller.
+  gdg_async_fifo #(.WIDTH(128), .DEPTH_LOG2(READ_DEPTH_LOG2), .WRITE_REGISTER(1'b1)) read_fifo (
     .wr_clk(sdram_clk), .wr_rst(crossing_clear),
     .wr_valid(read_valid), .wr_ready(unused_read_ready), .wr_data(read_data), .wr_count(read_count),
     .rd_clk(core_clk), .rd_rst(1'b0),

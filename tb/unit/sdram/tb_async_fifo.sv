@@ -1,4 +1,4 @@
-// Dual-clock FIFO in LUT RAM and in block RAM, side by side under random traffic
+// Dual-clock FIFO in LUT RAM, in block RAM and with a registered write, side by side
 `timescale 1ns / 1ps
 module tb_async_fifo;
 
@@ -29,15 +29,15 @@ module tb_async_fifo;
     end
   endtask
 
-  // two FIFOs, one per storage
-  logic                  wr_valid [2];
-  logic                  wr_ready [2];
-  logic [WIDTH-1:0]      wr_data [2];
-  logic [DEPTH_LOG2:0]   wr_count [2];
-  logic                  rd_valid [2];
-  logic                  rd_ready [2];
-  logic [WIDTH-1:0]      rd_data [2];
-  logic [DEPTH_LOG2:0]   rd_count [2];
+  // three FIFOs
+  logic                  wr_valid [3];
+  logic                  wr_ready [3];
+  logic [WIDTH-1:0]      wr_data [3];
+  logic [DEPTH_LOG2:0]   wr_count [3];
+  logic                  rd_valid [3];
+  logic                  rd_ready [3];
+  logic [WIDTH-1:0]      rd_data [3];
+  logic [DEPTH_LOG2:0]   rd_count [3];
 
   gdg_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) lut_fifo (
     .wr_clk, .wr_rst, .wr_valid(wr_valid[0]), .wr_ready(wr_ready[0]), .wr_data(wr_data[0]),
@@ -49,20 +49,25 @@ module tb_async_fifo;
     .wr_count(wr_count[1]), .rd_clk, .rd_rst, .rd_valid(rd_valid[1]), .rd_ready(rd_ready[1]),
     .rd_data(rd_data[1]), .rd_count(rd_count[1]));
 
+  gdg_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .WRITE_REGISTER(1'b1)) registered_fifo (
+    .wr_clk, .wr_rst, .wr_valid(wr_valid[2]), .wr_ready(wr_ready[2]), .wr_data(wr_data[2]),
+    .wr_count(wr_count[2]), .rd_clk, .rd_rst, .rd_valid(rd_valid[2]), .rd_ready(rd_ready[2]),
+    .rd_data(rd_data[2]), .rd_count(rd_count[2]));
+
   // writers and readers
   // Each word carries its sequence number, so order, loss and duplication all show
   // as a wrong number. A reset clears both FIFOs, and both sides restart the count.
-  int written [2];
-  int read_out [2];
-  int errors [2] = '{0, 0};
-  int count_errors [2] = '{0, 0};
-  int wr_count_errors [2] = '{0, 0};
+  int written [3];
+  int read_out [3];
+  int errors [3] = '{0, 0, 0};
+  int count_errors [3] = '{0, 0, 0};
+  int wr_count_errors [3] = '{0, 0, 0};
   int write_percent = 70;
   int read_percent = 70;
   bit reader_eager = 0;
   bit clearing = 0;
 
-  for (genvar f = 0; f < 2; f++) begin : sides
+  for (genvar f = 0; f < 3; f++) begin : sides
     always_ff @(posedge wr_clk) begin
       if (wr_rst || clearing) begin
         wr_valid[f] <= 1'b0;
@@ -101,10 +106,11 @@ module tb_async_fifo;
 
   // phases
   task automatic run_words(input int words);
-    int start [2];
+    int start [3];
     int cycles = 0;
     start = read_out;
-    while ((read_out[0] < start[0] + words || read_out[1] < start[1] + words) && cycles < 1000000) begin
+    while ((read_out[0] < start[0] + words || read_out[1] < start[1] + words ||
+            read_out[2] < start[2] + words) && cycles < 1000000) begin
       @(posedge rd_clk);
       cycles++;
     end
@@ -127,7 +133,8 @@ module tb_async_fifo;
 
     // fast writer, slow reader
     run_words(WORDS / 4);
-    check(read_out[0] >= WORDS / 4 && read_out[1] >= WORDS / 4, "fast writer: both FIFOs deliver");
+    check(read_out[0] >= WORDS / 4 && read_out[1] >= WORDS / 4 && read_out[2] >= WORDS / 4,
+          "fast writer: every FIFO delivers");
 
     // slow writer, fast reader that waits with rd_ready high
     clear_both(1'b1);
@@ -136,7 +143,8 @@ module tb_async_fifo;
     write_percent = 40;
     reader_eager = 1;
     run_words(WORDS / 4);
-    check(read_out[0] >= WORDS / 4 && read_out[1] >= WORDS / 4, "eager reader: both FIFOs deliver");
+    check(read_out[0] >= WORDS / 4 && read_out[1] >= WORDS / 4 && read_out[2] >= WORDS / 4,
+          "eager reader: every FIFO delivers");
 
     // near clocks, bursty both sides, cleared from the read side
     clear_both(1'b0);
@@ -146,7 +154,8 @@ module tb_async_fifo;
     read_percent = 30;
     reader_eager = 0;
     run_words(WORDS / 4);
-    check(read_out[0] >= WORDS / 4 && read_out[1] >= WORDS / 4, "near clocks: both FIFOs deliver");
+    check(read_out[0] >= WORDS / 4 && read_out[1] >= WORDS / 4 && read_out[2] >= WORDS / 4,
+          "near clocks: every FIFO delivers");
 
     read_percent = 95;
     write_percent = 20;
@@ -157,7 +166,10 @@ module tb_async_fifo;
     check(count_errors[0] == 0 && wr_count_errors[0] == 0, "LUT RAM FIFO: counts within the depth");
     check(wr_count_errors[1] == 0, "block RAM FIFO: write count within the depth");
     check(count_errors[1] == 0, "block RAM FIFO: rd_count never ahead of rd_valid");
-    $display("LUT RAM FIFO: %0d words read, block RAM FIFO: %0d words read", read_out[0], read_out[1]);
+    check(errors[2] == 0, "registered write FIFO: words in order, none lost or repeated");
+    check(count_errors[2] == 0 && wr_count_errors[2] == 0, "registered write FIFO: counts within the depth");
+    $display("LUT RAM FIFO: %0d words read, block RAM FIFO: %0d, registered write FIFO: %0d",
+             read_out[0], read_out[1], read_out[2]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "async FIFO test failed");
     $finish;
