@@ -55,21 +55,26 @@ replay:
 	$(MAKE) -C tb/replay replay JOBS=$(JOBS) BUILD=$(abspath $(BUILD))/replay \
 	  CAPTURE_BUILD=$(abspath $(BUILD))/capture TB_BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
 
-# synthesis of the whole design
-synth: $(BUILD)/synth/$(TOP).json
+# Synthesis and place and route are redone when their inputs' content changes, not
+# their dates (flow/stage.py), so a checkout laid anew keeps a finished build folder.
+NETLIST       := $(BUILD)/synth/$(TOP).json
+YOSYS_VERSION := $(shell yosys -V)
+PNR_VERSION   := $(shell nextpnr-ecp5 --version 2>&1 | head -n 1 | tr -d '"')
+PNR_INPUTS    := $(NETLIST) $(LPF) flow/pnr.sh flow/check_timing.py flow/check_crossings.py \
+                 flow/routed_design.py flow/placement_picture.py
 
-$(BUILD)/synth/$(TOP).json: $(RTL_FPGA) flow/synth.tcl
-	mkdir -p $(BUILD)/synth
-	TOP=$(TOP) CELLS=$(ECP5_CELLS) SOURCES="$(RTL_FPGA)" OUT=$(BUILD)/synth \
-	  yosys -c flow/synth.tcl -l $(BUILD)/synth/yosys.log > /dev/null
-	python3 flow/check_synth.py $(BUILD)/synth/yosys.log
+# synthesis of the whole design
+synth:
+	python3 flow/stage.py $(BUILD)/synth $(RTL_FPGA) flow/synth.tcl flow/check_synth.py $(ECP5_CELLS) -- \
+	  env TOP=$(TOP) CELLS=$(ECP5_CELLS) SOURCES="$(RTL_FPGA)" OUT=$(BUILD)/synth TOOL="$(YOSYS_VERSION)" \
+	  bash -c 'yosys -c flow/synth.tcl -l $$OUT/yosys.log > /dev/null && python3 flow/check_synth.py $$OUT/yosys.log'
 
 # packing only, for CI
-pack: $(BUILD)/synth/$(TOP).json
+pack: synth
 	mkdir -p $(BUILD)/pack
-	$(NEXTPNR) --json $< $(addprefix --lpf ,$(LPF)) --pack-only --write $(BUILD)/pack/packed.json \
+	$(NEXTPNR) --json $(NETLIST) $(addprefix --lpf ,$(LPF)) --pack-only --write $(BUILD)/pack/packed.json \
 	  --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 || (tail -30 $(BUILD)/pack/nextpnr.log; exit 1)
-	python3 flow/check_pins.py --lpf constraints/gudgeon_pins.lpf --json $< 
+	python3 flow/check_pins.py --lpf constraints/gudgeon_pins.lpf --json $(NETLIST)
 	python3 tb/unit/sdram/check_iologic.py --json $(BUILD)/pack/packed.json --selftest
 
 pins-check:
@@ -78,22 +83,35 @@ pins-check:
 	python3 flow/check_clocks.py
 
 # smoke case on the synthesized netlist, and the same case failing on late block RAM reads (outside CI)
-netlist: $(BUILD)/synth/$(TOP).json
-	$(MAKE) -C tb/netlist test JSON=$(abspath $<) OUT=$(abspath $(BUILD))/netlist
+netlist: synth
+	$(MAKE) -C tb/netlist test JSON=$(abspath $(NETLIST)) OUT=$(abspath $(BUILD))/netlist
 
 # place and route on the committed seed (outside CI)
-pnr: $(BUILD)/synth/$(TOP).json
-	flow/pnr.sh $(SEED) $(BUILD)/pnr/seed$(SEED) $<
+pnr: synth
+	python3 flow/stage.py $(BUILD)/pnr/seed$(SEED) --done $(BUILD)/pnr/seed$(SEED)/status $(PNR_INPUTS) -- \
+	  env TOOL="$(PNR_VERSION)" flow/pnr.sh $(SEED) $(BUILD)/pnr/seed$(SEED) $(NETLIST)
 
 # the committed seed and three others side by side, then their table for runs/
 PNR_SEEDS   := $(SEED) $(shell cat flow/extra_seeds)
 
-pnr-seeds: $(BUILD)/synth/$(TOP).json
+pnr-seeds: synth
 	mkdir -p $(BUILD)/pnr
 	for seed in $(PNR_SEEDS); do \
-	  flow/pnr.sh $$seed $(BUILD)/pnr/seed$$seed $< > $(BUILD)/pnr/seed$$seed.out 2>&1 & \
+	  python3 flow/stage.py $(BUILD)/pnr/seed$$seed --done $(BUILD)/pnr/seed$$seed/status $(PNR_INPUTS) -- \
+	    env TOOL="$(PNR_VERSION)" flow/pnr.sh $$seed $(BUILD)/pnr/seed$$seed $(NETLIST) \
+	    > $(BUILD)/pnr/seed$$seed.out 2>&1 & \
 	done; wait
 	python3 flow/seed_report.py $(addprefix $(BUILD)/pnr/seed,$(PNR_SEEDS))
+
+# every result of a release from committed files: the CI set, the full-size runs and
+# the four routed seeds (hours)
+release: test
+	$(MAKE) -C tb/top full BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))" JOBS=$(JOBS)
+	$(MAKE) -C tb/top coverage BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
+	$(MAKE) -C tb/top xcheck BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
+	$(MAKE) replay JOBS=$(JOBS)
+	$(MAKE) netlist
+	$(MAKE) pnr-seeds
 
 # sign-off checks against small routed designs with planted faults
 signoff-test:
