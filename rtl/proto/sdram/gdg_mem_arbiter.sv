@@ -63,8 +63,10 @@ module gdg_mem_arbiter (
       // The subsystem's input holds four beats, because the grant cycle and the bridge's
       // header cycle each hold a beat back. Ready then stays high from the first beat of
       // an unloaded burst to the last, which the trace depth counts on. As in the skid
-      // buffer, valid, ready and the read pointer are flops.
+      // buffer, valid, ready and the output word are flops. The output word is the
+      // oldest beat, and up to three more wait behind it.
       logic [177:0] entry [4];
+      logic [177:0] head;
       logic [1:0]   write_pointer;
       logic [1:0]   read_pointer;
       logic [2:0]   count;
@@ -73,10 +75,20 @@ module gdg_mem_arbiter (
       logic         out_valid;
       logic         in_fire;
       logic         out_fire;
+      logic         behind;
+      logic         push;
+      logic         pop;
+      logic         load;
 
       assign in_fire    = req_valid[r] && in_ready;
       assign out_fire   = out_valid && queued_ready[r];
       assign count_next = count + 3'(in_fire) - 3'(out_fire);
+
+      // A beat goes straight to the output word when nothing waits ahead of it.
+      assign behind = count >= 3'd2;
+      assign pop    = out_fire && behind;
+      assign push   = in_fire && count != 3'd0 && !(count == 3'd1 && out_fire);
+      assign load   = (in_fire && count == 3'd0) || (out_fire && (behind || in_fire));
 
       always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -86,8 +98,8 @@ module gdg_mem_arbiter (
           in_ready      <= 1'b0;
           out_valid     <= 1'b0;
         end else begin
-          if (in_fire)  write_pointer <= write_pointer + 1'b1;
-          if (out_fire) read_pointer  <= read_pointer + 1'b1;
+          if (push) write_pointer <= write_pointer + 1'b1;
+          if (pop)  read_pointer  <= read_pointer + 1'b1;
           count     <= count_next;
           in_ready  <= count_next != 3'd4;
           out_valid <= count_next != 3'd0;
@@ -95,12 +107,13 @@ module gdg_mem_arbiter (
       end
 
       always_ff @(posedge clk) begin
-        if (in_fire) entry[write_pointer] <= incoming;
+        if (push) entry[write_pointer] <= incoming;
+        if (load) head <= behind ? entry[read_pointer] : incoming;
       end
 
       assign req_ready[r]    = in_ready;
       assign queued_valid[r] = out_valid;
-      assign queued[r]       = entry[read_pointer];
+      assign queued[r]       = head;
     end else begin : landing_or_window
       gdg_skid_buffer #(.WIDTH(178)) request_buffer (
         .clk       (clk),
