@@ -80,6 +80,21 @@ expect fail crossing_unrouted "has not been routed" \
 expect fail crossing_rows "no synchronizer of the row" \
   python3 flow/check_crossings.py --json "$out/crossing_0.routed.json" --sdf "$out/crossing_0.sdf" --lpf "$crossing_lpf"
 
+# endpoint report: agrees with nextpnr's worst path, and fails on a report that does not
+expect pass endpoints_clean "" \
+  python3 flow/endpoint_report.py "$out/crossing_0.routed.json" "$out/crossing_0.sdf" core_clk 20 --limit 20 \
+  --report "$out/crossing_0.report.json"
+python3 - "$out/crossing_0.report.json" "$out/endpoints_longer.report.json" <<'EOF'
+import json, sys
+report = json.load(open(sys.argv[1]))
+path = next(p for p in report["critical_paths"] if p["from"] == p["to"] and "core_clk" in p["from"])
+path["path"][-1]["delay"] += 1.0
+json.dump(report, open(sys.argv[2], "w"))
+EOF
+expect fail endpoints_disagree "nextpnr's worst path of core_clk" \
+  python3 flow/endpoint_report.py "$out/crossing_0.routed.json" "$out/crossing_0.sdf" core_clk 20 --limit 20 \
+  --report "$out/endpoints_longer.report.json"
+
 # hold: capture clock late through LUTs, and the mirror pair
 for late_capture in 1 0; do
   yosys -q -l "$out/hold_$late_capture.yosys.log" -p "read_verilog -sv tests/cases/hold/hold_skew.sv; chparam -set LATE_CAPTURE $late_capture hold_skew; synth_ecp5 -top hold_skew -json $out/hold_$late_capture.json" > /dev/null
