@@ -186,6 +186,8 @@ module gdg_async_fifo #(
     logic [DEPTH_LOG2-1:0] ram_address;
     logic [DEPTH_LOG2:0]   words_seen;
     logic                  head_full;
+    logic                  head_full_next;
+    logic                  head_valid;
     logic                  ram_ready;
     logic                  readable;
     logic                  load;
@@ -195,15 +197,21 @@ module gdg_async_fifo #(
     assign words_seen  = wr_binary_at_rd - rd_binary;
     assign readable    = head_full ? words_seen >= (DEPTH_LOG2 + 1)'(2) : wr_gray_at_rd != rd_gray_for_wr;
     assign ram_address = head_full ? rd_binary_next[DEPTH_LOG2-1:0] : rd_binary[DEPTH_LOG2-1:0];
-    assign load        = ram_ready && (!head_full || rd_fire);
+    assign load           = ram_ready && (!head_full || rd_fire);
+    assign head_full_next = load || (head_full && !rd_fire);
 
+    // rd_valid is a flop of its own, so a pop is one LUT from flops to the clock
+    // enable of the head word. It sees the alive bits a cycle late, which only delays
+    // the first word after a reset, since either reset clears the head at once.
     always_ff @(posedge rd_clk or posedge rd_side_rst) begin
       if (rd_side_rst) begin
-        head_full <= 1'b0;
-        ram_ready <= 1'b0;
+        head_full  <= 1'b0;
+        head_valid <= 1'b0;
+        ram_ready  <= 1'b0;
       end else begin
-        head_full <= load || (head_full && !rd_fire);
-        ram_ready <= readable && !load;
+        head_full  <= head_full_next;
+        head_valid <= head_full_next && rd_alive && wr_alive_at_rd;
+        ram_ready  <= readable && !load;
       end
     end
 
@@ -211,7 +219,7 @@ module gdg_async_fifo #(
       if (load) rd_data <= ram_word;
     end
 
-    assign rd_valid = rd_alive & wr_alive_at_rd & head_full;
+    assign rd_valid = head_valid;
     assign rd_count = head_full ? words_seen : '0;
 
     always_ff @(posedge wr_clk) begin
