@@ -19,6 +19,10 @@ Every unit then met a third of margin alone (runs/unit-ooc.md). The runs below a
 | t2 | f92d6fa | 2 | 621,800 | stopped after a first 1,956 s of routing when the LUT RAM hypothesis below was tried, then rerun: 103,591 wires overused after 592,000 iterations and 4,200 s, still falling, then stopped |
 | t2 | f92d6fa | 4 | 590,669 | stalled twice at about 215,000 wires overused and 145,000 to 155,000 iterations, at 65 to 840 s per thousand iterations (1,720 s and 4,175 s of routing), then stopped |
 | t3 | 02a2e88 | 1 to 4 | 622,313, 632,940, 586,805, 585,382 | placement only, then stopped (below) |
+| t4 | 25be4da | 1 to 4 | 592,294, 600,965, 611,628, 606,751 | stopped after 3,460 to 3,700 s of routing with 79,000 to 97,000 arcs left, each crawling at 50 to 100 s per thousand iterations |
+| t4n | 25be4da, `--no-tmdriv` | 1, 2, 4 | 573,583, 575,537, 567,717 | routed in 4,751 s, 3,667 s and 7,849 s, every one missing core_clk (down to 36.22 MHz) and sdram_clk (down to 88.37 MHz) (below) |
+| t4n | 25be4da, `--no-tmdriv` | 3 | 564,623 | stalled from the first 8,000 iterations (30,000 iterations in 3,400 s), then stopped |
+| t5 | 1e6d3e4 | 1 to 4 | 583,379, 578,154, 577,458, 583,128 | seed 4 routed in 3,683 s with every clock met; seeds 2 and 3 routed in 3,367 s and 5,277 s and missed sdram_clk by 0.534 and 0.006 ns on the command FIFO's read flag; seed 1 still routing (1,080,000 iterations, 20,800 arcs left) when the machine was stopped |
 
 f92d6fa is the RTL of the release: t1 plus the fixes of DR-16 (a port in reset takes whole messages again), DR-17 (a four-beat subsystem input in each arbiter) and the TX_ER flop that read_slang had dropped (runs/netlist-smoke.md).
 
@@ -87,6 +91,84 @@ To see where the routing stalls, seed 1 of t2 was placed again and routed with r
 | Everything else | 27.4 % |
 
 The engine area work (runs/engine-area.md) made the drain read through the loop's own decoders and take the XOR of all four outputs' decoded words, and removed the product register, so the accumulate loop of each engine now carries four 128-bit words more to one place and longer product wires. That saved 1,570 cells per engine and kept its out-of-context timing, but it concentrates wire in the engines, which router1 had previously cleared without trouble. t1 had the same engines and routed on seed 1, so this does not prove that the engines stop routing, only that they now carry most of the overuse.
+
+## t4, the crossing block RAMs decoupled
+
+The first fix of the list below went into 25be4da. The command FIFO now keeps its head word in a register and reads the word after it from block RAM at an address held in flops, and the read FIFO writes its block RAM from registers a cycle after the push (the specification's SDRAM controller section). A pop no longer reaches a block RAM pin in the cycle it is decided. The SDRAM unit testbench keeps its sequential write rate (93.6 % of peak), because a pop takes the next word from the block RAM output without a bubble.
+
+Its four seeds placed as t2's did and stalled in router1 in the same way. By 3,500 s of routing the committed seed 1 had 96,000 arcs left and was routing a thousand iterations per 50 s. t2's seed 3, which finished, had 67,000 left at the same iteration count, so t4 was no closer to finishing than t2 and the runs were stopped.
+
+## t4n, placement without timing weights
+
+The placer's final wirelength (the last `wirelen` of its refinement, not the HPWL after legalisation of the table) separates the seeds that routed from those that did not:
+
+| Run | Final placed wirelength of seeds 1, 2, 3, 4 | Routed |
+|---|---|---|
+| t1, 124b739 | 464,253, 479,224, 485,475, 511,588 | seed 1 in 2,517 s (the others stopped early) |
+| t2, f92d6fa | 537,404, 544,612, 522,283, 513,913 | seed 3 in 4,560 s |
+| t4, 25be4da | 518,905, 518,629, 533,457, 541,121 | none |
+| t4n, 25be4da with `--no-tmdriv` | 489,339, 497,862, 496,265, 481,998 | seeds 2 and 1 |
+
+Placing the same netlist without timing weights takes 6 % less wire, and router1 then follows the course of t1's seed 1 (about 76,000 arcs left after 400,000 iterations, against 102,000 to 128,000 for t4). Seeds 2 and 1 routed, but the timing that the weights had bought was gone:
+
+| Clock | Constraint MHz | t4n seed 2 MHz (slack ns) | t4n seed 1 MHz (slack ns) |
+|---|---|---|---|
+| core_clk | 50.00 | 43.86 (-2.802) | 41.43 (-4.137) |
+| sdram_clk | 133.33 | 132.15 (-0.067) | 88.37 (-3.816) |
+| tx_clk | 125.00 | 144.59 (+1.084) | 124.63 (-0.024) |
+| eth0_rxc | 125.00 | 179.50 (+2.429) | 137.80 (+0.743) |
+| eth1_rxc | 125.00 | 152.91 (+1.460) | 136.78 (+0.689) |
+| usb_clk | 60.00 | 171.61 (+10.839) | 121.46 (+8.433) |
+
+nextpnr prints only the worst path of each clock, so we wrote `flow/endpoint_report.py`, which walks the routed netlist with the SDF delays from every launch of a clock to every endpoint it captures, groups the endpoints under a slack limit by unit, and must agree with nextpnr's worst path. On seed 2 every failing core_clk endpoint is the one path family that was already the worst of t1 and t2:
+
+```
+core_clk: 183 of 110060 endpoints with slack under 1.000 ns
+    167  worst  -2.802  port0.tx_buffer -> trace
+      1  worst  -2.499  port0.tx_buffer -> trace.entries.0
+      2  worst   0.416  port0.tx_buffer -> port0.tx_buffer
+      9  worst   0.692  reset_control -> port0.tx_crossing
+sdram_clk: 7 of 5693 endpoints with slack under 0.300 ns
+      1  worst  -0.067  sdram_b.bridge.command_fifo -> sdram_b.ctrl
+      4  worst  -0.039  sdram_a.bridge.response_fifo -> sdram_a.bridge.command_fifo
+```
+
+Seed 4 was worse still (core_clk 36.22 MHz, sdram_clk 92.51 MHz, three crossing bits over their bounds). On seed 1 the SDRAM side fell apart instead: 54 endpoints from the command FIFO into the controller at down to -3.816 ns, the block RAM to head register at -1.623 ns, and a reset synchronizer input of port 1's transmit crossing at 8.300 ns against its 8.000 ns bound, which the crossing check reported. Without timing weights, the 144-bit chain from the command FIFO's block RAM through its head register and the controller's copy is spread evenly between the hub and the pins, and the control logic that meets it is split across that distance. On the run that routed, the same endpoints of t2's seed 3 (with weights) had 1.812 ns of core slack and only the block RAM pop path of the SDRAM side under 0.5 ns. The placement without weights is therefore not a flow for this design, but it shows that the routing failures follow the placed wirelength.
+
+## Placement settings that made no difference
+
+The HeAP placer on f92d6fa placed with 651,742 of final wirelength at its twentieth refinement iteration, a quarter more than the static placer, and was stopped. `--placer-heap-beta 0.8` gave a log identical to the default of 0.9 apart from its times, so nextpnr 0.11.1 does not pass that option to the ECP5 placer. `--parallel-refine` with the static placer gave wirelengths identical to t2's and t4's on every seed, so the static placer's refinement does not depend on it either.
+
+To test whether the four-beat subsystem input of DR-17 had raised t2's wirelength, f92d6fa's netlist was synthesized again with the arbiter of 124b739 and placed on the four seeds (placement only). It placed with 509,968 to 548,431, within t2's range, so that buffer is not why t1's seed 1 placed with less wire. The buffer now gives its output word from a register (1e6d3e4), which moves its LUT RAM read off the grant path (t5 below).
+
+## t5, the arbiter's subsystem input from flops
+
+t5 is t4 with the output word of the arbiter's four-beat subsystem input in a register (1e6d3e4). Its seeds placed with 514,773 to 522,679 of final wirelength, against 518,629 to 541,121 for t4, and three of them routed within 5,277 s, where t4's four had stalled. Four seeds of each are too few to credit the register alone with that, since t4 and t5 differ by less than the spread between seeds.
+
+| Clock | Constraint MHz | seed 4 MHz (slack ns) | seed 2 MHz (slack ns) | seed 3 MHz (slack ns) |
+|---|---|---|---|---|
+| core_clk | 50.00 | 59.88 (+3.300) | 54.38 (+1.610) | 59.99 (+3.330) |
+| sdram_clk | 133.33 | 144.65 (+0.587) | 124.47 (-0.534) | 133.23 (-0.006) |
+| tx_clk | 125.00 | 163.83 (+1.896) | 176.74 (+2.342) | 165.15 (+1.945) |
+| eth0_rxc | 125.00 | 196.23 (+2.904) | 206.87 (+3.166) | 159.29 (+1.722) |
+| eth1_rxc | 125.00 | 181.23 (+2.482) | 192.75 (+2.812) | 168.86 (+2.078) |
+| usb_clk | 60.00 | 177.21 (+11.023) | 184.26 (+11.239) | 200.92 (+11.689) |
+
+Every routed seed reported no hold violation and passed the crossing check (2,065 bits). On seeds 2 and 3 the sdram_clk misses are one path family, the clock enable of the command FIFO's new head register:
+
+```
+sdram_clk: 83 of 5693 endpoints with slack under 0.300 ns          (seed 2)
+     81  worst  -0.534  sdram_a.bridge.command_fifo.block_storage -> sdram_a.bridge.command_fifo
+  -0.534 ns at sdram_a.bridge.command_fifo.rd_data_TRELLIS_FF_Q_110.CE
+    sdram_a.bridge.command_fifo.block_storage.load_LUT4_Z_B_LUT4_B_Z_TRELLIS_FF_DI.Q
+    sdram_a.bridge.command_fifo.rd_valid_LUT4_Z.F
+    sdram_a.bridge.command_fifo.rd_fire_LUT4_Z.F
+    sdram_a.bridge.command_fifo.block_storage.load_LUT4_Z.F
+```
+
+The head flag, rd_valid, the pop and the load were three LUTs with a long wire between each, because the head register sits near the block RAM and the pop comes from the controller at the pins. 73d95dd makes rd_valid a flop of its own, registered from the head's next state, so the load is one LUT from flops.
+
+Seed 1 was still routing when the machine that ran it was stopped, at 1,080,000 iterations with 20,800 arcs left, and was not run again on 1e6d3e4; the next run is on 73d95dd.
 
 ## What is left and the next fixes
 

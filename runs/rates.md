@@ -65,6 +65,24 @@ FAIL port 0 lands 116.36 MB/s, within 2.0 % of 119.18 MB/s on the wire
 
 With the hold at 200 us instead, the ring overflowed, 24 frames were sent twice and PORT_RX_DROPPED rose from 0 to 17, and the retry and drop checks failed. With a 40 us hold earlier in the run, the landing caught up and the case passed, since the ring absorbs that.
 
+## Again on 73d95dd
+
+The SDRAM crossings were changed after these runs (a head register in the command FIFO, registered writes in the read FIFO, a registered output word in the arbiter's subsystem input), so all 42 cases of `make -C tb/top full` were run again on the RTL of 73d95dd. All passed, and the rates moved by less than 0.1 %:
+
+| Figure | ac48416 | 73d95dd |
+|---|---|---|
+| host_encode_32_4, engines alone | 940.6 MB/s | 939.76 MB/s |
+| land_host_encode_32_4, engines while both ports land | 695.9 MB/s | 696.31 MB/s |
+| land_host_encode_32_4, ports 0 and 1 landed against the wire | | 100.06 %, 100.05 % |
+| land_encode_32_4, ports 0 and 1 landed against the wire | | 100.00 %, 100.00 % |
+| Channel busy share while the engines ran (host_encode_32_4) | about 88 % | 88.5 %, 88.4 % |
+
+```
+rate: engines read and wrote 4718592 bytes of host memory in 5021.0 us (939.76 MB/s)
+rate: engines read and wrote 4718592 bytes of host memory in 6776.5 us (696.31 MB/s)
+rate: port 0 frames 128 to 895 of 1024, 785408 bytes, wire 119.18 MB/s, landed 119.26 MB/s (100.06 %), 0 sent twice
+```
+
 ## Not checked
 
 The peer model sends its WRITE frames back to back without the 15-frame window of the transport, so a landing that acknowledges late shows as dropped frames here rather than as a peer that waits. Each case ran on one seed. The engines' rate is taken from the first POST to the last completion, so it includes the USB time of the posts. The busy share counts data beats only, so it does not show how the rest of the cycles split between row changes, refresh and idle. These are runs of the RTL in Verilator, not of the netlist.

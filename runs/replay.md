@@ -63,6 +63,16 @@ PASS landing_r0c3 cycles 14227 entries 4007 reads 556 writes 277 messages 0 over
 patterns run 796, passed 796, misses 0, undecided 0, largest trace 4021 entries (ra90), run time 40 s on 2 jobs
 ```
 
+## Full set on 1e6d3e4
+
+After the SDRAM crossings and the arbiter's subsystem input were changed, `make replay JOBS=3` took every capture again from the RTL of 1e6d3e4 (case.txt names 5c83f98-dirty, whose RTL is the same, with documents being edited) and replayed it. Taking the captures took 62 minutes on three jobs beside four place and route runs.
+
+```
+patterns run 796, passed 796, misses 0, undecided 0, largest trace 4026 entries (r10b), run time 22 s on 3 jobs
+```
+
+The largest trace grew by five entries against the integrated RTL, because the memory responses of the channels now come at slightly different times. The change of 73d95dd after it (the command FIFO's rd_valid from a flop) keeps every handshake of the crossing in the same cycle once the channel is out of reset, and the full set was not taken again on it.
+
 ## Full set on the earlier RTL
 
 The capture runner's full set on the tree at 32dfc96 with the day's uncommitted RTL (build/capture/pre and build/capture/pre2, the 793 erasure patterns, the landing capture and the two encodes) was replayed on the tree at 214a1e5-dirty with
