@@ -33,6 +33,9 @@ The total is 97.3 % (2,889 of 2,970 lines).
 |---|---|---|---|---|
 | Before the reset cases | a3cd34d | 25 CI cases and the rate case | 2,771 of 2,855 | 97.1 |
 | With the reset cases | ac48416 | 39 CI cases and the rate case | 2,889 of 2,970 | 97.3 |
+| Changed SDRAM crossings | 73d95dd | 39 CI cases | 2,912 of 2,992 | 97.3 |
+
+On 73d95dd (`make -C tb/top coverage` with the default `JOBS` and without the rate case, run on the tree at bc83ae1, whose RTL is the same) the asynchronous FIFO's block RAM mode and the arbiter's subsystem input added 22 counted lines, every one of them reached, and one more line of the engine is reached, so the largest gaps below are unchanged. The tables below are those of ac48416.
 
 The RTL grew by 115 counted lines between the two commits (hub skid buffers, the SDRAM pipeline, the port domain resets), and the uncovered lines went from 84 to 81. The transmit MAC gained the lines that end a frame in its data state when a core reset flushes it, which reset_alone_core reaches and domain_resets does not (checked on the two cases' own data files).
 

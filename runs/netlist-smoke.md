@@ -57,6 +57,19 @@ The three completions come at the same times as in the RTL run of the case (1,21
 
 Without synthesis, which CI already runs, the target takes about 18 minutes on three cores, most of it the Verilator build, of which 4 minutes pass in Verilator before any C++ is compiled. That is far over the four minutes that CI could take, so `make netlist` runs in the full set outside CI.
 
+## Netlist of 73d95dd
+
+After the SDRAM crossings and the arbiter's subsystem input were changed, `make netlist` ran again on the netlist that `make synth` wrote from the RTL of 73d95dd (the tree at bc83ae1, whose RTL is the same), beside four place and route runs and the coverage run. The netlist has 53,196 LUT4, 43,581 TRELLIS_FF, 2,659 CCU2C, 828 TRELLIS_DPR16X4 and 159 DP16KD cells. The target took about 20 minutes after synthesis, which was already staged.
+
+```
+cell models: self-test clean, late reads caught, an output register refused
+PASS netlist_smoke (89 s)
+1 passed, 0 failed
+planted fault caught: 328 passed, 323 failed
+```
+
+The three completions come at 1,216,926 ns, 1,241,809 ns and 1,406,569 ns, the same times as on the netlist of d9a6941, so the changed crossings add no cycle to a request once the channels are out of reset. The 24 other CI cases were not run on this netlist.
+
 ## Other CI cases on the netlist
 
 The binary built from the same netlist at ac48416 (build/netlist/final2) also ran every CI case that uses none of the steps a netlist build leaves out, three at a time, by hand (`tb_top +case=FILE`). All 24 passed with no failed check, in 3,100 s of run time together.
