@@ -89,9 +89,21 @@ for one ``core_clk`` cycle in every 50. It is a phase enable, not a clock, and e
 time-out and the rejoin timer count it, so one tick is 1 us.
 
 On the FPGA the clock-gate wrapper leaves the clock alone and turns the gate into an
-enable on every flop of the engine. That enable reaches about 8,700 flops per engine, so
-it goes through a DCCA onto a primary clock network (``gdg_global_buffer``) rather than
-fabric routing. In silicon the same wrapper is a latch-based gate.
+enable on every flop of the engine. That enable reaches about 3,300 flop enables and
+LUT inputs per engine, so it goes through a DCCA onto a primary clock network
+(``gdg_global_buffer``) rather than fabric routing. In silicon the same wrapper is a
+latch-based gate.
+
+The device has 16 primary clock networks, and in nextpnr's model only networks 0 to 7
+reach fabric inputs, among which it counts flop enables and block RAM clock pins. Six
+nets need one of those: the four
+engine enables, ``core_clk`` and ``sdram_clk`` (whose loads include block RAM clocks).
+The other six clocks reach only flop and I/O register clocks. nextpnr 0.11.1 serves the
+global buffers in reverse netlist order and gives each the lowest free network, so
+``gudgeon_top`` buffers those six clocks itself, with instance names (``DCC_*``) that
+sort before every other cell and are therefore served last.
+``flow/check_routing.py`` fails a route in which a buffer got no network or a net was
+left unrouted.
 
 Engine
 ======

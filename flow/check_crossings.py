@@ -102,7 +102,7 @@ def compare_report(path, bits, failures):
         raise CheckError(f"{path} has no critical_paths section")
 
     def plain(event):
-        return re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^(posedge|negedge) (\$glbnet\$)?", "", event))
+        return re.sub(r"(\$TRELLIS_IO_IN|_global)$", "", re.sub(r"^(posedge|negedge) (\$glbnet\$)?", "", event))
 
     # worst path per pair of clocks, which the worst measured bit must match
     worst = defaultdict(float)

@@ -42,6 +42,10 @@ python3 flow/check_timing.py --report "$out/report.json" --log "$out/nextpnr.log
 timing_status=$?
 cat "$out/timing_summary.txt"
 
+python3 flow/check_routing.py --json "$out/routed.json" --log "$out/nextpnr.log" > "$out/routing.txt"
+routing_status=$?
+tail -n 20 "$out/routing.txt"
+
 python3 flow/check_crossings.py --json "$out/routed.json" --sdf "$out/routed.sdf" \
   --report "$out/report.json" --lpf constraints/gudgeon_clocks.lpf > "$out/crossings.txt"
 crossing_status=$?
@@ -54,8 +58,9 @@ netlist $json
 nextpnr $nextpnr_status
 seconds $seconds
 timing $timing_status
+routing $routing_status
 crossings $crossing_status
 EOF
 
-[ "$timing_status" -eq 0 ] && [ "$crossing_status" -eq 0 ] || status=1
+[ "$timing_status" -eq 0 ] && [ "$routing_status" -eq 0 ] && [ "$crossing_status" -eq 0 ] || status=1
 exit "$status"

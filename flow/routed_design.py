@@ -156,7 +156,7 @@ class RoutedDesign:
         if bit is None:
             return None
         name = self.names.get(bit, f"net{bit}")
-        return re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^\$glbnet\$", "", name))
+        return re.sub(r"(\$TRELLIS_IO_IN|_global)$", "", re.sub(r"^\$glbnet\$", "", name))
 
     def pin_name(self, cell):
         bit = self.bit(cell, "B")

@@ -34,7 +34,7 @@ def last_line(text, pattern, name):
 
 def load(folder):
     status = dict(line.split(None, 1) for line in read(folder, "status").splitlines() if line.strip())
-    for key in ("seed", "nextpnr", "seconds", "timing", "crossings"):
+    for key in ("seed", "nextpnr", "seconds", "timing", "routing", "crossings"):
         if key not in status:
             raise Unfinished(f"status has no {key} entry")
 
@@ -57,16 +57,18 @@ def load(folder):
     hold = last_line(timing, r"^hold: ", "timing_summary.txt")
     last_line(timing, r"clocks passed, \d+ failures$", "timing_summary.txt")
     crossings = last_line(read(folder, "crossings.txt"), r"crossing bits in .* failures$", "crossings.txt")
+    last_line(read(folder, "routing.txt"), r"^nets with loads: \d+, unrouted: \d+$", "routing.txt")
 
     clocks = {}
     for name, figures in report["fmax"].items():
-        plain = re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^\$glbnet\$", "", name))
+        plain = re.sub(r"(\$TRELLIS_IO_IN|_global)$", "", re.sub(r"^\$glbnet\$", "", name))
         slack = 1000.0 / figures["constraint"] - 1000.0 / figures["achieved"]
         clocks[plain] = (figures["constraint"], figures["achieved"], slack)
 
     return dict(
         seed=status["seed"].strip(), seconds=int(status["seconds"]), routing=float(routing.group(1)),
-        timing_ok=status["timing"].strip() == "0", crossings_ok=status["crossings"].strip() == "0",
+        timing_ok=status["timing"].strip() == "0", routing_ok=status["routing"].strip() == "0",
+        crossings_ok=status["crossings"].strip() == "0",
         hold=hold.split(":", 1)[1].strip(), crossings=crossings, clocks=clocks,
         utilization=report["utilization"])
 
@@ -85,13 +87,14 @@ if problems:
     sys.exit(1)
 
 # per seed
-print("| Seed | Clocks and hold | Crossings | Routing s | nextpnr s | "
+print("| Seed | Clocks and hold | Nets and globals | Crossings | Routing s | nextpnr s | "
       + " | ".join(label for _, label in RESOURCES) + " | Hold |")
-print("|---" * (6 + len(RESOURCES)) + "|")
+print("|---" * (7 + len(RESOURCES)) + "|")
 for run in runs:
     used = [f"{run['utilization'].get(kind, {}).get('used', 0):,}" for kind, _ in RESOURCES]
     failures = re.search(r"(\d+) failures$", run["crossings"]).group(1)
     print(f"| {run['seed']} | {'met' if run['timing_ok'] else 'failed'} | "
+          f"{'routed' if run['routing_ok'] else 'failed'} | "
           f"{'bounded' if run['crossings_ok'] else failures + ' failures'} | {run['routing']:,.0f} | "
           f"{run['seconds']:,} | " + " | ".join(used) + f" | {run['hold']} |")
 
@@ -114,10 +117,14 @@ for clock in names:
     print(" | ".join(cells) + " |")
 
 # release rule: the committed seed and one other
+def signed_off(run):
+    return run["timing_ok"] and run["routing_ok"] and run["crossings_ok"]
+
+
 committed, others = runs[0], runs[1:]
-passing = [run["seed"] for run in others if run["timing_ok"] and run["crossings_ok"]]
-committed_ok = committed["timing_ok"] and committed["crossings_ok"]
+passing = [run["seed"] for run in others if signed_off(run)]
+committed_ok = signed_off(committed)
 print()
 print(f"Committed seed {committed['seed']} {'meets' if committed_ok else 'does not meet'} every clock, "
-      f"hold and crossing bound. Other seeds that do: {', '.join(passing) or 'none'}.")
+      f"hold, routing and crossing bound. Other seeds that do: {', '.join(passing) or 'none'}.")
 sys.exit(0 if committed_ok and passing else 1)

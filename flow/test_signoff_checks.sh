@@ -104,6 +104,22 @@ for late_capture in 1 0; do
 done
 grep -q "hold violations" "$out/hold_0.txt" || { echo "WRONG: hold_0 does not count the hold violations"; errors=$((errors + 1)); }
 
+# routing: with the clock buffers served first, the fabric enable gets no global network
+for ordered in 1 0; do
+  yosys -q -l "$out/globals_$ordered.yosys.log" -p "read_verilog -sv tests/cases/globals/globals_case.sv; chparam -set ORDERED $ordered globals_case; synth_ecp5 -top globals_case -json $out/globals_$ordered.json" > /dev/null
+  route "globals_$ordered" tests/cases/globals/globals_case.lpf
+done
+expect pass globals_ordered "" \
+  python3 flow/check_routing.py --json "$out/globals_1.routed.json" --log "$out/globals_1.log"
+expect fail globals_unordered "was given no global network" \
+  python3 flow/check_routing.py --json "$out/globals_0.routed.json" --log "$out/globals_0.log"
+grep -q "net enable drives 64 inputs and has no routing" "$out/globals_unordered.txt" || { echo "WRONG: globals_unordered does not report the unrouted enable"; errors=$((errors + 1)); }
+expect fail routing_before_route "has no routed net" \
+  python3 flow/check_routing.py --json "$out/globals_1.json" --log "$out/globals_1.log"
+sed '/Routing globals/,$d' "$out/globals_1.log" > "$out/globals_cut.log"
+expect fail routing_cut_log "no global routing section" \
+  python3 flow/check_routing.py --json "$out/globals_1.routed.json" --log "$out/globals_cut.log"
+
 # timing: log cut before the analysis, report without its sections
 sed '/Routing complete/q' "$out/hold_1.log" > "$out/hold_cut.log"
 expect fail timing_cut_log "no timing analysis after the route" \
@@ -119,7 +135,8 @@ cp "$out/crossing_0.report.json" "$out/seed_done/report.json"
 cp "$out/crossing_clean.txt" "$out/seed_done/crossings.txt"
 python3 flow/check_timing.py --report "$out/crossing_0.report.json" --log "$out/crossing_0.log" \
   --expect core_clk,tx_clk > "$out/seed_done/timing_summary.txt"
-printf 'seed 1\nnextpnr 0\nseconds 1\ntiming 0\ncrossings 0\n' > "$out/seed_done/status"
+cp "$out/globals_ordered.txt" "$out/seed_done/routing.txt"
+printf 'seed 1\nnextpnr 0\nseconds 1\ntiming 0\nrouting 0\ncrossings 0\n' > "$out/seed_done/status"
 expect pass seed_report_done "" python3 flow/seed_report.py "$out/seed_done" "$out/seed_done"
 expect fail seed_report_missing "seed_missing: status is missing" \
   python3 flow/seed_report.py "$out/seed_done" "$out/seed_missing"

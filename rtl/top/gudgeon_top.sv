@@ -63,20 +63,40 @@ module gudgeon_top (
 
   // clocks
   logic core_clk;
+  logic tx_clk_pll;
   logic tx_clk;
+  logic tx_clk_90_pll;
   logic tx_clk_90;
   logic sdram_clk;
+  logic sdram_clk_pin_pll;
   logic sdram_clk_pin;
+  logic usb_clk_global;
+  logic eth0_rxc_global;
+  logic eth1_rxc_global;
   logic pll_core_locked;
   logic pll_sdram_locked;
 
   gdg_pll_core pll_core (
-    .clk_ref(clk25), .core_clk, .tx_clk, .tx_clk_90, .locked(pll_core_locked));
+    .clk_ref(clk25), .core_clk, .tx_clk(tx_clk_pll), .tx_clk_90(tx_clk_90_pll),
+    .locked(pll_core_locked));
 
   // The pin clock lags sdram_clk by 146 degrees, which splits the margin between
   // command setup and read setup in the SDRAM interface budget.
   gdg_pll_sdram #(.PIN_CPHASE(2), .PIN_FPHASE(5)) pll_sdram (
-    .clk_ref(clk25), .sdram_clk, .sdram_clk_pin, .locked(pll_sdram_locked));
+    .clk_ref(clk25), .sdram_clk, .sdram_clk_pin(sdram_clk_pin_pll), .locked(pll_sdram_locked));
+
+  // Global buffers of the clocks that reach clock pins only. nextpnr 0.11.1 hands out
+  // the global networks in reverse netlist order, each buffer taking the lowest free
+  // one, and only networks 0 to 7 reach fabric inputs. These instance names sort
+  // before every other cell, so these six clocks are served last and core_clk,
+  // sdram_clk and the four engine enables get networks that reach their enables and
+  // block RAM clocks. flow/check_routing.py fails the route when a buffer is left out.
+  gdg_global_buffer DCC_TX_CLK        (.signal_in(tx_clk_pll),        .signal_out(tx_clk));
+  gdg_global_buffer DCC_TX_CLK_90     (.signal_in(tx_clk_90_pll),     .signal_out(tx_clk_90));
+  gdg_global_buffer DCC_SDRAM_CLK_PIN (.signal_in(sdram_clk_pin_pll), .signal_out(sdram_clk_pin));
+  gdg_global_buffer DCC_USB_CLK       (.signal_in(usb_clk),           .signal_out(usb_clk_global));
+  gdg_global_buffer DCC_ETH0_RXC      (.signal_in(eth0_rxc),          .signal_out(eth0_rxc_global));
+  gdg_global_buffer DCC_ETH1_RXC      (.signal_in(eth1_rxc),          .signal_out(eth1_rxc_global));
 
   // resets
   logic       core_rst;
@@ -90,7 +110,7 @@ module gudgeon_top (
   logic [8:0] reset_hold;
 
   gdg_reset_control reset_control (
-    .core_clk, .sdram_clk, .usb_clk, .button_n, .pll_core_locked, .pll_sdram_locked,
+    .core_clk, .sdram_clk, .usb_clk(usb_clk_global), .button_n, .pll_core_locked, .pll_sdram_locked,
     .core_reset_request, .reset_pulse, .reset_hold,
     .core_rst, .sdram_rst, .usb_rst, .port_rst_async, .port_tx_rst_async, .port_rx_rst_async);
 
@@ -120,7 +140,7 @@ module gudgeon_top (
   assign usb_siwu_n = 1'b1;
 
   gdg_usb_bridge usb_bridge (
-    .usb_clk, .usb_rst, .core_clk, .core_rst,
+    .usb_clk(usb_clk_global), .usb_rst, .core_clk, .core_rst,
     .usb_data_in(usb_data), .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n,
     .reg_valid, .reg_ready, .reg_write, .reg_addr, .reg_wdata, .reg_rvalid, .reg_rdata,
@@ -338,7 +358,7 @@ module gudgeon_top (
     .count_rx_frames(port_rx_frames[31:0]), .count_rx_dropped(port_rx_dropped[31:0]),
     .count_tx_frames(port_tx_frames[31:0]),
     .rgmii_txc(eth0_txc), .rgmii_tx_ctl(eth0_tx_ctl), .rgmii_txd(eth0_txd),
-    .rgmii_rxc(eth0_rxc), .rgmii_rx_ctl(eth0_rx_ctl), .rgmii_rxd(eth0_rxd),
+    .rgmii_rxc(eth0_rxc_global), .rgmii_rx_ctl(eth0_rx_ctl), .rgmii_rxd(eth0_rxd),
     .mdc(eth0_mdc), .mdio(eth0_mdio), .phy_reset_n(eth0_reset_n));
 
   gdg_eth_port #(.PORT_ID(1)) port1 (
@@ -365,7 +385,7 @@ module gudgeon_top (
     .count_rx_frames(port_rx_frames[63:32]), .count_rx_dropped(port_rx_dropped[63:32]),
     .count_tx_frames(port_tx_frames[63:32]),
     .rgmii_txc(eth1_txc), .rgmii_tx_ctl(eth1_tx_ctl), .rgmii_txd(eth1_txd),
-    .rgmii_rxc(eth1_rxc), .rgmii_rx_ctl(eth1_rx_ctl), .rgmii_rxd(eth1_rxd),
+    .rgmii_rxc(eth1_rxc_global), .rgmii_rx_ctl(eth1_rx_ctl), .rgmii_rxd(eth1_rxd),
     .mdc(eth1_mdc), .mdio(eth1_mdio), .phy_reset_n(eth1_reset_n));
 
   // SDRAM channels

@@ -1,4 +1,4 @@
-// High-fanout enable onto a primary clock network
+// Clock or high-fanout enable onto a primary clock network
 module gdg_global_buffer (
   input  logic signal_in,
   output logic signal_out

@@ -1,4 +1,4 @@
-// High-fanout enable buffer, simulation version
+// Global buffer, simulation version
 module gdg_global_buffer (
   input  logic signal_in,
   output logic signal_out
