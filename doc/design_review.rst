@@ -9,7 +9,8 @@ DR-1 to DR-10 come from that review of the plan. Rows DR-11 to DR-15 are cases t
 still held for the plan and are fixed in the design. Rows DR-16 to DR-21 come from the
 same kind of review of the changes made for timing closure (the hub edge buffers, the
 SDRAM controller pipeline and pin registers, the separate transmit and receive resets
-and the memory wrapper's collision option). Rows MC-1 to MC-15 are the
+and the memory wrapper's collision option). Row DR-22 was found by reading the global
+network assignment of a routed design. Rows MC-1 to MC-15 are the
 counterexamples of the model checks (``runs/model-check.md``), each the shortest
 sequence of events that breaks one rule when the rule is left out. MC-1 to MC-5 are
 lifecycle plants 1 to 5, MC-6 to MC-11 transport plants 1 to 6, MC-12 to MC-14
@@ -120,9 +121,9 @@ was run and failed is marked "fails".
        only with room for all of it and a frame starts only when it is buffered. The
        specification derives the depth per request, and one 8 + 4 request fits 8,192
        entries with a quarter in reserve.
-     - Specification, trace depth. ``tests/cases/trace_depth_host.case`` (3,874 entries)
-       and ``tests/cases/trace_depth_peer.case`` (2,958 entries), pass. The largest of
-       the 796 replay captures took 4,021 entries
+     - Specification, trace depth. ``tests/cases/trace_depth_host.case`` (3,862 entries)
+       and ``tests/cases/trace_depth_peer.case`` (3,006 entries), pass. The largest of
+       the 796 replay captures took 4,026 entries
    * - DR-9
      - Channel B is reset in mid-traffic and reruns its 100 us power-up. Each port
        receives about 12.5 KB meanwhile, more than its buffers hold, and frames for the
@@ -203,7 +204,7 @@ was run and failed is marked "fails".
      - The arbiter's subsystem input holds four beats with a registered ready, so ready
        stays high through an unloaded burst and a burst costs 5 entries.
      - ``tb/unit/sdram`` unloaded-burst check, failed on the two-entry buffer, passes.
-       ``tests/cases/trace_depth_host.case`` (3,874 entries), passes
+       ``tests/cases/trace_depth_host.case`` (3,862 entries), passes
    * - DR-18
      - After a core reset the boundary takes four beats (two in each arbiter edge
        buffer) while the SDRAM crossing is still closed, where the boundary table says
@@ -233,6 +234,17 @@ was run and failed is marked "fails".
      - low
      - The table takes its figures from the four-seed route and the unit records.
      - ``runs/pnr-closure.md``, passes
+   * - DR-22
+     - Every route since the engine enables were put on global buffers left them
+       unrouted. nextpnr 0.11.1 gave the eight clocks networks 0 to 7, the only ones that
+       reach fabric inputs, and skipped the four engine buffers without a message, so
+       13,242 enable inputs were unconnected and timed at zero delay.
+     - high
+     - The six clocks that reach only clock pins have buffers of their own whose names
+       sort first, so nextpnr serves them last. ``flow/check_routing.py`` fails a route
+       with an unrouted net or a buffer without a network.
+     - ``make signoff-test`` cases globals_ordered (passes) and globals_unordered
+       (fails as it must). t6 seed 1 fails the check, t7 in ``runs/pnr-closure.md``
    * - MC-1
      - A peer request admits both messages and completes before either is confirmed.
      - high

@@ -1155,9 +1155,9 @@ need 10,667, that is 16,384 entries in 32 block RAMs. We capture one request at 
 
 The top-level cases ``trace_depth_host`` and ``trace_depth_peer`` capture a whole 8 + 4
 request from its descriptor with lists split mid-element and check that it fits three
-quarters of the trace. On the RTL of f92d6fa the host request took 3,874 entries and the
-peer request 2,958, with no overflow, and the largest of the 796 replay captures
-(``runs/replay.md``) took 4,021.
+quarters of the trace. On the RTL of 73d95dd the host request took 3,862 entries and the
+peer request 3,006, with no overflow, and the largest of the 796 replay captures
+(``runs/replay.md``) took 4,026.
 
 Replay
 ------

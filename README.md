@@ -14,7 +14,7 @@ The machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, I
 make test
 ```
 
-That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing), two trace captures through the host program with their replay on the subsystem alone and the replay's failing cases, Yosys synthesis of the whole design, nextpnr packing with the pin check and the I/O register check of every SDRAM pin, the pin-plan, pin-table and clock-constraint checks, the sign-off checks against small routed designs with planted hold and crossing faults, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME, on a fresh clone of commit e80a2a8, it took 12 minutes 23 seconds on this machine.
+That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing), two trace captures through the host program with their replay on the subsystem alone and the replay's failing cases, Yosys synthesis of the whole design, nextpnr packing with the pin check and the I/O register check of every SDRAM pin, the pin-plan, pin-table and clock-constraint checks, the sign-off checks against small routed designs with planted hold and crossing faults, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME, on a fresh clone of commit bc83ae1, it took 15 minutes 18 seconds on this machine, at low priority beside four place and route runs.
 
 Longer runs are outside CI:
 
@@ -40,15 +40,15 @@ The RTL whose figures are given is that of commit f92d6fa (later commits change 
 | Reference model and its unit tests | met: 4,808 checks, including every erasure pattern of up to four strips in an 8 + 4 stripe |
 | Model check of the lifecycle, transport and completion pipeline | met: three models pass with liveness, and 15 planted bugs are caught (runs/model-check.md) |
 | Unit testbenches | met: all pass (engine, gather and scatter, subsystem, SDRAM, Ethernet, USB, registers and trace) |
-| Top-level testbench at full strip size | met: 39 of 39 CI cases pass, with the reset checker on every crossing and boundary port (tests/cases; `make sim`) |
+| Top-level testbench at full strip size | met: 39 of 39 CI cases pass, with the reset checker on every crossing and boundary port (tests/cases; `make sim`), and 42 of 42 cases of the full set on 73d95dd (runs/rates.md) |
 | Each domain reset alone, with a transfer in the first cycle after it | met: core, each SDRAM channel, each port, each port's transmit and receive domain and USB, and each port's receive clock lost and restored, all in mid-traffic (reset_alone_*, clock_loss_*) |
-| Both ports at line rate while encoding 32 + 4 and forwarding parity | met: each port lands within 0.08 % of the payload on its wire over the steady part, with nothing sent twice (runs/rates.md) |
-| Speed bridges throttle the engines without loss | met: eight 32 + 4 host encodes run at 940.6 MB/s alone and 695.9 MB/s while both ports land, channels 88 % busy, no frame lost (runs/rates.md) |
-| Trace replay comparison of every erasure pattern (DR-7) | met: 796 of 796 captures (793 patterns on split lists, two encodes, one with landing) replay cycle for cycle and byte for byte, largest trace 4,021 of 8,192 entries; a one-cycle shift and one more cycle of memory read latency are reported as mismatches (runs/replay.md, runs/trace-capture.md) |
-| Trace depth for a whole 8 + 4 request with a quarter in reserve | met: 3,874 entries to host memory and 2,958 to a peer (trace_depth_host, trace_depth_peer), under 6,144 |
-| Smoke test on the synthesized netlist | met: netlist_smoke passes on the netlist of d9a6941 (64 checks, completions at the same times as the RTL run), and fails with block RAM reads one clock late (runs/netlist-smoke.md; `make netlist`, about 22 minutes, outside CI). A capture from the netlist simulation replays exactly on the RTL (runs/replay.md) |
-| No unknown control output after reset (Icarus, four-state) | met for 100 us after reset (`make -C tb/top xcheck`, RTL of f92d6fa) |
-| Line coverage of the RTL by the top-level testbench | met: 97.3 % (runs/coverage.md, RTL of ac48416, equal to f92d6fa's) |
+| Both ports at line rate while encoding 32 + 4 and forwarding parity | met: on 73d95dd ports 0 and 1 land 100.06 % and 100.05 % of the payload on their wires over the steady part, with nothing sent twice (runs/rates.md) |
+| Speed bridges throttle the engines without loss | met: on 73d95dd eight 32 + 4 host encodes run at 939.76 MB/s alone and 696.31 MB/s while both ports land, channels 88.5 % and 88.4 % busy, no frame lost (runs/rates.md) |
+| Trace replay comparison of every erasure pattern (DR-7) | met: on 73d95dd 796 of 796 captures (793 patterns on split lists, two encodes, one with landing) replay cycle for cycle and byte for byte, largest trace 4,026 of 8,192 entries; a one-cycle shift and one more cycle of memory read latency are reported as mismatches (runs/replay.md, runs/trace-capture.md) |
+| Trace depth for a whole 8 + 4 request with a quarter in reserve | met: 3,862 entries to host memory and 3,006 to a peer on 73d95dd (trace_depth_host, trace_depth_peer), under 6,144 |
+| Smoke test on the synthesized netlist | met: netlist_smoke passes on the netlist of 73d95dd (64 checks, completions at the same times as the RTL run), and fails with block RAM reads one clock late (runs/netlist-smoke.md; `make netlist`, about 20 minutes after synthesis, outside CI). A capture from the netlist simulation of d9a6941 replays exactly on the RTL (runs/replay.md) |
+| No unknown control output after reset (Icarus, four-state) | met for 100 us after reset, 2,500 samples (`make -C tb/top xcheck`, RTL of 73d95dd) |
+| Line coverage of the RTL by the top-level testbench | met: 97.3 %, 2,912 of 2,992 lines (runs/coverage.md, RTL of 73d95dd) |
 | Every unit alone with a third of margin | met: runs/unit-ooc.md |
 | Place and route on four seeds, every clock met on the committed seed and one other | not met: of the release RTL's four seeds only seed 3 routed, missing sdram_clk by 24 ps (132.91 MHz); seeds 1, 2 and 4 did not finish routing (runs/pnr-closure.md) |
 | core_clk at 50 MHz after routing | met on every routed run: 54.98 MHz on seed 3 of the release RTL, 55.39 MHz on seed 1 of 124b739 |

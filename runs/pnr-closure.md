@@ -23,6 +23,7 @@ Every unit then met a third of margin alone (runs/unit-ooc.md). The runs below a
 | t4n | 25be4da, `--no-tmdriv` | 1, 2, 4 | 573,583, 575,537, 567,717 | routed in 4,751 s, 3,667 s and 7,849 s, every one missing core_clk (down to 36.22 MHz) and sdram_clk (down to 88.37 MHz) (below) |
 | t4n | 25be4da, `--no-tmdriv` | 3 | 564,623 | stalled from the first 8,000 iterations (30,000 iterations in 3,400 s), then stopped |
 | t5 | 1e6d3e4 | 1 to 4 | 583,379, 578,154, 577,458, 583,128 | seed 4 routed in 3,683 s with every clock met; seeds 2 and 3 routed in 3,367 s and 5,277 s and missed sdram_clk by 0.534 and 0.006 ns on the command FIFO's read flag; seed 1 still routing (1,080,000 iterations, 20,800 arcs left) when the machine was stopped |
+| t6 | 73d95dd | 1 to 4 | 588,679, 588,794, 638,283, 667,305 | seeds 1 and 2 routed in 4,016 s and 6,518 s, seed 1 with every clock met and seed 2 missing sdram_clk by 0.412 ns, but in both the four engine enables were left unrouted (below); seeds 3 and 4 stopped after 8,200 s of routing with 48,000 and 121,000 arcs left |
 
 f92d6fa is the RTL of the release: t1 plus the fixes of DR-16 (a port in reset takes whole messages again), DR-17 (a four-beat subsystem input in each arbiter) and the TX_ER flop that read_slang had dropped (runs/netlist-smoke.md).
 
@@ -108,6 +109,8 @@ The placer's final wirelength (the last `wirelen` of its refinement, not the HPW
 | t2, f92d6fa | 537,404, 544,612, 522,283, 513,913 | seed 3 in 4,560 s |
 | t4, 25be4da | 518,905, 518,629, 533,457, 541,121 | none |
 | t4n, 25be4da with `--no-tmdriv` | 489,339, 497,862, 496,265, 481,998 | seeds 2 and 1 |
+| t5, 1e6d3e4 | 514,773 to 522,679 | seeds 4, 2 and 3 |
+| t6, 73d95dd | 514,977, 520,730, 562,505, 593,650 | seeds 1 and 2 |
 
 Placing the same netlist without timing weights takes 6 % less wire, and router1 then follows the course of t1's seed 1 (about 76,000 arcs left after 400,000 iterations, against 102,000 to 128,000 for t4). Seeds 2 and 1 routed, but the timing that the weights had bought was gone:
 
@@ -169,6 +172,39 @@ sdram_clk: 83 of 5693 endpoints with slack under 0.300 ns          (seed 2)
 The head flag, rd_valid, the pop and the load were three LUTs with a long wire between each, because the head register sits near the block RAM and the pop comes from the controller at the pins. 73d95dd makes rd_valid a flop of its own, registered from the head's next state, so the load is one LUT from flops.
 
 Seed 1 was still routing when the machine that ran it was stopped, at 1,080,000 iterations with 20,800 arcs left, and was not run again on 1e6d3e4; the next run is on 73d95dd.
+
+## t6, and the engine enables that were never routed
+
+t6 is 73d95dd on the committed flow (`make pnr-seeds`). Seed 1, the committed seed, routed in 4,016 s and passed the timing, hold and crossing checks, with core_clk at 54.11 MHz and sdram_clk at 138.81 MHz (+0.296 ns). Seed 2 routed in 6,518 s and missed sdram_clk by 0.412 ns on one endpoint, the controller's registered pop (`cmd_ready`) fed from the command FIFO's head flag through four LUTs.
+
+Reading the global network assignment of seed 1 showed that only the eight clocks had networks:
+
+```
+Info:     promoting clock net subsystem.engine[3].gated_enable to global network
+...
+Info: Routing globals...
+Info:     routing clock net $glbnet$sdram_clk_pin using global 0
+...
+Info:     routing clock net $glbnet$core_clk using global 7
+```
+
+nextpnr 0.11.1 serves the global buffers in reverse netlist order. The buffers that it inserts for clocks come last in the netlist and are served first, each taking the lowest free network, and only networks 0 to 7 reach fabric inputs. The eight clocks therefore took 0 to 7, and the four engine buffers, which drive flop enables, found none and were skipped without a message. router1 leaves nets marked global to the global router, so the four enables have no routing at all in the routed netlist, and the SDF gives their arcs zero delay:
+
+```
+(INTERCONNECT subsystem.engine\[3\].gate.enable_buffer.buffer/CLKO subsystem.engine\[1\].core.core.drain. ... /CE (0:0:0) (0:0:0))
+```
+
+`flow/check_routing.py`, written for this, reads every net of the routed netlist and the global assignment of the log. On t6's seed 1 it fails:
+
+```
+FAIL: net subsystem.engine[3].gated_enable drives 3313 inputs and has no routing
+...
+FAIL: global buffer subsystem.engine[0].gate.enable_buffer.buffer (subsystem.engine[0].gated_enable, 3311 loads) was given no global network
+```
+
+So t6's bitstreams leave 13,242 enable inputs of the engines unconnected, and the engines' enable paths were never timed. The same order applies to every route since 3772a35, which put the enables on buffers, with the same eight clocks, so t1 to t5 are affected in the same way. Their logs are not kept here, so this was read on t6 only. It also explains why the enables left the congestion heat maps after 3772a35 (runs/pnr-first.md): they were no longer routed.
+
+defebb5 gives the six clocks that reach only clock pins (tx_clk, tx_clk_90, sdram_clk_pin, usb_clk and both receive clocks) buffers of their own in `gudgeon_top`, with instance names that sort before every other cell, so they are served last. The fix was first tried on a small design of eight clocks and one fabric enable (tests/cases/globals), whose enable gets no network when nextpnr buffers the clocks itself and network 0 when the clocks' buffers sort first. Both cases are now in `make signoff-test`, and `flow/pnr.sh` runs the routing check on every seed.
 
 ## What is left and the next fixes
 

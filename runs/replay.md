@@ -71,7 +71,17 @@ After the SDRAM crossings and the arbiter's subsystem input were changed, `make 
 patterns run 796, passed 796, misses 0, undecided 0, largest trace 4026 entries (r10b), run time 22 s on 3 jobs
 ```
 
-The largest trace grew by five entries against the integrated RTL, because the memory responses of the channels now come at slightly different times. The change of 73d95dd after it (the command FIFO's rd_valid from a flop) keeps every handshake of the crossing in the same cycle once the channel is out of reset, and the full set was not taken again on it.
+The largest trace grew by five entries against the integrated RTL, because the memory responses of the channels now come at slightly different times.
+
+## Full set on 73d95dd
+
+73d95dd makes the command FIFO's rd_valid a flop of its own. `make replay JOBS=4` took every capture again from the tree at bc83ae1, whose RTL is that of 73d95dd, in 53 minutes beside four place and route runs, with the same result:
+
+```
+patterns run 796, passed 796, misses 0, undecided 0, largest trace 4026 entries (r10b), run time 20 s on 4 jobs
+```
+
+The global buffers that defebb5 adds to six clocks are pass-through assignments in simulation, and the captures were not taken again on that commit.
 
 ## Full set on the earlier RTL
 
