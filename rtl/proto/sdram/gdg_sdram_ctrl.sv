@@ -104,10 +104,12 @@ module gdg_sdram_ctrl #(
 
   gdg_reset_sync power_reset (.clk(clk), .async_rst_in(~pll_locked), .rst_out(power_rst));
 
+  // Set a cycle after the wait ends, from the state alone, so the wide count compare
+  // stays off this enable. A channel reset in that one cycle only repeats the wait.
   always_ff @(posedge clk or posedge power_rst) begin
     if (power_rst)
       powered <= 1'b0;
-    else if (state == ST_POWERUP && powerup_count == '0)
+    else if (state == ST_INIT_PRECHARGE)
       powered <= 1'b1;
   end
 
