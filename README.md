@@ -14,7 +14,7 @@ The machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, I
 make test
 ```
 
-That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing), two trace captures through the host program with their replay on the subsystem alone and the replay's failing cases, Yosys synthesis of the whole design, nextpnr packing with the pin check and the I/O register check of every SDRAM pin, the pin-plan, pin-table and clock-constraint checks, the sign-off checks against small routed designs with planted hold and crossing faults, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME, on a fresh clone of commit bc83ae1, it took 15 minutes 18 seconds on this machine, at low priority beside four place and route runs.
+That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing), two trace captures through the host program with their replay on the subsystem alone and the replay's failing cases, Yosys synthesis of the whole design, nextpnr packing with the pin check and the I/O register check of every SDRAM pin, the pin-plan, pin-table and clock-constraint checks, the sign-off checks against small routed designs with planted hold and crossing faults, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME, on a fresh clone of commit 0c08dcd, it took 16 minutes 20 seconds on this machine, at low priority beside four place and route runs.
 
 Longer runs are outside CI:
 
@@ -33,7 +33,7 @@ The board's host program for the trace is in host/ (README there), and the repla
 
 ## Status
 
-The RTL whose figures are given is that of commit f92d6fa (later commits change testbenches, flow and documents only). Each row names its run record.
+Each row names its run record and the commit of the RTL it ran on. The place and route figures are from run t7 on defebb5 (runs/pnr-closure.md). The simulation figures are from 73d95dd; defebb5 adds clock buffers that are pass-through assignments in simulation, and 0c08dcd, the current RTL, sets one SDRAM controller flag a cycle later. CI passes every CI case on 0c08dcd.
 
 | Target | State |
 |---|---|
@@ -50,13 +50,14 @@ The RTL whose figures are given is that of commit f92d6fa (later commits change 
 | No unknown control output after reset (Icarus, four-state) | met for 100 us after reset, 2,500 samples (`make -C tb/top xcheck`, RTL of 73d95dd) |
 | Line coverage of the RTL by the top-level testbench | met: 97.3 %, 2,912 of 2,992 lines (runs/coverage.md, RTL of 73d95dd) |
 | Every unit alone with a third of margin | met: runs/unit-ooc.md |
-| Place and route on four seeds, every clock met on the committed seed and one other | not met: of the release RTL's four seeds only seed 3 routed, missing sdram_clk by 24 ps (132.91 MHz); seeds 1, 2 and 4 did not finish routing (runs/pnr-closure.md) |
-| core_clk at 50 MHz after routing | met on every routed run: 54.98 MHz on seed 3 of the release RTL, 55.39 MHz on seed 1 of 124b739 |
-| sdram_clk at 133.33 MHz after routing | met at 147.80 MHz on seed 1 of 124b739, missed at 132.91 MHz on seed 3 of the release RTL |
-| Ethernet and USB clocks after routing | met on every routed run: tx_clk 161.11, eth0_rxc 188.82, eth1_rxc 165.98, usb_clk 198.10 MHz on seed 3 of the release RTL |
+| Place and route on four seeds, every clock met on the committed seed and one other | not met on the committed seed: all four seeds of t7 routed, seeds 2 and 4 met every clock, hold and crossing bound, and the committed seed 1 missed sdram_clk by 74 ps (132.03 MHz) on one endpoint, seed 3 by 2.305 ns. 0c08dcd takes that endpoint's compare off its enable, and its four seeds (t8) had not finished routing when this was written (runs/pnr-closure.md) |
+| Every net routed, every global buffer on a network | met on all four seeds of t7 (flow/check_routing.py). Every route before defebb5 left the four engine enables unrouted (DR-22) |
+| core_clk at 50 MHz after routing | met on all four seeds of t7: 55.67 to 63.69 MHz, 56.91 MHz on the committed seed |
+| sdram_clk at 133.33 MHz after routing | met on seeds 2 and 4 of t7 (152.11 and 141.38 MHz), missed on seed 1 (132.03 MHz) and seed 3 (101.99 MHz) |
+| Ethernet and USB clocks after routing | met on all four seeds of t7: tx_clk 166.39 to 176.40, eth0_rxc 153.89 to 200.20, eth1_rxc 174.16 to 197.08, usb_clk 186.60 to 225.43 MHz |
 | Pins, banks and I/O standards | met: 165 pins, each bus in a bank of its own voltage, every SDRAM pin registered in its I/O cell |
-| Hold | met on both routed runs: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
-| Every crossing bounded per bit in the routed delays | met on both routed runs: 2,065 crossing bits in 86 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives (flow/check_crossings.py, runs/hold-analysis.md) |
+| Hold | met on all four seeds of t7: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
+| Every crossing bounded per bit in the routed delays | met on all four seeds of t7: 2,065 crossing bits in 86 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives (flow/check_crossings.py, runs/hold-analysis.md) |
 | SDRAM and RGMII interface budgets | written, with assumed board and SDRAM figures marked (runs/sdram-interface-budget.md, runs/rgmii-interface-budget.md); the thinnest slack is 0.27 ns on SDRAM write data setup across banks |
 
 ## Known issues
@@ -65,10 +66,12 @@ Every missed target, failing test and part not yet built is listed here with its
 
 | Item | State and reason |
 |---|---|
-| Routing on four seeds | Not met. Of the release RTL's seeds only seed 3 finished routing, in 4,560 s. Seeds 1, 2 and 4 placed with more wire than the seeds of 124b739 and stalled in router1 with thousands of wires overused; where they stall is not yet known (runs/pnr-closure.md). The committed seed of 124b739, the same design before the fixes of DR-16 and DR-17, met every clock. |
-| sdram_clk on the full device | 132.91 MHz on the one routed seed of the release RTL, 24 ps short. A pop of the command FIFO reaches its block RAM's address, which the placer put near the hub, and comes back to the controller in one cycle. The fix is to register the SDRAM side of every crossing block RAM (runs/pnr-closure.md). |
-| core_clk margin | 54.98 MHz, 10 %. The worst path runs from a port's transmit buffer through `msg_ready` into the trace unit's probe compare, most of it routing; a registered probe vector would cut it. |
-| Utilization | 65,137 logic cells (78 %) and 159 of 208 block RAMs on the routed seed 3 against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are still over their estimates, for the reasons in the specification's resources section (byte rotators, the multiplier array and the SECDED codecs, carry cells and the transport's tables). The hub's edge buffers add about 2,750 LUT4 and 5,360 flops in the subsystem. |
+| Committed seed | Not met. On t7 (defebb5) the committed seed 1 misses sdram_clk by 74 ps on the enable of the controller's `powered` flag, which ran through the compare of the 14-bit power-up count. 0c08dcd sets the flag from the state after the wait instead. Its four seeds were started and had not finished when this was written, so the head RTL has no routed result yet (runs/pnr-closure.md). |
+| sdram_clk on seed 3 | 101.99 MHz on seed 3 of t7. That placement spreads channel A's sequencer, whose register enables are four LUTs from its state flops. Seeds 1, 2 and 4 meet the same paths. Precomputing the start decision a cycle ahead would cut the depth and has not been done. |
+| Global network order | The six clocks that reach only clock pins are buffered in `gudgeon_top` under names that sort first, because nextpnr 0.11.1 serves global buffers in reverse netlist order and otherwise left the four engine enables without a network and unrouted (DR-22). This depends on that version's order of service. `flow/check_routing.py` fails any route in which it goes wrong. |
+| Routing time | router1 takes 4,217 to 9,328 s per seed on t7, and seeds that place with more wire take longer. Earlier runs on other RTL stalled on some seeds (runs/pnr-closure.md). |
+| core_clk margin | 55.67 to 63.69 MHz on t7, at least 11 %. The worst path runs from a port's transmit buffer through `msg_ready` into the trace unit's probe compare, most of it routing. A registered probe vector would cut it. |
+| Utilization | 65,497 logic cells (78 %) and 159 of 208 block RAMs on t7 against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are still over their estimates, for the reasons in the specification's resources section (byte rotators, the multiplier array and the SECDED codecs, carry cells and the transport's tables). The hub's edge buffers add about 2,750 LUT4 and 5,360 flops in the subsystem. |
 | SDRAM interface budget | Its board and SDRAM figures are assumed, not taken from data sheets. The slack of command setup is 0.57 ns and of write data setup across banks 0.27 ns (DR-20), and both depend on those figures. |
 | Trace confirmation queue | A link loss confirms every open message of the port in consecutive cycles. With more than four open and other response entries queued, the confirmation queue of the trace overflows and the capture is refused (seen with the replay's own port model, not yet with the Ethernet port). |
 | Replay inputs | A capture taken with ECC_INJECT armed cannot be replayed, because the injection is not in the trace. One capture of the netlist simulation was replayed, by hand, and `make replay` takes its captures from the RTL only. |

@@ -24,6 +24,7 @@ Every unit then met a third of margin alone (runs/unit-ooc.md). The runs below a
 | t4n | 25be4da, `--no-tmdriv` | 3 | 564,623 | stalled from the first 8,000 iterations (30,000 iterations in 3,400 s), then stopped |
 | t5 | 1e6d3e4 | 1 to 4 | 583,379, 578,154, 577,458, 583,128 | seed 4 routed in 3,683 s with every clock met; seeds 2 and 3 routed in 3,367 s and 5,277 s and missed sdram_clk by 0.534 and 0.006 ns on the command FIFO's read flag; seed 1 still routing (1,080,000 iterations, 20,800 arcs left) when the machine was stopped |
 | t6 | 73d95dd | 1 to 4 | 588,679, 588,794, 638,283, 667,305 | seeds 1 and 2 routed in 4,016 s and 6,518 s, seed 1 with every clock met and seed 2 missing sdram_clk by 0.412 ns, but in both the four engine enables were left unrouted (below); seeds 3 and 4 stopped after 8,200 s of routing with 48,000 and 121,000 arcs left |
+| t7 | defebb5 | 1 to 4 | 597,539, 554,855, 572,222, 580,684 | every net routed and every global buffer on a network; seed 2 routed in 4,217 s with every clock met; seeds 1 and 3 routed in 6,331 s and 4,791 s and missed sdram_clk by 0.074 and 2.305 ns; seed 4 routed in 9,328 s with every clock met |
 
 f92d6fa is the RTL of the release: t1 plus the fixes of DR-16 (a port in reset takes whole messages again), DR-17 (a four-beat subsystem input in each arbiter) and the TX_ER flop that read_slang had dropped (runs/netlist-smoke.md).
 
@@ -111,6 +112,7 @@ The placer's final wirelength (the last `wirelen` of its refinement, not the HPW
 | t4n, 25be4da with `--no-tmdriv` | 489,339, 497,862, 496,265, 481,998 | seeds 2 and 1 |
 | t5, 1e6d3e4 | 514,773 to 522,679 | seeds 4, 2 and 3 |
 | t6, 73d95dd | 514,977, 520,730, 562,505, 593,650 | seeds 1 and 2 |
+| t7, defebb5 | 518,418, 484,390, 507,459, 505,583 | all four |
 
 Placing the same netlist without timing weights takes 6 % less wire, and router1 then follows the course of t1's seed 1 (about 76,000 arcs left after 400,000 iterations, against 102,000 to 128,000 for t4). Seeds 2 and 1 routed, but the timing that the weights had bought was gone:
 
@@ -206,14 +208,69 @@ So t6's bitstreams leave 13,242 enable inputs of the engines unconnected, and th
 
 defebb5 gives the six clocks that reach only clock pins (tx_clk, tx_clk_90, sdram_clk_pin, usb_clk and both receive clocks) buffers of their own in `gudgeon_top`, with instance names that sort before every other cell, so they are served last. The fix was first tried on a small design of eight clocks and one fabric enable (tests/cases/globals), whose enable gets no network when nextpnr buffers the clocks itself and network 0 when the clocks' buffers sort first. Both cases are now in `make signoff-test`, and `flow/pnr.sh` runs the routing check on every seed.
 
+## t7, the engine enables on global networks
+
+t7 is defebb5 on the committed flow (`make pnr-seeds BUILD=...`, in a build folder of its own while t6 finished). Every seed now shows all twelve buffers on a network, with the six that need fabric inputs on networks 0 to 5 (seed 2):
+
+```
+$gbuf$core_clk                                     $glbnet$core_clk                               43570 1
+$gbuf$sdram_clk                                    $glbnet$sdram_clk                               2566 0
+DCC_TX_CLK.buffer                                  tx_clk                                           334 8
+subsystem.engine[0].gate.enable_buffer.buffer      subsystem.engine[0].gated_enable                3318 4
+...
+12 global buffers on networks, every net routed
+```
+
+The seeds placed with 484,390 to 518,418 of final wirelength and all four finished routing, which no earlier run had done. Every seed reported no hold violation and passed the crossing check (2,065 bits). `flow/seed_report.py` on the four folders:
+
+```
+| Seed | Clocks and hold | Nets and globals | Crossings | Routing s | nextpnr s | Logic cells | Flip-flops | Block RAM | Hold |
+| 1 | failed | routed | bounded | 6,331 | 7,020 | 65,497 | 43,341 | 159 | none reported |
+| 2 | met | routed | bounded | 4,217 | 4,907 | 65,497 | 43,341 | 159 | none reported |
+| 3 | failed | routed | bounded | 4,791 | 5,428 | 65,497 | 43,341 | 159 | none reported |
+| 4 | met | routed | bounded | 9,328 | 10,045 | 65,497 | 43,341 | 159 | none reported |
+
+Committed seed 1 does not meet every clock, hold, routing and crossing bound. Other seeds that do: 2, 4.
+```
+
+| Clock | Constraint MHz | seed 1 MHz (slack ns) | seed 2 MHz (slack ns) | seed 3 MHz (slack ns) | seed 4 MHz (slack ns) |
+|---|---|---|---|---|---|
+| core_clk | 50.00 | 56.91 (+2.429) | 56.55 (+2.318) | 63.69 (+4.298) | 55.67 (+2.037) |
+| sdram_clk | 133.33 | 132.03 (-0.074) | 152.11 (+0.926) | 101.99 (-2.305) | 141.38 (+0.427) |
+| tx_clk | 125.00 | 171.59 (+2.172) | 175.75 (+2.310) | 176.40 (+2.331) | 166.39 (+1.990) |
+| eth0_rxc | 125.00 | 200.20 (+3.005) | 164.07 (+1.905) | 153.89 (+1.502) | 186.95 (+2.651) |
+| eth1_rxc | 125.00 | 191.31 (+2.773) | 174.16 (+2.258) | 181.46 (+2.489) | 197.08 (+2.926) |
+| usb_clk | 60.00 | 225.43 (+12.230) | 186.60 (+11.307) | 203.21 (+11.745) | 191.57 (+11.446) |
+
+Seeds 2 and 4 are the first routes in which every clock is met with the engine enables connected and timed. It uses 65,497 logic cells (78 %), 43,341 flip-flops, 828 LUT RAM write ports, 159 of 208 block RAMs, 12 of 56 DCCA, 165 I/O pins, 114 IOLOGIC and 22 SIOLOGIC. Its placement (runs/pnr-closure-t7-placement.png, colours as in runs/pnr-first.md) keeps each engine together, with the hub between the Ethernet and USB pins at the top and the SDRAM banks at the sides. The worst core_clk paths are still the port's transmit buffer into the trace unit:
+
+```
+core_clk: 6 of 110772 endpoints with slack under 3.000 ns
+report: worst path agrees with nextpnr's (17.682 ns)
+      2  worst   2.318  port0.tx_buffer -> trace
+      4  worst   2.521  subsystem.engine[1].core.gather.contexts -> subsystem.engine[1].core.scatter
+```
+
+On the committed seed 1 a single sdram_clk endpoint missed, by 74 ps:
+
+```
+sdram_clk: 1 of 5697 endpoints with slack under 0.300 ns
+      1  worst  -0.074  sdram_a.ctrl.power_reset -> sdram_a.ctrl.power_reset
+  -0.074 ns at sdram_a.ctrl.power_reset.rst_out_TRELLIS_FF_LSR.CE
+```
+
+The names come from the packer. The flops' source lines in the synthesized netlist show the endpoint is the enable of `powered` (gdg_sdram_ctrl.sv, power-up tracking) and the start is a sequencer flop, through the compare of the 14-bit power-up count with zero. 0c08dcd sets `powered` from the state that follows the wait, one cycle later, so the compare leaves that enable. A channel reset in exactly that cycle only repeats the 100 us wait. The SDRAM unit testbench passes on it (95 and 10 checks).
+
+On seed 3, 108 of the 135 sdram_clk endpoints under 0.3 ns are in channel A's controller. The worst 32 are enables of flops of its sequencer block, reached from another sequencer flop through four LUTs in 9.805 ns against 7.5 ns, and 24 more, grouped under channel B's controller, miss by up to 0.441 ns. Seeds 1 and 2 meet the same paths, so this follows the placement of seed 3, and those enables have not been changed.
+
 ## What is left and the next fixes
 
-The release target, every clock on the committed seed and on one other, is not met: the committed seed 1 did not finish routing, and the one routed seed misses sdram_clk by 24 ps. The next fixes follow from the paths above:
+The release target is every clock on the committed seed and on one other. On t7 all four seeds routed, seeds 2 and 4 met every clock and bound, and the committed seed 1 missed sdram_clk by 74 ps on one endpoint. 0c08dcd takes that endpoint's count compare off its enable, and its four seeds (t8) were started but had not finished routing when these records were written. The other open items follow from the paths above:
 
-1. Register the SDRAM side of every crossing block RAM, so that the controller's logic never reaches a block RAM pin in the cycle it decides (a registered read address with a second head register in the command FIFO, a registered write port with the write pointer published a cycle later in the read FIFO). Then the block RAM can sit anywhere between the hub and the pins.
-2. Take the trace unit's probe from flops. The trace samples `msg_ready` and the other boundary handshakes directly, so every port's ready logic reaches the trace in one cycle. A registered probe vector delays every bit alike and changes no entry.
-3. Take the drain's word from the one output it reads through a registered multiplexer instead of the XOR of all four outputs, and measure on the heat map of the same seed whether the engines' share of overuse falls, before any other change for congestion.
+1. Seed 3's sdram_clk misses of up to 2.305 ns in channel A's sequencer. The enables of the sequencer's registers are reached through four LUTs, and one of four seeds spreads them far enough to fail. Precomputing the start decision a cycle ahead would cut it to one LUT.
+2. Take the trace unit's probe from flops. The worst core_clk path of every routed seed runs from a port's transmit buffer through `msg_ready` into the trace. A registered probe vector delays every bit alike and changes no entry.
+3. Routing time. router1 needed 4,217 to 9,328 s on t7, and on every run the seeds that placed with more wire took longer or stalled.
 
 ## Not checked
 
-No seed of the release RTL meets every clock, so no bitstream of it is a release bitstream (t2 seed 3's packs). The runs shared the machine with up to eight simulations, so the times are not those of a quiet machine. Clock skew on the global networks is outside nextpnr's model (runs/hold-analysis.md).
+The t7 bitstreams of seeds 2 and 4 were built by ecppack and never loaded into a device, since no board exists. The runs shared the machine with up to eight simulations, so the times are not those of a quiet machine. Clock skew on the global networks is outside nextpnr's model (runs/hold-analysis.md). Which global network each clock gets depends on nextpnr 0.11.1's order of service, which `flow/check_routing.py` checks on every route but which another nextpnr version may change.
