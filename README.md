@@ -50,7 +50,7 @@ Each row names its run record and the commit of the RTL it ran on. The place and
 | No unknown control output after reset (Icarus, four-state) | met for 100 us after reset, 2,500 samples (`make -C tb/top xcheck`, RTL of 73d95dd) |
 | Line coverage of the RTL by the top-level testbench | met: 97.3 %, 2,912 of 2,992 lines (runs/coverage.md, RTL of 73d95dd) |
 | Every unit alone with a third of margin | met: runs/unit-ooc.md |
-| Place and route on four seeds, every clock met on the committed seed and one other | not met on the committed seed: all four seeds of t7 routed, seeds 2 and 4 met every clock, hold and crossing bound, and the committed seed 1 missed sdram_clk by 74 ps (132.03 MHz) on one endpoint, seed 3 by 2.305 ns. 0c08dcd takes that endpoint's compare off its enable, and its four seeds (t8) had not finished routing when this was written (runs/pnr-closure.md) |
+| Place and route on four seeds, every clock met on the committed seed and one other | not met on the committed seed: all four seeds of t7 routed, seeds 2 and 4 met every clock, hold and crossing bound, and the committed seed 1 missed sdram_clk by 74 ps (132.03 MHz) on one endpoint, seed 3 by 2.305 ns. 0c08dcd takes that endpoint's compare off its enable. Of its four seeds (t8), seed 3 routed with every clock met, and seeds 1, 2 and 4 had not finished routing when this was written (runs/pnr-closure.md) |
 | Every net routed, every global buffer on a network | met on all four seeds of t7 (flow/check_routing.py). Every route before defebb5 left the four engine enables unrouted (DR-22) |
 | core_clk at 50 MHz after routing | met on all four seeds of t7: 55.67 to 63.69 MHz, 56.91 MHz on the committed seed |
 | sdram_clk at 133.33 MHz after routing | met on seeds 2 and 4 of t7 (152.11 and 141.38 MHz), missed on seed 1 (132.03 MHz) and seed 3 (101.99 MHz) |
@@ -66,7 +66,7 @@ Every missed target, failing test and part not yet built is listed here with its
 
 | Item | State and reason |
 |---|---|
-| Committed seed | Not met. On t7 (defebb5) the committed seed 1 misses sdram_clk by 74 ps on the enable of the controller's `powered` flag, which ran through the compare of the 14-bit power-up count. 0c08dcd sets the flag from the state after the wait instead. Its four seeds were started and had not finished when this was written, so the head RTL has no routed result yet (runs/pnr-closure.md). |
+| Committed seed | Not met. On t7 (defebb5) the committed seed 1 misses sdram_clk by 74 ps on the enable of the controller's `powered` flag, which ran through the compare of the 14-bit power-up count. 0c08dcd sets the flag from the state after the wait instead. Of its four seeds only seed 3 had finished when this was written, with every clock met, so the committed seed of the head RTL has no routed result yet (runs/pnr-closure.md). |
 | sdram_clk on seed 3 | 101.99 MHz on seed 3 of t7. That placement spreads channel A's sequencer, whose register enables are four LUTs from its state flops. Seeds 1, 2 and 4 meet the same paths. Precomputing the start decision a cycle ahead would cut the depth and has not been done. |
 | Global network order | The six clocks that reach only clock pins are buffered in `gudgeon_top` under names that sort first, because nextpnr 0.11.1 serves global buffers in reverse netlist order and otherwise left the four engine enables without a network and unrouted (DR-22). This depends on that version's order of service. `flow/check_routing.py` fails any route in which it goes wrong. |
 | Routing time | router1 takes 4,217 to 9,328 s per seed on t7, and seeds that place with more wire take longer. Earlier runs on other RTL stalled on some seeds (runs/pnr-closure.md). |

@@ -25,6 +25,7 @@ Every unit then met a third of margin alone (runs/unit-ooc.md). The runs below a
 | t5 | 1e6d3e4 | 1 to 4 | 583,379, 578,154, 577,458, 583,128 | seed 4 routed in 3,683 s with every clock met; seeds 2 and 3 routed in 3,367 s and 5,277 s and missed sdram_clk by 0.534 and 0.006 ns on the command FIFO's read flag; seed 1 still routing (1,080,000 iterations, 20,800 arcs left) when the machine was stopped |
 | t6 | 73d95dd | 1 to 4 | 588,679, 588,794, 638,283, 667,305 | seeds 1 and 2 routed in 4,016 s and 6,518 s, seed 1 with every clock met and seed 2 missing sdram_clk by 0.412 ns, but in both the four engine enables were left unrouted (below); seeds 3 and 4 stopped after 8,200 s of routing with 48,000 and 121,000 arcs left |
 | t7 | defebb5 | 1 to 4 | 597,539, 554,855, 572,222, 580,684 | every net routed and every global buffer on a network; seed 2 routed in 4,217 s with every clock met; seeds 1 and 3 routed in 6,331 s and 4,791 s and missed sdram_clk by 0.074 and 2.305 ns; seed 4 routed in 9,328 s with every clock met |
+| t8 | 0c08dcd | 1 to 4 | | seed 3 routed in 3,914 s with every clock met (core_clk 60.37, sdram_clk 154.34 MHz), every net routed, crossings bounded; seeds 1, 2 and 4 still routing at 4,550 s (86,000, 17,000 and 26,000 arcs left) when these records were written |
 
 f92d6fa is the RTL of the release: t1 plus the fixes of DR-16 (a port in reset takes whole messages again), DR-17 (a four-beat subsystem input in each arbiter) and the TX_ER flop that read_slang had dropped (runs/netlist-smoke.md).
 
@@ -265,7 +266,7 @@ On seed 3, 108 of the 135 sdram_clk endpoints under 0.3 ns are in channel A's co
 
 ## What is left and the next fixes
 
-The release target is every clock on the committed seed and on one other. On t7 all four seeds routed, seeds 2 and 4 met every clock and bound, and the committed seed 1 missed sdram_clk by 74 ps on one endpoint. 0c08dcd takes that endpoint's count compare off its enable, and its four seeds (t8) were started but had not finished routing when these records were written. The other open items follow from the paths above:
+The release target is every clock on the committed seed and on one other. On t7 all four seeds routed, seeds 2 and 4 met every clock and bound, and the committed seed 1 missed sdram_clk by 74 ps on one endpoint. 0c08dcd takes that endpoint's count compare off its enable, and of its four seeds (t8) seed 3 routed with every clock met (core_clk 60.37 MHz, sdram_clk 154.34 MHz, +1.021 ns), while seeds 1, 2 and 4 were still routing when these records were written. The other open items follow from the paths above:
 
 1. Seed 3's sdram_clk misses of up to 2.305 ns in channel A's sequencer. The enables of the sequencer's registers are reached through four LUTs, and one of four seeds spreads them far enough to fail. Precomputing the start decision a cycle ahead would cut it to one LUT.
 2. Take the trace unit's probe from flops. The worst core_clk path of every routed seed runs from a port's transmit buffer through `msg_ready` into the trace. A registered probe vector delays every bit alike and changes no entry.
