@@ -244,8 +244,8 @@ was run and failed is marked "fails".
        sort first, so nextpnr serves them last. ``flow/check_routing.py`` fails a route
        with an unrouted net or a buffer without a network.
      - ``make signoff-test`` cases globals_ordered (passes) and globals_unordered
-       (fails as it must). t6 seed 1 fails the check, and all four seeds of t7 pass it
-       (``runs/pnr-closure.md``)
+       (fails as it must). t6 seed 1 fails the check, and all four seeds of t7 and of t8
+       pass it (``runs/pnr-closure.md``)
    * - MC-1
      - A peer request admits both messages and completes before either is confirmed.
      - high

@@ -1242,7 +1242,7 @@ cycle costs about 2,000 LUTs rather than 600, and so 53,000 to 56,000 LUTs in al
 figures of each unit times its count, from the unit records (``runs/eth-port-closure.md``,
 ``runs/sdram-ooc-timing.md``, ``runs/subsys-timing.md``, ``runs/engine-area.md`` and the
 unit testbench folders and ``runs/unit-ooc.md``), and the total is the whole placed design
-(``runs/pnr-closure.md``, the four routed seeds of t7 on defebb5).
+(``runs/pnr-closure.md``, the four routed seeds of t8 on 0c08dcd).
 Gather and scatter need four 36-bit block RAMs for every 128- or 144-bit buffer. Four of
 the queues' block RAMs are the channel 1 read return queue, which the estimate did not
 foresee.
@@ -1261,7 +1261,7 @@ foresee.
    Gather and scatter with realignment     4      12,000    12         16,936       36
    Multiply-accumulate array, matrix       4      19,600    68         25,256       64
    store and partial-parity buffers
-   Total, of 83,640 LUTs and 208 RAMs             47,800    126        65,497       159
+   Total, of 83,640 LUTs and 208 RAMs             47,800    126        65,503       159
    ======================================  =====  ========  =========  ===========  ===========
 
 The Ethernet, SDRAM and engine figures count logic cells with carry and LUT RAM (3,821

@@ -33,7 +33,7 @@ The board's host program for the trace is in host/ (README there), and the repla
 
 ## Status
 
-Each row names its run record and the commit of the RTL it ran on. The place and route figures are from run t7 on defebb5 (runs/pnr-closure.md). The simulation figures are from 73d95dd; defebb5 adds clock buffers that are pass-through assignments in simulation, and 0c08dcd, the current RTL, sets one SDRAM controller flag a cycle later. CI passes every CI case on 0c08dcd.
+Each row names its run record and the commit of the RTL it ran on. The place and route figures are from run t8 on 0c08dcd, the current RTL (runs/pnr-closure.md). The simulation figures are from 73d95dd; defebb5 adds clock buffers that are pass-through assignments in simulation, and 0c08dcd sets one SDRAM controller flag a cycle later. CI passes every CI case on 0c08dcd.
 
 | Target | State |
 |---|---|
@@ -50,14 +50,14 @@ Each row names its run record and the commit of the RTL it ran on. The place and
 | No unknown control output after reset (Icarus, four-state) | met for 100 us after reset, 2,500 samples (`make -C tb/top xcheck`, RTL of 73d95dd) |
 | Line coverage of the RTL by the top-level testbench | met: 97.3 %, 2,912 of 2,992 lines (runs/coverage.md, RTL of 73d95dd) |
 | Every unit alone with a third of margin | met: runs/unit-ooc.md |
-| Place and route on four seeds, every clock met on the committed seed and one other | not met on the committed seed: all four seeds of t7 routed, seeds 2 and 4 met every clock, hold and crossing bound, and the committed seed 1 missed sdram_clk by 74 ps (132.03 MHz) on one endpoint, seed 3 by 2.305 ns. 0c08dcd takes that endpoint's compare off its enable. Of its four seeds (t8), seed 3 routed with every clock met, and seeds 1, 2 and 4 had not finished routing when this was written (runs/pnr-closure.md) |
-| Every net routed, every global buffer on a network | met on all four seeds of t7 (flow/check_routing.py). Every route before defebb5 left the four engine enables unrouted (DR-22) |
-| core_clk at 50 MHz after routing | met on all four seeds of t7: 55.67 to 63.69 MHz, 56.91 MHz on the committed seed |
-| sdram_clk at 133.33 MHz after routing | met on seeds 2 and 4 of t7 (152.11 and 141.38 MHz), missed on seed 1 (132.03 MHz) and seed 3 (101.99 MHz) |
-| Ethernet and USB clocks after routing | met on all four seeds of t7: tx_clk 166.39 to 176.40, eth0_rxc 153.89 to 200.20, eth1_rxc 174.16 to 197.08, usb_clk 186.60 to 225.43 MHz |
+| Place and route on four seeds, every clock met on the committed seed and one other | met: all four seeds of t8 (0c08dcd) routed, and each meets every clock with hold, every net routed and every crossing bit bounded, the committed seed 1 after 8,862 s of routing (runs/pnr-closure.md, runs/pnr-closure-t8-placement.png). On t7 (defebb5) the committed seed missed sdram_clk by 74 ps on the enable that 0c08dcd changed |
+| Every net routed, every global buffer on a network | met on all four seeds of t8 (flow/check_routing.py). Every route before defebb5 left the four engine enables unrouted (DR-22) |
+| core_clk at 50 MHz after routing | met on all four seeds of t8: 56.06 to 60.37 MHz, 56.32 MHz on the committed seed |
+| sdram_clk at 133.33 MHz after routing | met on all four seeds of t8: 142.69 MHz (+0.492 ns) on the committed seed, 148.99 to 154.34 MHz on the others |
+| Ethernet and USB clocks after routing | met on all four seeds of t8: tx_clk 167.08 to 174.89, eth0_rxc 142.71 to 185.46, eth1_rxc 164.04 to 186.50, usb_clk 176.46 to 210.26 MHz |
 | Pins, banks and I/O standards | met: 165 pins, each bus in a bank of its own voltage, every SDRAM pin registered in its I/O cell |
-| Hold | met on all four seeds of t7: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
-| Every crossing bounded per bit in the routed delays | met on all four seeds of t7: 2,065 crossing bits in 86 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives (flow/check_crossings.py, runs/hold-analysis.md) |
+| Hold | met on all four seeds of t8: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
+| Every crossing bounded per bit in the routed delays | met on all four seeds of t8: 2,065 crossing bits in 86 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives (flow/check_crossings.py, runs/hold-analysis.md) |
 | SDRAM and RGMII interface budgets | written, with assumed board and SDRAM figures marked (runs/sdram-interface-budget.md, runs/rgmii-interface-budget.md); the thinnest slack is 0.27 ns on SDRAM write data setup across banks |
 
 ## Known issues
@@ -66,12 +66,11 @@ Every missed target, failing test and part not yet built is listed here with its
 
 | Item | State and reason |
 |---|---|
-| Committed seed | Not met. On t7 (defebb5) the committed seed 1 misses sdram_clk by 74 ps on the enable of the controller's `powered` flag, which ran through the compare of the 14-bit power-up count. 0c08dcd sets the flag from the state after the wait instead. Of its four seeds only seed 3 had finished when this was written, with every clock met, so the committed seed of the head RTL has no routed result yet (runs/pnr-closure.md). |
-| sdram_clk on seed 3 | 101.99 MHz on seed 3 of t7. That placement spreads channel A's sequencer, whose register enables are four LUTs from its state flops. Seeds 1, 2 and 4 meet the same paths. Precomputing the start decision a cycle ahead would cut the depth and has not been done. |
+| sdram_clk margin | 0.492 ns of 7.5 ns on the committed seed of t8 and 0.788 to 1.021 ns on the others. The worst path of seeds 1, 2 and 4 is the controller's compare of each bank's open row with the command FIFO head, which abc9 mapped as a chain of six LUTs. A compare in two registered steps would shorten it and has not been routed. On t7 seed 3 a placement alone cost 2.305 ns in channel A's sequencer enables, which meet on every seed of t8. |
 | Global network order | The six clocks that reach only clock pins are buffered in `gudgeon_top` under names that sort first, because nextpnr 0.11.1 serves global buffers in reverse netlist order and otherwise left the four engine enables without a network and unrouted (DR-22). This depends on that version's order of service. `flow/check_routing.py` fails any route in which it goes wrong. |
-| Routing time | router1 takes 4,217 to 9,328 s per seed on t7, and seeds that place with more wire take longer. Earlier runs on other RTL stalled on some seeds (runs/pnr-closure.md). |
-| core_clk margin | 55.67 to 63.69 MHz on t7, at least 11 %. The worst path runs from a port's transmit buffer through `msg_ready` into the trace unit's probe compare, most of it routing. A registered probe vector would cut it. |
-| Utilization | 65,497 logic cells (78 %) and 159 of 208 block RAMs on t7 against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are still over their estimates, for the reasons in the specification's resources section (byte rotators, the multiplier array and the SECDED codecs, carry cells and the transport's tables). The hub's edge buffers add about 2,750 LUT4 and 5,360 flops in the subsystem. |
+| Routing time | router1 takes 3,914 to 8,862 s per seed on t8 (the committed seed the longest), run side by side with other place and route runs, and seeds that place with more wire take longer. Earlier runs on other RTL stalled on some seeds (runs/pnr-closure.md). |
+| core_clk margin | 56.06 to 60.37 MHz on t8, at least 12 %. The worst path runs from a port's transmit buffer through `msg_ready` into the trace unit's probe compare, most of it routing. A registered probe vector would cut it. |
+| Utilization | 65,503 logic cells (78 %) and 159 of 208 block RAMs on t8 against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are still over their estimates, for the reasons in the specification's resources section (byte rotators, the multiplier array and the SECDED codecs, carry cells and the transport's tables). The hub's edge buffers add about 2,750 LUT4 and 5,360 flops in the subsystem. |
 | SDRAM interface budget | Its board and SDRAM figures are assumed, not taken from data sheets. The slack of command setup is 0.57 ns and of write data setup across banks 0.27 ns (DR-20), and both depend on those figures. |
 | Trace confirmation queue | A link loss confirms every open message of the port in consecutive cycles. With more than four open and other response entries queued, the confirmation queue of the trace overflows and the capture is refused (seen with the replay's own port model, not yet with the Ethernet port). |
 | Replay inputs | A capture taken with ECC_INJECT armed cannot be replayed, because the injection is not in the trace. One capture of the netlist simulation was replayed, by hand, and `make replay` takes its captures from the RTL only. |

@@ -25,7 +25,7 @@ Every unit then met a third of margin alone (runs/unit-ooc.md). The runs below a
 | t5 | 1e6d3e4 | 1 to 4 | 583,379, 578,154, 577,458, 583,128 | seed 4 routed in 3,683 s with every clock met; seeds 2 and 3 routed in 3,367 s and 5,277 s and missed sdram_clk by 0.534 and 0.006 ns on the command FIFO's read flag; seed 1 still routing (1,080,000 iterations, 20,800 arcs left) when the machine was stopped |
 | t6 | 73d95dd | 1 to 4 | 588,679, 588,794, 638,283, 667,305 | seeds 1 and 2 routed in 4,016 s and 6,518 s, seed 1 with every clock met and seed 2 missing sdram_clk by 0.412 ns, but in both the four engine enables were left unrouted (below); seeds 3 and 4 stopped after 8,200 s of routing with 48,000 and 121,000 arcs left |
 | t7 | defebb5 | 1 to 4 | 597,539, 554,855, 572,222, 580,684 | every net routed and every global buffer on a network; seed 2 routed in 4,217 s with every clock met; seeds 1 and 3 routed in 6,331 s and 4,791 s and missed sdram_clk by 0.074 and 2.305 ns; seed 4 routed in 9,328 s with every clock met |
-| t8 | 0c08dcd | 1 to 4 | | seed 3 routed in 3,914 s with every clock met (core_clk 60.37, sdram_clk 154.34 MHz), every net routed, crossings bounded; seeds 1, 2 and 4 still routing at 4,550 s (86,000, 17,000 and 26,000 arcs left) when these records were written |
+| t8 | 0c08dcd | 1 to 4 | 580,456, 586,198, 582,869, 615,166 | every seed routed (8,862, 4,823, 3,914 and 6,828 s) with every clock met, hold none reported, every net routed and every crossing bit bounded (below) |
 
 f92d6fa is the RTL of the release: t1 plus the fixes of DR-16 (a port in reset takes whole messages again), DR-17 (a four-beat subsystem input in each arbiter) and the TX_ER flop that read_slang had dropped (runs/netlist-smoke.md).
 
@@ -45,6 +45,8 @@ Info: Router1 time 2516.84s
 The hub fixes worked as intended. Routing took a third of run_h's time, core_clk gained 2.45 MHz and sdram_clk 30 MHz. The worst core path no longer crosses the hub. It starts at `port1.tx_buffer.fire`, whose room compare makes `msg_ready` at the subsystem boundary, and ends at the clock enable of the trace unit's `last_probe`, which samples that ready (18.05 ns, 13.74 ns of it routing from the port at the top edge to the trace). The worst sdram_clk path starts at a read FIFO pointer synchronizer of `sdram_b` and ends at the write address of the read FIFO's block RAM (6.77 ns, 5.45 ns routing), because that block RAM was placed at x = 46 while the controller sits at x = 114 next to its pins.
 
 ## t2, the release RTL
+
+The placement pictures of these two routes are runs/pnr-closure-t1-placement.png (t1 seed 1) and runs/pnr-closure-placement.png (t2 seed 3), colours as in runs/pnr-first.md.
 
 | Clock | Constraint MHz | t1 seed 1 MHz (slack ns) | t2 seed 3 MHz (slack ns) |
 |---|---|---|---|
@@ -264,14 +266,64 @@ The names come from the packer. The flops' source lines in the synthesized netli
 
 On seed 3, 108 of the 135 sdram_clk endpoints under 0.3 ns are in channel A's controller. The worst 32 are enables of flops of its sequencer block, reached from another sequencer flop through four LUTs in 9.805 ns against 7.5 ns, and 24 more, grouped under channel B's controller, miss by up to 0.441 ns. Seeds 1 and 2 meet the same paths, so this follows the placement of seed 3, and those enables have not been changed.
 
+## t8, every clock met on all four seeds
+
+t8 is 0c08dcd, which differs from t7 only in the enable of the SDRAM controller's `powered` flag, on the committed flow (`make pnr-seeds BUILD=...`). Seeds 2 and 3 finished first. Seeds 1 and 4 were stopped with the machine while still routing and started again from placement in the same build folder, where the stage check kept seeds 2 and 3 because their inputs had not changed. The times below are those of the complete second runs, which shared the machine with four more place and route runs for most of their routing. `flow/seed_report.py` on the four folders:
+
+```
+| Seed | Clocks and hold | Nets and globals | Crossings | Routing s | nextpnr s | Logic cells | Flip-flops | Block RAM | Hold |
+| 1 | met | routed | bounded | 8,862 | 9,410 | 65,503 | 43,341 | 159 | none reported |
+| 2 | met | routed | bounded | 4,823 | 5,581 | 65,503 | 43,341 | 159 | none reported |
+| 3 | met | routed | bounded | 3,914 | 4,656 | 65,503 | 43,341 | 159 | none reported |
+| 4 | met | routed | bounded | 6,828 | 7,365 | 65,503 | 43,341 | 159 | none reported |
+
+Committed seed 1 meets every clock, hold, routing and crossing bound. Other seeds that do: 2, 3, 4.
+```
+
+| Clock | Constraint MHz | seed 1 MHz (slack ns) | seed 2 MHz (slack ns) | seed 3 MHz (slack ns) | seed 4 MHz (slack ns) |
+|---|---|---|---|---|---|
+| core_clk | 50.00 | 56.32 (+2.244) | 56.06 (+2.163) | 60.37 (+3.436) | 60.30 (+3.417) |
+| sdram_clk | 133.33 | 142.69 (+0.492) | 150.31 (+0.847) | 154.34 (+1.021) | 148.99 (+0.788) |
+| tx_clk | 125.00 | 173.25 (+2.228) | 174.89 (+2.282) | 167.08 (+2.015) | 168.24 (+2.056) |
+| eth0_rxc | 125.00 | 159.41 (+1.727) | 185.46 (+2.608) | 170.07 (+2.120) | 142.71 (+0.993) |
+| eth1_rxc | 125.00 | 167.59 (+2.033) | 186.50 (+2.638) | 164.04 (+1.904) | 179.31 (+2.423) |
+| usb_clk | 60.00 | 206.57 (+11.825) | 176.46 (+10.999) | 210.26 (+11.910) | 195.31 (+11.546) |
+
+The design uses 65,503 logic cells (78 %), 43,341 flip-flops (51 %), 828 LUT RAM write ports, 159 of 208 block RAMs (76 %) and 12 of 56 DCCA on every seed. The committed seed's checks (seed 1, `routing.txt`, `crossings.txt` and `timing_summary.txt`):
+
+```
+subsystem.engine[3].gate.enable_buffer.buffer      subsystem.engine[3].gated_enable                3309 5
+
+12 global buffers on networks, every net routed
+2065 crossing bits in 86 synchronizers and 12 FIFO memories, 0 failures
+hold: none reported
+6 clocks passed, 0 failures
+```
+
+Its placement is runs/pnr-closure-t8-placement.png (colours as in runs/pnr-first.md). The worst paths of seed 1, from `flow/endpoint_report.py`:
+
+```
+sdram_clk: 27 of 5697 endpoints with slack under 1.000 ns
+report: worst path agrees with nextpnr's (7.008 ns)
+      5  worst   0.492  sdram_a.ctrl -> sdram_a.ctrl
+     21  worst   0.697  sdram_a.ctrl -> sdram_a.bridge.command_fifo
+      1  worst   0.967  sdram_b.bridge.command_fifo.block_storage -> sdram_b.bridge.command_fifo
+
+core_clk: 6 of 110772 endpoints with slack under 3.000 ns
+report: worst path agrees with nextpnr's (17.756 ns)
+      6  worst   2.244  port0.tx_buffer -> trace
+```
+
+The worst sdram_clk path of seeds 1, 2 and 4 starts at a bit of the controller's copy of the command FIFO head and passes six LUTs. The source lines of its cells in the synthesized netlist show that it is the compare of each bank's open row with the head's 13 row bits (gdg_sdram_ctrl.sv, `row_equal`), which abc9 mapped as a chain instead of a two-level tree. It is the thinnest margin of the release at 0.492 ns. A compare in two registered steps would take it to two LUT levels, and has not been routed. The `powered` enable that failed on t7 seed 1 is not among the endpoints under 1 ns on seeds 1 and 4, nor under 1.5 ns on seeds 2 and 3. The channel A sequencer enables that failed on t7 seed 3 meet on all four seeds of t8, with seed 3 at +1.021 ns, so that miss belonged to t7's placement of seed 3. No change was made to those enables.
+
 ## What is left and the next fixes
 
-The release target is every clock on the committed seed and on one other. On t7 all four seeds routed, seeds 2 and 4 met every clock and bound, and the committed seed 1 missed sdram_clk by 74 ps on one endpoint. 0c08dcd takes that endpoint's count compare off its enable, and of its four seeds (t8) seed 3 routed with every clock met (core_clk 60.37 MHz, sdram_clk 154.34 MHz, +1.021 ns), while seeds 1, 2 and 4 were still routing when these records were written. The other open items follow from the paths above:
+The release target, every clock with hold, routing and crossing bounds on the committed seed and one other, is met by t8 on 0c08dcd, on all four seeds. What is left follows from the paths above:
 
-1. Seed 3's sdram_clk misses of up to 2.305 ns in channel A's sequencer. The enables of the sequencer's registers are reached through four LUTs, and one of four seeds spreads them far enough to fail. Precomputing the start decision a cycle ahead would cut it to one LUT.
+1. sdram_clk margin: 0.492 to 1.021 ns of 7.5 ns across the four seeds. The worst path is the row compare described above on seeds 1, 2 and 4, and the command FIFO's read flag on seed 3. Earlier RTL lost up to 2.305 ns to a seed's placement alone (t7 seed 3).
 2. Take the trace unit's probe from flops. The worst core_clk path of every routed seed runs from a port's transmit buffer through `msg_ready` into the trace. A registered probe vector delays every bit alike and changes no entry.
-3. Routing time. router1 needed 4,217 to 9,328 s on t7, and on every run the seeds that placed with more wire took longer or stalled.
+3. Routing time. router1 needed 3,914 to 8,862 s on t8, and on every run the seeds that placed with more wire took longer or stalled.
 
 ## Not checked
 
-The t7 bitstreams of seeds 2 and 4 were built by ecppack and never loaded into a device, since no board exists. The runs shared the machine with up to eight simulations, so the times are not those of a quiet machine. Clock skew on the global networks is outside nextpnr's model (runs/hold-analysis.md). Which global network each clock gets depends on nextpnr 0.11.1's order of service, which `flow/check_routing.py` checks on every route but which another nextpnr version may change.
+The t7 and t8 bitstreams were built by ecppack and never loaded into a device, since no board exists. The runs shared the machine with up to eight simulations, so the times are not those of a quiet machine. Clock skew on the global networks is outside nextpnr's model (runs/hold-analysis.md). Which global network each clock gets depends on nextpnr 0.11.1's order of service, which `flow/check_routing.py` checks on every route but which another nextpnr version may change.
