@@ -14,7 +14,7 @@ The machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, I
 make test
 ```
 
-That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing), two trace captures through the host program with their replay on the subsystem alone and the replay's failing cases, Yosys synthesis of the whole design, nextpnr packing with the pin check and the I/O register check of every SDRAM pin, the pin-plan, pin-table and clock-constraint checks, the sign-off checks against small routed designs with planted hold and crossing faults, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME, on a fresh clone of commit 0c08dcd, it took 16 minutes 20 seconds on this machine, at low priority beside four place and route runs.
+That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing), two trace captures through the host program with their replay on the subsystem alone and the replay's failing cases, Yosys synthesis of the whole design, nextpnr packing with the pin check and the I/O register check of every SDRAM pin, the pin-plan, pin-table and clock-constraint checks, the sign-off checks against small routed designs with planted hold and crossing faults, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME, on a fresh clone of commit ce14b2a, it took 16 minutes 43 seconds on this machine, with no other run beside it.
 
 Longer runs are outside CI:
 
