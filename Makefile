@@ -103,15 +103,10 @@ pnr-seeds: synth
 	done; wait
 	python3 flow/seed_report.py $(addprefix $(BUILD)/pnr/seed,$(PNR_SEEDS))
 
-# every result of a release from committed files: the CI set, the full-size runs and
-# the four routed seeds (hours)
-release: test
-	$(MAKE) -C tb/top full BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))" JOBS=$(JOBS)
-	$(MAKE) -C tb/top coverage BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
-	$(MAKE) -C tb/top xcheck BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
-	$(MAKE) replay JOBS=$(JOBS)
-	$(MAKE) netlist
-	$(MAKE) pnr-seeds
+# every result of a release from committed files: the CI set, the full-size simulations and
+# the four routed seeds beside them (hours), with a summary in build/release
+release:
+	BUILD=$(BUILD) JOBS=$(JOBS) flow/release.sh
 
 # sign-off checks against small routed designs with planted faults
 signoff-test:

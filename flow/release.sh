@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Release run: every full-size result from committed files, place and route beside the simulations
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+jobs=${JOBS:-4}
+out=$build/release
+mkdir -p "$out"
+: > "$out/steps.txt"
+
+# Every step runs even when an earlier one failed, so the record holds every result.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "$out/$name.txt" 2>&1
+  local status=$?
+  local verdict=pass
+  [ "$status" -eq 0 ] || verdict=FAIL
+  printf '%-14s %-4s %6d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$*" >> "$out/steps.txt"
+  return "$status"
+}
+
+# source state
+{
+  echo "commit $(git rev-parse HEAD)"
+  echo "changes $(git status --porcelain --untracked-files=no | wc -l)"
+  echo "started $(date -u +%FT%TZ)"
+  echo "host $(nproc) cores"
+  yosys -V
+  nextpnr-ecp5 --version 2>&1 | head -n 1
+  verilator --version
+} > "$out/source.txt"
+start=$SECONDS
+
+# synthesis once, before the two branches share its netlist
+step synth make synth BUILD="$build"
+
+# place and route of the four seeds, with the floorplan report of each
+step pnr-seeds make pnr-seeds BUILD="$build" &
+pnr=$!
+
+# simulations, one after another beside it
+step test make test BUILD="$build" JOBS="$jobs"
+step full make -C tb/top full-seeds BUILD="$(realpath "$build")/tb" JOBS="$jobs"
+step coverage make -C tb/top coverage BUILD="$(realpath "$build")/tb" COVERAGE_BUILD="$(realpath "$build")/coverage"
+step xcheck make -C tb/top xcheck BUILD="$(realpath "$build")/tb"
+step replay make replay BUILD="$build" JOBS="$jobs"
+step netlist make netlist BUILD="$build"
+
+wait "$pnr"
+echo "finished $(date -u +%FT%TZ), $((SECONDS - start)) s" >> "$out/source.txt"
+
+cat "$out/source.txt" "$out/steps.txt"
+python3 flow/release_summary.py --build "$build" --out "$out/summary.md"
+summary=$?
+if grep -q FAIL "$out/steps.txt" || [ "$summary" -ne 0 ]; then
+  echo "release run: failed"
+  exit 1
+fi
+echo "release run: passed"
