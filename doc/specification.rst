@@ -1064,8 +1064,8 @@ Trace
 
 The trace unit (``gdg_trace``) records the subsystem boundary's handshakes, not its
 data, since the emulated memory already holds the data. Each core cycle a 20-bit probe
-vector is compared with the last one, and a run entry is written when it changes or when
-its run counter fills. Every read burst (at its first beat), write response and message
+vector is registered and compared with the last one, and a run entry is written when it
+changes or when its run counter fills. Every read burst (at its first beat), write response and message
 confirmation also gets a response entry with its tag, channel and status, because a
 replay cannot infer from handshakes alone which channel answered first. A simulation of
 the subsystem on behavioral memories replays a captured trace's input timing and must
@@ -1104,12 +1104,73 @@ reproduce its output timing cycle for cycle.
    8, 9    ``mem_rd_valid``
    ======  ======================  ======  ======================
 
-Entries of one cycle wait in a four-entry queue per source (the run and six response
-sources) and go to the memory one per cycle in fixed order, run entries first. One ACK
-can confirm several messages of a port in consecutive cycles, and one-beat read bursts
-can return back to back, which the queues absorb. If a source fires into a full queue,
-TRACE_STATUS.overflow is set and the capture is unusable. Recording stops when the
-memory is full.
+The probe vector and every response input (valid, tag, status) pass through one
+register before the unit looks at them, so no boundary signal reaches the run compare or
+the queues in the cycle it changes. Before, the worst core path of every routed seed ran
+from a port's transmit buffer through ``msg_ready`` into the compare. Run and response
+entries are both taken from the registered copies, so they stay aligned, one cycle
+behind the boundary. The cycle counter leaves reset at -1 to make up for that register.
+A stamp, and the start entry, therefore still give the boundary cycle counted from the
+core reset, and the replay reads a capture exactly as before.
+
+Entries of one cycle wait in a queue per source (the run and six response sources) and
+go to the memory one per cycle in fixed order: run entries, read bursts of channel 0
+and 1, write responses of channel 0 and 1, then confirmations of port 0 and 1. The run,
+read and write queues hold four entries, which absorbs one-beat read bursts returning
+back to back. The confirmation queues hold 32 entries each, as derived below. If a
+source fires into a full queue, TRACE_STATUS.overflow is set and the capture is
+unusable. Recording stops when the memory is full.
+
+Confirmation queues
+-------------------
+
+A link loss gives the most confirmations in a row. The transport sweeps the port's
+window and confirms every open frame with LINK_DOWN, one per cycle, and then discards
+every message waiting in the transmit buffer, again one per cycle, after one idle
+cycle. The window holds at most 15 frames and the transmit buffer 9 messages (8 in its
+message queue and one at its head), so a port confirms up to 24 messages in 25 cycles.
+Both cables pulled in the same cycle give 48 in those 25 cycles.
+
+The confirmation queues come last in the drain order. In the worst case the five
+sources ahead of them fill every memory cycle of those 25: one-beat read bursts return
+back to back on both channels, write responses arrive at their highest rate, and their
+queues are already full. Neither confirmation queue then gets a memory cycle before the
+sweep and the discards are over, so each must hold its port's 24 confirmations. We make
+them 32 deep, which leaves 8 entries for messages that the subsystem hands to the port
+after its buffer is empty. Each of those is taken through the message port with at
+least one beat and then discarded, so they come far apart compared with the sweep.
+
+The four-entry queues used before could not do this even with idle memory traffic.
+With both ports confirming in the same cycles, port 0's queue takes every free memory
+cycle, and port 1's queue overflows at its fifth confirmation.
+
+After the storm both queues drain in every cycle that the other sources leave free. The
+heaviest request writes about 0.45 entries per cycle averaged over the request (4,480
+entries in about 10,000 cycles, see Depth below), so 48 queued confirmations are written
+within about 90 cycles at that load. A sustained entry rate of one per cycle or more
+cannot be recorded by any queue depth. It would overflow the run and memory queues as
+well, and the overflow flag reports it.
+
+The two confirmation queues have no reset and take 2 x 32 x 36 bits of distributed RAM,
+so the trace memory stays at 16 block RAMs.
+
+.. table:: Link-loss captures of the whole prototype (8 + 4 encode to a peer, 15 frames open at the pull)
+
+   ===========  ===============  ==================  ============  =========  =====================
+   Capture      Cables pulled    Confirmations       Peak in the   Entries    Replay cycles
+                                 (in a row)          queues, 0/1
+   ===========  ===============  ==================  ============  =========  =====================
+   cable_port0  port 0           24 (23 in 24)       3 / 0         2,078      8,878
+   cable_port1  port 1           24 (23 in 24)       0 / 3         2,052      8,928
+   cable_both   both, same       25 (24 in 25)       10 / 23       3,595      11,687
+                cycle            and 24 (23 in 24)
+   ===========  ===============  ==================  ============  =========  =====================
+
+The captures were taken on dccf3f4 with this queue sizing and the registered probe
+applied, and every one replays cycle for cycle. The peaks come from a model of the drain
+order fed with each capture's entries, as the trace capture run record describes. The
+same ``cable_both`` case on the trace unit of dccf3f4 was refused with the overflow
+flag set.
 
 Depth
 -----

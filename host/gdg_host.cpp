@@ -18,8 +18,9 @@ const char* const usage_text =
     "  read ADDRESS                  print a register\n"
     "  write ADDRESS VALUE           write a register\n"
     "  reset                         CORE_RESET\n"
-    "  capture DESCRIPTOR FOLDER [--info KEY=VALUE]... [--completion FILE] [--poll-limit N]\n"
-    "                                trace one request from its descriptor and write the capture folder\n"
+    "  capture DESCRIPTOR FOLDER [--also DESCRIPTOR]... [--info KEY=VALUE]... [--completion FILE]\n"
+    "          [--poll-limit N]\n"
+    "                                trace requests from the first descriptor word and write the capture folder\n"
     "Exit status: 0 done, 1 capture refused, 2 usage, link or file error.\n";
 
 [[noreturn]] void usage() {
@@ -91,6 +92,8 @@ int run(int argc, char** argv) {
             info.emplace_back(value.substr(0, equals), value.substr(equals + 1));
         } else if (arguments[a] == "--completion") {
             completion_file = value;
+        } else if (arguments[a] == "--also") {
+            options.also.push_back(read_descriptor(value));
         } else if (arguments[a] == "--poll-limit") {
             options.poll_limit = long(number(value));
         } else {
@@ -113,10 +116,11 @@ int run(int argc, char** argv) {
     if (!completion_file.empty()) {
         std::ofstream file(completion_file);
         char line[16];
-        for (uint32_t word : result.completion) {
-            std::snprintf(line, sizeof line, "%08X\n", word);
-            file << line;
-        }
+        for (const auto& record : result.records)
+            for (uint32_t word : record) {
+                std::snprintf(line, sizeof line, "%08X\n", word);
+                file << line;
+            }
         if (!file) throw LinkError("cannot write " + completion_file);
     }
     std::printf("gdg_host: capture of %zu entries, TRACE_STATUS 0x%08X, completion status %u\n",

@@ -94,6 +94,7 @@ private:
 struct CaptureOptions {
     long poll_limit = 1000000;
     unsigned batch_entries = 64;
+    std::vector<std::vector<uint32_t>> also;  // further requests posted behind the first
 };
 
 struct CaptureResult {
@@ -103,6 +104,7 @@ struct CaptureResult {
     std::vector<uint16_t> acks;
     std::array<uint32_t, CPL_WORDS> completion{};
     unsigned status = 0;
+    std::vector<std::array<uint32_t, CPL_WORDS>> records;  // every completion, in the order read
 };
 
 // Arm, post, complete, read out. Throws Refused for a capture that must not be used.

@@ -149,25 +149,39 @@ CaptureResult capture(Usb& usb, const std::vector<uint32_t>& descriptor, const C
     uint32_t waiting = usb.read(REG_CPL_COUNT) & 0x1F;
     if (waiting != 0) throw Refused(std::to_string(waiting) + " completions wait before the request is posted");
 
+    std::vector<uint32_t> tags{descriptor[0] & 0xFF};
     int answer = usb.post(descriptor);
     if (answer != 0) throw Refused("POST answered " + std::to_string(answer) + " (request queue full)");
-
-    long polls = 0;
-    while ((usb.read(REG_CPL_COUNT) & 0x1F) == 0) {
-        if (++polls >= options.poll_limit)
-            throw Refused("no completion after " + std::to_string(polls) + " reads of CPL_COUNT");
+    for (const std::vector<uint32_t>& other : options.also) {
+        answer = usb.post(other);
+        if (answer != 0) throw Refused("POST answered " + std::to_string(answer) + " (request queue full)");
+        result.descriptor.insert(result.descriptor.end(), other.begin(), other.end());
+        tags.push_back(other[0] & 0xFF);
     }
 
     std::vector<uint16_t> head;
     for (unsigned w = 0; w < CPL_WORDS; ++w) head.push_back(uint16_t(REG_CPL_HEAD + 4 * w));
-    std::vector<uint32_t> words = usb.read_many(head);
-    std::copy(words.begin(), words.end(), result.completion.begin());
-    if ((words[0] & 0xFF) != (descriptor[0] & 0xFF))
-        throw Refused("completion tag " + std::to_string(words[0] & 0xFF) + " is not the request's");
-    result.status = (words[0] >> 8) & 0xFF;
-    uint16_t sequence_number = uint16_t(words[1]);
-    usb.write(REG_CPL_ACK, sequence_number);
-    result.acks.push_back(sequence_number);
+    while (!tags.empty()) {
+        long polls = 0;
+        while ((usb.read(REG_CPL_COUNT) & 0x1F) == 0) {
+            if (++polls >= options.poll_limit)
+                throw Refused("no completion after " + std::to_string(polls) + " reads of CPL_COUNT");
+        }
+
+        std::vector<uint32_t> words = usb.read_many(head);
+        auto tag = std::find(tags.begin(), tags.end(), words[0] & 0xFF);
+        if (tag == tags.end())
+            throw Refused("completion tag " + std::to_string(words[0] & 0xFF) + " is not the request's");
+        tags.erase(tag);
+        std::array<uint32_t, CPL_WORDS> record{};
+        std::copy(words.begin(), words.end(), record.begin());
+        result.records.push_back(record);
+        uint16_t sequence_number = uint16_t(words[1]);
+        usb.write(REG_CPL_ACK, sequence_number);
+        result.acks.push_back(sequence_number);
+    }
+    result.completion = result.records.front();
+    result.status = (result.completion[0] >> 8) & 0xFF;
 
     // The trace goes on recording while it is read, so the count is taken once here
     uint32_t status = usb.read(REG_TRACE_STATUS);
@@ -288,10 +302,15 @@ void write_capture(const std::string& folder, const CaptureResult& result,
     std::ostringstream text;
     for (const auto& item : info) text << item.first << " " << item.second << "\n";
     text << "entries " << result.entries.size() << "\n";
-    if (result.status < sizeof STATUS_NAMES / sizeof STATUS_NAMES[0])
-        text << "result " << STATUS_NAMES[result.status] << "\n";
-    else
-        text << "result " << result.status << "\n";
+    text << "result";
+    for (const auto& record : result.records) {
+        unsigned status = (record[0] >> 8) & 0xFF;
+        if (status < sizeof STATUS_NAMES / sizeof STATUS_NAMES[0])
+            text << " " << STATUS_NAMES[status];
+        else
+            text << " " << status;
+    }
+    text << "\n";
     write_file(folder + "/case.txt", text.str());
 }
 

@@ -5,7 +5,8 @@ TB_BUILD      ?= $(ROOT)/build/tb
 CASES         := $(ROOT)/tests/cases/replay
 HOST_PROGRAM  := $(CAPTURE_BUILD)/host/gdg_host
 CAPTURE_RUN   := python3 $(ROOT)/tb/replay/run_captures.py
-FULL_CASES    := $(sort $(wildcard $(CASES)/recover_*.case)) $(CASES)/encode.case $(CASES)/landing.case
+FULL_CASES    := $(sort $(wildcard $(CASES)/recover_*.case)) $(CASES)/encode.case $(CASES)/landing.case \
+                 $(CASES)/cable_port0.case $(CASES)/cable_port1.case $(CASES)/cable_both.case
 
 # Another build of the top-level bench can stand in with BENCH=
 BENCH ?= $(shell $(MAKE) -s -C $(ROOT)/tb/top --no-print-directory build-dir BUILD=$(TB_BUILD))/top/tb_top
@@ -29,10 +30,10 @@ capture: host capture-cases capture-bench
 	$(CAPTURE_RUN) --bench $(BENCH) --host $(HOST_PROGRAM) --out $(CAPTURE_BUILD) --jobs $(JOBS) \
 	  --rtl $(RTL_DESCRIBE) $(FULL_CASES)
 
-# Two captures for CI, then the folder checks against planted faults
+# Three captures for CI, then the folder checks against planted faults
 capture-ci: host-test capture-cases capture-bench
 	$(CAPTURE_RUN) --bench $(BENCH) --host $(HOST_PROGRAM) --out $(CAPTURE_BUILD)/ci --jobs 2 \
-	  --rtl $(RTL_DESCRIBE) $(CASES)/ci.case
+	  --rtl $(RTL_DESCRIBE) $(CASES)/ci.case $(CASES)/cable_port0.case
 	$(CAPTURE_RUN) --selftest $(CAPTURE_BUILD)/ci/captures/r0c3
 
 # One capture on the netlist bench of tb/netlist, which needs the synthesized design

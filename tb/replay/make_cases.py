@@ -33,6 +33,16 @@ def recovery_steps(masks):
     return steps
 
 
+def cable_steps(name, ports):
+    steps = ["reset core"] + [f"hold_acks {port} 1" for port in ports] + [f"pull_on_full_window {ports}"]
+    if ports == "01":
+        steps.append("capture_also 8 4 peer1 link_down")
+    steps.append(f"capture {name} encode 8 4 peer{ports[0]} link_down")
+    for port in ports:
+        steps += [f"hold_acks {port} 0", f"cable_return {port}", f"link {port} 1"]
+    return steps
+
+
 def all_cases():
     cases = {}
     masks = erasure_patterns()
@@ -59,6 +69,15 @@ def all_cases():
     # The netlist simulation runs far slower, so its one capture gets a wall limit of hours
     cases["netlist"] = case_text(
         "Four-erasure capture for the netlist simulation", 4004, recovery_steps([0x0C3]), 1, wall_s=21600)
+
+    # One link loss per run, since the peer models take the epochs of a later core reset
+    # for frames from before the loss. Links coming back take a millisecond each, so the
+    # time limits are those of two captures.
+    pulls = (("cable_port0", "0", "port 0's cable pulled"), ("cable_port1", "1", "port 1's cable pulled"),
+             ("cable_both", "01", "both cables pulled in one step"))
+    for seed, (name, ports, title) in enumerate(pulls, 4005):
+        cases[name] = case_text(f"Capture with {title} while a full window of 15 frames is open", seed,
+                                cable_steps(name, ports), 2)
 
     cases["ci"] = case_text(
         "CI captures: four erasures and one, on lists split mid-element", 4003,

@@ -180,8 +180,10 @@ def check_capture(folder):
     words = check_inputs(folder)
     check_memory(folder, words)
     values = check_case(folder, words, entries)
-    if values["result"] != "SUCCESS":
-        raise Refused(f"completion status {values['result']}")
+    # A capture with an expected error lists every status it expects, in any order
+    expected = sorted(values.get("expect", "SUCCESS").split(","))
+    if sorted(values["result"].split()) != expected:
+        raise Refused(f"completion status {values['result']}, expected {values.get('expect', 'SUCCESS')}")
     return values
 
 

@@ -143,6 +143,16 @@ def edit_swapped_tags(folder):
     open(path, "w").writelines(lines)
 
 
+def edit_unsent_confirmation(folder):
+    path = os.path.join(folder, "trace.txt")
+    lines = open(path).read().splitlines(keepends=True)
+    first = next(i for i, line in enumerate(lines) if line.startswith("resp conf "))
+    fields = lines[first].split()
+    fields[3] = "63"
+    lines[first] = " ".join(fields) + "\n"
+    open(path, "w").writelines(lines)
+
+
 def edit_wrong_result(folder):
     path = os.path.join(folder, "case.txt")
     text = open(path).read()
@@ -158,6 +168,7 @@ EDITS = {
     "unrequested_tag": edit_unrequested_tag,
     "swapped_tags": edit_swapped_tags,
     "wrong_result": edit_wrong_result,
+    "unsent_confirmation": edit_unsent_confirmation,
 }
 
 

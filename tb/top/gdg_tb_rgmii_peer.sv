@@ -56,6 +56,9 @@ module gdg_tb_rgmii_peer
   int          error_window = 0;
   bit          reset_before_ack = 0;
 
+  // Received frames go unacknowledged while hold_acks is set, so the port's window fills
+  bit          hold_acks = 0;
+
   // Frames in flight at a link loss are sent again, or given up when requeue_on_loss is 0
   bit            requeue_on_loss = 1;
   gdg_tb_message abandoned [$];
@@ -276,7 +279,7 @@ module gdg_tb_rgmii_peer
       lose_state();
       return;
     end
-    if (ack_pending && rx_valid_epoch && rx_expected > 0) begin
+    if (ack_pending && !hold_acks && rx_valid_epoch && rx_expected > 0) begin
       ack_pending = 0;
       frame = new_frame(OP_ACK, rx_epoch, rx_expected - 1);
       frame.status = 8'(rx_errors);

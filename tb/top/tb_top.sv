@@ -516,6 +516,8 @@ module tb_top;
   bit    capture_after_reset = 0;
   int    capture_drop_byte = -1;
   bit    capture_overflow = 0;
+  logic [31:0] capture_also_words [$];
+  string capture_expect = "";
 
   // The host program owns the FT232H model while it runs. Bytes go through pipes,
   // and the byte numbered drop_byte (counting from 0) from the FPGA is lost on the way.
@@ -558,14 +560,16 @@ module tb_top;
     int fd = $fopen(path, "w");
     check(fd != 0, $sformatf("%s can be written", path));
     if (fd == 0) return;
-    for (int e = 0; e < int'(words[1][6:0]); e++) begin
-      int unsigned address = words[34 + 2 * e];
-      int unsigned length = words[35 + 2 * e];
-      for (int unsigned offset = 0; offset < length; offset += 64) begin
-        string line = $sformatf("%07X ", address + offset);
-        for (int unsigned i = offset; i < length && i < offset + 64; i++)
-          line = {line, $sformatf("%02X", host_peek(address + i))};
-        $fdisplay(fd, "%s", line);
+    for (int first = 0; first < words.size(); first += DESC_WORDS) begin
+      for (int e = 0; e < int'(words[first + 1][6:0]); e++) begin
+        int unsigned address = words[first + 34 + 2 * e];
+        int unsigned length = words[first + 35 + 2 * e];
+        for (int unsigned offset = 0; offset < length; offset += 64) begin
+          string line = $sformatf("%07X ", address + offset);
+          for (int unsigned i = offset; i < length && i < offset + 64; i++)
+            line = {line, $sformatf("%02X", host_peek(address + i))};
+          $fdisplay(fd, "%s", line);
+        end
       end
     end
     $fclose(fd);
@@ -581,8 +585,10 @@ module tb_top;
     string rtl = "unknown";
     string folder;
     string descriptor_file;
+    string also_file;
     string completion_file;
     string command;
+    logic [31:0] all_words [$];
     string destination;
     int fd;
     int exit_status;
@@ -610,7 +616,9 @@ module tb_top;
     fd = $fopen(descriptor_file, "w");
     foreach (words[i]) $fdisplay(fd, "%08X", words[i]);
     $fclose(fd);
-    write_capture_memory({folder, "/memory.txt"}, words);
+    all_words = words;
+    foreach (capture_also_words[i]) all_words.push_back(capture_also_words[i]);
+    write_capture_memory({folder, "/memory.txt"}, all_words);
 
     case (words[0][22:21])
       2'd1: destination = "peer0";
@@ -622,6 +630,16 @@ module tb_top;
     command = {command, $sformatf(" --info pattern=%s --info k=%0d --info m=%0d --info destination=%s", capture_pattern,
                                   words[0][17:12], words[0][20:18], destination)};
     command = {command, $sformatf(" --info netlist=%0d --info rtl=%s", netlist, rtl)};
+    if (capture_expect != "") command = {command, " --info expect=", capture_expect};
+
+    // A second request posted right behind the first goes into the same capture
+    if (capture_also_words.size() != 0) begin
+      also_file = {work, "/", capture_name, ".also"};
+      fd = $fopen(also_file, "w");
+      foreach (capture_also_words[i]) $fdisplay(fd, "%08X", capture_also_words[i]);
+      $fclose(fd);
+      command = {command, " --also ", also_file};
+    end
     pause_poller();
     $display("%0t capture %s: %s", $time, capture_name, command);
 
@@ -657,10 +675,11 @@ module tb_top;
         while ($fscanf(fd, "%h", value) == 1) record.push_back(value);
         $fclose(fd);
       end
-      if (record.size() == CPL_WORDS) begin
+      if (record.size() == CPL_WORDS * (1 + capture_also_words.size() / DESC_WORDS)) begin
         cpl_visible_time = $realtime;
         answer = 0;
-        handle_completion(record);
+        for (int first = 0; first < record.size(); first += CPL_WORDS)
+          handle_completion(record[first:first + CPL_WORDS - 1]);
       end else begin
         check(0, $sformatf("capture %s returns a completion record (%0d words)", capture_name, record.size()));
         outstanding.delete(request.tag);
@@ -669,6 +688,8 @@ module tb_top;
     $display("%0t capture %s done", $time, capture_name);
     capture_drop_byte = -1;
     capture_overflow = 0;
+    capture_also_words = {};
+    capture_expect = "";
     capture_name = "";
     poller_enable = 1;
   endtask
@@ -691,11 +712,68 @@ module tb_top;
     poller_enable = 1;
   endtask
 
+  // A request for the next capture, posted by the host program right behind the
+  // captured one
+  task automatic step_capture_also(int k, int m, int destination, string expect_text);
+    element_t sources [$];
+    element_t outputs [$];
+    logic [31:0] words [$];
+    gdg_tb_request request;
+
+    make_list(16384 * k, 24, 1, 0, 0, sources);
+    make_list(16384 * m, 8, 1, destination != 0, destination - 1, outputs);
+    fill_sources(sources);
+    request = model_request($sformatf("%0d+%0d to %0d", k, m, destination), 1, k, m, destination,
+                            sources, outputs, 0, 0, 0, words);
+    request.accepted = parse_status_set(expect_text, request.use_model_status);
+    request.post_time = $realtime;
+    outstanding[request.tag] = request;
+    foreach (words[i]) capture_also_words.push_back(words[i]);
+    capture_expect = capture_expect == "" ? expect_text.toupper() : {capture_expect, ",", expect_text.toupper()};
+  endtask
+
+  // Pulls the cables of the listed ports (0, 1 or 01) in one step once every one of
+  // them has 15 frames open, and prints the core cycle
+  task automatic pull_on_full_window(string ports, real limit);
+`ifdef GDG_NETLIST
+    check(0, "pull_on_full_window needs the transport state, which a netlist build leaves out");
+`else
+    bit pull [2];
+    bit full = 0;
+    real start = $realtime;
+    pull[0] = ports == "0" || ports == "01";
+    pull[1] = ports == "1" || ports == "01";
+    while (!full && $realtime - start < limit) begin
+      @(posedge dut.core_clk);
+      full = (!pull[0] || dut.port0.transport.window_used == 4'd15) &&
+             (!pull[1] || dut.port1.transport.window_used == 4'd15);
+    end
+    check(full, $sformatf("15 frames open on port %s before the cable pull", ports));
+    if (!full) return;
+    $display("%0t cable pull of port %s with full windows", $time, ports);
+    for (int p = 0; p < 2; p++)
+      if (pull[p]) begin
+        allow_cut_frame(p);
+        fence_running_requests(p);
+        gdg_model_set_link(p, 0);
+      end
+    fork
+      if (pull[0]) peer0.cable_pull();
+      if (pull[1]) peer1.cable_pull();
+    join
+`endif
+  endtask
+
   task automatic step_capture();
     capture_name = tokens[1];
     if (tokens[2] == "recover" && arguments(3)) begin
       capture_pattern = $sformatf("0x%03x", tokens[3].atohex());
       step_recover(tokens[3].atohex(), "ok");
+    end else if (tokens[2] == "encode" && tokens.size() == 7) begin
+      // The host's status names follow the expectation, upper case
+      capture_pattern = "encode";
+      capture_expect = capture_expect == "" ? tokens[6].toupper() : {tokens[6].toupper(), ",", capture_expect};
+      step_post(tokens[3].atoi(), tokens[4].atoi(), destination_code(tokens[5]), 1, tokens[6], 0);
     end else if (tokens[2] == "encode" && arguments(5)) begin
       capture_pattern = "encode";
       step_post(tokens[3].atoi(), tokens[4].atoi(), destination_code(tokens[5]), 1, "ok", 0);
@@ -1809,6 +1887,16 @@ module tb_top;
       "capture_drop": if (arguments(1)) capture_drop_byte = tokens[1].atoi();
       "capture_overflow": capture_overflow = 1;
       "capture_reset": step_capture_reset();
+      "capture_also": if (arguments(4))
+        step_capture_also(tokens[1].atoi(), tokens[2].atoi(), destination_code(tokens[3]), tokens[4]);
+      "pull_on_full_window": if (arguments(1)) begin
+        string ports = tokens[1];
+        fork pull_on_full_window(ports, 5.0e6); join_none
+      end
+      "hold_acks": if (arguments(2)) begin
+        if (tokens[1].atoi() == 0) peer0.hold_acks = tokens[2].atoi() != 0;
+        else peer1.hold_acks = tokens[2].atoi() != 0;
+      end
       "window": if (arguments(1)) step_window(tokens[1].atoi());
       "scratch": begin
         logic [31:0] readback [$];

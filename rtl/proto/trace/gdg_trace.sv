@@ -1,11 +1,12 @@
 // Trace capture of the subsystem boundary
 //
-// Each core cycle the boundary's handshake vector is compared with the last one, and
-// a run entry (vector and cycles held) is written when it changes or the run counter
-// fills. Every read burst's first beat, write response and message confirmation also
-// gets a response entry with its tag, channel and status and a cycle stamp, because a
-// replay cannot tell from the handshakes alone which channel answered first. Entries
-// pass through a small FIFO into the trace memory, and recording stops when it is full.
+// The boundary's handshake vector is registered, and each core cycle the registered
+// vector is compared with the last one. A run entry (vector and cycles held) is written
+// when it changes or the run counter fills. Every read burst's first beat, write
+// response and message confirmation also gets a response entry with its tag, channel,
+// status and the cycle stamp of the boundary cycle it was seen in, because a replay
+// cannot tell from the handshakes alone which channel answered first. Entries wait in
+// per-source queues for the trace memory, and recording stops when it is full.
 module gdg_trace #(
   parameter int PROBE_BITS = 20,
   parameter int DEPTH_LOG2 = 13
@@ -47,6 +48,46 @@ module gdg_trace #(
   localparam logic [1:0] SOURCE_WRITE    = 2'd1;
   localparam logic [1:0] SOURCE_MESSAGE  = 2'd2;
 
+  // Every boundary input is registered before any compare, so no subsystem port feeds
+  // the trace logic in the cycle it changes. Run and response entries are both taken
+  // from the registered copies and stay aligned. The cycle counter leaves reset at -1,
+  // so stamps and the start entry still count boundary cycles from the core reset.
+  logic [PROBE_BITS-1:0] probe_q;
+  logic [1:0]            rd_valid_q;
+  logic [1:0]            rd_last_q;
+  logic [11:0]           rd_tag_q;
+  logic [1:0]            rd_err_q;
+  logic [1:0]            wr_resp_valid_q;
+  logic [11:0]           wr_resp_tag_q;
+  logic [1:0]            wr_resp_err_q;
+  logic [1:0]            conf_valid_q;
+  logic [11:0]           conf_id_q;
+  logic [5:0]            conf_status_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      probe_q         <= '0;
+      rd_valid_q      <= '0;
+      wr_resp_valid_q <= '0;
+      conf_valid_q    <= '0;
+    end else begin
+      probe_q         <= probe;
+      rd_valid_q      <= rd_valid;
+      wr_resp_valid_q <= wr_resp_valid;
+      conf_valid_q    <= conf_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_last_q     <= rd_last;
+    rd_tag_q      <= rd_tag;
+    rd_err_q      <= rd_err;
+    wr_resp_tag_q <= wr_resp_tag;
+    wr_resp_err_q <= wr_resp_err;
+    conf_id_q     <= conf_id;
+    conf_status_q <= conf_status;
+  end
+
   // control bits: arm, trigger now, trigger on first descriptor word, clear
   logic        armed;
   logic        triggered;
@@ -59,7 +100,7 @@ module gdg_trace #(
 
   // probe bits 0 and 1 are the descriptor port's valid and ready
   assign recording = triggered & ~full;
-  assign trigger   = armed & ~triggered & (~trigger_on_descriptor | (probe[0] & probe[1]));
+  assign trigger   = armed & ~triggered & (~trigger_on_descriptor | (probe_q[0] & probe_q[1]));
   assign control   = {1'b0, trigger_on_descriptor, triggered, armed};
 
   // read burst starts
@@ -70,12 +111,12 @@ module gdg_trace #(
     if (rst) rd_in_burst <= 2'b00;
     else begin
       for (int c = 0; c < 2; c++) begin
-        if (rd_valid[c]) rd_in_burst[c] <= ~rd_last[c];
+        if (rd_valid_q[c]) rd_in_burst[c] <= ~rd_last_q[c];
       end
     end
   end
 
-  assign rd_first = rd_valid & ~rd_in_burst;
+  assign rd_first = rd_valid_q & ~rd_in_burst;
 
   // candidate entries of this cycle: run end, then six response sources
   logic [PROBE_BITS-1:0] last_probe;
@@ -84,7 +125,7 @@ module gdg_trace #(
   logic [6:0]            candidate_valid;
   logic [35:0]           candidate [7];
 
-  assign run_end = recording && (probe != last_probe || &run_length);
+  assign run_end = recording && (probe_q != last_probe || &run_length);
 
   function automatic logic [35:0] response_entry(input logic [1:0] source, input logic channel,
       input logic [5:0] tag, input logic [2:0] state, input logic [21:0] stamp);
@@ -97,34 +138,57 @@ module gdg_trace #(
     candidate[0] = {KIND_RUN, last_probe, run_length};
     for (int c = 0; c < 2; c++) begin
       candidate_valid[1 + c] = recording & rd_first[c];
-      candidate[1 + c] = response_entry(SOURCE_READ, c[0], rd_tag[6*c +: 6], {2'b00, rd_err[c]}, cycle[21:0]);
-      candidate_valid[3 + c] = recording & wr_resp_valid[c];
-      candidate[3 + c] = response_entry(SOURCE_WRITE, c[0], wr_resp_tag[6*c +: 6],
-                                        {2'b00, wr_resp_err[c]}, cycle[21:0]);
-      candidate_valid[5 + c] = recording & conf_valid[c];
-      candidate[5 + c] = response_entry(SOURCE_MESSAGE, c[0], conf_id[6*c +: 6],
-                                        conf_status[3*c +: 3], cycle[21:0]);
+      candidate[1 + c] = response_entry(SOURCE_READ, c[0], rd_tag_q[6*c +: 6], {2'b00, rd_err_q[c]}, cycle[21:0]);
+      candidate_valid[3 + c] = recording & wr_resp_valid_q[c];
+      candidate[3 + c] = response_entry(SOURCE_WRITE, c[0], wr_resp_tag_q[6*c +: 6],
+                                        {2'b00, wr_resp_err_q[c]}, cycle[21:0]);
+      candidate_valid[5 + c] = recording & conf_valid_q[c];
+      candidate[5 + c] = response_entry(SOURCE_MESSAGE, c[0], conf_id_q[6*c +: 6],
+                                        conf_status_q[3*c +: 3], cycle[21:0]);
     end
   end
 
-  // Several entries can fall in one cycle but the memory takes one, so each source
-  // has a four-entry queue drained in fixed order. One ACK can confirm several
-  // messages on consecutive cycles, and one-beat read bursts can return back to
-  // back, which a single holding register per source could not absorb. A source
-  // that fires into a full queue sets the overflow flag, which marks the capture
-  // unusable.
+  // Several entries can fall in one cycle but the memory takes one, so each source has
+  // a queue, drained in fixed order, run entries first. The run, read and write queues
+  // hold four entries. A link loss confirms a port's whole window and then every message
+  // of its transmit buffer in consecutive cycles, up to 24, and the message queues come
+  // last in the drain order, so each holds 32 (see the Trace section of the
+  // specification). A source that fires into a full queue sets the overflow flag, which
+  // marks the capture unusable.
   localparam int QUEUE_DEPTH = 4;
+  localparam int MESSAGE_QUEUE_DEPTH = 32;
 
-  logic [35:0] queue [7][QUEUE_DEPTH];
-  logic [1:0]  queue_head [7];
-  logic [1:0]  queue_tail [7];
-  logic [2:0]  queue_count [7];
+  function automatic logic [5:0] queue_limit(input int source);
+    return source >= 5 ? 6'(MESSAGE_QUEUE_DEPTH) : 6'(QUEUE_DEPTH);
+  endfunction
+
+  logic [35:0] queue [5][QUEUE_DEPTH];
+  logic [4:0]  queue_head [7];
+  logic [4:0]  queue_tail [7];
+  logic [5:0]  queue_count [7];
+  logic [35:0] head_entry [7];
+  logic [6:0]  push;
   logic [6:0]  held_valid;
   logic [2:0]  pick;
   logic        pick_valid;
 
   always_comb begin
-    for (int i = 0; i < 7; i++) held_valid[i] = queue_count[i] != 3'd0;
+    for (int i = 0; i < 7; i++) begin
+      held_valid[i] = queue_count[i] != 6'd0;
+      push[i]       = recording && candidate_valid[i] && queue_count[i] != queue_limit(i);
+    end
+    for (int i = 0; i < 5; i++) head_entry[i] = queue[i][queue_head[i][1:0]];
+  end
+
+  // Message queues have no reset, so they can go into distributed RAM
+  for (genvar c = 0; c < 2; c++) begin : message
+    logic [35:0] entries [MESSAGE_QUEUE_DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (push[5 + c]) entries[queue_tail[5 + c]] <= candidate[5 + c];
+    end
+
+    assign head_entry[5 + c] = entries[queue_head[5 + c]];
   end
 
   always_comb begin
@@ -152,7 +216,7 @@ module gdg_trace #(
       trigger_on_descriptor <= 1'b0;
       overflow   <= 1'b0;
       used       <= '0;
-      cycle      <= '0;
+      cycle      <= '1;
       last_probe <= '0;
       run_length <= '0;
       for (int i = 0; i < 7; i++) begin
@@ -188,34 +252,32 @@ module gdg_trace #(
           write_addr <= used[DEPTH_LOG2-1:0];
           write_data <= {KIND_START, cycle};
           used       <= used + 1'b1;
-          last_probe <= probe;
+          last_probe <= probe_q;
           run_length <= '0;
         end else if (recording) begin
           if (run_end) begin
-            last_probe <= probe;
+            last_probe <= probe_q;
             run_length <= '0;
           end else begin
             run_length <= run_length + 1'b1;
           end
 
           for (int i = 0; i < 7; i++) begin
-            logic push;
             logic pop;
-            push = candidate_valid[i] && queue_count[i] != 3'(QUEUE_DEPTH);
-            pop  = pick_valid && pick == 3'(i);
-            if (candidate_valid[i] && !push) overflow <= 1'b1;
-            if (push) begin
-              queue[i][queue_tail[i]] <= candidate[i];
-              queue_tail[i]           <= queue_tail[i] + 1'b1;
+            pop = pick_valid && pick == 3'(i);
+            if (candidate_valid[i] && !push[i]) overflow <= 1'b1;
+            if (push[i]) begin
+              if (i < 5) queue[i][queue_tail[i][1:0]] <= candidate[i];
+              queue_tail[i] <= (queue_tail[i] + 1'b1) & 5'(queue_limit(i) - 1'b1);
             end
-            if (pop) queue_head[i] <= queue_head[i] + 1'b1;
-            queue_count[i] <= queue_count[i] + {2'b00, push} - {2'b00, pop};
+            if (pop) queue_head[i] <= (queue_head[i] + 1'b1) & 5'(queue_limit(i) - 1'b1);
+            queue_count[i] <= queue_count[i] + {5'd0, push[i]} - {5'd0, pop};
           end
 
           if (pick_valid) begin
             write_en   <= 1'b1;
             write_addr <= used[DEPTH_LOG2-1:0];
-            write_data <= queue[pick][queue_head[pick]];
+            write_data <= head_entry[pick];
             used       <= used + 1'b1;
           end
         end

@@ -23,9 +23,9 @@ make -C host test             # against an emulated board, with planted faults
 | `read ADDRESS` | print a register |
 | `write ADDRESS VALUE` | write a register |
 | `reset` | CORE_RESET |
-| `capture DESCRIPTOR FOLDER [--info KEY=VALUE]... [--completion FILE] [--poll-limit N]` | trace one request and write the capture folder |
+| `capture DESCRIPTOR FOLDER [--also DESCRIPTOR]... [--info KEY=VALUE]... [--completion FILE] [--poll-limit N]` | trace one request, or several posted in a row with `--also`, and write the capture folder |
 
-The descriptor file has one hex word per line, 194 words, and `#` starts a comment, as for the model's command line. `--info` adds a line to case.txt, and `--completion` writes the 36 words of the completion record to a file of its own. The exit status is 0 for a capture written, 1 for a capture refused and 2 for a usage, link or file error.
+The descriptor file has one hex word per line, 194 words, and `#` starts a comment, as for the model's command line. `--info` adds a line to case.txt, and `--completion` writes the 36 words of each completion record, in the order they were read, to a file of its own. The trace triggers on the first descriptor, and case.txt gives one result per request in completion order. The exit status is 0 for a capture written, 1 for a capture refused and 2 for a usage, link or file error.
 
 ## Capture
 

@@ -18,7 +18,7 @@ A `PASS` line also gives the cycles replayed, the trace entries, the read and wr
 
 ## Failing cases
 
-`tests/cases/replay_bad/cases.txt` lists captures that the bench must refuse, each a good capture with one change: inputs shifted by one cycle, the bench built with `gdg_sram_1r1w_late.sv` (one more cycle of read latency than the silicon SRAM), one read beat flipped, a response entry for a tag that was never requested, two tags swapped, a wrong host status, and four captures that cannot be decided. `run_replay.py --bad` replays the good capture first and then each case, which passes only with the expected verdict and text.
+`tests/cases/replay_bad/cases.txt` lists captures that the bench must refuse, each a good capture with one change: inputs shifted by one cycle, the bench built with `gdg_sram_1r1w_late.sv` (one more cycle of read latency than the silicon SRAM), one read beat flipped, a response entry for a tag that was never requested, two tags swapped, a wrong host status, and four captures that cannot be decided. Two more change the CI capture with port 0's cable pulled: its inputs shifted by one cycle, and a confirmation for a message id that was never sent. `run_replay.py --bad` replays the good capture first and then each case, which passes only with the expected verdict and text.
 
 ## Make targets
 

@@ -109,7 +109,10 @@ A case is a text file in `tests/cases/`, one step per line, run in order after b
 | `usb_gaps` | rx% tx% | FT232H stall shares |
 | `trace_arm`, `trace_read` | n | arm the trace on the first descriptor, read n entries |
 | `capture_reset` | | a core reset that leaves both ports disabled, for captures that need no link |
-| `capture` | name `recover` mask, or name `encode` k m destination | post the request through the host program (`+host_program=PATH`), which writes the capture folder `name` under `+capture_root=DIR`. A core reset must come first |
+| `capture` | name `recover` mask, or name `encode` k m destination [status] | post the request through the host program (`+host_program=PATH`), which writes the capture folder `name` under `+capture_root=DIR`. A core reset must come first. A status other than `ok` is the one expected, and the capture folder records it |
+| `capture_also` | k m destination status | a request that the host program posts right behind the next capture's, in the same capture |
+| `hold_acks` | port 0 or 1 | 1 makes the peer hold back its ACK frames, so the port's window fills |
+| `pull_on_full_window` | 0, 1 or 01 | in the background, pull the cables of the listed ports in one step once each has 15 frames open |
 | `capture_drop` | n | the next capture loses the n-th byte from the FPGA and must be refused |
 | `capture_overflow` | | the next capture sees the trace overflow flag forced on and must be refused (RTL only) |
 | `window` | n | write n words through MEMWIN, check them at the SDRAM and read them back |
