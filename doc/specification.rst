@@ -512,6 +512,15 @@ and a write beat one cycle after the beat's first WRITE, and it keeps the other 
 words of the beat itself. The next beat therefore has three cycles to reach the copy,
 and a write burst runs without gaps as long as its beats keep up.
 
+The open row of every bank is compared with the row of the head copy in every cycle, in
+two registered steps: seven 2-bit compares per bank on rows padded to 14 bits
+(``row_part_equal``), then their AND (``row_equal``). The row lookup of a burst therefore
+sees a compare of the head and the open rows as they were two cycles before it, that is,
+one cycle before the burst started. Neither can have changed since. The start check is
+cleared for two cycles after every pop and needs a valid head, so the head copy is the
+same in the cycle before the start and in the start cycle itself. Only the activate in
+the open state writes an open row, and the cycle before a start is never in that state.
+
 .. table:: SDRAM timing in cycles of 7.5 ns (assumed -7 grade figures)
 
    =====  =====  =====  =====  =====  =====  =====  =====  ====================
@@ -1024,7 +1033,8 @@ Buffer depths
                                                      frame ends (3.9 us of landing, a largest
                                                      frame ahead of it at the peer, the ACK
                                                      itself), so about 3 frames are open at
-                                                     line rate.
+                                                     line rate. The window stalls a sender only
+                                                     if that delay exceeds 120.4 us (below).
    Transmit crossing               16 words          512 ns of line, against a refill of one word
                                                      per core cycle after 2 to 3 cycles of pointer
                                                      synchronization.
@@ -1047,6 +1057,14 @@ Buffer depths
                                                      complete with no acknowledgement. Engines
                                                      wait beyond that.
    ==============================  ================  ===========================================
+
+A largest frame takes 1,074 bytes of line with its preamble and gap, 8.592 us. The
+window stalls a sender at line rate only when frame n + 15 is due to start before the
+ACK that covers frame n has come back. Frame n + 15 starts 14 frames and a gap after
+frame n ends, so each ACK must reach its sender within 14 x 8.592 + 0.096 = 120.38 us of
+the end of its frame. The testbench measures that delay for both directions of both
+ports, from the end of the frame on the wire to the moment the sender takes the ACK,
+and fails a case whose largest delay exceeds this time.
 
 Two of these latencies need adding up. A landing burst waits at most for a held grant
 (17 core cycles, 0.34 us), the burst in progress and the one queued behind it in the

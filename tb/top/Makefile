@@ -32,7 +32,7 @@ DIR    := $(BUILD)/$(CONFIG)
 
 export BUILD RTL DEFINES CONFIG JOBS
 
-.PHONY: models build selftest run ci full xcheck coverage coverage-build clean build-dir
+.PHONY: models build selftest run ci full full-seeds xcheck coverage coverage-build clean build-dir
 
 models: $(BUILD)/models/tb_models
 	$(BUILD)/models/tb_models
@@ -66,6 +66,17 @@ ci: selftest
 
 full: build
 	./run_case.sh --all
+
+# Rate cases on their own seed and on two more, with the figures of each seed
+RATE_CASES := $(addprefix $(ROOT)/tests/cases/,land_encode_32_4.case land_host_encode_32_4.case host_encode_32_4.case)
+SEEDS      ?= case 2 3
+
+full-seeds: build
+	@status=0; for seed in $(SEEDS); do \
+	  SEED=$$([ $$seed = case ] || echo $$seed) ./run_case.sh $(RATE_CASES) || status=1; \
+	done; \
+	python3 seed_table.py --logs $(DIR)/logs --seeds "$(SEEDS)" $(RATE_CASES) || status=1; \
+	exit $$status
 
 # Line coverage of rtl/ over the CI cases, in its own build folder
 COVERAGE_BUILD ?= $(ROOT)/build/coverage

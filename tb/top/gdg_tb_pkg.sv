@@ -73,6 +73,7 @@ package gdg_tb_pkg;
     int          attempts;
     int          status;
     real         sent_time;
+    real         wire_end_time;
     real         done_time;
 
     function new(int unsigned address_value = 0);
@@ -82,6 +83,7 @@ package gdg_tb_pkg;
       attempts = 0;
       status = -1;
       sent_time = 0.0;
+      wire_end_time = -1.0;
       done_time = 0.0;
     endfunction
 

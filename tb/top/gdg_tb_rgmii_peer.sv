@@ -3,7 +3,8 @@
 // RGMII PHY with its own drifting receive clock, and behind it a peer that
 // speaks our remote-write framing and transport in both directions. The
 // peer lands our WRITE frames in its own memory and sends its own WRITE
-// frames as fast as the wire allows, retrying those that fail.
+// frames as fast as the wire and the 15-frame window allow, retrying those
+// that fail.
 module gdg_tb_rgmii_peer
   import gdg_tb_pkg::*;
 #(
@@ -11,7 +12,8 @@ module gdg_tb_rgmii_peer
   parameter real   NOMINAL_PERIOD = 8.0,
   parameter real   CLOCK_SKEW = 2.0,
   parameter real   SYNC_INTERVAL_NS = 20000.0,
-  parameter real   ACK_TIMEOUT_NS = 200000.0
+  parameter real   ACK_TIMEOUT_NS = 200000.0,
+  parameter int    WINDOW_FRAMES = 15
 ) (
   input  logic       txc,
   input  logic       tx_ctl,
@@ -113,6 +115,24 @@ module gdg_tb_rgmii_peer
 
   // Symbols for the wire: {data valid, byte}
   logic [8:0]    symbols [$];
+  longint        symbols_pushed;
+  longint        symbols_sent;
+  longint        last_end_symbol;
+
+  // Acknowledgement delays, from the end of a WRITE frame on the wire to the ACK or
+  // NACK that covers it, as its sender sees it. Frames we send are timed to the
+  // moment our transport takes the ACK (ack_taken, called by the testbench).
+  longint        write_end_symbol [$];
+  gdg_tb_message write_end_message [$];
+  real           received_end_time [int];
+  int            received_length [int];
+  int            ack_delay_count [2];
+  real           ack_delay_max [2];
+  int            ack_delay_sequence [2];
+  real           ack_delay_at [2];
+  int            ack_delay_length [2];
+  int            window_waits;
+  bit            window_waiting;
 
   initial begin
     errors = 0;
@@ -139,6 +159,11 @@ module gdg_tb_rgmii_peer
     rx_errors = 0;
     rx_dropping = 0;
     ack_pending = 0;
+    symbols_pushed = 0;
+    symbols_sent = 0;
+    window_waits = 0;
+    window_waiting = 0;
+    ack_delay_clear();
   end
 
   function automatic void fail(string text);
@@ -181,8 +206,47 @@ module gdg_tb_rgmii_peer
     for (int i = 0; i < 7; i++) symbols.push_back({1'b1, 8'h55});
     symbols.push_back({1'b1, 8'hD5});
     foreach (body[i]) symbols.push_back({1'b1, body[i]});
+    symbols_pushed += 8 + body.size();
+    last_end_symbol = symbols_pushed;
     for (int i = 0; i < 12; i++) symbols.push_back({1'b0, 8'h00});
+    symbols_pushed += 12;
     frames_sent++;
+  endfunction
+
+  // Direction 0 is frames we receive from the far end, 1 is frames we send to it
+  function automatic void ack_delay_clear();
+    for (int d = 0; d < 2; d++) begin
+      ack_delay_count[d] = 0;
+      ack_delay_max[d] = 0.0;
+      ack_delay_sequence[d] = -1;
+      ack_delay_at[d] = 0.0;
+      ack_delay_length[d] = 0;
+    end
+    window_waits = 0;
+  endfunction
+
+  function automatic void ack_delay_note(int direction, int sequence_number, real end_time, int length);
+    real delay = $realtime - end_time;
+    ack_delay_count[direction]++;
+    if (length > ack_delay_length[direction]) ack_delay_length[direction] = length;
+    if (delay > ack_delay_max[direction]) begin
+      ack_delay_max[direction] = delay;
+      ack_delay_sequence[direction] = sequence_number;
+      ack_delay_at[direction] = $realtime;
+    end
+  endfunction
+
+  // Our transport took an ACK (nack = 0) or NACK of its current epoch
+  function automatic void ack_taken(int sequence_number, bit nack);
+    int last = nack ? sequence_number - 1 : sequence_number;
+    int covered [$];
+    foreach (received_end_time[s])
+      if (s <= last) covered.push_back(s);
+    foreach (covered[i]) begin
+      ack_delay_note(1, covered[i], received_end_time[covered[i]], received_length[covered[i]]);
+      received_end_time.delete(covered[i]);
+      received_length.delete(covered[i]);
+    end
   endfunction
 
   function automatic gdg_tb_frame new_frame(logic [7:0] opcode, logic [7:0] epoch,
@@ -234,6 +298,8 @@ module gdg_tb_rgmii_peer
     rx_valid_epoch = 0;
     rx_dropping = 0;
     ack_pending = 0;
+    received_end_time.delete();
+    received_length.delete();
     control.delete();
   endfunction
 
@@ -300,6 +366,12 @@ module gdg_tb_rgmii_peer
       fail_in_flight(0, 3);
       return;
     end
+    if (pending.size() != 0 && in_flight.size() >= WINDOW_FRAMES) begin
+      if (!window_waiting) window_waits++;
+      window_waiting = 1;
+      return;
+    end
+    window_waiting = 0;
     if (pending.size() != 0) begin
       message = pending.pop_front();
       message.sequence_number = tx_next_sequence;
@@ -314,6 +386,9 @@ module gdg_tb_rgmii_peer
       push_frame(frame, writes_sent == corrupt_sent_index ? 8 * 40 + 3 : -1);
       writes_sent++;
       in_flight.push_back(message);
+      message.wire_end_time = -1.0;
+      write_end_symbol.push_back(last_end_symbol);
+      write_end_message.push_back(message);
     end
   endfunction
 
@@ -444,6 +519,8 @@ module gdg_tb_rgmii_peer
       return;
     end
     rx_expected++;
+    received_end_time[sequence_number] = $realtime;
+    received_length[sequence_number] = int'(frame.length);
     if (error_window > 0) begin
       error_window--;
       rx_errors++;
@@ -479,6 +556,8 @@ module gdg_tb_rgmii_peer
     rx_errors = 0;
     rx_dropping = 0;
     ack_pending = 0;
+    received_end_time.delete();
+    received_length.delete();
     control.push_back(new_frame(OP_SYNC_ACK, frame.epoch, 0));
   endfunction
 
@@ -507,6 +586,8 @@ module gdg_tb_rgmii_peer
       gdg_tb_message message = in_flight.pop_front();
       message.status = 0;
       message.done_time = $realtime;
+      if (message.wire_end_time >= 0.0)
+        ack_delay_note(0, message.sequence_number, message.wire_end_time, message.length());
       acknowledged.push_back(message);
     end
   endfunction
@@ -557,13 +638,25 @@ module gdg_tb_rgmii_peer
         rx_ctl = 0;
         rxd = 4'h0;
         symbols.delete();
+        symbols_sent = symbols_pushed;
+        write_end_symbol.delete();
+        write_end_message.delete();
         next_edge = $realtime + NOMINAL_PERIOD;
         continue;
       end
 
       if (symbols.size() < 2) schedule_frame();
-      symbol = symbols.size() != 0 ? symbols.pop_front() : 9'h000;
+      symbol = 9'h000;
+      if (symbols.size() != 0) begin
+        symbol = symbols.pop_front();
+        symbols_sent++;
+      end
       period = NOMINAL_PERIOD * (1.0 + ppm * 1.0e-6);
+      while (write_end_symbol.size() != 0 && symbols_sent >= write_end_symbol[0]) begin
+        void'(write_end_symbol.pop_front());
+        write_end_message[0].wire_end_time = $realtime + period;
+        void'(write_end_message.pop_front());
+      end
       ppm = ppm + ppm_step;
       if (ppm > ppm_limit || ppm < -ppm_limit) begin
         ppm_step = -ppm_step;

@@ -8,6 +8,10 @@ target=build
 coverage=0
 jobs=${JOBS:-2}
 
+# SEED replaces the seed of every case, and its logs get a name of their own
+seed=${SEED:-}
+suffix=${seed:+-seed$seed}
+
 usage() {
   echo "usage: $0 [--coverage] --ci | --all | --full | CASE_FILE..." >&2
   exit 2
@@ -60,7 +64,7 @@ echo "build $build"
 mkdir -p "$build/logs"
 [ "$coverage" -eq 0 ] || mkdir -p "$build/data"
 for file in "${cases[@]}"; do
-  rm -f "$build/logs/$(basename "$file" .case).result" "$build/data/$(basename "$file" .case).dat"
+  rm -f "$build/logs/$(basename "$file" .case)$suffix.result" "$build/data/$(basename "$file" .case).dat"
 done
 
 run_one() {
@@ -70,33 +74,34 @@ run_one() {
   local log
   local start
   name=$(basename "$file" .case)
-  log="$build/logs/$name.log"
+  log="$build/logs/$name$suffix.log"
   limit=$(awk '$1 == "wall_s" { print $2 }' "$file")
   limit=${limit:-900}
   local extra=()
   if [ "$coverage" -eq 1 ]; then
     extra=(+verilator+coverage+file+"$build/data/$name.dat")
   fi
+  [ -z "$seed" ] || extra+=(+seed="$seed")
   start=$(date +%s)
   timeout "$limit" "$build/top/tb_top" +case="$file" "${extra[@]}" > "$log" 2>&1
   local code=$?
   local seconds=$(( $(date +%s) - start ))
   if [ $code -eq 0 ] && tail -n 40 "$log" | grep -q '^[0-9]\+ passed, 0 failed$' &&
      { [ "$coverage" -eq 0 ] || [ -s "$build/data/$name.dat" ]; }; then
-    echo "PASS $name (${seconds} s)" | tee "$build/logs/$name.result"
+    echo "PASS $name$suffix (${seconds} s)" | tee "$build/logs/$name$suffix.result"
   else
-    echo "FAIL $name (exit $code, ${seconds} s, log $log)" | tee "$build/logs/$name.result"
+    echo "FAIL $name$suffix (exit $code, ${seconds} s, log $log)" | tee "$build/logs/$name$suffix.result"
     grep -m 8 -E 'FAIL|ERROR|Fatal' "$log" | sed 's/^/    /'
   fi
 }
 export -f run_one
-export build coverage
+export build coverage seed suffix
 
 printf '%s\n' "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$1"' _ {}
 
 passed=0
 for file in "${cases[@]}"; do
-  if grep -q '^PASS' "$build/logs/$(basename "$file" .case).result" 2>/dev/null; then
+  if grep -q '^PASS' "$build/logs/$(basename "$file" .case)$suffix.result" 2>/dev/null; then
     passed=$((passed + 1))
   fi
 done

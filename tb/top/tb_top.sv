@@ -1095,6 +1095,8 @@ module tb_top;
     rate_frames[0].delete();
     rate_frames[1].delete();
     rate_start_time = $realtime;
+    peer0.ack_delay_clear();
+    peer1.ack_delay_clear();
     reg_read_checked(REG_PORT_BASE + 16'h0C, dropped_at_start[0]);
     reg_read_checked(REG_PORT_BASE + 16'h10C, dropped_at_start[1]);
   endtask
@@ -1170,6 +1172,52 @@ module tb_top;
             $sformatf("port %0d lands %.2f MB/s, within %.1f %% of %.2f MB/s on the wire", p, landed, tolerance, on_wire));
     end
   endtask
+
+  // Each of the 15 frames of the window covers 1,074 bytes of line for a 1,024-byte
+  // payload (preamble, header, FCS and gap), so the ACK of frame n must reach its sender
+  // before frame n + 15 would start, which is 14 frames and a gap after frame n ends.
+  // +ack_window_ns replaces that time, to see the check fail.
+  task automatic expect_ack_window(int directions);
+    int seen = 0;
+    int window_override = 0;
+    bit overridden = $value$plusargs("ack_window_ns=%d", window_override);
+    for (int p = 0; p < 2; p++)
+      for (int d = 0; d < 2; d++) begin
+        int    count = p == 0 ? peer0.ack_delay_count[d] : peer1.ack_delay_count[d];
+        int    length = p == 0 ? peer0.ack_delay_length[d] : peer1.ack_delay_length[d];
+        real   delay = p == 0 ? peer0.ack_delay_max[d] : peer1.ack_delay_max[d];
+        int    frame = p == 0 ? peer0.ack_delay_sequence[d] : peer1.ack_delay_sequence[d];
+        real   at = p == 0 ? peer0.ack_delay_at[d] : peer1.ack_delay_at[d];
+        string way = d == 0 ? "received" : "sent";
+        real   window = overridden ? real'(window_override) : 8.0 * (14.0 * real'(length + 50) + 12.0);
+        if (count == 0) begin
+          $display("ack: port %0d, frames %s: none", p, way);
+          continue;
+        end
+        seen++;
+        $display("ack: port %0d, frames %s: %0d of up to %0d bytes, largest delay %.2f us (frame %0d, ACK at %.1f us), window %.2f us",
+                 p, way, count, length, delay / 1000.0, frame, at / 1000.0, window / 1000.0);
+        check(delay <= window, $sformatf("port %0d, frames %s: every ACK within the window (%.2f us against %.2f us)",
+                                         p, way, delay / 1000.0, window / 1000.0));
+      end
+    $display("ack: the peers waited for the window %0d and %0d times", peer0.window_waits, peer1.window_waits);
+    check(seen >= directions, $sformatf("ACK delays measured in %0d port directions, %0d expected", seen, directions));
+  endtask
+
+  // Our transport taking an ACK or NACK of its current epoch is the time our
+  // transmitter sees it
+`ifndef GDG_NETLIST
+  always @(posedge dut.core_clk) begin
+    if (dut.port0.transport.take_frame && dut.port0.transport.tx_current &&
+        ((dut.port0.transport.frame_opcode == gdg_pkg::FR_ACK && dut.port0.transport.in_window) ||
+         (dut.port0.transport.frame_opcode == gdg_pkg::FR_NACK && dut.port0.transport.nack_in_window)))
+      peer0.ack_taken(int'(dut.port0.transport.frame_sequence), dut.port0.transport.frame_opcode == gdg_pkg::FR_NACK);
+    if (dut.port1.transport.take_frame && dut.port1.transport.tx_current &&
+        ((dut.port1.transport.frame_opcode == gdg_pkg::FR_ACK && dut.port1.transport.in_window) ||
+         (dut.port1.transport.frame_opcode == gdg_pkg::FR_NACK && dut.port1.transport.nack_in_window)))
+      peer1.ack_taken(int'(dut.port1.transport.frame_sequence), dut.port1.transport.frame_opcode == gdg_pkg::FR_NACK);
+  end
+`endif
 
   // Channel busy shares over the steady part, and buffer and crossing high-water marks
   task automatic rate_report();
@@ -1934,6 +1982,7 @@ module tb_top;
       "rate_begin": rate_begin();
       "expect_line_rate": if (arguments(1)) expect_line_rate(tokens[1].atoreal());
       "rate_report": rate_report();
+      "expect_ack_window": if (arguments(1)) expect_ack_window(tokens[1].atoi());
       "expect_landing_rate": if (arguments(1)) begin
         real last = landing_start;
         real bytes = 0.0;
@@ -1991,6 +2040,7 @@ module tb_top;
       steps.push_back(line);
     end
     $fclose(fd);
+    void'($value$plusargs("seed=%d", seed));
     $display("case %s, seed %0d, %0d steps", path, seed, steps.size());
     void'($urandom(seed));
 

@@ -149,9 +149,29 @@ module gdg_sdram_ctrl #(
   // bank state
   logic [3:0]  bank_open;
   logic [3:0][12:0] bank_row;
+  logic [3:0][6:0] row_part_equal;
+  logic [13:0] head_row_padded;
+  logic [55:0] bank_row_padded;
   logic [3:0]  row_equal;
   logic [2:0]  precharge_wait [4];
   logic        all_precharge_done;
+
+  assign head_row_padded = {1'b0, header_address[21:9]};
+  assign bank_row_padded = {1'b0, bank_row[3], 1'b0, bank_row[2], 1'b0, bank_row[1], 1'b0, bank_row[0]};
+
+  // first step of the row compare, 2 bits at a time
+  for (genvar b = 0; b < 4; b++) begin : row_compare
+    logic [6:0] part_equal;
+
+    always_comb
+      for (int k = 0; k < 7; k++)
+        part_equal[k] = bank_row_padded[14*b + 2*k +: 2] == head_row_padded[2*k +: 2];
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) row_part_equal[b] <= '0;
+      else     row_part_equal[b] <= part_equal;
+    end
+  end
 
   // timers
   logic [3:0]  wait_count;
@@ -355,9 +375,12 @@ module gdg_sdram_ctrl #(
                               precharge_wait[0] <= 3'd1 && precharge_wait[1] <= 3'd1 &&
                               precharge_wait[2] <= 3'd1 && precharge_wait[3] <= 3'd1;
 
-      // The rows are compared with the FIFO head in every cycle, so that ST_LOOKUP
-      // only selects the result of the burst's bank.
-      for (int b = 0; b < 4; b++) row_equal[b] <= bank_row[b] == header_address[21:9];
+      // The rows are compared with the FIFO head in every cycle, in two registered
+      // steps of 2-bit compares and their AND, so ST_LOOKUP only selects one bank's
+      // result. The result is from the head and rows two cycles back. That is safe
+      // because a burst starts only after two cycles without a pop and never in the
+      // cycle after ST_OPEN, the only state that writes bank_row.
+      for (int b = 0; b < 4; b++) row_equal[b] <= &row_part_equal[b];
 
       // refresh interval
       if (initialized) begin
@@ -570,6 +593,35 @@ module gdg_sdram_ctrl #(
   assign io_dq_oe_n = command_oe_n;
 
 `ifdef GDG_ASSERT
+  // Copies of the compare inputs, delayed as far as row_equal is, so every bank's
+  // result is checked against its designed age in every cycle
+  logic [12:0]      check_head_row [2];
+  logic [3:0][12:0] check_bank_row [2];
+  logic [1:0]       check_age;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      check_age <= '0;
+    end else begin
+      check_head_row[0] <= header_address[21:9];
+      check_head_row[1] <= check_head_row[0];
+      check_bank_row[0] <= bank_row;
+      check_bank_row[1] <= check_bank_row[0];
+      if (check_age != 2'd3) check_age <= check_age + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && check_age == 2'd3) begin
+      for (int b = 0; b < 4; b++)
+        if (row_equal[b] != (check_bank_row[1][b] == check_head_row[1]))
+          $error("sdram ctrl: row compare of bank %0d not from the head two cycles back", b);
+      if (state == ST_LOOKUP &&
+          (check_head_row[1] != burst_row || check_bank_row[1][burst_bank] != bank_row[burst_bank]))
+        $error("sdram ctrl: row compare made from a head or an open row that has changed since");
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       if (refresh_timer == '0 && refresh_pending && initialized)

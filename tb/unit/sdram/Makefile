@@ -9,7 +9,7 @@ IO_SIM  := $(ROOT)/rtl/proto/sdram/io_sim/gdg_sdram_io.sv
 IO_ECP5 := $(ROOT)/rtl/proto/sdram/io_ecp5/gdg_sdram_io.sv
 TB      := tb_sdram_pkg.sv sdram_model.sv tb_requester.sv tb_sdram.sv
 
-.PHONY: all sim fifo test lint timing iologic clean
+.PHONY: all sim fifo test lint timing iologic stale-compare clean
 
 test: sim fifo
 all: sim fifo
@@ -32,6 +32,22 @@ $(BUILD)/obj/Vtb_sdram: $(COMMON) $(SDRAM) $(IO_SIM) $(TB)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 --quiet --timescale 1ns/1ps -Wno-lint -Wno-style -DGDG_ASSERT \
 	  --top-module tb_sdram -Mdir $(BUILD)/obj $(COMMON) $(SDRAM) $(IO_SIM) $(TB)
+
+# The row compare made one cycle staler, on both of its inputs, must fail the assertions
+STALE := $(BUILD)/stale
+
+stale-compare:
+	mkdir -p $(STALE)
+	sed -e "s/assign head_row_padded = {1'b0, header_address\[21:9\]};/logic [12:0] stale_row; always_ff @(posedge clk) stale_row <= header_address[21:9]; assign head_row_padded = {1'b0, stale_row};/" \
+	  -e "s/assign bank_row_padded = /logic [55:0] stale_banks; always_ff @(posedge clk) bank_row_padded <= stale_banks; assign stale_banks = /" \
+	  $(ROOT)/rtl/proto/sdram/gdg_sdram_ctrl.sv > $(STALE)/gdg_sdram_ctrl.sv
+	test $$(grep -c 'stale_row\|stale_banks' $(STALE)/gdg_sdram_ctrl.sv) -eq 2
+	verilator --binary --timing -j 2 --quiet --timescale 1ns/1ps -Wno-lint -Wno-style -DGDG_ASSERT \
+	  --top-module tb_sdram -Mdir $(STALE)/obj $(COMMON) $(STALE)/gdg_sdram_ctrl.sv \
+	  $(filter-out %/gdg_sdram_ctrl.sv,$(SDRAM)) $(IO_SIM) $(TB)
+	if $(STALE)/obj/Vtb_sdram > $(STALE)/run.log 2>&1; then echo "stale row compare passed"; exit 1; fi
+	grep -m 3 'row compare' $(STALE)/run.log
+	@echo "stale row compare caught"
 
 lint:
 	verilator --lint-only -Wall --top-module gdg_sdram_channel $(COMMON) $(SDRAM) $(IO_SIM)

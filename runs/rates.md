@@ -83,6 +83,53 @@ rate: engines read and wrote 4718592 bytes of host memory in 6776.5 us (696.31 M
 rate: port 0 frames 128 to 895 of 1024, 785408 bytes, wire 119.18 MB/s, landed 119.26 MB/s (100.06 %), 0 sent twice
 ```
 
+## Acknowledgements against the window
+
+The transport lets a sender have 15 WRITE frames unacknowledged. A 1,024-byte frame takes 1,074 bytes of line with preamble and gap (8.592 us), so the ACK that covers frame n must be back before frame n + 15 would start, 14 frames and a gap after frame n ends: 14 x 8.592 + 0.096 = 120.38 us. Only a larger delay could limit the rate. `expect_ack_window` now measures the delay for every WRITE frame from the end of the frame on the wire to the moment its sender takes the first ACK that covers it. For the frames the peer sends, the sender is the peer model and the moment is the end of our ACK frame at its pins. For the parity frames we send, it is the cycle in which our transport takes the peer's ACK, so our receive path is included. The check fails if the largest delay of any direction exceeds the window's time.
+
+The peer model now also keeps to the window. It sends a WRITE only while fewer than 15 are open, and counts how often it had to wait. It never waited in these runs, and the figures of the rate checks did not change with it.
+
+These are the largest delays on the seed of each case, with the working tree on top of dccf3f4:
+
+| Case | Port | Frames | Count | Largest delay | Window |
+|---|---|---|---|---|---|
+| land_encode_32_4 | 0 | received | 1,024 | 5.86 us | 120.38 us |
+| land_encode_32_4 | 1 | received | 1,024 | 14.17 us | 120.38 us |
+| land_encode_32_4 | 1 | sent (parity) | 328 | 9.30 us | 120.38 us |
+| land_host_encode_32_4 | 0 | received | 1,024 | 13.99 us | 120.38 us |
+| land_host_encode_32_4 | 1 | received | 1,024 | 13.88 us | 120.38 us |
+
+Port 0 sends nothing in these two cases and host_encode_32_4 has no frames, so those directions were not measured here. The CI case land_encode_short measures port 0 sending (largest 8.40 us) and both ports receiving (14.71 us and 5.50 us). The largest delay is about 14 us, the figure that the specification's buffer table estimates (landing, one largest frame ahead of the ACK at the sender, the ACK itself). That is under an eighth of the window, so about two frames are open at line rate and the window never limits the rate. The delay is longest on a port whose ACK has to wait behind one of our own 1,074-byte frames, which is why port 1 of land_encode_32_4 (which sends parity) and both ports of land_host_encode_32_4 (whose landing waits behind the engines' bursts) reach 14 us while port 0 of land_encode_32_4 stays under 6 us.
+
+The check was seen to fail with the window's time set too small:
+
+```
+build/tb/.../tb_top +case=tests/cases/land_encode_short.case +ack_window_ns=10000
+ack: port 0, frames received: 192 of up to 1024 bytes, largest delay 14.71 us (frame 75, ACK at 1677.7 us), window 10.00 us
+FAIL port 0, frames received: every ACK within the window (14.71 us against 10.00 us)
+441 passed, 1 failed
+```
+
+## Three seeds
+
+`make -C tb/top full-seeds JOBS=3` runs the three rate cases on their own seeds (17, 19 and 19) and on seeds 2 and 3, with the RTL and testbench of the working tree on top of dccf3f4. All nine runs passed:
+
+```
+case                   seed  result                 landed p0  landed p1  engines      busy A/B   largest ACK delay (port, direction)  window
+land_encode_32_4       17    2129 passed, 0 failed  100.00 %   100.00 %                           14.17 us (1, received)               120.38 us
+land_encode_32_4       2     2129 passed, 0 failed  100.00 %   100.00 %                           14.17 us (1, received)               120.38 us
+land_encode_32_4       3     2129 passed, 0 failed  100.00 %   100.00 %                           14.20 us (1, received)               120.38 us
+land_host_encode_32_4  19    2175 passed, 0 failed  100.06 %   100.05 %   696.31 MB/s  88.0/87.8  13.99 us (0, received)               120.38 us
+land_host_encode_32_4  2     2175 passed, 0 failed  100.09 %   100.09 %   695.03 MB/s  87.8/87.7  14.11 us (1, received)               120.38 us
+land_host_encode_32_4  3     2175 passed, 0 failed  100.10 %   100.10 %   696.00 MB/s  87.8/87.9  14.57 us (0, received)               120.38 us
+host_encode_32_4       19    106 passed, 0 failed                         939.76 MB/s  88.5/88.4
+host_encode_32_4       2     106 passed, 0 failed                         939.72 MB/s  88.5/88.5
+host_encode_32_4       3     106 passed, 0 failed                         942.25 MB/s  88.8/88.7
+9 runs passed, 0 failed
+```
+
+Landed against wire stays within 0.1 % of the wire on every seed, the engines' rate varies by 0.3 % alone and by 0.2 % with both ports landing, and the largest ACK delay by under 1 us. The busy shares are over the time the engines ran. The parity frames that port 1 sends in land_encode_32_4 were acknowledged within 9.30, 9.30 and 9.28 us on the three seeds. The seed changes what the testbench draws at random, such as the data and the list shapes. The drift profiles of the receive clocks are set in the cases and are the same on every seed.
+
 ## Not checked
 
-The peer model sends its WRITE frames back to back without the 15-frame window of the transport, so a landing that acknowledges late shows as dropped frames here rather than as a peer that waits. Each case ran on one seed. The engines' rate is taken from the first POST to the last completion, so it includes the USB time of the posts. The busy share counts data beats only, so it does not show how the rest of the cycles split between row changes, refresh and idle. These are runs of the RTL in Verilator, not of the netlist.
+Each direction's delay is taken against a window of back-to-back 1,024-byte frames. Smaller frames would shorten the window's time, and the rate cases have none. Port 0 sending was measured only in the CI case, with about 120 frames. The engines' rate is taken from the first POST to the last completion, so it includes the USB time of the posts. The busy share counts data beats only, so it does not show how the rest of the cycles split between row changes, refresh and idle. These are runs of the RTL in Verilator, not of the netlist.

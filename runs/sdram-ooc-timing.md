@@ -95,6 +95,51 @@ self-test: the broken copy fails with sdrama_a[3]: output not from the IOLOGIC o
 
 The check follows each SDRAM pin of both channels from its pad. Every command, address and mask pin is driven by an IOLOGIC output register, every DQ pin by an output and a tristate register and captured by an input register, and each clock pin by an ODDRX1F. The packer log lists 114 IOLOGIC cells under `sdram_a.io` and `sdram_b.io`. The routed netlist of the first full route passes the same check, so the pins were already registered in their I/O cells before this work. The DQ output enable now comes from a register that is already inverted (`command_oe_n`). Before, a LUT inverted it in front of the 32 tristate registers, and in the first full route that LUT sat next to the pins while its flop sat in the middle of the device.
 
+## Two-step row compare
+
+In the full routes of dccf3f4 the worst sdram_clk path on three of the four seeds was the controller's compare of each bank's open row with the row of the command head (`row_equal`), 0.492 ns of slack at 133.33 MHz on the committed seed. With `-abc9` Yosys maps that 13-bit compare of two registers, and the AND after it, as a chain of six LUTs. The compare is now made in two registered steps. Each bank compares its open row with the head row 2 bits at a time, on rows padded to 14 bits, into seven flops (`row_part_equal`, one LUT each), and `row_equal` is the AND of the seven in the next cycle (two LUTs). That adds 28 flops and takes no cycle from a burst.
+
+The row lookup in ST_LOOKUP now sees a compare of the head copy and the open rows as they were in the cycle before the burst started, one cycle older than before. This is safe because neither can have changed in between. A burst starts only from a start check that was made with a valid head and with no pop in the two cycles before it, so the head copy in the cycle before the start equals the one the burst takes its row from. The tightest case is a write burst right after another: its last beat is popped three cycles before the next start, and the copy has the new header again just in time. The open rows change only on an ACTIVE in ST_OPEN, and a burst never starts in the cycle after ST_OPEN. Two new assertions check this in every simulation with `GDG_ASSERT`. One compares every bank's `row_equal` in every cycle with a compare of the head row and open row from exactly two cycles before, and the other checks in ST_LOOKUP that both inputs of that compare are still those of the burst.
+
+`make -C tb/unit/sdram stale-compare` builds a copy of the controller whose compare is one cycle staler on both inputs, runs the unit testbench on it, and fails unless the testbench fails:
+
+```
+[101584000] %Error: gdg_sdram_ctrl.sv:618: Assertion failed in tb_sdram.channel0.ctrl.unnamedblk6: sdram ctrl: row compare of bank 0 not from the head two cycles back
+stale row compare caught
+```
+
+With the cycle-by-cycle check taken out of that copy, the older check on the row lookup itself fires at 119.7 us, so the staler compare would have given a wrong row hit:
+
+```
+[119726000] %Error: gdg_sdram_ctrl.sv:636: Assertion failed in tb_sdram.channel0.ctrl: sdram ctrl: row compare taken from another header
+```
+
+### Results
+
+Before is dccf3f4, after is the working tree on top of it, both on seed 1. Yosys 0.69 maps with abc9 by default in `synth_ecp5`, so `make -C tb/unit/sdram timing` and `flow/ooc.sh` (which adds `-abc9`) use the same mapping. A channel run with `-abc9` added to the `make timing` script gave the same cell counts and the same figures as `make timing` itself. `flow/ooc.sh` cannot run the channel, because the tristate DQ buffers of its simulation I/O module have no ECP5 cell out of context (nextpnr: "cell type '$_TBUF_' is unsupported"), so the channel figures are those of `make timing`, which removes the I/O module.
+
+| Run | Part | LUT4 before | LUT4 after | FF before | FF after | sdram_clk before | sdram_clk after |
+|---|---|---|---|---|---|---|---|
+| `make timing SEED=1` | `gdg_sdram_ctrl` | 566 | 549 | 773 | 801 | 239.7 MHz | 233.5 MHz |
+| `make timing SEED=1` | `gdg_sdram_channel` without I/O | 927 | 914 | 1,365 | 1,393 | 184.8 MHz | 180.7 MHz |
+| `flow/ooc.sh` at 178 MHz | `gdg_sdram_ctrl` | 566 | 549 | 773 | 801 | 236.6 MHz | 250.6 MHz |
+
+The row compare was not the worst path in any of these runs, before or after. Out of context the worst sdram_clk paths are the command FIFO's pointer and flag logic in the channel and the read reservation in the controller, so the figures move by the usual spread between placements (see run h above) rather than by this change. The controller's worst path after the change runs from the drain input through the start decision to `read_reserved`:
+
+```
+Info: 1.12 ns logic, 2.88 ns routing
+Info: Max frequency for clock 'clk': 250.56 MHz (PASS at 178.00 MHz)
+```
+
+The full route of the integrated design is what shows whether the path is gone. It was not run for this change.
+
+The unit testbench passes 95 checks and the FIFO testbench 10 (`make -C tb/unit/sdram test`), `make lint` and `make -C tb/unit/sdram lint` pass, and `make sim` passes 39 of 39 CI cases. The rate case host_encode_32_4 gives the same figures before and after, because the compare takes the same number of cycles from a burst's start as before:
+
+| host_encode_32_4 (seed 19) | dccf3f4 | Two-step compare |
+|---|---|---|
+| Engines' rate | 939.76 MB/s | 939.76 MB/s |
+| Channel A, B busy while the engines ran | 88.5 %, 88.4 % | 88.5 %, 88.4 % |
+
 ## Not checked
 
 The routed timing of the pin registers in the full device is not in this record, and cross-domain paths are still not constrained. In the full device at 133.33 MHz the block RAM path above leaves about 2.3 ns for routing, and whether the placer keeps the head copy next to the four DP16KD there was not checked.

@@ -21,7 +21,7 @@ The PHY model drives RGMII-ID timing, with data launched a quarter period before
 
 The stall and `reset_after_read` steps force signals inside the design by their hierarchical names (`dut.sdram_a.ctrl.start_check`, `dut.port0.land_ready`, `dut.sdram_a.sdram_rst`, and the same for the other channel or port), so a renamed signal shows up as a build error of the testbench. A stalled controller still refreshes, and it finishes the burst it has started.
 
-The peer keeps a transmitter and a receiver. Its receiver lands our WRITE frames in its own memory in sequence order, acknowledges the highest frame of the contiguous prefix, answers SYNC with SYNC_ACK and sends NACK with the first lost number after a missing or corrupt frame. Its transmitter sends SYNC every 20 us until it is acknowledged, then sends WRITE frames back to back with a 12-byte gap. A frame that is negatively acknowledged, times out after 200 us or gets a STATUS error is sent again in a new epoch, as the host software would retry it. Every frame we transmit is checked for preamble, length against its header, FCS and TX_ER, so a transmitter that runs dry mid-frame (DR-8) is caught there. We assume that the first WRITE after a SYNC_ACK carries sequence number 0.
+The peer keeps a transmitter and a receiver. Its receiver lands our WRITE frames in its own memory in sequence order, acknowledges the highest frame of the contiguous prefix, answers SYNC with SYNC_ACK and sends NACK with the first lost number after a missing or corrupt frame. Its transmitter sends SYNC every 20 us until it is acknowledged, then sends WRITE frames back to back with a 12-byte gap, as long as fewer than 15 of them are unacknowledged. With more open it waits, as the transport's window requires, and counts the wait (`window_waits`). A frame that is negatively acknowledged, times out after 200 us or gets a STATUS error is sent again in a new epoch, as the host software would retry it. Every frame we transmit is checked for preamble, length against its header, FCS and TX_ER, so a transmitter that runs dry mid-frame (DR-8) is caught there. We assume that the first WRITE after a SYNC_ACK carries sequence number 0.
 
 The FT232H model runs CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns after the edge. It deasserts RXF# and TXE# at random for a set share of cycles (`usb_gaps`). It flags RD# without OE# in the cycle before, and a write strobe while OE# has the bus turned.
 
@@ -69,6 +69,15 @@ The checker, the crossing high-water marks and the receive ring probes use hiera
 ## Rates
 
 `expect_line_rate` judges the landing of both ports. Each port's frames, recorded from `land_encode` or `rate_begin` on, are taken in the order the peer sent them. The steady part is the middle three quarters of them, which leaves out the first eighth, while the receive ring and the channels fill, and the last eighth, while they drain. The rate on the wire is the payload of those frames over the time between the first and the last of them leaving the peer. The landed rate is the same payload over the time between the first and the last of them reaching the SDRAM pins in full. The two must agree within the given percentage, no frame may be sent twice, and PORT_RX_DROPPED must not move. The peer's own ACK frames take wire time too, so a port that carries our parity to its peer has a lower payload rate on the wire than 119.2 MB/s.
+
+`expect_ack_window` judges the acknowledgement delay against the transport's window of 15 frames. For every WRITE frame of either direction of either port, from `land_encode` or `rate_begin` on, the delay runs from the end of the frame on the wire to the moment its sender takes the first ACK or NACK that covers it. For frames the peer sends, that is the end of the ACK frame at the peer. For frames we send, it is the cycle in which our transport takes the ACK (`dut.portN.transport.take_frame` with an ACK of its current epoch in the window), so the receive path of the port is included. The largest delay of each direction must not exceed the time the window leaves at line rate, 8 ns x (14 x (L + 50) + 12) for payloads of up to L bytes, which is 120.38 us for 1,024-byte frames (the Rates and buffer depths section of the specification derives it). `+ack_window_ns=N` replaces that time, and with `+ack_window_ns=10000` land_encode_short fails on port 0:
+
+```
+ack: port 0, frames received: 192 of up to 1024 bytes, largest delay 14.71 us (frame 75, ACK at 1677.7 us), window 10.00 us
+FAIL port 0, frames received: every ACK within the window (14.71 us against 10.00 us)
+```
+
+The step's argument is the number of port directions that must have carried frames, so a case whose traffic went elsewhere fails instead of passing on nothing. The delay for frames we send needs the transport's signals by name, so in a netlist build that direction is not measured and a case that expects it fails.
 
 `rate_report` prints each channel's busy share (SDRAM cycles with a data beat at the pins, from the models' counters), over the steady part and over the time the host-to-host requests ran, the engines' rate, the high-water mark of each receive ring and the high-water fill of every crossing.
 
@@ -122,12 +131,15 @@ A case is a text file in `tests/cases/`, one step per line, run in order after b
 | `expect_landing_rate` | percent | landing since the last `land_encode` reached that share of 238.4 MB/s (two ports of 1,024-byte frames) |
 | `rate_begin` | | record the landing frames from here on for `expect_line_rate` |
 | `expect_line_rate` | percent | each port's landed rate over the steady part is within that share of its rate on the wire |
+| `expect_ack_window` | directions | every ACK reached its sender within the window's time, in each of at least that many port directions with frames |
 | `rate_report` | | print the channel busy shares, the engines' rate and the buffer and crossing high-water marks |
 | `no_retries`, `clean_channel` | channel | no landing frame was sent twice (on that channel) |
 
 ## Running
 
 Each RTL list and define set builds in a folder of its own, `build/tb/CONFIG/`, where CONFIG is the first ten hex digits of the SHA-1 of the file list and `DEFINES`. The folder holds the binary (`top/tb_top`), its `config.txt` and the case logs (`logs/`), so builds of different trees or netlists can run side by side. `make -C tb/top build` builds the default list of rtl/. `BUILD`, `RTL` and `DEFINES` can be given to make, and `tb/top/run_case.sh` takes them from the environment, so `make -C tb/top ci BUILD=... RTL="..."` builds and runs in the same folder. `make -C tb/top build-dir` prints the folder.
+
+`SEED=n` in the environment of `tb/top/run_case.sh`, or `+seed=n` on the binary, replaces the seed of every case, and its logs are named `CASE-seedn.log`. `make -C tb/top full-seeds` runs the three rate cases on their own seeds and on the seeds in `SEEDS` (2 and 3 by default), `JOBS` at a time, prints a table of the figures of each run (`seed_table.py`) and fails if any run failed or left no result.
 
 `tb/top/run_case.sh --ci` runs the CI set, `--full` the cases outside it and `--all` every case, `JOBS` at a time (2 by default). Each prints `N passed, N failed` and exits non-zero on any failure. `make -C tb/top ci` runs the model and scoreboard self-tests first, and `make -C tb/top full` runs every case. One case runs with `make -C tb/top run CASE=tests/cases/encode_1_1.case`. The CI set of 39 cases took between 3 minutes 32 seconds and 5 minutes 28 seconds with `JOBS=3` on this machine, the build included, depending on what else was running, so it stays under six minutes on the four cores of CI. Most of each case is the 1 ms of bringing both links up. The rate runs (`land_encode_32_4`, `land_host_encode_32_4`, `host_encode_32_4`) take about two minutes each and are in the full set only.
 
