@@ -65,9 +65,12 @@ PNR_INPUTS    := $(NETLIST) $(LPF) flow/pnr.sh flow/check_timing.py flow/check_r
 
 # synthesis of the whole design
 synth:
-	python3 flow/stage.py $(BUILD)/synth $(RTL_FPGA) flow/synth.tcl flow/check_synth.py $(ECP5_CELLS) -- \
+	python3 flow/check_undefined.py --selftest tests/cases/undefined
+	python3 flow/stage.py $(BUILD)/synth $(RTL_FPGA) flow/synth.tcl flow/check_synth.py flow/check_undefined.py \
+	  $(ECP5_CELLS) -- \
 	  env TOP=$(TOP) CELLS=$(ECP5_CELLS) SOURCES="$(RTL_FPGA)" OUT=$(BUILD)/synth TOOL="$(YOSYS_VERSION)" \
-	  bash -c 'yosys -c flow/synth.tcl -l $$OUT/yosys.log > /dev/null && python3 flow/check_synth.py $$OUT/yosys.log'
+	  bash -c 'yosys -c flow/synth.tcl -l $$OUT/yosys.log > /dev/null && python3 flow/check_synth.py $$OUT/yosys.log && \
+	    python3 flow/check_undefined.py $$OUT/$${TOP}_elaborated.json $$OUT/$${TOP}.json'
 
 # packing only, for CI
 pack: synth
@@ -82,7 +85,8 @@ pins-check:
 	python3 flow/make_pin_table.py --check
 	python3 flow/check_clocks.py
 
-# smoke case on the synthesized netlist, and the same case failing on late block RAM reads (outside CI)
+# smoke case on the synthesized netlist, the same case failing on late block RAM reads, and a
+# netlist capture replayed on the RTL (outside CI)
 netlist: synth
 	$(MAKE) -C tb/netlist test JSON=$(abspath $(NETLIST)) OUT=$(abspath $(BUILD))/netlist
 

@@ -10,6 +10,15 @@ read_verilog -lib -specify +/ecp5/cells_sim.v
 read_slang $::env(CELLS) {*}$::env(SOURCES) --top $top -DSYNTHESIS
 hierarchy -top $top
 
+# Elaborated netlist, flattened before any optimization folds its x bits, for
+# flow/check_undefined.py
+design -save elaborated
+flatten
+select $top
+write_json -selected $out/${top}_elaborated.json
+select -clear
+design -load elaborated
+
 synth_ecp5 -top $top -nowidelut -abc9 -json $out/$top.json
 
 tee -o $out/utilization.txt stat

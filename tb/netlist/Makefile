@@ -15,7 +15,7 @@ MODELS    := $(CURDIR)/ecp5_library.sv $(CURDIR)/ecp5_models.sv
 NETLIST_DEFINES := -DGDG_NETLIST +incdir+$(CELLS_DIR) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0
 TOP_SETTINGS    := BUILD=$(OUT)/tb RTL="$(MODELS) $(NETLIST)" DEFINES="$(NETLIST_DEFINES)"
 
-.PHONY: netlist build build-dir run smoke planted cells test
+.PHONY: netlist build build-dir run smoke planted cells replay test
 
 netlist: $(NETLIST)
 
@@ -62,4 +62,18 @@ cells:
 	grep -q 'not modelled' $(OUT)/cells/refused.out
 	@echo "cell models: self-test clean, late reads caught, an output register refused"
 
-test: cells smoke planted
+# A capture of the netlist simulation, replayed on the RTL of the subsystem, must pass
+# cycle for cycle
+REPLAY      := $(ROOT)/tb/replay
+CAPTURE_OUT := $(OUT)/capture
+
+replay: build
+	$(MAKE) -C $(REPLAY) host capture-cases replay-build CAPTURE_BUILD=$(CAPTURE_OUT) BUILD=$(OUT)/replay
+	rm -rf $(CAPTURE_OUT)/netlist
+	python3 $(REPLAY)/run_captures.py --bench $$($(MAKE) -s --no-print-directory build-dir)/top/tb_top \
+	  --host $(CAPTURE_OUT)/host/gdg_host --out $(CAPTURE_OUT)/netlist --jobs 1 \
+	  --rtl $$(git -C $(ROOT) describe --always --dirty) $(ROOT)/tests/cases/replay/netlist.case
+	python3 $(REPLAY)/run_replay.py --bench $(OUT)/replay/bench/replay_bench --jobs 1 \
+	  --summary $(OUT)/replay_summary.txt $(CAPTURE_OUT)/netlist/captures
+
+test: cells smoke planted replay

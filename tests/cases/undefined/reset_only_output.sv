@@ -1,0 +1,20 @@
+// Transmit error flag assigned only under reset, as the transmit MAC once had it
+module undefined_case (
+  input  logic clk,
+  input  logic rst,
+  input  logic frame_valid,
+  output logic tx_ctl
+);
+  logic tx_en, tx_er;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tx_en <= 1'b0;
+      tx_er <= 1'b0;
+    end else begin
+      tx_en <= frame_valid;
+    end
+  end
+
+  always_ff @(posedge clk) tx_ctl <= tx_en ^ tx_er;
+endmodule

@@ -123,3 +123,21 @@ planted fault caught: 328 passed, 323 failed
 - The handshake checks around resets, the crossing checks, the stall and reset steps that force internal signals, and the trace overflow plant are compiled out of a netlist build. The completion-queue timing check (DR-3) counts records from the queue's write and remove strobes instead of `cpl_count`, which the netlist does not keep.
 - Verilator is a two-state simulator. The netlist's flip-flops start at their set or reset value and the RTL's registers at zero, and no case compares the two before reset.
 - The 14 CI cases above and the full-set cases were not run on the netlist.
+
+## Netlist of dccf3f4, with the netlist capture replayed
+
+`make netlist` now ends with `make -C tb/netlist replay`: it takes the capture of tests/cases/replay/netlist.case (a recovery of strips 0, 1, 6 and 7 of an 8 + 4 stripe, pattern 0x0c3) from the netlist simulation through the host program, as run_captures.py does for the RTL captures, and replays it on the subsystem RTL with the bench of tb/replay. The target fails unless the capture is usable and the replay passes cycle for cycle. It ran once in full from `make netlist JOBS=3` on the tree at dccf3f4 with the changes that add this step and the undefined-bit check of runs/netlist-audit.md (no RTL change), beside a four-seed place and route and other simulations, so the times are longer than those above.
+
+| Step | Start (UTC) | Wall time | Result |
+|---|---|---|---|
+| Synthesis, with the undefined-bit self-test and check | 19:45:53 | 10 min 57 s | clean log, 5 of 5 self-test modules, no undefined bit reaching a flip-flop, memory, cell or output |
+| Cell model self-test and netlist written | 19:56:50 | 42 s | clean, late reads caught, output register refused |
+| Verilator build, 3 jobs, C++ at -O0 | 19:57:32 | 21 min 45 s | |
+| Smoke case | 20:19:17 | 238 s | 64 passed, 0 failed |
+| Planted late block RAM reads | 20:23:15 | 12 min 39 s | 323 checks failed, caught |
+| Host program and replay bench built | 20:35:54 | 43 s | |
+| Capture from the netlist and its replay on the RTL | 20:36:37 | more than 9 min | still taking the capture when this record was written |
+
+The three completions of the smoke case come at 1,216,926 ns, 1,241,809 ns and 1,406,569 ns, as on the netlists of d9a6941 and 73d95dd, and the planted run was caught with the same counts (328 passed, 323 failed).
+
+The replay step had not finished when this record was written, so this run gives no replay result yet. The only replay of a netlist capture on record is still the one made by hand on the netlist of d9a6941 (runs/replay.md). On the same machine without other runs that capture took 209 s, and it took longer here with the Verilator builds of other runs beside it.

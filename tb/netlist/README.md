@@ -31,7 +31,7 @@ The completion-queue timing check (DR-3) stays. The netlist has no `cpl_count` n
 
 ## Running
 
-`make netlist` at the top runs the whole target on build/synth/gudgeon_top.json: the cell self-test, the smoke case and the planted fault. The pieces are targets here, with `JSON` and `OUT` to choose the input and the build folder.
+`make netlist` at the top runs the whole target on build/synth/gudgeon_top.json: the cell self-test, the smoke case, the planted fault and the replay of a netlist capture on the RTL. The pieces are targets here, with `JSON` and `OUT` to choose the input and the build folder.
 
 | Target | What it does |
 |---|---|
@@ -41,6 +41,7 @@ The completion-queue timing check (DR-3) stays. The netlist has no `cpl_count` n
 | `planted` | runs the same case with every block RAM read one edge late (`+plant_ram_latency`) and passes only if the case fails on its checks |
 | `run` | runs any case file, `CASE=FILE` with an absolute path, with further plusargs in `PLUSARGS` |
 | `cells` | the cell model self-test |
+| `replay` | takes the capture of tests/cases/replay/netlist.case (a recovery of four strips of an 8 + 4 stripe) from the netlist through the host program, into `$(OUT)/capture/netlist`, and replays it on the subsystem RTL with the bench of tb/replay, which must pass cycle for cycle |
 
 A trace capture from the netlist is taken like one from the RTL, for example:
 
