@@ -41,10 +41,10 @@ with channel or port 0 in the low bits (``mem_req_addr[21:0]`` is channel A,
    ========================  ==========================================  =====  ==========================================
    Channel                   Signals                                     Dir.   Handshake
    ========================  ==========================================  =====  ==========================================
-   Descriptor posting        ``desc_valid``, ``desc_ready``,             in     Whole descriptors of 194 words back to
-                             ``desc_data[31:0]``, ``desc_last``                 back, ``desc_last`` on word 193.
-   Free slots                ``req_free[3:0]``                           out    Level, 0 to 8. Drops at the first word
-                                                                                of a post.
+   Descriptor posting        ``desc_valid``, ``desc_ready``,             in     Whole descriptors of 194 words,
+                             ``desc_data[31:0]``, ``desc_last``                 ``desc_last`` on word 193.
+   Free slots                ``req_free[3:0]``                           out    Level, 0 to 8. One lower from the cycle
+                                                                                after the first word of a post.
    Completion head           ``cpl_count[4:0]``,                         both   ``cpl_word`` shows word
                              ``cpl_word_index[5:0]``,                           ``cpl_word_index`` of the head record one
                              ``cpl_word[31:0]``                                 cycle after the index, and 0 when the
@@ -52,11 +52,13 @@ with channel or port 0 in the low bits (``mem_req_addr[21:0]`` is channel A,
    Completion                ``cpl_ack_valid``, ``cpl_ack_ready``,       in     Valid and ready. Removes the head record
    acknowledgement           ``cpl_ack_sequence[15:0]``                         if the sequence number matches it.
    Memory request, per       ``mem_req_valid``, ``mem_req_ready``,       out    Valid and ready, one beat per transfer.
-   channel                   ``mem_req_write``, ``mem_req_addr[21:0]``,         Header fields on the first beat. A read is
-                             ``mem_req_beats[3:0]``,                            one beat. A write is ``beats`` + 1 beats,
-                             ``mem_req_tag[5:0]``,                              and valid stays high from the first to
-                             ``mem_req_data[127:0]``,                           the last. Ready comes from the arbiter's
-                             ``mem_req_strb[15:0]``, ``mem_req_last``           edge buffer and can fall in mid-burst.
+   channel                   ``mem_req_write``, ``mem_req_addr[21:0]``,         Header fields on the first beat, and
+                             ``mem_req_beats[3:0]``,                            ``beats`` is the burst length minus 1. A
+                             ``mem_req_tag[5:0]``,                              read is one beat. A write is ``beats`` + 1
+                             ``mem_req_data[127:0]``,                           beats, and valid stays high from the
+                             ``mem_req_strb[15:0]``, ``mem_req_last``           first to the last. Ready comes from the
+                                                                                arbiter's edge buffer and can fall in
+                                                                                mid-burst.
    Read data, per channel    ``mem_rd_valid``, ``mem_rd_data[127:0]``,   in     No ready. A burst comes on consecutive
                              ``mem_rd_tag[5:0]``, ``mem_rd_last``,              cycles, with tag and ``err`` on every beat.
                              ``mem_rd_err``
@@ -90,23 +92,68 @@ write response. A message id is {engine[1:0], local[3:0]} as well. Addresses at 
 memory port are channel beat addresses, and the beat is memory-aligned (byte i of
 ``mem_req_data`` is channel byte 16 x beat + i).
 
+A burst is 1 to 16 beats, so ``mem_req_beats`` is 0 for one beat and 15 for sixteen, and
+a read returns ``mem_req_beats`` + 1 beats of data. A write has no header beat of its
+own, because its header fields travel on the first of its data beats. The bytes of a
+write burst are one run of consecutive addresses, so every beat has at least one strobe
+and every beat but the first and the last has all sixteen. ``mem_req_data`` and
+``mem_req_strb`` of a read request, and the header fields on write beats after the
+first, are don't-care.
+
+Each channel answers the subsystem's read bursts and write responses together in the
+order of its requests, and a write response never falls inside a read burst. ``err``
+may be set on any beat of a read burst, and one such beat ends the request with
+MEMORY_ERROR. Read data, a write response or a confirmation that matches nothing open
+cannot come from the prototype's own bridge and ports. The RTL asserts against them in
+simulation (the specification's Model checking section), and what the hardware does
+with them is not defined.
+
 A message is laid out like a host write. Its first byte is in lane ``msg_addr[3:0]`` of
 the first beat, ``msg_strb`` marks the message bytes, the length is 1 to 1,024 and the
 message lies inside one aligned 1 KB block of remote address space. ``msg_valid`` never
 drops in the middle of a message.
 
+The local part of a message id counts an engine's messages modulo 16, so it is not
+unique while a message is open. A port can hold up to 24 unconfirmed messages (8 in its
+message queue, one at its head and 15 in the transmit window), and one engine can own all
+of them. The subsystem counts confirmations by the engine bits alone, so a repeated id is
+harmless, and a port only returns the id it was given.
+
+The request queue frames descriptors by ``desc_last`` alone. ``desc_ready`` is 1 from
+the second cycle after a core reset on, even while the queue is full, and ``desc_valid``
+may drop between the words of a descriptor. A descriptor that ends before word 193 is
+checked on the words it had, so the elements it sent must make up the list totals, and
+one whose last word comes before word 163 always fails. If it passes, every element it
+lacks lies past the end of its stream or past the element counts and is never used.
+Words after word 193 of a descriptor without ``desc_last`` there are dropped up to its
+``desc_last``. A descriptor dropped for a full queue is framed in the same way.
+``req_free`` goes down at the edge that takes a post's first word, and a slot comes back
+when its request leaves the queue: for a good request once its 194 words have been
+loaded into the engine (about 197 cycles after dispatch), for a rejected one when the
+completion queue takes its record.
+
+``cpl_ack_ready`` is 1 from the second cycle after a core reset on, so an
+acknowledgement is taken in the cycle it is offered. A matching acknowledgement changes
+``cpl_count`` at the edge that takes it, and ``cpl_word`` shows the next head (or 0) from
+the second cycle after that edge. A new record counts in ``cpl_count`` from the edge
+after its last word is written, and its words appear on ``cpl_word`` one cycle later. The
+head changes only through an acknowledgement, so software reads CPL_COUNT and then the
+head's words. Word 0 of a record is never 0, since either ``ran`` or the status is
+nonzero, so a nonzero word 0 marks a record as well.
+
 .. table:: Message confirmation status and the request status it gives
 
-   =====  ========================================  ======================
-   Value  Meaning                                   Request status
-   =====  ========================================  ======================
-   0      delivered (acknowledged)                  none
-   1      link down                                 LINK_DOWN
-   2      lost (negative acknowledgement, or a      MESSAGE_FAILED
-          frame after a loss)
-   3      acknowledgement timeout                   MESSAGE_FAILED
-   4      remote memory error                       REMOTE_MEMORY_ERROR
-   =====  ========================================  ======================
+   ======  ========================================  ======================
+   Value   Meaning                                   Request status
+   ======  ========================================  ======================
+   0       delivered (acknowledged)                  none
+   1       link down                                 LINK_DOWN
+   2       lost (negative acknowledgement, or a      MESSAGE_FAILED
+           frame after a loss)
+   3       acknowledgement timeout                   MESSAGE_FAILED
+   4       remote memory error                       REMOTE_MEMORY_ERROR
+   5 to 7  not sent by the ports                     MESSAGE_FAILED
+   ======  ========================================  ======================
 
 Registers
 =========
@@ -277,7 +324,38 @@ Acknowledgement, timeout and link loss of one message
    acknowledgement from an older epoch is dropped. For the request, the first error
    recorded is its status. A peer request also takes LINK_DOWN if its port goes down at
    any time before it completes, even when every message was delivered, so it completes
-   with SUCCESS only if the port is up when it completes.
+   with SUCCESS only if the port is up when it completes. The transport takes one event
+   per cycle. A link loss in the same cycle as a received ACK, NACK or STATUS frame, or as
+   an acknowledgement timeout, wins and confirms the window with link down, and a timeout
+   wins over a frame received in its cycle. A frame that loses waits and then finds its
+   messages already confirmed.
+
+Messages in the transmit buffer across a link loss
+   While the port is down, each message is confirmed with link down as it is discarded
+   from the transmit buffer, so no frame is started for a message after its
+   confirmation. A message that has not been discarded when the link comes back, such as
+   one still being taken from the subsystem, has had no confirmation yet. It is sent
+   after the SYNC exchange and confirmed by the peer like any other. A WRITE that the
+   framer has started when the link goes down finishes on the wire unless a port or
+   transmit reset cuts it. Its message is confirmed with link down once the framer has
+   handed over the last word, which can be up to 16 words before the frame ends on the
+   wire. A peer that still hears us can land that frame, and the request ends with
+   LINK_DOWN all the same.
+
+A peer that never answers SYNC
+   A port whose PHY shows link while the peer never returns SYNC_ACK keeps sending SYNC
+   every 20 us, and ``msg_ready`` stays 0, so a peer request to it waits without limit.
+   The hardware has no time-out for this. Software ends such requests by clearing
+   PORT_CONTROL enable or holding the port in reset, which gives LINK_DOWN, and enables
+   the port again once the peer is back.
+
+A peer request queued while its port goes down
+   The dispatcher looks at the link of the request at the head of the queue in every
+   cycle, also while that request waits for an engine, and from dispatch on the request
+   follows ``link_up``. A peer request at the head whose port goes down ends at once
+   with LINK_DOWN and ``ran`` = 0, even if the port would be back before an engine
+   frees. A request further back is not looked at until it reaches the head, so it runs
+   normally if its port is up again by then.
 
 Two requests with the same tag
    Hardware never reads the tag, so both run and each gets its own completion with that
@@ -287,14 +365,40 @@ Two requests with the same tag
 A register write during a running request
    The write takes effect at once and only through the unit it names. PORT_CONTROL
    enable 0, and RESET_HOLD or RESET_PULSE of a port or of its transmit or receive
-   domain, end that port's running requests with LINK_DOWN, and an SDRAM reset ends the
-   requests with memory traffic open or still to come on that channel with MEMORY_ERROR.
+   domain, end that port's running requests with LINK_DOWN. An SDRAM reset ends with
+   MEMORY_ERROR every request that has a burst open on that channel when the reset
+   starts, or offers one there before the channel is ready again (STATUS bit 2 or 3).
+   Bursts offered after that are served normally, so a request dispatched during the
+   reset whose first access to the channel comes later ends with SUCCESS.
    A port in reset still takes whole messages and confirms each one with link down, so
    no engine waits for the reset to end.
    A change of PORT_MAC or PORT_PEER applies from the next frame, so frames the peer no
    longer accepts are lost and their requests end with MESSAGE_FAILED. ECC_INJECT applies
    to the next partial-parity write. SCRATCH, the trace registers and the window address
    do not touch running requests.
+
+MAC registers against frames in flight
+   The framer reads PORT_PEER and PORT_MAC while it writes a frame's header, so a frame
+   carries the values of that moment, whenever its message was admitted. The receive
+   buffer compares the destination MAC with PORT_MAC as the header arrives, so a frame
+   already stored is kept or dropped by the address it arrived under. Each register
+   write applies at once, and a frame between the LO and HI writes can carry or be
+   checked against a mix of the two addresses. Software changes these registers only
+   while the port is disabled.
+
+ECC_INJECT against partial-parity writes
+   Each engine holds one armed injection. It is armed at the second edge after the one
+   that accepts the register write, and the first partial-parity write of that engine
+   and output that is in stage 5 after that edge takes it. A second write for the same
+   engine replaces its armed output, and a write with bits 4 and 5 clear disarms that
+   engine only. Injections armed for different engines are independent.
+
+Reset requests that overlap
+   Every RESET_PULSE bit restarts its own 64-cycle count when written again, so a second
+   write during a pulse extends it to 64 cycles from the second write. The request of
+   each SDRAM, port, transmit and receive domain is the OR of its RESET_HOLD bit and its
+   pulse. A port held by both its port bit and its transmit or receive bit comes back
+   when the last of them ends, as after that reset alone.
 
 A descriptor posted while the request queue is full
    Through USB, the POST reply has status 1, the descriptor is dropped, no completion
@@ -312,5 +416,57 @@ A completion read across a USB reset
    through, the head has the next sequence number, and a repeated acknowledgement with
    the old one is ignored. Nothing is lost or seen twice as long as the host keys
    records by sequence number. A core reset, unlike a USB reset, empties the queue.
+
+An acknowledgement against a record being written
+   A record is not the head until all 36 of its words are written, so an
+   acknowledgement of its sequence number during those cycles, or in the cycle that
+   ``cpl_count`` rises, finds the queue empty or another head and is ignored. An engine
+   waiting on a full queue writes its record from the cycle after the acknowledgement
+   that makes room.
+
+Dispatch against a completing engine
+   The head request goes to the lowest-numbered engine that is free in the cycle of the
+   check. An engine becomes free in the cycle after its record is taken, so a check in
+   the cycle of that record does not see it. A rejected request at the head waits for
+   room in the completion queue like an engine does, and good requests behind it wait
+   for it.
+
+Memory written and read by requests
+   The order of two bursts on one channel is free, and a burst is never split, so every
+   beat of a read burst sees each write burst it overlaps all before or all after. This
+   holds for an engine's read against another engine's write, a landing or a MEMWIN_DATA
+   write, and for a MEMWIN_DATA read (one beat) against any write. One engine's write
+   bursts reach the channel in stream order, so where two output elements of one request
+   cover the same bytes, the later one in the output stream wins, and the same holds for
+   messages to one peer. Within one request, an output byte that is also a source byte is
+   defined only when it has the same offset in its strip as in the source strip (a
+   recovery written over a source strip in place), because segment p of every source is
+   read before segment p of the outputs is written. Any other overlap of a request's
+   outputs with its own sources, or with another running request's sources, gives
+   undefined bytes, and nothing checks for it.
+
+The memory window against other traffic
+   The window is the lowest of a channel's four requesters and gets a cycle only when
+   neither landing nor the subsystem has a burst waiting. Its wait has no fixed bound
+   and can last until the requests already posted have finished, while the register bus
+   and with it every other register access wait too. Software uses the window while the
+   engines and the ports are quiet.
+
+Trace entries and trace commands
+   Entries of one cycle go to the trace memory one per cycle, the run entry first, then
+   read bursts of channel 0 and 1, write responses of channel 0 and 1, and confirmations
+   of port 0 and 1. A response entry carries its own cycle stamp, so a replay does not
+   depend on this order. The trigger cycle writes the start entry, and the first run entry
+   starts in that cycle with that cycle's probe vector. The trace is armed at the edge
+   after the one that accepts the TRACE_CONTROL write, so a descriptor word taken at
+   either of those two edges does not trigger. With bit 2 the capture triggers on the
+   first word taken after them, which is not a first word if a descriptor is streaming.
+   Arm or trigger-now during a capture, or after it without a clear,
+   starts nothing. A
+   clear wins over an entry due in its cycle, which is lost with the rest. Entries can be
+   read during a capture, and every entry below an entries-used count read earlier is
+   final. The 34-bit cycle counter wraps after 2^34 cycles (about 344 s). A replay starts
+   from a core reset with the subsystem idle, and the subsystem does not use ``hk_tick``,
+   so an idle time shortened by the wrap does not change the result.
 
 

@@ -300,7 +300,8 @@ A descriptor is 194 words of 32 bits, word 0 first.
 
 Coefficient (r, s), of output r for source s, is byte s mod 4 of word 2 + 8 r + s / 4
 (bits 8 (s mod 4) + 7 to 8 (s mod 4)). For example, the coefficient of output 1 for
-source 6 is bits 23:16 of word 11. Entries past the element counts are ignored.
+source 6 is bits 23:16 of word 11. Entries past the element counts are ignored, and so
+are the coefficients of outputs m to 3 and of sources k to 31.
 
 The source list describes one byte stream, and strip s is stream bytes [16384 s, 16384 s
 + 16383]. It must total exactly 16,384 k bytes. The output list describes the output
@@ -312,7 +313,8 @@ Checks and status codes
 -----------------------
 
 The request queue checks a descriptor as it is posted and the dispatcher checks the link
-when the request reaches the head of the queue. The first failing check, in the order
+in every cycle that the request spends at the head of the queue, whether or not an engine
+is free. The first failing check, in the order
 below, is the status. A request that fails a check completes with that status at once,
 without touching memory and without an engine, and the completion record has ``ran`` =
 0.
@@ -333,7 +335,8 @@ without touching memory and without an engine, and the completion record has ``r
    0x06  BAD_OUTPUT_LIST      the same for the output list with m (so also a set bit in word 1
                               bits 31:13)
    0x07  BAD_ADDRESS          a source element, or for the host destination an output element,
-                              with address + length above 2^27
+                              with address + length above 2^27 (an element that ends on the
+                              last byte, address + length = 2^27, is good)
    0x08  LINK_DOWN            at dispatch, the destination port's ``link_up`` is 0, or while the
                               request runs, that port goes down
    0x09  ECC_ERROR            a double-bit error in a partial-parity read
@@ -342,6 +345,12 @@ without touching memory and without an engine, and the completion record has ``r
                               loss) or timed out
    0x0C  REMOTE_MEMORY_ERROR  the peer reported a memory error for one of the request's frames
    ====  ===================  =========================================================================
+
+Remote addresses are not checked. A peer output element is cut into messages at 1 KB
+blocks of remote address space, and its addresses wrap modulo 2^32, so an element at
+0xFFFF_FC00 of 16 KB sends its first 1 KB there and the rest from address 0. The peer
+fails the landing of any address with bits 31:27 set, which ends the request with
+REMOTE_MEMORY_ERROR.
 
 Codes 0x01 to 0x07 are decided on the descriptor alone and 0x08 at dispatch. Codes 0x08
 to 0x0C can also arise while a request runs. The first one recorded is the status, and
@@ -355,7 +364,8 @@ The request queue holds 8 descriptor slots of 1 KB in SRAM. A slot is taken by t
 word of a post, so ``req_free`` drops as the post starts. Dispatch takes the slots in
 posting order, and the head request goes to the lowest-numbered free engine. A head
 request that failed a check completes at once, but it still waits behind an earlier good
-request that is waiting for an engine.
+request that is waiting for an engine, and while the completion queue is full it waits
+for room and holds the requests behind it.
 
 The completion unit keeps, for each engine, the count of read bursts sent and not yet
 fully returned, write bursts sent and not yet answered, and messages admitted by a port
@@ -649,14 +659,16 @@ A port is down when its receive clock stops, when the PHY's in-band status (RXD[
 between frames) reports no link, when PORT_CONTROL.enable is 0, or while the port, its
 transmit domain or its receive domain is in reset. The receive clock counts as lost when
 a divided copy of it shows no edge for three housekeeping ticks (2 to 3 us), and as good
-again after 1,000 ticks (1 ms) without a loss. Going down fails every open message (link
-down), drops partial frames and latches LINK_DOWN on the port's running requests. A port
-that is down still admits whole messages and confirms each one with link down, so an
-engine in the middle of a message is never held. This also holds while the port, its
-transmit domain or its receive domain is in reset, because the transmit buffer and the
-transport run on the core reset alone and are never in reset then. A message that is
-still in the transmit buffer when the link comes back is sent after the SYNC exchange
-instead. Every admitted message gets exactly one confirmation. The
+again after 1,000 ticks (1 ms) without a loss. Going down fails every message in the
+transmit window (link down), drops partial frames and latches LINK_DOWN on the port's
+running requests. A port that is down still admits whole messages and confirms each one
+with link down as it discards it from the transmit buffer, so an engine in the middle of
+a message is never held. This also holds while the port, its transmit domain or its
+receive domain is in reset, because the transmit buffer and the transport run on the core
+reset alone and are never in reset then. A message that has not been discarded when the
+link comes back (one still being admitted, for example) has had no confirmation, and it
+is sent after the SYNC exchange instead. Every admitted message gets exactly one
+confirmation, and no frame is started for a message after its confirmation. The
 port rejoins through the SYNC exchange once the clock is good again, the in-band status
 shows link and the port is enabled and out of reset. A port reset or a receive reset
 also stops the divided copy of the receive clock. A RESET_PULSE (1.28 us) is shorter

@@ -17,7 +17,7 @@ RTL := $(ROOT)/rtl/common/gdg_pkg.sv \
        $(wildcard $(ROOT)/rtl/top/*.sv) $(wildcard $(ROOT)/rtl/top/io_sim/*.sv)
 endif
 
-MODELS := gdg_tb_pkg.sv gdg_tb_sdram.sv gdg_tb_ft232h.sv gdg_tb_rgmii_peer.sv gdg_tb_reset_check.sv
+MODELS := gdg_tb_pkg.sv gdg_tb_sdram.sv gdg_tb_ft232h.sv gdg_tb_rgmii_peer.sv gdg_tb_reset_check.sv gdg_tb_protocol_check.sv
 CXX_MODEL := $(ROOT)/model/gdg_model.cpp $(ROOT)/model/gdg_model_dpi.cpp $(ROOT)/tb/top/gdg_tb_host_link.cpp
 
 # Extra Verilator options, for example DEFINES=-DGDG_NETLIST

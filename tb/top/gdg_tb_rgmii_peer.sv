@@ -61,6 +61,10 @@ module gdg_tb_rgmii_peer
   // Received frames go unacknowledged while hold_acks is set, so the port's window fills
   bit          hold_acks = 0;
 
+  // a peer whose logic is dead while its PHY keeps the link up never answers SYNC
+  bit          sync_silent = 0;
+  int          syncs_ignored = 0;
+
   // Frames in flight at a link loss are sent again, or given up when requeue_on_loss is 0
   bit            requeue_on_loss = 1;
   gdg_tb_message abandoned [$];
@@ -550,6 +554,10 @@ module gdg_tb_rgmii_peer
   endfunction
 
   function automatic void receive_sync(gdg_tb_frame frame);
+    if (sync_silent) begin
+      syncs_ignored++;
+      return;
+    end
     rx_epoch = frame.epoch;
     rx_valid_epoch = 1;
     rx_expected = 0;

@@ -123,6 +123,16 @@ module tb_top;
   );
 
 `ifndef GDG_NETLIST
+  // Field, burst and order rules of the subsystem boundary
+  gdg_tb_protocol_check protocol_check (
+    .clk(dut.core_clk), .rst(dut.core_rst), .desc_ready(dut.desc_ready), .cpl_ack_ready(dut.cpl_ack_ready),
+    .mem_req_valid(dut.mem_req_valid), .mem_req_ready(dut.mem_req_ready), .mem_req_write(dut.mem_req_write),
+    .mem_req_addr(dut.mem_req_addr), .mem_req_beats(dut.mem_req_beats), .mem_req_tag(dut.mem_req_tag),
+    .mem_req_data(dut.mem_req_data), .mem_req_strb(dut.mem_req_strb), .mem_req_last(dut.mem_req_last),
+    .mem_rd_valid(dut.mem_rd_valid), .mem_rd_tag(dut.mem_rd_tag), .mem_rd_last(dut.mem_rd_last),
+    .mem_wr_resp_valid(dut.mem_wr_resp_valid), .mem_wr_resp_tag(dut.mem_wr_resp_tag),
+    .msg_conf_valid(dut.msg_conf_valid), .msg_conf_status(dut.msg_conf_status));
+
   // Handshake checks around resets, on every crossing and at the subsystem boundary
   bind gdg_async_fifo gdg_tb_crossing_check #(.DEPTH_LOG2(DEPTH_LOG2)) crossing_check (.*);
 
@@ -1921,6 +1931,11 @@ module tb_top;
       "ecc": if (arguments(3))
         usb.reg_write(REG_ECC_INJECT, {26'h0, tokens[3] == "double", tokens[3] == "single",
                                        2'(tokens[2].atoi()), 2'(tokens[1].atoi())});
+      "peer_silent": if (arguments(2)) begin
+        if (tokens[1].atoi() == 0) peer0.sync_silent = tokens[2].atoi() != 0;
+        else peer1.sync_silent = tokens[2].atoi() != 0;
+      end
+      "write_register": if (arguments(2)) usb.reg_write(16'(tokens[1].atohex()), 32'(tokens[2].atohex()));
       "expect_register": if (arguments(3))
         expect_register(16'(tokens[1].atohex()), tokens[2].atohex(), tokens[3].atohex());
       "fill_queue": if (arguments(1)) step_fill_queue(tokens[1].atoi());
@@ -2096,7 +2111,14 @@ module tb_top;
     check(usb.errors == 0, $sformatf("FT232H protocol clean (%0d errors)", usb.errors));
 `ifdef GDG_NETLIST
     $display("not run: handshakes around resets, whose checkers watch signals a netlist build leaves out");
+    $display("not run: boundary burst and order rules, whose checker watches signals a netlist build leaves out");
 `else
+    $display("boundary rules: %0d write bursts, %0d read bursts, %0d answers in request order",
+             protocol_check.write_bursts, protocol_check.read_bursts, protocol_check.responses_in_order);
+    check(protocol_check.errors == 0,
+          $sformatf("boundary bursts, strobes and answer order as specified (%0d write bursts, %0d read bursts, %0d answers in order, %0d errors)",
+                    protocol_check.write_bursts, protocol_check.read_bursts, protocol_check.responses_in_order,
+                    protocol_check.errors));
     check(handshake_errors == 0, $sformatf("no handshake while the logic behind it was in reset (%0d of %0d checks)",
                                            handshake_errors, handshake_checks));
 `endif

@@ -10,6 +10,7 @@ package subsys_tb_pkg;
   bit channel_hold  [2];
   int read_error_engine  [2] = '{-1, -1};
   int write_error_engine [2] = '{-1, -1};
+  bit read_error_last_beat;
   bit response_hold;
 
   // message port settings, per port

@@ -110,7 +110,7 @@ module tb_memory_channel #(
         rd_valid <= 1'b1;
         rd_data  <= {32'(CHANNEL), 32'(sending), 42'd0, current.addr};
         rd_tag   <= current.tag;
-        rd_err   <= current.err;
+        rd_err   <= current.err && (sending == 1 || !read_error_last_beat);
         rd_last  <= sending == 1;
         if (sending == 1) begin
           open_reads[int'(current.tag[5:4])]--;

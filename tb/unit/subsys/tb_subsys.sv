@@ -174,6 +174,163 @@ module tb_subsys;
     for (int p = 0; p < 2; p++) if (msg_valid[p] && !msg_ready[p]) port_waits++;
   end
 
+
+  // Boundary rules of the interface document. desc_ready and cpl_ack_ready stay 1
+  // from the second cycle after reset, and req_free is one lower from the cycle after
+  // a post's first word unless a slot came back at the same edge.
+  int  cycles_out_of_reset;
+  int  first_word_checks;
+  bit  first_word_pending;
+  int  free_before;
+  logic [3:0] head_before;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      cycles_out_of_reset <= 0;
+      first_word_pending  <= 1'b0;
+    end else begin
+      cycles_out_of_reset <= cycles_out_of_reset + 1;
+      if (cycles_out_of_reset >= 1 && !(desc_ready && cpl_ack_ready))
+        check(1'b0, $sformatf("desc_ready %0b cpl_ack_ready %0b outside reset", desc_ready, cpl_ack_ready));
+
+      if (first_word_pending && free_before > 0) begin
+        first_word_checks++;
+        check(int'(req_free) == free_before - 1 + int'(4'(dut.request_queue.head_pointer - head_before)),
+              $sformatf("req_free %0d in the cycle after a first word, %0d before it", req_free, free_before));
+      end
+      first_word_pending <= desc_valid && desc_ready && dut.request_queue.post_index == 8'd0;
+      free_before        <= int'(req_free);
+      head_before        <= dut.request_queue.head_pointer;
+    end
+  end
+
+  // With ack_watch set and cpl_word_index at 1: after a matching acknowledgement,
+  // cpl_count moves in the first cycle and cpl_word in the second. A new record in
+  // an empty queue counts from the edge after its last word and shows its words one
+  // cycle later, and acknowledgements of it before then are ignored.
+  bit          ack_watch;
+  int          ack_stage;
+  int          ack_checks;
+  int          old_count;
+  logic [31:0] old_word;
+  logic [31:0] new_word;
+  int          rise_stage;
+  int          rise_checks;
+  int          early_acks;
+  int          rise_acks;
+  int          removals;
+
+  always @(posedge clk) begin
+    if (ack_watch) begin
+      automatic bit taken = cpl_ack_valid && cpl_ack_ready;
+      automatic bit match = cpl_ack_sequence == dut.completion_queue.head_sequence;
+      automatic bit rising = dut.completion_queue.writing && dut.completion_queue.write_word == 6'(CPL_WORDS - 1);
+
+      if (ack_stage == 1) begin
+        check(int'(cpl_count) == old_count - 1 && cpl_word == old_word,
+              $sformatf("first cycle after an acknowledgement: cpl_count %0d, word 1 %h", cpl_count, cpl_word));
+        ack_stage = 2;
+      end else if (ack_stage == 2) begin
+        check(cpl_word == new_word,
+              $sformatf("second cycle after an acknowledgement: word 1 %h, expected %h", cpl_word, new_word));
+        ack_checks++;
+        ack_stage = 0;
+      end
+      if (taken && match && cpl_count != '0) begin
+        removals++;
+        old_count = int'(cpl_count);
+        old_word  = cpl_word;
+        new_word  = cpl_count > 5'd1 ? 32'(dut.completion_queue.head_sequence + 16'd1) : '0;
+        ack_stage = 1;
+      end
+
+      if (rise_stage == 1) begin
+        check(cpl_count == 5'd1 && cpl_word == '0,
+              $sformatf("first cycle of a new record: cpl_count %0d, word 1 %h", cpl_count, cpl_word));
+        rise_stage = 2;
+      end else if (rise_stage == 2) begin
+        check(cpl_word == 32'(dut.completion_queue.head_sequence),
+              $sformatf("second cycle of a new record: word 1 %h", cpl_word));
+        rise_checks++;
+        rise_stage = 0;
+      end
+      if (dut.completion_queue.writing && cpl_count == '0) begin
+        if (taken && match) early_acks++;
+        if (taken && match && rising) rise_acks++;
+        if (rising) rise_stage = 1;
+      end
+    end
+  end
+
+  // A slot comes back only when a request leaves the queue: at the start of an engine
+  // after its descriptor load, or when the completion queue takes a rejected record.
+  int slot_returns;
+  int rejected_before;
+
+  always @(posedge clk) begin
+    if (!rst && cycles_out_of_reset >= 2) begin
+      // load_start is a register set at the edge that frees the slot, the rejected
+      // record is taken at that edge
+      automatic int leaving = int'(dut.load_start != '0) + rejected_before;
+      automatic int rise = int'(req_free) - free_before + int'(first_word_pending && free_before > 0);
+      if (rise > 0) begin
+        slot_returns++;
+        check(rise <= leaving,
+              $sformatf("req_free rose from %0d to %0d without a request leaving the queue", free_before, req_free));
+      end
+      rejected_before <= int'(dut.record_valid && dut.record_ready && !dut.record_ran);
+    end
+  end
+
+
+  // Dispatch takes the lowest engine free in the cycle of its check, and an engine is
+  // free from the cycle after its record is taken.
+  int         freed_engine = -1;
+  int         lowest_free_before;
+  int         dispatch_checks;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      automatic int lowest = -1;
+      for (int e = 3; e >= 0; e--) if (dut.engine_free[e]) lowest = e;
+
+      if (freed_engine >= 0) begin
+        check(dut.engine_free[freed_engine], $sformatf("engine %0d not free after its record", freed_engine));
+        freed_engine = -1;
+      end
+      if (dut.record_valid && dut.record_ready && dut.record_ran) begin
+        check(!dut.engine_free[dut.record_engine],
+              $sformatf("engine %0d free in the cycle of its record", dut.record_engine));
+        freed_engine = int'(dut.record_engine);
+      end
+
+      if (dut.claim_valid) begin
+        dispatch_checks++;
+        check(int'(dut.claim_engine) == lowest_free_before,
+              $sformatf("request dispatched to engine %0d, lowest free engine was %0d", dut.claim_engine,
+                        lowest_free_before));
+      end
+      lowest_free_before = lowest;
+    end
+  end
+
+  // The record of an engine waiting on a full queue is taken in the cycle after the
+  // acknowledgement that makes room.
+  bit room_watch;
+  bit room_pending;
+  int room_checks;
+
+  always @(posedge clk) begin
+    if (room_pending) begin
+      room_checks++;
+      check(dut.completion_queue.accept, $sformatf("waiting record not taken in the cycle after the acknowledgement (valid %0b writing %0b stored %0d)", dut.completion_queue.record_valid, dut.completion_queue.writing, dut.completion_queue.stored));
+    end
+    room_pending <= room_watch && cpl_ack_valid && cpl_ack_ready && cpl_count == 5'd16
+                    && cpl_ack_sequence == dut.completion_queue.head_sequence
+                    && dut.completion_queue.record_valid && !dut.completion_queue.writing;
+    if (room_watch && cpl_count == 5'd16) check(!dut.completion_queue.accept, "record taken into a full queue");
+  end
+
   // completion reader
   task automatic read_head(output logic [31:0] record [CPL_WORDS]);
     for (int w = 0; w < CPL_WORDS; w++) begin
@@ -214,6 +371,10 @@ module tb_subsys;
     completions[tag]++;
     completed_engine[tag] = int'(record[0][17:16]);
     completion_order.push_back(tag);
+    if (ack_watch) begin
+      cpl_word_index <= 6'd1;
+      settle(2);
+    end
     acknowledge(record[1][15:0]);
     next_sequence++;
   endtask
@@ -670,6 +831,130 @@ module tb_subsys;
     wait_idle();
   endtask
 
+
+  // a descriptor of its own shape: words 0 to last, a one-cycle gap before word gap_at
+  task automatic post_shaped(int last, int gap_at = -1);
+    for (int w = 0; w <= last; w++) begin
+      if (w == gap_at) begin
+        desc_valid <= 1'b0;
+        @(posedge clk);
+      end
+      desc_valid <= 1'b1;
+      desc_data  <= w < DESC_WORDS ? descriptor[w] : 32'hDEAD_BEEF;
+      desc_last  <= w == last;
+      @(posedge clk);
+      while (!desc_ready) @(posedge clk);
+    end
+    desc_valid <= 1'b0;
+    desc_last  <= 1'b0;
+  endtask
+
+  task automatic case_boundary_rules();
+    $display("case: descriptor framing, acknowledgement timing and queue meetings");
+    plain = script_word(1, 1, 1, 1, 0);
+
+    // gaps between words, descriptors that end early or late, then a normal one
+    build(160, 0, plain); expect_result(160, ST_SUCCESS, 1); post_shaped(193, 100);
+    build(161, 0, plain); expect_result(161, ST_SUCCESS, 1); post_shaped(163);
+    build(162, 0, plain); expect_result(162, ST_BAD_OUTPUT_LIST, 0); post_shaped(150);
+    build(163, 0, plain); expect_result(163, ST_SUCCESS, 1); post_shaped(199);
+    build(164, 0, plain); expect_result(164, ST_SUCCESS, 1); post();
+    for (int t = 160; t <= 164; t++) wait_for(t);
+
+    // confirmation statuses the ports never send
+    for (int value = 5; value <= 7; value++) begin
+      confirm_status[0] = value;
+      build(160 + value, 1, script_word(1, 2, 1, 2, 0));
+      expect_result(160 + value, ST_MESSAGE_FAILED, 1); post();
+      wait_for(160 + value);
+    end
+    confirm_status[0] = 0;
+    wait_idle();
+
+    // An acknowledgement of a record still being written is ignored, up to and
+    // including the cycle in which cpl_count rises.
+    auto_ack  = 1'b0;
+    ack_watch = 1'b1;
+    cpl_word_index <= 6'd1;
+    build(170, 0, plain); descriptor[0][17:12] = 6'd0;
+    expect_result(170, ST_BAD_K, 0); post();
+    while (!dut.completion_queue.writing) @(posedge clk);
+    cpl_ack_sequence <= 16'(next_sequence);
+    cpl_ack_valid    <= 1'b1;
+    while (cpl_count == '0) @(posedge clk);
+    cpl_ack_sequence <= 16'(next_sequence) + 16'd100;
+    cpl_ack_valid    <= 1'b0;
+    settle(5);
+    check(cpl_count == 5'd1 && removals == 0 && rise_acks == 1 && early_acks >= CPL_WORDS,
+          $sformatf("acknowledgements of a record being written: cpl_count %0d, %0d taken, %0d in the rising cycle, %0d removed",
+                    cpl_count, early_acks, rise_acks, removals));
+    check(rise_checks == 1, "new record timing not checked");
+
+    // after an acknowledgement, cpl_count moves at once and cpl_word a cycle later
+    build(171, 0, plain); descriptor[0][17:12] = 6'd0;
+    expect_result(171, ST_BAD_K, 0); post();
+    while (cpl_count != 5'd2) @(posedge clk);
+    settle(2);
+    auto_ack = 1'b1;
+    wait_for(170);
+    wait_for(171);
+    settle(10);
+    ack_watch = 1'b0;
+    check(ack_checks == 2, $sformatf("%0d acknowledgement timings checked, expected 2", ack_checks));
+    wait_idle();
+
+    // A rejected head on a full completion queue holds the good request behind it, and
+    // takes the room in the cycle after the acknowledgement that makes it.
+    auto_ack = 1'b0;
+    for (int t = 172; t < 188; t++) begin
+      build(t, 0, plain); descriptor[0][20:18] = 3'd0;
+      expect_result(t, ST_BAD_M, 0); post();
+    end
+    build(188, 0, plain); descriptor[0][17:12] = 6'd0;
+    expect_result(188, ST_BAD_K, 0); post();
+    build(189, 0, plain); expect_result(189, ST_SUCCESS, 1); post();
+    settle(400);
+    check(cpl_count == 5'd16 && engine_busy == 4'd0,
+          $sformatf("good request dispatched past a waiting rejected head (cpl_count %0d, engines %b)",
+                    cpl_count, engine_busy));
+    room_watch = 1'b1;
+    auto_ack   = 1'b1;
+    for (int t = 172; t < 190; t++) wait_for(t);
+    room_watch = 1'b0;
+    check(room_checks > 0, "no acknowledgement made room for a waiting record");
+    wait_idle();
+
+    // a short descriptor dropped by a full queue is framed by its desc_last
+    channel_hold[0] = 1'b1;
+    channel_hold[1] = 1'b1;
+    for (int t = 190; t < 202; t++) begin
+      build(t, 0, script_word(2, 2, 2, 2, 0));
+      expect_result(t, ST_SUCCESS, 1);
+      post();
+    end
+    settle(10);
+    build(202, 0, plain); post_shaped(10);
+    settle(10);
+    channel_hold[0] = 1'b0;
+    channel_hold[1] = 1'b0;
+    for (int t = 190; t < 202; t++) wait_for(t);
+    build(203, 0, plain); expect_result(203, ST_SUCCESS, 1); post();
+    wait_for(203);
+    check(completions[202] == 0, "a dropped descriptor completed");
+    check(first_word_checks > 0, "no first descriptor word was checked");
+    check(slot_returns > 0, "no slot came back");
+    check(dispatch_checks > 0, "no dispatch was checked");
+
+    // err on the last beat of a burst alone still ends the request
+    read_error_last_beat = 1'b1;
+    read_error_engine[0] = 0;
+    build(204, 0, script_word(2, 1, 4, 1, 0));
+    expect_result(204, ST_MEMORY_ERROR, 1); post();
+    wait_for(204);
+    read_error_last_beat = 1'b0;
+    wait_idle();
+  endtask
+
   // counterexamples of the lifecycle and completion models
   task automatic drop_after_confirmations(int port, int count, int offset);
     int seen = 0;
@@ -760,6 +1045,7 @@ module tb_subsys;
     case_ecc();
     case_model_scenarios();
     case_edge_back_pressure();
+    case_boundary_rules();
 
     for (int t = 0; t < 256; t++)
       if (completions[t] > 1) check(1'b0, $sformatf("tag %0d completed %0d times", t, completions[t]));

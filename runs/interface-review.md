@@ -469,3 +469,65 @@ Of the registers, only TRACE_CONTROL (trigger state), ECC_INJECT (armed state) a
 ## What this review did not cover
 
 The pin table and bank table were not read, so no check names a pin, a bank or an I/O standard. The formats were taken as given and not recomputed. No check in Part 1 has been coded or run, and none of the gaps has been tested against the RTL, so some of them may already have a definite answer in the design that the documents do not state.
+
+## Part 3. Resolution
+
+Each gap was answered from the RTL, the reference model, the host program and the existing tests at commit 47eed34, and the answer was written into the interface document ([I]) or the specification ([S]). Checks named "unit" are the subsystem unit testbench (`make -C tb/unit/subsys test`, case "descriptor framing, acknowledgement timing and queue meetings"), "protocol" is the boundary checker `gdg_tb_protocol_check` that runs in every top-level case, and a case name is a top-level case in tests/cases.
+
+### Requests meeting, boundary inputs, descriptor fields and trace
+
+No RTL was changed for these gaps. One is a design limitation reported as a known issue (GAP-MSG-2). Two statements were wrong: the specification's Link and rejoin text contradicted itself (GAP-MEET-28), and IF-MSG-3 of Part 1 expects message ids never to repeat while open, which the design does not promise (GAP-MSG-3).
+
+| Gap | Outcome now stated | Check and result |
+|---|---|---|
+| GAP-MEET-1 | Ignored in every write cycle and in the cycle `cpl_count` rises [I: Where requests meet, acknowledgement against a record being written] | unit, acks in all 36 write cycles and the rising cycle ignored, pass. Fails with the empty-queue guard removed |
+| GAP-MEET-2 | Waiting record taken in the cycle after the acknowledgement [same] | unit, pass |
+| GAP-MEET-3 | `cpl_count` from the first cycle after the ack edge, `cpl_word` from the second [I: Subsystem boundary] | unit, pass |
+| GAP-MEET-4 | Read CPL_COUNT, then the head, or use word 0 nonzero, since word 0 of a record is never 0 [I: Subsystem boundary] | Host program and top-level testbench read CPL_COUNT first in every case. No new check |
+| GAP-MEET-5 | Engine free from the cycle after its record is taken, lowest free engine at the check [I: Where requests meet, dispatch against a completing engine] | unit, every record and every dispatch, pass. Fails with the engine freed in the cycle of its record |
+| GAP-MEET-6 | `req_free` rises at the end of the engine's 194-word load, or when a rejected record is taken [I: Subsystem boundary] | unit, every rise of `req_free` matched to an engine start or a rejected record, pass. Fails with the slot freed at dispatch |
+| GAP-MEET-7 | Defined only for an output overlaying a source strip at the same strip offset, otherwise undefined and unchecked [I: Where requests meet, memory written and read by requests] | Not checked. Test requests are kept free of overlap by the testbench |
+| GAP-MEET-8 | Order free at burst granularity, each read burst all before or all after a write burst [same] | Not checked |
+| GAP-MEET-9 | Later element in the output stream wins, host and peer [same] | Not checked |
+| GAP-MEET-10 | Order free at burst granularity [same] | Not checked |
+| GAP-MEET-11 | A window read is one beat, so all old or all new [same] | Not checked |
+| GAP-MEET-12 | Window is lowest priority with no fixed bound, the register bus waits with it [I: Where requests meet, the memory window against other traffic] | Not checked. Known issue: no fairness for the window |
+| GAP-MEET-13 | Armed at the second edge after the write, first later stage 5 write takes it [I: Where requests meet, ECC_INJECT] | Not checked |
+| GAP-MEET-14 | One armed injection per engine, engines independent, a second write to one engine replaces [same] | ecc_inject_rearm (CI, one correction after arming outputs 0 then 1 of engine 0), pass. Fails with the arm ORed in |
+| GAP-MEET-15 | Disarms only the engine named [same] | ecc_inject_rearm (disarm of engine 0 leaves engine 1's double armed, ECC_ERROR on engine 1), pass |
+| GAP-MEET-16 | A second write restarts the 64-cycle count [I: Where requests meet, reset requests that overlap] | Not checked |
+| GAP-MEET-17 | OR of hold and pulse for every SDRAM, port, transmit and receive domain [same] | Not checked |
+| GAP-MEET-18 | Port back when the last of its holds ends [same] | Not checked |
+| GAP-MEET-19 | Destination checked as the header arrives [I: Where requests meet, MAC registers] | Not checked |
+| GAP-MEET-20 | Mixed address possible between the LO and HI writes, change only with the port disabled [same] | Not checked |
+| GAP-MEET-21 | Value at framing, not at admission [same] | Not checked |
+| GAP-MEET-22 | Armed at the edge after the write, first word taken after that triggers, any word [I: Where requests meet, trace entries and trace commands] | Not checked. The trace probe is being registered in another change, which may move this by a cycle |
+| GAP-MEET-23 | Clear wins and drops the entry due, arm during or after a capture starts nothing [same] | Not checked |
+| GAP-MEET-24 | Readout during a capture allowed, entries below an earlier entries-used count are final [same] | Not checked |
+| GAP-MEET-25 | MEMORY_ERROR only for bursts open at the reset or offered before the channel is ready again [I: Where requests meet, register write] | queued_across_resets (CI): a host request queued through a channel B reset succeeds, pass. A request dispatched inside the reset window is not checked |
+| GAP-MEET-26 | Checked in every cycle at the head of the queue: LINK_DOWN (`ran` 0) if the port drops while the request waits there for an engine, normal run if it is further back [I: Where requests meet, peer request queued; S: Checks and status codes] | queued_across_resets (CI), pass. Its first version expected SUCCESS for the head request and failed |
+| GAP-MEET-27 | One event per cycle: link loss, then timeout, then the received frame [I: Where requests meet, acknowledgement, timeout and link loss] | Not checked |
+| GAP-MEET-28 | Confirmed at discard, never sent after its confirmation. Undiscarded messages are sent after SYNC [S: Link and rejoin, corrected; I: Where requests meet] | link_loss_queued (CI, MC-15 check of frames after a loss), pass |
+| GAP-DESC-1 | `desc_valid` may drop between words, `desc_ready` 1 outside a core reset and its first cycle [I: Subsystem boundary] | unit (gap at word 100) and protocol, pass |
+| GAP-DESC-2 | Framed by `desc_last`. Early end checked on its words, late words dropped [same] | unit (ends at 150, 163, 199, then a normal one), pass. Fails with framing tied to word 193 |
+| GAP-DESC-3 | A dropped descriptor is framed the same way [same] | unit (10-word descriptor dropped on a full queue, next one aligned), pass |
+| GAP-DESC-4 | One lower from the cycle after the first word [same] | unit, every post, pass. Fails with a combinational drop |
+| GAP-CPL-1 | `cpl_ack_ready` 1 from the second cycle after a core reset, no wait [same] | unit and protocol, pass |
+| GAP-MEM-1 | `mem_req_beats` is length minus 1, header on the first data beat [I: Subsystem boundary] | protocol (every write burst), pass. Fails when it expects the length itself. Also the unit memory model |
+| GAP-MEM-2 | Don't-care on a read request and on later write beats [same] | Nothing to check |
+| GAP-MEM-3 | Never 0, bytes of a burst are one run [same] | protocol, pass |
+| GAP-MEM-4 | One common request order per channel, no write response inside a read burst [same] | protocol, pass |
+| GAP-MEM-5 | Cannot come from the prototype, asserted in simulation, hardware result not defined [same] | Existing completion-unit assertions and replay bench |
+| GAP-MEM-6 | Any beat with `err` ends the request with MEMORY_ERROR [same] | unit, `err` on the last beat only, pass. Fails with `err` ignored on the last beat |
+| GAP-MSG-1 | Never sent, would give MESSAGE_FAILED [I: Subsystem boundary, confirmation table] | unit (5, 6, 7 give MESSAGE_FAILED) and protocol (ports send 0 to 4), pass |
+| GAP-MSG-2 | Waits without limit, software ends it with PORT_CONTROL enable 0 (LINK_DOWN) [I: Where requests meet, a peer that never answers SYNC] | silent_peer (CI), pass. Known issue: no hardware time-out |
+| GAP-MSG-3 | Local id wraps at 16 and can repeat while open, up to 24 unconfirmed per port, counted by engine only [I: Subsystem boundary] | No new check. IF-MSG-3 is wrong as written |
+| GAP-STS-1 | Remote addresses wrap modulo 2^32, bits 31:27 fail at the peer [S: Checks and status codes] | Not checked |
+| GAP-STS-2 | Ignored [S: Descriptor format] | Existing engine unit testbench fills all 128 coefficients |
+| GAP-STS-3 | address + length = 2^27 accepted [S: Checks and status codes] | Existing unit case_bad (2^27 accepted, 2^27 + 1 BAD_ADDRESS), pass |
+| GAP-STS-4 | Rejected head waits for room and holds the requests behind it [S: Lifecycle; I: Where requests meet] | unit, pass |
+| GAP-TRC-1 | Run, read 0, read 1, write 0, write 1, confirmation 0, confirmation 1, each with its own stamp [I: Where requests meet, trace entries] | Not checked |
+| GAP-TRC-2 | Wraps after 2^34 cycles, harmless because a replay starts idle after a core reset [same] | Not checked |
+| GAP-TRC-3 | Yes, the first run starts at the trigger cycle with its vector [same] | Not checked. See GAP-MEET-22 |
+
+Runs on the tree with these changes (RTL unchanged from 47eed34): `make lint` clean, `make sim` 42 passed and 0 failed (the 39 earlier cases plus silent_peer, queued_across_resets and ecc_inject_rearm, 7 min 41 s with JOBS=3 on a loaded machine), and the subsystem unit testbench 1,243 passed and 0 failed. Over the 42 CI cases the protocol checker saw 12,028 write bursts, 47,714 read bursts and 59,741 answers in request order with no error. Each new check was seen to fail once: the unit checks on copies of the subsystem RTL with the empty-queue guard of CPL_ACK removed, `req_free` dropping in the cycle of the first word, descriptor framing tied to word 193, a slot freed at dispatch, `err` ignored on the last read beat and an engine freed in the cycle of its record; the protocol checker when it expects `mem_req_beats` to hold the length itself (encode_1_1 reports every write burst); ecc_inject_rearm on an engine that ORs a new arm into the old one (ECC_CORRECTED 2, expected 1); silent_peer with the peer answering SYNC (the request completes and `expect_outstanding 1` fails). The netlist build leaves the protocol checker out and says so. The full set and the replay were not run for these changes.

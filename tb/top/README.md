@@ -40,6 +40,7 @@ The FT232H model runs CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns afte
 | Frames the peer gave up at a link loss (`abandon_on_loss`) are not written to host memory more than 20 us after the loss (MC-15) | end of case |
 | Frames we transmit are well formed (DR-8) | every frame |
 | SDRAM timing, FT232H protocol and model errors are zero | end of case |
+| Subsystem boundary bursts: `mem_req_beats` is the length minus 1, write strobes form one run of bytes per burst, read data and write responses come back in request order per channel, `desc_ready` and `cpl_ack_ready` stay 1 outside a core reset, and no confirmation status is above 4 (`gdg_tb_protocol_check`, not in a netlist build) | every core clock edge |
 | No unknown control output after reset | every clk25 edge, meaningful only in a four-state simulator (`make xcheck`) |
 | No crossing, boundary port or pin moves a transfer while the logic behind it is in reset | every clock edge of every case |
 | A transfer presented in the first cycle after a reset is accepted or refused as the specification's boundary tables say | first cycle after every reset |
@@ -127,6 +128,8 @@ A case is a text file in `tests/cases/`, one step per line, run in order after b
 | `window` | n | write n words through MEMWIN, check them at the SDRAM and read them back |
 | `scratch` | | burst write and burst read of SCRATCH |
 | `expect_register` | address mask value | hex |
+| `write_register` | address value | hex, one register write through USB |
+| `peer_silent` | port 0 or 1 | 1 makes the peer ignore every SYNC, as a peer whose logic is dead behind a live PHY |
 | `expect_status_count` | status count | completions so far with that status |
 | `expect_landing_rate` | percent | landing since the last `land_encode` reached that share of 238.4 MB/s (two ports of 1,024-byte frames) |
 | `rate_begin` | | record the landing frames from here on for `expect_line_rate` |
@@ -163,6 +166,9 @@ The same testbench also runs on the synthesized netlist, built with `GDG_NETLIST
 | abort_reuse | CI | abort with reads in flight, then the same engine again |
 | link_loss_peer | CI | link loss between messages gives LINK_DOWN |
 | usb_reset_completion | CI | completion kept across a USB reset |
+| ecc_inject_rearm | CI | ECC_INJECT rearmed and disarmed per engine |
+| queued_across_resets | CI | requests waiting in the request queue through a port reset and an SDRAM reset |
+| silent_peer | CI | a peer that never answers SYNC holds its port's request until PORT_CONTROL enable is cleared |
 | remote_error | CI | STATUS memory error on one request of two |
 | ecc_inject | CI | single-bit corrected, double-bit ECC_ERROR |
 | queue_full | CI | queue-full answer and REQ_REJECTED |
