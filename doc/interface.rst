@@ -27,6 +27,26 @@ reset, active low, with a pull-up.
 
 .. include:: pin_table.rst
 
+The LED outputs are 1 for on. ``led[0]`` is bit 24 of a counter on ``core_clk``, so it
+changes every 2^24 cycles (0.34 s) and blinks at 1.49 Hz. ``led[1]`` and ``led[2]`` are
+``link_up`` of the ports (receive clock good, in-band link, enabled and out of reset),
+which rises before the SYNC exchange. ``button_n`` passes a two-flop synchronizer on
+``core_clk`` and has no debounce. A low that lasts 40 ns or more is always taken as a
+power-on reset, a shorter one may be, and a bouncing button only repeats the reset.
+
+TXC runs from ``tx_clk_90`` whenever PLL A runs, also while its port is disabled or its
+PHY is held in reset, and TX_CTL is low whenever the port has no frame to send. The MDIO
+pins have the I/O cell's pull-up (``PULLMODE=UP``) for the cycles in which PORT_CONTROL
+releases them. The PHY must be set to 1000BASE-T full duplex through MDIO, because only
+the link bit of the in-band status is read. A PHY that links at 10 or 100 Mb/s or at half
+duplex therefore shows link up, and its frames are not received correctly. RX_ER with
+RX_DV low (false carrier, carrier extension) is ignored: it starts no frame, is not
+counted and does not update the in-band status.
+
+Each SDRAM's DQM pins are all 1 while its channel is in reset (and from configuration),
+carry the inverted byte strobes of a WRITE command, and are 0 in every other cycle, so a
+READ always returns all four byte lanes.
+
 Subsystem boundary
 ==================
 
@@ -162,11 +182,15 @@ The register bus runs on ``core_clk`` between the USB command decoder and ``gdg_
 Registers are 32 bits at 4-aligned byte addresses. The block takes one access at a time
 and holds ``reg_ready`` low while an access is open, so accesses are done in the order
 of the host's commands. A CPL_ACK write also holds the bus until the completion queue
-has taken it, so a second acknowledgement never overwrites the first. A plain read
-answers in the next cycle, a CPL_HEAD read two cycles after that, and a MEMWIN_DATA
-access when its memory access has finished. A write takes effect at the clock edge that
-accepts it. Addresses not in the table read as 0 and ignore writes, and writes to
-read-only registers are ignored.
+has taken it, so a second acknowledgement never overwrites the first. The queue takes
+it in the next cycle, so the bus is free again in the second cycle after the write. A
+plain read accepted in cycle t answers in cycle t + 1, a CPL_HEAD read in t + 3, and a
+MEMWIN_DATA access when its memory access has finished. A write takes effect at the
+clock edge that accepts it. Addresses not in the table, every address with bits 1:0 not
+0 among them, read as 0 and ignore writes, and writes to read-only registers are
+ignored. Bits that the table does not name read as 0 and ignore writes, except that
+SCRATCH keeps all 32 bits and TRACE_READ_ADDR all of bits 15:0. A write-only register
+uses only its named bits, so CPL_ACK compares bits 15:0 alone.
 
 .. table:: Register map (RO read-only, RW read and write, WO write-only, reads as 0)
 
@@ -187,7 +211,7 @@ read-only registers are ignored.
                                                            of 64 core cycles
    0x0020          REQ_FREE           RO      8            [3:0] free request slots
    0x0024          REQ_REJECTED       RO      0            [15:0] descriptors dropped by a full request queue,
-                                                           POSTs answered with status 1 included
+                                                           POSTs answered with status 1 included, saturating
    0x0030          CPL_COUNT          RO      0            [4:0] records waiting
    0x0034          CPL_ACK            WO                   [15:0] sequence number of the head record, removes it
                                                            if it matches
@@ -210,10 +234,11 @@ read-only registers are ignored.
    0x0220 + 256p   PORT_PEER_HI       RW      0x00000247   peer MAC [47:32] in [15:0]
    0x0400          TRACE_CONTROL      RW      0            write: [0] arm, [1] trigger now, [2] trigger on the
                                                            first descriptor, [3] clear. Read: [0] armed,
-                                                           [1] triggered, [2] waiting for a descriptor
+                                                           [1] triggered, [2] trigger on a descriptor chosen
    0x0404          TRACE_STATUS       RO      0            [0] armed, [1] triggered, [2] full, [3] overflow,
                                                            [31:16] entries used
-   0x0408          TRACE_READ_ADDR    RW      0            [15:0] entry index for readout, bits 12:0 used
+   0x0408          TRACE_READ_ADDR    RW      0            [15:0] entry index for readout, bits 12:0 select
+                                                           the entry
    0x040C          TRACE_DATA_LO      RO                   entry [31:0] at TRACE_READ_ADDR
    0x0410          TRACE_DATA_HI      RO                   entry [35:32] in [3:0]. The read advances
                                                            TRACE_READ_ADDR by one
@@ -227,26 +252,77 @@ Port p is 0 or 1, so port 1's registers are at 0x0300 to 0x0320. The MAC registe
 to 02:47:45:43:00:0p for the port's own MAC (PORT_MAC_LO 0x4543000p) and to
 02:47:45:43:01:0p for the peer (PORT_PEER_LO 0x4543010p), and bits 47:40 go first on the
 wire. PORT_CONTROL resets with MDIO out at 1 and every other bit 0, so both links are
-down and both PHYs in reset until software enables them. The frame counters are cleared
-by a core reset only.
+down and both PHYs in reset until software enables them. A core reset therefore also
+resets both PHYs, and the links stay down for the PHYs' start-up time after the ports
+are set up again.
 
-The SDRAM ready bits show the core side of the channel's crossing. They are 0 while the
-channel initializes and between a reset and the reopening of its crossing, and the
-channel answers every request with ``err`` while its controller is not initialized.
-ENGINE_STATUS bit e is 1 from dispatch to the end of the request's completion.
+While enable is 0 the port is down. It sends no SYNC, SYNC_ACK, ACK or NACK, and its
+receiver waits for a SYNC that it does not answer, so received WRITE frames are dropped
+and counted. The MACs, the link monitor and the counters keep running. When enable goes
+to 1, ``link_up`` rises in the second cycle after the write if the receive clock is good
+and the in-band status shows link, and the port always starts a SYNC exchange in a new
+epoch. PORT_STATUS[15:8] shows that new epoch from the start of the exchange.
+PORT_STATUS[2] is the MDIO pin as it was at the clock edge that took the read.
+
+The frame counters wrap and are cleared by a core reset only. PORT_RX_FRAMES counts
+WRITE frames whose landing ended with no memory error, and a WRITE whose landing failed
+(answered with STATUS) counts in neither receive counter. PORT_RX_DROPPED counts the
+frames that the receive buffer drops (bad FCS or RX_ER, header, length, under 64 or over
+2,047 bytes, no room) and the WRITE frames that the transport refuses (out of sequence,
+another epoch, or received while it waits for a SYNC, as after a transmit, receive or
+port reset, while disabled and before the first SYNC). Control frames that the transport
+ignores (an ACK, NACK or STATUS of another epoch or outside the window, a SYNC that
+arrives while a landing still owes responses, a SYNC_ACK when not syncing) are not
+counted, and neither is a partial frame cut by a lost receive clock or a reset.
+PORT_TX_FRAMES counts every frame sent with a good FCS, control frames included.
+
+STATUS[0] reads 1 whenever the host can read it, because a loss of PLL A's lock is a
+power-on reset, which also resets the register block and the USB bridge. Software sees a
+lock loss only as a power-on reset (SCRATCH 0, PORT_CONTROL 0x8). The SDRAM ready bits
+show the core side of the channel's crossing. They are 0 while the channel initializes
+and between a reset and the reopening of its crossing, and the channel answers every
+request with ``err`` while its controller is not initialized. STATUS[4] and [5] are the
+ports' ``link_up``, as PORT_STATUS[0], and rise before the SYNC exchange.
+
+ENGINE_STATUS bit e is 1 from dispatch until the engine's record is taken for writing,
+which is 36 cycles before CPL_COUNT counts that record, so software waits for CPL_COUNT
+and not for ENGINE_STATUS. Completion sequence numbers count modulo 2^16. A CPL_ACK while
+the queue is empty is ignored, also while a record is being written, because a record is
+the head only once CPL_COUNT counts it. REQ_REJECTED stops at 65,535 and is cleared by a
+core reset only.
+
+RESET_PULSE bits take effect together, bit 4 with the others, and each starts its own
+pulse. Every bit behaves as the specification's example for bit 5: a RESET_PULSE write
+taken in cycle 0 requests the reset in cycles 2 to 65, and a RESET_HOLD write from cycle
+1. Writing 1 to RESET_HOLD bit 4 does nothing.
 
 A MEMWIN_DATA read that gets ``err`` returns undefined data, so software checks
-MEMWIN_STATUS after a window access that matters.
+MEMWIN_STATUS after a window access that matters. MEMWIN_DATA stores nothing, and every
+read of it is a memory access, so it has no reset value. MEMWIN_ADDR advances after every
+window access, with or without ``err``, and goes from 0x7FFFFFC to 0. MEMWIN_STATUS
+shows the last access only, so a burst through the window tells an error of its last
+word alone, and software uses single accesses where each word's error matters.
 
 ECC_INJECT with bit 4 or 5 set arms one flip for the next partial-parity write of that
 engine and output, and bit 5 takes precedence. A write with both bits 0 disarms it.
+An injection armed for an output that the next request on that engine does not compute
+waits for a later request that does. Software cannot read whether an injection is armed
+or has been taken, and sees its effect in ECC_CORRECTED or the completion status.
 
 TRACE_CONTROL writes are commands. Clear (bit 3) empties the trace and disarms it and
 wins over every other bit of the same write, so arming after a clear takes a second
 write. Arm (bit 0) with bit 2 set and bit 1 clear waits for the first descriptor word
 accepted at the boundary, and any other arm triggers in the next cycle. The trigger
-cycle writes a start entry. To read the trace, write TRACE_READ_ADDR, then read
-TRACE_DATA_LO and TRACE_DATA_HI for each entry in turn.
+cycle writes a start entry. A write without arm (0x2, 0x4, 0x6) does nothing. Armed and
+triggered stay 1 after the trigger and after the memory is full, until a clear, and
+TRACE_CONTROL read bit 2 keeps the choice of the last arm, also after the trigger and
+the clear. Arming again without a clear changes nothing, and the capture goes on at the
+next entry. Clear also empties the entries used and the full and overflow flags, and
+leaves TRACE_READ_ADDR and the trace memory as they are. After an overflow, recording
+goes on, and overflow stays 1 until a clear. To read the trace, write TRACE_READ_ADDR,
+then read TRACE_DATA_LO and TRACE_DATA_HI for each entry in turn. TRACE_READ_ADDR goes
+from 8,191 to 8,192, which reads entry 0 again. An entry at or above the entries used
+holds whatever the memory held before (undefined after power-on).
 
 USB commands
 ============
@@ -283,6 +359,51 @@ once the core is out of reset.
 For example, reading CPL_HEAD word 1 is the five bytes 0x02 0x44 0x00 (READ of 0x0044)
 and the reply 0xA2 followed by the word, least significant byte first. Acknowledging
 sequence number 0x0102 is 0x01 0x34 0x00 0x02 0x01 0x00 0x00.
+
+A command is done, and the next command byte is taken, once its last register write has
+been accepted or its last reply byte has entered the reply crossing. The reply crossing
+holds 16 bytes, and a core reset, a USB reset or a power-on reset drops what it holds.
+The host therefore reads every reply before it sends CORE_RESET, or a READ_BURST can
+lose up to its last 17 bytes. The POST status is final. The bridge is the only poster
+and streams a descriptor only with a free slot, so the request queue never drops a
+descriptor that the bridge has answered with 0.
+
+A USB reset drops the decoder's state and every byte that the bridge has already read
+from the FT232H but not parsed, up to 25 bytes in the FIFO interface, its 8-byte skid
+buffer and the 16-byte host-byte crossing. Bytes still in the FT232H are read once the
+reset has ended, and RD# can fall from the third ``usb_clk`` edge after the release. A
+RESET_PULSE write of bit 4 starts the reset in the second cycle after the write is
+taken, so the host sends nothing behind it until the reset is over (1.28 us of pulse and
+the synchronizers, so 10 us is enough) and then starts with a new command. A burst cut by a
+USB reset has made only the register accesses taken before it, and a cut READ_BURST of
+TRACE_DATA_HI or MEMWIN_DATA may have advanced the address past the last word received,
+so the host reads TRACE_READ_ADDR or MEMWIN_ADDR before it goes on. A POST cut while it
+is collected leaves no trace, while one cut after its stream has started runs and
+completes without its reply. The host tells them apart by the completion with the
+POST's tag, so it gives every POST a tag of its own.
+
+Only RESET_PULSE bit 4 and the power-on reset reset the USB domain. If ``usb_clk``
+stops, for example when the FT232H is reset or its cable pulled, the bridge stops where
+it is. It never holds a register access open while it waits for a byte or for room in
+the reply crossing, so requests, completions, landings and the trace go on, and a
+descriptor that is streaming finishes. When the clock returns the bridge carries on, and
+the rest of any reply comes out first.
+
+The decoder has no timeout. A host that has lost its place in the command stream (a
+program stopped in mid-command, a cable pulled, a wrong count) gets back in step
+without a reset as follows:
+
+1. Send 0x00 bytes, reading and discarding every byte that comes back meanwhile. The
+   filler completes the cut command, and every 0x00 that then arrives as a command byte
+   is dropped. 262,144 bytes are enough for any command (a WRITE_BURST of 65,536 words
+   cut just after its header), and 776 bytes for any command but a WRITE_BURST.
+2. Keep discarding until no byte has come for 1 ms.
+3. Send READ of ID and expect exactly 0xA2 0x31 0x43 0x45 0x47.
+
+The cut command runs with zeros in its missing fields. A WRITE or WRITE_BURST writes
+zeros to its register (CPL_ACK of 0, RESET_HOLD of 0), a READ or READ_BURST sends its
+reply, and a POST becomes a descriptor ending in zeros, which is checked and completed
+like any other.
 
 Where requests meet
 ===================

@@ -587,6 +587,14 @@ its 1 KB block with every payload byte present. The source MAC is not checked. A
 that starts while the ring lacks room for a largest frame (65 beats) is dropped whole. A
 WRITE whose address has bits 31:27 set fails its landing as a memory error.
 
+Nothing else is checked. A frame of up to 2,047 bytes with the FCS is accepted even when
+it is longer than the largest we send (1,054 bytes with the FCS), and a
+longer one is dropped. A WRITE with more bytes than its length and pad lands its length
+and ignores the rest. The reserved byte 11, the status byte of a WRITE and SYNC, and the
+address and length fields of the other frames are not read. We always send them as 0
+and pad every frame to 60 bytes before the FCS, with a gap of at least 12 byte times
+after it.
+
 Transport rules
 ---------------
 
@@ -651,6 +659,22 @@ the request. The rules are the same at both ends, since we own both.
 The transmitter also drops frames of an old epoch. With one ordered link a SYNC_ACK
 arrives behind every older frame, so the compare is never needed there, and we keep it
 against reordering.
+
+A control frame that fits no rule is ignored and not counted: an ACK that names a
+number outside the open window, a NACK that names neither an open frame nor the next
+number, a STATUS for a frame that is not open (never sent, or already confirmed), and a
+SYNC_ACK while the port is not syncing. If a STATUS is due while its 16-entry queue is
+full, it is dropped, and the peer then learns of the failure from the ACK's count (rule
+5), which fails every message that ACK newly covers. A peer that keeps to 15 open frames
+cannot fill the queue within one epoch, because every STATUS leaves ahead of the ACK
+that would let the peer send more.
+
+The timers count housekeeping ticks (1 us) and start from a cycle that can fall anywhere
+between two ticks. The acknowledgement timeout therefore fires between 199 and 200 us
+after a frame enters an empty window or an ACK moves it on. A SYNC falls due again every
+20 ticks counted from the start of the exchange, the first repeat 19 to 20 us after the
+start. A receive clock that returns counts as good again between 999 and 1,000 us after
+its first edge.
 
 Link and rejoin
 ---------------
@@ -862,6 +886,17 @@ valid and ready low until both are out of reset.
                                              running and completions stay until acknowledged.
    =============  =========================  =====================================================
 
+A core reset does not reset the SDRAM controllers. They keep their initialization and
+go on refreshing, so host memory keeps its contents. A channel reset stops refresh only
+for the reset and the short re-initialization, so a RESET_PULSE keeps the contents too,
+but a RESET_HOLD longer than the SDRAM's 64 ms retention time may lose them. A channel
+reset shows COMMAND INHIBIT from the next ``sdram_clk`` edge, so a burst it cuts leaves
+only the words already written. The open rows are closed by the PRECHARGE ALL of the
+re-initialization, which comes at least 8 cycles after the reset ends, well after tWR
+and tRAS. The 100 us power-up wait (13,334 cycles) is counted from the release of
+``sdram_rst`` after PLL B locks. A reset that comes later without a lock loss has only
+the 8-cycle wait.
+
 Ports in and after reset
 ------------------------
 
@@ -939,6 +974,23 @@ For example, a RESET_PULSE write of bit 5 in cycle 0 requests the transmit reset
 that offers a message to port 0 meanwhile has it taken and confirmed with link down.
 The core side is released in cycle 68, and if the link was good ``link_up[0]`` is 1
 again from cycle 69, while ``msg_ready[0]`` stays 0 for the SYNC exchange.
+
+After a receive reset the in-band status is 0 until the first receive clock cycle with
+RX_DV and RX_ER low, so the port waits at most for the end of the frame on the wire
+(2,047 bytes, 16.4 us) and then three core cycles. After a port reset, the wait for the
+landing to finish its bursts and responses has no figure here. It depends on the load of
+the channels.
+
+``hk_tick`` is first high after the 50th ``core_clk`` edge that follows the release of
+the core reset, and then after every 50th edge, which is also how the replay bench's
+divider counts.
+
+The register bus and the USB command decoder start from idle after a core or USB reset.
+``reg_ready`` is 1 in the first cycle after a core reset and the decoder can take a
+command byte in that cycle, so the earliest register access starts in the fourth cycle,
+once a command byte and two address bytes have been taken. After a core reset,
+STATUS[3:2] read 0 until each channel has finished its burst and its crossing has
+reopened.
 
 Rates and buffer depths
 =======================

@@ -815,6 +815,80 @@ module tb_top;
     check(ok && readback == values, "window words read back");
   endtask
 
+`ifndef GDG_NETLIST
+  // Timing the interface document gives to the host: hk_tick first rises at the 50th
+  // edge after the core reset's release edge and then every 50th, ENGINE_STATUS bit e
+  // falls 36 cycles before CPL_COUNT counts the engine's record, and behind the bridge
+  // the request queue never drops a descriptor. Cycles count edges since the release.
+  // GDG_TB_WRONG_TIMING plants wrong figures and a dropped descriptor, and every one of
+  // these three checks must then fail.
+`ifdef GDG_TB_WRONG_TIMING
+  localparam int TICK_PERIOD = 49;
+  localparam int BUSY_LEAD = 35;
+
+  initial begin
+    #200000.0;
+    force dut.desc_rejected_count = 16'd1;
+    #100.0;
+    release dut.desc_rejected_count;
+  end
+`else
+  localparam int TICK_PERIOD = 50;
+  localparam int BUSY_LEAD = 36;
+`endif
+
+  int tick_errors = 0;
+  int tick_checks = 0;
+  int busy_errors = 0;
+  int busy_checks = 0;
+  int boundary_drops = 0;
+  int core_cycle = 0;
+  int next_tick = 0;
+  logic [3:0] busy_before = '0;
+  int busy_fall [$];
+
+  always @(posedge dut.core_clk) begin
+    if (dut.core_rst) begin
+      core_cycle = 0;
+      next_tick = TICK_PERIOD + 1;
+      busy_before = '0;
+      busy_fall.delete();
+    end else begin
+      core_cycle++;
+
+      if (dut.hk_tick || core_cycle == next_tick) begin
+        tick_checks++;
+        if (!dut.hk_tick || core_cycle != next_tick) begin
+          tick_errors++;
+          if (tick_errors <= 5)
+            $display("%0t hk_tick %0d at cycle %0d after the core reset, expected at %0d", $time, dut.hk_tick,
+                     core_cycle, next_tick);
+        end
+        next_tick = core_cycle + TICK_PERIOD;
+      end
+
+      for (int e = 0; e < 4; e++)
+        if (busy_before[e] && !dut.engine_busy[e]) busy_fall.push_back(core_cycle - 1 + BUSY_LEAD);
+      busy_before = dut.engine_busy;
+
+      if (dut.subsystem.completion_queue.writing &&
+          dut.subsystem.completion_queue.write_word == 6'(CPL_WORDS - 1) &&
+          dut.subsystem.completion_queue.header_word[18]) begin
+        busy_checks++;
+        if (busy_fall.size() == 0 || busy_fall[0] != core_cycle) begin
+          busy_errors++;
+          if (busy_errors <= 5)
+            $display("%0t record counted at cycle %0d, ENGINE_STATUS fell for cycle %0d", $time, core_cycle,
+                     busy_fall.size() == 0 ? -1 : busy_fall[0] - BUSY_LEAD);
+        end
+        if (busy_fall.size() != 0) void'(busy_fall.pop_front());
+      end
+
+      if (dut.desc_rejected_count != 16'd0) boundary_drops++;
+    end
+  end
+`endif
+
   // Completions. A record counts as seen from the cycle it enters the completion queue
   // at the subsystem boundary, because the USB round trip alone would hide a completion
   // that overtakes its last writes by a microsecond. CPL_COUNT may follow an
@@ -838,8 +912,10 @@ module tb_top;
                                      dut.\subsystem.completion_queue.write_word  == 6'(CPL_WORDS - 1))
                                 - 5'(dut.\subsystem.completion_queue.remove );
   end
+  wire cpl_removed = dut.\subsystem.completion_queue.remove ;
 `else
   wire [4:0] cpl_count = dut.cpl_count;
+  wire cpl_removed = dut.subsystem.completion_queue.remove;
 `endif
 
   always @(posedge dut.core_clk) begin
@@ -849,7 +925,8 @@ module tb_top;
       acks_seen = 0;
       stable_cycles = 0;
     end else begin
-      if (dut.cpl_ack_valid && dut.cpl_ack_ready) acks_seen++;
+      // an acknowledgement that matches no head removes nothing
+      if (cpl_removed) acks_seen++;
       total = int'(cpl_count) + acks_seen;
       stable_cycles = total > records_seen ? stable_cycles + 1 : 0;
       if (stable_cycles >= 3) begin
@@ -1936,6 +2013,12 @@ module tb_top;
         else peer1.sync_silent = tokens[2].atoi() != 0;
       end
       "write_register": if (arguments(2)) usb.reg_write(16'(tokens[1].atohex()), 32'(tokens[2].atohex()));
+      "write": if (arguments(2)) begin
+        pause_poller();
+        usb.reg_write(16'(tokens[1].atohex()), 32'(tokens[2].atohex()));
+        #10000.0;
+        poller_enable = 1;
+      end
       "expect_register": if (arguments(3))
         expect_register(16'(tokens[1].atohex()), tokens[2].atohex(), tokens[3].atohex());
       "fill_queue": if (arguments(1)) step_fill_queue(tokens[1].atoi());
@@ -2121,6 +2204,13 @@ module tb_top;
                     protocol_check.errors));
     check(handshake_errors == 0, $sformatf("no handshake while the logic behind it was in reset (%0d of %0d checks)",
                                            handshake_errors, handshake_checks));
+    check(tick_checks > 0 && tick_errors == 0,
+          $sformatf("hk_tick every 50 cycles from the 50th after each core reset (%0d of %0d ticks wrong)",
+                    tick_errors, tick_checks));
+    check(busy_errors == 0 && busy_fall.size() == 0,
+          $sformatf("ENGINE_STATUS falls %0d cycles before CPL_COUNT counts the record (%0d of %0d wrong, %0d unmatched)",
+                    BUSY_LEAD, busy_errors, busy_checks, busy_fall.size()));
+    check(boundary_drops == 0, "no descriptor dropped at the boundary behind the bridge");
 `endif
     check(peer0.errors == 0, $sformatf("port 0 frames well formed (%0d errors)", peer0.errors));
     check(peer1.errors == 0, $sformatf("port 1 frames well formed (%0d errors)", peer1.errors));

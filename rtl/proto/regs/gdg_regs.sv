@@ -171,7 +171,8 @@ module gdg_regs (
   logic cpl_head_access;
   logic window_data_access;
 
-  assign cpl_head_access    = reg_addr[15:8] == 8'h00 && reg_addr[7:6] != 2'b00 && reg_addr[7:0] <= 8'hCC;
+  assign cpl_head_access    = reg_addr[15:8] == 8'h00 && reg_addr[7:6] != 2'b00 && reg_addr[7:0] <= 8'hCC &&
+                              reg_addr[1:0] == 2'b00;
   assign window_data_access = reg_addr == 16'h0504;
 
   always_ff @(posedge clk or posedge rst) begin

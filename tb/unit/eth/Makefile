@@ -22,17 +22,20 @@ CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 JOBS ?= 2
 TB_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique
 
-.PHONY: all test port datapath lint ooc ooc-macs area clean
+.PHONY: all test port datapath transport lint ooc ooc-macs area clean
 
 all: test
 
-test: datapath port
+test: datapath port transport
 
 port: $(BUILD)/port/Vtb_eth
 	$(BUILD)/port/Vtb_eth +verilator+rand+reset+2 +verilator+seed+$(or $(SEED),1)
 
 datapath: $(BUILD)/datapath/Vtb_eth_datapath
 	$(BUILD)/datapath/Vtb_eth_datapath +verilator+rand+reset+2 +verilator+seed+$(or $(SEED),1)
+
+transport: $(BUILD)/transport/Vtb_eth_transport
+	$(BUILD)/transport/Vtb_eth_transport +verilator+rand+reset+2 +verilator+seed+$(or $(SEED),1)
 
 $(BUILD)/port/Vtb_eth: $(SIM_RTL) tb_eth.sv tb_eth_memory.sv
 	@mkdir -p $(BUILD)/port
@@ -41,6 +44,12 @@ $(BUILD)/port/Vtb_eth: $(SIM_RTL) tb_eth.sv tb_eth_memory.sv
 $(BUILD)/datapath/Vtb_eth_datapath: $(DATAPATH_RTL) tb_eth_datapath.sv
 	@mkdir -p $(BUILD)/datapath
 	$(VERILATOR) $(TB_FLAGS) --Mdir $(BUILD)/datapath --top-module tb_eth_datapath $(DATAPATH_RTL) tb_eth_datapath.sv
+
+TRANSPORT_RTL := $(ROOT)/rtl/common/gdg_pkg.sv $(ROOT)/rtl/common/gdg_fifo.sv $(ETH)/gdg_eth_transport.sv
+
+$(BUILD)/transport/Vtb_eth_transport: $(TRANSPORT_RTL) tb_eth_transport.sv
+	@mkdir -p $(BUILD)/transport
+	$(VERILATOR) $(TB_FLAGS) --Mdir $(BUILD)/transport --top-module tb_eth_transport $(TRANSPORT_RTL) tb_eth_transport.sv
 
 lint:
 	$(VERILATOR) --lint-only -Wall $(ROOT)/flow/lint.vlt --top-module gdg_eth_port $(SIM_RTL)

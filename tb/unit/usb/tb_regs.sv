@@ -532,6 +532,71 @@ module tb_regs;
     check("TRACE_DATA_HI advances once per read", 32'(advance_count), 32'd5);
     expect_read("TRACE_READ_ADDR after readout", 16'h0408, 32'h0128);
 
+    // unaligned addresses are not in the map, the CPL_HEAD range included
+    advance_count = 0;
+    ack_count = 0;
+    bus_write(16'h0008, 32'h600D_0008);
+    bus_write(16'h0009, 32'hBAD0_0009);
+    bus_write(16'h0035, 32'h0000_0043);
+    bus_write(16'h0202, 32'h0000_001F);
+    expect_read("unaligned SCRATCH", 16'h0009, 32'd0);
+    expect_read("unaligned CPL_COUNT", 16'h0032, 32'd0);
+    expect_read("unaligned CPL_HEAD[0]", 16'h0041, 32'd0);
+    expect_read("unaligned CPL_HEAD[1]", 16'h0046, 32'd0);
+    expect_read("unaligned CPL_HEAD[35]", 16'h00CF, 32'd0);
+    expect_read("unaligned PORT_CONTROL", 16'h0202, 32'd0);
+    expect_read("unaligned TRACE_DATA_HI", 16'h0411, 32'd0);
+    expect_read("SCRATCH after unaligned write", 16'h0008, 32'h600D_0008);
+    expect_read("PORT_CONTROL after unaligned write", 16'h0200, 32'h17);
+    repeat (20) @(posedge clk);
+    check("no acknowledgement from an unaligned CPL_ACK", 32'(ack_count), 32'd0);
+    check("no trace advance from an unaligned read", 32'(advance_count), 32'd0);
+
+    // answer cycles: plain read t + 1, CPL_HEAD t + 3, CPL_ACK frees the bus at t + 2
+    begin : latency
+      int plain_cycles;
+      int head_cycles;
+      int ack_busy;
+      ack_ready_percent = 100;
+      repeat (5) @(posedge clk);
+      for (int k = 0; k < 2; k++) begin
+        int cycles;
+        #1;
+        reg_valid = 1'b1;
+        reg_write = 1'b0;
+        reg_addr  = k == 0 ? 16'h0008 : 16'h0044;
+        expecting_rvalid = 1'b1;
+        @(posedge clk);
+        #1 reg_valid = 1'b0;
+        cycles = 1;
+        while (!reg_rvalid && cycles < 20) begin
+          @(posedge clk);
+          #1 cycles++;
+        end
+        @(posedge clk);
+        #1 expecting_rvalid = 1'b0;
+        if (k == 0) plain_cycles = cycles;
+        else        head_cycles = cycles;
+        repeat (3) @(posedge clk);
+      end
+      check("plain read answers in t + 1", 32'(plain_cycles), 32'd1);
+      check("CPL_HEAD read answers in t + 3", 32'(head_cycles), 32'd3);
+      #1;
+      reg_valid = 1'b1;
+      reg_write = 1'b1;
+      reg_addr  = 16'h0034;
+      reg_wdata = 32'h0000_0044;
+      @(posedge clk);
+      #1 reg_valid = 1'b0;
+      ack_busy = 0;
+      while (!reg_ready && ack_busy < 20) begin
+        @(posedge clk);
+        #1 ack_busy++;
+      end
+      check("bus free in the second cycle after CPL_ACK", 32'(ack_busy), 32'd1);
+      ack_ready_percent = 30;
+    end
+
     check("no read answer without a read", 32'(extra_rvalid), 32'd0);
 
     $display("regs: %0d passed, %0d failed", passed, failed);

@@ -442,8 +442,44 @@ module tb_trace;
     wr_resp_valid = 2'b00;
     run(20, 1'b1);
     check("overflow flag", 36'(status[3]), 36'd1);
+    begin : after_overflow
+      logic [15:0] used_at_overflow;
+      used_at_overflow = status[31:16];
+      for (int i = 0; i < 10; i++) begin
+        @(posedge clk);
+        #1 probe = probe ^ 20'h10;
+      end
+      repeat (3) @(posedge clk);
+      check("recording goes on after an overflow", 36'(status[31:16] > used_at_overflow), 36'd1);
+      check("overflow stays until a clear", 36'(status[3]), 36'd1);
+    end
     clear_both();
     check("overflow cleared", 36'(status[3]), 36'd0);
+
+    // writes without arm do nothing, and arming again does not restart a capture
+    control_command(4'b0010);
+    control_command(4'b0100);
+    control_command(4'b0110);
+    run(10, 1'b0);
+    check("no arm, no trigger", 36'({control[2:0], status[1:0]}), 36'd0);
+    check("no arm, nothing recorded", 36'(status[31:16]), 36'd0);
+    control_command(4'b0001);
+    for (int i = 0; i < 10; i++) begin
+      @(posedge clk);
+      #1 probe = probe ^ 20'h10;
+    end
+    begin : rearm
+      logic [15:0] used_before;
+      repeat (3) @(posedge clk);
+      used_before = status[31:16];
+      control_command(4'b0101);
+      run(5, 1'b1);
+      check("armed again, still armed and triggered", 36'(status[1:0]), 36'b11);
+      check("armed again, capture goes on", 36'(status[31:16] >= used_before), 36'd1);
+      check("armed again, bit 2 keeps the last arm", 36'(control[2]), 36'd1);
+    end
+    clear_both();
+    check("bit 2 kept across a clear", 36'(control[2:0]), 36'b100);
 
     // the 64-entry copy fills and stops
     @(posedge clk);
@@ -482,6 +518,24 @@ module tb_trace;
       #1 probe = probe + 20'd1;
     end
     check("small trace stays full", 36'(small_status[31:16]), 36'd64);
+    check("small trace still armed and triggered when full", 36'(small_status[1:0]), 36'b11);
+    begin : read_address_wrap
+      logic [35:0] entry_zero;
+      @(posedge clk);
+      #1 small_read_addr_write = 1'b1;
+      small_read_addr_wdata = 16'd0;
+      @(posedge clk);
+      #1 small_read_addr_write = 1'b0;
+      repeat (2) @(posedge clk);
+      entry_zero = small_read_data;
+      #1 small_read_addr_write = 1'b1;
+      small_read_addr_wdata = 16'd64;
+      @(posedge clk);
+      #1 small_read_addr_write = 1'b0;
+      repeat (2) @(posedge clk);
+      check("read address past the last entry reads entry 0", small_read_data, entry_zero);
+      check("entry 0 is the start entry", 36'(entry_zero[35:34]), 36'b10);
+    end
     @(posedge clk);
     #1 small_control_write = 1'b1;
     small_control_wdata = 4'b1000;

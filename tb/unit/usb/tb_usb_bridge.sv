@@ -25,7 +25,12 @@ module tb_usb_bridge;
   realtime usb_half = 8.333;
   realtime core_half = 10.0;
 
-  initial forever #(usb_half) usb_clk = ~usb_clk;
+  bit usb_stopped = 1'b0;
+
+  initial forever begin
+    #(usb_half);
+    if (!usb_stopped) usb_clk = ~usb_clk;
+  end
   initial forever #(core_half) core_clk = ~core_clk;
 
   // Both clocks wander by up to 0.5% every 1.5 us so that the crossings see every phase.
@@ -84,7 +89,7 @@ module tb_usb_bridge;
     .usb_rd_n, .usb_wr_n, .usb_oe_n,
     .reg_valid, .reg_ready, .reg_write, .reg_addr, .reg_wdata, .reg_rvalid, .reg_rdata,
     .desc_valid, .desc_ready, .desc_data, .desc_last, .req_free,
-    .core_reset_request);
+    .core_reset_request, .post_rejected_count());
 
   // FT232H byte buffers, host side
   logic [7:0] to_device [0:65535];
@@ -539,6 +544,30 @@ module tb_usb_bridge;
     command_read(16'h0004);
     settle("read right behind CORE_RESET");
 
+    // A READ is done once its reply is in the reply crossing, so a CORE_RESET right
+    // behind it is taken while the host holds TXE# high, and the reset drops the reply.
+    begin : reply_dropped
+      int resets_before;
+      txe_gap = 100;
+      resets_before = core_reset_count;
+      put(8'h02);
+      put16(16'h0008);
+      command_core_reset();
+      cycles = 0;
+      while (core_reset_count == resets_before && cycles < 10000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      check("CORE_RESET taken with the READ reply still unsent", 32'(core_reset_count - resets_before), 32'd1);
+      wait_core(400);
+      txe_gap = 20;
+      wait_core(400);
+      check("reply dropped by the core reset", 32'(to_host_wr - reply_base), 32'd0);
+      log_base = log_count;
+      command_read(16'h0004);
+      settle("read after a core reset dropped a reply");
+    end
+
     // USB reset in the middle of a post
     put(8'h05);
     for (int i = 0; i < 100; i++) put32($urandom);
@@ -614,6 +643,139 @@ module tb_usb_bridge;
     command_post(1'b1);
     command_read(16'h0024);
     settle("commands after a cut post");
+
+    // The host lost its place: each command is cut, 0x00 filler completes it with
+    // zeros and is then dropped as a command byte, and a READ of ID is in step again.
+    put(8'h01);
+    put16(16'h0008);
+    expect_access(1'b1, 16'h0008, 32'd0);
+    repeat (776) put(8'h00);
+    put(8'h03);
+    put16(16'h0504);
+    put16(16'd3);
+    put32(32'h1122_3344);
+    put(8'hAA);
+    put(8'hBB);
+    expect_access(1'b1, 16'h0504, 32'h1122_3344);
+    expect_access(1'b1, 16'h0504, 32'h0000_BBAA);
+    expect_access(1'b1, 16'h0504, 32'd0);
+    expect_access(1'b1, 16'h0504, 32'd0);
+    repeat (64) put(8'h00);
+    put(8'h05);
+    for (int i = 0; i < 10; i++) begin
+      logic [31:0] data;
+      data = $urandom;
+      put32(data);
+      expect_desc[expect_desc_words % 4096] = data;
+      expect_desc_words++;
+    end
+    for (int i = 10; i < DESC_WORDS; i++) begin
+      expect_desc[expect_desc_words % 4096] = 32'd0;
+      expect_desc_words++;
+    end
+    expect_literal(8'hA5);
+    expect_literal(8'h00);
+    repeat (776) put(8'h00);
+    put(8'h04);
+    put(8'h10);
+    expect_literal(8'hA4);
+    expect_read_word(expect_count);
+    expect_access(1'b0, 16'h0010, 32'd0);
+    repeat (776) put(8'h00);
+    put(8'h02);
+    expect_literal(8'hA2);
+    expect_read_word(expect_count);
+    expect_access(1'b0, 16'h0000, 32'd0);
+    repeat (776) put(8'h00);
+    command_read(16'h0000);
+    settle("cut commands completed by 0x00 filler");
+
+    // usb_clk stops in the middle of a reply: no register access stays open, and the
+    // reply goes on when the clock returns
+    begin : clock_stop
+      int open_cycles;
+      command_read_burst(16'h0404, 40);
+      cycles = 0;
+      while (to_host_wr - reply_base < 30 && cycles < 100000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      usb_stopped = 1'b1;
+      wait_core(100);
+      open_cycles = 0;
+      for (int i = 0; i < 3000; i++) begin
+        @(posedge core_clk);
+        if (reg_valid) open_cycles++;
+      end
+      check("no register access open while usb_clk is stopped", 32'(open_cycles), 32'd0);
+      check("reply waits while usb_clk is stopped", 32'(to_host_wr - reply_base < 40 * 4 + 1), 32'd1);
+      usb_stopped = 1'b0;
+      settle("READ_BURST across a stopped usb_clk");
+
+      // a descriptor that is streaming finishes with usb_clk stopped
+      desc_ready_percent = 5;
+      command_post(1'b1);
+      cycles = 0;
+      while (desc_words - desc_base < 10 && cycles < 100000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      usb_stopped = 1'b1;
+      cycles = 0;
+      while (desc_words - desc_base < DESC_WORDS && cycles < 100000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      check("descriptor finishes with usb_clk stopped", 32'(desc_words - desc_base), 32'(DESC_WORDS));
+      usb_stopped = 1'b0;
+      desc_ready_percent = 80;
+      settle("POST across a stopped usb_clk");
+
+      // The FT232H is reset while its clock is stopped: the host drains what comes,
+      // then regains framing with filler and a READ of ID.
+      command_read_burst(16'h0404, 200);
+      cycles = 0;
+      while (to_host_wr - reply_base < 100 && cycles < 100000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      usb_stopped = 1'b1;
+      wait_core(500);
+      to_device_wr = to_device_rd;
+      usb_stopped = 1'b0;
+      cycles = 0;
+      while (cycles < 2000) begin
+        int seen;
+        seen = to_host_wr;
+        @(posedge usb_clk);
+        cycles = to_host_wr == seen ? cycles + 1 : 0;
+      end
+      wait_core(100);
+      start_next();
+      repeat (776) put(8'h00);
+      command_read(16'h0000);
+      settle("framing regained after the FT232H was reset");
+    end
+
+    // RD# falls at the third usb_clk edge after a USB reset ends
+    begin : read_after_reset
+      int edges;
+      rxf_gap = 0;
+      @(posedge usb_clk);
+      #2 usb_rst = 1'b1;
+      to_device_wr = to_device_rd;
+      command_read(16'h0100);
+      repeat (8) @(posedge usb_clk);
+      #1 usb_rst = 1'b0;
+      edges = 0;
+      while (usb_rd_n && edges < 20) begin
+        @(posedge usb_clk);
+        #1 edges++;
+      end
+      check("RD# falls at the third usb_clk edge after a USB reset", 32'(edges), 32'd3);
+      settle("read as a USB reset ends");
+      rxf_gap = 20;
+    end
 
     // the flags must really have dropped under an active strobe
     check("RXF# rose under RD#", 32'(rxf_under_strobe > 10), 32'd1);

@@ -1,0 +1,266 @@
+`timescale 1ns/1ps
+
+// Transport of one port against frames that fit no rule, its timers and a full STATUS queue
+module tb_eth_transport;
+
+  import gdg_pkg::*;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string name, input int got, input int expected);
+    if (got == expected) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s: got %0d, expected %0d", name, got, expected);
+    end
+  endtask
+
+  task automatic check_range(input string name, input int got, input int low, input int high);
+    if (got >= low && got <= high) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s: got %0d, expected %0d to %0d", name, got, low, high);
+    end
+  endtask
+
+  // clock and housekeeping tick
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic hk_tick = 1'b0;
+  int   hk_count = 0;
+  int   cycle = 0;
+
+  always #10 clk = ~clk;
+
+  always_ff @(posedge clk) begin
+    cycle    <= cycle + 1;
+    hk_count <= hk_count == 49 ? 0 : hk_count + 1;
+    hk_tick  <= hk_count == 49;
+  end
+
+  // transport ports
+  logic        link_up = 1'b0;
+  logic        frame_valid = 1'b0;
+  logic        frame_ready;
+  logic [7:0]  frame_opcode = '0;
+  logic [7:0]  frame_epoch = '0;
+  logic [15:0] frame_sequence = '0;
+  logic [7:0]  frame_status = '0;
+  logic        land_valid;
+  logic        land_accept;
+  logic        landed_valid = 1'b0;
+  logic [7:0]  landed_epoch = '0;
+  logic [15:0] landed_sequence = '0;
+  logic        landed_error = 1'b0;
+  logic        control_valid;
+  logic        control_ready = 1'b1;
+  logic [7:0]  control_opcode;
+  logic [7:0]  control_epoch;
+  logic [15:0] control_sequence;
+  logic [7:0]  control_status;
+  logic        head_valid;
+  logic [5:0]  head_id;
+  logic        head_discard;
+  logic        framer_idle;
+  logic        write_taken;
+  logic        write_valid;
+  logic        write_done = 1'b0;
+  logic [7:0]  write_epoch;
+  logic [15:0] write_sequence;
+  logic        admit_enable;
+  logic        msg_conf_valid;
+  logic [5:0]  msg_conf_id;
+  logic [2:0]  msg_conf_status;
+  logic [7:0]  tx_epoch;
+  logic [7:0]  rx_epoch;
+  logic        frame_landed;
+  logic        frame_rejected;
+
+  gdg_eth_transport dut (
+    .clk, .rst, .hk_tick, .link_up, .port_reset(1'b0),
+    .frame_valid, .frame_ready, .frame_opcode, .frame_epoch, .frame_sequence, .frame_status,
+    .land_valid, .land_ready(1'b1), .land_accept,
+    .landed_valid, .landed_epoch, .landed_sequence, .landed_error, .landing_idle(1'b1),
+    .control_valid, .control_ready, .control_opcode, .control_epoch, .control_sequence, .control_status,
+    .head_valid, .head_id, .head_discard, .framer_idle, .write_taken, .write_valid, .write_done,
+    .write_epoch, .write_sequence, .admit_enable,
+    .msg_conf_valid, .msg_conf_id, .msg_conf_status, .tx_epoch, .rx_epoch, .frame_landed, .frame_rejected);
+
+  // Message buffer and framer stand-in. A WRITE takes 20 cycles on the wire, and the
+  // head leaves the buffer with write_done, as in the port.
+  logic [5:0] messages [$];
+  int         wire_left = 0;
+
+  assign head_valid  = messages.size() != 0;
+  assign head_id     = head_valid ? messages[0] : 6'd0;
+  assign framer_idle = wire_left == 0;
+  assign write_taken = write_valid && framer_idle;
+
+  always @(posedge clk) begin
+    write_done <= 1'b0;
+    if (write_taken) wire_left = 20;
+    else if (wire_left > 0) begin
+      wire_left--;
+      if (wire_left == 0) write_done <= 1'b1;
+    end
+  end
+
+  // The transport reads the head's id in the write_done cycle, so the head leaves
+  // after that cycle, away from the clock edge.
+  logic leave = 1'b0;
+
+  always @(posedge clk) leave <= write_done;
+  always @(negedge clk) if (leave) void'(messages.pop_front());
+
+  // logs of control frames and confirmations, with their cycles
+  logic [7:0]  sent_opcode [$];
+  logic [7:0]  sent_epoch [$];
+  int          sent_cycle [$];
+  logic [5:0]  conf_id [$];
+  logic [2:0]  conf_status [$];
+  int          conf_cycle [$];
+
+  always @(posedge clk) begin
+    if (!rst && control_valid && control_ready) begin
+      sent_opcode.push_back(control_opcode);
+      sent_epoch.push_back(control_epoch);
+      sent_cycle.push_back(cycle);
+    end
+    if (!rst && msg_conf_valid) begin
+      conf_id.push_back(msg_conf_id);
+      conf_status.push_back(msg_conf_status);
+      conf_cycle.push_back(cycle);
+    end
+  end
+
+  function automatic int count_sent(input logic [7:0] opcode);
+    int count = 0;
+    foreach (sent_opcode[i]) if (sent_opcode[i] == opcode) count++;
+    return count;
+  endfunction
+
+  task automatic receive(input logic [7:0] opcode, input logic [7:0] epoch, input logic [15:0] sequence_number,
+                         input logic [7:0] status);
+    @(posedge clk);
+    #1;
+    frame_valid    = 1'b1;
+    frame_opcode   = opcode;
+    frame_epoch    = epoch;
+    frame_sequence = sequence_number;
+    frame_status   = status;
+    @(posedge clk);
+    while (!frame_ready) @(posedge clk);
+    #1 frame_valid = 1'b0;
+    repeat (30) @(posedge clk);
+  endtask
+
+  task automatic wait_messages_sent();
+    int cycles = 0;
+    while ((messages.size() != 0 || !framer_idle) && cycles < 10000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    repeat (5) @(posedge clk);
+  endtask
+
+  initial begin
+    #20ms;
+    $display("FAIL watchdog: testbench did not finish");
+    $display("eth_transport: %0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "transport testbench hung");
+  end
+
+  initial begin : host
+    int confirmations;
+    int timed_from;
+    int timeout_at;
+    int first_sync;
+
+    repeat (5) @(posedge clk);
+    #1 rst = 1'b0;
+    repeat (5) @(posedge clk);
+
+    // link up: SYNC in epoch 1, SYNC_ACK ends the exchange
+    #1 link_up = 1'b1;
+    repeat (20) @(posedge clk);
+    check("first SYNC sent", count_sent(FR_SYNC), 1);
+    check("first SYNC epoch", int'(sent_epoch[0]), 1);
+    receive(FR_SYNC_ACK, 8'd1, 16'd0, 8'd0);
+    check("synced in epoch 1", int'(tx_epoch), 1);
+
+    // two messages become WRITE 0 and 1
+    messages.push_back(6'd5);
+    messages.push_back(6'd6);
+    wait_messages_sent();
+    check("no confirmation before an acknowledgement", conf_id.size(), 0);
+
+    // frames that fit no rule change nothing
+    receive(FR_ACK, 8'd1, 16'd7, 8'd0);
+    receive(FR_ACK, 8'd0, 16'd0, 8'd0);
+    receive(FR_NACK, 8'd1, 16'd9, 8'd0);
+    receive(FR_STATUS, 8'd1, 16'd4, 8'd1);
+    receive(FR_SYNC_ACK, 8'd1, 16'd0, 8'd0);
+    receive(FR_SYNC_ACK, 8'd7, 16'd0, 8'd0);
+    check("ignored frames confirm nothing", conf_id.size(), 0);
+    check("ignored frames keep the epoch", int'(tx_epoch), 1);
+    check("ignored frames start no SYNC", count_sent(FR_SYNC), 1);
+    check("no WRITE counted as rejected", int'(frame_rejected), 0);
+
+    // the real acknowledgements, then a STATUS for a frame already confirmed
+    receive(FR_ACK, 8'd1, 16'd0, 8'd0);
+    check("ACK 0 confirms one message", conf_id.size(), 1);
+    if (conf_id.size() >= 1) begin
+      check("ACK 0 confirms message 5", int'(conf_id[0]), 5);
+      check("ACK 0 delivered", int'(conf_status[0]), int'(CONF_DELIVERED));
+    end
+    receive(FR_STATUS, 8'd1, 16'd0, 8'd1);
+    check("STATUS of a confirmed frame ignored", conf_id.size(), 1);
+    receive(FR_ACK, 8'd1, 16'd1, 8'd0);
+    check("ACK 1 confirms message 6", conf_id.size() == 2 ? int'(conf_id[1]) : -1, 6);
+
+    // acknowledgement timeout: 200 ticks from the frame entering an empty window
+    confirmations = conf_id.size();
+    messages.push_back(6'd7);
+    wait (write_done);
+    timed_from = cycle;
+    wait (conf_id.size() > confirmations);
+    timeout_at = conf_cycle[confirmations];
+    check("timeout confirms message 7", int'(conf_id[confirmations]), 7);
+    check("timeout status", int'(conf_status[confirmations]), int'(CONF_TIMEOUT));
+    check_range("timeout after 199 to 200 us (cycles)", timeout_at - timed_from, 199 * 50, 200 * 50 + 4);
+
+    // SYNC of the new epoch at once, then due every 20 ticks from the start
+    repeat (10) @(posedge clk);
+    first_sync = sent_opcode.size() - 1;
+    check("SYNC after the timeout", int'(sent_opcode[first_sync]), int'(FR_SYNC));
+    check("SYNC epoch after the timeout", int'(sent_epoch[first_sync]), 2);
+    wait (sent_opcode.size() > first_sync + 1);
+    check("SYNC repeated", int'(sent_opcode[first_sync + 1]), int'(FR_SYNC));
+    check_range("SYNC repeated after 19 to 20 us (cycles)", sent_cycle[first_sync + 1] - sent_cycle[first_sync],
+                19 * 50, 20 * 50 + 4);
+    receive(FR_SYNC_ACK, 8'd2, 16'd0, 8'd0);
+    check("synced in epoch 2", int'(tx_epoch), 2);
+
+    // 17 failed landings while the framer is busy: 16 STATUS frames wait, the 17th is dropped
+    #1 control_ready = 1'b0;
+    for (int i = 0; i < 17; i++) begin
+      @(posedge clk);
+      #1;
+      landed_valid    = 1'b1;
+      landed_error    = 1'b1;
+      landed_epoch    = 8'd3;
+      landed_sequence = 16'(i);
+      @(posedge clk);
+      #1 landed_valid = 1'b0;
+    end
+    control_ready = 1'b1;
+    repeat (100) @(posedge clk);
+    check("STATUS frames from 17 failed landings", count_sent(FR_STATUS), 16);
+
+    $display("eth_transport: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "transport testbench failed");
+    $finish;
+  end
+
+endmodule

@@ -531,3 +531,80 @@ No RTL was changed for these gaps. One is a design limitation reported as a know
 | GAP-TRC-3 | Yes, the first run starts at the trigger cycle with its vector [same] | Not checked. See GAP-MEET-22 |
 
 Runs on the tree with these changes (RTL unchanged from 47eed34): `make lint` clean, `make sim` 42 passed and 0 failed (the 39 earlier cases plus silent_peer, queued_across_resets and ecc_inject_rearm, 7 min 41 s with JOBS=3 on a loaded machine), and the subsystem unit testbench 1,243 passed and 0 failed. Over the 42 CI cases the protocol checker saw 12,028 write bursts, 47,714 read bursts and 59,741 answers in request order with no error. Each new check was seen to fail once: the unit checks on copies of the subsystem RTL with the empty-queue guard of CPL_ACK removed, `req_free` dropping in the cycle of the first word, descriptor framing tied to word 193, a slot freed at dispatch, `err` ignored on the last read beat and an engine freed in the cycle of its record; the protocol checker when it expects `mem_req_beats` to hold the length itself (encode_1_1 reports every write burst); ecc_inject_rearm on an engine that ORs a new arm into the old one (ECC_CORRECTED 2, expected 1); silent_peer with the peer answering SYNC (the request completes and `expect_outstanding 1` fails). The netlist build leaves the protocol checker out and says so. The full set and the replay were not run for these changes.
+### Registers, resets, USB commands, Ethernet frames, board and SDRAM pins
+
+The gaps below were answered from the RTL at 47eed34 and stated in the interface document and the specification. One RTL change came out of them (GAP-REG-BUS-1). Checks named "regs", "usb_bridge" and "trace" are the unit benches of tb/unit/usb (`make -C tb/unit/usb test`), the others are top-level cases or the top-level monitors that run in every case. "Not checked" means the outcome is stated from reading the RTL and no test decides it yet.
+
+| ID | Outcome now stated | Check, result |
+|---|---|---|
+| GAP-RST-1 | Decoder takes a command byte in the first cycle after a core or USB reset, the first register access starts in the fourth cycle at the earliest, `reg_ready` 1 [S: Ports in and after reset] | regs "ready in the first cycle after reset", usb_bridge "read right behind CORE_RESET", top-level checker in reset_alone_core and reset_alone_usb; pass |
+| GAP-RST-2 | A core, USB or power-on reset drops the reply crossing (16 bytes), so up to the last 17 reply bytes can be lost [I: USB commands] | usb_bridge "reply dropped by the core reset" (READ then CORE_RESET with TXE# held high), "USB reset in the middle of a read reply"; pass. Planted fault (reply crossing not reset by the core reset) fails it |
+| GAP-RST-3 | STATUS[3:2] 0 until the burst has drained and the crossing reopened [S: Ports in and after reset] | Open: no figure measured |
+| GAP-RST-4 | A core reset neither resets nor re-initializes the controllers, refresh goes on [S: Resets] | reset_keeps_memory (recovery after a core reset reads parity written before it); pass. No re-initialization not checked at the pins |
+| GAP-RST-5 | Contents kept across a core reset and a RESET_PULSE, may be lost in a RESET_HOLD over 64 ms [S: Resets] | reset_keeps_memory (recovery after a pulse of each channel); pass. The 64 ms hold is not simulated, and the SDRAM model does not lose data without refresh |
+| GAP-RST-6 | COMMAND INHIBIT from the next edge, cut burst leaves the words written, PRECHARGE ALL of the re-initialization at least 8 cycles after the reset [S: Resets] | reset_alone_sdram_a, reset_alone_sdram_b, reset_after_read with the SDRAM model's timing checks; pass |
+| GAP-RST-7 | Every RESET_PULSE bit requested in cycles 2 to 65, every RESET_HOLD bit from cycle 1 [I: Registers] | regs "RESET_PULSE one cycle", "RESET_PULSE bits"; the stretcher is one loop for all bits. Cycle numbers not checked per bit |
+| GAP-RST-8 | Reset in the second cycle after the RESET_PULSE write, up to 25 parsed-not-yet bytes dropped, FT232H bytes read after it, RD# from the third `usb_clk` edge, host waits 10 us [I: USB commands] | usb_bridge "RD# falls at the third usb_clk edge after a USB reset", "commands after a cut post"; pass. Planted fault (RXF# taken unregistered) fails it |
+| GAP-RST-9 | Only RESET_PULSE bit 4 and power-on reset reset USB. A stopped `usb_clk` leaves no register access open, streaming descriptor finishes, bridge carries on [I: USB commands] | usb_bridge "no register access open while usb_clk is stopped", "descriptor finishes with usb_clk stopped", "READ_BURST across a stopped usb_clk"; pass. Planted fault (`reg_valid` held in SEND_DATA) fails it |
+| GAP-RST-10 | Only accesses taken before the reset are made, host rereads TRACE_READ_ADDR or MEMWIN_ADDR [I: USB commands] | Not checked |
+| GAP-RST-11 | POST cut in collection leaves no trace, cut after streaming completes without reply, told by a unique tag [I: USB commands] | usb_bridge "descriptor stream across a USB reset", "post after a USB reset cut one"; pass |
+| GAP-RST-12 | No figure, depends on channel load [S: Ports in and after reset] | Open |
+| GAP-RST-13 | Link back after the first idle receive cycle, at most the rest of a 2,047-byte frame (16.4 us) and three cycles [S: Ports in and after reset] | reset_alone_port0_rx, reset_alone_port1_rx rejoin; pass. Bound not measured |
+| GAP-RST-14 | `hk_tick` first after the 50th edge after the release, then every 50th [S: Ports in and after reset] | Top-level monitor "hk_tick every 50 cycles from the 50th after each core reset", every case; pass |
+| GAP-RST-15 | Core reset also resets both PHYs through PORT_CONTROL [I: Registers] | reset_alone_core, port_resync set the ports up again; pass |
+| GAP-RST-16 | Two-flop synchronizer, no debounce, 40 ns always taken [I: Top-level ports] | Not checked |
+| GAP-RST-17 | 13,334 cycles from the release of `sdram_rst` after PLL B lock, 8 cycles after a later reset [S: Resets] | SDRAM model power-up check in every case; pass. Lock delay not varied |
+| GAP-REG-BUS-1 | Unaligned addresses are not in the map. RTL fix: `cpl_head_access` required bits 1:0 = 0 [I: Registers] | regs "unaligned ..." (7 reads, 3 writes), register_fields; pass. Fails on the RTL before the fix (CPL_HEAD[0], [1] read at 0x0041, 0x0046) |
+| GAP-REG-BUS-2 | Unnamed RW bits read 0 and ignore writes, SCRATCH keeps 32 bits, TRACE_READ_ADDR 16 [I: Registers] | regs masks of RESET_HOLD, PORT_CONTROL, MAC_HI, MEMWIN_ADDR, register_fields; pass |
+| GAP-REG-BUS-3 | Unnamed RO bits read 0 [I: Registers] | regs exact reads of every RO register, register_fields PORT_STATUS; pass |
+| GAP-REG-BUS-4 | WO registers use named bits only, CPL_ACK compares [15:0] [I: Registers] | regs CPL_ACK of 0xFFFF0042, RESET_PULSE 0xFFFFFFFF, TRACE_CONTROL 0xFFFFFFF5; pass |
+| GAP-REG-BUS-5 | Plain read t + 1, CPL_HEAD t + 3 [I: Registers] | regs "plain read answers in t + 1", "CPL_HEAD read answers in t + 3"; pass |
+| GAP-REG-BUS-6 | CPL_ACK frees the bus in the second cycle [I: Registers]. MEMWIN wait is GAP-MEET-12 | regs "bus free in the second cycle after CPL_ACK"; pass |
+| GAP-REG-SCRATCH-1 | 32 bits stored [I: Registers] | regs random SCRATCH writes; pass |
+| GAP-REG-STATUS-1 | STATUS[0] always reads 1, a PLL A loss is a power-on reset [I: Registers] | register_fields STATUS 0x3F, regs STATUS; pass |
+| GAP-REG-STATUS-2 | STATUS[4,5], PORT_STATUS[0], `led[1,2]` are `link_up`, before SYNC [I: Registers; Top-level ports] | Not checked |
+| GAP-REG-HOLD-1 | Bit 4 stores and holds nothing [I: Registers] | register_fields (RESET_HOLD 0xFFFFFE10 reads 0, ID answers), regs; pass |
+| GAP-REG-PULSE-1 | All bits of one write take effect, bit 4 included [I: Registers] | register_fields (0x11, ID answers, window on channel A), regs "RESET_PULSE bits"; pass |
+| GAP-REG-REQREJ-1 | Saturates at 65,535, core reset only [I: Registers] | Not checked |
+| GAP-REG-CPLACK-1 | Sequence counts modulo 2^16 [I: Registers] | Not checked |
+| GAP-REG-CPLACK-2 | Ignored with the queue empty, also while a record is written [I: Registers] | register_fields (ack 0 after core reset, next record still 0); pass. Top-level tracker now counts removals, not ack handshakes |
+| GAP-REG-ENGSTAT-1 | ENGINE_STATUS falls 36 cycles before CPL_COUNT counts the record [I: Registers] | Top-level monitor "ENGINE_STATUS falls 36 cycles before CPL_COUNT", every case; pass |
+| GAP-REG-ECCINJ-1 | Waits for a request that computes that output [I: Registers] | Not checked |
+| GAP-REG-ECCINJ-2 | Not readable, by decision [I: Registers] | None possible |
+| GAP-REG-PCTL-1 | Enable 0: no SYNC, SYNC_ACK, ACK or NACK, WRITEs dropped and counted, MACs run [I: Registers] | register_fields (STATUS[4] 0, the peer's SYNCs not counted, its WRITE counted once and landed after the rejoin); pass. Wrong expectations (RX_DROPPED 2, STATUS 0x3E, RESET_HOLD 0x10) fail it |
+| GAP-REG-PCTL-2 | `link_up` two cycles after the write, always a new epoch [I: Registers] | register_fields (epoch 1 to 2); pass |
+| GAP-REG-PSTAT-1 | New epoch shown from the start of the exchange [I: Registers] | Not checked |
+| GAP-REG-PSTAT-2 | MDIO pin at the edge that takes the read, clock good 2 to 3 us and 1,000 ticks [I: Registers] | Not checked |
+| GAP-REG-PRX-1 | Failed landing counts in neither counter [I: Registers] | Not checked |
+| GAP-REG-PRX-2 | Ignored control frames not counted [I: Registers] | Not checked |
+| GAP-REG-PRX-3 | Partial frames cut by clock loss or reset not counted [I: Registers] | Not checked |
+| GAP-REG-PRX-4 | WRITEs refused while waiting for SYNC are counted [I: Registers] | register_fields (disabled port); pass. After resets not checked |
+| GAP-REG-PTX-1 | Control frames counted [I: Registers] | Not checked |
+| GAP-REG-TCTL-1 | Writes without arm do nothing [I: Registers] | trace "no arm, no trigger", "no arm, nothing recorded"; pass |
+| GAP-REG-TCTL-2 | Arming again changes nothing, capture goes on [I: Registers] | trace "armed again, capture goes on"; pass |
+| GAP-REG-TCTL-3 | Armed and triggered stay 1 until clear, read bit 2 keeps the last arm's choice (document corrected from "waiting for a descriptor") [I: Registers] | trace "armed again, still armed and triggered", "small trace still armed and triggered when full", "bit 2 kept across a clear"; pass |
+| GAP-REG-TCTL-4 | Clear empties entries used, full and overflow, not TRACE_READ_ADDR or memory [I: Registers] | trace "cleared status", "small trace cleared"; pass |
+| GAP-REG-TSTAT-1 | Recording goes on, overflow sticky until clear [I: Registers] | trace "recording goes on after an overflow", "overflow stays until a clear"; pass |
+| GAP-REG-TRA-1 | 8,191 to 8,192, which reads entry 0 [I: Registers] | trace "read address past the last entry reads entry 0" (64-entry copy); pass |
+| GAP-REG-TRD-1 | Entries at or above entries used hold old memory, undefined after power-on [I: Registers] | Not checked |
+| GAP-REG-MWA-1 | 0x7FFFFFC to 0 [I: Registers] | regs "MEMWIN_ADDR wraps in 128 MB"; pass |
+| GAP-REG-MWD-1 | Advances with or without `err` [I: Registers] | regs "MEMWIN_ADDR after error"; pass |
+| GAP-REG-MWD-2 | No reset value, every read is a memory access [I: Registers] | Not checked |
+| GAP-CMD-1 | No timeout. Host procedure: 0x00 filler (262,144 bytes, 776 without a WRITE_BURST), drain 1 ms, READ of ID; cut command runs with zeros [I: USB commands] | usb_bridge "cut commands completed by 0x00 filler" (WRITE, WRITE_BURST, POST, READ_BURST, READ cut), "framing regained after the FT232H was reset"; pass. Planted fault (0x00 taken as a command) fails it |
+| GAP-CMD-2 | POST status final, bridge the only poster [I: USB commands] | Top-level monitor "no descriptor dropped at the boundary behind the bridge", every case; pass |
+| GAP-CMD-3 | Done when the last reply byte enters the reply crossing [I: USB commands] | usb_bridge "CORE_RESET taken with the READ reply still unsent"; pass |
+| GAP-CMD-4 | MEMWIN_STATUS shows the last access only, use single accesses [I: Registers] | By decision, regs "MEMWIN_STATUS error cleared" shows the last access wins; pass |
+| GAP-ETH-1 | Up to 2,047 bytes accepted, extra payload ignored, longer dropped [S: Frame format] | Not checked |
+| GAP-ETH-2 | Reserved and unused fields not read [S: Frame format] | Not checked |
+| GAP-ETH-3 | ACK outside the window, NACK of no open frame ignored, not counted [S: Transport rules] | eth_transport (tb/unit/eth, new) "ignored frames confirm nothing", "keep the epoch", "start no SYNC"; pass. Planted fault (ACK without the window test) fails it |
+| GAP-ETH-4 | STATUS of a frame not open ignored [S: Transport rules] | eth_transport, STATUS never sent and STATUS of a confirmed frame; pass |
+| GAP-ETH-5 | SYNC_ACK when not syncing ignored [S: Transport rules] | eth_transport, SYNC_ACK of the current and of another epoch while synced; pass |
+| GAP-ETH-6 | 17th STATUS dropped, caught by the ACK count (rule 5), not reachable with a 15-frame peer [S: Transport rules] | eth_transport "STATUS frames from 17 failed landings" (16 sent); pass. Planted fault (32-entry queue) fails it. Known issue: a peer that breaks the 15-frame window can make one ACK fail messages of several requests |
+| GAP-ETH-7 | Link bit only, PHY must be set to 1000BASE-T full duplex [I: Top-level ports] | Not checked. Known issue: a 10/100 or half-duplex link shows up |
+| GAP-ETH-8 | RX_ER with RX_DV low ignored [I: Top-level ports] | Not checked |
+| GAP-ETH-9 | Timeout 199 to 200 us, SYNC every 20 ticks from the start, clock good 999 to 1,000 us [S: Transport rules] | eth_transport "timeout after 199 to 200 us", "SYNC repeated after 19 to 20 us"; pass. Clock-good time not checked |
+| GAP-ETH-10 | Pad to 60 bytes, gap at least 12 byte times [S: Frame format] | Peer model checks frame length and FCS in every case; gap not checked |
+| GAP-SDR-1 | DQM 1111 in reset, inverted strobes on WRITE, 0 otherwise [I: Top-level ports] | Not checked |
+| GAP-TOP-1 | LEDs 1 for on, `led[0]` bit 24 of a core counter (1.49 Hz) [I: Top-level ports] | Not checked |
+| GAP-TOP-2 | TXC always runs, TX_CTL low with nothing to send [I: Top-level ports] | Top-level checker: TX_CTL low in port and transmit resets; pass. Disabled port not checked |
+| GAP-TOP-3 | I/O cell pull-up, PULLMODE=UP in the LPF [I: Top-level ports] | Read from constraints/gudgeon_pins.lpf |

@@ -45,8 +45,13 @@ The FT232H model runs CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns afte
 | No crossing, boundary port or pin moves a transfer while the logic behind it is in reset | every clock edge of every case |
 | A transfer presented in the first cycle after a reset is accepted or refused as the specification's boundary tables say | first cycle after every reset |
 | Each port lands the steady part of its frames within a set share of the payload rate on the wire, none sent twice and none dropped | `expect_line_rate` |
+| `hk_tick` rises after the 50th core clock edge that follows the release of each core reset and every 50th edge after that | every cycle |
+| ENGINE_STATUS of an engine falls exactly 36 cycles before CPL_COUNT counts its record | every record of a request that ran |
+| The request queue never drops a descriptor behind the bridge (`desc_rejected_count` stays 0) | every cycle |
 
-The time a record enters the completion queue is taken from `cpl_count` and the acknowledgement handshake inside `gudgeon_top` (`dut.cpl_count`, `dut.cpl_ack_valid`, `dut.cpl_ack_ready`, `dut.core_clk`, `dut.core_rst`). The USB round trip takes about a microsecond, which is more than a completion that overtakes its last write would be ahead by, so a check at the time the host reads the record would pass a broken completion unit. In our runs the last output byte reached the pins at least 930 ns before its record entered the queue. With the write count removed from the completion condition, skewed_latency sees records up to 890 ns ahead of their last write and fails.
+The last three checks watch names inside the design and are left out of a netlist build. Built with `DEFINES=-DGDG_TB_WRONG_TIMING`, the testbench expects a tick every 49 cycles and a lead of 35 cycles and forces one descriptor drop, and each of the three checks must then fail.
+
+The time a record enters the completion queue is taken from `cpl_count` and the queue's removals inside `gudgeon_top` (`dut.cpl_count`, `dut.subsystem.completion_queue.remove`, `dut.core_clk`, `dut.core_rst`). The USB round trip takes about a microsecond, which is more than a completion that overtakes its last write would be ahead by, so a check at the time the host reads the record would pass a broken completion unit. In our runs the last output byte reached the pins at least 930 ns before its record entered the queue. With the write count removed from the completion condition, skewed_latency sees records up to 890 ns ahead of their last write and fails.
 
 ## Handshakes around resets
 
@@ -117,6 +122,7 @@ A case is a text file in `tests/cases/`, one step per line, run in order after b
 | `fill_queue` | n | post n requests without reading completions, expect a queue-full answer |
 | `usb_reset_completion` | | read a completion, reset USB, read it again and acknowledge it |
 | `usb_gaps` | rx% tx% | FT232H stall shares |
+| `write` | address value | write a register (hex) with the completion poller paused, then wait 10 us |
 | `trace_arm`, `trace_read` | n | arm the trace on the first descriptor, read n entries |
 | `capture_reset` | | a core reset that leaves both ports disabled, for captures that need no link |
 | `capture` | name `recover` mask, or name `encode` k m destination [status] | post the request through the host program (`+host_program=PATH`), which writes the capture folder `name` under `+capture_root=DIR`. A core reset must come first. A status other than `ok` is the one expected, and the capture folder records it |
@@ -144,7 +150,7 @@ Each RTL list and define set builds in a folder of its own, `build/tb/CONFIG/`, 
 
 `SEED=n` in the environment of `tb/top/run_case.sh`, or `+seed=n` on the binary, replaces the seed of every case, and its logs are named `CASE-seedn.log`. `make -C tb/top full-seeds` runs the three rate cases on their own seeds and on the seeds in `SEEDS` (2 and 3 by default), `JOBS` at a time, prints a table of the figures of each run (`seed_table.py`) and fails if any run failed or left no result.
 
-`tb/top/run_case.sh --ci` runs the CI set, `--full` the cases outside it and `--all` every case, `JOBS` at a time (2 by default). Each prints `N passed, N failed` and exits non-zero on any failure. `make -C tb/top ci` runs the model and scoreboard self-tests first, and `make -C tb/top full` runs every case. One case runs with `make -C tb/top run CASE=tests/cases/encode_1_1.case`. The CI set of 39 cases took between 3 minutes 32 seconds and 5 minutes 28 seconds with `JOBS=3` on this machine, the build included, depending on what else was running, so it stays under six minutes on the four cores of CI. Most of each case is the 1 ms of bringing both links up. The rate runs (`land_encode_32_4`, `land_host_encode_32_4`, `host_encode_32_4`) take about two minutes each and are in the full set only.
+`tb/top/run_case.sh --ci` runs the CI set, `--full` the cases outside it and `--all` every case, `JOBS` at a time (2 by default). Each prints `N passed, N failed` and exits non-zero on any failure. `make -C tb/top ci` runs the model and scoreboard self-tests first, and `make -C tb/top full` runs every case. One case runs with `make -C tb/top run CASE=tests/cases/encode_1_1.case`. The CI set of 39 cases took between 3 minutes 32 seconds and 5 minutes 28 seconds with `JOBS=3` on this machine, the build included, depending on what else was running, so it stays under six minutes on the four cores of CI. With the 41 cases of now, `make sim` took 6 minutes 43 seconds with `JOBS=3`, the build included, while a place and route and other simulations shared the machine. Most of each case is the 1 ms of bringing both links up. The rate runs (`land_encode_32_4`, `land_host_encode_32_4`, `host_encode_32_4`) take about two minutes each and are in the full set only.
 
 Verilator is a two-state simulator, so the unknown-output check is made by `make -C tb/top xcheck`, a short Icarus run of `gudgeon_top` on an idle board (`CHECK_US` sets its length, 100 us by default).
 
@@ -186,6 +192,8 @@ The same testbench also runs on the synthesized netlist, built with `GDG_NETLIST
 | reset_alone_usb | CI | USB reset alone in mid-traffic, RXF# low as it ends |
 | clock_loss_port0, clock_loss_port1 | CI | receive clock lost for 30 us and restored in mid-traffic |
 | review_hold_streaming_tx | CI | DR-6, transmit domain of port 0 held while four engines offer messages to it |
+| reset_keeps_memory | CI | host memory kept across a core reset and a pulse of each channel, read back by recoveries |
+| register_fields | CI | reserved bits, unaligned addresses, STATUS, RESET_HOLD bit 4, RESET_PULSE of USB with SDRAM A, port disable and enable with a WRITE refused and counted meanwhile, an acknowledgement with the queue empty |
 | netlist_smoke | CI | short encodes to host and peer, a recovery and landing on both ports, also run on the synthesized netlist (tb/netlist) |
 | land_encode_32_4 | full | rate run, 32 + 4 at line rate on both ports with drift at the limit, within 2 % of the wire |
 | land_host_encode_32_4 | full | eight 32 + 4 encodes host to host while both ports land, the engines throttled by the channels |

@@ -13,18 +13,29 @@ read latency, and a descriptor sink takes words with random ready. Every command
 sent with distinct bytes in every field, so a swapped byte shows up as a wrong address,
 data word or reply byte. The bench also sends unknown command bytes, USB resets in the
 middle of a POST, of a READ reply and of a descriptor stream, and commands that wait in
-the FT232H while a reset ends.
+the FT232H while a reset ends. It cuts a WRITE, a WRITE_BURST, a POST, a READ_BURST and a
+READ short and checks that 0x00 filler completes each with zeros and is then dropped, as
+the host's recovery in the interface document expects. It stops `usb_clk` in the middle
+of a READ_BURST reply and of a descriptor stream, and checks that no register access
+stays open, that the descriptor finishes and that the reply goes on when the clock
+returns, or that the host regains framing with filler once the FT232H was reset. It
+also times RD# after a USB reset.
 
 `tb_regs` reads every register after reset, writes every RW register and reads it back,
 and checks the pulses and handshakes that `gdg_regs` drives. The completion head and
 the trace read data come from stubs that answer exactly one cycle after their index or
 address, and the host-memory window answers after 3 to 20 cycles. Bus accesses are at
-least two cycles apart, as they are from the command decoder.
+least two cycles apart, as they are from the command decoder. It also checks that
+unaligned addresses are not decoded, the CPL_HEAD range included, and the answer cycle of
+a plain read, a CPL_HEAD read and a CPL_ACK write.
 
 `tb_trace` keeps the probe vector and every response of each cycle, rebuilds the run
 entries from that history and compares them in order. Response entries are matched by
 content and cycle stamp, since they leave their holding registers in a fixed order. A
-second instance with 64 entries checks the full flag.
+second instance with 64 entries checks the full flag. The bench also checks that
+TRACE_CONTROL writes without arm do nothing, that arming again does not restart a
+capture, that recording goes on after an overflow and that the read address past the
+last entry reads entry 0.
 
 ## Running
 
@@ -46,3 +57,4 @@ Each of these checks failed on the first version of the RTL and passes since the
 | `tb_usb_bridge` | read queued across a USB reset | A READ waiting in the FT232H when a USB reset ends lost its first bytes, because the FIFO interface left reset before the crossing | An 8-byte skid buffer in the USB domain holds every captured byte until the crossing takes it |
 | `tb_regs` | CPL_ACK back to back | A second CPL_ACK write replaced the first while it was still waiting | `reg_ready` stays low while an acknowledgement waits (the bench releases ready beside the second write) |
 | `tb_regs` | ECC_INJECT is write-only | The block returned the last value written | ECC_INJECT reads as 0, as a write-only register |
+| `tb_regs` | unaligned CPL_HEAD[0], unaligned CPL_HEAD[1] | Reads at 0x0041 and 0x0046 returned CPL_HEAD words 0 and 1, while every other unaligned address reads 0 | The CPL_HEAD decode also requires address bits 1:0 to be 0 |
