@@ -307,7 +307,9 @@ ECC_INJECT with bit 4 or 5 set arms one flip for the next partial-parity write o
 engine and output, and bit 5 takes precedence. A write with both bits 0 disarms it.
 An injection armed for an output that the next request on that engine does not compute
 waits for a later request that does. Software cannot read whether an injection is armed
-or has been taken, and sees its effect in ECC_CORRECTED or the completion status.
+or has been taken, and sees its effect in ECC_CORRECTED or the completion status. A
+triggered trace records every write as an entry of its own, with the value and the core
+cycle in which the arm reaches the subsystem (the Trace section of the specification).
 
 TRACE_CONTROL writes are commands. Clear (bit 3) empties the trace and disarms it and
 wins over every other bit of the same write, so arming after a clear takes a second

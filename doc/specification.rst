@@ -1162,10 +1162,12 @@ reproduce its output timing cycle for cycle.
    run         33:14   probe vector held during the run
    run         13:0    run length minus 1 (a full counter, 16,383, ends a run of 16,384
                        cycles and a new entry follows)
-   response    33:32   source, 0 read burst, 1 write response, 2 message confirmation
-   response    31      channel or port
-   response    30:25   tag (memory) or message id
-   response    24:22   ``err`` in bit 22 (memory) or the 3-bit confirmation status
+   response    33:32   source, 0 read burst, 1 write response, 2 message confirmation,
+                       3 ECC_INJECT arm
+   response    31      channel or port, 0 for an arm
+   response    30:25   tag (memory), message id, or the arm's ``ecc_inject[5:0]``
+   response    24:22   ``err`` in bit 22 (memory) or the 3-bit confirmation status, 0 for
+                       an arm
    response    21:0    low 22 bits of the cycle counter
    start       33:0    cycle counter at the trigger
    ==========  ======  ===================================================================
@@ -1202,6 +1204,18 @@ read and write queues hold four entries, which absorbs one-beat read bursts retu
 back to back. The confirmation queues hold 32 entries each, as derived below. If a
 source fires into a full queue, TRACE_STATUS.overflow is set and the capture is
 unusable. Recording stops when the memory is full.
+
+An ECC_INJECT write reaches the subsystem in a core cycle that depends on the USB
+crossing, so the trace records the ``ecc_inject_arm`` pulse as a response entry of
+source 3 with the value of ``ecc_inject`` in the tag field. Both pass through the same
+input register as the other response inputs, so the arm's stamp is its boundary cycle
+as well. Arms are register writes and come many cycles apart, so the entry waits in a
+holding register of its own, which is written after the queues, in a cycle where all of
+them are empty. An arm that finds the register still waiting sets
+TRACE_STATUS.overflow. Like every response, an arm is recorded only from the cycle after
+the trigger. The trace unit testbench (``tb/unit/trace``) checks the stamp of an arm,
+its wait behind a busy queue, the overflow of a second arm while one waits and the
+clear of a waiting arm.
 
 Confirmation queues
 -------------------
@@ -1333,12 +1347,17 @@ cycle is rebuilt from the capture folder.
    ``mem_wr_resp_*``, ``msg_conf_*``     the response entry of the cycle
    ``hk_tick``                           every 50th cycle from the reset, as the
                                          housekeeping divider gives it
-   ``cpl_word_index``, ``ecc_inject*``   0, since neither is recorded
+   ``ecc_inject_arm``                    the ECC_INJECT entry of the cycle
+   ``ecc_inject``                        the value of the last ECC_INJECT entry, 0 before
+                                         the first
+   ``cpl_word_index``                    0, since it is not recorded
    ====================================  =================================================
 
 A response entry belongs to the cycle of its stamp minus the low 22 bits of the start
 cycle, modulo 2^22. For example, the CI capture ``r0c3`` starts at cycle 917 and its
 first read response is stamped 1,427, so that burst's first beat is in replay cycle 510.
+An ECC_INJECT entry is placed the same way, and the bench raises ``ecc_inject_arm`` in
+exactly that cycle.
 
 In every cycle the bench compares ``desc_ready``, ``cpl_ack_ready``, both
 ``mem_req_valid`` and both ``msg_valid`` with the probe vector. Every byte that the
@@ -1351,12 +1370,30 @@ which nothing of that tag is open. The first mismatch ends the replay with its c
 signal. When the trace ends, every posted request must have completed with the status
 that the host read, a request that the model rejects must carry the model's status, and
 a request that succeeded must have written every byte of its outputs.
+``ecc_corrected_count`` must equal the ECC_CORRECTED value that the host read after the
+last completion (``ecc_corrected`` in ``case.txt``), since a corrected single-bit error
+shows nowhere else.
 
 A capture that the bench cannot decide on fails as well. That covers a missing file, a
 line that does not parse, TRACE_STATUS with overflow or with an entry count other than
 the file's, a valid bit without its response entry or the reverse, and descriptor words
-or acknowledgements that the trace never takes. ECC injection is not recorded, so a capture taken with ECC_INJECT armed cannot be
-replayed.
+or acknowledgements that the trace never takes, and an ECC_INJECT entry in a capture
+whose ``case.txt`` has no ``ecc_corrected``.
+
+A capture with an injection is taken with ``gdg_host capture --inject VALUE``, which
+writes ECC_INJECT after a given number of CPL_COUNT polls behind the POSTs, so the arm
+lands while a request runs and after the trigger. An arm written before the trigger is
+not in the trace, so the replay of such a capture ends with a wrong status or count. A
+core reset before every capture clears any arm left from earlier. A double-bit
+injection ends its request with ECC_ERROR, and the bench then checks the hardware status
+against the host's and every byte that left before the abort against the model. A
+single-bit injection changes nothing at the boundary except the count.
+
+The arm is taken by the next partial-parity write of its output, so every arm cycle
+between two such writes gives the same run. Moving an arm by one cycle changes the run
+only when it moves across one of those writes. For a double-bit error the abort then
+comes at another time, which the handshakes show. A single-bit error is corrected
+wherever it lands, so no replay can tell such a move apart.
 
 Pins and banks
 ==============

@@ -19,7 +19,7 @@ const char* const usage_text =
     "  write ADDRESS VALUE           write a register\n"
     "  reset                         CORE_RESET\n"
     "  capture DESCRIPTOR FOLDER [--also DESCRIPTOR]... [--info KEY=VALUE]... [--completion FILE]\n"
-    "          [--poll-limit N]\n"
+    "          [--poll-limit N] [--inject VALUE [--inject-polls N]]\n"
     "                                trace requests from the first descriptor word and write the capture folder\n"
     "Exit status: 0 done, 1 capture refused, 2 usage, link or file error.\n";
 
@@ -96,6 +96,12 @@ int run(int argc, char** argv) {
             options.also.push_back(read_descriptor(value));
         } else if (arguments[a] == "--poll-limit") {
             options.poll_limit = long(number(value));
+        } else if (arguments[a] == "--inject") {
+            unsigned long inject = number(value);
+            if (inject > 0x3F) usage();
+            options.inject = int(inject);
+        } else if (arguments[a] == "--inject-polls") {
+            options.inject_polls = long(number(value));
         } else {
             usage();
         }

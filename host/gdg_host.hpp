@@ -19,6 +19,8 @@ constexpr uint16_t REG_ID = 0x0000;
 constexpr uint16_t REG_CPL_COUNT = 0x0030;
 constexpr uint16_t REG_CPL_ACK = 0x0034;
 constexpr uint16_t REG_CPL_HEAD = 0x0040;
+constexpr uint16_t REG_ECC_INJECT = 0x0104;
+constexpr uint16_t REG_ECC_CORRECTED = 0x0108;
 constexpr uint16_t REG_TRACE_CONTROL = 0x0400;
 constexpr uint16_t REG_TRACE_STATUS = 0x0404;
 constexpr uint16_t REG_TRACE_READ_ADDR = 0x0408;
@@ -95,6 +97,8 @@ struct CaptureOptions {
     long poll_limit = 1000000;
     unsigned batch_entries = 64;
     std::vector<std::vector<uint32_t>> also;  // further requests posted behind the first
+    int inject = -1;  // ECC_INJECT value, written after inject_polls empty reads of CPL_COUNT
+    long inject_polls = 0;
 };
 
 struct CaptureResult {
@@ -105,6 +109,7 @@ struct CaptureResult {
     std::array<uint32_t, CPL_WORDS> completion{};
     unsigned status = 0;
     std::vector<std::array<uint32_t, CPL_WORDS>> records;  // every completion, in the order read
+    uint32_t ecc_corrected = 0;
 };
 
 // Arm, post, complete, read out. Throws Refused for a capture that must not be used.

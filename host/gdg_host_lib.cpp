@@ -159,11 +159,21 @@ CaptureResult capture(Usb& usb, const std::vector<uint32_t>& descriptor, const C
         tags.push_back(other[0] & 0xFF);
     }
 
+    // The arm lands while the requests run, and the trace stamps its core cycle. The empty
+    // reads of CPL_COUNT are counted over every wait, so any request may take the arm.
     std::vector<uint16_t> head;
     for (unsigned w = 0; w < CPL_WORDS; ++w) head.push_back(uint16_t(REG_CPL_HEAD + 4 * w));
+    bool injected = options.inject < 0;
+    long empty_reads = 0;
     while (!tags.empty()) {
         long polls = 0;
-        while ((usb.read(REG_CPL_COUNT) & 0x1F) == 0) {
+        while (true) {
+            if (!injected && empty_reads == options.inject_polls) {
+                usb.write(REG_ECC_INJECT, uint32_t(options.inject));
+                injected = true;
+            }
+            if ((usb.read(REG_CPL_COUNT) & 0x1F) != 0) break;
+            ++empty_reads;
             if (++polls >= options.poll_limit)
                 throw Refused("no completion after " + std::to_string(polls) + " reads of CPL_COUNT");
         }
@@ -180,8 +190,10 @@ CaptureResult capture(Usb& usb, const std::vector<uint32_t>& descriptor, const C
         usb.write(REG_CPL_ACK, sequence_number);
         result.acks.push_back(sequence_number);
     }
+    if (!injected) throw Refused("the requests completed before ECC_INJECT was written");
     result.completion = result.records.front();
     result.status = (result.completion[0] >> 8) & 0xFF;
+    result.ecc_corrected = usb.read(REG_ECC_CORRECTED) & 0xFFFF;
 
     // The trace goes on recording while it is read, so the count is taken once here
     uint32_t status = usb.read(REG_TRACE_STATUS);
@@ -230,12 +242,14 @@ void check_entries(const std::vector<uint64_t>& entries) {
         if (i == 0 && kind != 2) throw Refused("the first entry is not a start entry");
         if (i != 0 && kind == 2) throw Refused(where + " is a second start entry");
         if (kind == 3) throw Refused(where + " has the unused kind 11");
-        if (kind == 1 && ((entry >> 32) & 3) == 3) throw Refused(where + " has the unused response source 3");
+        bool inject = kind == 1 && ((entry >> 32) & 3) == 3;
+        if (inject && (((entry >> 31) & 1) != 0 || ((entry >> 22) & 7) != 0))
+            throw Refused(where + " is an ECC_INJECT entry with channel or status bits set");
     }
 }
 
 std::string trace_text(uint32_t trace_status, const std::vector<uint64_t>& entries) {
-    static const char* const SOURCES[] = {"read", "write", "conf"};
+    static const char* const SOURCES[] = {"read", "write", "conf", "inject"};
     std::ostringstream text;
     text << "# TRACE_STATUS " << hex32(trace_status) << "\n# entries " << entries.size() << "\n";
     char line[96];
@@ -302,6 +316,7 @@ void write_capture(const std::string& folder, const CaptureResult& result,
     std::ostringstream text;
     for (const auto& item : info) text << item.first << " " << item.second << "\n";
     text << "entries " << result.entries.size() << "\n";
+    text << "ecc_corrected " << result.ecc_corrected << "\n";
     text << "result";
     for (const auto& record : result.records) {
         unsigned status = (record[0] >> 8) & 0xFF;

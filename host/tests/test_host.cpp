@@ -5,6 +5,7 @@
 #include <deque>
 #include <fstream>
 #include <iostream>
+#include <iterator>
 #include <sstream>
 #include <string>
 
@@ -19,7 +20,9 @@ void check(bool condition, const std::string& what) {
     if (!condition) ++failures;
 }
 
-enum class Fault { NONE, OVERFLOW, FULL, DROP_BYTE, BAD_KIND, SECOND_START, STUCK_ADDRESS, NO_COMPLETION, QUEUE_FULL };
+enum class Fault {
+    NONE, OVERFLOW, FULL, DROP_BYTE, BAD_KIND, SECOND_START, STUCK_ADDRESS, NO_COMPLETION, QUEUE_FULL, BAD_INJECT
+};
 
 // Register block, completion queue and trace of the board, behind the USB command set
 class EmulatedBoard : public Link {
@@ -33,8 +36,10 @@ public:
         trace_.push_back(run(0xC0300, 3));
         trace_.push_back(response(1, 0, 40, 1, 5));
         trace_.push_back(response(2, 1, 63, 4, 0x3FFFFF));
+        trace_.push_back(response(3, 0, 0x21, 0, 7));
         trace_.push_back(run(0xC000C, 16383));
         if (fault == Fault::BAD_KIND) trace_[4] |= uint64_t(3) << 34;
+        if (fault == Fault::BAD_INJECT) trace_[8] |= uint64_t(1) << 22;
         if (fault == Fault::SECOND_START) trace_[5] = uint64_t(2) << 34 | 5;
     }
 
@@ -52,6 +57,12 @@ public:
     }
 
     const std::vector<uint64_t>& trace() const { return trace_; }
+    // ECC_INJECT writes, and whether each came after the POST
+    std::vector<std::pair<uint32_t, bool>> injections;
+    // completions acknowledged before each ECC_INJECT write
+    std::vector<size_t> injection_acks;
+    // empty reads of CPL_COUNT before each completion after the first
+    unsigned later_delay = 0;
 
 private:
     static uint64_t run(uint32_t probe, uint32_t stored_length) { return uint64_t(probe) << 14 | stored_length; }
@@ -77,10 +88,17 @@ private:
         if (fault_ == Fault::FULL) status |= TRACE_FULL;
         switch (address) {
         case REG_ID: return ID_VALUE;
-        case REG_CPL_COUNT: return completions_;
+        case REG_CPL_COUNT:
+            if (fault_ == Fault::NO_COMPLETION || posted_.empty()) return 0;
+            if (delay_ != 0) {
+                --delay_;
+                return 0;
+            }
+            return uint32_t(posted_.size());
         case REG_TRACE_CONTROL: return armed_ | (triggered_ ? 2u : 0u) | (armed_ && !triggered_ ? 4u : 0u);
         case REG_TRACE_STATUS: return triggered_ ? status : armed_;
         case REG_TRACE_READ_ADDR: return read_address_;
+        case REG_ECC_CORRECTED: return uint32_t(injections.size());
         case REG_TRACE_DATA_LO: return read_address_ < used ? uint32_t(trace_[read_address_]) : 0;
         case REG_TRACE_DATA_HI: {
             uint32_t high = read_address_ < used ? uint32_t(trace_[read_address_] >> 32) : 0;
@@ -89,10 +107,10 @@ private:
         }
         default: break;
         }
-        if (address >= REG_CPL_HEAD && address < REG_CPL_HEAD + 4 * CPL_WORDS && completions_ != 0) {
+        if (address >= REG_CPL_HEAD && address < REG_CPL_HEAD + 4 * CPL_WORDS && !posted_.empty()) {
             unsigned word = (address - REG_CPL_HEAD) / 4;
-            if (word == 0) return 0x00040000u | tag_;
-            if (word == 1) return 7;
+            if (word == 0) return 0x00040000u | posted_.front();
+            if (word == 1) return 7 + uint32_t(acknowledged_);
         }
         return 0;
     }
@@ -103,8 +121,13 @@ private:
             else if (value & TRACE_ARM) armed_ = 1;
         } else if (address == REG_TRACE_READ_ADDR) {
             read_address_ = value & 0xFFFF;
-        } else if (address == REG_CPL_ACK && completions_ != 0 && value == 7) {
-            completions_ = 0;
+        } else if (address == REG_ECC_INJECT) {
+            injections.emplace_back(value, triggered_);
+            injection_acks.push_back(acknowledged_);
+        } else if (address == REG_CPL_ACK && !posted_.empty() && value == 7 + acknowledged_) {
+            posted_.pop_front();
+            ++acknowledged_;
+            delay_ = later_delay;
         }
     }
 
@@ -125,12 +148,11 @@ private:
             reply(REPLY_READ);
             reply32(read_register(address));
         } else if (command == CMD_POST) {
-            tag_ = pending_[1];
             reply(REPLY_POST);
             reply(fault_ == Fault::QUEUE_FULL ? 1 : 0);
             if (fault_ != Fault::QUEUE_FULL) {
-                triggered_ = armed_ != 0;
-                if (fault_ != Fault::NO_COMPLETION) completions_ = 1;
+                triggered_ = triggered_ || armed_ != 0;
+                posted_.push_back(pending_[1]);
             }
         }
         pending_.erase(pending_.begin(), pending_.begin() + long(length));
@@ -144,8 +166,9 @@ private:
     uint32_t armed_ = 0;
     bool triggered_ = false;
     uint32_t read_address_ = 0;
-    uint32_t completions_ = 0;
-    uint8_t tag_ = 0;
+    std::deque<uint8_t> posted_;
+    size_t acknowledged_ = 0;
+    unsigned delay_ = 0;
     unsigned reply_bytes_ = 0;
 };
 
@@ -157,8 +180,8 @@ std::vector<uint32_t> test_descriptor() {
 }
 
 const char* const CLEAN_TRACE =
-    "# TRACE_STATUS 0x00090003\n"
-    "# entries 9\n"
+    "# TRACE_STATUS 0x000A0003\n"
+    "# entries 10\n"
     "start 123456789\n"
     "run 00003 1\n"
     "run C0000 41\n"
@@ -167,6 +190,7 @@ const char* const CLEAN_TRACE =
     "run C0300 4\n"
     "resp write 0 40 1 5\n"
     "resp conf 1 63 4 4194303\n"
+    "resp inject 0 33 0 7\n"
     "run C000C 16384\n";
 
 void refused(Fault fault, const std::string& what) {
@@ -196,6 +220,7 @@ int main(int argc, char** argv) {
         CaptureResult result = capture(usb, test_descriptor(), options);
         check(result.entries == board.trace(), "clean capture reads every entry");
         check(result.status == 0 && result.acks.size() == 1 && result.acks[0] == 7, "completion read and acknowledged");
+        check(board.injections.empty() && result.ecc_corrected == 0, "no ECC_INJECT write without --inject");
         check(trace_text(result.trace_status, result.entries) == CLEAN_TRACE, "trace text of the clean capture");
         std::string inputs = inputs_text(result.descriptor, result.acks);
         check(inputs.rfind("desc 0010822A\ndesc 01000001\n", 0) == 0 && inputs.size() == 14 * DESC_WORDS + 6,
@@ -216,6 +241,65 @@ int main(int argc, char** argv) {
     refused(Fault::STUCK_ADDRESS, "a readout address that stops advancing");
     refused(Fault::NO_COMPLETION, "no completion within the poll limit");
     refused(Fault::QUEUE_FULL, "a POST answered with queue full");
+    refused(Fault::BAD_INJECT, "an ECC_INJECT entry with status bits set");
+
+    {
+        EmulatedBoard board(Fault::NONE);
+        Usb usb(board);
+        CaptureOptions options;
+        options.inject = 0x21;
+        CaptureResult result = capture(usb, test_descriptor(), options);
+        check(board.injections.size() == 1 && board.injections[0].first == 0x21 && board.injections[0].second,
+              "--inject writes ECC_INJECT once, after the POST");
+        check(result.ecc_corrected == 1, "ECC_CORRECTED read after the completion");
+    }
+    {
+        EmulatedBoard board(Fault::NONE);
+        Usb usb(board);
+        CaptureOptions options;
+        options.inject = 0x21;
+        options.inject_polls = 5;
+        std::string message;
+        try {
+            capture(usb, test_descriptor(), options);
+        } catch (const Refused& error) {
+            message = error.what();
+        }
+        check(board.injections.empty() && !message.empty(),
+              "refused: the request completed before the ECC_INJECT write (" + message + ")");
+    }
+
+    // Two requests, and the arm written while the second one runs
+    {
+        EmulatedBoard board(Fault::NONE);
+        board.later_delay = 10;
+        Usb usb(board);
+        CaptureOptions options;
+        std::vector<uint32_t> other = test_descriptor();
+        other[0] = (other[0] & ~0xFFu) | 0x2B;
+        options.also.push_back(other);
+        options.inject = 0x12;
+        options.inject_polls = 4;
+        CaptureResult result;
+        try {
+            result = capture(usb, test_descriptor(), options);
+        } catch (const Refused& error) {
+            check(false, std::string("--also with --inject: capture taken (") + error.what() + ")");
+        }
+        check(result.records.size() == 2 && (result.records[0][0] & 0xFF) == 0x2A &&
+                  (result.records[1][0] & 0xFF) == 0x2B && result.acks == std::vector<uint16_t>{7, 8},
+              "--also: both completions read and acknowledged");
+        check(result.descriptor.size() == 2 * DESC_WORDS, "--also: both descriptors in the inputs");
+        check(board.injections.size() == 1 && board.injection_acks[0] == 1,
+              "--also with --inject: ECC_INJECT written once, while the second request runs");
+        check(result.ecc_corrected == 1, "--also with --inject: ECC_CORRECTED read after the last completion");
+        std::string folder = std::string(argc == 2 ? argv[1] : "emulated_capture") + "_also";
+        write_capture(folder, result, {{"pattern", "0x00f"}});
+        std::ifstream file(folder + "/case.txt");
+        std::string text((std::istreambuf_iterator<char>(file)), std::istreambuf_iterator<char>());
+        check(text.find("ecc_corrected 1\nresult SUCCESS SUCCESS\n") != std::string::npos,
+              "--also with --inject: case.txt has the count and one result per request");
+    }
 
     std::cout << failures << " failed\n";
     return failures == 0 ? 0 : 1;

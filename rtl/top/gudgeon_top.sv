@@ -265,6 +265,7 @@ module gudgeon_top (
     .rd_valid(mem_rd_valid), .rd_last(mem_rd_last), .rd_tag(mem_rd_tag), .rd_err(mem_rd_err),
     .wr_resp_valid(mem_wr_resp_valid), .wr_resp_tag(mem_wr_resp_tag), .wr_resp_err(mem_wr_resp_err),
     .conf_valid(msg_conf_valid), .conf_id(msg_conf_id), .conf_status(msg_conf_status),
+    .inject_arm(ecc_inject_arm), .inject(ecc_inject),
     .control_write(trace_control_write), .control_wdata(trace_control_wdata),
     .control(trace_control), .status(trace_status),
     .read_addr_write(trace_read_addr_write), .read_addr_wdata(trace_read_addr_wdata),

@@ -6,7 +6,8 @@ CASES         := $(ROOT)/tests/cases/replay
 HOST_PROGRAM  := $(CAPTURE_BUILD)/host/gdg_host
 CAPTURE_RUN   := python3 $(ROOT)/tb/replay/run_captures.py
 FULL_CASES    := $(sort $(wildcard $(CASES)/recover_*.case)) $(CASES)/encode.case $(CASES)/landing.case \
-                 $(CASES)/cable_port0.case $(CASES)/cable_port1.case $(CASES)/cable_both.case
+                 $(CASES)/cable_port0.case $(CASES)/cable_port1.case $(CASES)/cable_both.case \
+                 $(CASES)/ecc.case
 
 # Another build of the top-level bench can stand in with BENCH=
 BENCH ?= $(shell $(MAKE) -s -C $(ROOT)/tb/top --no-print-directory build-dir BUILD=$(TB_BUILD))/top/tb_top
@@ -25,15 +26,15 @@ capture-cases:
 capture-bench:
 	$(MAKE) -C $(ROOT)/tb/top build BUILD=$(TB_BUILD) JOBS=$(JOBS)
 
-# Every erasure pattern, the two encodes and the landing capture, JOBS runs at a time
+# Every capture case of the full set, JOBS runs at a time
 capture: host capture-cases capture-bench
 	$(CAPTURE_RUN) --bench $(BENCH) --host $(HOST_PROGRAM) --out $(CAPTURE_BUILD) --jobs $(JOBS) \
 	  --rtl $(RTL_DESCRIBE) $(FULL_CASES)
 
-# Three captures for CI, then the folder checks against planted faults
+# Five captures for CI, then the folder checks against planted faults
 capture-ci: host-test capture-cases capture-bench
 	$(CAPTURE_RUN) --bench $(BENCH) --host $(HOST_PROGRAM) --out $(CAPTURE_BUILD)/ci --jobs 2 \
-	  --rtl $(RTL_DESCRIBE) $(CASES)/ci.case $(CASES)/cable_port0.case
+	  --rtl $(RTL_DESCRIBE) $(CASES)/ci.case $(CASES)/cable_port0.case $(CASES)/ecc.case
 	$(CAPTURE_RUN) --selftest $(CAPTURE_BUILD)/ci/captures/r0c3
 
 # One capture on the netlist bench of tb/netlist, which needs the synthesized design

@@ -79,6 +79,16 @@ def all_cases():
         cases[name] = case_text(f"Capture with {title} while a full window of 15 frames is open", seed,
                                 cable_steps(name, ports), 2)
 
+    # Engine 0 takes the request after the core reset, and the arm lands while it runs.
+    # 39 polls put the double-bit arm in the first cycle of a 16-cycle run between
+    # partial-parity writes of output 2, so a stamp one cycle early changes the replay.
+    # The count was found by trial and must be found again when the request's timing moves.
+    cases["ecc"] = case_text(
+        "ECC injections captured: a corrected single-bit error and an uncorrectable one", 4008,
+        ["post 8 4 host split ok", "wait",
+         "capture_reset", "capture_inject 0 1 single 40", "capture ecc_single recover 0x0c3",
+         "capture_reset", "capture_inject 0 2 double 39", "capture ecc_double recover 0x311"], 2)
+
     cases["ci"] = case_text(
         "CI captures: four erasures and one, on lists split mid-element", 4003,
         recovery_steps([0x0C3, 0x800]), 2)

@@ -93,6 +93,7 @@ module recorder_top
     .rd_valid(mem_rd_valid), .rd_last(mem_rd_last), .rd_tag(mem_rd_tag), .rd_err(mem_rd_err),
     .wr_resp_valid(mem_wr_resp_valid), .wr_resp_tag(mem_wr_resp_tag), .wr_resp_err(mem_wr_resp_err),
     .conf_valid(msg_conf_valid), .conf_id(msg_conf_id), .conf_status(msg_conf_status),
+    .inject_arm(1'b0), .inject(6'd0),
     .control_write(trace_control_write), .control_wdata(trace_control_wdata),
     .control(trace_control), .status(trace_status),
     .read_addr_write(trace_read_addr_write), .read_addr_wdata(trace_read_addr_wdata),

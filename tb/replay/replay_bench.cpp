@@ -146,6 +146,8 @@ private:
     unsigned head_wait_ = 0;
     uint64_t read_order_ = 0;
     uint64_t read_beats_ = 0;
+    unsigned inject_value_ = 0;
+    bool injected_ = false;
 
     struct Region {
         int port;  // -1 for host memory
@@ -369,8 +371,16 @@ void Bench::drive(int64_t cycle, uint64_t compare_cycle) {
     dut_->msg_conf_status = conf_status;
 
     dut_->link_up = (probe >> replay::PROBE_LINK_UP) & 3;
-    dut_->ecc_inject = 0;
-    dut_->ecc_inject_arm = 0;
+
+    // ECC_INJECT holds the last value written, and the arm is a one-cycle pulse
+    const Response* inject = response_at(Source::INJECT, 0, cycle);
+    if (inject) {
+        used_responses_.insert(inject);
+        inject_value_ = inject->tag;
+        injected_ = true;
+    }
+    dut_->ecc_inject = inject_value_;
+    dut_->ecc_inject_arm = inject != nullptr;
 }
 
 // Output handshakes against the probe vector
@@ -553,6 +563,15 @@ void Bench::finish() {
         if (status != expected[i])
             mismatch(records[i].cycle, std::string("completion status ") + replay::status_name(status) +
                                            ", the host saw " + replay::status_name(expected[i]));
+    }
+
+    // A single-bit error shows only in the count, so it must be the host's
+    auto corrected = capture_.parameters.find("ecc_corrected");
+    if (corrected == capture_.parameters.end()) {
+        if (injected_) undecided(end, "an ECC_INJECT entry, and no ecc_corrected in case.txt");
+    } else if (corrected->second != std::to_string(dut_->ecc_corrected_count)) {
+        mismatch(end, "ECC_CORRECTED is " + std::to_string(dut_->ecc_corrected_count) + ", the host read " +
+                          corrected->second);
     }
 
     check_outputs();

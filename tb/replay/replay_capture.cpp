@@ -131,6 +131,7 @@ void read_trace(Capture* capture) {
             if (fields[1] == "read") response.source = Source::READ;
             else if (fields[1] == "write") response.source = Source::WRITE;
             else if (fields[1] == "conf") response.source = Source::CONF;
+            else if (fields[1] == "inject") response.source = Source::INJECT;
             else fail(path, number, "unknown response source " + fields[1]);
             if (!parse_unsigned(fields[2], 10, 1, &value)) fail(path, number, "bad unit");
             response.unit = unsigned(value);
@@ -139,6 +140,8 @@ void read_trace(Capture* capture) {
             if (!parse_unsigned(fields[4], 10, 7, &value)) fail(path, number, "bad status");
             response.status = unsigned(value);
             if (response.source != Source::CONF && response.status > 1) fail(path, number, "bad memory status");
+            if (response.source == Source::INJECT && (response.unit != 0 || response.status != 0))
+                fail(path, number, "bad ECC_INJECT entry");
             if (!parse_unsigned(fields[5], 10, CYCLE22_MASK, &value)) fail(path, number, "bad cycle");
             response.cycle22 = uint32_t(value);
             if (!capture->has_start) fail(path, number, "response entry before the start entry");
@@ -299,7 +302,7 @@ void CaptureWriter::write_trace(uint32_t trace_status, const std::vector<uint64_
     file.fill('0');
     file << trace_status << std::dec << "\n# entries " << raw_entries.size() << "\n";
 
-    static const char* const SOURCES[] = {"read", "write", "conf", "?"};
+    static const char* const SOURCES[] = {"read", "write", "conf", "inject"};
     char text[96];
     for (uint64_t entry : raw_entries) {
         unsigned kind = unsigned(entry >> 34) & 3;

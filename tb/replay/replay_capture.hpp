@@ -33,7 +33,7 @@ constexpr unsigned PROBE_BITS = 20;
 constexpr uint32_t CYCLE22_MASK = (1u << 22) - 1;
 constexpr unsigned DESCRIPTOR_WORDS = 194;
 
-enum class Source { READ, WRITE, CONF };
+enum class Source { READ, WRITE, CONF, INJECT };
 
 struct Run {
     uint32_t probe = 0;

@@ -13,7 +13,7 @@ import time
 
 TRACE_DEPTH = 8192
 DESC_WORDS = 194
-CASE_KEYS = ("pattern", "k", "m", "destination", "netlist", "rtl", "entries", "result")
+CASE_KEYS = ("pattern", "k", "m", "destination", "netlist", "rtl", "entries", "ecc_corrected", "result")
 STEP = re.compile(r"^(\d+) step: (.*)$")
 FAIL = re.compile(r"^(\d+) FAIL (.*)$")
 TOTAL = re.compile(r"^(\d+) passed, (\d+) failed$")
@@ -47,6 +47,7 @@ def check_trace(folder):
     status = None
     comment_entries = None
     entries = 0
+    injections = []
     for index, line in enumerate(lines_of(os.path.join(folder, "trace.txt")), 1):
         where = f"trace.txt:{index}"
         fields = line.split()
@@ -70,12 +71,14 @@ def check_trace(folder):
             if number(fields[2], 10, 16384, where + " run length") == 0:
                 raise Refused(f"{where}: run of length 0")
         elif kind == "resp":
-            if len(fields) != 6 or fields[1] not in ("read", "write", "conf"):
+            if len(fields) != 6 or fields[1] not in ("read", "write", "conf", "inject"):
                 raise Refused(f"{where}: bad response entry")
-            number(fields[2], 10, 1, where + " unit")
-            number(fields[3], 10, 63, where + " tag")
-            number(fields[4], 10, 7 if fields[1] == "conf" else 1, where + " status")
+            number(fields[2], 10, 0 if fields[1] == "inject" else 1, where + " unit")
+            tag = number(fields[3], 10, 63, where + " tag")
+            number(fields[4], 10, {"conf": 7, "inject": 0}.get(fields[1], 1), where + " status")
             number(fields[5], 10, (1 << 22) - 1, where + " cycle")
+            if fields[1] == "inject":
+                injections.append(tag)
         else:
             raise Refused(f"{where}: unknown entry '{line}'")
         if entries == 0 and kind != "start":
@@ -95,7 +98,7 @@ def check_trace(folder):
                       f"the file {entries}")
     if entries > TRACE_DEPTH:
         raise Refused(f"{entries} entries, more than {TRACE_DEPTH}")
-    return entries
+    return entries, injections
 
 
 def check_inputs(folder):
@@ -176,14 +179,28 @@ def check_case(folder, words, entries):
 
 def check_capture(folder):
     """Returns the case values of a usable capture, or raises Refused."""
-    entries = check_trace(folder)
+    entries, injections = check_trace(folder)
     words = check_inputs(folder)
     check_memory(folder, words)
     values = check_case(folder, words, entries)
+    corrected = number(values["ecc_corrected"], 10, 0xFFFF, "ecc_corrected")
+
     # A capture with an expected error lists every status it expects, in any order
-    expected = sorted(values.get("expect", "SUCCESS").split(","))
-    if sorted(values["result"].split()) != expected:
-        raise Refused(f"completion status {values['result']}, expected {values.get('expect', 'SUCCESS')}")
+    results = values["result"].split()
+    expected = values.get("expect", "SUCCESS")
+    if sorted(results) != sorted(expected.split(",")):
+        raise Refused(f"completion status {values['result']}, expected {expected}")
+
+    # An armed injection must show: a correction counted, or ECC_ERROR for a double-bit one
+    double = any(value & 0x20 for value in injections)
+    single = any(value & 0x30 == 0x10 for value in injections)
+    if double != ("ECC_ERROR" in results):
+        raise Refused(f"completion status {values['result']} with "
+                      f"{'a' if double else 'no'} double-bit injection in the trace")
+    if single and corrected == 0:
+        raise Refused("a single-bit injection and no correction counted")
+    if not injections and corrected != 0:
+        raise Refused(f"{corrected} corrections counted without an injection")
     return values
 
 
@@ -220,6 +237,11 @@ PLANTED = [
     ("a descriptor word missing", "inputs.txt", lambda lines: lines[1:]),
     ("no acknowledgement", "inputs.txt", lambda lines: [line for line in lines if not line.startswith("ack")]),
     ("no result", "case.txt", lambda lines: [line for line in lines if not line.startswith("result")]),
+    ("a correction counted without an injection", "case.txt", lambda lines: [
+        "ecc_corrected 1" if line.startswith("ecc_corrected ") else line for line in lines]),
+    ("ECC_ERROR expected and reported without an injection", "case.txt", lambda lines: [
+        "result ECC_ERROR" if line.startswith("result ") else line for line in lines
+        if not line.startswith("expect ")] + ["expect ECC_ERROR"]),
 ]
 
 

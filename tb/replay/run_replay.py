@@ -159,6 +159,36 @@ def edit_wrong_result(folder):
     open(path, "w").write(re.sub(r"^result .*$", "result MEMORY_ERROR", text, flags=re.M))
 
 
+# The injection entry removed, with the entry counts made to agree, or stamped a cycle early
+def edit_no_inject(folder):
+    path = os.path.join(folder, "trace.txt")
+    lines = open(path).read().splitlines(keepends=True)
+    kept = [line for line in lines if not line.startswith("resp inject ")]
+    removed = len(lines) - len(kept)
+    if removed == 0:
+        raise ValueError("no injection entry in " + path)
+    text = "".join(kept)
+    match = re.search(r"TRACE_STATUS (0x[0-9A-Fa-f]+)", text)
+    status = int(match.group(1), 16) - (removed << 16)
+    text = text.replace(match.group(0), f"TRACE_STATUS 0x{status:08X}", 1)
+    text = re.sub(r"^# entries (\d+)$", lambda m: f"# entries {int(m.group(1)) - removed}", text, flags=re.M)
+    open(path, "w").write(text)
+    path = os.path.join(folder, "case.txt")
+    text = open(path).read()
+    open(path, "w").write(re.sub(r"^entries (\d+)$", lambda m: f"entries {int(m.group(1)) - removed}", text,
+                                 flags=re.M))
+
+
+def edit_inject_early(folder):
+    path = os.path.join(folder, "trace.txt")
+    lines = open(path).read().splitlines(keepends=True)
+    first = next(i for i, line in enumerate(lines) if line.startswith("resp inject "))
+    fields = lines[first].split()
+    fields[5] = str((int(fields[5]) - 1) % (1 << 22))
+    lines[first] = " ".join(fields) + "\n"
+    open(path, "w").writelines(lines)
+
+
 EDITS = {
     "-": None,
     "overflow": edit_overflow,
@@ -169,6 +199,8 @@ EDITS = {
     "swapped_tags": edit_swapped_tags,
     "wrong_result": edit_wrong_result,
     "unsent_confirmation": edit_unsent_confirmation,
+    "no_inject": edit_no_inject,
+    "inject_early": edit_inject_early,
 }
 
 

@@ -528,6 +528,8 @@ module tb_top;
   bit    capture_overflow = 0;
   logic [31:0] capture_also_words [$];
   string capture_expect = "";
+  int    capture_inject = -1;
+  int    capture_inject_polls = 0;
 
   // The host program owns the FT232H model while it runs. Bytes go through pipes,
   // and the byte numbered drop_byte (counting from 0) from the FPGA is lost on the way.
@@ -650,6 +652,8 @@ module tb_top;
       $fclose(fd);
       command = {command, " --also ", also_file};
     end
+    if (capture_inject >= 0)
+      command = {command, $sformatf(" --inject 0x%02x --inject-polls %0d", capture_inject, capture_inject_polls)};
     pause_poller();
     $display("%0t capture %s: %s", $time, capture_name, command);
 
@@ -700,6 +704,7 @@ module tb_top;
     capture_overflow = 0;
     capture_also_words = {};
     capture_expect = "";
+    capture_inject = -1;
     capture_name = "";
     poller_enable = 1;
   endtask
@@ -722,6 +727,18 @@ module tb_top;
     poller_enable = 1;
   endtask
 
+  // Status name in the host program's case.txt for a status of the case file
+  function automatic string host_status_name(string text);
+    case (text)
+      "ok":      return "SUCCESS";
+      "ecc":     return "ECC_ERROR";
+      "memory":  return "MEMORY_ERROR";
+      "message": return "MESSAGE_FAILED";
+      "remote":  return "REMOTE_MEMORY_ERROR";
+      default:   return text.toupper();
+    endcase
+  endfunction
+
   // A request for the next capture, posted by the host program right behind the
   // captured one
   task automatic step_capture_also(int k, int m, int destination, string expect_text);
@@ -739,7 +756,8 @@ module tb_top;
     request.post_time = $realtime;
     outstanding[request.tag] = request;
     foreach (words[i]) capture_also_words.push_back(words[i]);
-    capture_expect = capture_expect == "" ? expect_text.toupper() : {capture_expect, ",", expect_text.toupper()};
+    capture_expect = capture_expect == "" ? host_status_name(expect_text)
+                                          : {capture_expect, ",", host_status_name(expect_text)};
   endtask
 
   // Pulls the cables of the listed ports (0, 1 or 01) in one step once every one of
@@ -774,19 +792,21 @@ module tb_top;
 `endif
   endtask
 
+  // The captured request's status leads the expected list. A double-bit injection makes
+  // it ECC_ERROR unless the case names one.
   task automatic step_capture();
+    string expect_text = capture_inject >= 0 && capture_inject[5] ? "ecc" : "ok";
     capture_name = tokens[1];
+    if (tokens[2] == "encode" && tokens.size() == 7) expect_text = tokens[6];
+    if (expect_text != "ok" || capture_expect != "")
+      capture_expect = capture_expect == "" ? host_status_name(expect_text)
+                                            : {host_status_name(expect_text), ",", capture_expect};
     if (tokens[2] == "recover" && arguments(3)) begin
       capture_pattern = $sformatf("0x%03x", tokens[3].atohex());
-      step_recover(tokens[3].atohex(), "ok");
-    end else if (tokens[2] == "encode" && tokens.size() == 7) begin
-      // The host's status names follow the expectation, upper case
+      step_recover(tokens[3].atohex(), expect_text);
+    end else if (tokens[2] == "encode" && (tokens.size() == 7 || arguments(5))) begin
       capture_pattern = "encode";
-      capture_expect = capture_expect == "" ? tokens[6].toupper() : {tokens[6].toupper(), ",", capture_expect};
-      step_post(tokens[3].atoi(), tokens[4].atoi(), destination_code(tokens[5]), 1, tokens[6], 0);
-    end else if (tokens[2] == "encode" && arguments(5)) begin
-      capture_pattern = "encode";
-      step_post(tokens[3].atoi(), tokens[4].atoi(), destination_code(tokens[5]), 1, "ok", 0);
+      step_post(tokens[3].atoi(), tokens[4].atoi(), destination_code(tokens[5]), 1, expect_text, 0);
     end else begin
       check(0, $sformatf("capture %s: unknown kind '%s'", tokens[1], tokens[2]));
     end
@@ -2032,6 +2052,10 @@ module tb_top;
                  else check(0, "capture takes a name and a kind");
       "capture_drop": if (arguments(1)) capture_drop_byte = tokens[1].atoi();
       "capture_overflow": capture_overflow = 1;
+      "capture_inject": if (tokens.size() == 5) begin
+        capture_inject = {tokens[3] == "double", tokens[3] == "single", 2'(tokens[2].atoi()), 2'(tokens[1].atoi())};
+        capture_inject_polls = tokens[4].atoi();
+      end else check(0, "capture_inject takes an engine, an output, single or double, and a poll count");
       "capture_reset": step_capture_reset();
       "capture_also": if (arguments(4))
         step_capture_also(tokens[1].atoi(), tokens[2].atoi(), destination_code(tokens[3]), tokens[4]);

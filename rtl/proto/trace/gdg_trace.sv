@@ -5,8 +5,10 @@
 // when it changes or the run counter fills. Every read burst's first beat, write
 // response and message confirmation also gets a response entry with its tag, channel,
 // status and the cycle stamp of the boundary cycle it was seen in, because a replay
-// cannot tell from the handshakes alone which channel answered first. Entries wait in
-// per-source queues for the trace memory, and recording stops when it is full.
+// cannot tell from the handshakes alone which channel answered first. An ECC_INJECT
+// arm is stamped the same way, since its core cycle depends on the USB crossing.
+// Entries wait in per-source queues for the trace memory, and recording stops when it
+// is full.
 module gdg_trace #(
   parameter int PROBE_BITS = 20,
   parameter int DEPTH_LOG2 = 13
@@ -25,6 +27,8 @@ module gdg_trace #(
   input  logic [1:0]            conf_valid,
   input  logic [11:0]           conf_id,
   input  logic [5:0]            conf_status,
+  input  logic                  inject_arm,
+  input  logic [5:0]            inject,
 
   input  logic                  control_write,
   input  logic [3:0]            control_wdata,
@@ -47,6 +51,7 @@ module gdg_trace #(
   localparam logic [1:0] SOURCE_READ     = 2'd0;
   localparam logic [1:0] SOURCE_WRITE    = 2'd1;
   localparam logic [1:0] SOURCE_MESSAGE  = 2'd2;
+  localparam logic [1:0] SOURCE_INJECT   = 2'd3;
 
   // Every boundary input is registered before any compare, so no subsystem port feeds
   // the trace logic in the cycle it changes. Run and response entries are both taken
@@ -63,6 +68,8 @@ module gdg_trace #(
   logic [1:0]            conf_valid_q;
   logic [11:0]           conf_id_q;
   logic [5:0]            conf_status_q;
+  logic                  inject_arm_q;
+  logic [5:0]            inject_q;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -70,11 +77,13 @@ module gdg_trace #(
       rd_valid_q      <= '0;
       wr_resp_valid_q <= '0;
       conf_valid_q    <= '0;
+      inject_arm_q    <= 1'b0;
     end else begin
       probe_q         <= probe;
       rd_valid_q      <= rd_valid;
       wr_resp_valid_q <= wr_resp_valid;
       conf_valid_q    <= conf_valid;
+      inject_arm_q    <= inject_arm;
     end
   end
 
@@ -86,6 +95,7 @@ module gdg_trace #(
     wr_resp_err_q <= wr_resp_err;
     conf_id_q     <= conf_id;
     conf_status_q <= conf_status;
+    inject_q      <= inject;
   end
 
   // control bits: arm, trigger now, trigger on first descriptor word, clear
@@ -180,6 +190,11 @@ module gdg_trace #(
     for (int i = 0; i < 5; i++) head_entry[i] = queue[i][queue_head[i][1:0]];
   end
 
+  // The ECC_INJECT arm is a register write, so arms are many cycles apart and one
+  // holding register is enough. It is written only when every queue is empty.
+  logic        inject_held;
+  logic [35:0] inject_entry;
+
   // Message queues have no reset, so they can go into distributed RAM
   for (genvar c = 0; c < 2; c++) begin : message
     logic [35:0] entries [MESSAGE_QUEUE_DEPTH];
@@ -224,7 +239,8 @@ module gdg_trace #(
         queue_tail[i]  <= '0;
         queue_count[i] <= '0;
       end
-      write_en   <= 1'b0;
+      write_en    <= 1'b0;
+      inject_held <= 1'b0;
     end else begin
       cycle    <= cycle + 1'b1;
       write_en <= 1'b0;
@@ -239,6 +255,7 @@ module gdg_trace #(
           queue_tail[i]  <= '0;
           queue_count[i] <= '0;
         end
+        inject_held <= 1'b0;
       end else begin
         if (control_write && control_wdata[0]) begin
           armed                 <= 1'b1;
@@ -279,6 +296,18 @@ module gdg_trace #(
             write_addr <= used[DEPTH_LOG2-1:0];
             write_data <= head_entry[pick];
             used       <= used + 1'b1;
+          end else if (inject_held) begin
+            write_en    <= 1'b1;
+            write_addr  <= used[DEPTH_LOG2-1:0];
+            write_data  <= inject_entry;
+            used        <= used + 1'b1;
+            inject_held <= 1'b0;
+          end
+
+          if (inject_arm_q) begin
+            if (inject_held && pick_valid) overflow <= 1'b1;
+            inject_held  <= 1'b1;
+            inject_entry <= response_entry(SOURCE_INJECT, 1'b0, inject_q, 3'd0, cycle[21:0]);
           end
         end
       end

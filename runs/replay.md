@@ -129,7 +129,7 @@ A sweep of 80 recorder captures with random sizes, channel latencies, stall shar
 
 ## Not run
 
-The replay always runs the RTL, so the netlist capture below compares the netlist against the RTL. ECC injection is not in the trace, so no capture with ECC_INJECT armed can be replayed. `make -C tb/replay replay-ci` and `replay` were not run as make targets here, because both retake the captures in the capture runner's folders. Their replay halves were run by the commands above.
+The replay always runs the RTL, so the netlist capture below compares the netlist against the RTL. Until the ECC_INJECT entry below, ECC injection was not in the trace and no capture with ECC_INJECT armed could be replayed. `make -C tb/replay replay-ci` and `replay` were not run as make targets here, because both retake the captures in the capture runner's folders. Their replay halves were run by the commands above.
 
 ## Capture from the synthesized netlist
 
@@ -147,3 +147,108 @@ PASS r0c3 cycles 13653 entries 3913 reads 550 writes 278 messages 0 overtakes 14
 ```
 
 `make -C tb/replay capture-netlist` takes the same capture, building the netlist bench first (about 12 minutes of Verilator on top of synthesis).
+
+## Captures with ECC_INJECT armed
+
+A capture taken with ECC_INJECT armed could not be replayed, because the bench drove `ecc_inject_arm` 0 and the core cycle in which the register write arrives depends on the USB crossing. The trace unit now records every arm as a response entry of source 3 with the 6-bit value and the cycle stamp, the host program writes ECC_INJECT behind the POST (`--inject`, `--inject-polls`) and records ECC_CORRECTED in case.txt, and the bench raises the arm in the stamped cycle and compares its correction count with the host's. These runs were made on the tree at dccf3f4 with these changes uncommitted (`git describe` dccf3f4-dirty).
+
+| Command | Result |
+|---|---|
+| `make sim JOBS=3` | 39 passed, 0 failed, 7 min 42 s on the final tree (an earlier run, before the poll count of `capture_inject`, also passed 39) |
+| `make replay-ci JOBS=3` | recorder pairs 9 of 9, failing cases 15 caught of 15, captures 4 of 4 accepted, folder self-test 11 passed, CI replays 4 of 4, 1 min 18 s with the benches already built (2 min 18 s with the recorder and late bench built) |
+| `make lint` | no warning on either top |
+| `make -C tb/unit/trace test` | 6 checks passed, and the copy with the holding register's overflow removed fails exactly that check |
+| `make -C host test` | every check passed, with the new `--inject` checks |
+| `make synth` | clean check, against the same flow on an export of dccf3f4 (below) |
+
+The case `ecc` (tests/cases/replay/ecc.case) encodes an 8 + 4 stripe to host memory and then takes two recoveries, each after its own core reset. Engine 0 takes both.
+
+| Capture | ECC_INJECT | Arm (replay cycle) | Cycles | Entries | Reads | Writes | Bytes | ECC_CORRECTED | Status |
+|---|---|---|---|---|---|---|---|---|---|
+| ecc_single | 0x14, output 1, single, after 40 polls | 1,203 | 13,558 | 3,924 | 555 | 277 | 65,536 | 1 | SUCCESS |
+| ecc_double | 0x28, output 2, double, after 41 polls | 1,228 | 2,286 | 328 | 68 | 0 | 0 | 0 | ECC_ERROR |
+
+```
+run ci: exit 0, 72 s, 64 passed, 0 failed
+run ecc: exit 0, 48 s, 65 passed, 0 failed
+captures 4, passed 4, failed 0
+PASS ecc_double cycles 2286 entries 328 reads 68 writes 0 messages 0 overtakes 14 bytes 0 status ECC_ERROR seconds 0.0 | pattern 0x311 k 8 m 4 destination host
+PASS ecc_single cycles 13558 entries 3924 reads 555 writes 277 messages 0 overtakes 146 bytes 65536 status SUCCESS seconds 0.3 | pattern 0x0c3 k 8 m 4 destination host
+```
+
+The ecc case takes 48 to 63 s in the testbench and runs beside the ci case, so `make replay-ci` takes no longer. `make capture` and `make replay` now include it, but the full set was not taken again.
+
+### The injection record removed or moved
+
+Three rows of tests/cases/replay_bad remove the ECC_INJECT entry (with TRACE_STATUS, the entry comment and case.txt made to agree) or stamp it one cycle early:
+
+| Case | With the recorded arm | Entry removed | Entry one cycle early |
+|---|---|---|---|
+| ecc_single | PASS | cycle 13,558, ECC_CORRECTED is 0, the host read 1 | PASS (see below) |
+| ecc_double | PASS | cycle 1,536, `mem_req_valid[0]` is 1, the capture has 0 | cycle 1,520, `mem_req_valid[0]` is 0, the capture has 1 |
+
+```
+CAUGHT MISMATCH no_inject_single cycle 13558: ECC_CORRECTED is 0, the host read 1 (entries 3923, seconds 0.1)
+CAUGHT MISMATCH no_inject_double cycle 1536: mem_req_valid[0] is 1, the capture has 0 (entries 327, seconds 0.0)
+CAUGHT MISMATCH early_inject cycle 1520: mem_req_valid[0] is 0, the capture has 1 (entries 328, seconds 0.0)
+15 caught, 0 missed
+```
+
+Before the change the host program refused any entry of response source 3 and the bench had no such source, so neither capture could be taken. The removed-entry column is what the old bench, which drove the arm 0, would have done, except that it did not compare the count and would have passed the single-bit capture.
+
+An arm is taken by the next partial-parity write of its output, so every arm cycle between two such writes gives the same run. We moved the arm of trial captures by every offset in a window with a throwaway script and replayed each copy. For the double-bit capture after 41 polls, offsets 0 to +15 pass and every other offset from -60 to +60 fails, so the arm sits in the first cycle of a 16-cycle gap between writes of output 2. That is why the case moves it one cycle early. A capture after 39 polls (arm at replay cycle 1,178) passes from -3 to +1, so a move one cycle late is not seen there. In a first trial the host wrote ECC_INJECT right after the POST, and the arm landed in replay cycle 203, before the first partial-parity write, where no move of a few cycles can be seen. Every offset from -40 to +40 of the final single-bit arm passes, because the flip is corrected in whichever word it lands.
+
+So the replay catches a moved arm only when the move crosses a write of the chosen output, and never for a single-bit error, whose only trace is the count. The poll count is about 25 core cycles per poll in the testbench and was picked by trial for the double-bit case, so a change in the request's timing can move the arm into the middle of a gap, where `early_inject` would then pass and be reported as missed.
+
+The uncorrectable capture aborts before any output byte leaves, so its byte check covers no bytes. An arm written before the trigger is not recorded, and the capture runner refuses a capture that counted a correction without an injection entry. The holding register of the trace unit waits behind the response queues. Its overflow on a second arm is checked only in the unit testbench, because register writes through USB come far too slowly to reach it in the prototype.
+
+The trace unit grows by the holding register. Synthesis of the whole design (`make synth`, Yosys 0.69) on an export of dccf3f4 and on the changed tree:
+
+| Cell | dccf3f4 | With the ECC_INJECT entry |
+|---|---|---|
+| TRELLIS_FF | 43,581 | 43,610 |
+| LUT4 | 53,161 | 53,109 |
+| CCU2C | 2,659 | 2,656 |
+| DP16KD | 159 | 159 |
+
+The LUT count moves by synthesis noise. No place and route was run on the change, so its effect on the trace unit's paths, which end the worst core_clk paths of the routed design, is not known.
+
+### With the registered trace inputs and the cable-pull captures
+
+The trace unit now registers `ecc_inject_arm` and `ecc_inject` with the other boundary inputs, and its cycle counter leaves reset at -1, so an arm is still stamped with its boundary cycle. The trace unit testbench read the counter in the cycle it drove the arm and expected that value as the stamp, which is now one less than the stamp. The testbench expects the counter plus 1, and the RTL is unchanged. The ecc case moved from seed 4005, which `cable_port0` uses, to seed 4008. These runs were made on dbaa0ea with the changes uncommitted (`git describe` dbaa0ea-dirty).
+
+With seed 4008 and the double-bit arm after 41 polls, `early_inject` was missed:
+
+```
+MISSED early_inject: expected MISMATCH with 'the capture has', got PASS early_inject cycles 2289 entries 311 reads 66 writes 0 messages 0 overtakes 15 bytes 0 status ECC_ERROR seconds 0.0
+16 caught, 1 missed
+```
+
+Moving that arm (replay cycle 1,228) by every offset from -53 to +40 with a throwaway script showed runs of 16 arm cycles that give the same replay, with the arm at offset +2 of its run. Arm cycles 1,178, 1,194, 1,210 and 1,226 each start a run. One poll is 25 core cycles here, so 39 polls put the arm at 1,178, and offsets 0 to +15 of that capture pass while -1 fails. The case now arms after 39 polls.
+
+| Capture | ECC_INJECT | Arm (replay cycle) | Cycles | Entries | Reads | Writes | ECC_CORRECTED | Status |
+|---|---|---|---|---|---|---|---|---|
+| ecc_single | 0x14, after 40 polls | 1,203 | 13,608 | 3,863 | 553 | 273 | 1 | SUCCESS |
+| ecc_double | 0x28, after 39 polls | 1,178 | 2,239 | 298 | 63 | 0 | 0 | ECC_ERROR |
+
+| Command | Result |
+|---|---|
+| `make lint` | no warning on either top |
+| `make -C host test` | 22 checks passed, among them two requests with `--also` and the arm written while the second one runs |
+| `make -C tb/unit/trace test` | 6 checks passed, and the copy without the holding register's overflow fails exactly that check |
+| `make sim JOBS=3` | 39 passed, 0 failed, 10 min 38 s with the build |
+| `make replay-ci JOBS=3` | recorder pairs 9 of 9, failing cases 17 caught of 17, captures 5 of 5 accepted (r0c3, r800, cable_port0, ecc_single, ecc_double), folder self-test 12 passed, CI replays 5 of 5, 1 min 46 s with the benches built |
+| `run_captures.py` and `run_replay.py` on cable_both | accepted, PASS, 11,687 cycles, 3,595 entries, LINK_DOWN twice, as before the merge |
+| `make -C tb/replay capture FULL_CASES=.../recover_07.case JOBS=1`, then `run_replay.py` | 18 of 18 captures accepted and replayed, largest trace 4,007 entries (r119), 406 s of capture |
+| `make -C tb/replay replay JOBS=3`, stopped after 30 min | it retakes the whole capture set first. 219 folders were written, 216 complete ones all replayed with PASS, and the 3 cut off by the stop were UNDECIDED, so the full set was not finished |
+
+```
+CAUGHT MISMATCH no_inject_single cycle 13608: ECC_CORRECTED is 0, the host read 1 (entries 3862, seconds 0.1)
+CAUGHT MISMATCH no_inject_double cycle 1477: mem_req_valid[1] is 1, the capture has 0 (entries 297, seconds 0.0)
+CAUGHT MISMATCH early_inject cycle 1461: mem_req_valid[0] is 0, the capture has 1 (entries 298, seconds 0.0)
+17 caught, 0 missed
+```
+
+The capture runner takes the statuses of `expect` and then checks them against the injections in the trace: ECC_ERROR must appear exactly when there is a double-bit arm. A copy of ecc_double without its arm, and a copy of cable_both with a double-bit arm added, both passed the `expect` check and were refused by `run_captures.py --check` for that reason.
+
+The arm now sits at the start of its run, so a move of one cycle late still passes, as does any move of the single-bit arm. The poll count has to be found again whenever the request's timing changes.

@@ -6,7 +6,7 @@ The bench prints one line and exits with its verdict:
 
 | Verdict | Exit | Meaning |
 |---|---|---|
-| `PASS` | 0 | every output handshake and byte matched, and every request completed with the host's status |
+| `PASS` | 0 | every output handshake and byte matched, every request completed with the host's status, and the correction count is the host's ECC_CORRECTED |
 | `MISMATCH` | 1 | the first differing cycle and signal, or an input that the subsystem makes impossible |
 | `UNDECIDED` | 2 | the capture cannot be replayed (missing file, unparsed line, overflow, a request still open at the end) |
 
@@ -18,7 +18,7 @@ A `PASS` line also gives the cycles replayed, the trace entries, the read and wr
 
 ## Failing cases
 
-`tests/cases/replay_bad/cases.txt` lists captures that the bench must refuse, each a good capture with one change: inputs shifted by one cycle, the bench built with `gdg_sram_1r1w_late.sv` (one more cycle of read latency than the silicon SRAM), one read beat flipped, a response entry for a tag that was never requested, two tags swapped, a wrong host status, and four captures that cannot be decided. Two more change the CI capture with port 0's cable pulled: its inputs shifted by one cycle, and a confirmation for a message id that was never sent. `run_replay.py --bad` replays the good capture first and then each case, which passes only with the expected verdict and text.
+`tests/cases/replay_bad/cases.txt` lists captures that the bench must refuse, each a good capture with one change: inputs shifted by one cycle, the bench built with `gdg_sram_1r1w_late.sv` (one more cycle of read latency than the silicon SRAM), one read beat flipped, a response entry for a tag that was never requested, two tags swapped, a wrong host status, and four captures that cannot be decided. Two more change the CI capture with port 0's cable pulled: its inputs shifted by one cycle, and a confirmation for a message id that was never sent. Three change the CI captures with ECC_INJECT armed: the injection entry removed from the single-bit and from the double-bit capture, and the double-bit one stamped one cycle early. `run_replay.py --bad` replays the good capture first and then each case, which passes only with the expected verdict and text.
 
 ## Make targets
 

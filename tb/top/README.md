@@ -131,6 +131,7 @@ A case is a text file in `tests/cases/`, one step per line, run in order after b
 | `pull_on_full_window` | 0, 1 or 01 | in the background, pull the cables of the listed ports in one step once each has 15 frames open |
 | `capture_drop` | n | the next capture loses the n-th byte from the FPGA and must be refused |
 | `capture_overflow` | | the next capture sees the trace overflow flag forced on and must be refused (RTL only) |
+| `capture_inject` | engine output `single` or `double`, polls | the next capture has the host program write ECC_INJECT after that many CPL_COUNT polls behind its POST (about 25 core cycles each). A double-bit injection makes the captured request's expected status ECC_ERROR, unless the `capture` step names one |
 | `window` | n | write n words through MEMWIN, check them at the SDRAM and read them back |
 | `scratch` | | burst write and burst read of SCRATCH |
 | `expect_register` | address mask value | hex |
