@@ -49,7 +49,7 @@ module tb_trace;
   gdg_trace dut (
     .clk, .rst, .probe,
     .rd_valid, .rd_last, .rd_tag, .rd_err, .wr_resp_valid, .wr_resp_tag, .wr_resp_err,
-    .conf_valid, .conf_id, .conf_status,
+    .conf_valid, .conf_id, .conf_status, .inject_arm(1'b0), .inject(6'd0),
     .control_write, .control_wdata, .control, .status,
     .read_addr_write, .read_addr_wdata, .read_addr, .read_advance, .read_data);
 
@@ -66,7 +66,7 @@ module tb_trace;
   gdg_trace #(.DEPTH_LOG2(6)) short_trace (
     .clk, .rst, .probe,
     .rd_valid, .rd_last, .rd_tag, .rd_err, .wr_resp_valid, .wr_resp_tag, .wr_resp_err,
-    .conf_valid, .conf_id, .conf_status,
+    .conf_valid, .conf_id, .conf_status, .inject_arm(1'b0), .inject(6'd0),
     .control_write(small_control_write), .control_wdata(small_control_wdata),
     .control(small_control), .status(small_status),
     .read_addr_write(small_read_addr_write), .read_addr_wdata(small_read_addr_wdata),
@@ -352,14 +352,15 @@ module tb_trace;
     run(100, 1'b0);
     check("nothing recorded before arming", 36'(status), 36'd0);
 
-    // trigger now, random traffic
+    // trigger now, random traffic. The boundary reaches the trace through a register, so
+    // a trigger now starts the capture with the boundary cycle before its own.
     control_command(4'b0011);
     trigger_at = cycle;
     run(3000, 1'b0);
     check("armed and triggered", 36'(status[1:0]), 36'b11);
     all_sources_at_once();
     run(2000, 1'b0);
-    compare_capture("random traffic", trigger_at, 1'b0);
+    compare_capture("random traffic", trigger_at - 1, 1'b0);
 
     // readout by address agrees with readout by advance
     read_entry_at(5, entry);
@@ -379,7 +380,7 @@ module tb_trace;
     probe = probe ^ 20'h00001;
     probe_history[cycle % 65536] = probe;
     run(100, 1'b0);
-    compare_capture("run counter overflow", trigger_at, 1'b0);
+    compare_capture("run counter overflow", trigger_at - 1, 1'b0);
 
     // trigger on the first descriptor word
     clear_both();
@@ -405,7 +406,7 @@ module tb_trace;
     control_command(4'b0111);
     trigger_at = cycle;
     run(200, 1'b0);
-    compare_capture("arm with trigger now and descriptor bits", trigger_at, 1'b0);
+    compare_capture("arm with trigger now and descriptor bits", trigger_at - 1, 1'b0);
 
     // clear wins over arm
     clear_both();
@@ -510,7 +511,8 @@ module tb_trace;
       #1 small_read_addr_write = 1'b0;
       repeat (2) @(posedge clk);
       last_run = small_read_data;
-      check("small trace first run is one cycle", 36'(first_run[13:0]), 36'd0);
+      // the first run holds the registered cycle before the trigger as well
+      check("small trace first run is two cycles", 36'(first_run[13:0]), 36'd1);
       check("small trace runs are consecutive", 36'(last_run[33:14] - first_run[33:14]), 36'd62);
     end
     for (int i = 0; i < 20; i++) begin
