@@ -1409,6 +1409,9 @@ into a bank of the other voltage. Bank 8 is left to the configuration flash.
 
 The oscillator is on a PLL input pin (A6) and every received clock on a primary clock
 input (``usb_clk`` on B11, ``eth0_rxc`` on B12, ``eth1_rxc`` on D11).
+The timing of each interface at its pins is budgeted in ``runs/usb-interface-budget.md``,
+``runs/rgmii-interface-budget.md`` and ``runs/sdram-interface-budget.md``, and that of the
+slow pins in ``runs/slow-pins.md``.
 
 .. include:: bank_table.rst
 

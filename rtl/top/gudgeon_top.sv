@@ -133,15 +133,12 @@ module gudgeon_top (
   logic        desc_last;
   logic [3:0]  req_free;
   logic [15:0] post_rejected_count;
-  logic [7:0]  usb_data_out;
-  logic        usb_data_oe;
 
-  assign usb_data   = usb_data_oe ? usb_data_out : 8'hzz;
   assign usb_siwu_n = 1'b1;
 
   gdg_usb_bridge usb_bridge (
     .usb_clk(usb_clk_global), .usb_rst, .core_clk, .core_rst,
-    .usb_data_in(usb_data), .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
+    .usb_data, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n,
     .reg_valid, .reg_ready, .reg_write, .reg_addr, .reg_wdata, .reg_rvalid, .reg_rdata,
     .desc_valid, .desc_ready, .desc_data, .desc_last, .req_free,

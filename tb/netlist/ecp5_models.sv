@@ -479,8 +479,8 @@ module IDDRX1F (
   end
 endmodule
 
-// Input delay. The delay is left out, as in the io_sim cells, so the receive
-// setup and hold at the IDDRX1F are not checked here.
+// Input delay. The delay is left out, as in the io_sim cells, so the setup and hold
+// at the input registers are not checked here.
 module DELAYG (
   input  A,
   output Z
@@ -489,7 +489,7 @@ module DELAYG (
   parameter DEL_VALUE = 0;
 
   initial begin
-    if (!(DEL_MODE inside {"SCLK_CENTERED", "SCLK_ALIGNED", "USER_DEFINED"}))
+    if (!(DEL_MODE inside {"SCLK_CENTERED", "SCLK_ALIGNED", "SCLK_ZEROHOLD", "USER_DEFINED"}))
       $fatal(1, "%m: DELAYG mode %s is not modelled", DEL_MODE);
   end
 
@@ -507,7 +507,7 @@ endmodule
 
 // Bidirectional pad. The library's TRELLIS_IO compares T with z, which Verilator
 // refuses as a tristate at a top-level port, so the netlist writer renames the pads
-// to this model. Only the BIDIR direction is used by the design (SDRAM data).
+// to this model. Only the BIDIR direction is used by the design (SDRAM and USB data).
 module gdg_trellis_io (
   inout  B,
   input  I,

@@ -5,9 +5,7 @@ module gdg_usb_bridge (
   input  logic        core_clk,
   input  logic        core_rst,
 
-  input  logic [7:0]  usb_data_in,
-  output logic [7:0]  usb_data_out,
-  output logic        usb_data_oe,
+  inout  wire  [7:0]  usb_data,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
   output logic        usb_rd_n,
@@ -57,10 +55,27 @@ module gdg_usb_bridge (
   assign decoder_rst = core_rst | usb_rst_at_core;
 
   // pins
+  logic [7:0] data_in_q;
+  logic       rxf_n_q;
+  logic       txe_n;
+  logic [7:0] data_out_next;
+  logic       data_oe_next;
+  logic       rd_n_next;
+  logic       wr_n_next;
+  logic       oe_n_next;
+
+  gdg_usb_io io (
+    .clk(usb_clk), .rst(usb_rst),
+    .io_data_out(data_out_next), .io_data_oe(data_oe_next), .io_rd_n(rd_n_next),
+    .io_wr_n(wr_n_next), .io_oe_n(oe_n_next),
+    .io_data_in(data_in_q), .io_rxf_n(rxf_n_q), .io_txe_n(txe_n),
+    .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n);
+
   gdg_usb_fifo_if pins (
     .clk(usb_clk), .rst(usb_rst),
-    .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
-    .usb_rd_n, .usb_wr_n, .usb_oe_n,
+    .usb_data_in(data_in_q), .usb_rxf_n_q(rxf_n_q), .usb_txe_n(txe_n),
+    .usb_data_out_next(data_out_next), .usb_data_oe_next(data_oe_next),
+    .usb_rd_n_next(rd_n_next), .usb_wr_n_next(wr_n_next), .usb_oe_n_next(oe_n_next),
     .rx_valid(host_valid), .rx_data(host_data), .rx_space(host_space),
     .tx_valid(pins_valid), .tx_ready(pins_ready), .tx_data(pins_data));
 

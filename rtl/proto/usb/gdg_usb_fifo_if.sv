@@ -4,19 +4,22 @@
 // bytes to the host are written while TXE# is low. A byte is taken on an edge where
 // the strobe we drove and the FT232H's flag were both low, so a flag that rises
 // under an active strobe simply leaves the byte in place for the next try. Reading
-// has priority, and OE# leads RD# by one cycle to turn the bus around.
+// has priority, and OE# leads RD# by one cycle to turn the bus around. The pins are
+// registered in their I/O cells (gdg_usb_io) from the next-state values below, and the
+// flops here are copies of them for our own logic.
 module gdg_usb_fifo_if (
   input  logic       clk,
   input  logic       rst,
 
+  // pins through gdg_usb_io: data and RXF# registered there, TXE# as it comes
   input  logic [7:0] usb_data_in,
-  output logic [7:0] usb_data_out,
-  output logic       usb_data_oe,
-  input  logic       usb_rxf_n,
+  input  logic       usb_rxf_n_q,
   input  logic       usb_txe_n,
-  output logic       usb_rd_n,
-  output logic       usb_wr_n,
-  output logic       usb_oe_n,
+  output logic [7:0] usb_data_out_next,
+  output logic       usb_data_oe_next,
+  output logic       usb_rd_n_next,
+  output logic       usb_wr_n_next,
+  output logic       usb_oe_n_next,
 
   // host to core bytes
   output logic       rx_valid,
@@ -32,40 +35,91 @@ module gdg_usb_fifo_if (
   typedef enum logic [1:0] {IDLE, READ_TURN, READ, WRITE} state_t;
 
   state_t     state;
-  logic       rxf_n_q;
+  state_t     state_next;
+  logic       usb_rd_n;
+  logic       usb_wr_n;
+  logic       usb_oe_n;
+  logic       usb_data_oe;
+  logic [7:0] usb_data_out;
+  logic       rd_n_at_capture;
   logic       txe_n_q;
-  logic [7:0] data_in_q;
   logic       byte_taken;
   logic       room;
 
-  // input registers
+  // TXE# for the choice in IDLE
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      rxf_n_q <= 1'b1;
-      txe_n_q <= 1'b1;
-    end else begin
-      rxf_n_q <= usb_rxf_n;
-      txe_n_q <= usb_txe_n;
-    end
+    if (rst) txe_n_q <= 1'b1;
+    else     txe_n_q <= usb_txe_n;
   end
-
-  always_ff @(posedge clk) data_in_q <= usb_data_in;
 
   // Keep four entries spare: the RD# we drive and the flag we sample each lag by a
   // register, so up to three bytes can still arrive after we decide to stop.
   assign room = rx_space > 5'd4;
 
   // receive capture
+  // The input registers hold the bus and RXF# of the last edge, and this copy of RD#
+  // its level at that edge, so together they say whether that edge read a byte.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) rx_valid <= 1'b0;
-    else     rx_valid <= ~usb_rd_n & ~usb_rxf_n;
+    if (rst) rd_n_at_capture <= 1'b1;
+    else     rd_n_at_capture <= usb_rd_n;
   end
 
-  assign rx_data = data_in_q;
+  assign rx_valid = ~rd_n_at_capture & ~usb_rxf_n_q;
+  assign rx_data  = usb_data_in;
 
   // transmit acceptance
   assign byte_taken = ~usb_wr_n & ~usb_txe_n;
   assign tx_ready   = state == WRITE && (usb_wr_n || byte_taken);
+
+  // next state of the strobes and the bus
+  always_comb begin
+    state_next        = state;
+    usb_rd_n_next     = usb_rd_n;
+    usb_oe_n_next     = usb_oe_n;
+    usb_wr_n_next     = usb_wr_n;
+    usb_data_oe_next  = usb_data_oe;
+    usb_data_out_next = usb_data_out;
+
+    case (state)
+      IDLE: begin
+        if (!usb_rxf_n_q && room) begin
+          state_next    = READ_TURN;
+          usb_oe_n_next = 1'b0;
+        end else if (!txe_n_q && tx_valid) begin
+          state_next       = WRITE;
+          usb_data_oe_next = 1'b1;
+        end
+      end
+
+      READ_TURN: begin
+        state_next    = READ;
+        usb_rd_n_next = 1'b0;
+      end
+
+      READ: begin
+        if (usb_rxf_n_q || !room) begin
+          state_next    = IDLE;
+          usb_rd_n_next = 1'b1;
+          usb_oe_n_next = 1'b1;
+        end
+      end
+
+      WRITE: begin
+        if (tx_valid && tx_ready) begin
+          usb_data_out_next = tx_data;
+          usb_wr_n_next     = 1'b0;
+        end else if (byte_taken || usb_wr_n) begin
+          usb_wr_n_next = 1'b1;
+          if (!usb_rxf_n_q || !tx_valid) begin
+            state_next       = IDLE;
+            usb_data_oe_next = 1'b0;
+          end
+        end
+      end
+
+      default: state_next = IDLE;
+    endcase
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -76,45 +130,12 @@ module gdg_usb_fifo_if (
       usb_data_oe  <= 1'b0;
       usb_data_out <= 8'h00;
     end else begin
-      case (state)
-        IDLE: begin
-          if (!rxf_n_q && room) begin
-            state    <= READ_TURN;
-            usb_oe_n <= 1'b0;
-          end else if (!txe_n_q && tx_valid) begin
-            state       <= WRITE;
-            usb_data_oe <= 1'b1;
-          end
-        end
-
-        READ_TURN: begin
-          state    <= READ;
-          usb_rd_n <= 1'b0;
-        end
-
-        READ: begin
-          if (rxf_n_q || !room) begin
-            state    <= IDLE;
-            usb_rd_n <= 1'b1;
-            usb_oe_n <= 1'b1;
-          end
-        end
-
-        WRITE: begin
-          if (tx_valid && tx_ready) begin
-            usb_data_out <= tx_data;
-            usb_wr_n     <= 1'b0;
-          end else if (byte_taken || usb_wr_n) begin
-            usb_wr_n <= 1'b1;
-            if (!rxf_n_q || !tx_valid) begin
-              state       <= IDLE;
-              usb_data_oe <= 1'b0;
-            end
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
+      state        <= state_next;
+      usb_rd_n     <= usb_rd_n_next;
+      usb_oe_n     <= usb_oe_n_next;
+      usb_wr_n     <= usb_wr_n_next;
+      usb_data_oe  <= usb_data_oe_next;
+      usb_data_out <= usb_data_out_next;
     end
   end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check in a packed nextpnr-ecp5 netlist that every SDRAM pin is registered in its I/O cell."""
+"""Check in a packed nextpnr-ecp5 netlist that every SDRAM and FT232H pin is registered in its I/O cell."""
 import argparse
 import copy
 import json
@@ -8,6 +8,15 @@ import sys
 OUTPUT_PINS = ["cke", "cs_n", "ras_n", "cas_n", "we_n"] + [f"ba[{i}]" for i in range(2)] + \
               [f"a[{i}]" for i in range(13)] + [f"dqm[{i}]" for i in range(4)]
 DATA_PINS = [f"dq[{i}]" for i in range(32)]
+
+# The FT232H inputs pass a DELAYG in SCLK_ZEROHOLD mode, whose tap count nextpnr
+# writes as DELAY.DEL_VALUE. TXE# is delayed but not registered, because the write
+# strobe depends on it in the same cycle.
+USB_STROBES = ["usb_rd_n", "usb_wr_n", "usb_oe_n"]
+USB_DATA = [f"usb_data[{i}]" for i in range(8)]
+USB_REGISTERED_FLAGS = ["usb_rxf_n"]
+USB_DELAYED_FLAGS = ["usb_txe_n"]
+ZEROHOLD_TAPS = 59
 
 
 def load(path):
@@ -53,6 +62,73 @@ def driver_of(module, drivers, cell, port):
         return None
     found = drivers.get(bits[0], [])
     return found[0] if found else None
+
+
+def output_register(module, drivers, io):
+    """Problem with the output register feeding this I/O cell, or None."""
+    source = driver_of(module, drivers, io, "IOLDO")
+    cell = source and module["cells"][source[0]]
+    if not cell or cell["type"] not in ("IOLOGIC", "SIOLOGIC") or source[1] != "IOLDO" or \
+       cell["parameters"].get("OUTREG.OUTREGMODE") != "FF":
+        return "output not from the IOLOGIC output register"
+    return None
+
+
+def input_iologic(module, loads, io):
+    """The IOLOGIC that takes this I/O cell's input, or None."""
+    pad_in = module["cells"][io]["connections"].get("O", [None])[0]
+    for name, port in loads.get(pad_in, []):
+        if module["cells"][name]["type"] in ("IOLOGIC", "SIOLOGIC") and port in ("PADDI", "DI"):
+            return name
+    return None
+
+
+def delay_taps(cell):
+    value = cell["parameters"].get("DELAY.DEL_VALUE", "0")
+    try:
+        return int(value, 2) if isinstance(value, str) else int(value)
+    except ValueError:
+        return None
+
+
+def check_usb(module):
+    nets, drivers, loads = index(module)
+    errors = []
+    checked = 0
+    for name in USB_STROBES + USB_DATA + USB_REGISTERED_FLAGS + USB_DELAYED_FLAGS:
+        io = pad_cell(module, nets, loads, drivers, name)
+        if io is None:
+            errors.append(f"{name}: no I/O cell")
+            continue
+        checked += 1
+        if name in USB_STROBES + USB_DATA:
+            problem = output_register(module, drivers, io)
+            if problem:
+                errors.append(f"{name}: {problem}")
+        if name in USB_DATA:
+            source = driver_of(module, drivers, io, "IOLDO")
+            enable = driver_of(module, drivers, io, "IOLTO")
+            parameters = module["cells"][source[0]]["parameters"] if source else {}
+            if not enable or enable[0] != (source and source[0]) or enable[1] != "IOLTO" or \
+               parameters.get("TSREG.OUTREGMODE") != "FF":
+                errors.append(f"{name}: output enable not from the IOLOGIC tristate register")
+        if name in USB_STROBES:
+            continue
+        capture = input_iologic(module, loads, io)
+        if capture is None:
+            errors.append(f"{name}: input does not pass its IOLOGIC")
+            continue
+        cell = module["cells"][capture]
+        registered = cell["parameters"].get("FF.INREGMODE") == "FF" and cell["connections"].get("INFF")
+        if name in USB_DELAYED_FLAGS:
+            if registered:
+                errors.append(f"{name}: registered in the IOLOGIC, but the write strobe needs it unregistered")
+        elif not registered:
+            errors.append(f"{name}: input not captured in the IOLOGIC input register")
+        taps = delay_taps(cell)
+        if taps != ZEROHOLD_TAPS:
+            errors.append(f"{name}: input delay of {taps} taps, expected {ZEROHOLD_TAPS} (SCLK_ZEROHOLD)")
+    return checked, errors
 
 
 def check(module, prefixes):
@@ -119,9 +195,11 @@ def main():
 
     module = load(args.json)
     checked, errors = check(module, prefixes)
+    usb_checked, usb_errors = check_usb(module)
+    errors += usb_errors
     for error in errors:
         print("FAIL:", error)
-    print(f"{checked} SDRAM pins checked, {len(errors)} failures")
+    print(f"{checked} SDRAM pins checked, {usb_checked} USB pins checked, {len(errors)} failures")
 
     if args.selftest:
         # turn one address output register into a plain output and expect a failure
@@ -138,7 +216,27 @@ def main():
         else:
             print("self-test: the broken copy fails with", broken_errors[0])
 
-    sys.exit(1 if errors or checked == 0 else 0)
+        # the same for the USB write strobe, and a data input without its delay
+        for pin, change in (("usb_wr_n", "register"), ("usb_data[5]", "delay")):
+            broken = copy.deepcopy(module)
+            nets, drivers, loads = index(broken)
+            io = pad_cell(broken, nets, loads, drivers, pin)
+            if io and change == "register":
+                source = driver_of(broken, drivers, io, "IOLDO")
+                if source:
+                    broken["cells"][source[0]]["parameters"]["OUTREG.OUTREGMODE"] = "NONE"
+            elif io:
+                capture = input_iologic(broken, loads, io)
+                if capture:
+                    broken["cells"][capture]["parameters"]["DELAY.DEL_VALUE"] = "0000000"
+            found = [error for error in check_usb(broken)[1] if error.startswith(pin + ":") and error not in usb_errors]
+            if not found:
+                print(f"FAIL: self-test, a netlist without the {pin} {change} passed")
+                errors.append("selftest")
+            else:
+                print("self-test: the broken copy fails with", found[0])
+
+    sys.exit(1 if errors or checked == 0 or usb_checked == 0 else 0)
 
 
 if __name__ == "__main__":

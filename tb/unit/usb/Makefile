@@ -7,7 +7,7 @@ IVERILOG ?= iverilog
 PKG := $(ROOT)/rtl/common/gdg_pkg.sv
 BRIDGE_RTL := $(PKG) $(ROOT)/rtl/common/gdg_sync2.sv $(ROOT)/rtl/common/gdg_reset_sync.sv \
   $(ROOT)/rtl/common/gdg_async_fifo.sv $(ROOT)/rtl/common/gdg_fifo.sv $(ROOT)/rtl/proto/usb/gdg_usb_fifo_if.sv \
-  $(ROOT)/rtl/proto/usb/gdg_usb_command.sv $(ROOT)/rtl/proto/usb/gdg_usb_bridge.sv
+  $(ROOT)/rtl/proto/usb/io_sim/gdg_usb_io.sv $(ROOT)/rtl/proto/usb/gdg_usb_command.sv $(ROOT)/rtl/proto/usb/gdg_usb_bridge.sv
 REGS_RTL  := $(ROOT)/rtl/common/gdg_sync2.sv $(ROOT)/rtl/proto/regs/gdg_regs.sv
 TRACE_RTL := $(ROOT)/rtl/proto/trace/gdg_trace.sv
 

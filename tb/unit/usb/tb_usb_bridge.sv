@@ -60,8 +60,7 @@ module tb_usb_bridge;
   assign core_rst = core_por | (core_reset_left > 0);
 
   // pins
-  logic [7:0] usb_data_in;
-  logic [7:0] usb_data_out;
+  wire  [7:0] usb_data;
   logic       usb_data_oe;
   logic       usb_rxf_n = 1'b1;
   logic       usb_txe_n = 1'b1;
@@ -85,7 +84,7 @@ module tb_usb_bridge;
 
   gdg_usb_bridge dut (
     .usb_clk, .usb_rst, .core_clk, .core_rst,
-    .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
+    .usb_data, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n,
     .reg_valid, .reg_ready, .reg_write, .reg_addr, .reg_wdata, .reg_rvalid, .reg_rdata,
     .desc_valid, .desc_ready, .desc_data, .desc_last, .req_free,
@@ -117,7 +116,8 @@ module tb_usb_bridge;
   // FT232H model
   // We decide on the levels seen at the edge, then change the flags and the bus 1 ns
   // later, which stands in for the chip's output delay.
-  assign usb_data_in = !usb_oe_n ? to_device[to_device_rd[15:0]] : 8'h00;
+  assign usb_data    = !usb_oe_n ? to_device[to_device_rd[15:0]] : 8'hzz;
+  assign usb_data_oe = dut.io.data_oe_q;
 
   always @(posedge usb_clk) begin : ft232h
     bit read_taken;
@@ -126,7 +126,7 @@ module tb_usb_bridge;
 
     read_taken  = !usb_rd_n && !usb_rxf_n;
     write_taken = !usb_wr_n && !usb_txe_n;
-    written     = usb_data_out;
+    written     = usb_data;
 
     if (!usb_rst) begin
       if (!usb_rd_n && !oe_was_low) pin_error("RD# low without OE# low a cycle before");
