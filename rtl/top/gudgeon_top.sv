@@ -91,12 +91,14 @@ module gudgeon_top (
   // before every other cell, so these six clocks are served last and core_clk,
   // sdram_clk and the four engine enables get networks that reach their enables and
   // block RAM clocks. flow/check_routing.py fails the route when a buffer is left out.
+  // Both receive clocks are held to top-edge buffers beside their pins, since the placer
+  // once put port 1's on the bottom edge behind 6.8 ns of fabric routing.
   gdg_global_buffer DCC_TX_CLK        (.signal_in(tx_clk_pll),        .signal_out(tx_clk));
   gdg_global_buffer DCC_TX_CLK_90     (.signal_in(tx_clk_90_pll),     .signal_out(tx_clk_90));
   gdg_global_buffer DCC_SDRAM_CLK_PIN (.signal_in(sdram_clk_pin_pll), .signal_out(sdram_clk_pin));
   gdg_global_buffer DCC_USB_CLK       (.signal_in(usb_clk),           .signal_out(usb_clk_global));
-  gdg_global_buffer DCC_ETH0_RXC      (.signal_in(eth0_rxc),          .signal_out(eth0_rxc_global));
-  gdg_global_buffer DCC_ETH1_RXC      (.signal_in(eth1_rxc),          .signal_out(eth1_rxc_global));
+  gdg_global_buffer #(.SITE("X67/Y0/TDCC9"))  DCC_ETH0_RXC (.signal_in(eth0_rxc), .signal_out(eth0_rxc_global));
+  gdg_global_buffer #(.SITE("X67/Y0/TDCC10")) DCC_ETH1_RXC (.signal_in(eth1_rxc), .signal_out(eth1_rxc_global));
 
   // resets
   logic       core_rst;

@@ -1,5 +1,7 @@
 // Global buffer, simulation version
-module gdg_global_buffer (
+module gdg_global_buffer #(
+  parameter string SITE = ""
+) (
   input  logic signal_in,
   output logic signal_out
 );

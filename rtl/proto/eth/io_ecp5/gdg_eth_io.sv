@@ -1,6 +1,7 @@
 // RGMII pins on ECP5 DDR cells
 module gdg_eth_io #(
-  parameter string RX_DELAY_MODE = "SCLK_CENTERED"
+  parameter string RX_DELAY_MODE = "SCLK_CENTERED",
+  parameter int    RX_DELAY_TAPS = 39
 ) (
   // transmit, tx_clk domain
   input  logic       tx_clk,
@@ -62,9 +63,10 @@ module gdg_eth_io #(
 
   // The PHY centres RXC in the eye, but RXC reaches the IDDRX1F through the
   // primary clock tree, so the data is delayed by the factory setting that
-  // matches that insertion delay.
+  // matches that insertion delay. DEL_VALUE carries the mode's own tap count, because
+  // nextpnr takes DEL_VALUE over DEL_MODE and Yosys writes its default of 0 otherwise.
   for (genvar i = 0; i < 5; i++) begin : g_rx
-    DELAYG #(.DEL_MODE(RX_DELAY_MODE)) rx_delay (.A(rx_pin[i]), .Z(rx_delayed[i]));
+    DELAYG #(.DEL_MODE(RX_DELAY_MODE), .DEL_VALUE(RX_DELAY_TAPS)) rx_delay (.A(rx_pin[i]), .Z(rx_delayed[i]));
     IDDRX1F rx_ddr (.D(rx_delayed[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rx_q0[i]), .Q1(rx_q1[i]));
   end
 
