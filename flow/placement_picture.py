@@ -26,6 +26,7 @@ UNITS = [
 ]
 OTHER = ("other", (128, 128, 128))
 SCALE = 4
+ENGINES = 4
 
 
 def unit_of(name):
@@ -49,14 +50,78 @@ def write_png(path, pixels, width, height):
         handle.write(chunk(b"IEND", b""))
 
 
+def lighter(colour, share):
+    return tuple(int(c + (255 - c) * share) for c in colour)
+
+
+def draw_engines(module, args):
+    """Every cell pale grey, each engine's array in its colour, its loop codecs lighter, its RAMs boxed."""
+    from floorplan_report import CheckError, box, collect
+
+    try:
+        parts, problems = collect(module, ENGINES)
+    except CheckError as error:
+        raise SystemExit(f"error: {error}")
+    if problems:
+        raise SystemExit("error: " + "; ".join(problems[:4]))
+
+    sites = [location for cell in module["cells"].values()
+             for location in [re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))]
+             if location]
+    width = max(int(m.group(1)) for m in sites) + 1
+    height = max(int(m.group(2)) for m in sites) + 1
+    pixels = [[(255, 255, 255)] * (width * SCALE) for _ in range(height * SCALE)]
+
+    def fill(x, y, colour, size=SCALE - 1, origin=(0, 0)):
+        for dy in range(size):
+            for dx in range(size):
+                row, column = y * SCALE + origin[1] + dy, x * SCALE + origin[0] + dx
+                if 0 <= row < len(pixels) and 0 <= column < len(pixels[0]):
+                    pixels[row][column] = colour
+
+    for match in sites:
+        fill(int(match.group(1)), int(match.group(2)), (225, 225, 225))
+    for engine, found in parts.items():
+        colour = UNITS[engine][2]
+        for _, (x, y) in found["codec"]:
+            fill(x, y, lighter(colour, 0.55))
+        for _, (x, y) in found["array"]:
+            fill(x, y, colour)
+
+    # array outline, then each RAM as a black-edged block of its engine's colour
+    for engine, found in parts.items():
+        colour = UNITS[engine][2]
+        outline = box(found["array"])
+        x0, x1 = outline["x"][0] * SCALE - 1, (outline["x"][1] + 1) * SCALE
+        y0, y1 = outline["y"][0] * SCALE - 1, (outline["y"][1] + 1) * SCALE
+        for x in range(max(x0, 0), min(x1, width * SCALE - 1) + 1):
+            for y in (max(y0, 0), min(y1, height * SCALE - 1)):
+                pixels[y][x] = (0, 0, 0)
+        for y in range(max(y0, 0), min(y1, height * SCALE - 1) + 1):
+            for x in (max(x0, 0), min(x1, width * SCALE - 1)):
+                pixels[y][x] = (0, 0, 0)
+        for _, (x, y) in found["ram"]:
+            fill(x, y, (0, 0, 0), size=2 * SCALE + 2, origin=(-SCALE // 2 - 1, -SCALE // 2 - 1))
+            fill(x, y, colour, size=2 * SCALE - 2, origin=(-SCALE // 2 + 1, -SCALE // 2 + 1))
+    write_png(args.out, pixels, width * SCALE, height * SCALE)
+    for engine, found in parts.items():
+        print(f"engine {engine}: array {len(found['array'])} cells in rgb{UNITS[engine][2]}, loop codecs "
+              f"{len(found['codec'])} cells lighter, 16 RAMs as black-edged blocks, array box outlined in black")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--json", required=True, help="placed netlist written by nextpnr --write")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--engines", action="store_true",
+                        help="mark each engine's array, loop codecs and partial-parity RAMs on a grey device")
     args = parser.parse_args()
 
     design = json.load(open(args.json))
     module = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top"))
+    if args.engines:
+        draw_engines(module, args)
+        return
     tiles = collections.defaultdict(collections.Counter)
     counts = collections.Counter()
     for name, cell in module["cells"].items():

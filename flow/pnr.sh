@@ -18,6 +18,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$json" \
   --lpf constraints/gudgeon_pins.lpf --lpf constraints/gudgeon_clocks.lpf \
   --placer static --router router1 --seed "$seed" --threads 2 \
+  --pre-place constraints/engine_rams.py \
   --report "$out/report.json" --detailed-timing-report \
   --sdf "$out/routed.sdf" \
   --textcfg "$out/gudgeon_top.config" \
@@ -51,6 +52,14 @@ python3 flow/check_crossings.py --json "$out/routed.json" --sdf "$out/routed.sdf
 crossing_status=$?
 tail -n 40 "$out/crossings.txt"
 
+# Exit 2 is a partial-parity RAM beyond the floorplan's limit, and any other failure
+# means the report could not be made. Both fail the seed.
+python3 flow/floorplan_report.py --json "$out/routed.json" --sdf "$out/routed.sdf" --report "$out/report.json" \
+  --summary "$out/floorplan.json" > "$out/floorplan.txt"
+floorplan_status=$?
+tail -n 12 "$out/floorplan.txt"
+python3 flow/placement_picture.py --json "$out/routed.json" --out "$out/engines.png" --engines > /dev/null || status=1
+
 # The seed report reads this file, and only a run that got this far writes it.
 cat > "$out/status" <<EOF
 seed $seed
@@ -60,7 +69,9 @@ seconds $seconds
 timing $timing_status
 routing $routing_status
 crossings $crossing_status
+floorplan $floorplan_status
 EOF
 
 [ "$timing_status" -eq 0 ] && [ "$routing_status" -eq 0 ] && [ "$crossing_status" -eq 0 ] || status=1
+[ "$floorplan_status" -eq 0 ] || status=1
 exit "$status"

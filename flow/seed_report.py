@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from floorplan_report import table as floorplan_table
+
 parser = argparse.ArgumentParser()
 parser.add_argument("folders", nargs="+", help="one folder per seed, the committed seed first")
 args = parser.parse_args()
@@ -34,7 +36,7 @@ def last_line(text, pattern, name):
 
 def load(folder):
     status = dict(line.split(None, 1) for line in read(folder, "status").splitlines() if line.strip())
-    for key in ("seed", "nextpnr", "seconds", "timing", "routing", "crossings"):
+    for key in ("seed", "nextpnr", "seconds", "timing", "routing", "crossings", "floorplan"):
         if key not in status:
             raise Unfinished(f"status has no {key} entry")
 
@@ -58,6 +60,13 @@ def load(folder):
     last_line(timing, r"clocks passed, \d+ failures$", "timing_summary.txt")
     crossings = last_line(read(folder, "crossings.txt"), r"crossing bits in .* failures$", "crossings.txt")
     last_line(read(folder, "routing.txt"), r"^nets with loads: \d+, unrouted: \d+$", "routing.txt")
+    try:
+        floorplan = json.loads(read(folder, "floorplan.json"))
+    except ValueError as error:
+        raise Unfinished(f"floorplan.json does not parse: {error}")
+    if status["floorplan"].strip() not in ("0", "2") or not floorplan.get("engines") \
+            or any("loop" not in engine for engine in floorplan["engines"]):
+        raise Unfinished("floorplan.json holds no complete floorplan")
 
     clocks = {}
     for name, figures in report["fmax"].items():
@@ -70,7 +79,7 @@ def load(folder):
         timing_ok=status["timing"].strip() == "0", routing_ok=status["routing"].strip() == "0",
         crossings_ok=status["crossings"].strip() == "0",
         hold=hold.split(":", 1)[1].strip(), crossings=crossings, clocks=clocks,
-        utilization=report["utilization"])
+        utilization=report["utilization"], floorplan=floorplan)
 
 
 runs = []
@@ -88,15 +97,16 @@ if problems:
 
 # per seed
 print("| Seed | Clocks and hold | Nets and globals | Crossings | Routing s | nextpnr s | "
-      + " | ".join(label for _, label in RESOURCES) + " | Hold |")
-print("|---" * (7 + len(RESOURCES)) + "|")
+      + " | ".join(label for _, label in RESOURCES) + " | Hold | Farthest RAM, tiles |")
+print("|---" * (8 + len(RESOURCES)) + "|")
 for run in runs:
     used = [f"{run['utilization'].get(kind, {}).get('used', 0):,}" for kind, _ in RESOURCES]
     failures = re.search(r"(\d+) failures$", run["crossings"]).group(1)
     print(f"| {run['seed']} | {'met' if run['timing_ok'] else 'failed'} | "
           f"{'routed' if run['routing_ok'] else 'failed'} | "
           f"{'bounded' if run['crossings_ok'] else failures + ' failures'} | {run['routing']:,.0f} | "
-          f"{run['seconds']:,} | " + " | ".join(used) + f" | {run['hold']} |")
+          f"{run['seconds']:,} | " + " | ".join(used) + f" | {run['hold']} | "
+          f"{max(engine['nearest'] for engine in run['floorplan']['engines'])} |")
 
 # per clock
 print()
@@ -115,6 +125,10 @@ for clock in names:
         cells.append(f"{figures[1]:.2f} ({figures[2]:+.3f})")
     print(f"| {clock} | {constraint:.2f} | " if constraint else f"| {clock} | | ", end="")
     print(" | ".join(cells) + " |")
+
+# engines, their RAMs and accumulate loops
+print()
+print(floorplan_table([(run["seed"], run["floorplan"]) for run in runs]))
 
 # release rule: the committed seed and one other
 def signed_off(run):

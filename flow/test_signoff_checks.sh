@@ -128,6 +128,52 @@ echo '{"utilization": {}}' > "$out/empty_report.json"
 expect fail timing_no_fmax "report has no fmax section" \
   python3 flow/check_timing.py --report "$out/empty_report.json" --log "$out/hold_1.log" --expect clk
 
+# floorplan: two engines under the prototype's names, then a RAM missing, an array
+# missing, a RAM moved far away and a report that disagrees with the walk
+yosys -q -l "$out/floorplan.yosys.log" -p "read_slang rtl/wrap/fpga/gdg_sram_1r1w.sv tests/cases/floorplan/floorplan_case.sv \
+  --top floorplan_case; synth_ecp5 -top floorplan_case -json $out/floorplan.json" > /dev/null
+route floorplan tests/cases/floorplan/floorplan_case.lpf
+floorplan() {
+  python3 flow/floorplan_report.py --engines 2 --json "$1" --sdf "${2:-$out/floorplan.sdf}" \
+    --report "${3:-$out/floorplan.report.json}" --summary "$out/floorplan_summary.json"
+}
+expect pass floorplan_clean "" floorplan "$out/floorplan.routed.json"
+cp "$out/floorplan_summary.json" "$out/floorplan_clean.json"
+python3 - "$out" <<'EOF'
+import json, sys
+out = sys.argv[1]
+design = json.load(open(f"{out}/floorplan.routed.json"))
+top, = [name for name, module in design["modules"].items() if "top" in module.get("attributes", {})]
+cells = design["modules"][top]["cells"]
+
+def plant(name, change):
+    copy = json.loads(json.dumps(design))
+    change(copy["modules"][top]["cells"])
+    json.dump(copy, open(f"{out}/floorplan_{name}.routed.json", "w"))
+
+ram = "subsystem.engine[1].core.core.pp_buffer.outputs[2].ram.free.cells.0.1"
+plant("no_ram", lambda cells: cells.__setitem__("moved." + ram, cells.pop(ram)))
+array = [name for name in cells if name.startswith("subsystem.engine[0].core.core.mac_array.")]
+plant("no_array", lambda cells: [cells.__setitem__("moved." + name, cells.pop(name)) for name in array])
+# the report reads only X and Y of a site, so the corner opposite the RAM will do
+x, y = (int(part[1:]) for part in cells[ram]["attributes"]["NEXTPNR_BEL"].split("/")[:2])
+far = f"X{4 if x > 62 else 120}/Y{22 if y > 46 else 82}/EBR0"
+plant("far_ram", lambda cells: cells[ram]["attributes"].__setitem__("NEXTPNR_BEL", far))
+
+report = json.load(open(f"{out}/floorplan.report.json"))
+path = next(p for p in report["critical_paths"] if p["from"] == p["to"] and "core_clk" in p["from"])
+for step in path["path"]:
+    step["delay"] = 0.0
+json.dump(report, open(f"{out}/floorplan_short.report.json", "w"))
+EOF
+expect fail floorplan_no_ram "engine 1: 15 partial-parity RAMs found" floorplan "$out/floorplan_no_ram.routed.json"
+expect fail floorplan_no_array "engine 0: no multiply-accumulate array cell" floorplan "$out/floorplan_no_array.routed.json"
+expect fail floorplan_far_ram "more than 12 tiles from" floorplan "$out/floorplan_far_ram.routed.json"
+expect fail floorplan_walk "the walk disagrees with the report" \
+  floorplan "$out/floorplan.routed.json" "$out/floorplan.sdf" "$out/floorplan_short.report.json"
+expect fail floorplan_unrouted "has not been routed" floorplan "$out/floorplan.json"
+expect fail floorplan_no_wires "no INTERCONNECT" floorplan "$out/floorplan.routed.json" "$out/crossing_nowires.sdf"
+
 # seed report: a folder with a finished run and one without
 mkdir -p "$out/seed_done" "$out/seed_missing"
 cp "$out/crossing_0.log" "$out/seed_done/nextpnr.log"
@@ -136,10 +182,16 @@ cp "$out/crossing_clean.txt" "$out/seed_done/crossings.txt"
 python3 flow/check_timing.py --report "$out/crossing_0.report.json" --log "$out/crossing_0.log" \
   --expect core_clk,tx_clk > "$out/seed_done/timing_summary.txt"
 cp "$out/globals_ordered.txt" "$out/seed_done/routing.txt"
-printf 'seed 1\nnextpnr 0\nseconds 1\ntiming 0\nrouting 0\ncrossings 0\n' > "$out/seed_done/status"
+cp "$out/floorplan_clean.json" "$out/seed_done/floorplan.json"
+printf 'seed 1\nnextpnr 0\nseconds 1\ntiming 0\nrouting 0\ncrossings 0\nfloorplan 0\n' > "$out/seed_done/status"
 expect pass seed_report_done "" python3 flow/seed_report.py "$out/seed_done" "$out/seed_done"
 expect fail seed_report_missing "seed_missing: status is missing" \
   python3 flow/seed_report.py "$out/seed_done" "$out/seed_missing"
+rm -rf "$out/seed_no_floorplan"
+cp -r "$out/seed_done" "$out/seed_no_floorplan"
+rm "$out/seed_no_floorplan/floorplan.json"
+expect fail seed_report_no_floorplan "floorplan.json is missing" \
+  python3 flow/seed_report.py "$out/seed_done" "$out/seed_no_floorplan"
 
 echo "$errors wrong"
 [ "$errors" -eq 0 ]
