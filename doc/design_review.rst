@@ -10,7 +10,10 @@ still held for the plan and are fixed in the design. Rows DR-16 to DR-21 come fr
 same kind of review of the changes made for timing closure (the hub edge buffers, the
 SDRAM controller pipeline and pin registers, the separate transmit and receive resets
 and the memory wrapper's collision option). Row DR-22 was found by reading the global
-network assignment of a routed design. Rows MC-1 to MC-15 are the
+network assignment of a routed design. Rows DR-23 to DR-37 come from the floorplan
+measurements, the interface budgets, the trace and netlist checks, a review of the
+interface document made from the documents alone, and the rate and margin
+work for the first release. Rows MC-1 to MC-15 are the
 counterexamples of the model checks (``runs/model-check.md``), each the shortest
 sequence of events that breaks one rule when the rule is left out. MC-1 to MC-5 are
 lifecycle plants 1 to 5, MC-6 to MC-11 transport plants 1 to 6, MC-12 to MC-14
@@ -246,6 +249,143 @@ was run and failed is marked "fails".
      - ``make signoff-test`` cases globals_ordered (passes) and globals_unordered
        (fails as it must). t6 seed 1 fails the check, and all four seeds of t7 and of t8
        pass it (``runs/pnr-closure.md``)
+   * - DR-23
+     - The engine placed beside the full top block RAM row (52 of 52 sites) strings its
+       partial-parity RAMs along it. On seed 1 of dccf3f4 seven RAMs of engine 2 sit 26
+       to 82 tiles from its array, and every seed has one or two such engines.
+     - medium
+     - ``constraints/engine_rams.py`` binds each engine's sixteen RAMs to sites beside
+       its array before placement (nextpnr 0.11.1 ignores UGROUP and REGION in an LPF).
+       ``flow/floorplan_report.py`` measures every seed and fails a RAM beyond 12 tiles.
+     - ``runs/floorplan.md``: placements of seeds 1 to 4 with the sites bound keep every
+       RAM within 8 tiles. ``make signoff-test`` floorplan cases, seven planted faults
+       caught. Routed figures in ``runs/pnr-closure.md`` (r2)
+   * - DR-24
+     - The FT232H interface in fabric flops misses the FT232H's setup on RD#, WR#, OE#
+       and data by about 2.3 ns (placement of dccf3f4), and its inputs need a hold time
+       that no fabric wire gives.
+     - high
+     - Every USB pin is registered in its I/O cell, the inputs behind a DELAYG in
+       SCLK_ZEROHOLD with its tap count given. TXE# is delayed but stays in the fabric.
+     - ``runs/usb-interface-budget.md``. ``make pack`` I/O register check of the USB
+       pins, which fails on the packed netlist of dccf3f4 (29 failures)
+   * - DR-25
+     - The RGMII receive DELAYGs were packed with 0 taps, because nextpnr takes
+       DEL_VALUE over DEL_MODE and Yosys writes its default of 0. Hold at the IDDRX1F is
+       then -1.73 ns on port 0.
+     - high
+     - ``gdg_eth_io`` gives the SCLK_CENTERED tap count (39) as DEL_VALUE.
+     - ``runs/rgmii-interface-budget.md``. ``make pack`` I/O register check of the
+       receive delays
+   * - DR-26
+     - The placer put port 1's receive clock buffer on the bottom edge, with about
+       6.8 ns of fabric routing between the pin and the clock network, which no delay
+       mode compensates.
+     - high
+     - Both receive clock buffers are held to top-edge sites beside their pins by a
+       BEL attribute (``gdg_global_buffer`` SITE).
+     - ``runs/rgmii-interface-budget.md`` (r3). ``make pack`` check of the buffer sites
+   * - DR-27
+     - Both cables are pulled with a full 15-frame window open on each port and engine
+       traffic queued. Each port confirms up to 24 messages in 25 cycles and the
+       four-entry confirmation queue of the trace overflows, so the capture is refused.
+     - high
+     - The message confirmation queues hold 32 entries each, in distributed RAM, from
+       the bound derived in the specification's Trace section.
+     - ``make replay-ci`` capture cable_port0 and ``make replay`` captures cable_port1
+       and cable_both, each replayed cycle for cycle. cable_both is refused with
+       overflow on the trace of dccf3f4
+   * - DR-28
+     - A capture taken with ECC_INJECT armed cannot be replayed, because the arm's core
+       cycle depends on the USB crossing and is not in the trace.
+     - medium
+     - The trace records each arm as an entry with its value and core cycle, and the
+       replay drives it in that cycle and checks ECC_CORRECTED and the status.
+     - ``make replay-ci`` captures ecc_single and ecc_double, and failing cases
+       no_inject_single, no_inject_double and early_inject. A one-cycle late move of
+       the arm is not caught (known issue)
+   * - DR-29
+     - A variable assigned only in its reset branch (TX_ER) elaborates to an undefined
+       bit under read_slang, and synthesis folds it into a constant at an output pin, so
+       the netlist and the RTL disagree without a message.
+     - high
+     - ``flow/check_undefined.py`` runs on every synthesis, on the elaborated and the
+       mapped netlists, and fails an undefined bit that reaches a flop, a memory, an I/O
+       cell or an output. The 97 named nets with undefined bits were classified and
+       none is dropped logic.
+     - ``runs/netlist-audit.md``. Self-test of five small modules in every ``make
+       synth`` (the TX_ER pattern fails). The full design with the pattern put back
+       fails at both TX_CTL cells
+   * - DR-30
+     - A capture of the netlist simulation was replayed on the RTL only by hand, so a
+       release could lose it.
+     - low
+     - ``make netlist`` takes the capture from the netlist simulation and replays it on
+       the RTL, and fails unless the replay passes.
+     - ``runs/netlist-smoke.md``
+   * - DR-31
+     - Reading only the interface document and the specification, a verification
+       engineer finds 120 questions they leave open: requests that meet on one
+       resource, each reset, errors and out-of-range values.
+     - medium
+     - Every outcome is stated in the interface document or the specification, or that
+       the order is free, with a check where none existed.
+     - ``runs/interface-review.md`` part 3, one row per question. Boundary checker in
+       every top-level case, cases silent_peer, queued_across_resets, ecc_inject_rearm,
+       register_fields and reset_keeps_memory, and new register, bridge, trace,
+       transport and subsystem unit checks
+   * - DR-32
+     - A read at 0x0041 or 0x0046 returns a completion record word, while every other
+       address that is not in the register map reads 0.
+     - low
+     - CPL_HEAD is decoded only at aligned addresses.
+     - ``tb/unit/usb`` regs unaligned checks (fail on the old decode), case
+       register_fields
+   * - DR-33
+     - The specification said both that a link loss confirms every open message with
+       link down and that a message still in the transmit buffer is sent after the SYNC
+       exchange, so a request that had ended could still land data at the peer.
+     - medium
+     - A message is confirmed with link down only as it is discarded, and no frame is
+       started for it after its confirmation. The specification's Link and rejoin
+       section is corrected.
+     - Boundary checker in every top-level case, cases link_loss_queued and
+       cable_both
+   * - DR-34
+     - A peer whose PHY keeps the link up but that never answers SYNC holds its port's
+       requests without limit, so they never complete.
+     - medium
+     - None in hardware yet. Software ends them by clearing the port's enable, which
+       gives LINK_DOWN. A give-up timer changes transport rules that the Murphi model
+       checks, so it waits for a model update (known issue).
+     - Case silent_peer (the request stays open, and completes with LINK_DOWN after the
+       enable is cleared)
+   * - DR-35
+     - The peer model sent without the 15-frame window, so the rate runs could not show
+       that the window never limits the line rate.
+     - low
+     - The peer keeps to the window, and every rate case fails if an ACK comes later
+       than the window's time (120.38 us for 1,024-byte frames).
+     - ``make -C tb/top full-seeds``: the three rate cases on three seeds, largest ACK
+       delay 14.57 us (``runs/rates.md``). Seen to fail with the window's time set to
+       10 us
+   * - DR-36
+     - The worst sdram_clk path of three seeds of t8 (0.492 ns on the committed seed)
+       was the 13-bit open-row compare, mapped as a chain of six LUTs.
+     - low
+     - The compare takes two registered steps, which is safe because no burst starts
+       within two cycles of a pop or one of an ACTIVE.
+     - Assertions in ``gdg_sdram_ctrl`` on the compare's age, ``make -C tb/unit/sdram
+       stale-compare`` (a one-cycle staler compare fails). Routed in r2
+       (``runs/pnr-closure.md``)
+   * - DR-37
+     - The worst core_clk path of every seed of t8 ran from a port's transmit buffer
+       through ``msg_ready`` into the trace's probe compare.
+     - low
+     - Every boundary input of the trace is registered before the compare, and the cycle
+       counter starts at -1 so stamps keep their meaning.
+     - Every replay capture (``make replay``) and ``tb/unit/usb`` trace checks. Routed
+       in r2 (``runs/pnr-closure.md``)
    * - MC-1
      - A peer request admits both messages and completes before either is confirmed.
      - high
