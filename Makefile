@@ -23,7 +23,8 @@ ECP5_CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LPF         := constraints/gudgeon_pins.lpf constraints/gudgeon_clocks.lpf
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
-.PHONY: test lint model-test unit sim replay-ci replay synth pack pnr pnr-seeds signoff-test model mutation release clean pins-check netlist
+.PHONY: test lint model-test unit sim full rates coverage xcheck replay-ci replay synth pack pnr pnr-seeds signoff-test model \
+        mutation release clean pins-check netlist
 
 # continuous integration set
 test: lint model-test unit sim replay-ci synth pack pins-check signoff-test mutation
@@ -44,6 +45,21 @@ unit:
 # top-level testbench, short cases
 sim:
 	$(MAKE) -C tb/top ci BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
+
+# every top-level case, the rate cases on three seeds, line coverage and the four-state
+# run (outside CI)
+full:
+	$(MAKE) -C tb/top full BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))" JOBS=$(JOBS)
+
+rates:
+	$(MAKE) -C tb/top full-seeds BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))" JOBS=$(JOBS)
+
+coverage:
+	$(MAKE) -C tb/top coverage BUILD=$(abspath $(BUILD))/tb COVERAGE_BUILD=$(abspath $(BUILD))/coverage \
+	  RTL="$(abspath $(RTL_SIM))" JOBS=$(JOBS)
+
+xcheck:
+	$(MAKE) -C tb/top xcheck BUILD=$(abspath $(BUILD))/tb RTL="$(abspath $(RTL_SIM))"
 
 # trace capture through the host program and its replay on the subsystem alone, short set
 replay-ci:

@@ -43,9 +43,10 @@ pnr=$!
 
 # simulations, one after another beside it
 step test make test BUILD="$build" JOBS="$jobs"
-step full make -C tb/top full-seeds BUILD="$(realpath "$build")/tb" JOBS="$jobs"
-step coverage make -C tb/top coverage BUILD="$(realpath "$build")/tb" COVERAGE_BUILD="$(realpath "$build")/coverage"
-step xcheck make -C tb/top xcheck BUILD="$(realpath "$build")/tb"
+step full make full BUILD="$build" JOBS="$jobs"
+step rates make rates BUILD="$build" JOBS="$jobs"
+step coverage make coverage BUILD="$build" JOBS="$jobs"
+step xcheck make xcheck BUILD="$build"
 step replay make replay BUILD="$build" JOBS="$jobs"
 step netlist make netlist BUILD="$build"
 

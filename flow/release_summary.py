@@ -37,7 +37,7 @@ def found(name, pattern, what, every=False):
 source = text("source.txt")
 lines += ["```", source.strip(), "```", "", "| Step | Result | Wall time | Command |", "|---|---|---|---|"]
 steps = text("steps.txt").splitlines()
-for name in ("synth", "pnr-seeds", "test", "full", "coverage", "xcheck", "replay", "netlist"):
+for name in ("synth", "pnr-seeds", "test", "full", "rates", "coverage", "xcheck", "replay", "netlist"):
     row = [line for line in steps if line.split()[:1] == [name]]
     if not row:
         problems.append(f"steps.txt has no {name} step")
@@ -49,7 +49,8 @@ lines.append("")
 # simulation figures
 figures = [
     ("CI cases", "test.txt", r"^\d+ passed, \d+ failed$", "case count", True),
-    ("Rate cases per seed", "full.txt", r"^\|.*\|$", "per-seed table", True),
+    ("Every top-level case", "full.txt", r"^\d+ passed, \d+ failed$", "case count", True),
+    ("Rate cases per seed", "rates.txt", r"^\S+ +(?:\d+|case) .*$", "per-seed table", True),
     ("Line coverage", "coverage.txt", r"^line coverage of rtl/: .*$", "coverage line", False),
     ("Four-state run", "xcheck.txt", r"^\d+ samples over .*$", "sample line", False),
     ("Replay", "replay.txt", r"^patterns run .*$", "replay totals", True),
