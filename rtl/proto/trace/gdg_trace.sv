@@ -177,6 +177,7 @@ module gdg_trace #(
   logic [4:0]  queue_tail [7];
   logic [5:0]  queue_count [7];
   logic [35:0] head_entry [7];
+  logic [35:0] message_head [2];
   logic [6:0]  push;
   logic [6:0]  held_valid;
   logic [2:0]  pick;
@@ -188,6 +189,7 @@ module gdg_trace #(
       push[i]       = recording && candidate_valid[i] && queue_count[i] != queue_limit(i);
     end
     for (int i = 0; i < 5; i++) head_entry[i] = queue[i][queue_head[i][1:0]];
+    for (int c = 0; c < 2; c++) head_entry[5 + c] = message_head[c];
   end
 
   // The ECC_INJECT arm is a register write, so arms are many cycles apart and one
@@ -203,7 +205,7 @@ module gdg_trace #(
       if (push[5 + c]) entries[queue_tail[5 + c]] <= candidate[5 + c];
     end
 
-    assign head_entry[5 + c] = entries[queue_head[5 + c]];
+    assign message_head[c] = entries[queue_head[5 + c]];
   end
 
   always_comb begin

@@ -136,8 +136,8 @@ planted fault caught: 328 passed, 323 failed
 | Smoke case | 20:19:17 | 238 s | 64 passed, 0 failed |
 | Planted late block RAM reads | 20:23:15 | 12 min 39 s | 323 checks failed, caught |
 | Host program and replay bench built | 20:35:54 | 43 s | |
-| Capture from the netlist and its replay on the RTL | 20:36:37 | more than 9 min | still taking the capture when this record was written |
+| Capture from the netlist and its replay on the RTL | 20:36:37 | stopped | the run was stopped while it was still taking the capture, so there is no result |
 
 The three completions of the smoke case come at 1,216,926 ns, 1,241,809 ns and 1,406,569 ns, as on the netlists of d9a6941 and 73d95dd, and the planted run was caught with the same counts (328 passed, 323 failed).
 
-The replay step had not finished when this record was written, so this run gives no replay result yet. The only replay of a netlist capture on record is still the one made by hand on the netlist of d9a6941 (runs/replay.md). On the same machine without other runs that capture took 209 s, and it took longer here with the Verilator builds of other runs beside it.
+The run was stopped during the capture, before the replay, so it gives no replay result. The only replay of a netlist capture on record is still the one made by hand on the netlist of d9a6941 (runs/replay.md). On the same machine without other runs that capture took 209 s, and it took longer here with the Verilator builds of other runs beside it.
