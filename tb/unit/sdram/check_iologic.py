@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Check in a packed nextpnr-ecp5 netlist that every SDRAM and FT232H pin is registered in its I/O cell."""
+"""Check in a packed nextpnr-ecp5 netlist the I/O cells of the SDRAM, FT232H and RGMII receive pins."""
 import argparse
 import copy
 import json
+import re
 import sys
 
 OUTPUT_PINS = ["cke", "cs_n", "ras_n", "cas_n", "we_n"] + [f"ba[{i}]" for i in range(2)] + \
@@ -17,6 +18,15 @@ USB_DATA = [f"usb_data[{i}]" for i in range(8)]
 USB_REGISTERED_FLAGS = ["usb_rxf_n"]
 USB_DELAYED_FLAGS = ["usb_txe_n"]
 ZEROHOLD_TAPS = 59
+
+# RGMII receive pins pass a DELAYG in SCLK_CENTERED mode into an IDDRX1F clocked from
+# their own port's DCCA, and that buffer must be held to a top-edge site by a BEL attribute.
+# nextpnr otherwise takes any free DCC, and a bottom-edge one puts fabric routing in
+# front of the receive clock network.
+RGMII_PORTS = ["eth0", "eth1"]
+RGMII_RECEIVE = ["rx_ctl"] + [f"rxd[{i}]" for i in range(4)]
+CENTERED_TAPS = 39
+TOP_EDGE_DCC = re.compile(r"^X\d+/Y0/TDCC\d+$")
 
 
 def load(path):
@@ -131,6 +141,62 @@ def check_usb(module):
     return checked, errors
 
 
+def receive_buffer(module, loads, io):
+    """The DCCA that takes this clock pin's input, or None."""
+    pad_in = module["cells"][io]["connections"].get("O", [None])[0]
+    for name, port in loads.get(pad_in, []):
+        if module["cells"][name]["type"] == "DCCA" and port == "CLKI":
+            return name
+    return None
+
+
+def check_rgmii(module):
+    nets, drivers, loads = index(module)
+    errors = []
+    checked = 0
+    for prefix in RGMII_PORTS:
+        # receive clock buffer site
+        clock_pin = f"{prefix}_rxc"
+        io = pad_cell(module, nets, loads, drivers, clock_pin)
+        buffer = io and receive_buffer(module, loads, io)
+        if buffer is None:
+            errors.append(f"{clock_pin}: no DCCA behind the pin")
+            clock_net = None
+        else:
+            clock_net = module["cells"][buffer]["connections"]["CLKO"][0]
+            attributes = module["cells"][buffer].get("attributes", {})
+            site = attributes.get("BEL")
+            placed = attributes.get("NEXTPNR_BEL")
+            if site is None:
+                where = f", placed at {placed}" if placed else ""
+                errors.append(f"{clock_pin}: DCCA {buffer} has no BEL attribute{where}")
+            elif not TOP_EDGE_DCC.match(site):
+                errors.append(f"{clock_pin}: DCCA {buffer} held to {site}, not a top-edge DCC site")
+            elif placed is not None and placed != site:
+                errors.append(f"{clock_pin}: DCCA {buffer} held to {site} but placed at {placed}")
+        checked += 1
+
+        # data and control inputs: delay, DDR capture and clock
+        for pin in RGMII_RECEIVE:
+            name = f"{prefix}_{pin}"
+            io = pad_cell(module, nets, loads, drivers, name)
+            if io is None:
+                errors.append(f"{name}: no I/O cell")
+                continue
+            checked += 1
+            capture = input_iologic(module, loads, io)
+            cell = capture and module["cells"][capture]
+            if not cell or cell["parameters"].get("MODE") != "IDDRX1_ODDRX1":
+                errors.append(f"{name}: input not captured by an IDDRX1F in its IOLOGIC")
+                continue
+            taps = delay_taps(cell)
+            if taps != CENTERED_TAPS:
+                errors.append(f"{name}: input delay of {taps} taps, expected {CENTERED_TAPS} (SCLK_CENTERED)")
+            if clock_net is not None and cell["connections"].get("CLK", [None])[0] != clock_net:
+                errors.append(f"{name}: IDDRX1F not clocked from the DCCA of {clock_pin}")
+    return checked, errors
+
+
 def check(module, prefixes):
     nets, drivers, loads = index(module)
     errors = []
@@ -196,47 +262,64 @@ def main():
     module = load(args.json)
     checked, errors = check(module, prefixes)
     usb_checked, usb_errors = check_usb(module)
-    errors += usb_errors
+    rgmii_checked, rgmii_errors = check_rgmii(module)
+    errors += usb_errors + rgmii_errors
     for error in errors:
         print("FAIL:", error)
-    print(f"{checked} SDRAM pins checked, {usb_checked} USB pins checked, {len(errors)} failures")
+    print(f"{checked} SDRAM pins checked, {usb_checked} USB pins checked, "
+          f"{rgmii_checked} RGMII receive pins checked, {len(errors)} failures")
 
     if args.selftest:
-        # turn one address output register into a plain output and expect a failure
-        broken = copy.deepcopy(module)
-        nets, drivers, loads = index(broken)
-        io = pad_cell(broken, nets, loads, drivers, f"{prefixes[0]}_a[3]")
-        source = io and driver_of(broken, drivers, io, "IOLDO")
-        if source:
-            broken["cells"][source[0]]["parameters"]["OUTREG.OUTREGMODE"] = "NONE"
-        _, broken_errors = check(broken, prefixes)
-        if not broken_errors:
-            print("FAIL: self-test, a netlist without the a[3] output register passed")
-            errors.append("selftest")
-        else:
-            print("self-test: the broken copy fails with", broken_errors[0])
+        # Each case breaks one cell in a copy that shares every other cell with the
+        # netlist, and must add a failure on its pin.
+        nets, drivers, loads = index(module)
 
-        # the same for the USB write strobe, and a data input without its delay
-        for pin, change in (("usb_wr_n", "register"), ("usb_data[5]", "delay")):
-            broken = copy.deepcopy(module)
-            nets, drivers, loads = index(broken)
-            io = pad_cell(broken, nets, loads, drivers, pin)
-            if io and change == "register":
-                source = driver_of(broken, drivers, io, "IOLDO")
-                if source:
-                    broken["cells"][source[0]]["parameters"]["OUTREG.OUTREGMODE"] = "NONE"
-            elif io:
-                capture = input_iologic(broken, loads, io)
-                if capture:
-                    broken["cells"][capture]["parameters"]["DELAY.DEL_VALUE"] = "0000000"
-            found = [error for error in check_usb(broken)[1] if error.startswith(pin + ":") and error not in usb_errors]
-            if not found:
-                print(f"FAIL: self-test, a netlist without the {pin} {change} passed")
-                errors.append("selftest")
+        def output_register(io):
+            source = driver_of(module, drivers, io, "IOLDO")
+            return source and source[0]
+
+        def no_output_register(cell):
+            cell["parameters"]["OUTREG.OUTREGMODE"] = "NONE"
+
+        def no_delay(cell):
+            cell["parameters"]["DELAY.DEL_VALUE"] = "0" * 32
+
+        def no_site(cell):
+            cell.setdefault("attributes", {}).pop("BEL", None)
+
+        def bottom_site(cell):
+            cell.setdefault("attributes", {}).update(BEL="X67/Y95/BDCC0", NEXTPNR_BEL="X67/Y95/BDCC0")
+
+        cases = [
+            (f"{prefixes[0]}_a[3]", "without its output register", output_register, no_output_register,
+             lambda broken: check(broken, prefixes)[1]),
+            ("usb_wr_n", "without its output register", output_register, no_output_register,
+             lambda broken: check_usb(broken)[1]),
+            ("usb_data[5]", "without its input delay", lambda io: input_iologic(module, loads, io), no_delay,
+             lambda broken: check_usb(broken)[1]),
+            ("eth1_rxd[2]", "without its input delay", lambda io: input_iologic(module, loads, io), no_delay,
+             lambda broken: check_rgmii(broken)[1]),
+            ("eth0_rxc", "with a buffer not held to a site", lambda io: receive_buffer(module, loads, io), no_site,
+             lambda broken: check_rgmii(broken)[1]),
+            ("eth1_rxc", "with a buffer held to the bottom edge", lambda io: receive_buffer(module, loads, io),
+             bottom_site, lambda broken: check_rgmii(broken)[1]),
+        ]
+        for pin, description, locate, change, checker in cases:
+            io = pad_cell(module, nets, loads, drivers, pin)
+            cell = io and locate(io)
+            found = []
+            if cell:
+                broken = dict(module, cells=dict(module["cells"]))
+                broken["cells"][cell] = copy.deepcopy(module["cells"][cell])
+                change(broken["cells"][cell])
+                found = [error for error in checker(broken) if error.startswith(pin + ":") and error not in errors]
+            if found:
+                print(f"self-test: {pin} {description} fails with", found[0])
             else:
-                print("self-test: the broken copy fails with", found[0])
+                print(f"FAIL: self-test, {pin} {description} gives no new failure")
+                errors.append("selftest")
 
-    sys.exit(1 if errors or checked == 0 or usb_checked == 0 else 0)
+    sys.exit(1 if errors or checked == 0 or usb_checked == 0 or rgmii_checked == 0 else 0)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # USB interface timing budget
 
-The FT232H runs in FT245-style synchronous FIFO mode and drives CLKOUT at 60 MHz (16.67 ns). CLKOUT enters on `usb_clk` (B11, PCLKT0_0), passes the DCCA `DCC_USB_CLK` and clocks every register of the interface from a primary clock network. RD#, WR#, OE# and the data outputs leave from the output registers of their I/O cells, the data output enables from the tristate registers, and the data bus and RXF# are captured in the input registers of their I/O cells behind a DELAYG in SCLK_ZEROHOLD mode (`gdg_usb_io`). TXE# passes the same delay but goes to the fabric unregistered, because the FT232H takes a byte on the edge where WR# and TXE# are both low, and we must know in the same cycle whether it did. The worst slack is -0.07 ns, on the path from TXE# to the fabric copy of the bus enable, so the budget does not close by that much under these assumptions. Every other path has at least 0.53 ns.
+The FT232H runs in FT245-style synchronous FIFO mode and drives CLKOUT at 60 MHz (16.67 ns). CLKOUT enters on `usb_clk` (B11, PCLKT0_0), passes the DCCA `DCC_USB_CLK` and clocks every register of the interface from a primary clock network. RD#, WR#, OE# and the data outputs leave from the output registers of their I/O cells, the data output enables from the tristate registers, and the data bus and RXF# are captured in the input registers of their I/O cells behind a DELAYG in SCLK_ZEROHOLD mode (`gdg_usb_io`). TXE# passes the same delay but goes to the fabric unregistered, because the FT232H takes a byte on the edge where WR# and TXE# are both low, and we must know in the same cycle whether it did. The budget does not close on TXE#. Its worst slack is -0.51 ns, at the tristate registers of the data bus, in the placement estimate of the RTL of 24d9d76 (seed 1), and -0.07 ns at the fabric copy of the bus enable in the earlier estimate of fc0c6e5. Every path without TXE# in it has at least 0.53 ns.
 
 All times are relative to a rising edge of CLKOUT at the FT232H pin (time 0). The next edge is at 16.67 ns.
 
@@ -8,7 +8,14 @@ All times are relative to a rising edge of CLKOUT at the FT232H pin (time 0). Th
 
 Figures marked (A) are assumed. The FT232H figures are typed in from memory of the public data sheet (FT232H Single Channel Hi-Speed USB to Multipurpose UART/FIFO IC, section FT245 Synchronous FIFO Interface Mode, its signal timing table), and the ECP5 pin-to-pin figures from memory of the ECP5 and ECP5-5G Family Data Sheet (section External Switching Characteristics, general I/O pin parameters using a primary clock without PLL, speed grade 8). Both must be checked against those data sheets, and the board figures against the layout, before the board is built. The cell figures are nextpnr-ecp5's delay model read from the Project Trellis timing database, as in the SDRAM budget. The database has no entry for the I/O logic of the top and bottom sides (SIOLOGIC), where these pins are, so we use the left and right side figures (IOLOGIC), and nextpnr itself times a top-side I/O register with a flat 0.5 ns.
 
-Fabric delays should come from a routed design. The four routed seeds of dccf3f4 had not finished when this budget was written, and they do not contain the I/O registers of this change anyway, so the fabric figures below are nextpnr's estimates after placement of the changed design (seed 1, `--no-route --sdf`, the committed settings otherwise). They must be replaced by routed figures once a route of this RTL exists.
+Fabric delays should come from a routed design, and none was finished when this budget was written. Two routes with these I/O registers were running: r2 (RTL of fc0c6e5, four seeds) and r3 (RTL of 24d9d76, whose USB logic is the same, two seeds), both with the partial-parity RAMs bound to their sites. Of their 303,300 arcs, r2 seeds 1 and 3 still had 59,436 and 55,175 left after 4,476 and 4,288 s of routing and r3 seed 1 had 96,476 left after 3,480 s, while r2 seeds 2 and 4 and r3 seed 2 had logged no progress since their first 500 to 1,560 s (248,820, 290,691 and 289,669 arcs left). The fabric figures below are therefore nextpnr's estimates after placement (`--no-route --sdf`), from two runs:
+
+| Run | RTL | Seed | Settings |
+|---|---|---|---|
+| P1 | fc0c6e5 | 1 | committed settings |
+| P2 | 24d9d76 | 1 | committed settings, partial-parity RAMs bound to their sites as in r2 and r3 |
+
+They must be replaced by routed figures once a seed of r2 or r3 has finished.
 
 | Figure | Value | Source |
 |---|---|---|
@@ -35,7 +42,7 @@ Fabric delays should come from a routed design. The four routed seeds of dccf3f4
 
 ## Clock insertion delay
 
-nextpnr puts 0.62 ns on the wire from the `usb_clk` pad to the DCCA (placement estimate) and nothing on the global network behind it, so the design says nothing useful about when CLKOUT reaches our registers. We take that delay from the data sheet instead. Its tCO is the clock pin, the insertion delay, the output register and the output buffer in series, and its tH is the insertion delay less the input buffer plus the input register's hold. With the Trellis figures for the cells, the two give
+nextpnr puts 0.62 ns on the wire from the `usb_clk` pad to the DCCA (placement estimate, P1 and P2) and nothing on the global network behind it, so the design says nothing useful about when CLKOUT reaches our registers. We take that delay from the data sheet instead. Its tCO is the clock pin, the insertion delay, the output register and the output buffer in series, and its tH is the insertion delay less the input buffer plus the input register's hold. With the Trellis figures for the cells, the two give
 
 insertion delay = 5.4 - 1.018 - 2.193 = 2.19 ns (from tCO)
 
@@ -45,7 +52,7 @@ and we use the larger, 3.36 ns (A), wherever a late clock hurts: setup at the FT
 
 ## Outputs: RD#, WR#, OE# and write data
 
-Every output is launched from an I/O output register, so its delay to the pin is the same for all of them and no fabric route is in it. nextpnr puts a wire between IOLDO and the pad cell, 0.37 ns in its placement estimate for all eleven outputs and 0.10 ns once routed in a small test of the same cells, so we take the first for setup and the second for hold.
+Every output is launched from an I/O output register, so its delay to the pin is the same for all of them and no fabric route is in it. nextpnr puts a wire between IOLDO and the pad cell, 0.37 ns in its placement estimate for all eleven outputs (P1 and P2) and 0.10 ns once routed in a small test of the same cells, so we take the first for setup and the second for hold.
 
 latest valid at the FT232H = 0.6 + 3.36 + 1.018 + 0.37 + 2.193 + 0.6 = 8.14 ns
 
@@ -69,25 +76,37 @@ Without the delay the hold requirement at the pin would be tH = 2.7 ns and the s
 
 ## TXE#
 
-TXE# leaves its I/O cell after the delay (INDD) and reaches, through the write logic of `gdg_usb_fifo_if`, the WR# and data output registers, the state flops and the read side of the reply crossing. Relative to the input register of the previous section, the fabric path adds the delay from INDD to each flop (routed, or here estimated), exchanges the I/O register's setup and hold for the fabric flop's, and adds the skew between the two loads of the clock network.
+TXE# leaves its I/O cell after the delay (INDD) and reaches, through the write logic of `gdg_usb_fifo_if`, the WR# and data output registers, the tristate registers, the state flops and the read side of the reply crossing. Relative to the input register of the previous section, the fabric path adds the delay from the pad cell through PADDI and INDD to each flop (r), exchanges the input register's setup and hold for those of the flop it reaches, and adds the skew between the two loads of the clock network (A) where that flop is in the fabric.
 
-setup slack = 6.32 + 0.317 - r_max - 0 - 0.4 = 6.24 - r_max
+setup slack = 6.32 + 0.317 - r_max - 0 - 0.4 = 6.24 - r_max, at a fabric flop
 
-hold slack = 0.80 + 0.258 + r_min - 0.232 - 0.4 = 0.43 + r_min
+setup slack = 6.32 + 0.317 - r_max - 0.155 = 6.48 - r_max, at a tristate register (0.113 ns instead of 0.155 ns at an output register)
 
-The placement estimate has 48 endpoints of TXE#. The latest are these (r is the delay from INDD, min and max of nextpnr's estimate):
+hold slack = 0.80 + 0.258 + r_min - 0.232 - 0.4 = 0.43 + r_min, at a fabric flop
 
-| Endpoint | r max | r min | Setup slack | Hold slack |
+Both placements have 48 endpoints of TXE#. These are the latest of each kind (r is the placement estimate, which includes 0.37 ns from the pad cell to PADDI):
+
+| Endpoint | P1 r max | P1 setup slack | P2 r max | P2 setup slack |
 |---|---|---|---|---|
-| fabric copy of the bus enable (`usb_data_oe`) | 6.31 ns | 6.23 ns | -0.07 ns | 6.65 ns |
-| tristate registers of `usb_data[1:0]` (TSDATA0) | 5.82 ns | 5.76 ns | 0.66 ns | |
-| tristate registers of `usb_data[7:6]`, WR# output register | 5.07 ns | 5.02 ns | 1.41 ns | |
-| fabric copy of TXE# for the choice in IDLE | 3.65 ns | 3.59 ns | 2.59 ns | |
-| data output registers | 3.21 to 3.46 ns | | 3.06 ns or more | |
+| tristate registers of `usb_data[1:0]` (TSDATA0) | 5.82 ns | 0.66 ns | 6.99 ns | -0.51 ns |
+| tristate registers of `usb_data[3:2]` | 5.69 ns | 0.79 ns | 6.87 ns | -0.39 ns |
+| tristate registers of `usb_data[5:4]` | 5.44 ns | 1.04 ns | 6.75 ns | -0.27 ns |
+| tristate registers of `usb_data[7:6]` | 5.07 ns | 1.41 ns | 6.56 ns | -0.08 ns |
+| fabric copy of the bus enable (`usb_data_oe`) | 6.31 ns | -0.07 ns | 4.26 ns | 1.97 ns |
+| data output registers (TXDATA0) | 3.46 ns | 3.06 ns | 6.13 ns | 0.40 ns |
+| read side of the reply crossing (LUT RAM output flops) | 2.59 ns | 3.64 ns | 5.26 ns | 0.98 ns |
+| other flops of `gdg_usb_fifo_if` (the state, one-hot after synthesis) | 3.65 ns | 2.59 ns | 4.58 ns | 1.66 ns |
+| WR# output register | 5.07 ns | 1.45 ns | 4.82 ns | 1.70 ns |
+| fabric copy of WR# | 2.65 ns | 3.58 ns | 3.58 ns | 2.65 ns |
+| `txe_n_q`, straight from INDD | 2.17 ns | 4.06 ns | 3.22 ns | 3.01 ns |
 
-The I/O registers among them need no skew term and have their own setup (0.155 ns for the tristate register, 0.113 ns for the output register) instead of the fabric flop's, hence 6.317 + 0.317 - 5.82 - 0.155 = 0.66 ns. The earliest endpoint is reached after 1.55 ns, which leaves 1.97 ns of hold.
+The earliest endpoint is reached after 1.55 ns in P1 and 3.22 ns in P2, which leaves 1.97 ns and 3.65 ns of hold.
 
-The enable path is TXE#, the LUT that decides whether WR# wrote, and two LUTs of the WRITE state's exit into `usb_data_oe_next`. It fails by 0.07 ns, and only under the assumed tSU_DEL of 3.0 ns, so it is marginal rather than clearly broken, but it must be fixed before the board is built. The bus enable does not need to fall in the cycle that TXE# decides: releasing the bus one cycle later, from the registered TXE# (`txe_n_q`), takes TXE# out of the enable's cone and leaves WR# and the data registers (5.07 ns, 1.41 ns of slack) as its longest paths. OE# must then wait one more cycle as well, or the turnaround below loses its spare cycle and the drivers overlap. That change was not made here.
+The pins of the interface are split along the top edge: the data bus at X11 to X18, RXF# and TXE# at X20, and RD#, WR# and OE# at X54 to X56. Whichever end the placer puts the write logic near, one leg of the TXE# path crosses that distance. In P2 the path to the tristate register of `usb_data[0]` is two LUTs at X51/Y2, beside WR#, and almost all of it is wire: 2.85 ns from INDD at X20 to the first LUT, 0.18 ns through the second, and 3.41 ns back to the tristate register at X11. In P1 the logic was spread between the two groups (X21 to X41), and the longest leg went to the fabric copy of the bus enable at X34 instead. Both paths go through the bus enable's next value (`usb_data_oe_next`), which depends on TXE# through the WRITE state's exit and feeds the fabric copy and all eight tristate registers. The failure rests on the assumed tSU_DEL of 3.0 ns and on placement estimates, but it appears in both placements, so it must be fixed before the board is built.
+
+### Proposed fix (not made)
+
+The bus enable does not need to fall in the cycle that TXE# decides. In WRITE, `usb_data_oe_next` would keep its value when the state leaves for IDLE, and IDLE would release the bus (`usb_data_oe_next = 0`) and do nothing else in that cycle, so OE# still falls at least one edge after the drivers are released and the turnaround below keeps its spare cycle. That takes TXE# out of the cone of the fabric copy and of all eight tristate registers, and needs no flop and about one LUT input. It costs one cycle of 16.67 ns at the end of every write burst, before the next read or write can start, which is one cycle per burst rather than per byte. The data output registers (0.40 ns in P2), WR# (1.70 ns) and the state flops (1.66 ns) keep TXE# in their cones, so the fix leaves 0.40 ns as the worst TXE# path in P2 and 1.45 ns in P1, and a routed figure is still needed for both. The bridge's unit testbench and the top-level cases would have to be run again, because the turnaround count changes.
 
 ## Bus turnaround
 
@@ -99,7 +118,7 @@ A read takes its first byte two edges after OE# falls (OE#, then RD#, then the b
 
 The next-state logic of `gdg_usb_fifo_if` feeds the I/O registers, and the input registers feed it, as ordinary paths of `usb_clk` that nextpnr times against the 60 MHz constraint.
 
-In the placement estimate `usb_clk_global` reaches 126.31 MHz (7.92 ns against 16.67 ns), so these paths have 8.75 ns of slack. The crossings to and from `core_clk` are bounded by the crossing check, not by this budget.
+In the placement estimates `usb_clk_global` reaches 126.31 MHz in P1 and 123.59 MHz in P2 (7.92 and 8.09 ns against 16.67 ns), so these paths have 8.75 and 8.58 ns of slack. In P2 the worst of them, from `flow/endpoint_report.py` on the placed netlist, runs from the reply crossing's `wr_alive_sync` to the tristate registers of `usb_data[1:0]`. They do not include TXE#, whose paths start at a pin. The crossings to and from `core_clk` are bounded by the crossing check, not by this budget.
 
 ## Before: fabric registers
 
@@ -111,8 +130,8 @@ Until this change the interface was registered in fabric flops, and the I/O cell
 | Output hold at the FT232H | not computed | 3.74 ns |
 | Input setup (data, RXF#) | 3.44 ns | 6.32 ns |
 | Input hold (data, RXF#) | r - 2.27 ns | 0.80 ns |
-| TXE# setup | 3.44 ns | -0.07 ns |
-| TXE# hold | r - 2.27 ns | 1.97 ns |
+| TXE# setup | 3.44 ns | -0.07 ns (P1), -0.51 ns (P2) |
+| TXE# hold | r - 2.27 ns | 1.97 ns (P1), 3.65 ns (P2) |
 
 ## Testbenches
 
@@ -120,8 +139,8 @@ The unit testbench of the bridge (`tb/unit/usb`) and the top-level testbench mod
 
 ## Not checked
 
-No figure of the FT232H or of the ECP5 data sheet has been compared with the data sheet itself. The zero-hold tap count is nextpnr's, and nextpnr does not model the DELAYG's delay, so the delay enters the budget only through the data sheet's tSU_DEL and tH_DEL. The fabric figures are placement estimates, not routed delays, and no route of this RTL was run to the end (a route of seed 1 was stopped after 70 minutes to free the cores for the placement).
+No figure of the FT232H or of the ECP5 data sheet has been compared with the data sheet itself. The zero-hold tap count is nextpnr's, and nextpnr does not model the DELAYG's delay, so the delay enters the budget only through the data sheet's tSU_DEL and tH_DEL. The fabric figures are placement estimates, not routed delays. No route with these I/O registers had finished when this was written (r2 and r3 above, and an earlier route of seed 1 that was stopped after 70 minutes to free the cores). The proposed TXE# fix has not been made or simulated.
 
 ## Worst slack
 
--0.07 ns, setup of TXE# at the fabric copy of the bus enable (placement estimate, tSU_DEL assumed 3.0 ns). Without that path, 0.53 ns, setup of the outputs at the FT232H.
+-0.51 ns, setup of TXE# at the tristate registers of `usb_data[1:0]` (P2, RTL of 24d9d76, seed 1, placement estimate, tSU_DEL assumed 3.0 ns), and -0.07 ns at the fabric copy of the bus enable in P1. Both paths run through the bus enable's next value, and the fix proposed above removes TXE# from it. This is an open item for the board. Without TXE#, 0.53 ns, setup of the outputs at the FT232H.
