@@ -259,7 +259,8 @@ was run and failed is marked "fails".
        ``flow/floorplan_report.py`` measures every seed and fails a RAM beyond 12 tiles.
      - ``runs/floorplan.md``: placements of seeds 1 to 4 with the sites bound keep every
        RAM within 8 tiles. ``make signoff-test`` floorplan cases, seven planted faults
-       caught. Routed figures in ``runs/pnr-closure.md`` (r2)
+       caught. The routes r2 and r3 placed with the sites bound and were stopped
+       before they finished (``runs/pnr-closure.md``), so no routed figure yet
    * - DR-24
      - The FT232H interface in fabric flops misses the FT232H's setup on RD#, WR#, OE#
        and data by about 2.3 ns (placement of dccf3f4), and its inputs need a hold time
@@ -275,8 +276,8 @@ was run and failed is marked "fails".
        then -1.73 ns on port 0.
      - high
      - ``gdg_eth_io`` gives the SCLK_CENTERED tap count (39) as DEL_VALUE.
-     - ``runs/rgmii-interface-budget.md``. ``make pack`` I/O register check of the
-       receive delays
+     - ``runs/rgmii-interface-budget.md``. ``make pack`` I/O check of the receive
+       delays, which fails on the packed netlist of fc0c6e5 (10 inputs with 0 taps)
    * - DR-26
      - The placer put port 1's receive clock buffer on the bottom edge, with about
        6.8 ns of fabric routing between the pin and the clock network, which no delay
@@ -284,7 +285,8 @@ was run and failed is marked "fails".
      - high
      - Both receive clock buffers are held to top-edge sites beside their pins by a
        BEL attribute (``gdg_global_buffer`` SITE).
-     - ``runs/rgmii-interface-budget.md`` (r3). ``make pack`` check of the buffer sites
+     - ``runs/rgmii-interface-budget.md`` (placement of 24d9d76). ``make pack`` check of
+       the buffer sites, which fails on the packed netlist of fc0c6e5
    * - DR-27
      - Both cables are pulled with a full 15-frame window open on each port and engine
        traffic queued. Each port confirms up to 24 messages in 25 cycles and the
@@ -322,7 +324,8 @@ was run and failed is marked "fails".
      - low
      - ``make netlist`` takes the capture from the netlist simulation and replays it on
        the RTL, and fails unless the replay passes.
-     - ``runs/netlist-smoke.md``
+     - ``runs/netlist-smoke.md``. The one run of the step was stopped while it took the
+       capture, so it has no result yet
    * - DR-31
      - Reading only the interface document and the specification, a verification
        engineer finds 120 questions they leave open: requests that meet on one
@@ -349,8 +352,8 @@ was run and failed is marked "fails".
      - A message is confirmed with link down only as it is discarded, and no frame is
        started for it after its confirmation. The specification's Link and rejoin
        section is corrected.
-     - Boundary checker in every top-level case, cases link_loss_queued and
-       cable_both
+     - Case link_loss_queued, which checks that no frame queued before a link loss is
+       sent after it
    * - DR-34
      - A peer whose PHY keeps the link up but that never answers SYNC holds its port's
        requests without limit, so they never complete.
@@ -376,16 +379,17 @@ was run and failed is marked "fails".
      - The compare takes two registered steps, which is safe because no burst starts
        within two cycles of a pop or one of an ACTIVE.
      - Assertions in ``gdg_sdram_ctrl`` on the compare's age, ``make -C tb/unit/sdram
-       stale-compare`` (a one-cycle staler compare fails). Routed in r2
-       (``runs/pnr-closure.md``)
+       stale-compare`` (a one-cycle staler compare fails). Not routed yet, since r2 was
+       stopped before it finished (``runs/pnr-closure.md``)
    * - DR-37
      - The worst core_clk path of every seed of t8 ran from a port's transmit buffer
        through ``msg_ready`` into the trace's probe compare.
      - low
      - Every boundary input of the trace is registered before the compare, and the cycle
        counter starts at -1 so stamps keep their meaning.
-     - Every replay capture (``make replay``) and ``tb/unit/usb`` trace checks. Routed
-       in r2 (``runs/pnr-closure.md``)
+     - The CI replay captures, the cable pulls and one recovery batch replay exactly,
+       and the ``tb/unit/usb`` trace checks pass. Not routed yet, since r2 was stopped
+       before it finished (``runs/pnr-closure.md``)
    * - MC-1
      - A peer request admits both messages and completes before either is confirmed.
      - high

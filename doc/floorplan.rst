@@ -248,5 +248,7 @@ The sites follow where the placer puts the engines on its own, three down the le
 edge and one bottom right, and each output's four RAMs sit side by side. On the four
 placement-only seeds the farthest RAM came within 8 tiles of its array, the placed
 wirelength fell by 4 to 12 %, and the core_clk and sdram_clk estimates after placement
-rose on every seed (run record "Engine floorplan of the four-seed route"). The script is not in ``flow/pnr.sh``, because no route with
-it has finished yet.
+rose on every seed (run record "Engine floorplan of the four-seed route"). ``flow/pnr.sh``
+passes the script to nextpnr with ``--pre-place`` on every seed. The runs r2 and r3 of
+the run record "Closing every clock on the full device" placed with it, and none of
+them had finished routing when they were stopped, so its routed timing is still open.

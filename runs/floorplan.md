@@ -62,4 +62,4 @@ The estimates are nextpnr's at the end of placement, which run well below the ro
 
 ## Not checked
 
-No route of the whole design with the floorplan report in its flow has finished, so the routed loop timing, the "worst core path" column of the seed table and the loop slack per engine are still open for all four seeds, and so is the effect of the RAM sites on routed timing. The constrained placements were not routed to the end, and `constraints/engine_rams.py` is not in `flow/pnr.sh`. The site list fits this netlist's placement and names the RAMs by their synthesized names (`...pp_buffer.outputs[r].ram.free.cells.0.k`), so a change to the wrapper's mapping makes the script stop with an error rather than place without it. The 12-tile limit is our own reading of "near", since the requirements give no figure. p1 ran with nextpnr's default thread count and the other placements with one thread, which changed no placement (p1 to p4 match r1's wirelength exactly).
+No route of the whole design with the floorplan report in its flow has finished, so the routed loop timing, the "worst core path" column of the seed table and the loop slack per engine are still open for all four seeds, and so is the effect of the RAM sites on routed timing. The constrained placements were not routed to the end. `flow/pnr.sh` now binds the RAM sites on every seed, and the four-seed route r2 and the two-seed route r3 of runs/pnr-closure.md placed with them (wirelength 491,679 to 504,831) but were stopped before any seed finished routing. The site list fits this netlist's placement and names the RAMs by their synthesized names (`...pp_buffer.outputs[r].ram.free.cells.0.k`), so a change to the wrapper's mapping makes the script stop with an error rather than place without it. The 12-tile limit is our own reading of "near", since the requirements give no figure. p1 ran with nextpnr's default thread count and the other placements with one thread, which changed no placement (p1 to p4 match r1's wirelength exactly).
