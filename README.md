@@ -14,51 +14,58 @@ The machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, I
 make test
 ```
 
-That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing), two trace captures through the host program with their replay on the subsystem alone and the replay's failing cases, Yosys synthesis of the whole design, nextpnr packing with the pin check and the I/O register check of every SDRAM pin, the pin-plan, pin-table and clock-constraint checks, the sign-off checks against small routed designs with planted hold and crossing faults, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME, on a fresh clone of commit ce14b2a, it took 16 minutes 43 seconds on this machine, with no other run beside it.
+That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing and the boundary protocol checker), five trace captures through the host program with their replay on the subsystem alone and the replay's failing cases (among them a pulled cable with a full window and both ECC injections), Yosys synthesis of the whole design with the undefined-bit check and its self-test, nextpnr packing with the pin check and the I/O register check of every SDRAM and USB pin, the pin-plan, pin-table and clock-constraint checks, the sign-off checks against small routed designs with planted hold, crossing and floorplan faults, and the planted-fault runs of flow/mutations.tsv. From an empty build folder and an empty HOME, on a fresh clone of commit 16eb7f8 (later commits change only documents and run records), it took 31 minutes 25 seconds on this machine, with three place and route runs of 4 to 8 threads beside it. It has not been timed on an otherwise idle machine since these checks were added; on ce14b2a, with fewer checks and nothing beside it, it took 16 minutes 43 seconds.
 
 Longer runs are outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make pnr` | place and route of the whole design on the committed seed (flow/seed), then the timing and hold check, the per-bit crossing check, the placement picture and the bitstream |
-| `make pnr-seeds` | the same on the committed seed and the three seeds of flow/extra_seeds, side by side, and their table (flow/seed_report.py) |
-| `make replay` | every erasure pattern of up to four strips of an 8 + 4 stripe, the two encodes and a capture with landing, each captured through the host program in the whole prototype and replayed on `ec_subsystem` alone (`JOBS` at a time) |
-| `make netlist` | the smoke case on the synthesized netlist, and the same case failing on late block RAM reads |
+| `make release` | the release run (flow/release.sh): synthesis, then the four seeds of `make pnr-seeds` beside the CI set, `make full`, `make rates`, `make coverage`, `make xcheck`, `make replay` and `make netlist`, each timed, with a summary in build/release that fails on a missing figure |
+| `make pnr` | place and route of the whole design on the committed seed (flow/seed), with the partial-parity RAMs bound to their sites, then the timing and hold check, the per-bit crossing check, the floorplan report, the placement pictures and the bitstream |
+| `make pnr-seeds` | the same on the committed seed and the three seeds of flow/extra_seeds, side by side, and their tables (flow/seed_report.py) |
+| `make full` | every top-level case, including the rate runs |
+| `make rates` | the three rate cases on their own seeds and on seeds 2 and 3, with a table per seed |
+| `make coverage` | line coverage of the RTL over the CI cases, failing under COVERAGE_MIN (90 by default) |
+| `make xcheck` | the four-state run of the whole top level in Icarus |
+| `make replay` | every erasure pattern of up to four strips of an 8 + 4 stripe, the two encodes, a capture with landing, the cable pulls and the ECC injections, each captured through the host program in the whole prototype and replayed on `ec_subsystem` alone (`JOBS` at a time) |
+| `make netlist` | the smoke case on the synthesized netlist, the same case failing on late block RAM reads, and a capture from the netlist simulation replayed on the RTL |
 | `make model` | the Murphi models of the request lifecycle, the transport and the completion pipeline, and their planted bugs; needs the Debian package rumur |
-| `make -C tb/top full` | every top-level case, including the rate runs |
-| `make -C tb/top xcheck` | the four-state run of the whole top level in Icarus |
-| `make -C tb/top coverage` | line coverage of the RTL over the CI cases, failing under COVERAGE_MIN (90 by default) |
 
 The board's host program for the trace is in host/ (README there), and the replay in tb/replay. Build output goes to build/, which is never committed.
 
 ## Status
 
-Each row names its run record and the commit of the RTL it ran on. The place and route figures are from run t8 on 0c08dcd, the current RTL (runs/pnr-closure.md). The simulation figures are from 73d95dd; defebb5 adds clock buffers that are pass-through assignments in simulation, and 0c08dcd sets one SDRAM controller flag a cycle later. CI passes every CI case on 0c08dcd.
+Release 1.0 has not been recorded yet, since its run (`make release` from a clean clone) has not been made. Each row below names its run record and the commit of the RTL it ran on. The current RTL is that of 847d7ec. The place and route figures are from t8 on 0c08dcd, because the routes of the current RTL (r2 and r3 in runs/pnr-closure.md) were stopped before any seed finished.
 
 | Target | State |
 |---|---|
 | Reference model and its unit tests | met: 4,808 checks, including every erasure pattern of up to four strips in an 8 + 4 stripe |
 | Model check of the lifecycle, transport and completion pipeline | met: three models pass with liveness, and 15 planted bugs are caught (runs/model-check.md) |
-| Unit testbenches | met: all pass (engine, gather and scatter, subsystem, SDRAM, Ethernet, USB, registers and trace) |
-| Top-level testbench at full strip size | met: 39 of 39 CI cases pass, with the reset checker on every crossing and boundary port (tests/cases; `make sim`), and 42 of 42 cases of the full set on 73d95dd (runs/rates.md) |
+| Unit testbenches | met on 16eb7f8 (CI): all pass, among them the register, bridge and trace benches (2,658 checks), the transport bench (22), the subsystem (1,243) and the SDRAM channel with the row compare's age assertions (95 + 10) |
+| Top-level testbench at full strip size | met: 44 of 44 CI cases on 16eb7f8 (`make sim`, with the reset checker on every crossing and the boundary protocol checker) and 47 of 47 cases of `make full` on 800ebf2, whose RTL differs from 847d7ec only in how the trace's queue heads are written |
 | Each domain reset alone, with a transfer in the first cycle after it | met: core, each SDRAM channel, each port, each port's transmit and receive domain and USB, and each port's receive clock lost and restored, all in mid-traffic (reset_alone_*, clock_loss_*) |
-| Both ports at line rate while encoding 32 + 4 and forwarding parity | met: on 73d95dd ports 0 and 1 land 100.06 % and 100.05 % of the payload on their wires over the steady part, with nothing sent twice (runs/rates.md) |
-| Speed bridges throttle the engines without loss | met: on 73d95dd eight 32 + 4 host encodes run at 939.76 MB/s alone and 696.31 MB/s while both ports land, channels 88.5 % and 88.4 % busy, no frame lost (runs/rates.md) |
-| Trace replay comparison of every erasure pattern (DR-7) | met: on 73d95dd 796 of 796 captures (793 patterns on split lists, two encodes, one with landing) replay cycle for cycle and byte for byte, largest trace 4,026 of 8,192 entries; a one-cycle shift and one more cycle of memory read latency are reported as mismatches (runs/replay.md, runs/trace-capture.md) |
-| Trace depth for a whole 8 + 4 request with a quarter in reserve | met: 3,862 entries to host memory and 3,006 to a peer on 73d95dd (trace_depth_host, trace_depth_peer), under 6,144 |
-| Smoke test on the synthesized netlist | met: netlist_smoke passes on the netlist of 73d95dd (64 checks, completions at the same times as the RTL run), and fails with block RAM reads one clock late (runs/netlist-smoke.md; `make netlist`, about 20 minutes after synthesis, outside CI). A capture from the netlist simulation of d9a6941 replays exactly on the RTL (runs/replay.md) |
-| No unknown control output after reset (Icarus, four-state) | met for 100 us after reset, 2,500 samples (`make -C tb/top xcheck`, RTL of 73d95dd) |
-| Line coverage of the RTL by the top-level testbench | met: 97.3 %, 2,912 of 2,992 lines (runs/coverage.md, RTL of 73d95dd) |
+| Interface specified fully enough to verify from | partly met: of the 120 questions that a review of doc/interface.rst and the specification alone left open, 118 now have their outcome stated, 77 of them with a check that decides it (or the reason none is needed) and 41 read from the RTL and marked "Not checked". Two stay open (runs/interface-review.md, part 3) |
+| Both ports at line rate while encoding 32 + 4 and forwarding parity | met on 800ebf2: ports 0 and 1 land 100.06 % and 100.05 % of the payload on their wires over the steady part, with nothing sent twice, and every ACK comes back within 14.57 us against the 120.38 us that the 15-frame window allows (runs/rates.md) |
+| Speed bridges throttle the engines without loss | met on 800ebf2: eight 32 + 4 host encodes run at 939.76 MB/s alone and 696.31 MB/s while both ports land, channels 88.5 % and 88.4 % busy, no frame lost. On seeds 2 and 3 as well, with the RTL of dbaa0ea: 939.72 and 942.25 MB/s alone, 695.03 and 696.00 MB/s with landing (runs/rates.md) |
+| Trace replay comparison of every erasure pattern (DR-7) | met on 73d95dd for 796 captures (793 patterns on split lists, two encodes, one with landing), replayed cycle for cycle and byte for byte. On the current trace, which registers its inputs, the CI captures, the three cable pulls, both ECC injections and the 18 captures of one recovery batch replay exactly (runs/replay.md, runs/trace-capture.md). The whole set has not been taken again on it |
+| Trace of a pulled cable with a full window on both ports | met: cable_port0, cable_port1 and cable_both replay cycle for cycle, cable_both with 24 and 25 confirmations in one storm and 23 of the 32 queue entries used (runs/trace-capture.md) |
+| Replay of a capture with ECC_INJECT armed | met: ecc_single (corrected, ECC_CORRECTED 1) and ecc_double (ECC_ERROR) replay exactly, and a removed arm or an arm one cycle early is reported (runs/replay.md) |
+| Trace depth for a whole 8 + 4 request with a quarter in reserve | met on 800ebf2: 3,862 entries to host memory and 3,006 to a peer (trace_depth_host, trace_depth_peer), under 6,144 |
+| Smoke test on the synthesized netlist | met on the netlist of dccf3f4: 64 checks pass, with completions at the same times as the RTL run, and the case fails with block RAM reads one clock late (runs/netlist-smoke.md). The capture from the netlist simulation that `make netlist` now replays on the RTL has not finished a run yet |
+| No undefined bit reaching a flop, memory, I/O cell or output | met: `flow/check_undefined.py` passes on every synthesis, and the 97 named nets with undefined bits of dccf3f4 are classified, none of them dropped logic (runs/netlist-audit.md) |
+| No unknown control output after reset (Icarus, four-state) | met on 847d7ec for 100 us after reset, 2,500 samples (`make xcheck`) |
+| Line coverage of the RTL by the top-level testbench | met on 800ebf2: 97.2 %, 2,992 of 3,078 lines (`make coverage`) |
 | Every unit alone with a third of margin | met: runs/unit-ooc.md |
-| Place and route on four seeds, every clock met on the committed seed and one other | met: all four seeds of t8 (0c08dcd) routed, and each meets every clock with hold, every net routed and every crossing bit bounded, the committed seed 1 after 8,862 s of routing (runs/pnr-closure.md, runs/pnr-closure-t8-placement.png). On t7 (defebb5) the committed seed missed sdram_clk by 74 ps on the enable that 0c08dcd changed |
-| Every net routed, every global buffer on a network | met on all four seeds of t8 (flow/check_routing.py). Every route before defebb5 left the four engine enables unrouted (DR-22) |
+| Each engine's partial-parity RAMs near its array | partly met: with the RAM sites bound, every partial-parity RAM lies within 8 tiles of its array in placements of all four seeds, where one or two engines per seed had RAMs 26 to 82 tiles away without them (DR-23, runs/floorplan.md). No routed design with the sites bound has finished, so the floorplan report has not run on one |
+| Place and route on four seeds, every clock met on the committed seed and one other | met on t8 (0c08dcd): all four seeds routed, each meeting every clock with hold, every net routed and every crossing bit bounded, the committed seed 1 after 8,862 s of routing (runs/pnr-closure.md, runs/pnr-closure-t8-placement.png). Not met yet on the current RTL, since r2 and r3 were stopped before any seed finished routing |
+| Every net routed, every global buffer on a network | met on all four seeds of t8 (flow/check_routing.py) |
 | core_clk at 50 MHz after routing | met on all four seeds of t8: 56.06 to 60.37 MHz, 56.32 MHz on the committed seed |
 | sdram_clk at 133.33 MHz after routing | met on all four seeds of t8: 142.69 MHz (+0.492 ns) on the committed seed, 148.99 to 154.34 MHz on the others |
 | Ethernet and USB clocks after routing | met on all four seeds of t8: tx_clk 167.08 to 174.89, eth0_rxc 142.71 to 185.46, eth1_rxc 164.04 to 186.50, usb_clk 176.46 to 210.26 MHz |
-| Pins, banks and I/O standards | met: 165 pins, each bus in a bank of its own voltage, every SDRAM pin registered in its I/O cell |
 | Hold | met on all four seeds of t8: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
 | Every crossing bounded per bit in the routed delays | met on all four seeds of t8: 2,065 crossing bits in 86 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives (flow/check_crossings.py, runs/hold-analysis.md) |
-| SDRAM and RGMII interface budgets | written, with assumed board and SDRAM figures marked (runs/sdram-interface-budget.md, runs/rgmii-interface-budget.md); the thinnest slack is 0.27 ns on SDRAM write data setup across banks |
+| Pins, banks and I/O standards | met: 165 pins, each bus in a bank of its own voltage, every SDRAM and USB pin registered in its I/O cell (`make pack`) |
+| External interface budgets | written, one open: SDRAM (thinnest slack 0.27 ns, runs/sdram-interface-budget.md), RGMII (transmit 0.40 ns, receive 0.40 ns setup and 0.30 ns hold with the receive fix of 3f7b58d, runs/rgmii-interface-budget.md), FT232H (-0.51 ns on TXE#, a placement estimate, runs/usb-interface-budget.md) and the slow pins (runs/slow-pins.md), with every assumed figure marked |
 
 ## Known issues
 
@@ -66,18 +73,26 @@ Every missed target, failing test and part not yet built is listed here with its
 
 | Item | State and reason |
 |---|---|
-| sdram_clk margin | 0.492 ns of 7.5 ns on the committed seed of t8 and 0.788 to 1.021 ns on the others. The worst path of seeds 1, 2 and 4 is the controller's compare of each bank's open row with the command FIFO head, which abc9 mapped as a chain of six LUTs. A compare in two registered steps would shorten it and has not been routed. On t7 seed 3 a placement alone cost 2.305 ns in channel A's sequencer enables, which meet on every seed of t8. |
-| Global network order | The six clocks that reach only clock pins are buffered in `gudgeon_top` under names that sort first, because nextpnr 0.11.1 serves global buffers in reverse netlist order and otherwise left the four engine enables without a network and unrouted (DR-22). This depends on that version's order of service. `flow/check_routing.py` fails any route in which it goes wrong. |
-| Routing time | router1 takes 3,914 to 8,862 s per seed on t8 (the committed seed the longest), run side by side with other place and route runs, and seeds that place with more wire take longer. Earlier runs on other RTL stalled on some seeds (runs/pnr-closure.md). |
-| core_clk margin | 56.06 to 60.37 MHz on t8, at least 12 %. The worst path runs from a port's transmit buffer through `msg_ready` into the trace unit's probe compare, most of it routing. A registered probe vector would cut it. |
-| Utilization | 65,503 logic cells (78 %) and 159 of 208 block RAMs on t8 against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are still over their estimates, for the reasons in the specification's resources section (byte rotators, the multiplier array and the SECDED codecs, carry cells and the transport's tables). The hub's edge buffers add about 2,750 LUT4 and 5,360 flops in the subsystem. |
-| SDRAM interface budget | Its board and SDRAM figures are assumed, not taken from data sheets. The slack of command setup is 0.57 ns and of write data setup across banks 0.27 ns (DR-20), and both depend on those figures. |
-| Trace confirmation queue | A link loss confirms every open message of the port in consecutive cycles. With more than four open and other response entries queued, the confirmation queue of the trace overflows and the capture is refused (seen with the replay's own port model, not yet with the Ethernet port). |
-| Replay inputs | A capture taken with ECC_INJECT armed cannot be replayed, because the injection is not in the trace. One capture of the netlist simulation was replayed, by hand, and `make replay` takes its captures from the RTL only. |
-| Netlist simulation | The PLLs, DELAYG and DCCA are models driven from time, and the DP16KD model follows Yosys's own mapping rules, as the Lattice memory guide was not at hand; the handshake checks inside the design are compiled out in the netlist build (tb/netlist/README.md). |
-| Undriven nets in the netlist | read_slang makes no flip-flop for a variable assigned only in its reset branch, which left TX_ER undriven until f92d6fa. The synthesized JSON still has 97 other named nets with undefined bits, mostly unused register bits and state encodings, and only TX_ER was traced. flow/check_synth.py does not flag the pattern. |
-| FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists; CI builds only the pipe link of the simulation. |
+| Release 1.0 | Not recorded. `make release` has not been run from a clean clone, so runs/release-1.0.md does not exist and no commit is named as release 1.0. |
+| Place and route of the current RTL | Not finished on any seed. r2 (fc0c6e5 with the RAM sites bound) and r3 (24d9d76, with the RGMII receive fix) were stopped before any seed had finished routing, and three of their six seeds had stalled in router1's first phase (runs/pnr-closure.md). Every place and route figure above is from t8 on 0c08dcd, before the row compare, the registered trace inputs, the USB I/O registers, the RAM sites and the RGMII receive fix. |
+| Routing time | router1 took 3,914 to 8,862 s per seed on t8, and on r1 to r3 some seeds stalled for hours at 80 to 190 s per thousand iterations with most nets still overused. The release run has to leave room for that, or stop a stalled seed by a rule of its own. |
+| sdram_clk and core_clk margins | 0.492 ns and 2.244 ns on the committed seed of t8. The two-step row compare (DR-36) and the registered trace inputs (DR-37) target the worst paths of both and have not been routed. |
+| USB TXE# timing | The budget misses by 0.51 ns on the path from TXE# to the tristate registers of the data bus, in a placement estimate of 24d9d76 with the FT232H and ECP5 figures assumed (runs/usb-interface-budget.md). The pins are split along the top edge, and most of the path is wire. A fix that leaves the bus enable unchanged when leaving the write state (one cycle per write burst) is proposed and not made. |
+| Port 0 receive clock | eth0_rxc reaches 121.37 MHz in the same placement estimate (-0.24 ns, from the receive data flops to the count enable of the receive MAC), where t8's routed seeds had 142.71 MHz or more. It has to be read again on a routed seed. |
+| Interface budgets | Their FT232H, PHY, SDRAM, ECP5 data sheet and board figures are assumed, typed from memory of the data sheets and not checked against them. The RGMII receive figures rest on the SCLK_CENTERED definition, since nextpnr does not model the DELAYG. The USB and RGMII figures inside the device are placement estimates, not routed delays. |
+| Global network order | The six clocks that reach only clock pins are buffered in `gudgeon_top` under names that sort first, because nextpnr 0.11.1 serves global buffers in reverse netlist order and otherwise left the four engine enables without a network and unrouted (DR-22). The receive clock buffers now also have fixed sites. This depends on that version's order of service, and `flow/check_routing.py` fails any route in which it goes wrong. |
+| Floorplan | `constraints/engine_rams.py` binds the 64 partial-parity RAMs to sites chosen from this netlist's placements. It stops with an error if the RAM names change. The 12-tile limit of `flow/floorplan_report.py` is our reading of "near", since the requirements give no figure. |
+| Utilization | 65,503 logic cells (78 %) and 159 of 208 block RAMs on t8 against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are over their estimates, for the reasons in the specification's resources section. |
+| Interface questions left open | Two of the 120 (when STATUS[3:2] come back after a core reset, and how long a port reset waits for its landing) have no measured figure, and 41 outcomes are stated from the RTL with no check that decides them (runs/interface-review.md, part 3). |
+| Peer that never answers SYNC | A peer whose PHY keeps the link up but that never answers SYNC holds its port's requests without limit (DR-34, case silent_peer). Software ends them by clearing the port's enable. A give-up timer would change transport rules that the Murphi model checks. |
+| USB command framing | The decoder has no timeout. A host that loses its place sends 0x00 filler (up to 262,144 bytes), and the cut command runs with zeros in its missing fields. A core reset drops up to 17 reply bytes still in the reply crossing. |
+| PHY link status | Only the link bit of the PHY's in-band status is read, so a 10 or 100 Mb/s or half-duplex link shows as up. The MDIO input has no synchronizer (runs/slow-pins.md). |
+| ECC injection replay | A one-cycle move of the arm is seen only if it crosses a partial-parity write of the chosen output, so a late move and any move of the single-bit arm replay as a pass. The double-bit case catches an early move with a poll count found by trial (39). The uncorrectable capture ends before any output byte leaves. |
+| Trace | An entry rate of one per cycle or more over a long stretch cannot be recorded at any queue depth, and the overflow flag reports it. The testbench's peer models cannot take a core reset after a cable pull within one run, so each pull has a simulation of its own. The whole replay set has not been taken again since the trace registers its inputs. |
+| Netlist simulation | The PLLs, DELAYG and DCCA are models driven from time, and the DP16KD model follows Yosys's own mapping rules (tb/netlist/README.md). The replay of a netlist capture inside `make netlist` has not finished a run yet. `flow/check_undefined.py` does not treat the undefined values that read_slang puts on unassigned mux branches as sources, so only the four-state run would see one reaching a register. |
+| CI time | CI on clean clones took 31 minutes 25 seconds (16eb7f8) and 34 minutes 18 seconds (0bcba85), each beside place and route runs and other simulations on the same 15 cores. It has not been timed on an idle machine since the new cases and checks were added, so whether it stays near twenty minutes is not known. |
+| FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
 | Per-strip checksum | Not built (next release). The completion record already has its words, which read as 0. |
 | Reserved descriptor bits | Reserved bits of word 1 and of the length words widen the count or length beside them, so they fail as a bad list rather than a bad opcode, in the model and the RTL alike. |
-| Rate cases | Each ran on one seed, and the peer model sends without the transport's 15-frame window (runs/rates.md). |
+| Rate cases | Our sending direction is measured on port 1 in the rate cases and on port 0 only in the CI case land_encode_short. The window's time is computed for 1,024-byte frames. |

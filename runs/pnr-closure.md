@@ -26,6 +26,9 @@ Every unit then met a third of margin alone (runs/unit-ooc.md). The runs below a
 | t6 | 73d95dd | 1 to 4 | 588,679, 588,794, 638,283, 667,305 | seeds 1 and 2 routed in 4,016 s and 6,518 s, seed 1 with every clock met and seed 2 missing sdram_clk by 0.412 ns, but in both the four engine enables were left unrouted (below); seeds 3 and 4 stopped after 8,200 s of routing with 48,000 and 121,000 arcs left |
 | t7 | defebb5 | 1 to 4 | 597,539, 554,855, 572,222, 580,684 | every net routed and every global buffer on a network; seed 2 routed in 4,217 s with every clock met; seeds 1 and 3 routed in 6,331 s and 4,791 s and missed sdram_clk by 0.074 and 2.305 ns; seed 4 routed in 9,328 s with every clock met |
 | t8 | 0c08dcd | 1 to 4 | 580,456, 586,198, 582,869, 615,166 | every seed routed (8,862, 4,823, 3,914 and 6,828 s) with every clock met, hold none reported, every net routed and every crossing bit bounded (below) |
+| r1 | 0c08dcd (tree of dccf3f4) | 1, 2, 3, 4 | 517,859, 512,261, 520,316, 538,157 (final refinement wirelength) | stopped while routing so that later runs had the cores: seeds 1 and 2 after 6,382 and 6,573 s with 209,504 and 33,828 wires overused (seed 1 had stalled at about 180,000 iterations since 1,500 s), seeds 3 and 4 after 9,381 and 9,297 s with 12,132 and 30,857 |
+| r2 | fc0c6e5 with the RAM sites bound | 1, 2, 3, 4 | 504,831, 496,175, 492,598, 496,189 (final refinement wirelength) | stopped before any seed finished: seeds 2 and 4 stalled in the first phase and were stopped after 1,412 and 1,556 s of routing, seeds 1 and 3 still had 31,926 and 55,935 wires overused after about 6,800 s |
+| r3 | 24d9d76 with the RAM sites bound | 1, 2 | 491,679, 494,155 (final refinement wirelength) | stopped before either seed finished: seed 2 stalled and was stopped after 508 s of routing, seed 1 still had 55,532 wires overused after 5,848 s |
 
 f92d6fa is the RTL of the release: t1 plus the fixes of DR-16 (a port in reset takes whole messages again), DR-17 (a four-beat subsystem input in each arbiter) and the TX_ER flop that read_slang had dropped (runs/netlist-smoke.md).
 
@@ -316,13 +319,31 @@ report: worst path agrees with nextpnr's (17.756 ns)
 
 The worst sdram_clk path of seeds 1, 2 and 4 starts at a bit of the controller's copy of the command FIFO head and passes six LUTs. The source lines of its cells in the synthesized netlist show that it is the compare of each bank's open row with the head's 13 row bits (gdg_sdram_ctrl.sv, `row_equal`), which abc9 mapped as a chain instead of a two-level tree. It is the thinnest margin of the release at 0.492 ns. A compare in two registered steps would take it to two LUT levels, and has not been routed. The `powered` enable that failed on t7 seed 1 is not among the endpoints under 1 ns on seeds 1 and 4, nor under 1.5 ns on seeds 2 and 3. The channel A sequencer enables that failed on t7 seed 3 meet on all four seeds of t8, with seed 3 at +1.021 ns, so that miss belonged to t7's placement of seed 3. No change was made to those enables.
 
+## r1 to r3, routes of the new RTL stopped before the end
+
+r1 is t8's RTL again on a new machine, run to give the floorplan report its routed designs (runs/floorplan.md). Seeds 1 and 2 were stopped after about 6,500 s of routing because seed 1 had stalled and the cores were needed for r2, and seeds 3 and 4 were stopped at 9,300 s for the same reason, both still short of a full route. r1 gave no routed design.
+
+r2 is the RTL after the release changes that affect timing (the two-step row compare, the registered trace inputs with their 32-entry confirmation queues, the ECC_INJECT entry, the USB pins in their I/O cells, the aligned CPL_HEAD decode), with the partial-parity RAMs bound to their sites by `constraints/engine_rams.py` (`--pre-place`). r3 adds the RGMII receive fix of 3f7b58d (the DELAYG tap count and the top-edge receive clock buffers) and ran seeds 1 and 2 only. Both ran on the committed flow with the floorplan report in `flow/pnr.sh`, beside each other, the CI runs and the full-set simulations, on a machine with 15 cores that carried 10 to 18 runnable processes through the whole time.
+
+The bound RAMs shortened every placement. r2's final refinement wirelength is 492,598 to 504,831 against 512,261 to 538,157 for r1 on the same seeds, 2.5 to 7.8 % less, and r3 placed at 491,679 and 494,155. The router still stalled on some seeds in the first phase, where nearly every net is overused: r2 seeds 2 and 4 and r3 seed 2 had done 26,000 to 94,000 iterations, at 80 to 170 s per thousand, when they were stopped at 22:34 UTC to give the other three the machine. The other three ran at 4 to 15 s per thousand iterations for most of the run, though r2 seed 3 slowed to about 70 s per thousand after 5,000 s. None of them had finished when the machine was handed back (last lines of `nextpnr.log`: iterations, wires overused, seconds of routing):
+
+```
+r2 seed 1: 798,000 iterations, 31,926 wires overused after 6,831 s of routing, stopped at 00:05 UTC
+r2 seed 2: 94,000 iterations, 248,820 wires overused after 1,412 s of routing, stopped at 22:34 UTC
+r2 seed 3: 642,000 iterations, 55,935 wires overused after 6,807 s of routing, stopped at 00:05 UTC
+r2 seed 4: 45,000 iterations, 290,691 wires overused after 1,556 s of routing, stopped at 22:34 UTC
+r3 seed 1: 638,000 iterations, 55,532 wires overused after 5,848 s of routing, stopped at 00:05 UTC
+r3 seed 2: 26,000 iterations, 289,669 wires overused after 508 s of routing, stopped at 22:34 UTC
+```
+
+So the release RTL has no routed result yet, and no figure of the timing gained by the row compare or the registered trace inputs. The figures of the status table still come from t8 on 0c08dcd. The trace unit also changed after r2 and r3 (847d7ec writes the message queue heads into an array of their own, for Icarus), a change of form that gives the same logic.
+
 ## What is left and the next fixes
 
-The release target, every clock with hold, routing and crossing bounds on the committed seed and one other, is met by t8 on 0c08dcd, on all four seeds. What is left follows from the paths above:
-
-1. sdram_clk margin: 0.492 to 1.021 ns of 7.5 ns across the four seeds. The worst path is the row compare described above on seeds 1, 2 and 4, and the command FIFO's read flag on seed 3. Earlier RTL lost up to 2.305 ns to a seed's placement alone (t7 seed 3).
-2. Take the trace unit's probe from flops. The worst core_clk path of every routed seed runs from a port's transmit buffer through `msg_ready` into the trace. A registered probe vector delays every bit alike and changes no entry.
-3. Routing time. router1 needed 3,914 to 8,862 s on t8, and on every run the seeds that placed with more wire took longer or stalled.
+1. Route the release RTL to the end on all four seeds, in the release run. Started first thing in a session and given the machine, t8 took 3,914 to 8,862 s per seed. On r2 and r3 a seed that stalls in the first phase costs hours and gives nothing, so the release run needs a rule for it.
+2. sdram_clk margin: the row compare of DR-36 is in the RTL and has not been routed.
+3. core_clk margin: the registered trace inputs of DR-37 are in the RTL and have not been routed.
+4. USB TXE# and the port 0 receive clock show negative slack in placement estimates (runs/usb-interface-budget.md, runs/rgmii-interface-budget.md), to be read again on the routed seeds.
 
 ## Not checked
 
