@@ -62,7 +62,11 @@ module gdg_engine #(
   output logic         ev_ecc_corrected,
 
   input  logic [5:0]   ecc_inject,
-  input  logic         ecc_inject_arm
+  input  logic         ecc_inject_arm,
+
+  input  logic         checksum_read,
+  input  logic [4:0]   checksum_index,
+  output logic [31:0]  checksum_word
 );
 
   // lanes from gather
@@ -113,6 +117,9 @@ module gdg_engine #(
     .lane_first   (lane_first),
     .lane_last    (lane_last),
     .ev_rd_issue  (ev_rd_issue),
+    .checksum_read  (checksum_read),
+    .checksum_index (checksum_index),
+    .checksum_word  (checksum_word),
     .busy         (gather_busy)
   );
 

@@ -5,6 +5,11 @@
 // context, sends reads split at element ends, 256-byte host blocks and the segment end,
 // then saves it again. Returns land in a reorder buffer slot per tag, and the consumer
 // takes the slots in request order and feeds the beats through the realigner.
+//
+// Each lane taken also updates the running checksum of its source strip. A source's
+// state is saved in the source list RAM at lane 255 and restored into a hold register
+// while the source before it streams, and the completion side reads the saved states
+// back through the checksum port once the gather is idle.
 module gdg_gather (
   input  logic         clk,
   input  logic         rst,
@@ -36,6 +41,9 @@ module gdg_gather (
   output logic         lane_first,
   output logic         lane_last,
   output logic         ev_rd_issue,
+  input  logic         checksum_read,
+  input  logic [4:0]   checksum_index,
+  output logic [31:0]  checksum_word,
   output logic         busy
 );
 
@@ -57,31 +65,60 @@ module gdg_gather (
 
   // Source element list, with the address and the length of element e in words 2e
   // and 2e + 1. Keeping it 27 bits wide fits one block RAM at the cost of a second
-  // read cycle per element.
+  // read cycle per element. Rows 128 to 159 hold the saved checksum states.
   logic        element_write;
   logic [6:0]  element_word;
   logic [26:0] element_word_data;
   logic        element_read;
   logic [6:0]  element_read_index;
+  logic [31:0] list_word;
   logic [26:0] element_entry;
   logic [26:0] entry_address;
   logic [24:0] entry_length;
+
+  logic        checksum_save;
+  logic [4:0]  checksum_save_source;
+  logic [31:0] checksum_next;
+  logic        restore_read;
+  logic [4:0]  restore_source;
+
+  logic        list_write;
+  logic [7:0]  list_write_row;
+  logic [31:0] list_write_data;
+  logic        list_read;
+  logic [7:0]  list_read_row;
 
   assign element_word      = load_index[6:0] - 7'd34;
   assign element_write     = load_valid && load_index >= 8'd34 && load_index <= 8'd161;
   assign element_word_data = load_index[0] ? {2'd0, load_word[24:0]} : load_word[26:0];
 
-  gdg_sram_1r1w #(.WIDTH(27), .DEPTH(128)) elements (
+  assign list_write      = element_write || checksum_save;
+  assign list_write_row  = checksum_save ? {3'b100, checksum_save_source} : {1'b0, element_word};
+  assign list_write_data = checksum_save ? checksum_next : {5'd0, element_word_data};
+
+  always_comb begin
+    list_read_row = {1'b0, element_read_index};
+    if (checksum_read) list_read_row = {3'b100, checksum_index};
+    else if (restore_read) list_read_row = {3'b100, restore_source};
+  end
+
+  assign list_read = element_read || restore_read || checksum_read;
+
+  // The load writes only before load_start, the save only while lanes flow, and a
+  // restore or readout row is never the one being saved, so the ports never meet.
+  gdg_sram_1r1w #(.WIDTH(32), .DEPTH(160), .NO_COLLISION(1'b1)) elements (
     .clk     (clk),
     .clk_en  (enable),
-    .wr_en   (element_write),
-    .wr_addr (element_word),
-    .wr_data (element_word_data),
-    .rd_en   (element_read),
-    .rd_addr (element_read_index),
-    .rd_data (element_entry)
+    .wr_en   (list_write),
+    .wr_addr (list_write_row),
+    .wr_data (list_write_data),
+    .rd_en   (list_read),
+    .rd_addr (list_read_row),
+    .rd_data (list_word)
   );
 
+  assign element_entry = list_word[26:0];
+  assign checksum_word = list_word;
   assign entry_length = element_entry[24:0];
 
   // Request state. The offset into the element is held as the host address of the next
@@ -394,6 +431,8 @@ module gdg_gather (
 
   // consumer
   logic       stall;
+  logic       lane_full;
+  logic       lane_accept;
   logic [3:0] fill;
   logic [3:0] beat_first, beat_final;
   logic [4:0] beat_count;
@@ -401,7 +440,7 @@ module gdg_gather (
   logic [15:0] beat_mask;
   logic       beat_ready;
 
-  assign stall        = lane_valid && !lane_ready;
+  assign stall        = lane_full && !lane_accept;
   assign beat_ready   = tags_used != '0 && tag_arrived[head_tag] > {1'b0, beat};
   assign consume      = beat_ready && !stall;
   assign consume_last = consume && beat == tag_beats[head_tag];
@@ -462,10 +501,9 @@ module gdg_gather (
   );
 
   // lane output
-  logic lane_accept, final_lane;
+  logic final_lane;
 
-  assign lane_accept = lane_valid && lane_ready;
-  assign final_lane  = lane_segment == 2'd3 && lane_last && lane_index == 8'd255;
+  assign final_lane = lane_segment == 2'd3 && lane_last && lane_index == 8'd255;
 
   always_ff @(posedge clk) begin
     if (enable && packed_valid) lane_data <= packed_data;
@@ -473,14 +511,14 @@ module gdg_gather (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      lane_valid   <= 1'b0;
+      lane_full    <= 1'b0;
       running      <= 1'b0;
       lane_source  <= '0;
       lane_index   <= '0;
       lane_segment <= '0;
     end else if (enable) begin
       if (lane_accept) begin
-        lane_valid <= 1'b0;
+        lane_full  <= 1'b0;
         lane_index <= lane_index + 8'd1;
         if (lane_index == 8'd255) begin
           lane_source <= lane_last ? 5'd0 : lane_source + 5'd1;
@@ -488,11 +526,11 @@ module gdg_gather (
         end
         if (final_lane) running <= 1'b0;
       end
-      if (packed_valid && !aborting && !abort) lane_valid <= 1'b1;
+      if (packed_valid && !aborting && !abort) lane_full <= 1'b1;
 
       if (abort || aborting) begin
-        lane_valid <= 1'b0;
-        running    <= 1'b0;
+        lane_full <= 1'b0;
+        running   <= 1'b0;
       end
       if (load_start) begin
         running      <= 1'b1;
@@ -506,6 +544,107 @@ module gdg_gather (
   assign lane_first = lane_source == '0;
   assign lane_last  = lane_source == source_count[4:0] - 5'd1;
 
-  assign busy = state != IDLE || tags_used != '0 || stage_valid || lane_valid;
+  // checksum update, h = x^4 h + x^3 w0 + x^2 w1 + x w2 + w3 modulo P
+  localparam logic [31:0] CHECKSUM_POLYNOMIAL = 32'h0008_0087;
+
+  function automatic logic [31:0] times_x(logic [31:0] value);
+    return {value[30:0], 1'b0} ^ (value[31] ? CHECKSUM_POLYNOMIAL : 32'd0);
+  endfunction
+
+  logic [31:0] checksum;
+  logic [31:0] checksum_hold;
+  logic        hold_valid;
+  logic        restore_pending;
+  logic        restore_landing;
+  logic        single_source;
+  logic        lane_opens_source;
+  logic        lane_needs_hold;
+  logic [31:0] checksum_previous;
+
+  assign single_source     = source_count == 6'd1;
+  assign lane_opens_source = lane_index == 8'd0;
+  assign lane_needs_hold   = lane_opens_source && lane_segment != 2'd0 && !single_source;
+
+  // Lane 0 of a source that starts from a saved state waits for its restore.
+  assign lane_valid  = lane_full && (!lane_needs_hold || hold_valid);
+  assign lane_accept = lane_valid && lane_ready;
+
+  always_comb begin
+    if (lane_opens_source && lane_segment == 2'd0) checksum_previous = '0;
+    else if (lane_needs_hold) checksum_previous = checksum_hold;
+    else checksum_previous = checksum;
+  end
+
+  assign checksum_next = times_x(times_x(times_x(times_x(checksum_previous))))
+                       ^ times_x(times_x(times_x(lane_data[31:0])))
+                       ^ times_x(times_x(lane_data[63:32]))
+                       ^ times_x(lane_data[95:64])
+                       ^ lane_data[127:96];
+
+  assign checksum_save        = enable && lane_accept && lane_index == 8'd255;
+  assign checksum_save_source = lane_source;
+
+  always_ff @(posedge clk) begin
+    if (enable && lane_accept) checksum <= checksum_next;
+  end
+
+  // restore of the next source
+  // The restore is armed by lane 0 of the source before, which is at least one cycle
+  // after the save of the row it reads, and it waits for a cycle the walk leaves free.
+  assign restore_read = restore_pending && !element_read && !checksum_read;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      restore_pending <= 1'b0;
+      restore_landing <= 1'b0;
+      hold_valid      <= 1'b0;
+      restore_source  <= '0;
+    end else if (enable) begin
+      restore_landing <= restore_read;
+      if (restore_read) restore_pending <= 1'b0;
+      if (restore_landing) hold_valid <= 1'b1;
+
+      if (lane_accept && lane_opens_source) begin
+        if (lane_needs_hold) hold_valid <= 1'b0;
+        if (!single_source && (lane_last ? lane_segment != 2'd3 : lane_segment != 2'd0)) begin
+          restore_pending <= 1'b1;
+          restore_source  <= lane_last ? 5'd0 : lane_source + 5'd1;
+        end
+      end
+
+      if (load_start || state == IDLE) begin
+        restore_pending <= 1'b0;
+        restore_landing <= 1'b0;
+        hold_valid      <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && restore_landing) checksum_hold <= list_word;
+  end
+
+  assign busy = state != IDLE || tags_used != '0 || stage_valid || lane_full;
+
+`ifdef GDG_ASSERT
+  always @(posedge clk) begin
+    if (enable && checksum_read) begin
+      assert (state == IDLE && !busy && !element_read && !restore_pending && !load_start)
+        else $error("gdg_gather: checksum readout while the gather is not idle");
+    end
+    if (enable && restore_read) begin
+      assert (!(checksum_save && checksum_save_source == restore_source))
+        else $error("gdg_gather: restore of source %0d in the cycle it is saved", restore_source);
+    end
+    if (enable && lane_accept && lane_needs_hold) begin
+      assert (hold_valid)
+        else $error("gdg_gather: lane 0 of source %0d taken without its restored state", lane_source);
+    end
+    if (enable) begin
+      assert (!(element_write && checksum_save))
+        else $error("gdg_gather: descriptor load and checksum save in one cycle");
+    end
+  end
+`endif
 
 endmodule
