@@ -640,9 +640,10 @@ module gdg_gather (
       assert (hold_valid)
         else $error("gdg_gather: lane 0 of source %0d taken without its restored state", lane_source);
     end
-    if (enable) begin
-      assert (!(element_write && checksum_save))
-        else $error("gdg_gather: descriptor load and checksum save in one cycle");
+    // The list RAM has no collision bypass, so the load must find the gather idle.
+    if (enable && element_write) begin
+      assert (state == IDLE && !load_start && !lane_full)
+        else $error("gdg_gather: descriptor load while the gather runs");
     end
   end
 `endif

@@ -100,7 +100,10 @@ module gdg_engine_tb;
     .ev_ecc_error     (ev_ecc_error),
     .ev_ecc_corrected (ev_ecc_corrected),
     .ecc_inject       (6'd0),
-    .ecc_inject_arm   (1'b0)
+    .ecc_inject_arm   (1'b0),
+    .checksum_read    (1'b0),
+    .checksum_index   (5'd0),
+    .checksum_word    ()
   );
 
   int passed = 0;
