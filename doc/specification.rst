@@ -137,9 +137,7 @@ Per-strip checksum
 Each gather unit computes a 32-bit checksum of every source strip from the lanes it
 delivers, and the completion record of a request that succeeded returns the checksum of
 source i in word 2 + i. Source i is the i-th strip of the request's source list (source
-stream bytes 16,384 i to 16,384 i + 16,383) for encode and recovery alike. The RTL of
-this release does not compute the checksum yet and writes 0 in words 2 to 33 of every
-record.
+stream bytes 16,384 i to 16,384 i + 16,383) for encode and recovery alike.
 
 We take the strip's 16,384 bytes as 4,096 little-endian 32-bit words w_0 to w_4095
 (word j is bytes 4j to 4j + 3, byte 4j in bits 7:0) and bit b of a word as the
@@ -323,6 +321,14 @@ nothing is cleared.
                                        when the walk and the restore never read
    ==========  ======================  =================================================
 
+No read ever meets a write of the same row. The load writes only while the gather is
+idle, the save writes a row that no restore of the same cycle reads, and the readout
+reads only while nothing is saved. The list RAM is therefore instantiated with
+``NO_COLLISION``, which drops the wrapper's collision bypass (35 LUT4s and 63
+flip-flops at 27 bits). An assertion checks that a descriptor load finds the gather
+idle, since without the bypass a load during a request would return undefined words on
+the FPGA instead of the old ones.
+
 Only a record with ``ran`` = 1 and status SUCCESS reads the states. Every other record,
 including one rejected at dispatch (whose ``record_engine`` is 0), writes 0 in words 2
 to 33 and reads nothing from any engine. k for the zeroing comes with the request. The
@@ -401,6 +407,8 @@ figures of Rates and buffer depths do not change.
    a restore read never addresses the row written in the same cycle     ``gdg_gather``
    lane 0 of a source with p > 0 and k >= 2 is taken only with a valid  ``gdg_gather``
    hold register
+   a descriptor load writes the list only while the gather is in IDLE   ``gdg_gather``
+   with no lane held
    ``claim_k`` equals the ``source_count`` that the load writes          ``ec_subsystem``
    ===================================================================  ====================
 
@@ -425,8 +433,8 @@ the cheapest update (the XOR of the lane's four words, 64 LUT4s) already brings 
 
 The source list is one DP16KD of 512 x 36 that holds 128 words of 27 bits. Rows 128 to
 159 of it, at 32 bits, hold the 32 states with no new block RAM. This costs about 32
-LUT4s to select the write data, 16 for the addresses, 5 bits more in the list's
-collision bypass and the 32 flip-flops of the hold register. With the checksum register
+LUT4s to select the write data, 16 for the addresses and the 32 flip-flops of the hold
+register. With the checksum register
 and its select (32 flip-flops and 32 LUT4s) about 110 cells and 20 flip-flops are left
 for the update.
 
@@ -460,15 +468,12 @@ cycle, which is four 32-bit carry chains at the least, and together with the sto
 that passes the limit. Among the functions that fit, the chosen one is position-sensitive
 and catches every odd-weight error, so we take it over the plain XOR.
 
-A trial of ``gdg_gather`` with a function of the same form (P = 0x8000001B, whose update
-also synthesizes to 73 LUT4s) and the states in the list's block RAM had 2,257 logic
-cells (164 more, 7.8 %), 997 flip-flops (77 more, 8.4 %), 5 DP16KD and 114.18 MHz. Its
-worst path is the same as before (``head_tag`` into ``stage_mask``, 8.76 ns against
-8.55 ns). The trial had no abort handling and no arbitration of the list RAM's read
-port, so it cannot stand for the design, and its margins (45 cells and 15 flip-flops)
-are small. The figures must be measured again on the first checksum RTL, and the
-gather's out-of-context check must then fail above 2,302 logic cells, 1,012 flip-flops
-or 5 DP16KD, as well as below its frequency target.
+The gather with the checksum has 2,240 logic cells (147 more, 7.0 %), 929 flip-flops
+(9 more, 1.0 %), 5 DP16KD and 122.25 MHz out of context (``runs/checksum-cost.md``).
+The flip-flops grow so little because the 64 of the checksum and hold registers are paid
+for by the collision bypass that the list RAM no longer needs. The gather's
+out-of-context check fails above 2,302 logic cells, 1,012 flip-flops or 5 DP16KD, as
+well as below its frequency target.
 
 The index and data registers at the engines (38 flip-flops each, 152 in all), ``k`` for
 each request slot and each engine, and the completion queue's engine select and zeroing
