@@ -2,7 +2,8 @@
 """Planted-fault check: every row of the fault table must be caught by its check.
 
 draw: picks lines at random from the named files and adds a row per line, with a
-fault taken from the fixed operator list. run: applies each row to a copy of the
+fault taken from the fixed operator list. --within keeps the draw to lines that match
+a pattern, for a fault in one part of a file. run: applies each row to a copy of the
 tree and runs the row's check there, which must fail with a verdict of its own. A
 row whose anchor line can no longer be found fails the run, so a moved or rewritten
 line is noticed and its row updated by hand to follow it. A check that stops without
@@ -87,6 +88,8 @@ def draw(args):
         if not line or line.startswith(("//", "#")):
             continue
         if sum(1 for other in lines if other.strip() == line) != 1:
+            continue
+        if args.within and not re.search(args.within, line):
             continue
         usable = [name for name, (pattern, _) in OPERATORS.items() if re.search(pattern, line)]
         if not usable:
@@ -177,6 +180,7 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--check", required=True)
+    draw_parser.add_argument("--within", default="")
     draw_parser.add_argument("files", nargs="+")
     sub.add_parser("run")
     args = parser.parse_args()
