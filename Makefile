@@ -89,6 +89,7 @@ synth:
 	  env TOP=$(TOP) CELLS=$(ECP5_CELLS) SOURCES="$(RTL_FPGA)" OUT=$(BUILD)/synth TOOL="$(YOSYS_VERSION)" \
 	  bash -c 'yosys -c flow/synth.tcl -l $$OUT/yosys.log > /dev/null && python3 flow/check_synth.py $$OUT/yosys.log && \
 	    python3 flow/check_undefined.py $$OUT/$${TOP}_elaborated.json $$OUT/$${TOP}.json'
+	python3 flow/check_fifo_resets.py $(NETLIST)
 
 # packing only, for CI
 pack: synth
@@ -133,6 +134,7 @@ release:
 # sign-off checks against small routed designs with planted faults
 signoff-test:
 	flow/test_signoff_checks.sh $(BUILD)/signoff-test
+	python3 flow/check_fifo_resets.py --selftest
 
 # model checking of the request lifecycle and transport (outside CI)
 model:

@@ -422,10 +422,15 @@ was run and failed is marked "fails".
        arrives 8.721 and 8.122 ns after core_clk on seeds 5 and 6 of the release route,
        over its one-period bound of 8 ns.
      - medium
-     - Not fixed. The release can take one tx_clk cycle more than the crossing
-       assumes, so the bound stays and the seed fails.
-     - ``flow/check_crossings.py`` on every seed: fails on seeds 5 and 6, passes
-       on seeds 2 and 4 (7.973 and 7.854 ns), ``runs/release-1.0.md``. Fails
+     - Every asynchronous FIFO now synchronizes each reset input on its own in both
+       domains and ORs behind the synchronizers, and the transmit, receive and USB
+       reply crossings take a registered copy of their combined reset, so one flop
+       drives each reset synchronizer with no logic between.
+     - ``flow/check_fifo_resets.py`` on the synthesized netlist in CI: 12 failures on
+       the release 1.0 RTL, 0 after, and its self-test fails a planted OR
+       (``runs/fifo-reset-inputs.md``). ``flow/check_crossings.py`` on release 1.0:
+       fails on seeds 5 and 6, passes on seeds 2 and 4 (7.973 and 7.854 ns). The
+       routed delay after the fix is not measured yet
    * - CS-1
      - The completion unit was to read an engine's saved checksums while writing words 2
        to 33, but the engine's clock gate closes one cycle after the record is accepted,
@@ -488,9 +493,12 @@ was run and failed is marked "fails".
      - The cost trial that fits the 10 % bound had no abort handling or read-port
        arbitration and leaves 45 cells and 15 flip-flops.
      - medium
-     - The figures are to be measured again on the first checksum RTL, and its out-of-
-       context check must fail above 2,302 logic cells, 1,012 flip-flops or 5 DP16KD.
-     - planned
+     - Measured on the first checksum RTL (6108b9d): 2,240 cells (7.0 %), 929
+       flip-flops (1.0 %), 5 DP16KD, 122.25 MHz. The list RAM dropped its collision
+       bypass, which pays for the checksum and hold registers, and the out-of-context
+       check fails above 2,302 logic cells, 1,012 flip-flops or 5 DP16KD.
+     - ``make -C tb/unit/gather ooc-gdg_gather``, passes (``runs/checksum-cost.md``).
+       ``ooc-check-test`` on typed reports, passes, and each over-limit report fails
    * - CS-9
      - The detection table left out a second missed boundary burst, gave 2^-32 for every
        error pattern, and the polynomial was not the strongest of its form.

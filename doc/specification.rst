@@ -1167,7 +1167,16 @@ two-flop synchronizer in that domain (``gdg_reset_control``). Power-on reset com
 the button and PLL A's lock and resets every domain. A pulse from RESET_PULSE or the USB
 CORE_RESET command lasts 64 core cycles (1.28 us), and RESET_HOLD keeps a domain in
 reset for as long as its bit is 1. A crossing is reset as a unit, and both sides hold
-valid and ready low until both are out of reset.
+valid and ready low until both are out of reset. Each of its two reset inputs has a
+synchronizer on both sides, so either input asserts both sides at once, and each side
+is released in its own clock two or three cycles after the later input. Because an
+input goes straight into the other side's synchronizer, it must come from a flop.
+Where a reset input is a combination of resets (the core side of each port's receive
+and transmit crossings and of the USB reply crossing), it is registered in the core
+clock first, set at once by any of its sources and released one cycle after them. The
+logic behind that side of the crossing (the receive buffer, the framer or the command
+decoder) is then out of reset a cycle before the crossing, which is harmless, because
+it transfers only on the crossing's valid or ready.
 
 .. table:: Reset of one domain alone
 

@@ -1,10 +1,11 @@
 // Dual-clock FIFO with Gray pointers, reset as a unit
 //
-// A reset on either side clears both pointers. Each side's own reset is the OR of
-// both resets, asserted at once and released through a synchronizer in that domain,
-// and each side holds valid or ready low until it has seen the other side come out
-// of reset too, so no transfer is taken while the logic behind the other port is in
-// reset. Full and empty compare the Gray pointers directly. The counts come from
+// A reset on either side clears both pointers. Each reset input has a synchronizer
+// in both domains, and a side is in reset while either of its two synchronizers is,
+// so both sides are asserted at once and each is released in its own clock. Each
+// side holds valid or ready low until it has seen the other side come out of reset
+// too, so no transfer is taken while the logic behind the other port is in reset.
+// Full and empty compare the Gray pointers directly. The counts come from
 // registered conversions of the synchronized pointers, so they lag by a cycle and
 // can only understate what is there or overstate what is used. With BLOCK_RAM set,
 // the words sit in block RAM behind a head register, rd_valid rises a read cycle
@@ -46,14 +47,23 @@ module gdg_async_fifo #(
   endfunction
 
   // joint resets
-  logic any_rst;
+  // Each reset input goes straight into the other side's synchronizer, whose release
+  // is bounded by one period of that side's clock, so the caller must drive wr_rst and
+  // rd_rst from a flop. Logic there would add its delay to the crossing.
+  logic wr_rst_at_wr;
+  logic rd_rst_at_wr;
+  logic wr_rst_at_rd;
+  logic rd_rst_at_rd;
   logic wr_side_rst;
   logic rd_side_rst;
 
-  assign any_rst = wr_rst | rd_rst;
+  gdg_reset_sync wr_reset       (.clk(wr_clk), .async_rst_in(wr_rst), .rst_out(wr_rst_at_wr));
+  gdg_reset_sync rd_reset_at_wr (.clk(wr_clk), .async_rst_in(rd_rst), .rst_out(rd_rst_at_wr));
+  gdg_reset_sync rd_reset       (.clk(rd_clk), .async_rst_in(rd_rst), .rst_out(rd_rst_at_rd));
+  gdg_reset_sync wr_reset_at_rd (.clk(rd_clk), .async_rst_in(wr_rst), .rst_out(wr_rst_at_rd));
 
-  gdg_reset_sync wr_reset (.clk(wr_clk), .async_rst_in(any_rst), .rst_out(wr_side_rst));
-  gdg_reset_sync rd_reset (.clk(rd_clk), .async_rst_in(any_rst), .rst_out(rd_side_rst));
+  assign wr_side_rst = wr_rst_at_wr | rd_rst_at_wr;
+  assign rd_side_rst = rd_rst_at_rd | wr_rst_at_rd;
 
   logic wr_alive;
   logic rd_alive;

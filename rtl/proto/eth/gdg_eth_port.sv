@@ -163,6 +163,17 @@ module gdg_eth_port #(
   // words of its frame.
   assign framer_rst = port_side_rst | tx_domain_reset;
 
+  // The crossing's write reset is registered, so that only a wire from this flop
+  // reaches its synchronizer in tx_clk. It asserts with framer_rst and releases a
+  // cycle later, which is safe because the framer pushes only with tx_in_ready, and
+  // that stays low until both sides of the crossing are out of reset.
+  logic tx_crossing_rst;
+
+  always_ff @(posedge core_clk or posedge framer_rst) begin
+    if (framer_rst) tx_crossing_rst <= 1'b1;
+    else            tx_crossing_rst <= 1'b0;
+  end
+
   // The frame counter's toggle is left out of the port and transmit resets, since
   // resetting it could fake a frame-sent event.
   gdg_reset_sync tx_count_reset (.clk(tx_clk), .async_rst_in(core_rst), .rst_out(tx_count_rst));
@@ -172,6 +183,18 @@ module gdg_eth_port #(
   gdg_sync2 tx_flush_sync (.clk(tx_clk), .rst(tx_rst), .d(core_rst), .q(tx_flush));
 
   assign rx_hold = ~status_rx_clock_good;
+
+  // The receive crossing's core reset is registered in the same way, and the receive
+  // buffer takes words only with rx_word_valid.
+  logic rx_crossing_request;
+  logic rx_crossing_rst;
+
+  assign rx_crossing_request = port_side_rst | rx_hold;
+
+  always_ff @(posedge core_clk or posedge rx_crossing_request) begin
+    if (rx_crossing_request) rx_crossing_rst <= 1'b1;
+    else                     rx_crossing_rst <= 1'b0;
+  end
 
   // receive domain
   gdg_reset_sync rx_status_reset (.clk(rx_clk), .async_rst_in(port_rst_async | rx_rst_async),
@@ -206,7 +229,7 @@ module gdg_eth_port #(
   gdg_async_fifo #(.WIDTH(36), .DEPTH_LOG2(4)) rx_crossing (
     .wr_clk(rx_clk), .wr_rst(rx_mac_rst), .wr_valid(rx_wr_valid), .wr_ready(rx_wr_ready),
     .wr_data(rx_wr_data), .wr_count(rx_wr_count),
-    .rd_clk(core_clk), .rd_rst(port_side_rst | rx_hold), .rd_valid(rx_word_valid), .rd_ready(rx_word_ready),
+    .rd_clk(core_clk), .rd_rst(rx_crossing_rst), .rd_valid(rx_word_valid), .rd_ready(rx_word_ready),
     .rd_data(rx_word), .rd_count());
 
   // receive buffer
@@ -330,7 +353,7 @@ module gdg_eth_port #(
     .write_taken);
 
   gdg_async_fifo #(.WIDTH(36), .DEPTH_LOG2(4)) tx_crossing (
-    .wr_clk(core_clk), .wr_rst(framer_rst), .wr_valid(tx_in_valid), .wr_ready(tx_in_ready),
+    .wr_clk(core_clk), .wr_rst(tx_crossing_rst), .wr_valid(tx_in_valid), .wr_ready(tx_in_ready),
     .wr_data(tx_in_data), .wr_count(),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(tx_word_valid), .rd_ready(tx_word_ready),
     .rd_data(tx_word), .rd_count(tx_word_count));

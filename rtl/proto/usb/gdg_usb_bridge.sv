@@ -54,6 +54,16 @@ module gdg_usb_bridge (
 
   assign decoder_rst = core_rst | usb_rst_at_core;
 
+  // The reply crossing takes a registered copy of decoder_rst, so that only a wire
+  // reaches its synchronizer in usb_clk. The copy releases a cycle after the decoder,
+  // which pushes only with reply_ready.
+  logic reply_crossing_rst;
+
+  always_ff @(posedge core_clk or posedge decoder_rst) begin
+    if (decoder_rst) reply_crossing_rst <= 1'b1;
+    else             reply_crossing_rst <= 1'b0;
+  end
+
   // pins
   logic [7:0] data_in_q;
   logic       rxf_n_q;
@@ -103,7 +113,7 @@ module gdg_usb_bridge (
     .rd_data(command_data), .rd_count());
 
   gdg_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) core_to_host (
-    .wr_clk(core_clk), .wr_rst(decoder_rst), .wr_valid(reply_valid), .wr_ready(reply_ready),
+    .wr_clk(core_clk), .wr_rst(reply_crossing_rst), .wr_valid(reply_valid), .wr_ready(reply_ready),
     .wr_data(reply_data), .wr_count(),
     .rd_clk(usb_clk), .rd_rst(usb_rst), .rd_valid(pins_valid), .rd_ready(pins_ready),
     .rd_data(pins_data), .rd_count());

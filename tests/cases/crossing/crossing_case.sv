@@ -1,6 +1,7 @@
 // Two-clock design with the project's own crossings, for the per-bit crossing check
 module crossing_case #(
-  parameter bit PLANT_LOGIC = 1'b0
+  parameter bit PLANT_LOGIC       = 1'b0,
+  parameter bit PLANT_RESET_LOGIC = 1'b0
 ) (
   input  logic       core_clk,
   input  logic       tx_clk,
@@ -13,7 +14,8 @@ module crossing_case #(
 
   reset_stub reset_control (.core_clk, .button_n, .core_rst);
 
-  port_stub #(.PLANT_LOGIC(PLANT_LOGIC)) port0 (.core_clk, .core_rst, .tx_clk, .data_out, .flush);
+  port_stub #(.PLANT_LOGIC(PLANT_LOGIC), .PLANT_RESET_LOGIC(PLANT_RESET_LOGIC)) port0 (
+    .core_clk, .core_rst, .tx_clk, .data_out, .flush);
 
 endmodule
 
@@ -28,7 +30,8 @@ module reset_stub (
 endmodule
 
 module port_stub #(
-  parameter bit PLANT_LOGIC = 1'b0
+  parameter bit PLANT_LOGIC       = 1'b0,
+  parameter bit PLANT_RESET_LOGIC = 1'b0
 ) (
   input  logic       core_clk,
   input  logic       core_rst,
@@ -50,8 +53,13 @@ module port_stub #(
     else          count <= count + 8'd3;
   end
 
+  // write reset, with a gate in front of it when planted
+  logic crossing_rst;
+
+  assign crossing_rst = PLANT_RESET_LOGIC ? core_rst | count[7] : core_rst;
+
   gdg_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) tx_crossing (
-    .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(1'b1), .wr_ready(), .wr_data(count), .wr_count(),
+    .wr_clk(core_clk), .wr_rst(crossing_rst), .wr_valid(1'b1), .wr_ready(), .wr_data(count), .wr_count(),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(), .rd_ready(1'b1), .rd_data(tx_word), .rd_count());
 
   always_ff @(posedge tx_clk) data_out <= tx_word;
