@@ -456,8 +456,11 @@ was run and failed is marked "fails".
      - medium
      - The restore read waits until the cycle after lane 0 of the current source, and a
        lane 0 that needs the hold register waits for it to be valid.
-     - planned: a k = 2 gather unit case without back-pressure, and an assertion that no
-       restore read addresses the row written in the same cycle
+     - gather unit testbench, passes: source switches with lane 0 taken 0, 1, 2, 3 and
+       40 cycles after lane 255 at k = 1, 2, 3 and 32, all 32 rows read out after every
+       request against a reference checked on the specification's examples, and the
+       ``GDG_ASSERT`` checks on the restore. ``planted.sh`` catches a restore that takes
+       the walk's read port and a gather that ignores the hold register
    * - CS-4
      - The state before the first lane of a request (source 0 of segment 0, and every
        segment at k = 1) was not given.
@@ -465,8 +468,10 @@ was run and failed is marked "fails".
      - The specification gives the previous state for every lane 0: 0 in segment 0, the
        hold register otherwise, the checksum register itself at k = 1. Every lane 255
        saves.
-     - planned: an aborted k = 32 request, then k = 1 and k = 3 on one engine, against
-       the model
+     - gather unit testbench, passes: an abort mid-strip in each segment and a reset
+       mid-strip, each followed by a clean request whose rows are read out against the
+       reference. ``planted.sh`` catches segment 0 not starting from zero and k = 1 taken
+       as k >= 2. The top-level case against the model is planned
    * - CS-5
      - The zeroing of words for i >= k needs k after the engine is freed, when the next
        descriptor has already overwritten it.
@@ -487,8 +492,9 @@ was run and failed is marked "fails".
      - That the list walk is idle during the readout was stated, not derived.
      - medium
      - The readout ends at A+33 and the next walk read comes at A+196 or later.
-     - planned: an assertion that the gather is idle with no walk or restore read while
-       the readout index is valid
+     - ``GDG_ASSERT`` in ``gdg_gather``: the gather unit testbench passes, and its
+       ``+bad_readout=1`` (readout while lanes stream) and ``+bad_readout=2`` (readout in
+       the ``load_start`` cycle) runs stop on the assertion
    * - CS-8
      - The cost trial that fits the 10 % bound had no abort handling or read-port
        arbitration and leaves 45 cells and 15 flip-flops.

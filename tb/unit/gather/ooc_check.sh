@@ -1,9 +1,13 @@
 #!/usr/bin/env bash
 # Reads a nextpnr log and a Yosys stat report, prints the figures and fails below the target
+# or above the optional limits: ooc_check.sh LOG STAT MHZ [CELLS FLIP-FLOPS DP16KD]
 set -u
 log=$1
 stat=$2
 target=$3
+max_cells=${4:-}
+max_ff=${5:-}
+max_bram=${6:-}
 
 if [ ! -s "$log" ] || [ ! -s "$stat" ]; then
   echo "missing report: $log or $stat"
@@ -32,4 +36,13 @@ echo "$(basename "$log" _pnr.log): Fmax ${fmax} MHz, ${comb} LUT sites (${lut4} 
 if awk -v f="$fmax" -v t="$target" 'BEGIN { exit !(f < t) }'; then
   echo "Fmax below the ${target} MHz target"
   exit 1
+fi
+
+if [ -n "$max_cells" ]; then
+  over=0
+  if [ "$comb" -gt "$max_cells" ]; then echo "${comb} logic cells, over the limit of ${max_cells}"; over=1; fi
+  if [ "$ff" -gt "$max_ff" ]; then echo "${ff} flip-flops, over the limit of ${max_ff}"; over=1; fi
+  if [ "${bram:-0}" -gt "$max_bram" ]; then echo "${bram} DP16KD, over the limit of ${max_bram}"; over=1; fi
+  [ "$over" -eq 0 ] || exit 1
+  echo "within ${max_cells} logic cells, ${max_ff} flip-flops and ${max_bram} DP16KD"
 fi

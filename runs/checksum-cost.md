@@ -66,10 +66,38 @@ Each of the 27 three-burst candidates, and a few others for comparison, was synt
 
 The other 24 three-burst candidates gave 74 LUT4s or more. 0x00080087 has the highest distance, the fewest missed bursts at that distance and the smallest update among those, at the same 73 LUT4s as 0x8000001B, so the specification now uses it. The dense known answers of the model test were computed for it by `tests/cases/checksum/known_answers.py`. The same script with 0x8000001B gives 0x800005EA for all bytes 0xFF, 0x50D34BA4 for byte i = i mod 256 and 0x35B5E678 for the LCG strip, which agrees with the model at that polynomial.
 
-## Next measurement
+## Measured on the checksum RTL
 
-The trial had no abort handling and no arbitration of the list RAM's read port, and it left only 45 cells and 15 flip-flops of margin, so its figures cannot stand for the design. They must be measured again on the first checksum RTL, with the readout registers and the restore rules of the specification. The gather's out-of-context check must then fail above 2,302 logic cells, 1,012 flip-flops or 5 DP16KD, in addition to its frequency target. The flow and testbench were not changed for this yet.
+`make -C tb/unit/gather ooc-gdg_gather` on 6108b9d, the first gather with the checksum (001d380 adds only a simulation assertion):
+
+```
+gdg_gather: Fmax 122.25 MHz, 2240 LUT sites (1584 LUT4, 166 CCU2C, 33 DPR16X4), 929 FF, 5 DP16KD
+within 2302 logic cells, 1012 flip-flops and 5 DP16KD
+```
+
+| `gdg_gather` | Logic cells | LUT4 | CCU2C | DPR16X4 | Flip-flops | DP16KD | MHz |
+|---|---|---|---|---|---|---|---|
+| 72af63f (release 1.0 has the same gather) | 2,093 | 1,437 | 166 | 33 | 920 | 5 | 116.93 |
+| 6108b9d | 2,240 | 1,584 | 166 | 33 | 929 | 5 | 122.25 |
+| growth | 147 (7.0 %) | 147 | 0 | 0 | 9 (1.0 %) | 0 | |
+| limit | 2,302 | | | | 1,012 | 5 | 67 |
+
+The flip-flops hardly grow because the list RAM lost its collision bypass. Its writes and reads never meet on one row (the load writes only while the gather is idle, and saves, restores and readouts are kept apart as the specification's checksum section describes), so it now sets the wrapper's `NO_COLLISION` like the other block RAMs of the engine, and the 63 flip-flops and 33 LUT4s of the bypass pay for the checksum and hold registers. The gather's out-of-context target now fails above the limits. `make -C tb/unit/gather ooc-check-test` runs the check on typed reports in `tests/cases/ooc_check/`, one within the limits and one over each limit and under the frequency target, and fails if any bad one passes.
+
+Per submodule, from `read_slang --keep-hierarchy` and `synth_ecp5 -nowidelut -noflatten` on the same sources (so the totals are a little above the flat figures):
+
+| Submodule | LUT4 before | after | CCU2C before | after | FF before | after | DPR16X4 | DP16KD | Cause of the change |
+|---|---|---|---|---|---|---|---|---|---|
+| gather | 579 | 753 | 166 | 166 | 526 | 598 | 3 | 0 | checksum update, its select, the hold register and the list RAM's address and data select |
+| gather.elements | 35 | 2 | 0 | 0 | 63 | 0 | 0 | 1 | no collision bypass, 32 bits wide and 160 rows |
+| gather.contexts | 61 | 61 | 0 | 0 | 58 | 58 | 30 | 0 | |
+| gather.reorder | 2 | 2 | 0 | 0 | 0 | 0 | 0 | 4 | |
+| gather.realign | 259 | 259 | 0 | 0 | 274 | 274 | 0 | 0 | |
+| gather.realign.rotate | 528 | 528 | 0 | 0 | 0 | 0 | 0 | 0 | |
+| total | 1,464 | 1,605 | 166 | 166 | 921 | 930 | 33 | 5 | |
+
+Gather and scatter together, against the requirements' estimate of 3,000 LUTs for both in each engine: 2,240 + 2,141 = 4,381 logic cells (`make -C tb/unit/gather ooc-gdg_scatter` on 6108b9d gives the same 2,141 cells, 1,092 flip-flops, 4 DP16KD and 98.63 MHz as before), against 4,234 on release 1.0. The pair was already over the estimate before the checksum (`runs/pnr-first.md`), and the checksum adds 3.5 % to it.
 
 ## Not checked
 
-The trials were not simulated, so their checksum values were never compared with the model, and the trial had no assertion on the shared read port and no abort handling. The difference of 2.75 MHz on an unchanged path comes from placement and was not checked with other placements. The completion unit's share (the engine select and the zeroing of unused and failed words) was counted from its logic and not synthesized, and neither were the readout's index and data registers or the k registers. The trial used P = 0x8000001B. The update with 0x00080087 synthesizes to the same 73 LUT4s alone, but no gather with it was built. The 126 cells that packing adds to the baseline were not broken down. For CRC-32C's polynomial only the weight-2 and weight-4 search was run, not the odd weights.
+The trials above were not simulated, so their checksum values were never compared with the model, and the trial had no assertion on the shared read port and no abort handling. The difference of 2.75 MHz on an unchanged path comes from placement and was not checked with other placements. The completion unit's share (the engine select and the zeroing of unused and failed words) was counted from its logic and not synthesized, and neither were the readout's index and data registers or the k registers. The trial used P = 0x8000001B. The update with 0x00080087 synthesizes to the same 73 LUT4s alone, but no gather with it was built. The 126 cells that packing adds to the baseline were not broken down. For CRC-32C's polynomial only the weight-2 and weight-4 search was run, not the odd weights.
