@@ -438,18 +438,22 @@ was run and failed is marked "fails".
      - high
      - The gate enable takes a ``checksum_read`` term, the valid bit of the engine's
        readout index, from A+2 to A+33 (specification, Checksum state and readout).
-     - planned: a lone k = 32 request with nothing queued behind it and the back-to-back
-       case on both wrapper sets, and an assertion that no state is read while the gate
-       is closed
+     - ``tb/unit/subsys`` cases "checksum readout of lone requests" (k = 32, 13 and 1
+       with nothing behind) and the back-to-back case, on both wrapper sets, pass, with
+       the ``GDG_ASSERT`` check in ``ec_subsystem`` and the engine model's stopped-clock
+       check. Leaving out the gate term fails 75 checks (``tb/unit/subsys/planted.sh``)
    * - CS-2
      - A record rejected at dispatch carries engine 0, so a readout for it would take
        engine 0's list RAM read port while that engine runs.
      - high
      - Only a record with ran = 1 and SUCCESS reads states. Every other record writes 0
        and reads no engine.
-     - planned: bad descriptors posted while engine 0 is at an element boundary and near
-       a segment switch, against the model, with an assertion that a readout starts only
-       at such a record
+     - ``GDG_ASSERT`` in the completion queue: a readout starts only in the cycle after
+       the accept of a record that ran and succeeded, for its engine alone. The
+       subsystem testbench checks every word of every record (a dispatch failure, ECC
+       and memory errors while running), passes, and a readout started for records that
+       ran but failed is caught (``planted.sh``). Bad descriptors against the model at
+       the top level are planned
    * - CS-3
      - With k = 2 the restore read of the next source could meet the save of the same row
        in one cycle, and the wrapper returns the old word.
@@ -478,16 +482,21 @@ was run and failed is marked "fails".
      - medium
      - The request queue passes k with the claim, the completion unit holds it per engine
        and sends it with the record.
-     - planned: two requests of different k back to back on one engine, and assertions on
-       ``record_k`` and ``claim_k``
+     - ``GDG_ASSERT`` in ``ec_subsystem`` on ``claim_k`` (equal to the k the load
+       writes) and ``record_k`` (equal to the claimed k). The subsystem case "next claim
+       of an engine during its readout" claims in A+2 and loads the next descriptor over
+       the readout, passes. ``claim_k`` forced to 32, ``record_k`` from engine 0 and
+       ``record_k`` of 0 are each caught (``planted.sh``)
    * - CS-6
      - The readout path ran from an engine's block RAM across the hub to the completion
        SRAM in one cycle.
      - medium
      - The index is registered at the engine and the data at the hub edge. A record takes
        37 cycles instead of 36, which moves no rate figure by more than 0.4 %.
-     - planned: the read-to-write latency in the testbench, and both paths in the full
-       route
+     - The subsystem testbench checks the index register and the completion SRAM write
+       in every cycle after an accept, and accepts 38 cycles apart, passes. Out of
+       context at 67 MHz the four readout paths have 13.199, 12.852, 9.445 and 11.769 ns
+       of slack (``runs/subsys-timing.md``, run 9). The full route is not run yet
    * - CS-7
      - That the list walk is idle during the readout was stated, not derived.
      - medium

@@ -162,11 +162,10 @@ head's words. Word 0 of a record is never 0, since either ``ran`` or the status 
 nonzero, so a nonzero word 0 marks a record as well.
 
 Words 2 to 33 carry the per-strip checksums defined in the specification (Per-strip
-checksum), which also says what the RTL of this release writes. For a request that
-succeeded, word 2 + i holds the checksum of source i, the i-th strip of its source list,
-for i < k, and the words of sources k to 31 are 0. For any other status all 32 words are
-0, even for sources whose strips were read completely, and a checksum of 0 from a
-successful request is a real value.
+checksum). For a request that succeeded, word 2 + i holds the checksum of source i, the
+i-th strip of its source list, for i < k, and the words of sources k to 31 are 0. For
+any other status all 32 words are 0, even for sources whose strips were read completely,
+and a checksum of 0 from a successful request is a real value.
 
 .. table:: Message confirmation status and the request status it gives
 
@@ -292,12 +291,11 @@ request with ``err`` while its controller is not initialized. STATUS[4] and [5] 
 ports' ``link_up``, as PORT_STATUS[0], and rise before the SYNC exchange.
 
 ENGINE_STATUS bit e is 1 from dispatch until the engine's record is taken for writing,
-which is 36 cycles before CPL_COUNT counts that record (37 once the gather computes the
-checksum), so software waits for CPL_COUNT
-and not for ENGINE_STATUS. Completion sequence numbers count modulo 2^16. A CPL_ACK while
-the queue is empty is ignored, also while a record is being written, because a record is
-the head only once CPL_COUNT counts it. REQ_REJECTED stops at 65,535 and is cleared by a
-core reset only.
+which is 37 cycles before CPL_COUNT counts that record, so software waits for CPL_COUNT
+and not for ENGINE_STATUS. Completion sequence numbers count modulo 2^16. A CPL_ACK
+while the queue is empty is ignored, also while a record is being written, because a
+record is the head only once CPL_COUNT counts it. REQ_REJECTED stops at 65,535 and is
+cleared by a core reset only.
 
 RESET_PULSE bits take effect together, bit 4 with the others, and each starts its own
 pulse. Every bit behaves as the specification's example for bit 5: a RESET_PULSE write

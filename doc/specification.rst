@@ -757,8 +757,9 @@ request with any other status (Per-strip checksum).
 
 The completion queue holds 16 records in SRAM. The host reads the head record word by
 word, which does not remove it, and removes it by writing its sequence number to
-CPL_ACK. A wrong sequence number is ignored. A record takes 36 cycles to write and is
-counted in ``cpl_count`` only when all of it is written.
+CPL_ACK. A wrong sequence number is ignored. A record takes 37 cycles to write (one
+idle cycle after word 1 lets the first checksum arrive) and is counted in ``cpl_count``
+only when all of it is written, from the 38th cycle after its accept.
 
 Host memory
 ===========

@@ -5,6 +5,8 @@
 // ports, and the completion unit counts every engine's open traffic and writes
 // one completion record per request once its count has drained. Every edge of
 // this hub is a skid buffer or a register, so no path crosses it in one cycle.
+// That includes the checksum readout, whose index and data registers sit at each
+// engine.
 module ec_subsystem
   import gdg_pkg::*;
 (
@@ -76,6 +78,7 @@ module ec_subsystem
   logic        claim_valid;
   logic [1:0]  claim_engine;
   logic [7:0]  claim_tag;
+  logic [5:0]  claim_k;
   logic [1:0]  claim_destination;
   logic        reject_valid;
   logic        reject_ready;
@@ -100,6 +103,7 @@ module ec_subsystem
     .claim_valid         (claim_valid),
     .claim_engine        (claim_engine),
     .claim_tag           (claim_tag),
+    .claim_k             (claim_k),
     .claim_destination   (claim_destination),
     .reject_valid        (reject_valid),
     .reject_ready        (reject_ready),
@@ -159,6 +163,16 @@ module ec_subsystem
   // transfers that can be answered.
   /* verilator lint_off UNUSEDSIGNAL */ logic [3:0] ev_rd_issue, ev_wr_issue, ev_msg_issue; /* verilator lint_on UNUSEDSIGNAL */
 
+  // checksum readout, index from the completion queue and data back to it
+  logic [3:0]   readout_valid;
+  logic [4:0]   readout_index;
+  logic [127:0] readout_data;
+
+`ifdef GDG_ASSERT
+  logic [3:0] engine_checksum_read;
+  logic [3:0] engine_gate_open;
+`endif
+
   // ECC inject decode
   logic [5:0] inject;
   logic [3:0] inject_arm;
@@ -182,6 +196,11 @@ module ec_subsystem
     logic wanted;
     logic wanted_before;
 
+    logic        checksum_read;
+    logic [4:0]  checksum_index;
+    logic [31:0] checksum_word;
+    logic [31:0] checksum_data;
+
     logic         read_valid;
     logic         read_ready;
     logic [30:0]  read_request;
@@ -195,9 +214,25 @@ module ec_subsystem
     logic [191:0] message_beat;
     logic [191:0] message_queued;
 
+    // Index and data registers of the readout, both on the free-running clock and
+    // placed at the engine
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) checksum_read <= 1'b0;
+      else     checksum_read <= readout_valid[e];
+    end
+
+    always_ff @(posedge clk) begin
+      if (readout_valid[e]) checksum_index <= readout_index;
+      checksum_data <= checksum_word;
+    end
+
+    assign readout_data[32 * e +: 32] = checksum_data;
+
     // The gate stays open one cycle after the engine is done, so a pulse from
-    // its last clocked edge is cleared instead of frozen high.
-    assign wanted = engine_busy[e] | ~engine_idle[e] | inject_arm[e];
+    // its last clocked edge is cleared instead of frozen high. The request is
+    // retired before its checksums are read, so the readout holds the gate open
+    // for the list RAM reads.
+    assign wanted = engine_busy[e] | ~engine_idle[e] | inject_arm[e] | checksum_read;
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) wanted_before <= 1'b1;
@@ -259,8 +294,16 @@ module ec_subsystem
       .ev_ecc_error     (ev_ecc_error[e]),
       .ev_ecc_corrected (ev_ecc_corrected[e]),
       .ecc_inject       (inject),
-      .ecc_inject_arm   (inject_arm[e])
+      .ecc_inject_arm   (inject_arm[e]),
+      .checksum_read    (checksum_read),
+      .checksum_index   (checksum_index),
+      .checksum_word    (checksum_word)
     );
+
+`ifdef GDG_ASSERT
+    assign engine_checksum_read[e] = checksum_read;
+    assign engine_gate_open[e]     = (wanted | wanted_before) && gated_enable;
+`endif
 
     // engine edge of the hub
     gdg_skid_buffer #(.WIDTH(31)) read_request_buffer (
@@ -523,6 +566,7 @@ module ec_subsystem
   logic [7:0] record_status;
   logic [1:0] record_engine;
   logic       record_ran;
+  logic [5:0] record_k;
 
   gdg_completion_unit completion_unit (
     .clk                (clk),
@@ -530,6 +574,7 @@ module ec_subsystem
     .claim_valid        (claim_valid),
     .claim_engine       (claim_engine),
     .claim_tag          (claim_tag),
+    .claim_k            (claim_k),
     .claim_destination  (claim_destination),
     .reject_valid       (reject_valid),
     .reject_ready       (reject_ready),
@@ -559,7 +604,8 @@ module ec_subsystem
     .record_tag         (record_tag),
     .record_status      (record_status),
     .record_engine      (record_engine),
-    .record_ran         (record_ran)
+    .record_ran         (record_ran),
+    .record_k           (record_k)
   );
 
   gdg_completion_queue completion_queue (
@@ -571,6 +617,10 @@ module ec_subsystem
     .record_status    (record_status),
     .record_engine    (record_engine),
     .record_ran       (record_ran),
+    .record_k         (record_k),
+    .readout_valid    (readout_valid),
+    .readout_index    (readout_index),
+    .readout_data     (readout_data),
     .cpl_count        (cpl_count),
     .cpl_word_index   (cpl_word_index),
     .cpl_word         (cpl_word),
@@ -593,5 +643,37 @@ module ec_subsystem
       ecc_corrected_count <= {1'b0, ecc_corrected_count} + 17'(corrected_now) > 17'hFFFF
                              ? 16'hFFFF : ecc_corrected_count + 16'(corrected_now);
   end
+
+`ifdef GDG_ASSERT
+  // The gate is checked at its input as well as at gated_enable, because the
+  // silicon wrapper gates the clock and holds gated_enable at 1. The k of each
+  // claim must be the k that the descriptor load gives the engine, and the one
+  // that comes back with the engine's record.
+  int         assertion_failures;
+  logic [5:0] claimed_k [ENGINES];
+
+  initial assertion_failures = 0;
+
+  always @(posedge clk or posedge rst) begin
+    if (!rst) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (engine_checksum_read[e] && !engine_gate_open[e]) begin
+          $error("engine %0d checksum read with its clock gate closed", e);
+          assertion_failures <= assertion_failures + 1;
+        end
+        if (load_valid[e] && load_index == 8'd0 && load_word[17:12] != claimed_k[e]) begin
+          $error("engine %0d loads k %0d, claimed with %0d", e, load_word[17:12], claimed_k[e]);
+          assertion_failures <= assertion_failures + 1;
+        end
+      end
+      if (record_valid && record_ready && record_ran && record_k != claimed_k[record_engine]) begin
+        $error("record of engine %0d carries k %0d, claimed with %0d", record_engine, record_k,
+               claimed_k[record_engine]);
+        assertion_failures <= assertion_failures + 1;
+      end
+      if (claim_valid) claimed_k[claim_engine] <= claim_k;
+    end
+  end
+`endif
 
 endmodule

@@ -1,23 +1,33 @@
-// Completion queue: sixteen 36-word records in SRAM, read at the head and removed by sequence number
+// Completion queue: sixteen 36-word records in SRAM, read at the head and removed by sequence number.
+// A record is written one word per cycle from the cycle after its accept, with one
+// idle cycle after word 1. For a record that ran and succeeded we read the
+// engine's saved checksums out through an index register and a data register at
+// the engine, so checksum i arrives three cycles after we send index i and is
+// written as word 2 + i. Every other record, and every word past k, is written 0.
 module gdg_completion_queue
   import gdg_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst,
+  input  logic         clk,
+  input  logic         rst,
 
-  input  logic        record_valid,
-  output logic        record_ready,
-  input  logic [7:0]  record_tag,
-  input  logic [7:0]  record_status,
-  input  logic [1:0]  record_engine,
-  input  logic        record_ran,
+  input  logic         record_valid,
+  output logic         record_ready,
+  input  logic [7:0]   record_tag,
+  input  logic [7:0]   record_status,
+  input  logic [1:0]   record_engine,
+  input  logic         record_ran,
+  input  logic [5:0]   record_k,
 
-  output logic [4:0]  cpl_count,
-  input  logic [5:0]  cpl_word_index,
-  output logic [31:0] cpl_word,
-  input  logic        cpl_ack_valid,
-  output logic        cpl_ack_ready,
-  input  logic [15:0] cpl_ack_sequence
+  output logic [3:0]   readout_valid,
+  output logic [4:0]   readout_index,
+  input  logic [127:0] readout_data,
+
+  output logic [4:0]   cpl_count,
+  input  logic [5:0]   cpl_word_index,
+  output logic [31:0]  cpl_word,
+  input  logic         cpl_ack_valid,
+  output logic         cpl_ack_ready,
+  input  logic [15:0]  cpl_ack_sequence
 );
 
   localparam logic [5:0] LAST_WORD = 6'(CPL_WORDS - 1);
@@ -27,12 +37,16 @@ module gdg_completion_queue
   logic [4:0]  stored;
   logic [15:0] next_sequence;
   logic [15:0] head_sequence;
-  logic        writing;
-  logic [5:0]  write_word;
+  logic        write_pause;
   logic [31:0] header_word;
   logic [15:0] record_sequence;
   logic        accept;
-  logic        remove;
+
+  // The netlist testbench finds these by name, and abc9 drops the name of a flop
+  // output that feeds only LUTs, so they are kept.
+  (* keep *) logic       writing;
+  (* keep *) logic [5:0] write_word;
+  (* keep *) logic       remove;
 
   // a record being written holds its slot already
   assign record_ready = !writing && stored != 5'(CPL_RECORDS) && cpl_ack_ready;
@@ -51,18 +65,26 @@ module gdg_completion_queue
       head_sequence <= '0;
       writing       <= 1'b0;
       write_word    <= '0;
+      write_pause   <= 1'b0;
     end else begin
       cpl_ack_ready <= 1'b1;
 
+      // word 1 is held for a second cycle, so word 2 meets the first checksum
       if (accept) begin
         writing       <= 1'b1;
         write_word    <= '0;
+        write_pause   <= 1'b0;
         next_sequence <= next_sequence + 1'b1;
       end else if (writing) begin
-        write_word <= write_word + 1'b1;
-        if (write_word == LAST_WORD) begin
-          writing   <= 1'b0;
-          tail_slot <= tail_slot + 1'b1;
+        if (write_word == 6'd1 && !write_pause) begin
+          write_pause <= 1'b1;
+        end else begin
+          write_pause <= 1'b0;
+          write_word  <= write_word + 1'b1;
+          if (write_word == LAST_WORD) begin
+            writing   <= 1'b0;
+            tail_slot <= tail_slot + 1'b1;
+          end
         end
       end
 
@@ -75,21 +97,48 @@ module gdg_completion_queue
     end
   end
 
+  // checksum readout
+  logic       readout_start;
+  logic [1:0] readout_engine;
+  logic [5:0] checksum_end;
+
+  assign readout_start = accept && record_ran && record_status == ST_SUCCESS;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      readout_valid <= '0;
+      readout_index <= '0;
+    end else if (readout_start) begin
+      readout_valid <= 4'b0001 << record_engine;
+      readout_index <= '0;
+    end else if (readout_valid != '0) begin
+      readout_index <= readout_index + 1'b1;
+      if (readout_index == 5'd31) readout_valid <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
       header_word     <= {13'd0, record_ran, record_engine, record_status, record_tag};
       record_sequence <= next_sequence;
+      readout_engine  <= record_engine;
+      checksum_end    <= readout_start ? record_k + 6'd2 : 6'd0;
     end
   end
 
-  // record words, the checksum words stay zero in this release
+  // record words
+  logic [31:0] checksum_word;
+  logic        checksum_kept;
   logic [31:0] write_data;
+
+  assign checksum_word = readout_data[32 * readout_engine +: 32];
+  assign checksum_kept = write_word >= 6'd2 && write_word < checksum_end;
 
   always_comb begin
     case (write_word)
       6'd0:    write_data = header_word;
       6'd1:    write_data = {16'd0, record_sequence};
-      default: write_data = '0;
+      default: write_data = checksum_kept ? checksum_word : '0;
     endcase
   end
 
@@ -99,7 +148,7 @@ module gdg_completion_queue
   gdg_sram_1r1w #(.WIDTH(32), .DEPTH(CPL_RECORDS * 64)) records (
     .clk     (clk),
     .clk_en  (1'b1),
-    .wr_en   (writing),
+    .wr_en   (writing && !write_pause),
     .wr_addr ({tail_slot, write_word}),
     .wr_data (write_data),
     .rd_en   (1'b1),
@@ -114,5 +163,36 @@ module gdg_completion_queue
   end
 
   assign cpl_word = word_shown ? ram_word : '0;
+
+`ifdef GDG_ASSERT
+  // A readout starts exactly in the cycle after the accept of a record that ran and
+  // succeeded, for that record's engine alone, and never with k outside 1 to 32.
+  int         assertion_failures;
+  logic       good_accept;
+  logic [1:0] good_engine;
+  logic [5:0] good_k;
+
+  initial assertion_failures = 0;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      good_accept <= 1'b0;
+    end else begin
+      if ((readout_valid != '0 && readout_index == 5'd0) != good_accept
+          || (good_accept && readout_valid != 4'b0001 << good_engine)) begin
+        $error("readout %b of index %0d after an accept %s", readout_valid, readout_index,
+               good_accept ? "of a successful record" : "of no successful record");
+        assertion_failures <= assertion_failures + 1;
+      end
+      if (good_accept && (good_k == 6'd0 || good_k > 6'(MAX_SOURCES))) begin
+        $error("readout started with record_k %0d", good_k);
+        assertion_failures <= assertion_failures + 1;
+      end
+      good_accept <= accept && record_ran && record_status == ST_SUCCESS;
+      good_engine <= record_engine;
+      good_k      <= record_k;
+    end
+  end
+`endif
 
 endmodule

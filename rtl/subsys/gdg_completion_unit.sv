@@ -15,6 +15,7 @@ module gdg_completion_unit
   input  logic        claim_valid,
   input  logic [1:0]  claim_engine,
   input  logic [7:0]  claim_tag,
+  input  logic [5:0]  claim_k,
   input  logic [1:0]  claim_destination,
   input  logic        reject_valid,
   output logic        reject_ready,
@@ -47,7 +48,8 @@ module gdg_completion_unit
   output logic [7:0]  record_tag,
   output logic [7:0]  record_status,
   output logic [1:0]  record_engine,
-  output logic        record_ran
+  output logic        record_ran,
+  output logic [5:0]  record_k
 );
 
   // Starts reach the write count two cycles late and a grant fires a cycle after
@@ -70,6 +72,7 @@ module gdg_completion_unit
   logic [3:0] aborted;
   logic [7:0] status [ENGINES];
   logic [7:0] tag    [ENGINES];
+  logic [5:0] k      [ENGINES];
   logic [1:0] destination [ENGINES];
   logic [3:0] reads    [ENGINES];
   logic [7:0] writes   [ENGINES];
@@ -175,6 +178,7 @@ module gdg_completion_unit
   assign record_engine = retire_any ? retire_engine : 2'd0;
   assign record_tag    = retire_any ? tag[retire_engine] : reject_tag;
   assign record_status = retire_any ? status[retire_engine] : reject_status;
+  assign record_k      = retire_any ? k[retire_engine] : 6'd0;
   assign reject_ready  = record_ready && !retire_any;
 
   always_comb begin
@@ -248,7 +252,10 @@ module gdg_completion_unit
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++)
-      if (claim_valid && claim_engine == 2'(e)) tag[e] <= claim_tag;
+      if (claim_valid && claim_engine == 2'(e)) begin
+        tag[e] <= claim_tag;
+        k[e]   <= claim_k;
+      end
   end
 
   // engine side

@@ -28,6 +28,7 @@ module gdg_request_queue
   output logic        claim_valid,
   output logic [1:0]  claim_engine,
   output logic [7:0]  claim_tag,
+  output logic [5:0]  claim_k,
   output logic [1:0]  claim_destination,
 
   output logic        reject_valid,
@@ -245,12 +246,14 @@ module gdg_request_queue
   // per-slot results
   logic [7:0] slot_status      [REQUEST_SLOTS];
   logic [7:0] slot_tag         [REQUEST_SLOTS];
+  logic [5:0] slot_k           [REQUEST_SLOTS];
   logic [1:0] slot_destination [REQUEST_SLOTS];
 
   always_ff @(posedge clk) begin
     if (finish_valid) begin
       slot_status[finish_slot]      <= finish_status;
       slot_tag[finish_slot]         <= header_tag;
+      slot_k[finish_slot]           <= header_k;
       slot_destination[finish_slot] <= header_destination;
     end
   end
@@ -350,6 +353,7 @@ module gdg_request_queue
       reject_tag        <= slot_tag[head_slot];
       reject_status     <= head_status != ST_SUCCESS ? head_status : ST_LINK_DOWN;
       claim_tag         <= slot_tag[head_slot];
+      claim_k           <= slot_k[head_slot];
       claim_destination <= head_destination;
     end
     word_index <= stream_index;

@@ -14,14 +14,21 @@ ENGINE := $(sort $(wildcard $(ROOT)/rtl/engine/*.sv))
 TB     := $(HERE)/subsys_tb_pkg.sv $(HERE)/gdg_engine_model.sv $(HERE)/tb_memory_channel.sv \
           $(HERE)/tb_message_port.sv $(HERE)/tb_subsys.sv
 
-.PHONY: all test lint lint-engine reset-check timing clean
+.PHONY: all test lint lint-engine reset-check timing planted clean
 
-all: lint lint-engine test reset-check
+all: lint lint-engine test reset-check planted
 
 # The design's assertions are counted by the testbench, so the run goes on past them.
-test: $(BUILD)/sim/Vtb_subsys $(BUILD)/skid/Vtb_skid_buffer
+# The testbench runs on both wrapper sets, because the silicon clock gate stops the
+# clock while the FPGA one holds it running and drops the enable.
+test: $(BUILD)/sim/Vtb_subsys $(BUILD)/sim_fpga/Vtb_subsys $(BUILD)/skid/Vtb_skid_buffer
 	$(BUILD)/skid/Vtb_skid_buffer
 	$(BUILD)/sim/Vtb_subsys +verilator+error+limit+1000
+	$(BUILD)/sim_fpga/Vtb_subsys +verilator+error+limit+1000
+
+# copies of the hub RTL with planted bugs, each of which must fail the testbench
+planted:
+	$(HERE)/planted.sh
 
 $(BUILD)/skid/Vtb_skid_buffer: $(ROOT)/rtl/common/gdg_skid_buffer.sv $(HERE)/tb_skid_buffer.sv
 	@mkdir -p $(BUILD)/skid
@@ -32,6 +39,11 @@ $(BUILD)/sim/Vtb_subsys: $(COMMON) $(SUBSYS) $(BEHAV) $(TB)
 	@mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGDG_ASSERT --assert \
 	  --top-module tb_subsys -Mdir $(BUILD)/sim -o Vtb_subsys $(COMMON) $(BEHAV) $(SUBSYS) $(TB)
+
+$(BUILD)/sim_fpga/Vtb_subsys: $(COMMON) $(SUBSYS) $(FPGA) $(TB)
+	@mkdir -p $(BUILD)/sim_fpga
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGDG_ASSERT --assert \
+	  --top-module tb_subsys -Mdir $(BUILD)/sim_fpga -o Vtb_subsys $(COMMON) $(FPGA) $(SUBSYS) $(TB)
 
 # the subsystem on its own, with the stand-in engine and with and without assertions
 lint:

@@ -48,7 +48,10 @@ module gdg_engine #(
   output logic         ev_ecc_error,
   output logic         ev_ecc_corrected,
   input  logic [5:0]   ecc_inject,
-  input  logic         ecc_inject_arm
+  input  logic         ecc_inject_arm,
+  input  logic         checksum_read,
+  input  logic [4:0]   checksum_index,
+  output logic [31:0]  checksum_word
 );
 
   import subsys_tb_pkg::*;
@@ -70,6 +73,7 @@ module gdg_engine #(
   logic        burst_open;
   logic [5:0]  armed_inject;
   logic        armed;
+  logic [31:0] saved [32];
 
   // Word 2 of the descriptor is read as a script instead of coefficients:
   // [3:0] reads, [7:4] writes or messages, [11:8] read beats - 1,
@@ -172,6 +176,8 @@ module gdg_engine #(
         bursts_sent     <= 0;
         first_return_seen <= 1'b0;
         engine_starts[ENGINE_ID]++;
+        // Rows past k keep a value as stale rows of the list RAM would, so zeroing is seen.
+        for (int i = 0; i < 32; i++) saved[i] <= checksum_value(ENGINE_ID, int'(words[0][7:0]), i);
         if (armed) begin
           armed             <= 1'b0;
           corrected_pending <= armed_inject[4];
@@ -233,11 +239,38 @@ module gdg_engine #(
           end
         end
 
-        FINISHING: state <= IDLE;
+        FINISHING: if (!finish_hold) state <= IDLE;
 
         default: ;
       endcase
     end
+  end
+
+  // checksum readout, a registered read of the saved state on the gated clock
+  always_ff @(posedge gated_clk) begin
+    if (gated_enable && checksum_read) checksum_word <= saved[checksum_index];
+  end
+
+  // A read is allowed only while idle and without load_start, and the gated clock
+  // must run at the edge that ends the read cycle.
+  bit read_at_edge;
+  bit gated_edge;
+
+  always @(posedge gated_clk) if (gated_enable) gated_edge = 1'b1;
+
+  always @(posedge clk) begin
+    read_at_edge = !rst && checksum_read;
+    if (read_at_edge) begin
+      checksum_reads[ENGINE_ID]++;
+      if (state != IDLE) model_error($sformatf("engine %0d checksum read while not idle", ENGINE_ID));
+      if (load_start) model_error($sformatf("engine %0d checksum read with load_start", ENGINE_ID));
+    end
+  end
+
+  always @(negedge clk) begin
+    if (read_at_edge && !gated_edge)
+      model_error($sformatf("engine %0d checksum read on a stopped clock", ENGINE_ID));
+    gated_edge = 1'b0;
   end
 
   // A started burst can wait at its edge buffer while the channel or port is busy,

@@ -27,6 +27,15 @@ package subsys_tb_pkg;
   int burst_pauses [4];
   longint cycle;
 
+  // engines hold their last state before idle while this is set
+  bit finish_hold;
+  int checksum_reads [4];
+
+  // the saved state that the engine model returns for source i of a request
+  function automatic logic [31:0] checksum_value(int engine, int tag, int index);
+    return {8'(tag), 8'(engine + 1), 8'(index), 8'hA5};
+  endfunction
+
   function automatic void model_error(string text);
     model_errors++;
     $display("%0d ERROR %s", cycle, text);

@@ -114,6 +114,7 @@ module tb_subsys;
   int  completions     [256];
   int  completed_engine [256];
   int  completion_order [$];
+  int  posted_k         [256];
   int  next_sequence;
   bit  auto_ack = 1'b1;
 
@@ -331,6 +332,100 @@ module tb_subsys;
     if (room_watch && cpl_count == 5'd16) check(!dut.completion_queue.accept, "record taken into a full queue");
   end
 
+  // Checksum readout and record schedule. From the accept in cycle A, engine e's index
+  // register holds index i in A + 2 + i for a record that ran and succeeded and is
+  // never valid otherwise, the completion SRAM takes word 0 in A + 1, word 1 in A + 2,
+  // nothing in A + 3 and word w in A + 2 + w, and the next accept comes in A + 38 at
+  // the earliest.
+  typedef struct {
+    longint cycle;
+    int     engine;
+    bit     ran;
+    int     tag;
+  } event_t;
+
+  wire [3:0]  probe_read  = {dut.engine[3].checksum_read, dut.engine[2].checksum_read,
+                             dut.engine[1].checksum_read, dut.engine[0].checksum_read};
+  wire [19:0] probe_index = {dut.engine[3].checksum_index, dut.engine[2].checksum_index,
+                             dut.engine[1].checksum_index, dut.engine[0].checksum_index};
+
+  event_t  accepts [$];
+  longint  last_accept = -1000;
+  bit      last_good;
+  int      last_engine;
+  int      readout_errors;
+  int      schedule_errors;
+  int      spacing_errors;
+  int      back_to_back;
+  int      readouts;
+  int      checksum_records [33];
+  int      all_ready_cycles;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      automatic longint offset = cycle - last_accept;
+      automatic int     word = offset == 1 ? 0 : offset == 2 ? 1 : offset >= 4 && offset <= 37 ? int'(offset) - 2 : -1;
+      automatic bit     write = dut.completion_queue.records.wr_en;
+
+      for (int e = 0; e < 4; e++) begin
+        automatic bit due = last_good && last_engine == e && offset >= 2 && offset <= 33;
+        if (probe_read[e] != due || (due && probe_index[5 * e +: 5] != 5'(offset - 2))) begin
+          readout_errors++;
+          if (readout_errors <= 5)
+            $display("%0d FAIL engine %0d checksum_read %0b index %0d, %0d cycles after an accept (engine %0d, %s)",
+                     cycle, e, probe_read[e], probe_index[5 * e +: 5], offset, last_engine,
+                     last_good ? "successful" : "not successful");
+        end
+      end
+
+      if (write != (word >= 0) || (write && dut.completion_queue.records.wr_addr[5:0] != 6'(word))
+          || dut.completion_queue.writing != (offset >= 1 && offset <= 37)
+          || (dut.completion_queue.writing && dut.completion_queue.write_word == 6'(CPL_WORDS - 1)) != (offset == 37)) begin
+        schedule_errors++;
+        if (schedule_errors <= 5)
+          $display("%0d FAIL record write %0b of word %0d, writing %0b, %0d cycles after the accept",
+                   cycle, write, dut.completion_queue.records.wr_addr[5:0], dut.completion_queue.writing, offset);
+      end
+
+      if (dut.completion_unit.may_complete == 4'hF) all_ready_cycles++;
+
+      if (dut.completion_queue.accept) begin
+        if (offset < 38) begin
+          spacing_errors++;
+          $display("%0d FAIL record accepted %0d cycles after the one before", cycle, offset);
+        end
+        if (offset == 38) back_to_back++;
+        last_accept = cycle;
+        last_good   = dut.record_ran && dut.record_status == ST_SUCCESS;
+        last_engine = int'(dut.record_engine);
+        if (last_good) readouts++;
+        accepts.push_back('{cycle, int'(dut.record_engine), dut.record_ran, int'(dut.record_tag)});
+      end
+    end
+  end
+
+  // claims, and descriptor words loaded into an engine while its checksums are read out
+  event_t  claims [$];
+  int      loads_during_readout;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      automatic longint offset = cycle - last_accept;
+      if (dut.claim_valid) claims.push_back('{cycle, int'(dut.claim_engine), 1'b1, int'(dut.claim_tag)});
+      if (last_good && offset >= 2 && offset <= 33 && dut.load_valid[last_engine]) loads_during_readout++;
+    end
+  end
+
+  function automatic event_t claim_of(int tag);
+    for (int i = claims.size() - 1; i >= 0; i--) if (claims[i].tag == tag) return claims[i];
+    return '{-1, -1, 0, tag};
+  endfunction
+
+  function automatic event_t accept_of(int tag);
+    for (int i = accepts.size() - 1; i >= 0; i--) if (accepts[i].tag == tag) return accepts[i];
+    return '{-1, -1, 0, tag};
+  endfunction
+
   // completion reader
   task automatic read_head(output logic [31:0] record [CPL_WORDS]);
     for (int w = 0; w < CPL_WORDS; w++) begin
@@ -356,13 +451,29 @@ module tb_subsys;
     int status;
     bit ran;
     bit clean;
+    int wrong;
     read_head(record);
     tag    = int'(record[0][7:0]);
     status = int'(record[0][15:8]);
     ran    = record[0][18];
     clean  = record[0][31:19] == '0 && record[1][31:16] == '0 && (ran || record[0][17:16] == 2'd0);
-    for (int w = 2; w < CPL_WORDS; w++) if (record[w] != '0) clean = 1'b0;
     check(clean, $sformatf("record of tag %0d has reserved bits set", tag));
+
+    // words 2 to 35 against the states the engine model saved for this tag
+    wrong = 0;
+    for (int w = 2; w < CPL_WORDS; w++) begin
+      automatic int i = w - 2;
+      automatic logic [31:0] expected = ran && status == int'(ST_SUCCESS) && i < posted_k[tag]
+                                        ? checksum_value(int'(record[0][17:16]), tag, i) : '0;
+      if (record[w] != expected) begin
+        if (wrong == 0)
+          $display("%0d record of tag %0d word %0d is %h, expected %h", cycle, tag, w, record[w], expected);
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("record of tag %0d (k %0d, status %h, ran %0d) has %0d wrong checksum words",
+                                tag, posted_k[tag], status, ran, wrong));
+    if (ran && status == int'(ST_SUCCESS)) checksum_records[posted_k[tag]]++;
     check(record[1][15:0] == 16'(next_sequence),
           $sformatf("sequence %0d, expected %0d", record[1][15:0], next_sequence));
     check(status == expected_status[tag] && ran == expected_ran[tag],
@@ -402,6 +513,7 @@ module tb_subsys;
                        logic [31:0] output_address = 32'h0200_0000, int k = 1, int m = 1);
     for (int w = 0; w < DESC_WORDS; w++) descriptor[w] = {8'(tag), 8'(w), 16'h5A5A};
     descriptor[0]   = {9'd0, 2'(destination), 3'(m), 6'(k), 4'd1, 8'(tag)};
+    posted_k[tag]   = k;
     descriptor[1]   = {19'd0, 5'd1, 8'd1};
     descriptor[2]   = script;
     descriptor[34]  = source_address;
@@ -955,6 +1067,112 @@ module tb_subsys;
     wait_idle();
   endtask
 
+  task automatic case_checksum_lone();
+    $display("case: checksum readout of lone requests and of requests that failed");
+    plain = script_word(1, 1, 1, 1, 0);
+
+    // k = 32 with nothing queued behind it, then a middle k and k = 1
+    build(210, 0, plain, 32'h0010_0000, 32'h0200_0000, 32, 1);
+    expect_result(210, ST_SUCCESS, 1); post();
+    wait_for(210);
+    build(211, 0, plain, 32'h0020_0000, 32'h0210_0000, 13, 2);
+    expect_result(211, ST_SUCCESS, 1); post();
+    wait_for(211);
+    build(212, 0, plain, 32'h0030_0000, 32'h0220_0000, 1, 4);
+    expect_result(212, ST_SUCCESS, 1); post();
+    wait_for(212);
+
+    // errors while running, and a check failed at dispatch, all with k = 32
+    build(213, 0, script_word(4, 1, 1, 1, 1), 32'h0010_0000, 32'h0200_0000, 32, 1);
+    expect_result(213, ST_ECC_ERROR, 1); post();
+    wait_for(213);
+    read_error_engine[0] = 0;
+    build(214, 0, script_word(2, 1, 1, 1, 0), 32'h0010_0000, 32'h0200_0000, 32, 2);
+    expect_result(214, ST_MEMORY_ERROR, 1); post();
+    wait_for(214);
+    build(215, 0, plain, 32'h0010_0000, 32'h0200_0000, 32, 1); descriptor[0][20:18] = 3'd0;
+    expect_result(215, ST_BAD_M, 0); post();
+    wait_for(215);
+    wait_idle();
+  endtask
+
+  // The engine model holds all four requests just before idle, so all four are ready
+  // to complete in one cycle. They are released while a rejected request is being
+  // posted, so its record waits behind the four.
+  task automatic case_checksum_same_cycle();
+    int      k [4] = '{32, 5, 1, 20};
+    event_t  first;
+    event_t  current;
+    $display("case: four engines ready to complete in one cycle and a rejected request behind them");
+    plain = script_word(1, 1, 1, 1, 0);
+    finish_hold = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      build(220 + e, 0, plain, 32'h0010_0000 + 32'(e) * 32'h10_0000, 32'h0200_0000 + 32'(e) * 32'h1_0000, k[e], 1);
+      expect_result(220 + e, ST_SUCCESS, 1); post();
+    end
+    settle(600);
+    check(engine_busy == 4'hF && dut.completion_unit.may_complete == '0 && completions[223] == 0,
+          "engines not held before their completion");
+    all_ready_cycles = 0;
+
+    build(224, 0, plain); descriptor[0][20:18] = 3'd0;
+    expect_result(224, ST_BAD_M, 0);
+    fork
+      begin
+        while (dut.request_queue.post_index != 8'd170) @(posedge clk);
+        finish_hold = 1'b0;
+      end
+    join_none
+    post();
+    for (int t = 220; t <= 224; t++) wait_for(t);
+    check(all_ready_cycles == 1, $sformatf("the four engines were ready together in %0d cycles, expected 1",
+                                           all_ready_cycles));
+
+    first = accept_of(220);
+    for (int i = 0; i < 5; i++) begin
+      current = accept_of(220 + i);
+      check(current.cycle == first.cycle + 38 * i && current.engine == (i < 4 ? i : 0) && current.ran == (i < 4),
+            $sformatf("tag %0d accepted %0d cycles after tag 220 from engine %0d, ran %0d", 220 + i,
+                      current.cycle - first.cycle, current.engine, current.ran));
+    end
+    wait_idle();
+  endtask
+
+  // A request waiting for an engine takes engine 0 as soon as its record is accepted in
+  // cycle A. Dispatch sees the engine free in A + 1, so claim_valid is seen in A + 2, and
+  // the descriptor load runs while engine 0's checksums are still being read out.
+  task automatic case_checksum_next_claim();
+    int      k [4] = '{3, 32, 2, 9};
+    int      loads_before;
+    event_t  retired;
+    event_t  claimed;
+    $display("case: next claim of an engine during its readout");
+    plain = script_word(1, 1, 1, 1, 0);
+    finish_hold = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      build(230 + e, 0, plain, 32'h0010_0000 + 32'(e) * 32'h10_0000, 32'h0200_0000 + 32'(e) * 32'h1_0000, k[e], 1);
+      expect_result(230 + e, ST_SUCCESS, 1); post();
+    end
+    settle(600);
+    build(234, 0, script_word(2, 2, 2, 2, 0), 32'h0050_0000, 32'h0230_0000, 17, 1);
+    expect_result(234, ST_SUCCESS, 1); post();
+    settle(10);
+    check(dut.request_queue.head_ready && engine_busy == 4'hF, "request not waiting for an engine");
+    loads_before = loads_during_readout;
+    finish_hold = 1'b0;
+    for (int t = 230; t <= 234; t++) wait_for(t);
+
+    retired = accept_of(230);
+    claimed = claim_of(234);
+    check(retired.engine == 0 && claimed.engine == 0 && claimed.cycle == retired.cycle + 2,
+          $sformatf("tag 234 claimed engine %0d %0d cycles after engine %0d's record was accepted",
+                    claimed.engine, claimed.cycle - retired.cycle, retired.engine));
+    check(loads_during_readout - loads_before >= 30,
+          $sformatf("%0d descriptor words loaded during the readout of the same engine",
+                    loads_during_readout - loads_before));
+    wait_idle();
+  endtask
+
   // counterexamples of the lifecycle and completion models
   task automatic drop_after_confirmations(int port, int count, int offset);
     int seen = 0;
@@ -1046,6 +1264,9 @@ module tb_subsys;
     case_model_scenarios();
     case_edge_back_pressure();
     case_boundary_rules();
+    case_checksum_lone();
+    case_checksum_same_cycle();
+    case_checksum_next_claim();
 
     for (int t = 0; t < 256; t++)
       if (completions[t] > 1) check(1'b0, $sformatf("tag %0d completed %0d times", t, completions[t]));
@@ -1058,7 +1279,18 @@ module tb_subsys;
              channel_waits, port_waits, burst_pauses.sum());
     $display("channel 1 queue use: %0d read beats, %0d write responses, %0d starts with a response",
              read_queue_pushes, response_queue_pushes, start_meets_response);
-    check(dut.completion_unit.assertion_failures == 0 && dut.return_router.assertion_failures == 0,
+    check(readout_errors == 0, $sformatf("%0d cycles with a wrong checksum index register", readout_errors));
+    check(schedule_errors == 0, $sformatf("%0d cycles off the record write schedule", schedule_errors));
+    check(spacing_errors == 0, $sformatf("%0d records accepted less than 38 cycles apart", spacing_errors));
+    check(back_to_back >= 8, $sformatf("%0d records accepted exactly 38 cycles apart, expected 8 or more", back_to_back));
+    check(checksum_records[1] > 0 && checksum_records[32] > 0,
+          $sformatf("successful records with k = 1: %0d, k = 32: %0d", checksum_records[1], checksum_records[32]));
+    $display("checksum readouts: %0d, records 38 cycles apart: %0d, engine reads: %0d %0d %0d %0d",
+             readouts, back_to_back, checksum_reads[0], checksum_reads[1], checksum_reads[2], checksum_reads[3]);
+    check(checksum_reads.sum() == 32 * readouts,
+          $sformatf("%0d checksum reads at the engines for %0d readouts", checksum_reads.sum(), readouts));
+    check(dut.completion_unit.assertion_failures == 0 && dut.return_router.assertion_failures == 0
+          && dut.completion_queue.assertion_failures == 0 && dut.assertion_failures == 0,
           "assertions failed in the design");
     check(model_errors == 0, $sformatf("%0d errors seen by the models", model_errors));
 

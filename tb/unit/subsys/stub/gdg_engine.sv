@@ -48,7 +48,10 @@ module gdg_engine #(
   output logic         ev_ecc_error,
   output logic         ev_ecc_corrected,
   input  logic [5:0]   ecc_inject,
-  input  logic         ecc_inject_arm
+  input  logic         ecc_inject_arm,
+  input  logic         checksum_read,
+  input  logic [4:0]   checksum_index,
+  output logic [31:0]  checksum_word
 );
 
   logic [127:0] state;
@@ -98,6 +101,18 @@ module gdg_engine #(
   assign wr_data          = state;
   assign msg_data         = {state[63:0], state[127:64]};
   assign msg_addr         = state[95:64] ^ control[127:96];
+
+  // a block RAM on the gated clock, so the readout path starts at its clock-to-output
+  gdg_sram_1r1w #(.WIDTH(32), .DEPTH(512), .NO_COLLISION(1'b1)) list (
+    .clk     (gated_clk),
+    .clk_en  (gated_enable),
+    .wr_en   (control[121]),
+    .wr_addr (state[40:32]),
+    .wr_data (state[31:0]),
+    .rd_en   (checksum_read),
+    .rd_addr ({4'b1000, checksum_index}),
+    .rd_data (checksum_word)
+  );
 
   /* verilator lint_off UNUSEDSIGNAL */ logic unused_clk; /* verilator lint_on UNUSEDSIGNAL */
   assign unused_clk = clk;

@@ -14,6 +14,7 @@ We close `ec_subsystem` out of context at 67 MHz, a third over the 50 MHz core c
 | 6 | write limit flag in a flop | 7,921 | 210 | 8,223 | 10 | 95.0 |
 | 7 | skid buffer as two entries with pointers | 8,248 | 206 | 8,271 | 10 | 103.8 |
 | 8 | `mem_req_write` held low without valid | 8,227 | 210 | 8,271 | 10 | 101.8 |
+| 9 | checksum readout, stand-in with a list block RAM | 8,403 | 221 | 8,495 | 14 | 113.5 |
 
 Run 2 followed the four-state reset check in Icarus (`make -C tb/unit/subsys reset-check`). The first stand-in folded its unqualified data inputs into the same register as its valid outputs, so `msg_last` read as unknown after reset (241 passed, 19 failed). The stand-in now keeps a data register and a control register apart, and the check passes (260 passed, 0 failed). With the real engines the same check then found `msg_last` unknown again, because the scatter does not reset its own last flag. The subsystem now holds `msg_last` and `mem_req_last` low while valid is low, and the check passes with the stand-in and with the real engines.
 
@@ -81,6 +82,34 @@ Both arbiters are the same module, so one run covers both. The SDRAM unit testbe
 `tb/unit/subsys/tb_skid_buffer.sv` passes 200 beats in 200 consecutive cycles with both sides always willing, and 5,000 cycles with random valid and ready on both sides, checking order, loss, duplication and a stable output while stalled, and checks ready low in reset and in the first cycle after it. Three copies of the buffer with a planted fault each failed it: ready held high when both entries are full ("beat out of order"), ready given only when both entries are empty ("full rate moved 100 beats in 199 cycles"), and a read pointer that stays put when a beat comes in and one leaves in the same cycle ("beat out of order").
 
 In `tb_subsys` the engine model no longer reports a started burst that waits, because a burst can now wait at its engine edge buffer. It counts those waits instead. The boundary models still fail any gap inside a write burst or a message. A new case holds both channels and both ports at random while four requests run, and the testbench fails unless beats waited at a channel edge, a port edge and an engine edge (5,602, 32 and 694 cycles in the last run). The same case then lets engine 0 hold channel 0 with a 16-beat burst, so the only write of engine 1 waits in its edge buffer after engine 1 has gone idle, and checks that this request does not complete before its write is answered. With the idle flag not gated by the edge buffers, that check failed ("request completed with its write in an edge buffer", and the completion unit's assertion "engine 1 started a transfer without a request"). The last run passed 432 checks with 0 failed, and the four-state reset check (`make -C tb/unit/subsys reset-check`) passed 260 of 260 with the stand-in and with the real engines, once `mem_req_write` was held low without valid like `mem_req_last`.
+
+## Checksum readout
+
+Run 9 adds the readout of the per-strip checksums (specification, Checksum state and readout). Each engine has an index register (valid and a 5-bit index) and a 32-bit data register on the free-running clock, the completion queue drives the index and selects, zeroes and writes the returned words, and k travels from the request slot with the claim and back with the record. The stand-in engine now has a 512 x 32 block RAM on its gated clock, read at row 128 + i by the index register, so the readout starts at a block RAM output as it does in the gather. These are the four extra DP16KD. Run 9 is the hub change on top of 6108b9d. The committed subsystem of 6108b9d, run the same way into a private folder, gave 8,227 LUT4, 210 CCU2C, 8,271 flops, 10 DP16KD and 101.8 MHz, the figures of run 8. So the readout costs 176 LUT4, 11 carry cells and 224 flops, of which 152 are the index and data registers. The worst path moved from the channel edge buffers (9.83 ns before) to the record handshake. It runs from the completion unit's counts through the completion check, the status select and the SUCCESS compare to the enable of `readout_valid`, 8.81 ns with 10 LUT levels. The header register takes its enable from the same accept, and the readout adds the SUCCESS compare to that cone:
+
+```
+Info: Max frequency for clock 'clk': 113.47 MHz (PASS at 67.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source completion_unit.writes_next_CCU2C_S1_8_A1_LUT4_Z_D_LUT4_C_B_TRELLIS_FF_Q_1.Q
+Info:                          Sink completion_queue.readout_valid_TRELLIS_FF_Q_3.CE
+Info: 2.02 ns logic, 6.80 ns routing
+```
+
+nextpnr prints only the worst path, so the readout paths were taken from the routed design and its SDF with the walk of `flow/endpoint_report.py`, restricted to launches from the named registers. The restricted walk was a script outside the repository. Slack is against the 14.925 ns of 67 MHz:
+
+| Path | Endpoints | Worst slack (ns) |
+|---|---|---|
+| `completion_queue.readout_valid`, `readout_index` to the index registers | 40 | 13.199 |
+| index register to the list RAM address | 20 | 12.852 |
+| list RAM output to the data register | 128 | 9.445 |
+| data register through the engine select, zeroing and word select to the completion SRAM write data | 32 | 11.769 |
+
+The last path has three LUT levels and ends at the write register that Yosys puts in front of the completion SRAM for its collision bypass, since that wrapper is not `NO_COLLISION`, rather than at the DP16KD pin. The stand-in's block RAM sits next to the data register here, while the gather's list RAM in the full design can be farther away, so these figures do not replace the check of both paths in the full route that the specification asks for.
+
+The subsystem testbench (`make -C tb/unit/subsys test`) now checks all 36 words of every record against the states that the engine model saves for each engine, request and source, the cycle of every index register and every completion SRAM write against the accept, and the spacing of accepts. It passed with 1,554 checks and 0 failed on the silicon wrappers and on the FPGA wrappers, with 73 readouts and 14 records accepted exactly 38 cycles after the one before. `make -C tb/unit/subsys planted` builds the testbench on nine copies of the hub RTL with one planted bug each and requires each run to fail with its own message. All nine were caught, among them the readout without the `checksum_read` gate term ("checksum read with its clock gate closed", 75 failed checks) and a readout started for a record that ended with an error ("of no successful record", 22 failed checks).
+
+The first full synthesis with the readout (`make synth`) passed its checks but had lost the net `subsystem.completion_queue.writing`, which `tb/netlist/write_netlist.tcl` requires by name. The flop now feeds LUTs only, and abc9 renamed its output. `writing`, `write_word` and `remove` now carry `keep`, and the second synthesis has all eight nets that the netlist script selects. Run 9 is on that RTL. `make pack` passed on the first synthesis (66,367 logic cells, 43,597 flops and 159 DP16KD after packing).
+
+The readout with the real gather was run only in the top-level CI cases (`make sim`), where all 44 cases fail on two checks of the top-level testbench that predate the readout: checksum words that are not 0, and ENGINE_STATUS expected to fall 36 cycles before CPL_COUNT counts the record, where the record now takes 37. No assertion of the design fired in those runs. The checksum values returned with the real gather were not compared with the model.
 
 ## Top-level testbench
 

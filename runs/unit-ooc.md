@@ -5,7 +5,7 @@ Before the whole device is placed, each unit is timed alone with `nextpnr-ecp5 -
 | Unit | Run | Clock | Target MHz | Achieved MHz |
 |---|---|---|---|---|
 | Engine (gdg_engine) | runs/engine-area.md, `flow/ooc.sh gdg_engine 67` | core_clk | 67 | 97.21 |
-| Subsystem without engines (ec_subsystem with the stand-in engines) | runs/subsys-timing.md, `make -C tb/unit/subsys timing` | core_clk | 67 | 101.8 |
+| Subsystem without engines (ec_subsystem with the stand-in engines) | runs/subsys-timing.md run 9, `make -C tb/unit/subsys timing` | core_clk | 67 | 109.7 |
 | Memory arbiter, four-beat subsystem input | `make -C tb/unit/sdram timing` arbiter step, seed 1 | core_clk | 67 | 215.56 |
 | SDRAM channel (bridge and controller) | runs/sdram-ooc-timing.md, seeds 1, 2, 3 | sdram_clk | 178 | 192.5, 190.7, 190.9 |
 | | | core_clk | 67 | 111.5, 118.5, 116.0 |
