@@ -4,14 +4,14 @@ Before the whole device is placed, each unit is timed alone with `nextpnr-ecp5 -
 
 | Unit | Run | Clock | Target MHz | Achieved MHz |
 |---|---|---|---|---|
-| Engine (gdg_engine) | runs/engine-area.md, `flow/ooc.sh gdg_engine 67` | core_clk | 67 | 97.21 |
-| Subsystem without engines (ec_subsystem with the stand-in engines) | runs/subsys-timing.md run 9, `make -C tb/unit/subsys timing` | core_clk | 67 | 109.7 |
+| Engine (gdg_engine) with the checksum | `flow/ooc.sh gdg_engine 67` on b4c7433 | core_clk | 67 | 93.50 |
+| Subsystem without engines (ec_subsystem with the stand-in engines) | runs/subsys-timing.md run 9, `make -C tb/unit/subsys timing` | core_clk | 67 | 113.5 |
 | Memory arbiter, four-beat subsystem input | `make -C tb/unit/sdram timing` arbiter step, seed 1 | core_clk | 67 | 215.56 |
 | SDRAM channel (bridge and controller) | runs/sdram-ooc-timing.md, seeds 1, 2, 3 | sdram_clk | 178 | 192.5, 190.7, 190.9 |
 | | | core_clk | 67 | 111.5, 118.5, 116.0 |
-| Ethernet port | runs/eth-area.md, `make -C tb/unit/eth ooc`, default seed, seeds 2 and 3 | core_clk | 67 | 76.3, 81.8, 79.2 |
-| | | tx_clk | 167 | 176.9, 178.4, 174.1 |
-| | | receive clock | 167 | 197.1, 177.6, 172.4 |
+| Ethernet port | runs/eth-area.md, `make -C tb/unit/eth ooc`, default seed, seeds 2 and 3; default seed again on b4c7433 | core_clk | 67 | 76.3, 81.8, 79.2; 78.72 |
+| | | tx_clk | 167 | 176.9, 178.4, 174.1; 189.65 |
+| | | receive clock | 167 | 197.1, 177.6, 172.4; 175.78 |
 | USB bridge (gdg_usb_bridge) | `flow/ooc.sh gdg_usb_bridge 80` | usb_clk | 80 | 212.31 |
 | | | core_clk | 67 | 185.77 |
 | Register block (gdg_regs) | `flow/ooc.sh gdg_regs 67` | core_clk | 67 | 166.31 |
@@ -26,5 +26,7 @@ gdg_regs         placed 166.31 MHz, routed 194.67 MHz
 gdg_trace        placed 110.10 MHz, routed 113.16 MHz
 gdg_mem_window   placed 311.92 MHz, routed 347.34 MHz
 ```
+
+The engine, the subsystem and the Ethernet port were timed again after the per-strip checksum and the crossing reset change. The engine gives 93.50 MHz placed and 97.23 MHz routed on b4c7433 (25 DP16KD, 8,843 LUT4, 6,322 flip-flops). The USB bridge took one more core_clk flop in that change and was not timed again, because since its I/O cells moved into `gdg_usb_io` the DELAYG on TXE# cannot be packed out of context, and `flow/ooc.sh` does not read the flip-flop primitives.
 
 Every unit meets its target. The Ethernet port's fast clocks move by up to 25 MHz from seed to seed, so theirs are the thinnest margins of the table.
