@@ -14,7 +14,7 @@ routed design. Rows DR-23 to DR-40 come from the floorplan measurements, the int
 budgets, the trace and netlist checks, a review of the interface document made from the
 documents alone, and the rate and margin work for the first release. Rows CS-1 to CS-10
 come from a review of the per-strip checksum's definition and its integration, made
-before any of its RTL, so only CS-9 and CS-10 have a test yet. Rows MC-1 to MC-15 are
+before any of its RTL, and CS-11 from the first top-level runs with it. Rows MC-1 to MC-15 are
 the counterexamples of the model checks (``runs/model-check.md``), each the shortest
 sequence of events that breaks one rule when the rule is left out. MC-1 to MC-5 are
 lifecycle plants 1 to 5, MC-6 to MC-11 transport plants 1 to 6, MC-12 to MC-14
@@ -452,8 +452,8 @@ was run and failed is marked "fails".
        the accept of a record that ran and succeeded, for its engine alone. The
        subsystem testbench checks every word of every record (a dispatch failure, ECC
        and memory errors while running), passes, and a readout started for records that
-       ran but failed is caught (``planted.sh``). Bad descriptors against the model at
-       the top level are planned
+       ran but failed is caught (``planted.sh``). At the top level the 7 records rejected
+       at dispatch in the CI cases are compared with the model's zero words, pass
    * - CS-3
      - With k = 2 the restore read of the next source could meet the save of the same row
        in one cycle, and the wrapper returns the old word.
@@ -475,7 +475,8 @@ was run and failed is marked "fails".
      - gather unit testbench, passes: an abort mid-strip in each segment and a reset
        mid-strip, each followed by a clean request whose rows are read out against the
        reference. ``planted.sh`` catches segment 0 not starting from zero and k = 1 taken
-       as k >= 2. The top-level case against the model is planned
+       as k >= 2. The top-level case abort_reuse compares the checksums of the request
+       that follows an abort on the same engine with the model, passes
    * - CS-5
      - The zeroing of words for i >= k needs k after the engine is freed, when the next
        descriptor has already overwritten it.
@@ -529,6 +530,20 @@ was run and failed is marked "fails".
      - Dense known answers come from a second implementation written from the definition
        alone (``tests/cases/checksum/known_answers.py``).
      - model unit tests, passes, and fails with a typed value changed by one bit
+   * - CS-11
+     - The top-level testbench and the replay required words 2 to 33 to be 0, so no
+       top-level check would see a wrong checksum, and the replay never read a record
+       past word 0.
+     - medium
+     - The model fills words 2 to 33, the testbench compares every word of every record
+       with it, and the replay reads each record whole through ``cpl_word_index`` and
+       compares it with the model's record and with the host's ``checksums`` line.
+     - ``make sim`` 44 of 44 and ``make replay-ci`` on the checksum RTL, pass (192
+       records: 139 SUCCESS with k from 1 to 32, 7 rejected at dispatch and 46 that
+       failed while running). With the gather RTL alone (zeros in every record) all 139
+       SUCCESS records and 6 of 9 replay pairs failed. The replay's bad cases catch a
+       planted model word, a planted host word and a missing ``checksums`` line, and the
+       scoreboard self-test catches 5 planted record faults
    * - MC-1
      - A peer request admits both messages and completes before either is confirmed.
      - high

@@ -1710,7 +1710,8 @@ cycle is rebuilt from the capture folder.
    ``ecc_inject_arm``                    the ECC_INJECT entry of the cycle
    ``ecc_inject``                        the value of the last ECC_INJECT entry, 0 before
                                          the first
-   ``cpl_word_index``                    0, since it is not recorded
+   ``cpl_word_index``                    0 to 35 in turn once ``cpl_count`` shows a
+                                         record, so the bench reads every record whole
    ====================================  =================================================
 
 A response entry belongs to the cycle of its stamp minus the low 22 bits of the start
@@ -1729,16 +1730,22 @@ has all its beats or stops short of them, and a write response or confirmation f
 which nothing of that tag is open. The first mismatch ends the replay with its cycle and
 signal. When the trace ends, every posted request must have completed with the status
 that the host read, a request that the model rejects must carry the model's status, and
-a request that succeeded must have written every byte of its outputs.
-``ecc_corrected_count`` must equal the ECC_CORRECTED value that the host read after the
+a request that succeeded must have written every byte of its outputs. Every record is
+compared word for word with the model's record for its tag, with the engine field left
+out, word 1 equal to the host's acknowledgement and the status that the host read
+deciding the checksum words, and its checksums are compared with the host's
+``checksums`` line in ``case.txt``. An RTL assertion that fails is counted and reported
+with its cycle, and the replay goes on to its verdict. ``ecc_corrected_count`` must equal the ECC_CORRECTED value that the host read after the
 last completion (``ecc_corrected`` in ``case.txt``), since a corrected single-bit error
 shows nowhere else.
 
 A capture that the bench cannot decide on fails as well. That covers a missing file, a
 line that does not parse, TRACE_STATUS with overflow or with an entry count other than
 the file's, a valid bit without its response entry or the reverse, and descriptor words
-or acknowledgements that the trace never takes, and an ECC_INJECT entry in a capture
-whose ``case.txt`` has no ``ecc_corrected``.
+or acknowledgements that the trace never takes, an ECC_INJECT entry in a capture
+whose ``case.txt`` has no ``ecc_corrected``, a record acknowledged before it was read
+whole, a trace that ends in the middle of a record, and a ``checksums`` line that is
+missing, does not parse or does not fit the records.
 
 A capture with an injection is taken with ``gdg_host capture --inject VALUE``, which
 writes ECC_INJECT after a given number of CPL_COUNT polls behind the POSTs, so the arm

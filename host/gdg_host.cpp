@@ -131,6 +131,8 @@ int run(int argc, char** argv) {
     }
     std::printf("gdg_host: capture of %zu entries, TRACE_STATUS 0x%08X, completion status %u\n",
                 result.entries.size(), result.trace_status, result.status);
+    for (const auto& record : result.records)
+        std::printf("gdg_host: completion %s\n", completion_text(record, result.descriptor).c_str());
     return 0;
 }
 

@@ -120,6 +120,15 @@ void check_entries(const std::vector<uint64_t>& entries);
 std::string trace_text(uint32_t trace_status, const std::vector<uint64_t>& entries);
 std::string inputs_text(const std::vector<uint32_t>& descriptor, const std::vector<uint16_t>& acks);
 
+// One line for a record: tag, status, engine, sequence number and, for a request that
+// succeeded, the checksum words of its k sources, with k from the posted descriptors
+std::string completion_text(const std::array<uint32_t, CPL_WORDS>& record, const std::vector<uint32_t>& descriptors);
+
+// The checksums line of case.txt: per record in the order read, its checksum words joined
+// by commas, or - for a request that did not succeed
+std::string checksums_text(const std::vector<std::array<uint32_t, CPL_WORDS>>& records,
+                           const std::vector<uint32_t>& descriptors);
+
 std::vector<uint32_t> read_descriptor(const std::string& path);
 void write_capture(const std::string& folder, const CaptureResult& result,
                    const std::vector<std::pair<std::string, std::string>>& info);

@@ -281,6 +281,50 @@ std::string inputs_text(const std::vector<uint32_t>& descriptor, const std::vect
     return text.str();
 }
 
+namespace {
+
+// Checksum words 2 to k + 1 of a request that succeeded, with k from its descriptor. A
+// checksum of 0 is a real value, so k decides how many words there are.
+std::vector<uint32_t> record_checksums(const std::array<uint32_t, CPL_WORDS>& record,
+                                       const std::vector<uint32_t>& descriptors) {
+    std::vector<uint32_t> checksums;
+    if (((record[0] >> 8) & 0xFF) != 0 || !((record[0] >> 18) & 1)) return checksums;
+    for (size_t first = 0; first + DESC_WORDS <= descriptors.size(); first += DESC_WORDS)
+        if ((descriptors[first] & 0xFF) == (record[0] & 0xFF)) {
+            unsigned k = std::min((descriptors[first] >> 12) & 0x3Fu, CPL_WORDS - 4);
+            checksums.assign(record.begin() + 2, record.begin() + 2 + k);
+            break;
+        }
+    return checksums;
+}
+
+}  // namespace
+
+std::string completion_text(const std::array<uint32_t, CPL_WORDS>& record, const std::vector<uint32_t>& descriptors) {
+    unsigned status = (record[0] >> 8) & 0xFF;
+    char text[96];
+    std::snprintf(text, sizeof text, "tag 0x%02X %s engine %u sequence %u", unsigned(record[0] & 0xFF),
+                  status < sizeof STATUS_NAMES / sizeof STATUS_NAMES[0] ? STATUS_NAMES[status] : "UNKNOWN",
+                  unsigned(record[0] >> 16) & 3, unsigned(record[1] & 0xFFFF));
+    std::string line = text;
+    std::vector<uint32_t> checksums = record_checksums(record, descriptors);
+    if (!checksums.empty()) line += " checksums";
+    for (uint32_t checksum : checksums) line += " " + hex32(checksum);
+    return line;
+}
+
+std::string checksums_text(const std::vector<std::array<uint32_t, CPL_WORDS>>& records,
+                           const std::vector<uint32_t>& descriptors) {
+    std::string text;
+    for (const auto& record : records) {
+        std::vector<uint32_t> checksums = record_checksums(record, descriptors);
+        std::string item;
+        for (uint32_t checksum : checksums) item += (item.empty() ? "" : ",") + hex32(checksum);
+        text += (text.empty() ? "" : " ") + (item.empty() ? std::string("-") : item);
+    }
+    return text;
+}
+
 // One hex word per line, '#' starts a comment, as the model's command line takes it
 std::vector<uint32_t> read_descriptor(const std::string& path) {
     std::ifstream file(path);
@@ -325,7 +369,7 @@ void write_capture(const std::string& folder, const CaptureResult& result,
         else
             text << " " << status;
     }
-    text << "\n";
+    text << "\nchecksums " << checksums_text(result.records, result.descriptor) << "\n";
     write_file(folder + "/case.txt", text.str());
 }
 

@@ -601,10 +601,10 @@ Status Model::run(const DescriptorWords& words) {
     return last_status_;
 }
 
-// Words 2 to 33 stay 0 while the gather computes no checksum. Once it does, the record
-// takes them with fill_checksum_words(record, last_status_, last_checksums_).
 CompletionWords Model::last_completion(uint16_t sequence, unsigned engine) const {
-    return make_completion(last_request_.tag, last_status_, last_ran_, engine, sequence);
+    CompletionWords record = make_completion(last_request_.tag, last_status_, last_ran_, engine, sequence);
+    fill_checksum_words(record, last_status_, last_checksums_);
+    return record;
 }
 
 }  // namespace gdg

@@ -181,6 +181,12 @@ int main(int argc, char** argv) {
     std::printf("tag 0x%02X k %u m %u destination %u ran %u\n", request.tag, request.k, request.m,
                 request.destination, model.last_ran() ? 1u : 0u);
     std::printf("completion 0x%08X 0x%08X\n", record[0], record[1]);
+    if (status == Status::SUCCESS) {
+        std::printf("checksums");
+        for (unsigned i = 0; i < request.k; ++i)
+            std::printf(" 0x%08X", record[2 + i]);
+        std::printf("\n");
+    }
     if (model.last_ran() && request_overlaps(request))
         std::printf("warning: output elements overlap, the hardware result is not defined\n");
 

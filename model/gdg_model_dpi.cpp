@@ -201,6 +201,15 @@ int gdg_model_cpl_check(int index, unsigned word) {
     });
 }
 
+// Checksum of source strip 0 to 31 of the last run, 0 past its k or after a dispatch failure
+unsigned gdg_model_checksum(int source) {
+    return guarded("gdg_model_checksum", 0u, [&] {
+        require(source >= 0 && unsigned(source) < MAX_SOURCES, "source index out of range");
+        const std::vector<uint32_t>& checksums = state().model.last_checksums();
+        return unsigned(source) < checksums.size() ? checksums[unsigned(source)] : 0u;
+    });
+}
+
 // Lanes of the last run
 unsigned gdg_model_source_lane32(int strip, int segment, int lane, int word) {
     return guarded("gdg_model_source_lane32", 0u, [&] {

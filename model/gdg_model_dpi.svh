@@ -31,6 +31,7 @@ import "DPI-C" function void gdg_model_cpl_fields(input int sequence_number, inp
 import "DPI-C" function void gdg_model_cpl_status(input int status);
 import "DPI-C" function int unsigned gdg_model_cpl_word(input int index);
 import "DPI-C" function int gdg_model_cpl_check(input int index, input int unsigned word);
+import "DPI-C" function int unsigned gdg_model_checksum(input int source);
 
 // Lanes of the last run
 import "DPI-C" function int unsigned gdg_model_source_lane32(input int strip, input int segment,

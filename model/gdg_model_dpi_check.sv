@@ -34,6 +34,17 @@ module gdg_model_dpi_check;
     return sum;
   endfunction
 
+  // Per-strip checksum of source s, h = x h + w_j over the strip's little-endian words
+  function automatic int unsigned source_checksum(input int s);
+    int unsigned sum = 0;
+    for (int j = 0; j < STRIP_BYTES / 4; j++) begin
+      int unsigned word = source_byte(s, 4 * j) | source_byte(s, 4 * j + 1) << 8 |
+                          source_byte(s, 4 * j + 2) << 16 | source_byte(s, 4 * j + 3) << 24;
+      sum = (sum << 1) ^ (sum[31] ? 32'h0008_0087 : 32'h0) ^ word;
+    end
+    return sum;
+  endfunction
+
   // Sources as one byte stream, split unevenly into two elements per strip
   task automatic build_encode(input int tag, input int destination, input int unsigned output_base);
     int unsigned address;
@@ -101,8 +112,19 @@ module gdg_model_dpi_check;
     expect_true(gdg_model_cpl_word(1) == 5, "completion word 1");
     expect_true(gdg_model_cpl_check(0, 'h21 | 3 << 16 | 1 << 18) == 0, "engine field is not checked");
     expect_true(gdg_model_cpl_check(1, 6) == 1, "wrong sequence number is caught");
+    bad = 0;
+    for (int s = 0; s < K; s++)
+      if (gdg_model_checksum(s) != source_checksum(s) || gdg_model_cpl_word(2 + s) != source_checksum(s)) bad++;
+    expect_true(bad == 0 && gdg_model_checksum(0) != 0, "checksums of the sources in words 2 to 5");
+    expect_true(gdg_model_checksum(K) == 0 && gdg_model_checksum(31) == 0, "no checksum past k");
+    bad = 0;
+    for (int w = 2 + K; w < 36; w++) if (gdg_model_cpl_word(w) != 0) bad++;
+    expect_true(bad == 0, "words 6 to 35 are 0");
+    expect_true(gdg_model_cpl_check(3, source_checksum(1) ^ 32'h100) == 1, "wrong checksum word is caught");
     gdg_model_cpl_status('h0A);
     expect_true(gdg_model_cpl_word(0) == ('h21 | 'h0A << 8 | 2 << 16 | 1 << 18), "status replaced");
+    expect_true(gdg_model_cpl_word(2) == 0 && gdg_model_checksum(0) == source_checksum(0),
+                "an error status zeroes the checksum words and keeps the checksums");
 
     // Recover source strips 0 and 2 from strips 1, 3, 4 and 5
     lost = 64'b000101;
@@ -137,6 +159,7 @@ module gdg_model_dpi_check;
     expect_true(gdg_model_run() == 'h08, "run with port 1 down");
     gdg_model_cpl_fields(6, 3);
     expect_true(gdg_model_cpl_word(0) == ('h23 | 'h08 << 8), "dispatch failure has no engine");
+    expect_true(gdg_model_checksum(0) == 0 && gdg_model_cpl_word(2) == 0, "dispatch failure has no checksum");
     gdg_model_set_link(1, 1);
     expect_true(gdg_model_run() == 0, "peer encode runs");
     bad = 0;
@@ -156,6 +179,8 @@ module gdg_model_dpi_check;
     expect_true(gdg_model_error_count() == 0, "no model errors so far");
     gdg_model_desc_word(194, 0);
     expect_true(gdg_model_error_count() == 1, "index 194 is counted as an error");
+    void'(gdg_model_checksum(32));
+    expect_true(gdg_model_error_count() == 2, "source 32 is counted as an error");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "DPI check failed");

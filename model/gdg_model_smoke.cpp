@@ -291,11 +291,17 @@ void check_descriptors() {
     model.host().write32(0x1000, 0x04030201);
     expect(model.run(d.words()) == Status::SUCCESS, "good request runs");
     record = model.last_completion(0x1234, 2);
+    std::vector<uint8_t> strip(STRIP_BYTES, 0);
+    strip[0] = 0x01;
+    strip[1] = 0x02;
+    strip[2] = 0x03;
+    strip[3] = 0x04;
     bool rest_zero = true;
-    for (unsigned w = 2; w < CPL_WORDS; ++w)
+    for (unsigned w = 3; w < CPL_WORDS; ++w)
         rest_zero = rest_zero && record[w] == 0;
-    expect(record[0] == (0x33u | 2u << 16 | 1u << 18) && record[1] == 0x1234 && rest_zero,
-           "completion of a good request");
+    expect(record[0] == (0x33u | 2u << 16 | 1u << 18) && record[1] == 0x1234, "completion of a good request");
+    expect(record[2] == strip_checksum(strip.data()) && record[2] != 0 && rest_zero,
+           "checksum of source 0 in word 2, source 1 all zero, the rest 0");
     expect(completion_word_matches(0, record[0], record[0] ^ 3u << 16), "engine field left out of the compare");
     expect(!completion_word_matches(0, record[0], record[0] ^ 1u << 18), "ran bit compared");
     expect(!completion_word_matches(1, record[1], record[1] + 1), "sequence number compared");

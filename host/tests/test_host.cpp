@@ -56,6 +56,10 @@ public:
         }
     }
 
+    // Checksum words 2 to 9 of a record, for the k = 8 of the test descriptor
+    static constexpr unsigned CHECKSUM_WORDS = 8;
+    static uint32_t checksum_word(unsigned tag, unsigned word) { return 0xC5000000u | tag << 8 | word; }
+
     const std::vector<uint64_t>& trace() const { return trace_; }
     // ECC_INJECT writes, and whether each came after the POST
     std::vector<std::pair<uint32_t, bool>> injections;
@@ -111,6 +115,7 @@ private:
             unsigned word = (address - REG_CPL_HEAD) / 4;
             if (word == 0) return 0x00040000u | posted_.front();
             if (word == 1) return 7 + uint32_t(acknowledged_);
+            if (word < 2 + CHECKSUM_WORDS) return checksum_word(posted_.front(), word);
         }
         return 0;
     }
@@ -221,6 +226,23 @@ int main(int argc, char** argv) {
         check(result.entries == board.trace(), "clean capture reads every entry");
         check(result.status == 0 && result.acks.size() == 1 && result.acks[0] == 7, "completion read and acknowledged");
         check(board.injections.empty() && result.ecc_corrected == 0, "no ECC_INJECT write without --inject");
+        bool words_read = true;
+        for (unsigned w = 2; w < CPL_WORDS; ++w)
+            words_read = words_read && result.completion[w] ==
+                                           (w < 2 + EmulatedBoard::CHECKSUM_WORDS ? EmulatedBoard::checksum_word(0x2A, w) : 0);
+        check(words_read, "checksum words 2 to 9 read, and words 10 to 35 are 0");
+        std::string line = completion_text(result.completion, result.descriptor);
+        check(line == "tag 0x2A SUCCESS engine 0 sequence 7 checksums 0xC5002A02 0xC5002A03 0xC5002A04 0xC5002A05 "
+                      "0xC5002A06 0xC5002A07 0xC5002A08 0xC5002A09",
+              "completion text with the eight checksums: " + line);
+        std::array<uint32_t, CPL_WORDS> failed{};
+        failed[0] = 0x2A | 0x08u << 8 | 1u << 16 | 1u << 18;
+        failed[1] = 9;
+        line = completion_text(failed, result.descriptor);
+        check(line == "tag 0x2A LINK_DOWN engine 1 sequence 9", "completion text of a failed request: " + line);
+        line = checksums_text({result.completion, failed}, result.descriptor);
+        check(line == "0xC5002A02,0xC5002A03,0xC5002A04,0xC5002A05,0xC5002A06,0xC5002A07,0xC5002A08,0xC5002A09 -",
+              "checksums line of case.txt: " + line);
         check(trace_text(result.trace_status, result.entries) == CLEAN_TRACE, "trace text of the clean capture");
         std::string inputs = inputs_text(result.descriptor, result.acks);
         check(inputs.rfind("desc 0010822A\ndesc 01000001\n", 0) == 0 && inputs.size() == 14 * DESC_WORDS + 6,
@@ -297,8 +319,9 @@ int main(int argc, char** argv) {
         write_capture(folder, result, {{"pattern", "0x00f"}});
         std::ifstream file(folder + "/case.txt");
         std::string text((std::istreambuf_iterator<char>(file)), std::istreambuf_iterator<char>());
-        check(text.find("ecc_corrected 1\nresult SUCCESS SUCCESS\n") != std::string::npos,
-              "--also with --inject: case.txt has the count and one result per request");
+        check(text.find("ecc_corrected 1\nresult SUCCESS SUCCESS\nchecksums 0xC5002A02,") != std::string::npos &&
+                  text.find(",0xC5002A09 0xC5002B02,") != std::string::npos,
+              "--also with --inject: case.txt has the count, one result and one checksum list per request");
     }
 
     std::cout << failures << " failed\n";

@@ -388,14 +388,15 @@ void test_checksum(Tally& tally) {
     model.run(desc.words());
     tally.check(model.last_checksums() == checksums, "one-element list gave other checksums");
 
-    // Record words 2 to 33 stay 0 until the gather computes the checksum
+    // The record of the run carries them
     gdg::CompletionWords record = model.last_completion(9, 1);
-    unsigned nonzero = 0;
-    for (unsigned w = 2; w < 34; ++w)
-        nonzero += record[w] != 0;
-    tally.check(nonzero == 0, "%u checksum words of the record are not 0", nonzero);
+    bool carried = record[2] == checksums[0] && record[3] == checksums[1] && record[4] == checksums[2];
+    for (unsigned w = 5; w < gdg::CPL_WORDS; ++w)
+        carried = carried && record[w] == 0;
+    tally.check(carried, "record words 2 to 4 are 0x%08X 0x%08X 0x%08X", record[2], record[3], record[4]);
 
-    // Record words once they are filled
+    // Record words filled directly
+    record.fill(0);
     gdg::fill_checksum_words(record, gdg::Status::SUCCESS, checksums);
     bool filled = record[2] == checksums[0] && record[3] == checksums[1] && record[4] == checksums[2];
     for (unsigned w = 5; w < 34; ++w)
@@ -404,7 +405,7 @@ void test_checksum(Tally& tally) {
     const gdg::Status failures[] = {gdg::Status::BAD_K, gdg::Status::LINK_DOWN, gdg::Status::MEMORY_ERROR};
     for (gdg::Status failure : failures) {
         gdg::fill_checksum_words(record, failure, checksums);
-        nonzero = 0;
+        unsigned nonzero = 0;
         for (unsigned w = 2; w < 34; ++w)
             nonzero += record[w] != 0;
         tally.check(nonzero == 0, "status 0x%02X left %u checksum words", unsigned(failure), nonzero);

@@ -40,6 +40,7 @@ struct Options {
     std::string name;
     unsigned shift = 0;
     uint64_t corrupt_read_beat = 0;
+    int wrong_model_word = -1;
 };
 
 struct ReadRequest {
@@ -75,7 +76,16 @@ struct Message {
 
 struct Record {
     uint64_t cycle = 0;
-    uint32_t word0 = 0;
+    gdg::CompletionWords words{};
+    bool acknowledged = false;
+    uint16_t acknowledgement = 0;
+};
+
+// What the model knows of a request's record before the replay
+struct Expected {
+    uint8_t tag = 0;
+    gdg::Status status = gdg::Status::SUCCESS;
+    std::vector<uint32_t> checksums;
 };
 
 uint32_t field(uint64_t value, unsigned low, unsigned width) {
@@ -119,6 +129,7 @@ private:
     void run_model();
     void check_byte(uint64_t cycle, int port, uint32_t address, uint8_t value, const std::string& signal);
     void check_outputs();
+    void check_records();
     [[noreturn]] void mismatch(uint64_t cycle, const std::string& what);
     [[noreturn]] void undecided(uint64_t cycle, const std::string& what);
 
@@ -141,9 +152,14 @@ private:
     std::array<std::map<unsigned, std::deque<ReadRequest>>, 2> open_reads_;
     std::array<std::multiset<unsigned>, 2> open_writes_;
     std::array<std::multiset<unsigned>, 2> open_messages_;
-    uint32_t head_word0_ = 0;
+    gdg::CompletionWords head_words_{};
+    bool head_read_ = false;
+    int read_index_ = -1;   // cpl_word_index driven in this cycle
+    int shown_index_ = -1;  // index whose word cpl_word shows in this cycle
     uint64_t head_cycle_ = 0;
     unsigned head_wait_ = 0;
+    bool asserted_ = false;
+    uint64_t assertion_cycle_ = 0;
     uint64_t read_order_ = 0;
     uint64_t read_beats_ = 0;
     unsigned inject_value_ = 0;
@@ -158,6 +174,7 @@ private:
     };
     gdg::Model model_;
     std::vector<unsigned> model_status_;
+    std::vector<Expected> expected_;
     std::vector<Region> regions_;
 };
 
@@ -196,7 +213,10 @@ const Response* Bench::response_at(Source source, unsigned unit, int64_t cycle) 
     return found == responses_.end() ? nullptr : found->second;
 }
 
-void Bench::mismatch(uint64_t cycle, const std::string& what) { throw Mismatch{cycle, what}; }
+void Bench::mismatch(uint64_t cycle, const std::string& what) {
+    std::string after = asserted_ ? ", after an RTL assertion failed in cycle " + std::to_string(assertion_cycle_) : "";
+    throw Mismatch{cycle, what + after};
+}
 
 void Bench::undecided(uint64_t cycle, const std::string& what) {
     throw FormatError("cycle " + std::to_string(cycle) + ": " + what);
@@ -241,7 +261,7 @@ void Bench::drive(int64_t cycle, uint64_t compare_cycle) {
             undecided(compare_cycle, "cpl_ack_valid with no acknowledgement left in inputs.txt");
         dut_->cpl_ack_sequence = capture_.acks[ack_index_];
     }
-    dut_->cpl_word_index = 0;
+    dut_->cpl_word_index = read_index_ >= 0 ? unsigned(read_index_) : 0;
 
     // memory channels
     dut_->mem_req_ready = (probe_bit(probe, replay::PROBE_MEM_REQ_READY0) ? 1 : 0) |
@@ -409,19 +429,34 @@ void Bench::compare(uint64_t cycle, uint32_t probe) {
 // Transfers of the cycle, taken before the clock edge
 void Bench::observe(uint64_t cycle) {
     if (dut_->desc_valid && dut_->desc_ready) ++descriptor_index_;
+    // The bench reads the head record through cpl_word_index, which the trace does not
+    // record and which changes nothing else, one word a cycle from the cycle after
+    // cpl_count shows it. A word appears on cpl_word in the cycle after its index.
     if (dut_->cpl_ack_valid && dut_->cpl_ack_ready) {
         ++ack_index_;
-        if (head_word0_ != 0) records.push_back({head_cycle_, head_word0_});
-        head_word0_ = 0;
+        if (head_read_) {
+            records.push_back({head_cycle_, head_words_, true, uint16_t(dut_->cpl_ack_sequence)});
+        } else if (read_index_ >= 0 || shown_index_ >= 0) {
+            undecided(cycle, "a completion record acknowledged before the bench could read all of it");
+        }
+        head_read_ = false;
+        read_index_ = -1;
+        shown_index_ = -1;
         head_wait_ = 3;
     }
 
-    // The head record's word 0 is shown a cycle after it is counted. After an
-    // acknowledgement the old word can still be on cpl_word, so wait it out.
+    if (shown_index_ >= 0) {
+        head_words_[size_t(shown_index_)] = dut_->cpl_word;
+        head_read_ = shown_index_ == int(gdg::CPL_WORDS) - 1;
+    }
+    shown_index_ = read_index_;
+    if (read_index_ >= 0) read_index_ = read_index_ + 1 < int(gdg::CPL_WORDS) ? read_index_ + 1 : -1;
+
+    // After an acknowledgement the old head can still be on cpl_word, so wait it out
     if (head_wait_ != 0) {
         --head_wait_;
-    } else if (dut_->cpl_count != 0 && dut_->cpl_word != 0 && head_word0_ == 0) {
-        head_word0_ = dut_->cpl_word;
+    } else if (dut_->cpl_count != 0 && !head_read_ && read_index_ < 0 && shown_index_ < 0) {
+        read_index_ = 0;
         head_cycle_ = cycle;
     }
 
@@ -524,13 +559,20 @@ void Bench::run() {
         observe(compared);
         dut_->clk = 1;
         dut_->eval();
+        if (!asserted_ && Verilated::threadContextp()->errorCount() != 0) {
+            asserted_ = true;
+            assertion_cycle_ = compared;
+        }
     }
     finish();
 }
 
 void Bench::finish() {
     uint64_t end = capture_.cycles;
-    if (head_word0_ != 0) records.push_back({head_cycle_, head_word0_});
+    if (asserted_) mismatch(assertion_cycle_, "an RTL assertion failed (printed above)");
+    if (head_read_) records.push_back({head_cycle_, head_words_, false, 0});
+    else if (read_index_ >= 0 || shown_index_ >= 0)
+        undecided(end, "the trace ends while the bench reads a completion record");
 
     std::string full = capture_.trace_status & 0x4 ? " (the trace memory filled)" : "";
     if (descriptor_index_ != capture_.descriptor_words.size())
@@ -559,7 +601,7 @@ void Bench::finish() {
         undecided(end, "case.txt gives " + std::to_string(expected.size()) + " results for " +
                            std::to_string(records.size()) + " completions");
     for (size_t i = 0; i < records.size(); ++i) {
-        unsigned status = field(records[i].word0, 8, 8);
+        unsigned status = field(records[i].words[0], 8, 8);
         if (status != expected[i])
             mismatch(records[i].cycle, std::string("completion status ") + replay::status_name(status) +
                                            ", the host saw " + replay::status_name(expected[i]));
@@ -575,6 +617,7 @@ void Bench::finish() {
     }
 
     check_outputs();
+    check_records();
 }
 
 // The reference model runs every posted request on the captured memory image
@@ -591,6 +634,7 @@ void Bench::run_model() {
                     words.begin());
         gdg::Status status = model_.run(words);
         model_status_.push_back(unsigned(status));
+        expected_.push_back({model_.last_request().tag, status, model_.last_checksums()});
         if (status != gdg::Status::SUCCESS) continue;
         const gdg::Request& request = model_.last_request();
         for (const gdg::Element& element : request.outputs)
@@ -620,19 +664,92 @@ void Bench::check_byte(uint64_t cycle, int port, uint32_t address, uint8_t value
 void Bench::check_outputs() {
     uint64_t end = capture_.cycles;
     for (size_t r = 0; r < records.size(); ++r) {
-        unsigned hardware = field(records[r].word0, 8, 8);
-        bool ran = (records[r].word0 >> 18) & 1;
+        unsigned hardware = field(records[r].words[0], 8, 8);
+        bool ran = (records[r].words[0] >> 18) & 1;
         unsigned model = model_status_[r];
         if (model != 0 && (hardware != model || ran))
             mismatch(records[r].cycle, std::string("completion status ") + replay::status_name(hardware) +
                                            ", the model rejects the request with " + replay::status_name(model));
     }
     for (const Region& region : regions_) {
-        bool success = field(records[region.request].word0, 8, 8) == 0;
+        bool success = field(records[region.request].words[0], 8, 8) == 0;
         if (success && region.written != region.length)
             mismatch(end, "output element at " + std::to_string(region.first) + " got " +
                               std::to_string(region.written) + " of its " + std::to_string(region.length) + " bytes");
     }
+}
+
+// Every word of every record against the model's record of the same tag. The status is
+// the one already checked against the host's, since the model cannot see errors that
+// arise while a request runs, and that status decides the checksum words. The engine
+// is left out, and the sequence number must be the one the host acknowledged.
+void Bench::check_records() {
+    // the host's checksum words, one item per record in the order it read them
+    auto host = capture_.parameters.find("checksums");
+    if (host == capture_.parameters.end()) undecided(capture_.cycles, "no checksums in case.txt");
+    std::istringstream items(host->second);
+    std::vector<std::string> host_items;
+    std::string item;
+    while (items >> item) host_items.push_back(item);
+    if (host_items.size() != records.size())
+        undecided(capture_.cycles, "case.txt gives " + std::to_string(host_items.size()) + " checksum lists for " +
+                                       std::to_string(records.size()) + " completions");
+
+    for (const Record& record : records) {
+        unsigned tag = field(record.words[0], 0, 8);
+        const Expected* request = nullptr;
+        for (const Expected& candidate : expected_) {
+            if (candidate.tag != tag) continue;
+            if (request) undecided(record.cycle, "two posted requests have tag " + std::to_string(tag));
+            request = &candidate;
+        }
+        if (!request) mismatch(record.cycle, "completion record with tag " + std::to_string(tag) + ", which no posted request has");
+
+        // A LINK_DOWN can come at dispatch or while the request runs, and only the
+        // hardware knows which
+        gdg::Status status = gdg::Status(field(record.words[0], 8, 8));
+        bool ran = request->status == gdg::Status::SUCCESS;
+        if (ran && status == gdg::Status::LINK_DOWN) ran = (record.words[0] >> 18) & 1;
+        gdg::CompletionWords model = gdg::make_completion(request->tag, status, ran, 0, record.acknowledgement);
+        gdg::fill_checksum_words(model, status, request->checksums);
+        if (options_.wrong_model_word >= 0) model[size_t(options_.wrong_model_word)] ^= 0x100;
+
+        char text[128];
+        for (unsigned w = 0; w < gdg::CPL_WORDS; ++w) {
+            uint32_t actual = record.words[w];
+            bool matches = w == 1 && !record.acknowledged ? actual >> 16 == 0
+                                                          : gdg::completion_word_matches(w, model[w], actual);
+            if (!matches) {
+                std::snprintf(text, sizeof text, "completion word %u of tag %u is 0x%08X, the model has 0x%08X", w, tag,
+                              actual, model[w]);
+                mismatch(record.cycle, text);
+            }
+        }
+
+        // The replay agrees with the model, so a difference here is the board's
+        const std::string& listed = host_items[size_t(&record - records.data())];
+        std::vector<uint32_t> checksums;
+        bool success = false;
+        if (!replay::parse_checksums(listed, &checksums, &success))
+            undecided(record.cycle, "unreadable checksums item " + listed + " in case.txt");
+        if (success != (status == gdg::Status::SUCCESS) || (success && checksums.size() != request->checksums.size()))
+            undecided(record.cycle, "checksums item " + listed + " in case.txt does not fit a " +
+                                        replay::status_name(unsigned(status)) + " record with k = " +
+                                        std::to_string(request->checksums.size()));
+        for (size_t i = 0; i < checksums.size(); ++i) {
+            if (record.words[2 + i] != checksums[i]) {
+                std::snprintf(text, sizeof text, "completion word %zu of tag %u is 0x%08X, the host read 0x%08X", 2 + i,
+                              tag, record.words[2 + i], checksums[i]);
+                mismatch(record.cycle, text);
+            }
+        }
+    }
+}
+
+[[noreturn]] void usage() {
+    std::fprintf(stderr, "usage: replay_bench [--shift N] [--corrupt-read-beat N] [--wrong-model-word WORD] [--name NAME] "
+                         "CAPTURE_FOLDER\n");
+    std::exit(EXIT_UNDECIDED);
 }
 
 Options parse_options(int argc, char** argv) {
@@ -641,18 +758,13 @@ Options parse_options(int argc, char** argv) {
         std::string argument = argv[i];
         if (argument == "--shift" && i + 1 < argc) options.shift = unsigned(std::atoi(argv[++i]));
         else if (argument == "--corrupt-read-beat" && i + 1 < argc) options.corrupt_read_beat = std::atoll(argv[++i]);
+        else if (argument == "--wrong-model-word" && i + 1 < argc) options.wrong_model_word = std::atoi(argv[++i]);
         else if (argument == "--name" && i + 1 < argc) options.name = argv[++i];
         else if (!argument.empty() && argument[0] == '+') continue;  // simulator plusargs
         else if (options.folder.empty() && argument[0] != '-') options.folder = argument;
-        else {
-            std::fprintf(stderr, "usage: replay_bench [--shift N] [--corrupt-read-beat N] [--name NAME] CAPTURE_FOLDER\n");
-            std::exit(EXIT_UNDECIDED);
-        }
+        else usage();
     }
-    if (options.folder.empty()) {
-        std::fprintf(stderr, "usage: replay_bench [--shift N] [--corrupt-read-beat N] [--name NAME] CAPTURE_FOLDER\n");
-        std::exit(EXIT_UNDECIDED);
-    }
+    if (options.folder.empty() || options.wrong_model_word >= int(gdg::CPL_WORDS)) usage();
     if (options.name.empty()) {
         std::string folder = options.folder;
         while (folder.size() > 1 && folder.back() == '/') folder.pop_back();
@@ -666,6 +778,10 @@ Options parse_options(int argc, char** argv) {
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
+
+    // A failed RTL assertion counts and the replay goes on, so the first boundary
+    // difference is still found. Verilator would otherwise stop without a verdict.
+    Verilated::errorLimit(1 << 30);
     Options options = parse_options(argc, argv);
     auto start = std::chrono::steady_clock::now();
     auto seconds = [&] {
@@ -683,7 +799,7 @@ int main(int argc, char** argv) {
     try {
         Bench bench(options, capture);
         bench.run();
-        unsigned status = bench.records.empty() ? 0 : field(bench.records[0].word0, 8, 8);
+        unsigned status = bench.records.empty() ? 0 : field(bench.records[0].words[0], 8, 8);
         std::printf("PASS %s cycles %llu entries %u reads %u writes %u messages %u overtakes %u bytes %llu status %s "
                     "seconds %.1f\n",
                     options.name.c_str(), (unsigned long long)bench.cycles(), capture.entries, bench.read_bursts,

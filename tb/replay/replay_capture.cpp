@@ -284,6 +284,33 @@ bool parse_status(const std::string& text, unsigned* status) {
     return true;
 }
 
+std::string checksums_text(const std::array<uint32_t, RECORD_WORDS>& record, unsigned k) {
+    if (((record[0] >> 8) & 0xFF) != 0 || !((record[0] >> 18) & 1)) return "-";
+    std::string text;
+    char word[16];
+    for (unsigned i = 0; i < k && i < 32; ++i) {
+        std::snprintf(word, sizeof word, "%s0x%08X", i == 0 ? "" : ",", record[2 + i]);
+        text += word;
+    }
+    return text.empty() ? "-" : text;
+}
+
+bool parse_checksums(const std::string& text, std::vector<uint32_t>* checksums, bool* success) {
+    checksums->clear();
+    *success = text != "-";
+    if (!*success) return true;
+    if (text.empty() || text.back() == ',') return false;
+    std::istringstream items(text);
+    std::string item;
+    while (std::getline(items, item, ',')) {
+        uint64_t value = 0;
+        if (item.size() != 10 || item.compare(0, 2, "0x") != 0 || !parse_unsigned(item.substr(2), 16, 0xFFFFFFFFu, &value))
+            return false;
+        checksums->push_back(uint32_t(value));
+    }
+    return !checksums->empty() && checksums->size() <= 32;
+}
+
 // Writer, used by the recorder in the same format as the host program
 namespace {
 

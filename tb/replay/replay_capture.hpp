@@ -1,6 +1,7 @@
 // Capture folder reader and writer shared by the replay bench and the trace recorder
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <map>
 #include <stdexcept>
@@ -32,6 +33,7 @@ enum ProbeBit : unsigned {
 constexpr unsigned PROBE_BITS = 20;
 constexpr uint32_t CYCLE22_MASK = (1u << 22) - 1;
 constexpr unsigned DESCRIPTOR_WORDS = 194;
+constexpr unsigned RECORD_WORDS = 36;
 
 enum class Source { READ, WRITE, CONF, INJECT };
 
@@ -98,5 +100,11 @@ inline uint32_t host_address(unsigned channel, uint32_t beat, unsigned offset) {
 
 const char* status_name(unsigned status);
 bool parse_status(const std::string& text, unsigned* status);
+
+// One record's item of the checksums line in case.txt, as the host program writes it: words
+// 2 to k + 1 as 0x and eight hex digits joined by commas, or - for a record that is not SUCCESS
+std::string checksums_text(const std::array<uint32_t, RECORD_WORDS>& record, unsigned k);
+// Parses one item. Returns false for text in neither form.
+bool parse_checksums(const std::string& text, std::vector<uint32_t>* checksums, bool* success);
 
 }  // namespace replay

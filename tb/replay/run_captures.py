@@ -13,7 +13,7 @@ import time
 
 TRACE_DEPTH = 8192
 DESC_WORDS = 194
-CASE_KEYS = ("pattern", "k", "m", "destination", "netlist", "rtl", "entries", "ecc_corrected", "result")
+CASE_KEYS = ("pattern", "k", "m", "destination", "netlist", "rtl", "entries", "ecc_corrected", "result", "checksums")
 STEP = re.compile(r"^(\d+) step: (.*)$")
 FAIL = re.compile(r"^(\d+) FAIL (.*)$")
 TOTAL = re.compile(r"^(\d+) passed, (\d+) failed$")
@@ -191,6 +191,18 @@ def check_capture(folder):
     if sorted(results) != sorted(expected.split(",")):
         raise Refused(f"completion status {values['result']}, expected {expected}")
 
+    # One checksum list per record, k words for a request that succeeded and - otherwise
+    lists = values["checksums"].split()
+    posted_k = {(words[first] >> 12) & 0x3F for first in range(0, len(words), DESC_WORDS)}
+    if len(lists) != len(results):
+        raise Refused(f"{len(lists)} checksum lists for {len(results)} results")
+    for result, listed in zip(results, lists):
+        if (listed == "-") != (result != "SUCCESS"):
+            raise Refused(f"checksums '{listed}' for a {result} record")
+        if listed != "-" and (not re.fullmatch(r"0x[0-9A-F]{8}(,0x[0-9A-F]{8})*", listed)
+                              or listed.count(",") + 1 not in posted_k):
+            raise Refused(f"checksums '{listed}' do not parse as k words")
+
     # An armed injection must show: a correction counted, or ECC_ERROR for a double-bit one
     double = any(value & 0x20 for value in injections)
     single = any(value & 0x30 == 0x10 for value in injections)
@@ -237,11 +249,14 @@ PLANTED = [
     ("a descriptor word missing", "inputs.txt", lambda lines: lines[1:]),
     ("no acknowledgement", "inputs.txt", lambda lines: [line for line in lines if not line.startswith("ack")]),
     ("no result", "case.txt", lambda lines: [line for line in lines if not line.startswith("result")]),
+    ("no checksums", "case.txt", lambda lines: [line for line in lines if not line.startswith("checksums")]),
+    ("a checksum list one word short", "case.txt", lambda lines: [
+        line.rsplit(",", 1)[0] if line.startswith("checksums 0x") else line for line in lines]),
     ("a correction counted without an injection", "case.txt", lambda lines: [
         "ecc_corrected 1" if line.startswith("ecc_corrected ") else line for line in lines]),
     ("ECC_ERROR expected and reported without an injection", "case.txt", lambda lines: [
-        "result ECC_ERROR" if line.startswith("result ") else line for line in lines
-        if not line.startswith("expect ")] + ["expect ECC_ERROR"]),
+        "result ECC_ERROR" if line.startswith("result ") else "checksums -" if line.startswith("checksums ") else line
+        for line in lines if not line.startswith("expect ")] + ["expect ECC_ERROR"]),
 ]
 
 

@@ -159,6 +159,23 @@ def edit_wrong_result(folder):
     open(path, "w").write(re.sub(r"^result .*$", "result MEMORY_ERROR", text, flags=re.M))
 
 
+# The host's first checksum word changed, as a board fault that the replay does not share
+def edit_host_checksum(folder):
+    path = os.path.join(folder, "case.txt")
+    text = open(path).read()
+    match = re.search(r"^checksums 0x([0-9A-F]{8})", text, flags=re.M)
+    if not match:
+        raise ValueError("no checksum word in " + path)
+    wrong = f"{int(match.group(1), 16) ^ 0x100:08X}"
+    open(path, "w").write(text[:match.start(1)] + wrong + text[match.end(1):])
+
+
+def edit_no_checksums(folder):
+    path = os.path.join(folder, "case.txt")
+    text = open(path).read()
+    open(path, "w").write(re.sub(r"^checksums .*\n", "", text, flags=re.M))
+
+
 # The injection entry removed, with the entry counts made to agree, or stamped a cycle early
 def edit_no_inject(folder):
     path = os.path.join(folder, "trace.txt")
@@ -198,6 +215,8 @@ EDITS = {
     "unrequested_tag": edit_unrequested_tag,
     "swapped_tags": edit_swapped_tags,
     "wrong_result": edit_wrong_result,
+    "host_checksum": edit_host_checksum,
+    "no_checksums": edit_no_checksums,
     "unsent_confirmation": edit_unsent_confirmation,
     "no_inject": edit_no_inject,
     "inject_early": edit_inject_early,
@@ -213,7 +232,7 @@ def run_bad(args):
                 continue
             fields = line.split(None, 6)
             if (len(fields) != 7 or fields[1] not in ("bench", "late") or fields[3] not in EDITS
-                    or not re.fullmatch(r"-|(shift|corrupt)=\d+", fields[4])
+                    or not re.fullmatch(r"-|(shift|corrupt|model_word)=\d+", fields[4])
                     or fields[5] not in ("MISMATCH", "UNDECIDED")):
                 print(f"{args.bad}:{number}: unreadable case")
                 return 1
@@ -246,7 +265,8 @@ def run_bad(args):
         options = []
         if option != "-":
             key, value = option.split("=")
-            options = ["--shift" if key == "shift" else "--corrupt-read-beat", value]
+            flags = {"shift": "--shift", "corrupt": "--corrupt-read-beat", "model_word": "--wrong-model-word"}
+            options = [flags[key], value]
         with tempfile.TemporaryDirectory(prefix="replay_bad_") as scratch:
             folder = os.path.join(scratch, capture.partition(":")[2])
             shutil.copytree(folder_of(capture), folder)

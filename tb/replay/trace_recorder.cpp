@@ -86,6 +86,9 @@ private:
     std::vector<uint16_t> acks_;
     unsigned completions_ = 0;
     unsigned result_ = 0xFF;
+    gdg::CompletionWords record_{};
+    int read_index_ = -1;   // cpl_word_index driven in this cycle
+    int shown_index_ = -1;  // index whose word cpl_word shows in this cycle
 
     std::array<std::deque<ReadBurst>, 2> reads_;
     std::array<std::deque<Answer>, 2> write_answers_;
@@ -198,8 +201,8 @@ void Recorder::drive() {
     dut.desc_data = dut.desc_valid ? words_[desc_index_] : 0;
     dut.desc_last = desc_index_ == gdg::DESC_WORDS - 1;
 
-    dut.cpl_word_index = 0;
-    dut.cpl_ack_valid = acking_ && cycle_ >= ack_due_;
+    dut.cpl_word_index = read_index_ >= 0 ? unsigned(read_index_) : 0;
+    dut.cpl_ack_valid = acking_ && cycle_ >= ack_due_ && read_index_ < 0 && shown_index_ < 0;
     dut.cpl_ack_sequence = ack_sequence_;
 
     // Channel ready is registered, as the arbiter's grants are, and held
@@ -295,8 +298,14 @@ void Recorder::observe() {
         acking_ = false;
         ++completions_;
     }
+    // The rest of the record is read one word a cycle while the acknowledgement waits
+    if (shown_index_ >= 0) record_[size_t(shown_index_)] = dut.cpl_word;
+    shown_index_ = read_index_;
+    if (read_index_ >= 0) read_index_ = read_index_ + 1 < int(gdg::CPL_WORDS) ? read_index_ + 1 : -1;
     if (!acking_ && completions_ == 0 && dut.cpl_count != 0 && dut.cpl_word != 0) {
         result_ = (dut.cpl_word >> 8) & 0xFF;
+        record_[0] = dut.cpl_word;
+        read_index_ = 1;
         acking_ = true;
         ack_sequence_ = 0;
         ack_due_ = cycle_ + 40 + random_() % 40;
@@ -443,7 +452,8 @@ int Recorder::run() {
                        {"netlist", "0"},
                        {"rtl", options_.rtl},
                        {"entries", std::to_string(entries.size())},
-                       {"result", replay::status_name(result_)}});
+                       {"result", replay::status_name(result_)},
+                       {"checksums", replay::checksums_text(record_, options_.k)}});
     std::printf("recorded %s: %zu entries, %llu cycles, result %s\n", options_.folder.c_str(), entries.size(),
                 (unsigned long long)cycle_, replay::status_name(result_));
     return 0;

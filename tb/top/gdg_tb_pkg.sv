@@ -109,6 +109,7 @@ package gdg_tb_pkg;
     logic [7:0]  out_value [$];
     int unsigned region_low [$];
     int unsigned region_high [$];
+    int unsigned checksum [32];
   endclass
 
   // A decoded frame of our framing

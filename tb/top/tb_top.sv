@@ -409,6 +409,7 @@ module tb_top;
     foreach (words[i]) gdg_model_desc_word(i, words[i]);
     check(gdg_model_desc_overlap() == 0, $sformatf("%s: test request has no overlapping lists", label));
     request.model_status = gdg_model_run();
+    foreach (request.checksum[i]) request.checksum[i] = gdg_model_checksum(i);
 
     foreach (outputs[i]) begin
       request.region_low.push_back(outputs[i].address);
@@ -838,13 +839,13 @@ module tb_top;
 `ifndef GDG_NETLIST
   // Timing the interface document gives to the host: hk_tick first rises at the 50th
   // edge after the core reset's release edge and then every 50th, ENGINE_STATUS bit e
-  // falls 36 cycles before CPL_COUNT counts the engine's record, and behind the bridge
+  // falls 37 cycles before CPL_COUNT counts the engine's record, and behind the bridge
   // the request queue never drops a descriptor. Cycles count edges since the release.
   // GDG_TB_WRONG_TIMING plants wrong figures and a dropped descriptor, and every one of
   // these three checks must then fail.
 `ifdef GDG_TB_WRONG_TIMING
   localparam int TICK_PERIOD = 49;
-  localparam int BUSY_LEAD = 35;
+  localparam int BUSY_LEAD = 36;
 
   initial begin
     #200000.0;
@@ -854,7 +855,7 @@ module tb_top;
   end
 `else
   localparam int TICK_PERIOD = 50;
-  localparam int BUSY_LEAD = 36;
+  localparam int BUSY_LEAD = 37;
 `endif
 
   int tick_errors = 0;
@@ -979,13 +980,13 @@ module tb_top;
     int status = int'(words[0][15:8]);
     bit ran = words[0][18];
     gdg_tb_request request;
-    int reserved = 0;
     int wrong = 0;
     int unwritten = 0;
+    int wrong_checksums = 0;
 
-    for (int w = 2; w < CPL_WORDS; w++) if (words[w] != 0) reserved++;
-    check(words[0][31:19] == 0 && words[1][31:16] == 0 && reserved == 0,
-          "completion reserved words are zero");
+    check(words[0][31:19] == 0 && words[1][31:16] == 0 && words[34] == 0 && words[35] == 0,
+          $sformatf("completion reserved bits and words 34 and 35 are zero (0x%08x 0x%08x 0x%08x 0x%08x)",
+                    words[0], words[1], words[34], words[35]));
     check(int'(words[1][15:0]) == expected_sequence,
           $sformatf("completion sequence %0d, expected %0d", words[1][15:0], expected_sequence));
     expected_sequence = (int'(words[1][15:0]) + 1) % 65536;
@@ -1015,6 +1016,19 @@ module tb_top;
       check(!ran, $sformatf("%s: dispatch error did not run on an engine", request.label));
     if (status == SUCCESS || (status >= ECC_ERROR && status <= REMOTE_MEMORY_ERROR))
       check(ran, $sformatf("%s: ran bit set", request.label));
+
+    // Checksum words: the model's for a request that succeeded, 0 for every other record
+    for (int i = 0; i < 32; i++) begin
+      logic [31:0] expected = status == SUCCESS && ran ? request.checksum[i] : 32'h0;
+      if (words[2 + i] != expected) begin
+        if (wrong_checksums < 4)
+          $display("%0t %s: completion word %0d is 0x%08x, model 0x%08x (k %0d, status 0x%02x)", $time,
+                   request.label, 2 + i, words[2 + i], expected, request.k, status);
+        wrong_checksums++;
+      end
+    end
+    check(wrong_checksums == 0, $sformatf("%s: completion words 2 to 33 match the model (%0d wrong)", request.label,
+                                          wrong_checksums));
 
     if (status == SUCCESS) begin
       real last_write = 0.0;
@@ -1793,12 +1807,16 @@ module tb_top;
     end
   endfunction
 
-  function automatic void emulate_completion(gdg_tb_request request, int status, bit ran);
+  function automatic void emulate_completion(gdg_tb_request request, int status, bit ran, int flipped_word = -1,
+                                             bit fill_checksums = 0);
     logic [31:0] words [$];
     words = {};
     for (int w = 0; w < CPL_WORDS; w++) words.push_back(32'h0);
     words[0] = {13'h0, ran, 2'b00, 8'(status), 8'(request.tag)};
     words[1] = 32'(expected_sequence);
+    if ((status == SUCCESS && ran) || fill_checksums)
+      for (int i = 0; i < 32; i++) words[2 + i] = request.checksum[i];
+    if (flipped_word >= 0) words[flipped_word] ^= 32'h0000_0100;
     cpl_visible_time = $realtime;
     handle_completion(words);
   endfunction
@@ -1811,6 +1829,7 @@ module tb_top;
     gdg_tb_request request;
     int failures = failed;
     int answer;
+    int flipped_word = -1;
     planted = fault != 0;
     make_list(16384 * k, 24, 1, 0, 0, sources);
     make_list(16384 * m, 8, 1, destination != 0, destination - 1, outputs);
@@ -1834,7 +1853,19 @@ module tb_top;
       else sdram_a.poke_logged(channel_address(request.region_low[0]), 8'h00);
     end
     #100.0;
-    emulate_completion(request, fault == 3 ? MEMORY_ERROR : request.model_status, breakage == 0);
+    case (fault)
+      7: flipped_word = 2 + k - 1;
+      8: flipped_word = 2 + k;
+      9: flipped_word = 2;
+      10: flipped_word = 35;
+      default: ;
+    endcase
+    if (fault == 11) begin
+      request.accepted |= 1 << MEMORY_ERROR;
+      emulate_completion(request, MEMORY_ERROR, 1, -1, 1);
+    end else begin
+      emulate_completion(request, fault == 3 ? MEMORY_ERROR : request.model_status, breakage == 0, flipped_word);
+    end
     if (fault == 5) emulate_completion(request, request.model_status, breakage == 0);
     if (fault == 6) begin
       #100.0;
@@ -1860,6 +1891,12 @@ module tb_top;
     selftest_request(2, 1, 0, 0, 5, "a second completion of one request");
     selftest_request(2, 1, 0, 0, 6, "a write after the completion");
     selftest_request(8, 1, 0, BAD_OPCODE, 4, "a bad request that wrote memory");
+    selftest_request(32, 1, 0, 0, 0, "32+1 host emulated");
+    selftest_request(3, 1, 0, 0, 7, "a wrong checksum of the last source");
+    selftest_request(3, 1, 0, 0, 8, "a checksum word past k");
+    selftest_request(8, 1, 0, BAD_K, 9, "a checksum word in a record rejected at dispatch");
+    selftest_request(2, 1, 0, 0, 10, "a nonzero word 35");
+    selftest_request(4, 1, 0, 0, 11, "checksums in a record that ended with a memory error");
   endtask
 
   // Case file

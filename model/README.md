@@ -32,7 +32,7 @@ A request that passes is run as follows. The whole source stream is read first, 
 
 Unwritten bytes of every image read as 0. The host image is 128 MB and each peer image 4 GB, and both are allocated in 4 KB pages on the first write.
 
-The completion record of a run holds the tag and status from the model, and the sequence number and engine given by the caller. The engine field is 0 when the request did not run. An error that only the hardware sees (a memory error, an ECC error, a link lost during the run or a failed message) is recorded by the testbench with `gdg_model_cpl_status`, which keeps the ran bit. The compare leaves out the engine field of a request that ran, because the hardware picks the engine.
+The completion record of a run holds the tag, status and per-strip checksums from the model, and the sequence number and engine given by the caller. The engine field is 0 when the request did not run. An error that only the hardware sees (a memory error, an ECC error, a link lost during the run or a failed message) is recorded by the testbench with `gdg_model_cpl_status`, which keeps the ran bit. The compare leaves out the engine field of a request that ran, because the hardware picks the engine.
 
 ## DPI functions
 
@@ -59,6 +59,7 @@ Arguments and results are `int`, `int unsigned` or, for lost masks, `longint uns
 | `gdg_model_cpl_status(status)` | | replaces the status of the last run |
 | `gdg_model_cpl_word(index)` | word | expected completion word 0 to 35 of the last run |
 | `gdg_model_cpl_check(index, word)` | 0 or 1 | 0 when the design's word matches |
+| `gdg_model_checksum(source)` | word | checksum of source strip 0 to 31 of the last run, 0 for a source at or past its k and after a dispatch failure, whatever the status |
 | `gdg_model_source_lane32(strip, segment, lane, word)` | word | 32-bit word 0 to 3 of a source lane of the last run |
 | `gdg_model_output_lane32(strip, segment, lane, word)` | word | the same for an output lane |
 | `gdg_model_gf_mul(a, b)` | byte | |
@@ -96,17 +97,20 @@ status = gdg_model_run();
 
 `gdg_model.hpp` declares everything in namespace `gdg`. `Model` owns the host and peer images (`SparseMemory`) and the link state, and its `check` and `run` take the 194 descriptor words. `decode_descriptor` gives the decoded `Request` and the status on their own, and `DescriptorBuilder` is the builder behind the DPI calls. The arithmetic is in `gf_mul`, `gf_inv`, `gf_div`, `gf_exp`, `gf_log`, `GfMatrix` and `gf_invert`, and the host's matrices come from `cauchy_coefficient`, `cauchy_generator` and `recovery_plan`. The data path is split into `gather_stream`, `compute_outputs` and `scatter_outputs`, and `map_stream` splits a stream range into pieces at element ends and at aligned blocks (256 bytes for host bursts, 1 KB for peer messages). `request_overlaps` is the overlap test behind `gdg_model_desc_overlap`. `make_completion` and `completion_word_matches` build and compare records, and `message_status` maps a message confirmation to its completion status.
 
-`strip_checksum` computes the per-strip checksum of the specification over one strip's 16,384 bytes, and `source_checksums` does so for the k source strips of a gathered stream. A run keeps them in `last_checksums()`. The records of `last_completion` still have 0 in words 2 to 33, because the gather does not compute the checksum yet. Once it does, `last_completion` fills them with `fill_checksum_words`, which writes checksum i to word 2 + i for a request that succeeded and 0 everywhere else. The checksum unit test also types in dense known answers from `tests/cases/checksum/known_answers.py`, a second implementation of the definition that divides the whole folded strip by P.
+`strip_checksum` computes the per-strip checksum of the specification over one strip's 16,384 bytes, and `source_checksums` does so for the k source strips of a gathered stream. A run keeps them in `last_checksums()`. `last_completion` fills words 2 to 33 of the record with `fill_checksum_words`, which writes checksum i to word 2 + i for a request that succeeded and 0 everywhere else. A status set afterwards with `set_last_status` decides the words in the same way, so a run that the testbench ends with a memory error gets zeros while `last_checksums()` keeps the values. The checksum unit test also types in dense known answers from `tests/cases/checksum/known_answers.py`, a second implementation of the definition that divides the whole folded strip by P.
 
 ## Debug program
 
-`gdg_model_cli` runs one descriptor against a host memory image and prints the status, the decoded header and completion words 0 and 1 (with sequence number and engine 0). The descriptor file holds 194 hex words, one a line, with or without `0x`, and `#` starts a comment. The image is raw bytes loaded at `--base` (0 by default).
+`gdg_model_cli` runs one descriptor against a host memory image and prints the status, the decoded header, completion words 0 and 1 (with sequence number and engine 0) and, for a request that succeeded, its k checksum words. The descriptor file holds 194 hex words, one a line, with or without `0x`, and `#` starts a comment. The image is raw bytes loaded at `--base` (0 by default).
+
+For example, the copy case of `tests/cases/model` on the image that `make -C model unit-test` writes gives:
 
 ```
-build/model/gdg_model_cli --link-down 1 --dump 0x20000:0x8000:out.bin --expect 0 case.desc case.img
+build/model/gdg_model_cli --expect 0 tests/cases/model/copy_split.desc build/model/model_case_image.bin
 status 0x00 SUCCESS
-tag 0x5C k 3 m 2 destination 0 ran 1
-completion 0x0004005C 0x00000000
+tag 0x21 k 1 m 1 destination 0 ran 1
+completion 0x00040021 0x00000000
+checksums 0x26F5FB33
 ```
 
-`--peer-dump PORT:ADDRESS:LENGTH:FILE` writes peer bytes in the same way. The exit code is 1 when `--expect` does not match and 2 for a bad argument or file.
+`--link-down PORT` takes a port as down for the dispatch check, and `--dump ADDRESS:LENGTH:FILE` writes host bytes to a file after the run. `--peer-dump PORT:ADDRESS:LENGTH:FILE` writes peer bytes in the same way. The exit code is 1 when `--expect` does not match and 2 for a bad argument or file.

@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench drives `gudgeon_top` through models of everything on the board. Two SDR SDRAMs (`gdg_tb_sdram`) hold host memory and check every command against the device timing. Two RGMII PHYs, each with a peer behind it (`gdg_tb_rgmii_peer`), run their own receive clocks and speak our remote-write framing from the far end. An FT232H (`gdg_tb_ft232h`) carries the host's register, posting and completion traffic. Every request is also run on the C++ model through DPI at the moment it is posted, and the bytes the model writes are what the completion check expects.
+The testbench drives `gudgeon_top` through models of everything on the board. Two SDR SDRAMs (`gdg_tb_sdram`) hold host memory and check every command against the device timing. Two RGMII PHYs, each with a peer behind it (`gdg_tb_rgmii_peer`), run their own receive clocks and speak our remote-write framing from the far end. An FT232H (`gdg_tb_ft232h`) carries the host's register, posting and completion traffic. Every request is also run on the C++ model through DPI at the moment it is posted, and the bytes the model writes and the checksums of the sources it reads are what the completion check expects.
 
 The simulator is Verilator with `--binary --timing`. The models are also tested against each other without the RTL (`make models`), and the scoreboard is tested by playing the hardware's part through the backdoors with planted faults (`make selftest`). Each planted fault must be caught, and its messages are printed as `caught:` rather than `FAIL`.
 
@@ -33,7 +33,8 @@ The FT232H model runs CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns afte
 | Every output byte was written at the pins after posting and before its record entered the completion queue (DR-3) | completion with SUCCESS |
 | No byte of an output region is written after its completion was read | end of case, for every request |
 | A bad request writes nothing | end of case |
-| Tag, status, ran bit, sequence number and reserved words of every completion | every completion |
+| Tag, status, ran bit, sequence number and reserved bits and words (34 and 35) of every completion | every completion |
+| Words 2 to 33 equal the model's checksums of the request's sources for SUCCESS (0 past k), and are 0 for every other status, rejected at dispatch or ended while running | every completion, also those read back through the host program |
 | Every request completes exactly once | every completion and end of case |
 | A landing frame is acknowledged only after all its bytes are at the pins (DR-4). A NACK counts as an acknowledgement of every frame before the one it names (MC-10) | every acknowledgement |
 | After a cable pull, no frame that the design built before the loss reaches the peer: no WRITE or SYNC in the design's old epoch, no ACK, NACK, STATUS or SYNC_ACK for the peer's old epoch, and no WRITE into the output region of a request that was running at the loss (MC-15) | every frame after the cable is back |
@@ -46,10 +47,10 @@ The FT232H model runs CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns afte
 | A transfer presented in the first cycle after a reset is accepted or refused as the specification's boundary tables say | first cycle after every reset |
 | Each port lands the steady part of its frames within a set share of the payload rate on the wire, none sent twice and none dropped | `expect_line_rate` |
 | `hk_tick` rises after the 50th core clock edge that follows the release of each core reset and every 50th edge after that | every cycle |
-| ENGINE_STATUS of an engine falls exactly 36 cycles before CPL_COUNT counts its record | every record of a request that ran |
+| ENGINE_STATUS of an engine falls exactly 37 cycles before CPL_COUNT counts its record | every record of a request that ran |
 | The request queue never drops a descriptor behind the bridge (`desc_rejected_count` stays 0) | every cycle |
 
-The last three checks watch names inside the design and are left out of a netlist build. Built with `DEFINES=-DGDG_TB_WRONG_TIMING`, the testbench expects a tick every 49 cycles and a lead of 35 cycles and forces one descriptor drop, and each of the three checks must then fail.
+The last three checks watch names inside the design and are left out of a netlist build. Built with `DEFINES=-DGDG_TB_WRONG_TIMING`, the testbench expects a tick every 49 cycles and a lead of 36 cycles and forces one descriptor drop, and each of the three checks must then fail.
 
 The time a record enters the completion queue is taken from `cpl_count` and the queue's removals inside `gudgeon_top` (`dut.cpl_count`, `dut.subsystem.completion_queue.remove`, `dut.core_clk`, `dut.core_rst`). The USB round trip takes about a microsecond, which is more than a completion that overtakes its last write would be ahead by, so a check at the time the host reads the record would pass a broken completion unit. In our runs the last output byte reached the pins at least 930 ns before its record entered the queue. With the write count removed from the completion condition, skewed_latency sees records up to 890 ns ahead of their last write and fails.
 
