@@ -1,6 +1,6 @@
 # gudgeon-ec
 
-Pre-silicon prototype of an RDMA NIC's erasure-coding subsystem on an LFE5U-85F-8 in the CABGA381 package. Four GF(2^8) engines encode and recover 16 KB strips through scatter lists (up to 32 sources and 4 outputs per request). Around them sit two SDR SDRAM channels that stand in for host memory, two gigabit RGMII ports with our own remote-write transport, an FT232H USB FIFO bridge for the register bus and request posting, and a trace unit at the subsystem boundary.
+Pre-silicon prototype of an RDMA NIC's erasure-coding subsystem on an LFE5U-85F-8 in the CABGA381 package. Four GF(2^8) engines encode and recover 16 KB strips through scatter lists (up to 32 sources and 4 outputs per request), and each completion returns a 32-bit checksum of every source strip, computed in stream by the engine's gather unit. Around them sit two SDR SDRAM channels that stand in for host memory, two gigabit RGMII ports with our own remote-write transport, an FT232H USB FIFO bridge for the register bus and request posting, and a trace unit at the subsystem boundary.
 
 The subsystem (`ec_subsystem`, in rtl/subsys and rtl/engine) is written as silicon RTL. Its memories and clock gates are instances of the wrappers in rtl/wrap, with a behavioral silicon model in rtl/wrap/behav and the prototype version in rtl/wrap/fpga. The prototype parts around it (rtl/proto, rtl/top) hold the clock crossings, I/O cells and PLLs. The bit-exact reference model is in model/, the Murphi models in formal/murphi, the testbenches in tb/ and their inputs in tests/cases.
 
@@ -35,11 +35,15 @@ The board's host program for the trace is in host/ (README there), and the repla
 
 ## Status
 
-Release 1.0 is commit 720710e. Its run, `make release` from a clean clone, is recorded in runs/release-1.0.md, and every figure below comes from it unless the row names another run. The RTL, the constraints and the synthesis script have not changed since 720710e. Of the six seeds it routed, seeds 2 and 4 meet every clock, hold, net and crossing bit, seeds 5 and 6 meet every clock and miss one crossing bit, and the committed seed did not finish, so the place and route target is not met on this release (known issues).
+Release 1.0 is commit 720710e. Its run, `make release` from a clean clone, is recorded in runs/release-1.0.md, and every figure below comes from it unless the row names another run. Of the six seeds it routed, seeds 2 and 4 meet every clock, hold, net and crossing bit, seeds 5 and 6 meet every clock and miss one crossing bit, and the committed seed did not finish, so the place and route target is not met on that release (known issues).
+
+Since then the RTL has gained the per-strip checksum (in the gather units, the completion queue and the hub) and a change to the reset inputs of every asynchronous FIFO (DR-40). Release 1.1, which must close the whole design again with both, has not been run yet. The rows that name 94438fe or an earlier commit after 720710e come from the runs of that work, not from a release run.
 
 | Target | State |
 |---|---|
-| Reference model and its unit tests | met: 4,880 checks, including every erasure pattern of up to four strips in an 8 + 4 stripe and 72 of the per-strip checksum (`make -C model test` on 7422c59) |
+| Reference model and its unit tests | met: 4,888 checks, including every erasure pattern of up to four strips in an 8 + 4 stripe and 80 of the per-strip checksum and its completion words (`make -C model test` on 94438fe) |
+| Per-strip checksum | built and tested, not yet in a release: the gather computes it at 16 bytes per cycle and keeps each source's state in its source-list block RAM, and every record that ran and succeeded returns it in words 2 to 33. The gather unit testbench (44 cases, with every split and alignment, source switches 0 to 40 cycles apart, aborts and a reset mid-strip), the subsystem testbench (1,554 checks on each wrapper set), all 44 top-level CI cases (192 records against the model) and the CI replay compare it. The full 793-pattern replay has not been run with it (known issues) |
+| Gather growth from the checksum, at most a tenth of release 1.0 | met on 6108b9d out of context: 2,240 logic cells (+7.0 %), 929 flip-flops (+1.0 %), 5 DP16KD, 122.25 MHz; gather and scatter together 4,381 cells against 4,234 and the estimate's 3,000 (runs/checksum-cost.md). The gather's out-of-context check fails above the limits |
 | Model check of the lifecycle, transport and completion pipeline | met: three models pass with liveness, and 15 planted bugs are caught (runs/model-check.md) |
 | Unit testbenches | met on 720710e (release run): all pass, among them the register, bridge and trace benches (2,620 checks), the transport bench (22), the subsystem (1,243) and the SDRAM channel with the row compare's age assertions (95 + 10) |
 | Top-level testbench at full strip size | met on 720710e: 44 of 44 CI cases (`make sim`, with the reset checker on every crossing and the boundary protocol checker) and 47 of 47 cases of `make full` |
@@ -55,7 +59,7 @@ Release 1.0 is commit 720710e. Its run, `make release` from a clean clone, is re
 | No undefined bit reaching a flop, memory, I/O cell or output | met: `flow/check_undefined.py` passes on every synthesis, and the 97 named nets with undefined bits of dccf3f4 are classified, none of them dropped logic (runs/netlist-audit.md) |
 | No unknown control output after reset (Icarus, four-state) | met on 720710e for 100 us after reset, 2,500 samples (`make xcheck`) |
 | Line coverage of the RTL by the top-level testbench | met on 720710e: 97.2 %, 2,994 of 3,080 lines (`make coverage`) |
-| Every unit alone with a third of margin | met: runs/unit-ooc.md |
+| Every unit alone with a third of margin | met: runs/unit-ooc.md, with the engine (93.50 MHz), the subsystem (113.5 MHz) and the Ethernet port timed again on b4c7433. The USB bridge was not timed again after its one-flop change |
 | Each engine's partial-parity RAMs near its array | met on the four routed seeds of release 1.0: with the RAM sites bound, every partial-parity RAM lies within 8 tiles of its array, and every accumulate loop has +6.875 ns or more at 50 MHz (DR-23, runs/release-1.0.md, runs/floorplan-release-1.0.png) |
 | Place and route on four seeds, every clock met on the committed seed and one other | not met on release 1.0: seeds 2 and 4 meet every clock with hold, every net and every crossing bit, seeds 5 and 6 miss one crossing bit by 0.721 and 0.122 ns, and the committed seed 1 and seed 3 stalled in router1 with 131,728 and 165,454 wires overused. Routing took 7,662 to 13,488 s on the finished seeds (runs/release-1.0.md, runs/pnr-closure-release-1.0-placement.png). t8 (0c08dcd) met it on all four seeds |
 | Every net routed, every global buffer on a network | met on the four routed seeds of release 1.0 (flow/check_routing.py) |
@@ -77,7 +81,7 @@ Every missed target, failing test and part not yet built is listed here with its
 | Routing time | router1 took 7,662 to 13,488 s on the four seeds of release 1.0 that finished, beside the release's simulations, and two of six seeds stalled for hours at 80 to 1,100 s per thousand iterations with 130,000 to 165,000 wires overused. `flow/pnr.sh` stops a seed above 150,000 after 3,600 s and, since 8b96c4b, a plateau that falls less than 5 % in 1,800 s; the second rule was not part of the release run and has been tried only on the logs of r1 to r3 and the release. |
 | sdram_clk and core_clk margins | +0.349 ns and +4.795 ns at the worst of the four routed seeds of release 1.0. The worst sdram_clk paths run from a channel's command FIFO head into its own logic and the controller's `cmd_ready`, most of it wire. |
 | Interface budgets | The SDRAM, RGMII PHY and MDIO figures were compared with the public data sheets that could be reached (runs/datasheet-check.md): SDRAM tOH and tHZ and the PHY's transmit hold requirement were corrected, and no worst slack changed sign. Those parts are not chosen, so the figures come from -7 grade SDRAMs of other densities and from a PHY data sheet's copy of the RGMII v2.0 table. The FT232H and ECP5 data sheet figures could not be reached and stay assumed, among them the tSU_DEL on which the TXE# result rests, and so do the board figures. The RGMII receive figures rest on the SCLK_CENTERED definition, since nextpnr does not model the DELAYG. |
-| Transmit crossing reset | The reset release into port 0's transmit crossing (`framer_rst` ORed with the transmit reset, through two LUTs and across the device) arrives at 7.854 to 8.721 ns on the routed seeds of release 1.0, against a bound of one tx_clk period (8 ns), and fails it on seeds 5 and 6 (DR-40). A fix has not been chosen. |
+| Transmit crossing reset | On release 1.0 the reset release into port 0's transmit crossing (`framer_rst` ORed with the transmit reset, through two LUTs) arrived at 7.854 to 8.721 ns against one tx_clk period (8 ns) and failed on seeds 5 and 6 (DR-40). Every FIFO reset synchronizer is now driven by one flop (runs/fifo-reset-inputs.md, checked on every synthesis), but the routed delay of the new paths is measured only by the trial route below. Reset synchronizers outside the FIFOs (`tx_reset`, `rx_status_reset`, `rx_mac_reset` and those of `gdg_reset_control`) still take an OR of resets, as the specification allows, and `flow/check_crossings.py` does not apply the FIFO rule. |
 | Global network order | The six clocks that reach only clock pins are buffered in `gudgeon_top` under names that sort first, because nextpnr 0.11.1 serves global buffers in reverse netlist order and otherwise left the four engine enables without a network and unrouted (DR-22). The receive clock buffers now also have fixed sites. This depends on that version's order of service, and `flow/check_routing.py` fails any route in which it goes wrong. |
 | Floorplan | `constraints/engine_rams.py` binds the 64 partial-parity RAMs to sites chosen from this netlist's placements. It stops with an error if the RAM names change. The 12-tile limit of `flow/floorplan_report.py` is our reading of "near", since the requirements give no figure. |
 | Utilization | 65,664 logic cells (78 %), 43,235 flip-flops and 159 of 208 block RAMs in release 1.0, against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are over their estimates, for the reasons in the specification's resources section. |
@@ -91,6 +95,6 @@ Every missed target, failing test and part not yet built is listed here with its
 | CI time | 10 minutes 59 seconds on a clean clone of 7404487 with nothing else running, with the stages in five lanes, and 13 to 18 minutes beside a route on earlier commits of this work. The CI run of the last landing, with the stages one after another, took 36 minutes 28 seconds. Synthesis (about 10 minutes) is the longest lane, so CI cannot drop much below that without a lighter synthesis check. |
 | FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
-| Per-strip checksum | Defined, costed and modelled, not built. The specification gives the function (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087, four words per lane), what words 2 to 33 hold for every outcome, the errors it detects and misses, and the state, restore and readout rules of the integration (CS-1 to CS-8). No standard checksum fits the gather's 10 % growth limit: CRC-32C at 16 bytes per cycle costs about 1,010 logic cells against 209, and a trial gather with the chosen function and its states in the source-list block RAM measured +7.8 % logic cells and +8.4 % flip-flops, with the earlier polynomial and without abort handling (runs/checksum-cost.md). The model computes it and its unit tests pass, but completion records still carry 0 in words 2 to 33, as the RTL does. The function is our own, so its known answers come from a second implementation and no published check values exist. |
+| Per-strip checksum | Built and tested in CI but not yet in a release run, so the rate cases, the full replay of 793 patterns, coverage, the four-state run and the netlist test have not been run with it. The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset in the middle of a readout is not tested in the subsystem testbench. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |
 | Reserved descriptor bits | Reserved bits of word 1 and of the length words widen the count or length beside them, so they fail as a bad list rather than a bad opcode, in the model and the RTL alike. |
 | Rate cases | Our sending direction is measured on port 1 in the rate cases and on port 0 only in the CI case land_encode_short. The window's time is computed for 1,024-byte frames. |
