@@ -409,7 +409,7 @@ module tb_top;
     foreach (words[i]) gdg_model_desc_word(i, words[i]);
     check(gdg_model_desc_overlap() == 0, $sformatf("%s: test request has no overlapping lists", label));
     request.model_status = gdg_model_run();
-    foreach (request.checksum[i]) request.checksum[i] = gdg_model_checksum(i);
+    model_checksums(request);
 
     foreach (outputs[i]) begin
       request.region_low.push_back(outputs[i].address);
@@ -975,6 +975,29 @@ module tb_top;
       check(late == 0, $sformatf("%s: no write after the completion was read (%0d bytes)", request.label, late));
   endfunction
 
+  // These two are kept out of line, because Verilator would otherwise unroll their loops
+  // into every inlined caller, which made the top-level build several times slower.
+  function automatic void model_checksums(gdg_tb_request request);
+    /* verilator no_inline_task */
+    foreach (request.checksum[i]) request.checksum[i] = gdg_model_checksum(i);
+  endfunction
+
+  function automatic int checksum_mismatches(logic [31:0] words [$], gdg_tb_request request, int status,
+                                             bit ran);
+    /* verilator no_inline_task */
+    int wrong = 0;
+    for (int i = 0; i < 32; i++) begin
+      logic [31:0] expected = status == SUCCESS && ran ? request.checksum[i] : 32'h0;
+      if (words[2 + i] != expected) begin
+        if (wrong < 4)
+          $display("%0t %s: completion word %0d is 0x%08x, model 0x%08x (k %0d, status 0x%02x)", $time,
+                   request.label, 2 + i, words[2 + i], expected, request.k, status);
+        wrong++;
+      end
+    end
+    return wrong;
+  endfunction
+
   function automatic void handle_completion(logic [31:0] words [$]);
     int tag = int'(words[0][7:0]);
     int status = int'(words[0][15:8]);
@@ -1018,15 +1041,7 @@ module tb_top;
       check(ran, $sformatf("%s: ran bit set", request.label));
 
     // Checksum words: the model's for a request that succeeded, 0 for every other record
-    for (int i = 0; i < 32; i++) begin
-      logic [31:0] expected = status == SUCCESS && ran ? request.checksum[i] : 32'h0;
-      if (words[2 + i] != expected) begin
-        if (wrong_checksums < 4)
-          $display("%0t %s: completion word %0d is 0x%08x, model 0x%08x (k %0d, status 0x%02x)", $time,
-                   request.label, 2 + i, words[2 + i], expected, request.k, status);
-        wrong_checksums++;
-      end
-    end
+    wrong_checksums = checksum_mismatches(words, request, status, ran);
     check(wrong_checksums == 0, $sformatf("%s: completion words 2 to 33 match the model (%0d wrong)", request.label,
                                           wrong_checksums));
 
@@ -1815,7 +1830,7 @@ module tb_top;
     words[0] = {13'h0, ran, 2'b00, 8'(status), 8'(request.tag)};
     words[1] = 32'(expected_sequence);
     if ((status == SUCCESS && ran) || fill_checksums)
-      for (int i = 0; i < 32; i++) words[2 + i] = request.checksum[i];
+      for (int i = 0; i < words.size() - 4; i++) words[2 + i] = request.checksum[i];
     if (flipped_word >= 0) words[flipped_word] ^= 32'h0000_0100;
     cpl_visible_time = $realtime;
     handle_completion(words);
