@@ -81,7 +81,8 @@ Every missed target, failing test and part not yet built is listed here with its
 | Routing time | router1 took 7,662 to 13,488 s on the four seeds of release 1.0 that finished, beside the release's simulations, and two of six seeds stalled for hours at 80 to 1,100 s per thousand iterations with 130,000 to 165,000 wires overused. `flow/pnr.sh` stops a seed above 150,000 after 3,600 s and, since 8b96c4b, a plateau that falls less than 5 % in 1,800 s; the second rule was not part of the release run and has been tried only on the logs of r1 to r3 and the release. |
 | sdram_clk and core_clk margins | +0.349 ns and +4.795 ns at the worst of the four routed seeds of release 1.0. The worst sdram_clk paths run from a channel's command FIFO head into its own logic and the controller's `cmd_ready`, most of it wire. |
 | Interface budgets | The SDRAM, RGMII PHY and MDIO figures were compared with the public data sheets that could be reached (runs/datasheet-check.md): SDRAM tOH and tHZ and the PHY's transmit hold requirement were corrected, and no worst slack changed sign. Those parts are not chosen, so the figures come from -7 grade SDRAMs of other densities and from a PHY data sheet's copy of the RGMII v2.0 table. The FT232H and ECP5 data sheet figures could not be reached and stay assumed, among them the tSU_DEL on which the TXE# result rests, and so do the board figures. The RGMII receive figures rest on the SCLK_CENTERED definition, since nextpnr does not model the DELAYG. |
-| Transmit crossing reset | On release 1.0 the reset release into port 0's transmit crossing (`framer_rst` ORed with the transmit reset, through two LUTs) arrived at 7.854 to 8.721 ns against one tx_clk period (8 ns) and failed on seeds 5 and 6 (DR-40). Every FIFO reset synchronizer is now driven by one flop (runs/fifo-reset-inputs.md, checked on every synthesis), but the routed delay of the new paths is measured only by the trial route below. Reset synchronizers outside the FIFOs (`tx_reset`, `rx_status_reset`, `rx_mac_reset` and those of `gdg_reset_control`) still take an OR of resets, as the specification allows, and `flow/check_crossings.py` does not apply the FIFO rule. |
+| Transmit crossing reset | On release 1.0 the reset release into port 0's transmit crossing failed its 8 ns bound on seeds 5 and 6 (DR-40). Every FIFO reset synchronizer is now driven by one flop (runs/fifo-reset-inputs.md, checked on every synthesis), and the trial route of b4c7433 measured 1.402 to 1.441 ns (runs/pnr-checksum-trial.md). Reset synchronizers outside the FIFOs still take an OR of resets, as the specification allows. |
+| Trial route with the checksum | On b4c7433 (runs/pnr-checksum-trial.md, not a release run) seeds 1, 3 and 4 meet every clock, hold, net and crossing bit, and seed 2 stalled. core_clk keeps only +1.148 to +1.786 ns, because the completion queue decides the readout from the record's status in the accept cycle, which added about five LUT levels to the hub's longest path. The fix (readout start from `record_ran` alone, zeroing from the registered header) changes the readout rule and is not made yet. Engine 3's array moved, and 5 to 7 of its partial-parity RAMs lie 13 to 17 tiles from it on every seed, over the 12-tile limit, since the bound sites were chosen from release 1.0's placements. |
 | Global network order | The six clocks that reach only clock pins are buffered in `gudgeon_top` under names that sort first, because nextpnr 0.11.1 serves global buffers in reverse netlist order and otherwise left the four engine enables without a network and unrouted (DR-22). The receive clock buffers now also have fixed sites. This depends on that version's order of service, and `flow/check_routing.py` fails any route in which it goes wrong. |
 | Floorplan | `constraints/engine_rams.py` binds the 64 partial-parity RAMs to sites chosen from this netlist's placements. It stops with an error if the RAM names change. The 12-tile limit of `flow/floorplan_report.py` is our reading of "near", since the requirements give no figure. |
 | Utilization | 65,664 logic cells (78 %), 43,235 flip-flops and 159 of 208 block RAMs in release 1.0, against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are over their estimates, for the reasons in the specification's resources section. |
