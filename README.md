@@ -93,7 +93,7 @@ Every missed target, failing test and part not yet built is listed here with its
 | ECC injection replay | A one-cycle move of the arm is seen only if it crosses a partial-parity write of the chosen output, so a late move and any move of the single-bit arm replay as a pass. The double-bit case catches an early move with a poll count found by trial (39). The uncorrectable capture ends before any output byte leaves. |
 | Trace | An entry rate of one per cycle or more over a long stretch cannot be recorded at any queue depth, and the overflow flag reports it. The testbench's peer models cannot take a core reset after a cable pull within one run, so each pull has a simulation of its own. |
 | Netlist simulation | The PLLs, DELAYG and DCCA are models driven from time, and the DP16KD model follows Yosys's own mapping rules (tb/netlist/README.md). `flow/check_undefined.py` does not treat the undefined values that read_slang puts on unassigned mux branches as sources, so only the four-state run would see one reaching a register. |
-| CI time | 10 minutes 59 seconds on a clean clone of 7404487 with nothing else running, with the stages in five lanes, and 13 to 18 minutes beside a route on earlier commits of this work. The CI run of the last landing, with the stages one after another, took 36 minutes 28 seconds. Synthesis (about 10 minutes) is the longest lane, so CI cannot drop much below that without a lighter synthesis check. |
+| CI time | A clean clone of 94438fe passed `.ci/run` in 27 min 48 s beside a four-seed route, 22 minutes of it the top-level testbench build, which the out-of-line checksum functions of 34703c8 cut from 1,336 s to 306 s (measured on this checkout, not yet in a clean-clone CI run). On an idle machine a clean clone of 7404487 took 10 minutes 59 seconds. |
 | FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
 | Per-strip checksum | Built and tested in CI but not yet in a release run, so the rate cases, the full replay of 793 patterns, coverage, the four-state run and the netlist test have not been run with it. The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset in the middle of a readout is not tested in the subsystem testbench. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |
