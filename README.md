@@ -35,41 +35,41 @@ The board's host program for the trace is in host/ (README there), and the repla
 
 ## Status
 
-Release 1.0 is commit 720710e. Its run, `make release` from a clean clone, is recorded in runs/release-1.0.md, and every figure below comes from it unless the row names another run. Of the six seeds it routed, seeds 2 and 4 meet every clock, hold, net and crossing bit, seeds 5 and 6 meet every clock and miss one crossing bit, and the committed seed did not finish, so the place and route target is not met on that release (known issues).
+Release 1.1 is commit 2be6fb8: release 1.0 (720710e, runs/release-1.0.md) with the per-strip checksum in the gather units, the completion queue and the hub, and one flop on the reset input of every asynchronous FIFO (DR-40). Its run, `make release` from a clean clone on the committed seed and the three others, is recorded in runs/release-1.1.md, and every figure below comes from it unless the row names another run. The committed seed 1 and seeds 3 and 4 meet every clock, hold, net and crossing bit, and seed 2 stalled in router1 and was stopped, so the place and route target is met. The run's own verdict is "failed", because the seed report fails on any unfinished seed (known issues).
 
-Since then the RTL has gained the per-strip checksum (in the gather units, the completion queue and the hub) and a change to the reset inputs of every asynchronous FIFO (DR-40). Release 1.1, which must close the whole design again with both, has not been run yet. The rows that name 94438fe or an earlier commit after 720710e come from the runs of that work, not from a release run.
+Since release 1.1 only the block RAM sites of engine 3 have changed (constraints/engine_rams.py), to bring its partial-parity RAMs within the floorplan's 12 tiles, which release 1.1 missed. That change was routed on seeds 1 and 3, which meet every bound, and seed 4 stalled (runs/pnr-engine3-sites.md); it has not been through a release run.
 
 | Target | State |
 |---|---|
-| Reference model and its unit tests | met: 4,888 checks, including every erasure pattern of up to four strips in an 8 + 4 stripe and 80 of the per-strip checksum and its completion words (`make -C model test` on 94438fe) |
-| Per-strip checksum | built and tested, not yet in a release: the gather computes it at 16 bytes per cycle and keeps each source's state in its source-list block RAM, and every record that ran and succeeded returns it in words 2 to 33. The gather unit testbench (44 cases, with every split and alignment, source switches 0 to 40 cycles apart, aborts and a reset mid-strip), the subsystem testbench (1,554 checks on each wrapper set), all 44 top-level CI cases (192 records against the model) and the CI replay compare it. The full 793-pattern replay has not been run with it (known issues) |
-| Gather growth from the checksum, at most a tenth of release 1.0 | met on 6108b9d out of context: 2,240 logic cells (+7.0 %), 929 flip-flops (+1.0 %), 5 DP16KD, 122.25 MHz; gather and scatter together 4,381 cells against 4,234 and the estimate's 3,000 (runs/checksum-cost.md). The gather's out-of-context check fails above the limits |
+| Reference model and its unit tests | met on 2be6fb8 (release run): 4,888 checks, including every erasure pattern of up to four strips in an 8 + 4 stripe and 72 of the per-strip checksum |
+| Per-strip checksum | met on 2be6fb8 (release run): the gather computes it at 16 bytes per cycle and keeps each source's state in its source-list block RAM, and every record that ran and succeeded returns it in words 2 to 33. The gather unit testbench (44 cases, with every split and alignment, source switches 0 to 40 cycles apart, aborts and a reset mid-strip), the subsystem testbench (1,554 checks on each wrapper set), all 44 top-level CI cases and 47 full cases compare it with the model, and the replay of all 801 patterns compares every completion record whole, checksum words included (runs/release-1.1.md) |
+| Gather growth from the checksum, at most a tenth of release 1.0 | met on 6108b9d out of context, the gather of release 1.1 but for one simulation assertion: 2,240 logic cells (+7.0 %), 929 flip-flops (+1.0 %), 5 DP16KD, 122.25 MHz; gather and scatter together 4,381 cells against 4,234 and the estimate's 3,000 (runs/checksum-cost.md). The gather's out-of-context check fails above the limits |
 | Model check of the lifecycle, transport and completion pipeline | met: three models pass with liveness, and 15 planted bugs are caught (runs/model-check.md) |
-| Unit testbenches | met on 720710e (release run): all pass, among them the register, bridge and trace benches (2,620 checks), the transport bench (22), the subsystem (1,243) and the SDRAM channel with the row compare's age assertions (95 + 10) |
-| Top-level testbench at full strip size | met on 720710e: 44 of 44 CI cases (`make sim`, with the reset checker on every crossing and the boundary protocol checker) and 47 of 47 cases of `make full` |
+| Unit testbenches | met on 2be6fb8 (release run): all pass, among them the register, bridge and trace benches (2,620 checks), the transport bench (22), the gather (44 cases), the subsystem (1,554 on each wrapper set) and the SDRAM channel with the row compare's age assertions (95 + 10) |
+| Top-level testbench at full strip size | met on 2be6fb8: 44 of 44 CI cases (`make sim`, with the reset checker on every crossing and the boundary protocol checker) and 47 of 47 cases of `make full` |
 | Each domain reset alone, with a transfer in the first cycle after it | met: core, each SDRAM channel, each port, each port's transmit and receive domain and USB, and each port's receive clock lost and restored, all in mid-traffic (reset_alone_*, clock_loss_*) |
 | Interface specified fully enough to verify from | partly met: of the 120 questions that a review of doc/interface.rst and the specification alone left open, 118 now have their outcome stated, 77 of them with a check that decides it (or the reason none is needed) and 41 read from the RTL and marked "Not checked". Two stay open (runs/interface-review.md, part 3) |
-| Both ports at line rate while encoding 32 + 4 and forwarding parity | met on 720710e on three seeds: both ports land 100.00 to 100.10 % of the payload on their wires over the steady part, with nothing sent twice, and every ACK comes back within 14.57 us against the 120.38 us that the 15-frame window allows (runs/release-1.0.md, runs/rates.md) |
-| Speed bridges throttle the engines without loss | met on 720710e on three seeds: eight 32 + 4 host encodes run at 938.82 to 940.26 MB/s alone and 692.52 to 696.00 MB/s while both ports land, channels 87.5 to 88.6 % busy, no frame lost (runs/release-1.0.md) |
-| Trace replay comparison of every erasure pattern (DR-7) | met on 720710e: 803 captures through the host program (793 patterns on split lists, the encodes, landing, cable pulls and ECC injections), 801 patterns replayed cycle for cycle and byte for byte, none missed or undecided, largest trace 4,011 entries (runs/release-1.0.md, runs/replay.md) |
+| Both ports at line rate while encoding 32 + 4 and forwarding parity | met on 2be6fb8 on three seeds: both ports land 100.00 to 100.10 % of the payload on their wires over the steady part, with nothing sent twice, and every ACK comes back within 14.57 us against the 120.38 us that the 15-frame window allows (runs/release-1.1.md, runs/rates.md) |
+| Speed bridges throttle the engines without loss | met on 2be6fb8 on three seeds: eight 32 + 4 host encodes run at 938.81 to 940.25 MB/s alone and 692.51 to 696.00 MB/s while both ports land (release 1.0: 938.82 to 940.26 and 692.52 to 696.00), channels 87.5 to 88.6 % busy, no frame lost (runs/release-1.1.md) |
+| Trace replay comparison of every erasure pattern (DR-7) | met on 2be6fb8: 803 captures through the host program (793 patterns on split lists, the encodes, landing, cable pulls and ECC injections), 801 patterns replayed cycle for cycle and byte for byte with every completion record compared whole, none missed or undecided, largest trace 4,031 entries (runs/release-1.1.md, runs/replay.md) |
 | Trace of a pulled cable with a full window on both ports | met: cable_port0, cable_port1 and cable_both replay cycle for cycle, cable_both with 24 and 25 confirmations in one storm and 23 of the 32 queue entries used (runs/trace-capture.md) |
 | Replay of a capture with ECC_INJECT armed | met: ecc_single (corrected, ECC_CORRECTED 1) and ecc_double (ECC_ERROR) replay exactly, and a removed arm or an arm one cycle early is reported (runs/replay.md) |
-| Trace depth for a whole 8 + 4 request with a quarter in reserve | met on 720710e: 3,862 entries to host memory and 3,006 to a peer (trace_depth_host, trace_depth_peer), under 6,144 |
-| Smoke test on the synthesized netlist | met on the netlist of 720710e: the smoke case passes and fails with block RAM reads one clock late (323 checks failed), and a four-erasure recovery captured from the netlist simulation (46 checks passed) replays on the RTL cycle for cycle (runs/release-1.0.md, runs/netlist-smoke.md) |
+| Trace depth for a whole 8 + 4 request with a quarter in reserve | met on 2be6fb8: 3,862 entries to host memory and 3,006 to a peer (trace_depth_host, trace_depth_peer), under 6,144 |
+| Smoke test on the synthesized netlist | met on the netlist of 2be6fb8: the smoke case passes and fails with block RAM reads one clock late (323 checks failed), and a four-erasure recovery captured from the netlist simulation (48 checks passed) replays on the RTL cycle for cycle (runs/release-1.1.md, runs/netlist-smoke.md) |
 | No undefined bit reaching a flop, memory, I/O cell or output | met: `flow/check_undefined.py` passes on every synthesis, and the 97 named nets with undefined bits of dccf3f4 are classified, none of them dropped logic (runs/netlist-audit.md) |
-| No unknown control output after reset (Icarus, four-state) | met on 720710e for 100 us after reset, 2,500 samples (`make xcheck`) |
-| Line coverage of the RTL by the top-level testbench | met on 720710e: 97.2 %, 2,994 of 3,080 lines (`make coverage`) |
+| No unknown control output after reset (Icarus, four-state) | met on 2be6fb8 for 100 us after reset, 2,500 samples (`make xcheck`) |
+| Line coverage of the RTL by the top-level testbench | met on 2be6fb8: 97.3 %, 3,090 of 3,176 lines (`make coverage`) |
 | Every unit alone with a third of margin | met: runs/unit-ooc.md, with the engine (93.50 MHz), the subsystem (113.5 MHz) and the Ethernet port timed again on b4c7433. The USB bridge was not timed again after its one-flop change |
-| Each engine's partial-parity RAMs near its array | met on the four routed seeds of release 1.0: with the RAM sites bound, every partial-parity RAM lies within 8 tiles of its array, and every accumulate loop has +6.875 ns or more at 50 MHz (DR-23, runs/release-1.0.md, runs/floorplan-release-1.0.png) |
-| Place and route on four seeds, every clock met on the committed seed and one other | not met on release 1.0: seeds 2 and 4 meet every clock with hold, every net and every crossing bit, seeds 5 and 6 miss one crossing bit by 0.721 and 0.122 ns, and the committed seed 1 and seed 3 stalled in router1 with 131,728 and 165,454 wires overused. Routing took 7,662 to 13,488 s on the finished seeds (runs/release-1.0.md, runs/pnr-closure-release-1.0-placement.png). t8 (0c08dcd) met it on all four seeds |
-| Every net routed, every global buffer on a network | met on the four routed seeds of release 1.0 (flow/check_routing.py) |
-| core_clk at 50 MHz after routing | met on the four routed seeds of release 1.0: 65.77 to 67.06 MHz, worst slack +4.795 ns |
-| sdram_clk at 133.33 MHz after routing | met on the four routed seeds of release 1.0: 139.84 to 151.70 MHz, worst slack +0.349 ns (seed 5, channel B's command FIFO) |
-| Ethernet and USB clocks after routing | met on the four routed seeds of release 1.0: tx_clk 170.53 to 189.61, eth0_rxc 146.43 to 169.32, eth1_rxc 185.70 to 198.53, usb_clk 134.32 to 150.92 MHz |
-| Hold | met on the four routed seeds of release 1.0: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
-| Every crossing bounded per bit in the routed delays | met on seeds 2 and 4 of release 1.0: 2,073 crossing bits in 86 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives. Seeds 5 and 6 fail one, the reset release of port 0's transmit crossing at 8.721 and 8.122 ns against 8 ns (DR-40) |
+| Each engine's partial-parity RAMs near its array | not met on release 1.1: engines 0 to 2 have every RAM within 7 tiles of their arrays, but 5 to 7 of engine 3's RAMs on row 70 lie 14 to 17 tiles from its array on each routed seed, over the 12-tile limit, since its array moved up. Every accumulate loop keeps +5.933 ns or more at 50 MHz (DR-23, runs/release-1.1.md, runs/floorplan-release-1.1.png). With engine 3's RAMs moved to row 82 after the release, every RAM lies within 9 tiles on both routed seeds (runs/pnr-engine3-sites.md) |
+| Place and route on four seeds, every clock met on the committed seed and one other | met on release 1.1: the committed seed 1 and seeds 3 and 4 meet every clock with hold, every net and every crossing bit, and seed 2 stalled in router1 with 53,888 wires overused and was stopped by the plateau rule. Routing took 6,147 to 6,522 s (runs/release-1.1.md, runs/pnr-closure-release-1.1-placement.png) |
+| Every net routed, every global buffer on a network | met on the three routed seeds of release 1.1 (flow/check_routing.py) |
+| core_clk at 50 MHz after routing | met on the three routed seeds of release 1.1: 53.04 to 54.90 MHz, worst slack +1.148 ns (release 1.0: +4.795 ns; known issues) |
+| sdram_clk at 133.33 MHz after routing | met on the three routed seeds of release 1.1: 140.17 to 156.59 MHz, worst slack +0.366 ns (seed 3, channel A's command FIFO head into the controller) |
+| Ethernet and USB clocks after routing | met on the three routed seeds of release 1.1: tx_clk 161.34 to 189.93, eth0_rxc 167.84 to 178.00, eth1_rxc 210.17 to 220.85, usb_clk 142.13 to 162.87 MHz |
+| Hold | met on the three routed seeds of release 1.1: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
+| Every crossing bounded per bit in the routed delays | met on seeds 1, 3 and 4 of release 1.1: 2,069 crossing bits in 85 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives. The reset release into port 0's transmit crossing, which failed on two seeds of release 1.0, takes 1.309 to 1.855 ns against 8 ns (DR-40) |
 | Pins, banks and I/O standards | met: 165 pins, each bus in a bank of its own voltage, every SDRAM and USB pin registered in its I/O cell (`make pack`) |
-| External interface budgets | written: SDRAM (thinnest slack 0.27 ns, write data across banks, runs/sdram-interface-budget.md), RGMII (transmit 0.40 ns, receive 0.40 ns setup and 0.30 ns hold, runs/rgmii-interface-budget.md), FT232H (0.53 ns on the outputs, and 2.21 ns on TXE# routed on seed 4 of release 1.0 with the bus-enable fix, runs/usb-interface-budget.md) and the slow pins (runs/slow-pins.md). Assumed figures are marked, and those that public data sheets gave were compared with them (runs/datasheet-check.md) |
+| External interface budgets | written: SDRAM (thinnest slack 0.27 ns, write data across banks, runs/sdram-interface-budget.md), RGMII (transmit 0.40 ns, receive 0.40 ns setup and 0.30 ns hold, runs/rgmii-interface-budget.md), FT232H (0.53 ns on the outputs, and on TXE# 2.21 ns routed on seed 4 of release 1.0 with the bus-enable fix and 2.76 ns on seed 1 of release 1.1, runs/usb-interface-budget.md, runs/release-1.1.md) and the slow pins (runs/slow-pins.md). Assumed figures are marked, and those that public data sheets gave were compared with them (runs/datasheet-check.md) |
 
 ## Known issues
 
@@ -77,15 +77,15 @@ Every missed target, failing test and part not yet built is listed here with its
 
 | Item | State and reason |
 |---|---|
-| Release 1.0 | Recorded as 720710e, with the place and route target not met: the committed seed 1 stalled in router1 at about 130,000 overused wires and was stopped after 9,130 s of routing, and seed 3 was stopped by the stall rule. Seeds 2 and 4 meet every bound, and seeds 5 and 6 miss one crossing bit (runs/release-1.0.md). |
-| Routing time | router1 took 7,662 to 13,488 s on the four seeds of release 1.0 that finished, beside the release's simulations, and two of six seeds stalled for hours at 80 to 1,100 s per thousand iterations with 130,000 to 165,000 wires overused. `flow/pnr.sh` stops a seed above 150,000 after 3,600 s and, since 8b96c4b, a plateau that falls less than 5 % in 1,800 s; the second rule was not part of the release run and has been tried only on the logs of r1 to r3 and the release. |
-| sdram_clk and core_clk margins | +0.349 ns and +4.795 ns at the worst of the four routed seeds of release 1.0. The worst sdram_clk paths run from a channel's command FIFO head into its own logic and the controller's `cmd_ready`, most of it wire. |
+| Release run verdict | The release 1.1 run ended with `release run: failed` from its place and route step alone: seed 2 stalled in router1 and was stopped, and `flow/seed_report.py` fails whenever a seed is unfinished, which is stricter than the requirements' target. The target (every bound on the committed seed and one other, all four reported) is met on seeds 1, 3 and 4 (runs/release-1.1.md). On release 1.0 (720710e) the committed seed stalled and the target was not met (runs/release-1.0.md). |
+| Routing time | router1 took 6,147 to 6,522 s on the three seeds of release 1.1 that finished, beside the release's simulations, and 7,662 to 13,488 s on release 1.0. One seed in four stalls at 50,000 to 165,000 overused wires on this design (seed 2 of release 1.1 at 53,888, stopped by the plateau rule after 4,417 s; seed 4 of the engine 3 route at 83,016). `flow/pnr.sh` stops a seed above 150,000 after 3,600 s, and a plateau that falls less than 5 % in 1,800 s while above 20,000. |
+| sdram_clk and core_clk margins | +0.366 ns and +1.148 ns at the worst of the three routed seeds of release 1.1 (+0.349 and +4.795 ns on release 1.0). The worst sdram_clk paths run from channel A's command FIFO head into the controller, most of it wire. On every seed the worst core_clk path runs from the power-on reset flop through a port's reset-gated `link_up` and the completion unit's record select into the completion queue's readout decision (`checksum_end`), since the queue decides the readout in the accept cycle from the status that the completion unit selects combinationally; the checksum added about five LUT levels to the hub's longest path. The fix (readout start from `record_ran` alone, zeroing from the registered header) changes the specification's readout rule and its assertion, and is not made yet. |
 | Interface budgets | The SDRAM, RGMII PHY and MDIO figures were compared with the public data sheets that could be reached (runs/datasheet-check.md): SDRAM tOH and tHZ and the PHY's transmit hold requirement were corrected, and no worst slack changed sign. Those parts are not chosen, so the figures come from -7 grade SDRAMs of other densities and from a PHY data sheet's copy of the RGMII v2.0 table. The FT232H and ECP5 data sheet figures could not be reached and stay assumed, among them the tSU_DEL on which the TXE# result rests, and so do the board figures. The RGMII receive figures rest on the SCLK_CENTERED definition, since nextpnr does not model the DELAYG. |
-| Transmit crossing reset | On release 1.0 the reset release into port 0's transmit crossing failed its 8 ns bound on seeds 5 and 6 (DR-40). Every FIFO reset synchronizer is now driven by one flop (runs/fifo-reset-inputs.md, checked on every synthesis), and the trial route of b4c7433 measured 1.402 to 1.441 ns (runs/pnr-checksum-trial.md). Reset synchronizers outside the FIFOs still take an OR of resets, as the specification allows. |
-| Trial route with the checksum | On b4c7433 (runs/pnr-checksum-trial.md, not a release run) seeds 1, 3 and 4 meet every clock, hold, net and crossing bit, and seed 2 stalled. core_clk keeps only +1.148 to +1.786 ns, because the completion queue decides the readout from the record's status in the accept cycle, which added about five LUT levels to the hub's longest path. The fix (readout start from `record_ran` alone, zeroing from the registered header) changes the readout rule and is not made yet. Engine 3's array moved, and 5 to 7 of its partial-parity RAMs lie 13 to 17 tiles from it on every seed, over the 12-tile limit, since the bound sites were chosen from release 1.0's placements. |
+| Transmit crossing reset | Fixed in release 1.1: every FIFO reset synchronizer is driven by one flop (DR-40, runs/fifo-reset-inputs.md, checked on every synthesis), and port 0's transmit crossing reset release, which failed its 8 ns bound on two seeds of release 1.0, takes 1.309 to 1.855 ns. Reset synchronizers outside the FIFOs still take an OR of resets, as the specification allows. |
+| Engine 3's block RAM sites | On release 1.1, 5 to 7 of engine 3's partial-parity RAMs lie 14 to 17 tiles from its array on every routed seed, over the 12-tile limit, because the sites had been chosen from release 1.0's placements. After the release they were moved to row 82 (X 87 to 120), which brought every RAM of every engine within 9 tiles on seeds 1 and 3, both meeting every bound; seed 4 stalled and seed 2 was not routed, and the change has not been through a release run (runs/pnr-engine3-sites.md). |
 | Global network order | The six clocks that reach only clock pins are buffered in `gudgeon_top` under names that sort first, because nextpnr 0.11.1 serves global buffers in reverse netlist order and otherwise left the four engine enables without a network and unrouted (DR-22). The receive clock buffers now also have fixed sites. This depends on that version's order of service, and `flow/check_routing.py` fails any route in which it goes wrong. |
-| Floorplan | `constraints/engine_rams.py` binds the 64 partial-parity RAMs to sites chosen from this netlist's placements. It stops with an error if the RAM names change. The 12-tile limit of `flow/floorplan_report.py` is our reading of "near", since the requirements give no figure. |
-| Utilization | 65,664 logic cells (78 %), 43,235 flip-flops and 159 of 208 block RAMs in release 1.0, against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are over their estimates, for the reasons in the specification's resources section. |
+| Floorplan | `constraints/engine_rams.py` binds the 64 partial-parity RAMs to sites chosen from earlier placements of this netlist. It stops with an error if the RAM names change. The 12-tile limit of `flow/floorplan_report.py` is our reading of "near", since the requirements give no figure. |
+| Utilization | 66,503 logic cells (79 %), 43,620 flip-flops and 159 of 208 block RAMs in release 1.1 (65,664, 43,235 and 159 in release 1.0), against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are over their estimates, for the reasons in the specification's resources section. |
 | Interface questions left open | Two of the 120 (when STATUS[3:2] come back after a core reset, and how long a port reset waits for its landing) have no measured figure, and 41 outcomes are stated from the RTL with no check that decides them (runs/interface-review.md, part 3). |
 | Peer that never answers SYNC | A peer whose PHY keeps the link up but that never answers SYNC holds its port's requests without limit (DR-34, case silent_peer). Software ends them by clearing the port's enable. A give-up timer would change transport rules that the Murphi model checks. |
 | USB command framing | The decoder has no timeout. A host that loses its place sends 0x00 filler (up to 262,144 bytes), and the cut command runs with zeros in its missing fields. A core reset drops up to 17 reply bytes still in the reply crossing. |
@@ -96,6 +96,6 @@ Every missed target, failing test and part not yet built is listed here with its
 | CI time | A clean clone of 94438fe passed `.ci/run` in 27 min 48 s beside a four-seed route, 22 minutes of it the top-level testbench build, which the out-of-line checksum functions of 34703c8 cut from 1,336 s to 306 s (measured on this checkout, not yet in a clean-clone CI run). On an idle machine a clean clone of 7404487 took 10 minutes 59 seconds. |
 | FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
-| Per-strip checksum | Built and tested in CI but not yet in a release run, so the rate cases, the full replay of 793 patterns, coverage, the four-state run and the netlist test have not been run with it. The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset in the middle of a readout is not tested in the subsystem testbench. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |
+| Per-strip checksum | The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset in the middle of a readout is not tested in the subsystem testbench. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |
 | Reserved descriptor bits | Reserved bits of word 1 and of the length words widen the count or length beside them, so they fail as a bad list rather than a bad opcode, in the model and the RTL alike. |
 | Rate cases | Our sending direction is measured on port 1 in the rate cases and on port 0 only in the CI case land_encode_short. The window's time is computed for 1,024-byte frames. |
