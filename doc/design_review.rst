@@ -261,7 +261,10 @@ was run and failed is marked "fails".
      - ``runs/floorplan.md``: placements of seeds 1 to 4 with the sites bound keep every
        RAM within 8 tiles. ``make signoff-test`` floorplan cases, seven planted faults
        caught. Release 1.0 route (``runs/release-1.0.md``): every RAM within 8 tiles
-       and every accumulate loop at +6.875 ns or more on the four routed seeds
+       and every accumulate loop at +6.875 ns or more on the four routed seeds.
+       Release 1.1 route (``runs/release-1.1.md``): 5 to 7 RAMs of engine 3 at 14 to
+       17 tiles on each routed seed, over the limit; with its sites moved to row 82,
+       every RAM within 9 tiles on seeds 1 and 3 (``runs/pnr-engine3-sites.md``)
    * - DR-24
      - The FT232H interface in fabric flops misses the FT232H's setup on RD#, WR#, OE#
        and data by about 2.3 ns (placement of dccf3f4), and its inputs need a hold time
@@ -429,8 +432,8 @@ was run and failed is marked "fails".
      - ``flow/check_fifo_resets.py`` on the synthesized netlist in CI: 12 failures on
        the release 1.0 RTL, 0 after, and its self-test fails a planted OR
        (``runs/fifo-reset-inputs.md``). ``flow/check_crossings.py`` on release 1.0:
-       fails on seeds 5 and 6, passes on seeds 2 and 4 (7.973 and 7.854 ns). The
-       routed delay after the fix is not measured yet
+       fails on seeds 5 and 6, passes on seeds 2 and 4 (7.973 and 7.854 ns). Release
+       1.1 route (``runs/release-1.1.md``): 1.309 to 1.855 ns on the three routed seeds
    * - CS-1
      - The completion unit was to read an engine's saved checksums while writing words 2
        to 33, but the engine's clock gate closes one cycle after the record is accepted,
@@ -497,7 +500,11 @@ was run and failed is marked "fails".
      - The subsystem testbench checks the index register and the completion SRAM write
        in every cycle after an accept, and accepts 38 cycles apart, passes. Out of
        context at 67 MHz the four readout paths have 13.199, 12.852, 9.445 and 11.769 ns
-       of slack (``runs/subsys-timing.md``, run 9). The full route is not run yet
+       of slack (``runs/subsys-timing.md``, run 9). Release 1.1 route: on seeds 1 and
+       3 every core_clk endpoint under 3 ns of slack (24 of them) is reached from the
+       reset control into the completion queue, so the readout paths from the engines
+       keep 3 ns or more. The worst (+1.148 ns) ends at the readout decision's
+       ``checksum_end``, listed in the README's known issues (``runs/release-1.1.md``)
    * - CS-7
      - That the list walk is idle during the readout was stated, not derived.
      - medium

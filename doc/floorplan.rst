@@ -241,7 +241,7 @@ other cell free. The placer then builds the array and the codecs around the RAMs
    0       46                           4 to 37 (16 sites)
    1       70 and 82                    4 to 19 (8 sites each)
    2       22                           4 to 37 (16 sites)
-   3       70 and 82                    102 to 118 (8 sites each)
+   3       82                           87 to 120 (16 sites)
    ======  ===========================  ==========================
 
 The sites follow where the placer puts the engines on its own, three down the left
@@ -249,6 +249,14 @@ edge and one bottom right, and each output's four RAMs sit side by side. On the 
 placement-only seeds the farthest RAM came within 8 tiles of its array, the placed
 wirelength fell by 4 to 12 %, and the core_clk and sdram_clk estimates after placement
 rose on every seed (run record "Engine floorplan of the four-seed route"). ``flow/pnr.sh``
-passes the script to nextpnr with ``--pre-place`` on every seed. The runs r2 and r3 of
-the run record "Closing every clock on the full device" placed with it, and none of
-them had finished routing when they were stopped, so its routed timing is still open.
+passes the script to nextpnr with ``--pre-place`` on every seed. Releases 1.0 and 1.1
+routed with it, and no accumulate loop was the worst core_clk path of any routed seed.
+
+Engine 3's sites were at first on rows 70 and 82, columns 102 to 118, chosen from the
+placements of release 1.0, where its array reached down to row 64. With the per-strip
+checksum its array sat at rows 71 to 93 on every routed seed of release 1.1, and 5 to 7
+of its RAMs on row 70 lay 14 to 17 tiles from it, over the limit (run record "Release
+1.1", Floorplan). Its sixteen RAMs now sit on row 82 alone, where row 82 held 24 of 52
+block RAMs. On seeds 1 and 3 of that change every RAM of every engine lies within 9
+tiles (run record "Engine 3's partial-parity RAMs on one row"); it has not been through
+a release run.
