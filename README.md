@@ -20,7 +20,7 @@ Longer runs are outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | the release run (flow/release.sh): synthesis, then six seeds of `make pnr-seeds` (the committed seed, the three of flow/extra_seeds and two more) beside the CI set, `make full`, `make rates`, `make coverage`, `make xcheck`, `make replay` and `make netlist`, each timed, with a summary in build/release that fails on a missing figure |
+| `make release` | the release run (flow/release.sh): synthesis, then six seeds of `make pnr-seeds` (the committed seed, the three of flow/extra_seeds and two more; `RELEASE_SEEDS` sets others, and release 1.1 ran `RELEASE_SEEDS="1 2 3 4"`) beside the CI set, `make full`, `make rates`, `make coverage`, `make xcheck`, `make replay` and `make netlist`, each timed, with a summary in build/release that fails on a missing figure |
 | `make pnr` | place and route of the whole design on the committed seed (flow/seed), with the partial-parity RAMs bound to their sites and router1 stopped when it stalls (flow/router_stall.py: more than 150,000 wires still overused after 3,600 s of routing, or less than 5 % fewer overused wires over 1,800 s while above 20,000, or past `PNR_LIMIT_SECONDS`, which the release run sets to 14,400 s), then the timing and hold check, the per-bit crossing check, the floorplan report, the placement pictures and the bitstream |
 | `make pnr-seeds` | the same on the committed seed and the three seeds of flow/extra_seeds, side by side, and their tables (flow/seed_report.py) |
 | `make full` | every top-level case, including the rate runs |
@@ -37,7 +37,7 @@ The board's host program for the trace is in host/ (README there), and the repla
 
 Release 1.1 is commit 2be6fb8: release 1.0 (720710e, runs/release-1.0.md) with the per-strip checksum in the gather units, the completion queue and the hub, and one flop on the reset input of every asynchronous FIFO (DR-40). Its run, `make release` from a clean clone on the committed seed and the three others, is recorded in runs/release-1.1.md, and every figure below comes from it unless the row names another run. The committed seed 1 and seeds 3 and 4 meet every clock, hold, net and crossing bit, and seed 2 stalled in router1 and was stopped, so the place and route target is met. The run's own verdict is "failed", because the seed report fails on any unfinished seed (known issues).
 
-Since release 1.1 only the block RAM sites of engine 3 have changed (constraints/engine_rams.py), to bring its partial-parity RAMs within the floorplan's 12 tiles, which release 1.1 missed. That change was routed on seeds 1 and 3, which meet every bound, and seed 4 stalled (runs/pnr-engine3-sites.md); it has not been through a release run.
+Since release 1.1, of the RTL, constraints and scripts, only the block RAM sites of engine 3 have changed (constraints/engine_rams.py), to bring its partial-parity RAMs within the floorplan's 12 tiles, which release 1.1 missed. That change was routed on seeds 1 and 3, which meet every bound, and seed 4 stalled (runs/pnr-engine3-sites.md); it has not been through a release run.
 
 | Target | State |
 |---|---|
@@ -93,7 +93,7 @@ Every missed target, failing test and part not yet built is listed here with its
 | ECC injection replay | A one-cycle move of the arm is seen only if it crosses a partial-parity write of the chosen output, so a late move and any move of the single-bit arm replay as a pass. The double-bit case catches an early move with a poll count found by trial (39). The uncorrectable capture ends before any output byte leaves. |
 | Trace | An entry rate of one per cycle or more over a long stretch cannot be recorded at any queue depth, and the overflow flag reports it. The testbench's peer models cannot take a core reset after a cable pull within one run, so each pull has a simulation of its own. |
 | Netlist simulation | The PLLs, DELAYG and DCCA are models driven from time, and the DP16KD model follows Yosys's own mapping rules (tb/netlist/README.md). `flow/check_undefined.py` does not treat the undefined values that read_slang puts on unassigned mux branches as sources, so only the four-state run would see one reaching a register. |
-| CI time | A clean clone of 94438fe passed `.ci/run` in 27 min 48 s beside a four-seed route, 22 minutes of it the top-level testbench build, which the out-of-line checksum functions of 34703c8 cut from 1,336 s to 306 s (measured on this checkout, not yet in a clean-clone CI run). On an idle machine a clean clone of 7404487 took 10 minutes 59 seconds. |
+| CI time | A clean clone of 4c04bba passed `.ci/run` in 749 s (12 min 29 s) with an empty HOME on an idle machine, and the release 1.1 run's `make test` took 768 s beside four routes. Before the out-of-line checksum functions of 34703c8, a clean clone of 94438fe took 27 min 48 s beside a four-seed route, 22 minutes of it the top-level testbench build. |
 | FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
 | Per-strip checksum | The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset in the middle of a readout is not tested in the subsystem testbench. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |
