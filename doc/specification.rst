@@ -351,8 +351,12 @@ return, the aborted request's partial states or older values, are never written.
 k for the zeroing comes with the request. The
 request queue keeps k for each slot as it keeps the tag and passes it with the claim
 (``claim_k``, 6 bits), the completion unit holds it for each engine and gives it with the
-record (``record_k``), and the completion queue latches it with the header when it
-accepts the record. The gather's own ``source_count`` cannot be used, because the next
+record (``record_k``). The completion queue takes ``record_k`` into a register of its
+own in every cycle, with no enable, and in the first write cycle (A + 1) computes the end
+of the kept words (``checksum_end`` = k + 2) from that register. The accept cycle
+therefore loads k without an adder or an enable, which keeps the record select's depth
+behind a port's ``link_up`` off the adder's carry chain. The first word that can be
+kept is word 2, written in A + 4. The gather's own ``source_count`` cannot be used, because the next
 claim of the engine can come in the cycle after the accept, and its descriptor load
 overwrites ``source_count`` a few cycles later.
 
@@ -364,8 +368,9 @@ the completion queue accepts the record, and i runs from 0 to 31.
    =========  ==========================================  ===========================================
    Cycle      Unit                                        Action
    =========  ==========================================  ===========================================
-   A          completion queue                            latches engine e, ``record_k`` and the
-                                                          header, starts the readout if ``ran`` = 1
+   A          completion queue                            latches the header (engine e among its
+                                                          fields), takes ``record_k``, starts the
+                                                          readout if ``ran`` = 1
    A + 1 + i  completion queue                            index register drives index i and valid
    A + 2 + i  index register at engine e, in              list RAM read of row 128 + i at the end of
               ``ec_subsystem``                            the cycle
@@ -421,6 +426,8 @@ figures of Rates and buffer depths do not change.
    a readout starts exactly in the cycle after the accept of a record   completion queue
    with ``ran`` = 1, whatever its status, for that record's engine
    alone, and its ``record_k`` is 1 to 32
+   in every write cycle of words 2 to 35, ``checksum_end`` is the k     completion queue
+   of the record accepted last, plus 2
    while the readout index is valid, the gather is in IDLE, makes no    ``gdg_gather``
    walk or restore read and sees no ``load_start``
    a restore read never addresses the row written in the same cycle     ``gdg_gather``
@@ -796,8 +803,9 @@ read. It is accepted no earlier than the second cycle after the reset ends, sinc
 its own accept, with the checksums of its own request only.
 
 Nothing that keeps its value through the reset can reach that record. The registers
-without a reset are loaded before they are used: the header word, ``checksum_end`` and
-the latched engine at the accept, an engine's index register together with its valid
+without a reset are loaded before they are used: the header word (which holds the
+engine) at the accept, the k register in every cycle and ``checksum_end`` from it in
+the record's first write cycle, an engine's index register together with its valid
 bit, its data register in every cycle from the list RAM word of the cycle before, the
 gather's checksum register by lane 0 of segment 0 of each source (whose previous state
 is 0), and the hold register only by a restore, whose valid flag is reset. Rows 128 to

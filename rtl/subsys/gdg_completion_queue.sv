@@ -121,14 +121,24 @@ module gdg_completion_queue
     end
   end
 
+  // k is taken into its own register in every cycle, without the accept as an
+  // enable, and the end of the kept words is computed from that register in the
+  // first write cycle (word 0, A + 1). So the record select reaches only the D input
+  // of accepted_k, and no adder or enable of the accept cycle stands behind it. The
+  // first kept word is word 2, written in A + 4.
+  logic [5:0] accepted_k;
+
   always_ff @(posedge clk) begin
+    accepted_k <= record_k;
     if (accept) begin
       header_word     <= {13'd0, record_ran, record_engine, record_status, record_tag};
       record_sequence <= next_sequence;
-      readout_engine  <= record_engine;
-      checksum_end    <= record_k + 6'd2;
     end
+    if (writing && write_word == 6'd0) checksum_end <= accepted_k + 6'd2;
   end
+
+  // the engine of the record being written, from its registered header
+  assign readout_engine = header_word[17:16];
 
   // record words
   logic [31:0] checksum_word;
@@ -178,6 +188,7 @@ module gdg_completion_queue
   logic       ran_accept;
   logic [1:0] ran_engine;
   logic [5:0] ran_k;
+  logic [5:0] accepted_record_k;
 
   initial assertion_failures = 0;
 
@@ -195,11 +206,20 @@ module gdg_completion_queue
         $error("readout started with record_k %0d", ran_k);
         assertion_failures <= assertion_failures + 1;
       end
+      // the end of the kept words, in every cycle that can keep one (words 2 to 35),
+      // is the k of the record accepted last, plus 2
+      if (writing && write_word >= 6'd2 && checksum_end != accepted_record_k + 6'd2) begin
+        $error("checksum end %0d at word %0d of a record accepted with k %0d", checksum_end,
+               write_word, accepted_record_k);
+        assertion_failures <= assertion_failures + 1;
+      end
       ran_accept <= accept && record_ran;
       ran_engine <= record_engine;
       ran_k      <= record_k;
+      if (accept) accepted_record_k <= record_k;
     end
   end
+
 `endif
 
 endmodule

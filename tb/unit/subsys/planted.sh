@@ -18,7 +18,8 @@ planted=(
   "gdg_completion_unit.sv#s/retire_any ? k\[retire_engine\] : 6'd0/retire_any ? 6'd0 : 6'd0/#readout started with record_k 0#record_k of 0 with a record that ran"
   "gdg_completion_queue.sv#s/readout_valid <= 4'b0001 << record_engine;/readout_valid <= 4'b0001;/#checksum read while not idle#readout always from engine 0"
   "gdg_completion_queue.sv#s/(writing \&\& !write_pause)/(writing)/#off the record write schedule#word 1 written twice, no idle cycle"
-  "gdg_completion_queue.sv#s/record_k + 6'd2/record_k + 6'd3/#wrong checksum words#the word of source k kept"
+  "gdg_completion_queue.sv#s/accepted_k + 6'd2/accepted_k + 6'd3/#wrong checksum words#the word of source k kept"
+  "gdg_completion_queue.sv#s/checksum_end <= accepted_k + 6'd2/checksum_end <= record_k + 6'd2/#checksum end#end of the kept words from the record bus after the accept"
   "gdg_completion_queue.sv#s/readout_data\[32 \* readout_engine +: 32\]/readout_data[31:0]/#wrong checksum words#words of engine 0 for every engine"
 )
 
