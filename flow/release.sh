@@ -25,7 +25,7 @@ step() {
 # The committed seed goes first, as the seed report expects.
 committed=$(cat flow/seed)
 seeds=$committed
-for seed in ${RELEASE_SEEDS:-1 2 3 4 5 6}; do
+for seed in ${RELEASE_SEEDS:-2 3 4 5 6}; do
   [ "$seed" = "$committed" ] || seeds="$seeds $seed"
 done
 
@@ -45,9 +45,9 @@ start=$SECONDS
 # synthesis once, before the two branches share its netlist
 step synth make synth BUILD="$build"
 
-# Place and route of six seeds, with the floorplan report of each: the committed seed,
-# the three of flow/extra_seeds and two more, since router1 stalls on some seeds of this
-# design. flow/pnr.sh stops a stalled seed (PNR_STALL_WINDOW, PNR_STALL_DROP,
+# Place and route of five seeds, with the floorplan report of each: the committed seed,
+# the three of flow/extra_seeds and one more, since router1 stalls on some seeds of this
+# design. Seed 1 is left out because it crawls on this netlist (runs/router-stop-rule.md). flow/pnr.sh stops a stalled seed (PNR_STALL_WINDOW, PNR_STALL_DROP,
 # PNR_STALL_FLOOR) and any seed still routing after PNR_LIMIT_SECONDS, and the seed
 # report lists it as stopped. The step fails when the sign-off target is missed, not
 # for a stopped seed as such.

@@ -20,7 +20,7 @@ Longer runs are outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | the release run (flow/release.sh): synthesis, then six seeds of `make pnr-seeds` (the committed seed first, the three of flow/extra_seeds and two more; `RELEASE_SEEDS` sets others) beside the CI set, `make full`, `make rates`, `make coverage`, `make xcheck`, `make replay` and `make netlist`, each timed, with a summary in build/release whose verdict passes when every step passed, every figure is present, four or more seeds are reported, and the committed seed and one other meet every clock with hold, every net and every crossing bit, with the committed seed's partial-parity RAMs within 12 tiles. A stopped seed is listed with its iteration and arcs left |
+| `make release` | the release run (flow/release.sh): synthesis, then five seeds of `make pnr-seeds` (the committed seed 3 first, the three of flow/extra_seeds and seed 6; `RELEASE_SEEDS` sets others) beside the CI set, `make full`, `make rates`, `make coverage`, `make xcheck`, `make replay` and `make netlist`, each timed, with a summary in build/release whose verdict passes when every step passed, every figure is present, four or more seeds are reported, and the committed seed and one other meet every clock with hold, every net and every crossing bit, with the committed seed's partial-parity RAMs within 12 tiles. A stopped seed is listed with its iteration and arcs left |
 | `make pnr` | place and route of the whole design on the committed seed (flow/seed), with the partial-parity RAMs and the SDRAM command RAMs bound to their sites and router1 stopped when it stalls (flow/router_stall.py: the arcs left in its queue fell by less than 2 % over the last 50,000 iterations while more than 5,000 are left, or it is still routing after 14,400 s; `PNR_STALL_WINDOW`, `PNR_STALL_DROP`, `PNR_STALL_FLOOR` and `PNR_LIMIT_SECONDS` replace these figures, runs/router-stop-rule.md), then the timing and hold check, the per-bit crossing check, the floorplan report, the placement pictures and the bitstream |
 | `make pnr-seeds` | the same on the committed seed and the three seeds of flow/extra_seeds, side by side, and their tables (flow/seed_report.py) |
 | `make full` | every top-level case, including the rate runs |

@@ -67,6 +67,10 @@ The routes then ended as follows:
 
 So both seeds that the seconds rule stopped were slow stretches and not stalls: seed 2 of release 1.1 routed to the end (on the old netlist and sites it misses sdram_clk by 0.370 ns and has 6 RAMs beyond 12 tiles), and seed 4 of the engine 3 route was still falling by 33 % over its last 62,000 iterations when the limit ended it. Release 1.0's seed 1 is a real stall of the crawling kind. In the release run of 671bd89, seed 6 crawled near 126,800 arcs from iteration 300,000 to 317,000 at up to 236 s per thousand iterations and then fell again to 36,615 arcs by iteration 716,000, which the iteration rule rode through.
 
+## Seed 1 on c89d7b2
+
+The first release run of c89d7b2 (the completion queue's k register) routed seeds 1 to 6 of its netlist. Seed 1 fell as the others did to 218,602 arcs at iteration 128,000 after 140 s of routing and then crawled: 1.75 s for the thousand iterations to 128,000, then 18 to 344 s for each thousand after, and 219,327 arcs left at iteration 138,000 after 1,105 s. At that point seeds 2 to 6 were at iterations 367,000 to 543,000 with 55,071 to 102,734 arcs left. The crawl is the kind that release 1.0's seed 1 never left, and the iteration rule would hold such a seed to the 14,400 s limit. That run was stopped there. The committed seed is now 3 (flow/seed), flow/extra_seeds holds 2, 4 and 5, and the release run routes seeds 2 to 6 by default.
+
 ## Self-test
 
 `flow/test_signoff_checks.sh` applies the rule with its default figures to router lines trimmed from the logs above (tests/cases/router_stall, each with a header line naming its run):

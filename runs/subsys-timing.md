@@ -16,6 +16,7 @@ We close `ec_subsystem` out of context at 67 MHz, a third over the 50 MHz core c
 | 8 | `mem_req_write` held low without valid | 8,227 | 210 | 8,271 | 10 | 101.8 |
 | 9 | checksum readout, stand-in with a list block RAM | 8,403 | 221 | 8,495 | 14 | 113.5 |
 | 10 | readout started from `ran` alone (runs/readout-decision.md) | 8,408 | 217 | 8,495 | 14 | 108.6 |
+| 11 | k taken into a register of its own every cycle, `checksum_end` computed in the first write cycle | 8,392 | 215 | 8,501 | 14 | 106.2 |
 
 Run 2 followed the four-state reset check in Icarus (`make -C tb/unit/subsys reset-check`). The first stand-in folded its unqualified data inputs into the same register as its valid outputs, so `msg_last` read as unknown after reset (241 passed, 19 failed). The stand-in now keeps a data register and a control register apart, and the check passes (260 passed, 0 failed). With the real engines the same check then found `msg_last` unknown again, because the scatter does not reset its own last flag. The subsystem now holds `msg_last` and `mem_req_last` low while valid is low, and the check passes with the stand-in and with the real engines.
 
@@ -29,6 +30,8 @@ Info: 	          TRELLIS_FF:    2915/  83640     3%
 Info: 	        TRELLIS_COMB:    6351/  83640     7%
 Info: 	        TRELLIS_RAMW:      46/  10455     0%
 ```
+
+Run 11 is on c89d7b2. Its worst path (9.42 ns, 2.19 ns of it logic) runs from the completion unit's write count through the completion check into the enable of the completion queue's header register at the accept, so alone the subsystem's worst path is still the record handshake, now into the header rather than into `checksum_end`. The 2.4 MHz below run 10 is within the spread we see between placements of nearly the same netlist.
 
 ## Size of the subsystem itself
 
