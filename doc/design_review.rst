@@ -679,7 +679,21 @@ was run and failed is marked "fails".
        checksum words kept in a failed record are each caught (``planted.sh``). At the
        top level the records of requests that failed while running or at dispatch are
        compared with the model's zero words in the cases listed in
-       ``runs/readout-decision.md``, pass
+       ``runs/readout-decision.md``, pass. The subsystem testbench case "core reset at
+       every cycle of a record write" asserts the core reset in every cycle from A - 1
+       to A + 42 after the accept of a record that ran, and once after the host has read
+       the record, for a record of a request that succeeded (with a stored record ahead
+       of it) and one that ended with ECC_ERROR. The cut record is lost, or written whole
+       when the reset comes in A + 38 or later, no word is written and no index register
+       is valid from the reset on, and the next record has sequence 0, slot 0 and the
+       model's checksums of its own request. With this case the testbench makes 3,606
+       checks on each wrapper set and passes. Six planted reset faults (valid bits of
+       the index registers and of the queue's readout, ``writing``, the sequence
+       counter, the record slot and the record count kept through the reset) are each
+       caught. Top-level case core_reset_checksum_readout, with core resets 12, 30 and
+       37 cycles after the accept, passes, and fails on RTL copies whose index register
+       or record write is kept through the reset (run record "Core reset during a
+       checksum readout")
    * - CS-3
      - With k = 2 the restore read of the next source could meet the save of the same row
        in one cycle, and the wrapper returns the old word.

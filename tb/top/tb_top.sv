@@ -2242,6 +2242,7 @@ module tb_top;
 `endif
   endfunction
 `include "tb_random.svh"
+`include "tb_reset_readout.svh"
 
   // Case file
   string tokens [$];
@@ -2344,6 +2345,8 @@ module tb_top;
       "wait_landed": wait_landed(20.0e6);
       "delay_us": if (arguments(1)) #(1000.0 * tokens[1].atoreal());
       "reset": if (arguments(1)) step_reset(tokens[1]);
+      "reset_in_readout": if (arguments(1)) reset_in_readout(tokens[1].atoi(), 5.0e6);
+      "expect_reset_readouts": if (arguments(1)) expect_reset_readouts(tokens[1].atoi());
       "hold": if (arguments(2)) step_hold(tokens[1], tokens[2].atoi());
       "expect_presented": if (arguments(2)) expect_presented(tokens[1], tokens[2], 100000.0);
       "offer_to_framer": if (arguments(1)) begin

@@ -13,6 +13,7 @@ STUB   := $(HERE)/stub/gdg_engine.sv
 ENGINE := $(sort $(wildcard $(ROOT)/rtl/engine/*.sv))
 TB     := $(HERE)/subsys_tb_pkg.sv $(HERE)/gdg_engine_model.sv $(HERE)/tb_memory_channel.sv \
           $(HERE)/tb_message_port.sv $(HERE)/tb_subsys.sv
+INCLUDE := $(HERE)/tb_subsys_reset_readout.svh
 
 .PHONY: all test lint lint-engine reset-check timing planted clean
 
@@ -35,14 +36,14 @@ $(BUILD)/skid/Vtb_skid_buffer: $(ROOT)/rtl/common/gdg_skid_buffer.sv $(HERE)/tb_
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_skid_buffer \
 	  -Mdir $(BUILD)/skid -o Vtb_skid_buffer $^
 
-$(BUILD)/sim/Vtb_subsys: $(COMMON) $(SUBSYS) $(BEHAV) $(TB)
+$(BUILD)/sim/Vtb_subsys: $(COMMON) $(SUBSYS) $(BEHAV) $(TB) $(INCLUDE)
 	@mkdir -p $(BUILD)/sim
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGDG_ASSERT --assert \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGDG_ASSERT --assert -I$(HERE) \
 	  --top-module tb_subsys -Mdir $(BUILD)/sim -o Vtb_subsys $(COMMON) $(BEHAV) $(SUBSYS) $(TB)
 
-$(BUILD)/sim_fpga/Vtb_subsys: $(COMMON) $(SUBSYS) $(FPGA) $(TB)
+$(BUILD)/sim_fpga/Vtb_subsys: $(COMMON) $(SUBSYS) $(FPGA) $(TB) $(INCLUDE)
 	@mkdir -p $(BUILD)/sim_fpga
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGDG_ASSERT --assert \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGDG_ASSERT --assert -I$(HERE) \
 	  --top-module tb_subsys -Mdir $(BUILD)/sim_fpga -o Vtb_subsys $(COMMON) $(FPGA) $(SUBSYS) $(TB)
 
 # the subsystem on its own, with the stand-in engine and with and without assertions

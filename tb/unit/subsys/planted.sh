@@ -21,6 +21,12 @@ planted=(
   "gdg_completion_queue.sv#s/accepted_k + 6'd2/accepted_k + 6'd3/#wrong checksum words#the word of source k kept"
   "gdg_completion_queue.sv#s/checksum_end <= accepted_k + 6'd2/checksum_end <= record_k + 6'd2/#checksum end#end of the kept words from the record bus after the accept"
   "gdg_completion_queue.sv#s/readout_data\[32 \* readout_engine +: 32\]/readout_data[31:0]/#wrong checksum words#words of engine 0 for every engine"
+  "ec_subsystem.sv#s/if (rst) checksum_read <= 1'b0;/if (rst) checksum_read <= checksum_read;/#index register valid after the core reset#index register valid bit kept through a core reset"
+  "gdg_completion_queue.sv#/^      readout_valid <= '0;\$/d#index register valid after the core reset#readout valid bits kept through a core reset"
+  "gdg_completion_queue.sv#/^      writing       <= 1'b0;\$/d#written after the core reset#record write kept through a core reset"
+  "gdg_completion_queue.sv#/^      next_sequence <= '0;\$/d#first record after the core reset#sequence counter kept through a core reset"
+  "gdg_completion_queue.sv#/^      tail_slot     <= '0;\$/d#first record after the core reset#record slot kept through a core reset"
+  "gdg_completion_queue.sv#/^      stored        <= '0;\$/d#record shown after the core reset#record count kept through a core reset"
 )
 
 common="$root/rtl/common/gdg_pkg.sv $root/rtl/common/gdg_fifo.sv $root/rtl/common/gdg_skid_buffer.sv"
@@ -47,7 +53,7 @@ for entry in "${planted[@]}"; do
   sources=""
   for unit in $units; do sources="$sources $dir/rtl/$unit.sv"; done
   # shellcheck disable=SC2086
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGDG_ASSERT --assert \
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGDG_ASSERT --assert -I"$here" \
        --top-module tb_subsys --Mdir "$dir/obj" -o Vtb_subsys $common $behav $sources $bench > "$dir/build.log" 2>&1; then
     echo "planted $name ($text): does not build"
     missed=$((missed + 1))

@@ -403,6 +403,9 @@ module tb_subsys;
         if (last_ran && dut.record_status != ST_SUCCESS) failed_readouts++;
         accepts.push_back('{cycle, int'(dut.record_engine), dut.record_ran, int'(dut.record_tag)});
       end
+    end else begin
+      // a core reset ends the record being written
+      last_accept = -1000;
     end
   end
 
@@ -1236,6 +1239,8 @@ module tb_subsys;
     wait_idle();
   endtask
 
+`include "tb_subsys_reset_readout.svh"
+
   initial begin
     desc_valid     = 1'b0;
     desc_data      = '0;
@@ -1269,6 +1274,7 @@ module tb_subsys;
     case_checksum_lone();
     case_checksum_same_cycle();
     case_checksum_next_claim();
+    case_reset_readout();
 
     for (int t = 0; t < 256; t++)
       if (completions[t] > 1) check(1'b0, $sformatf("tag %0d completed %0d times", t, completions[t]));

@@ -96,6 +96,6 @@ Every missed target, failing test and part not yet built is listed here with its
 | CI time | `make test` took 1,269 s in the release run of 671bd89 beside six routes, and 1,313 s on main at 671bd89 beside the release run and other simulations. A clean clone of 4c04bba passed `.ci/run` in 749 s on an idle machine. |
 | FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
-| Per-strip checksum | The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset in the middle of a readout is not tested in the subsystem testbench. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |
+| Per-strip checksum | The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset during a record write is tested at every cycle in the subsystem testbench, with behavioral engines, but only 12, 30 and 37 cycles after the accept at the top level. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |
 | Reserved descriptor bits | Reserved bits of word 1 and of the length words widen the count or length beside them, so they fail as a bad list rather than a bad opcode, in the model and the RTL alike. |
 | Rate cases | Our sending direction is measured on port 1 in the rate cases and on port 0 only in the CI case land_encode_short. The window's time is computed for 1,024-byte frames. |

@@ -78,6 +78,10 @@ The checker was seen to fail on two planted faults in copies of the RTL. With `w
 
 The checker, the crossing high-water marks and the receive ring probes use hierarchical names, so they are compiled only without `GDG_NETLIST`. A netlist build leaves them out, and a case that needs them (`expect_presented`, `reset_when_held`, `offer_to_framer`) fails there.
 
+## Core reset during a record write
+
+A register write cannot land on a given cycle of a record write, so `reset_in_readout` (in `tb_reset_readout.svh`) times the core reset from inside the design. It pauses the completion poller, waits for the completion queue to accept a record that ran (`dut.subsystem.completion_queue.accept` with `record_ran`) in cycle A, and forces `dut.core_reset_request` for one cycle so that the core reset is asserted in cycle A + n. That is the request the USB CORE_RESET command raises, so the reset is the same 64-cycle pulse as in reset_alone_core. With n from 2 to 33 the reset comes while the engine's checksums are being read out, and with n up to 37 while the record is being written. The step checks that the core reset rose in exactly that cycle and that CPL_COUNT reads 0 once it is over. From the first cycle of the reset until the next accept, the completion SRAM must take no write, no engine's index register (`checksum_read`) may be valid and `cpl_count` must be 0. The requests the reset found are dropped from the scoreboard as for `reset core`, and the next records must start at sequence 0 and pass the usual completion checks, so a word of the cut record that reached a later one shows as a wrong checksum, tag or sequence number. The step watches names inside the design, so core_reset_checksum_readout fails in a netlist build.
+
 ## Rates
 
 `expect_line_rate` judges the landing of both ports. Each port's frames, recorded from `land_encode` or `rate_begin` on, are taken in the order the peer sent them. The steady part is the middle three quarters of them, which leaves out the first eighth, while the receive ring and the channels fill, and the last eighth, while they drain. The rate on the wire is the payload of those frames over the time between the first and the last of them leaving the peer. The landed rate is the same payload over the time between the first and the last of them reaching the SDRAM pins in full. The two must agree within the given percentage, no frame may be sent twice, and PORT_RX_DROPPED must not move. The peer's own ACK frames take wire time too, so a port that carries our parity to its peer has a lower payload rate on the wire than 119.2 MB/s.
@@ -109,6 +113,8 @@ A case is a text file in `tests/cases/`, one step per line, run in order after b
 | `wait`, `wait_landed` | | wait for every request, or every landing frame |
 | `delay_us` | time | |
 | `reset` | domain | pulse `sdram_a`, `sdram_b`, `port0`, `port1`, `port0_tx`, `port0_rx`, `port1_tx`, `port1_rx`, `usb` or `core`, with an access queued to start as it ends |
+| `reset_in_readout` | cycles | assert the core reset that many cycles (1 to 40) after the next accept of a record that ran, then bring the ports up again as `reset core` does |
+| `expect_reset_readouts` | n | n `reset_in_readout` resets were made, and an accept followed each of them |
 | `hold` | domain 0 or 1 | set or clear a RESET_HOLD bit |
 | `reset_when_held` | domain port | wait until an engine holds a message on the port, then pulse the domain's reset from the next cycle |
 | `offer_to_framer` | port | offer a control frame to the port's framer at the end of its next reset |
@@ -248,6 +254,7 @@ The same testbench also runs on the synthesized netlist, built with `GDG_NETLIST
 | random_meet | CI | one round of each kind of random meeting (below) |
 | random_meet_long | full | nine rounds, also run on the eight seeds in `RANDOM_SEEDS` |
 | reopen_after_core_reset | full | three core resets in mid-traffic, cycles until STATUS[3:2] |
+| core_reset_checksum_readout | full | core resets 12, 30 and 37 cycles after the accept of a record (a SUCCESS record with both ports landing, an ECC_ERROR record, and the last write cycle of a record), each followed by new requests |
 | rejoin_after_port_reset | full | five port resets with both ports landing on channel A and four engines loading it, cycles until the landing is done and until `link_up` |
 | land_encode_32_4 | full | rate run, 32 + 4 at line rate on both ports with drift at the limit, within 2 % of the wire |
 | land_host_encode_32_4 | full | eight 32 + 4 encodes host to host while both ports land, the engines throttled by the channels |
