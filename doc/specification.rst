@@ -352,8 +352,8 @@ k for the zeroing comes with the request. The
 request queue keeps k for each slot as it keeps the tag and passes it with the claim
 (``claim_k``, 6 bits), the completion unit holds it for each engine and gives it with the
 record (``record_k``). The completion queue takes ``record_k`` into a register of its
-own in every cycle, with no enable, and in the first write cycle (A + 1) computes the end
-of the kept words (``checksum_end`` = k + 2) from that register. The accept cycle
+own (``accepted_k``) in every cycle, with no enable, and in the first write cycle (A + 1)
+computes the end of the kept words (``checksum_end`` = k + 2) from that register. The accept cycle
 therefore loads k without an adder or an enable, which keeps the record select's depth
 behind a port's ``link_up`` off the adder's carry chain. The first word that can be
 kept is word 2, written in A + 4. The gather's own ``source_count`` cannot be used, because the next
@@ -369,8 +369,11 @@ the completion queue accepts the record, and i runs from 0 to 31.
    Cycle      Unit                                        Action
    =========  ==========================================  ===========================================
    A          completion queue                            latches the header (engine e among its
-                                                          fields), takes ``record_k``, starts the
-                                                          readout if ``ran`` = 1
+                                                          fields), takes ``record_k`` into
+                                                          ``accepted_k``, starts the readout if
+                                                          ``ran`` = 1
+   A + 1      completion queue                            loads ``checksum_end`` with
+                                                          ``accepted_k`` + 2 as it writes word 0
    A + 1 + i  completion queue                            index register drives index i and valid
    A + 2 + i  index register at engine e, in              list RAM read of row 128 + i at the end of
               ``ec_subsystem``                            the cycle
@@ -804,7 +807,7 @@ its own accept, with the checksums of its own request only.
 
 Nothing that keeps its value through the reset can reach that record. The registers
 without a reset are loaded before they are used: the header word (which holds the
-engine) at the accept, the k register in every cycle and ``checksum_end`` from it in
+engine) and the record's sequence number at the accept, the k register in every cycle and ``checksum_end`` from it in
 the record's first write cycle, an engine's index register together with its valid
 bit, its data register in every cycle from the list RAM word of the cycle before, the
 gather's checksum register by lane 0 of segment 0 of each source (whose previous state

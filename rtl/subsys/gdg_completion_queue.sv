@@ -123,9 +123,9 @@ module gdg_completion_queue
 
   // k is taken into its own register in every cycle, without the accept as an
   // enable, and the end of the kept words is computed from that register in the
-  // first write cycle (word 0, A + 1). So the record select reaches only the D input
-  // of accepted_k, and no adder or enable of the accept cycle stands behind it. The
-  // first kept word is word 2, written in A + 4.
+  // first write cycle (word 0, A + 1). So no adder and no enable of the accept cycle
+  // stand behind the record select, which reaches accepted_k's data and reset pins
+  // alone. The first kept word is word 2, written in A + 4.
   logic [5:0] accepted_k;
 
   always_ff @(posedge clk) begin
@@ -208,7 +208,7 @@ module gdg_completion_queue
       end
       // the end of the kept words, in every cycle that can keep one (words 2 to 35),
       // is the k of the record accepted last, plus 2
-      if (writing && write_word >= 6'd2 && checksum_end != accepted_record_k + 6'd2) begin
+      if (writing && write_word >= 6'd2 && checksum_end !== accepted_record_k + 6'd2) begin
         $error("checksum end %0d at word %0d of a record accepted with k %0d", checksum_end,
                write_word, accepted_record_k);
         assertion_failures <= assertion_failures + 1;
