@@ -502,7 +502,18 @@ was run and failed is marked "fails".
        gap just under the timeout", "WRITE_BURST held by the register bus for 1.5 ms"
        and the CORE_RESET case below, and the register case "CMD_DROPPED", pass, and
        each fails with its rule undone (``make -C tb/unit/usb plant``). Host library
-       test of the recovery, passes. Top-level case planned
+       test of the recovery, passes. Top-level cases pass: ``usb_cut_command`` (CI, a
+       WRITE cut after its address, a READ_BURST in its address and a WRITE_BURST in
+       its third word, each dropped, counted and followed by a READ answered right)
+       and ``usb_gap_under_timeout`` (full set, 16 gaps of 998.777 us at the pins in
+       every field of four commands and a POST with its second packet 250 us late, all
+       executed with CMD_DROPPED at 0). With no timeout, a timeout of 1,001 ticks, no
+       count or a count cleared by a core reset only, ``usb_cut_command`` fails, and
+       with a timeout of 500 or 999 ticks ``usb_gap_under_timeout`` fails
+       (``runs/tb-usb-framing.md``). A WRITE sent in two pieces 100 us apart is still
+       dropped when the host takes no reply byte for 1.5 ms, because the bridge reads
+       nothing while it holds a reply byte for the FT232H. That run fails and is kept
+       in the same record only
    * - DR-44
      - The host sends a READ_BURST of 8 words and CORE_RESET in one write while its
        reads lag. The burst is done once its last byte enters the 16-byte reply
@@ -514,7 +525,14 @@ was run and failed is marked "fails".
        holds still goes out.
      - ``tb/unit/usb`` bridge case "every reply byte delivered across CORE_RESET", with
        the host not reading for 1.5 ms, passes, and fails with the wait removed (36 of
-       38 reply bytes). Top-level case planned
+       38 reply bytes). Top-level case ``usb_core_reset_replies`` (CI) passes: CORE_RESET
+       behind three READs with TXE# held for 40 us, and behind an 8-word READ_BURST with
+       TXE# held after 10 reply bytes until released. All 35 and 38 reply bytes arrive
+       in order, the core reset starts 0.42 and 0.83 us after the release with every
+       earlier reply byte at the host, and the READs behind it see the reset values. It
+       fails with the wait removed (none of the 15 bytes before the reset arrive, and
+       the reset starts 39 us before the release), with no reset and with a 60-cycle
+       pulse (``runs/tb-usb-framing.md``)
    * - DR-45
      - Channel A's command FIFO RAMs were placed beside its arbiter in the hub, 40 to 60
        columns right of its controller, and the enable of its write-beat registers
@@ -650,6 +668,27 @@ was run and failed is marked "fails".
        that accepts full speed fails that test. The link itself compiles against the
        libftdi1 1.5 and libusb 1.0.28 headers but is not built in CI and has not run
        with an FT232H, so the refusal on a real full-speed connection is not tested
+   * - DR-50
+     - A host sends a command in two pieces while it leaves reply bytes unread. The FIFO
+       interface holds a reply byte on the bus with WR# low for as long as TXE# is high,
+       and reads nothing meanwhile. The second piece therefore waits in the FT232H, and
+       once the hold passes 1 ms the decoder drops the command and counts it in
+       CMD_DROPPED, although the host paused between the pieces for 100 us only. The
+       interface document's bound of 250 us between the bytes of one host write holds
+       only while the host reads.
+     - low
+     - Not fixed. The host program sends at most 128 READs (640 reply bytes, a batch of
+       the trace readout) before it takes their replies, which the FT232H's 1 KB
+       transmit buffer holds, so by that figure, which was not checked against the data
+       sheet, TXE# does not stay high behind its commands. The fix is
+       for the FIFO interface to keep a refused reply byte and go back to reading while
+       TXE# is high, or for the gap timer to stop while the interface holds such a byte
+       (known issues)
+     - Top-level case usb_write_behind_held_reply (full set) holds TXE# from the third
+       reply byte of a READ for 1.5 ms and sends a WRITE in two pieces 100 us apart:
+       fails, the WRITE is dropped and CMD_DROPPED is 1. With a hold of 500 us the same
+       sequence passes (run record "Top-level cases of the USB command timeout and of
+       CORE_RESET behind unread replies")
    * - CS-1
      - The completion unit was to read an engine's saved checksums while writing words 2
        to 33, but the engine's clock gate closes one cycle after the record is accepted,

@@ -47,7 +47,7 @@ build-dir:
 
 build: $(DIR)/top/tb_top
 
-$(DIR)/top/tb_top: $(MODELS) tb_top.sv tb_random.svh tb_reset_readout.svh $(RTL) $(CXX_MODEL) $(ROOT)/model/gdg_model_dpi.svh
+$(DIR)/top/tb_top: $(MODELS) tb_top.sv tb_random.svh tb_reset_readout.svh tb_usb_steps.svh $(RTL) $(CXX_MODEL) $(ROOT)/model/gdg_model_dpi.svh
 	@mkdir -p $(DIR)
 	@printf '%s\n' $(RTL) $(DEFINES) > $(DIR)/config.txt
 	verilator $(VERILATOR_FLAGS) --top-module tb_top --Mdir $(DIR)/top -o tb_top \
@@ -94,7 +94,7 @@ export COVERAGE_BUILD
 
 coverage-build: $(COVERAGE_DIR)/top/tb_top
 
-$(COVERAGE_DIR)/top/tb_top: $(MODELS) tb_top.sv tb_random.svh tb_reset_readout.svh $(RTL) $(CXX_MODEL) $(ROOT)/model/gdg_model_dpi.svh
+$(COVERAGE_DIR)/top/tb_top: $(MODELS) tb_top.sv tb_random.svh tb_reset_readout.svh tb_usb_steps.svh $(RTL) $(CXX_MODEL) $(ROOT)/model/gdg_model_dpi.svh
 	@mkdir -p $(COVERAGE_DIR)
 	@printf '%s\n' $(RTL) $(DEFINES) > $(COVERAGE_DIR)/config.txt
 	verilator $(VERILATOR_FLAGS) --coverage-line --top-module tb_top --Mdir $(COVERAGE_DIR)/top -o tb_top \

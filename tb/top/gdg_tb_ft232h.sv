@@ -40,6 +40,15 @@ module gdg_tb_ft232h #(
   int  rx_gap_percent = 0;
   int  tx_stall_percent = 0;
   bit  clock_running = 1;
+  real last_in_time = 0.0;
+
+  // Host not reading: TXE# held high from a byte count on, for a time or until release_tx
+  bit  tx_held = 0;
+  int  tx_hold_at = -1;
+  real tx_hold_length = 0.0;
+  real tx_release_time = -1.0;
+  real tx_held_since = 0.0;
+  real tx_released_at = 0.0;
 
   logic [7:0] presented;
   bit         oe_seen;
@@ -76,6 +85,7 @@ module gdg_tb_ft232h #(
       if (!oe_seen) fail("RD# low without OE# low in the cycle before");
       void'(to_fpga.pop_front());
       bytes_in++;
+      last_in_time = $realtime;
     end
     if (!wr_n && !txe_n) begin
       from_fpga.push_back(data);
@@ -83,13 +93,38 @@ module gdg_tb_ft232h #(
     end
     oe_seen = !oe_n;
 
+    if (tx_hold_at >= 0 && bytes_out >= tx_hold_at) begin
+      tx_held = 1;
+      tx_hold_at = -1;
+      tx_held_since = $realtime;
+      tx_release_time = tx_hold_length > 0.0 ? $realtime + tx_hold_length : -1.0;
+    end
+    if (tx_held && tx_release_time >= 0.0 && $realtime >= tx_release_time) begin
+      tx_held = 0;
+      tx_released_at = $realtime;
+    end
+
     take = to_fpga.size() != 0 && ($urandom_range(99) >= rx_gap_percent);
-    give = ($urandom_range(99) >= tx_stall_percent);
+    give = ($urandom_range(99) >= tx_stall_percent) && !tx_held;
     #(T_CO);
     rxf_n = !take;
     txe_n = !give;
     if (to_fpga.size() != 0) presented = to_fpga[0];
   end
+
+  // A length of 0 holds until release_tx
+  function automatic void hold_tx(real length, int after_bytes);
+    tx_hold_at = bytes_out + after_bytes;
+    tx_hold_length = length;
+  endfunction
+
+  function automatic void release_tx();
+    tx_hold_at = -1;
+    if (tx_held) begin
+      tx_held = 0;
+      tx_released_at = $realtime;
+    end
+  endfunction
 
   // Host byte stream, one command at a time in the order the callers asked
   int next_ticket = 0;

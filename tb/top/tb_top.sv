@@ -2243,6 +2243,7 @@ module tb_top;
   endfunction
 `include "tb_random.svh"
 `include "tb_reset_readout.svh"
+`include "tb_usb_steps.svh"
 
   // Case file
   string tokens [$];
@@ -2434,6 +2435,8 @@ module tb_top;
         usb.rx_gap_percent = tokens[1].atoi();
         usb.tx_stall_percent = tokens[2].atoi();
       end
+      "usb_cut", "usb_gapped", "usb_replies_then_reset", "usb_expect_reset_replies", "usb_hold_tx", "usb_release_tx",
+        "usb_send", "usb_expect_bytes": usb_step(tokens);
       "trace_arm": usb.reg_write(REG_TRACE_CTRL, 32'h5);
       "capture": if (tokens.size() >= 3) step_capture();
                  else check(0, "capture takes a name and a kind");

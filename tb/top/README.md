@@ -25,7 +25,7 @@ The peer keeps a transmitter and a receiver. Its receiver lands our WRITE frames
 
 Two kinds of dead peer are modelled. `peer_silent` ignores SYNC only, while the rest of the peer goes on. `peer_mute` stops the whole peer after a set number of WRITE frames: it takes no frame and sends none, so ACK, NACK and SYNC_ACK all cease, while its PHY keeps the link and clock up. A muted peer can still be told to send stale control frames (`stale_control`) in the epoch it had when it went quiet. The peer records the start on the wire of every SYNC we send, which is what the give-up is timed against, and counts our frames that its ACK and NACK frames have covered.
 
-The FT232H model runs CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns after the edge. It deasserts RXF# and TXE# at random for a set share of cycles (`usb_gaps`). It flags RD# without OE# in the cycle before, and a write strobe while OE# has the bus turned.
+The FT232H model runs CLKOUT at 60 MHz and changes RXF#, TXE# and data 5 ns after the edge. It deasserts RXF# and TXE# at random for a set share of cycles (`usb_gaps`). It can also stand for a host that stops reading (`hold_tx`). TXE# then stays high from a given number of further reply bytes on, for a set time or until `release_tx`, as it does when the FT232H's transmit buffer is full. It flags RD# without OE# in the cycle before, and a write strobe while OE# has the bus turned.
 
 ## Checks
 
@@ -97,6 +97,12 @@ The step's argument is the number of port directions that must have carried fram
 
 `rate_report` prints each channel's busy share (SDRAM cycles with a data beat at the pins, from the models' counters), over the steady part and over the time the host-to-host requests ran, the engines' rate, the high-water mark of each receive ring and the high-water fill of every crossing.
 
+## USB command timeout and CORE_RESET
+
+The command decoder drops a command whose next byte has not come 999 to 1,000 us after the last one, and the pins see the same gaps to within 0.1 us (interface document, Inter-byte timeout). `usb_cut` therefore sends the next command no earlier than 1,000.5 us after the last byte of the cut one reached the pins, and `usb_gapped` keeps its gaps at the pins between its argument less 0.3 us and the argument itself. With 998.85 us the gaps were 998.777 us. Every command works on SCRATCH, so a cut command that was not dropped takes the next READ as its missing fields and the READ gets no reply. A cut WRITE_BURST must have written its whole words. A cut POST is left to the bridge's unit bench.
+
+`usb_replies_then_reset reads` leaves a record read but not acknowledged in the completion queue and then sends READs of SCRATCH, CMD_DROPPED and CPL_HEAD word 1 (15 reply bytes, which fit in the reply crossing), CORE_RESET, and READs of SCRATCH, CMD_DROPPED, CPL_COUNT and PORT_CONTROL. `burst` writes eight words through MEMWIN and sends a READ_BURST of MEMWIN_DATA, CORE_RESET and a READ of MEMWIN_ADDR, as in the interface document's example. `usb_expect_reset_replies` requires every reply byte in order, the words before the reset as they were and the registers after it at their reset values. The core reset must start after TXE# is released, with at most one reply byte of the commands before it still short of the host, last 65 to 67 cycles (64 and the two-flop release), and leave the link LED of port 0 lit until then. The reset's start and length are read from `dut.core_rst`, so the step fails in a netlist build. The core reset leaves both ports disabled, as `capture_reset` does, so requests after it go to host memory.
+
 ## Case files
 
 A case is a text file in `tests/cases/`, one step per line, run in order after bring-up. A `#` starts a comment. Destinations are `host`, `peer0` and `peer1`. List shapes are `flat` (one element), `split` (random elements with unaligned ends, so strip boundaries and lane boundaries fall inside elements) and `max` (64 source and 16 output elements). An accepted status is a set of names joined by `|` from `ok`, `link_down`, `ecc`, `memory`, `message`, `remote` and `any`, or `model` for the dispatch status the model computes.
@@ -134,6 +140,14 @@ A case is a text file in `tests/cases/`, one step per line, run in order after b
 | `fill_queue` | n | post n requests without reading completions, expect a queue-full answer |
 | `usb_reset_completion` | | read a completion, reset USB, read it again and acknowledge it |
 | `usb_gaps` | rx% tx% | FT232H stall shares |
+| `usb_cut` | command bytes | send only the first bytes of a `write`, `read`, `write_burst` or `read_burst`, stay idle until 1,000.5 us after the last of them reached the pins, and check the drop (USB command timeout and CORE_RESET, below) |
+| `usb_gapped` | command gap position... | send a whole command with a pause of `gap` us at the pins before each listed byte. It must execute, and CMD_DROPPED must read 0 |
+| `usb_replies_then_reset` | `reads` or `burst`, time [bytes] | send commands whose replies back up, CORE_RESET and commands behind it, with TXE# held from `bytes` more reply bytes on for `time` us, or until `usb_release_tx` when `time` is 0 |
+| `usb_hold_tx` | time [bytes] | hold TXE# from `bytes` more reply bytes on, for `time` us or until `usb_release_tx` when `time` is 0 |
+| `usb_release_tx` | | release TXE# |
+| `usb_send` | byte... | send raw command bytes (hex) and pause the completion poller |
+| `usb_expect_bytes` | byte... | exactly these bytes (hex) come from the FPGA, then the poller goes on |
+| `usb_expect_reset_replies` | | check the replies and the core reset of the last `usb_replies_then_reset` |
 | `write` | address value | write a register (hex) with the completion poller paused, then wait 10 us |
 | `trace_arm`, `trace_read` | n | arm the trace on the first descriptor, read n entries |
 | `capture_reset` | | a core reset that leaves both ports disabled, for captures that need no link |
@@ -198,7 +212,7 @@ Each RTL list and define set builds in a folder of its own, `build/tb/CONFIG/`, 
 
 `SEED=n` in the environment of `tb/top/run_case.sh`, or `+seed=n` on the binary, replaces the seed of every case, and its logs are named `CASE-seedn.log`. `make -C tb/top full-seeds` runs the three rate cases on their own seeds and on the seeds in `SEEDS` (2 and 3 by default), `JOBS` at a time, prints a table of the figures of each run (`seed_table.py`) and fails if any run failed or left no result.
 
-`tb/top/run_case.sh --ci` runs the CI set, `--full` the cases outside it and `--all` every case, `JOBS` at a time (2 by default). Each prints `N passed, N failed` and exits non-zero on any failure. `make -C tb/top ci` runs the model and scoreboard self-tests first, and `make -C tb/top full` runs every case and then random_meet_long on each seed in `RANDOM_SEEDS`. One case runs with `make -C tb/top run CASE=tests/cases/encode_1_1.case`. The CI set of 39 cases took between 3 minutes 32 seconds and 5 minutes 28 seconds with `JOBS=3` on this machine, the build included, depending on what else was running, so it stays under six minutes on the four cores of CI. With the 41 cases of now, `make sim` took 6 minutes 43 seconds with `JOBS=3`, the build included, while a place and route and other simulations shared the machine. Most of each case is the 1 ms of bringing both links up. The rate runs (`land_encode_32_4`, `land_host_encode_32_4`, `host_encode_32_4`) take about two minutes each and are in the full set only.
+`tb/top/run_case.sh --ci` runs the CI set, `--full` the cases outside it and `--all` every case, `JOBS` at a time (2 by default). Each prints `N passed, N failed` and exits non-zero on any failure. `make -C tb/top ci` runs the model and scoreboard self-tests first, and `make -C tb/top full` runs every case and then random_meet_long on each seed in `RANDOM_SEEDS`. One case runs with `make -C tb/top run CASE=tests/cases/encode_1_1.case`. The CI set of 47 cases took 268 s with `JOBS=4` on this machine, the build not included, while routes and other simulations shared it, and usb_cut_command and usb_core_reset_replies add 31 to 42 s and 19 to 22 s of one job each. Most of each case is the 1 ms of bringing both links up. The rate runs (`land_encode_32_4`, `land_host_encode_32_4`, `host_encode_32_4`) take about two minutes each and are in the full set only.
 
 Verilator is a two-state simulator, so the unknown-output check is made by `make -C tb/top xcheck`, a short Icarus run of `gudgeon_top` on an idle board (`CHECK_US` sets its length, 100 us by default).
 
@@ -220,6 +234,9 @@ The same testbench also runs on the synthesized netlist, built with `GDG_NETLIST
 | abort_reuse | CI | abort with reads in flight, then the same engine again |
 | link_loss_peer | CI | link loss between messages gives LINK_DOWN |
 | usb_reset_completion | CI | completion kept across a USB reset |
+| usb_cut_command | CI | DR-43, a WRITE cut after its address, a READ_BURST in its address and a WRITE_BURST in its third word, each dropped and counted, then CMD_DROPPED cleared by a USB reset |
+| usb_core_reset_replies | CI | DR-44, CORE_RESET behind three READs and behind an 8-word READ_BURST while the host does not read |
+| usb_gap_under_timeout | full | gaps of 998.85 us asked (998.777 us at the pins) in every field of four commands, and a POST whose second packet comes 250 us late |
 | ecc_inject_rearm | CI | ECC_INJECT rearmed and disarmed per engine |
 | queued_across_resets | CI | requests waiting in the request queue through a port reset and an SDRAM reset |
 | silent_peer | CI | a peer that never answers SYNC holds its port's request until PORT_CONTROL enable is cleared |
