@@ -499,7 +499,9 @@ so the gap at the FT232H pins is the same to within 0.1 us.
 
 On a high-speed link a host that hands each command to the FT232H driver in one write
 never comes near the timeout, because the bytes of one write are held back only by USB
-scheduling and the FT232H's receive buffer, at most 250 us. A host that sends one command
+scheduling and the FT232H's receive buffer, at most 250 us. This holds also while the
+host leaves replies unread, since the bridge sets a reply byte that TXE# refuses aside
+and goes on reading. A host that sends one command
 in pieces must keep each pause below 999 us. At full speed, behind a USB 1.1 hub for
 example, the packets of one POST can come more than 1 ms apart, so the timeout can drop a
 command that was sent whole. The host program refuses to open an FT232H that is connected

@@ -1696,6 +1696,14 @@ core cycle (50 MB/s), so the buffer empties in about 20 us and the FT232H is rea
 the next packet long before the host sends it. When it is not, it answers NYET, and the host asks again with PING (section 8.5.1,
 NAK Limiting via Ping Flow Control) in the same or the next microframe.
 
+This needs the FIFO interface to read whenever RXF# is low and the crossing has room,
+also while a reply byte waits for TXE#. A host may leave replies unread, and the
+FT232H's transmit buffer then stays full and TXE# high for as long as it likes. The
+interface therefore keeps a reply byte that TXE# refuses while RXF# is low, releases WR#
+and goes back to reading, and presents the kept byte again before any newer one once
+TXE# falls. Replies keep their order, and the host's bytes are never held back by
+replies it has not read (DR-50).
+
 The worst normal case is therefore a packet that misses its microframe and goes in the
 next one, a gap of at most two microframes, 250 us, between the last byte of one packet
 and the first of the next. CMD_TIMEOUT_US is 1,000 us, four times that. The timer counts

@@ -4,7 +4,9 @@
 // bytes to the host are written while TXE# is low. A byte is taken on an edge where
 // the strobe we drove and the FT232H's flag were both low, so a flag that rises
 // under an active strobe simply leaves the byte in place for the next try. Reading
-// has priority, and OE# leads RD# by one cycle to turn the bus around. The bus
+// has priority, and OE# leads RD# by one cycle to turn the bus around. A reply byte
+// that TXE# refuses while the host has bytes waiting is kept and we go back to
+// reading, so a host that leaves replies unread never holds back its own commands. The bus
 // enable is released in IDLE, one cycle after a write burst ends, and never in the
 // cycle that TXE# decides. The pins are
 // registered in their I/O cells (gdg_usb_io) from the next-state values below, and the
@@ -47,6 +49,8 @@ module gdg_usb_fifo_if (
   logic       txe_n_q;
   logic       byte_taken;
   logic       room;
+  logic       byte_kept;
+  logic       keep_byte;
 
   // TXE# for the choice in IDLE
   always_ff @(posedge clk or posedge rst) begin
@@ -71,7 +75,16 @@ module gdg_usb_fifo_if (
 
   // transmit acceptance
   assign byte_taken = ~usb_wr_n & ~usb_txe_n;
-  assign tx_ready   = state == WRITE && (usb_wr_n || byte_taken);
+  assign tx_ready   = state == WRITE && ((usb_wr_n && !byte_kept) || byte_taken);
+
+  // refused byte set aside for reading
+  assign keep_byte = state == WRITE && !usb_wr_n && usb_txe_n && !usb_rxf_n_q && room;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)             byte_kept <= 1'b0;
+    else if (byte_taken) byte_kept <= 1'b0;
+    else if (keep_byte)  byte_kept <= 1'b1;
+  end
 
   // next state of the strobes and the bus
   always_comb begin
@@ -91,7 +104,7 @@ module gdg_usb_fifo_if (
         end else if (!usb_rxf_n_q && room) begin
           state_next    = READ_TURN;
           usb_oe_n_next = 1'b0;
-        end else if (!txe_n_q && tx_valid) begin
+        end else if (!txe_n_q && (tx_valid || byte_kept)) begin
           state_next       = WRITE;
           usb_data_oe_next = 1'b1;
         end
@@ -111,7 +124,9 @@ module gdg_usb_fifo_if (
       end
 
       WRITE: begin
-        if (tx_valid && tx_ready) begin
+        if (byte_kept && usb_wr_n) begin
+          usb_wr_n_next = 1'b0;
+        end else if (tx_valid && tx_ready) begin
           usb_data_out_next = tx_data;
           usb_wr_n_next     = 1'b0;
         end else if (byte_taken || usb_wr_n) begin
@@ -119,6 +134,9 @@ module gdg_usb_fifo_if (
           if (!usb_rxf_n_q || !tx_valid) begin
             state_next = IDLE;
           end
+        end else if (keep_byte) begin
+          usb_wr_n_next = 1'b1;
+          state_next    = IDLE;
         end
       end
 

@@ -8,7 +8,7 @@ usb_data_oe_next up to the first flop; usb_txe_n must not be among them.
 
   check_txe_cone.py RTL_FILE WORK_DIR [--plant]
 
---plant releases the bus in the WRITE state's exit again, where TXE# decides, and the
+--plant releases the bus in the WRITE state's exit with a refused byte, where TXE# decides, and the
 check must then fail. Exit 0 is a pass, 1 a fan-in with TXE#, 2 a run that could not
 decide (no Yosys, a failed elaboration, or a list without usb_data_oe_next).
 """
@@ -16,9 +16,9 @@ import os
 import subprocess
 import sys
 
-EXIT_MARK = "            state_next = IDLE;\n          end\n        end\n      end\n\n      default:"
-PLANTED = ("            state_next       = IDLE;\n            usb_data_oe_next = 1'b0;\n"
-           "          end\n        end\n      end\n\n      default:")
+EXIT_MARK = "          state_next    = IDLE;\n        end\n      end\n\n      default:"
+PLANTED = ("          state_next       = IDLE;\n          usb_data_oe_next = 1'b0;\n"
+           "        end\n      end\n\n      default:")
 
 
 def main():
