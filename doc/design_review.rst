@@ -670,25 +670,42 @@ was run and failed is marked "fails".
        with an FT232H, so the refusal on a real full-speed connection is not tested
    * - DR-50
      - A host sends a command in two pieces while it leaves reply bytes unread. The FIFO
-       interface holds a reply byte on the bus with WR# low for as long as TXE# is high,
-       and reads nothing meanwhile. The second piece therefore waits in the FT232H, and
-       once the hold passes 1 ms the decoder drops the command and counts it in
+       interface held a reply byte on the bus with WR# low for as long as TXE# was high,
+       and read nothing meanwhile. The second piece therefore waited in the FT232H, and
+       once the hold passed 1 ms the decoder dropped the command and counted it in
        CMD_DROPPED, although the host paused between the pieces for 100 us only. The
-       interface document's bound of 250 us between the bytes of one host write holds
-       only while the host reads.
+       interface document's bound of 250 us between the bytes of one host write held
+       only while the host read.
      - low
-     - Not fixed. The host program sends at most 128 READs (640 reply bytes, a batch of
-       the trace readout) before it takes their replies, which the FT232H's 1 KB
-       transmit buffer holds, so by that figure, which was not checked against the data
-       sheet, TXE# does not stay high behind its commands. The fix is
-       for the FIFO interface to keep a refused reply byte and go back to reading while
-       TXE# is high, or for the gap timer to stop while the interface holds such a byte
-       (known issues)
+     - Fixed after release 1.2. A reply byte that TXE# refuses while RXF# is low is kept,
+       WR# is released and the interface reads, and the kept byte is presented again
+       before any newer one once TXE# falls. The specification (USB command timeout) and
+       the interface document (Inter-byte timeout) state it. The host program itself
+       sends at most 128 READs (640 reply bytes) before it takes their replies, which
+       the FT232H's 1 KB transmit buffer holds by a data sheet figure that was not
+       checked, so it would not have met this
      - Top-level case usb_write_behind_held_reply (full set) holds TXE# from the third
-       reply byte of a READ for 1.5 ms and sends a WRITE in two pieces 100 us apart:
-       fails, the WRITE is dropped and CMD_DROPPED is 1. With a hold of 500 us the same
-       sequence passes (run record "Top-level cases of the USB command timeout and of
-       CORE_RESET behind unread replies")
+       reply byte of a READ for 1.5 ms and sends a WRITE in two pieces 100 us apart. It
+       failed on the RTL of release 1.2 (the WRITE dropped, CMD_DROPPED 1) and passes
+       with the fix, as do the other USB cases. ``check_txe_cone.py`` still finds TXE#
+       outside the bus enable's fan-in, and its plant now releases the bus in the new
+       exit. Not routed
+   * - DR-51
+     - After the k register, the accept still drives the enables of about 45 flops of
+       the completion queue (the header, the sequence registers, the write index and
+       pause, the readout index) 2 to 3 LUT levels behind the completion check, and the
+       header register's enable is the worst path of the subsystem alone (106.2 MHz)
+       and within 0.33 ns of the worst core_clk endpoint on every routed seed of
+       release 1.2.
+     - low
+     - Not changed in release 1.2, whose routed seeds meet the +3.0 ns bar. The header
+       could load whenever the queue is not writing, word 1 could come from the sequence
+       counter counted at the record's last word, and the write index could wrap to 0,
+       which would leave only the header data, ``accepted_k``, ``writing`` and
+       ``readout_valid`` behind the accept (66 flops instead of 110) at the same depth
+     - A copy with these changes passed the subsystem testbench (3,606 checks) and an
+       unbounded equivalence proof against the queue of 9ac6d09 at its ports (abc pdr),
+       run outside the repository. Not routed, so its effect on the slack is not known
    * - CS-1
      - The completion unit was to read an engine's saved checksums while writing words 2
        to 33, but the engine's clock gate closes one cycle after the record is accepted,
@@ -782,7 +799,16 @@ was run and failed is marked "fails".
        keep 3 ns or more. The worst (+1.148 ns) ends at the readout decision's
        ``checksum_end`` (``runs/release-1.1.md``). The decision now takes no status
        (CS-2), which removed 5 to 6 LUT levels from those endpoints in a placement
-       without a route (``runs/readout-decision.md``). Not routed yet
+       without a route (``runs/readout-decision.md``). On the first candidate of release
+       1.2 (671bd89) ``checksum_end`` still loaded ``record_k + 2`` at the accept and
+       was the worst endpoint, +2.490 to +3.303 ns. The queue now takes k into
+       ``accepted_k`` every cycle and loads ``checksum_end`` from it in A + 1, with an
+       assertion on it and a planted bug that the subsystem testbench catches. On the
+       four routed seeds of release 1.2 (5a2cc2a) core_clk has +3.068 to +4.037 ns, no
+       endpoint of ``checksum_end`` or ``readout_index`` is within 4.0 ns of slack, and
+       the nearest readout endpoint is ``readout_valid`` at +3.845 ns. The worst
+       endpoints are the header register's enable at the accept and the completion
+       unit's retire (release run record, core_clk)
    * - CS-7
      - That the list walk is idle during the readout was stated, not derived.
      - medium

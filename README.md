@@ -35,39 +35,39 @@ The board's host program for the trace is in host/ (README there), and the repla
 
 ## Status
 
-Release 1.2 is commit 671bd89: release 1.1 (2be6fb8, runs/release-1.1.md) with the give-up on a silent peer, link only at 1000 Mb/s full duplex, the MDIO synchronizer, the USB command timeout and reply delivery across CORE_RESET, the readout start for every record that ran, the SDRAM command RAM sites and engine 3's RAMs on row 82. Its run, `make release` from a clean clone on six seeds, passed (runs/release-1.2.md, runs/pnr-release-1.2-placement.png): seeds 1, 2, 3, 5 and 6 meet every clock with hold, every net and every crossing bit, and seed 4 was stopped by the iteration rule. The committed seed has core_clk +3.303 ns and sdram_clk +1.924 ns.
+Release 1.2 is commit 5a2cc2a: release 1.1 (2be6fb8, runs/release-1.1.md) with the give-up on a silent peer, link only at 1000 Mb/s full duplex with each in-band status held three receive cycles, the transport's link-loss latch, the MDIO synchronizer, the USB command timeout and reply delivery across CORE_RESET, the readout start for every record that ran with k in a register of its own, the SDRAM command RAM sites, engine 3's RAMs on row 82 and the committed seed 3. Its run, `make release` from a clean clone on five seeds, passed (runs/release-1.2.md, runs/pnr-release-1.2-placement.png): seeds 3, 2, 4 and 6 meet every clock with hold, every net and every crossing bit, with core_clk +3.068 ns or more, and seed 5 was stopped by the iteration rule. The committed seed has core_clk +4.037 ns and sdram_clk +1.178 ns. A first candidate, 671bd89, missed the core_clk bar on four seeds (runs/release-1.2-candidate.md).
 
-After release 1.2, a review of its changes found DR-46 to DR-49, fixed in later commits (the transport latches any link loss and drops queued STATUS on a SYNC, the link monitor holds each status three receive cycles, the host program refuses a link below high speed). These pass the CI set on f848dea, their unit benches and `make model`, but have not been routed or run through the full set. Rows below name the commit or run of their figures.
+The commits after 5a2cc2a add top-level cases of the USB command timeout, of CORE_RESET behind unread replies and of a core reset during a checksum readout, and the subsystem testbench's core reset in every cycle of a record write. Up to ca4d0fa they change no synthesized logic (its netlist equals the release's cell for cell), and `make test` passed on ca4d0fa. One of the new cases, usb_write_behind_held_reply, failed on the release RTL: the USB FIFO interface read nothing while TXE# refused a reply byte, so a host that left replies unread could have its own half-sent command dropped by the 1 ms timeout (DR-50). bc39884 fixes that in the FIFO interface, and that change has not been through a release run. Rows below name the commit or run of their figures.
 
 | Target | State |
 |---|---|
-| Reference model and its unit tests | met on 2be6fb8 (release run): 4,888 checks, including every erasure pattern of up to four strips in an 8 + 4 stripe and 72 of the per-strip checksum |
-| Per-strip checksum | met on 2be6fb8 (release run): the gather computes it at 16 bytes per cycle and keeps each source's state in its source-list block RAM, and every record that ran and succeeded returns it in words 2 to 33. The gather unit testbench (44 cases, with every split and alignment, source switches 0 to 40 cycles apart, aborts and a reset mid-strip), the subsystem testbench (1,554 checks on each wrapper set), all 44 top-level CI cases and 47 full cases compare it with the model, and the replay of all 801 patterns compares every completion record whole, checksum words included (runs/release-1.1.md) |
+| Reference model and its unit tests | met on 5a2cc2a (release run): 4,888 checks, including every erasure pattern of up to four strips in an 8 + 4 stripe and 72 of the per-strip checksum |
+| Per-strip checksum | met on 5a2cc2a (release run): the gather computes it at 16 bytes per cycle and keeps each source's state in its source-list block RAM, and every record that ran and succeeded returns it in words 2 to 33. The gather unit testbench (44 cases, with every split and alignment, source switches 0 to 40 cycles apart, aborts and a reset mid-strip), the subsystem testbench (1,555 checks on each wrapper set in the release run, 3,606 on ca4d0fa with a core reset in every cycle of a record write), all 47 top-level CI cases and 59 full cases compare it with the model, and the replay of all 801 patterns compares every completion record whole, checksum words included (runs/release-1.2.md) |
 | Gather growth from the checksum, at most a tenth of release 1.0 | met on 6108b9d out of context, the gather of release 1.1 but for one simulation assertion: 2,240 logic cells (+7.0 %), 929 flip-flops (+1.0 %), 5 DP16KD, 122.25 MHz; gather and scatter together 4,381 cells against 4,234 and the estimate's 3,000 (runs/checksum-cost.md). The gather's out-of-context check fails above the limits |
-| Model check of the lifecycle, transport and completion pipeline | met: three models pass with liveness, the transport model with a silent peer and the give-up, and 17 planted bugs are caught, while an eighteenth (transport plant 9) is shown equivalent once the receiver drops its STATUS frames on a SYNC (runs/model-check.md) |
-| Unit testbenches | met on 2be6fb8 (release run): all pass, among them the register, bridge and trace benches (2,620 checks), the transport bench (22), the gather (44 cases), the subsystem (1,554 on each wrapper set) and the SDRAM channel with the row compare's age assertions (95 + 10) |
-| Top-level testbench at full strip size | met on 671bd89 (release run, runs/release-1.2.md): the CI set passes (`make test`) and `make full` passes 67 of 67 runs (59 cases and the random meeting case on eight more seeds), among them the silent peer, speed and duplex, MDIO and random meeting cases. Release 1.1: 44 of 44 CI cases and 47 of 47 full cases |
+| Model check of the lifecycle, transport and completion pipeline | met on ca4d0fa (`make model`, 383 s): three models pass with liveness, the transport model with a silent peer and the give-up, and 17 planted bugs are caught, while an eighteenth (transport plant 9) is shown equivalent once the receiver drops its STATUS frames on a SYNC (runs/model-check.md) |
+| Unit testbenches | met on 5a2cc2a (release run): all pass, among them the register, bridge and trace benches (2,822 checks), the transport bench (82), the link monitor (238), the gather (44 cases), the subsystem (1,555 on each wrapper set, 3,606 on ca4d0fa) and the SDRAM channel with the row compare's age assertions (95 + 10) |
+| Top-level testbench at full strip size | met on 5a2cc2a (release run, runs/release-1.2.md): the CI set of 47 cases passes (`make test`) and `make full` passes 67 of 67 runs (59 cases and the random meeting case on eight more seeds). On bc39884 the CI set has 49 cases, and `make full` passes 72 of 72 runs (64 cases and the random meeting case on eight more seeds) in 1,430 s with `JOBS=5` |
 | Each domain reset alone, with a transfer in the first cycle after it | met: core, each SDRAM channel, each port, each port's transmit and receive domain and USB, and each port's receive clock lost and restored, all in mid-traffic (reset_alone_*, clock_loss_*) |
 | Interface specified fully enough to verify from | partly met: of the 120 questions that a review of doc/interface.rst and the specification alone left open, all 120 now have their outcome stated, 92 of them with a check that decides it (or the reason none is needed), three of those (GAP-MEET-13, 19, 21) only in part, and 28 read from the RTL and marked "Not checked" (runs/interface-review.md, part 3) |
-| Both ports at line rate while encoding 32 + 4 and forwarding parity | met on 671bd89 on three seeds: both ports land 100.05 to 100.10 % of the payload on their wires over the steady part, with nothing sent twice, and every ACK comes back within 14.57 us against the 120.38 us that the 15-frame window allows (runs/release-1.2.md, runs/rates.md) |
-| Speed bridges throttle the engines without loss | met on 671bd89 on three seeds: eight 32 + 4 host encodes run at 938.81 to 940.25 MB/s alone and 692.51 to 696.00 MB/s while both ports land (release 1.1 the same to 0.01 MB/s), no frame lost (runs/release-1.2.md) |
-| Trace replay comparison of every erasure pattern (DR-7) | met on 2be6fb8: 803 captures through the host program (793 patterns on split lists, the encodes, landing, cable pulls and ECC injections), 801 patterns replayed cycle for cycle and byte for byte with every completion record compared whole, none missed or undecided, largest trace 4,031 entries (runs/release-1.1.md, runs/replay.md) |
+| Both ports at line rate while encoding 32 + 4 and forwarding parity | met on 5a2cc2a on three seeds: both ports land 100.05 to 100.10 % of the payload on their wires over the steady part, with nothing sent twice, and every ACK comes back within 14.57 us against the 120.38 us that the 15-frame window allows (runs/release-1.2.md, runs/rates.md) |
+| Speed bridges throttle the engines without loss | met on 5a2cc2a on three seeds: eight 32 + 4 host encodes run at 938.81 to 940.25 MB/s alone and 692.51 to 696.00 MB/s while both ports land (release 1.1 the same to 0.01 MB/s), no frame lost (runs/release-1.2.md) |
+| Trace replay comparison of every erasure pattern (DR-7) | met on 5a2cc2a: 801 patterns captured through the host program and replayed cycle for cycle and byte for byte with every completion record compared whole, none missed or undecided, largest trace 4,010 entries (runs/release-1.2.md, runs/replay.md) |
 | Trace of a pulled cable with a full window on both ports | met: cable_port0, cable_port1 and cable_both replay cycle for cycle, cable_both with 24 and 25 confirmations in one storm and 23 of the 32 queue entries used (runs/trace-capture.md) |
 | Replay of a capture with ECC_INJECT armed | met: ecc_single (corrected, ECC_CORRECTED 1) and ecc_double (ECC_ERROR) replay exactly, and a removed arm or an arm one cycle early is reported (runs/replay.md) |
 | Trace depth for a whole 8 + 4 request with a quarter in reserve | met on 2be6fb8: 3,862 entries to host memory and 3,006 to a peer (trace_depth_host, trace_depth_peer), under 6,144 |
-| Smoke test on the synthesized netlist | met on the netlist of 2be6fb8: the smoke case passes and fails with block RAM reads one clock late (323 checks failed), and a four-erasure recovery captured from the netlist simulation (48 checks passed) replays on the RTL cycle for cycle (runs/release-1.1.md, runs/netlist-smoke.md) |
+| Smoke test on the synthesized netlist | met on the netlist of 5a2cc2a (release run): the smoke case passes and fails with block RAM reads one clock late (323 checks failed), and a four-erasure recovery captured from the netlist simulation (48 checks passed) replays on the RTL cycle for cycle (runs/release-1.2.md, runs/netlist-smoke.md) |
 | No undefined bit reaching a flop, memory, I/O cell or output | met: `flow/check_undefined.py` passes on every synthesis, and the 97 named nets with undefined bits of dccf3f4 are classified, none of them dropped logic (runs/netlist-audit.md) |
-| No unknown control output after reset (Icarus, four-state) | met on 2be6fb8 for 100 us after reset, 2,500 samples (`make xcheck`) |
-| Line coverage of the RTL by the top-level testbench | met on 671bd89: 97.2 %, 3,130 of 3,220 lines (`make coverage`, release run) |
-| Every unit alone with a third of margin | met: runs/unit-ooc.md, with the engine (93.50 MHz), the subsystem (113.5 MHz) and the Ethernet port timed again on b4c7433, the Ethernet port and the register block again with the in-band status and MDIO changes (runs/eth-link-status.md), and the USB bridge without its pin cells on the RTL with the command timeout (usb_clk 188.43 and core_clk 172.62 MHz, the worse of seeds 1 and 2) |
-| Each engine's partial-parity RAMs near its array | met on release 1.2: every RAM of every engine within 9 tiles of its array on all five routed seeds (runs/release-1.2.md) |
-| Place and route on four seeds, every clock met on the committed seed and one other | met on release 1.1: the committed seed 1 and seeds 3 and 4 meet every clock with hold, every net and every crossing bit, and seed 2 stalled in router1 with 53,888 wires overused and was stopped by the plateau rule. Routing took 6,147 to 6,522 s (runs/release-1.1.md, runs/pnr-closure-release-1.1-placement.png) |
-| Every net routed, every global buffer on a network | met on the three routed seeds of release 1.1 (flow/check_routing.py) |
-| core_clk at 50 MHz after routing | met on the five routed seeds of release 1.2: 57.11 to 59.89 MHz, +3.303 ns on the committed seed and +2.490 ns at the worst, so the +3.0 ns bar is missed on four seeds (known issues) |
-| sdram_clk at 133.33 MHz after routing | met on the five routed seeds of release 1.2: 168.78 to 181.88 MHz, +1.575 ns at the worst, against the +1.0 ns bar (DR-45) |
-| Ethernet and USB clocks after routing | met on the three routed seeds of release 1.1: tx_clk 161.34 to 189.93, eth0_rxc 167.84 to 178.00, eth1_rxc 210.17 to 220.85, usb_clk 142.13 to 162.87 MHz |
-| Hold | met on the three routed seeds of release 1.1: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
-| Every crossing bounded per bit in the routed delays | met on seeds 1, 3 and 4 of release 1.1: 2,069 crossing bits in 85 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives. The reset release into port 0's transmit crossing, which failed on two seeds of release 1.0, takes 1.309 to 1.855 ns against 8 ns (DR-40) |
+| No unknown control output after reset (Icarus, four-state) | met on 5a2cc2a for 100 us after reset, 2,500 samples (`make xcheck`, release run) |
+| Line coverage of the RTL by the top-level testbench | met on 5a2cc2a: 97.2 %, 3,147 of 3,237 lines (`make coverage`, release run) |
+| Every unit alone with a third of margin | met: runs/unit-ooc.md, with the engine (93.50 MHz) timed again on b4c7433, the subsystem on c89d7b2 with the k register (106.2 MHz against 67, runs/subsys-timing.md), the Ethernet port on ca4d0fa with the status hold and the link-loss latch (core_clk 77.96, tx_clk 170.30 and receive clock 197.16 MHz against 67, 167 and 167, runs/eth-status-hold.md), the register block with the in-band status and MDIO changes (runs/eth-link-status.md), and the USB bridge without its pin cells on the RTL with the command timeout (usb_clk 188.43 and core_clk 172.62 MHz, the worse of seeds 1 and 2) |
+| Each engine's partial-parity RAMs near its array | met on release 1.2: every RAM of every engine within 9 tiles of its array on all four routed seeds (runs/release-1.2.md) |
+| Place and route on four seeds, every clock met on the committed seed and one other | met on release 1.2: the committed seed 3 and seeds 2, 4 and 6 meet every clock with hold, every net and every crossing bit, and seed 5 was stopped by the iteration rule with 17,520 arcs left. Router1 took 4,112 to 4,365 s (runs/release-1.2.md, runs/pnr-release-1.2-placement.png) |
+| Every net routed, every global buffer on a network | met on the four routed seeds of release 1.2 (flow/check_routing.py) |
+| core_clk at 50 MHz after routing | met on the four routed seeds of release 1.2: 59.06 to 62.64 MHz, +4.037 ns on the committed seed and +3.068 ns at the worst, so the +3.0 ns bar is met, and no checksum readout register is among the endpoints under +3.8 ns (runs/release-1.2.md) |
+| sdram_clk at 133.33 MHz after routing | met on the four routed seeds of release 1.2: 158.18 to 178.35 MHz, +1.178 ns at the worst (the committed seed), against the +1.0 ns bar |
+| Ethernet and USB clocks after routing | met on the four routed seeds of release 1.2: tx_clk 178.79 to 186.08, eth0_rxc 153.78 to 173.31, eth1_rxc 184.60 to 206.95, usb_clk 126.52 to 133.23 MHz |
+| Hold | met on the four routed seeds of release 1.2: nextpnr 0.11.1 computes hold on ECP5 and reports none; a planted violation shows how it prints one, and where it cannot be trusted (runs/hold-analysis.md) |
+| Every crossing bounded per bit in the routed delays | met on the four routed seeds of release 1.2: 2,079 crossing bits in 86 synchronizers and 12 FIFO memories, each flop to flop and within the bound the specification derives. The reset release into port 0's transmit crossing, which failed on two seeds of release 1.0, is within its 8 ns on every seed since release 1.1 (DR-40) |
 | Pins, banks and I/O standards | met: 165 pins, each bus in a bank of its own voltage, every SDRAM and USB pin registered in its I/O cell (`make pack`) |
 | External interface budgets | written: SDRAM (thinnest slack 0.27 ns, write data across banks, runs/sdram-interface-budget.md), RGMII (transmit 0.40 ns, receive 0.40 ns setup and 0.30 ns hold, runs/rgmii-interface-budget.md), FT232H (0.53 ns on the outputs, and on TXE# 2.21 ns routed on seed 4 of release 1.0 with the bus-enable fix and 2.76 ns on seed 1 of release 1.1, runs/usb-interface-budget.md, runs/release-1.1.md) and the slow pins (runs/slow-pins.md). Assumed figures are marked, and those that public data sheets gave were compared with them (runs/datasheet-check.md) |
 
@@ -77,23 +77,22 @@ Every missed target, failing test and part not yet built is listed here with its
 
 | Item | State and reason |
 |---|---|
-| Release after the review fixes | Release 1.2 (671bd89) passed its run. DR-46 to DR-49 were fixed after it and have not been through a release run. The USB framing and core-reset-during-readout top-level cases were written but have not landed. |
-| Routing time | Router1 took 8,105 s on seed 3 of 671bd89 beside the release simulations, and about 6,100 to 6,500 s on release 1.1. The stops of seed 2 of release 1.1 and seed 4 of the engine 3 route were slow stretches, not stalls: routed again with no stop rule, seed 2 finished at iteration 894,038 after 12,396 s (it misses sdram_clk by 0.370 ns and the floorplan on the old netlist and sites), and seed 4 reached 12,909 arcs at iteration 898,000 when the 14,400 s limit ended it. Seed 1 of release 1.0 crawled at 129,000 to 131,000 arcs from 1,100 s to 5,417 s of routing and was stopped by hand. The stop rule now counts iterations (runs/router-stop-rule.md). A seed that crawls, as release 1.0's seed 1 did, does not fill the 50,000-iteration window and is ended only by the 14,400 s limit. |
-| core_clk margin | +2.490 to +2.945 ns on seeds 2, 3, 5 and 6 of release 1.2 against the +3.0 ns bar (+3.303 on the committed seed), after one attempt. `checksum_end` still loads `record_k + 2` through a carry chain in the accept cycle, and the accept hangs on the record select and `link_up` from the power-on reset flop. The next fix is to register `record_k` alone and compare the write index without the adder (runs/release-1.2.md). |
+| Routing time | Router1 took 4,112 to 4,365 s on the routed seeds of release 1.2. Seed 5 of that run was stopped by the iteration rule at 17,520 arcs after 916,000 iterations, so the bar that every seed finishes inside the routing limit is missed, as on the first candidate (seed 4 at 23,649 arcs) and release 1.1 (seed 2). Seed 5 is being routed again with the window rule off, to learn whether it stalls or only slows (runs/release-1.2.md). Seed 1 crawled on the netlist of c89d7b2 at 18 to 344 s per thousand iterations with 219,327 arcs left, and that run was stopped by hand, so the committed seed moved to 3 and the release run routes seeds 2 to 6. router1's log gives no place for the overuse, and router2, whose heat maps would, does not converge on this design (runs/pnr-first.md), so no fix aimed at the cause has been tried. A seed that crawls does not fill the 50,000-iteration window and is ended only by the 14,400 s limit (runs/router-stop-rule.md). |
+| core_clk margin | Met on release 1.2 (+3.068 ns at the worst). Every endpoint under +4.0 ns still starts at the power-on reset flop and passes port 0's reset-gated `link_up` and the completion check, and ends at the completion queue's header register enable, the completion unit's retire or an engine's issue flag. DR-51 describes how the accept could lose most of its loads, which was checked in simulation and by an equivalence proof but not routed. |
 | Interface budgets | The SDRAM, RGMII PHY and MDIO figures were compared with the public data sheets that could be reached (runs/datasheet-check.md): SDRAM tOH and tHZ and the PHY's transmit hold requirement were corrected, and no worst slack changed sign. Those parts are not chosen, so the figures come from -7 grade SDRAMs of other densities and from a PHY data sheet's copy of the RGMII v2.0 table. The FT232H and ECP5 data sheet figures could not be reached and stay assumed, among them the tSU_DEL on which the TXE# result rests, and so do the board figures. The RGMII receive figures rest on the SCLK_CENTERED definition, since nextpnr does not model the DELAYG. |
 | Transmit crossing reset | Fixed in release 1.1: every FIFO reset synchronizer is driven by one flop (DR-40, runs/fifo-reset-inputs.md, checked on every synthesis), and port 0's transmit crossing reset release, which failed its 8 ns bound on two seeds of release 1.0, takes 1.309 to 1.855 ns. Reset synchronizers outside the FIFOs still take an OR of resets, as the specification allows. |
-| Engine 3's block RAM sites | Moved to row 82 after release 1.1. On seed 3 of 671bd89 every RAM of every engine lies within 9 tiles of its array. The other seeds of that run had not finished. |
+| Engine 3's block RAM sites | Moved to row 82 after release 1.1. On every routed seed of release 1.2 every RAM of every engine lies within 9 tiles of its array. |
 | Global network order | The six clocks that reach only clock pins are buffered in `gudgeon_top` under names that sort first, because nextpnr 0.11.1 serves global buffers in reverse netlist order and otherwise left the four engine enables without a network and unrouted (DR-22). The receive clock buffers now also have fixed sites. This depends on that version's order of service, and `flow/check_routing.py` fails any route in which it goes wrong. |
 | Floorplan | `constraints/engine_rams.py` binds the 64 partial-parity RAMs to sites chosen from earlier placements of this netlist. It stops with an error if the RAM names change. The 12-tile limit of `flow/floorplan_report.py` is our reading of "near", since the requirements give no figure. |
-| Utilization | 66,503 logic cells (79 %), 43,620 flip-flops and 159 of 208 block RAMs in release 1.1 (65,664, 43,235 and 159 in release 1.0), against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are over their estimates, for the reasons in the specification's resources section. |
-| Interface questions | All 120 have an outcome stated. 28 outcomes are read from the RTL with no check, three are checked only in part because a top-level testbench cannot place a register write to the exact cycle, and the memory window's wait has no bound (runs/interface-review.md, part 3). The random meeting case and the reopen cases watch internal names, so they fail in a netlist build. The 72 us landing bound after a port reset is derived, and no case makes the landing owe all 16 slots on one channel. |
+| Utilization | 66,750 logic cells (79 %), 43,732 flip-flops and 159 of 208 block RAMs in release 1.2 (66,503, 43,620 and 159 in release 1.1), against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are over their estimates, for the reasons in the specification's resources section. |
+| Interface questions | All 120 have an outcome stated. 28 outcomes are read from the RTL with no check, three are checked only in part because a top-level testbench cannot place a register write to the exact cycle, and the memory window's wait has no bound (runs/interface-review.md, part 3). The random meeting case, the reopen cases, core_reset_checksum_readout and usb_core_reset_replies watch internal names, so they fail in a netlist build. The 72 us landing bound after a port reset is derived, and no case makes the landing owe all 16 slots on one channel. |
 | Peer that never answers SYNC | The transmitter gives up on such a peer 500 us after the exchange started, and the port then acts as down towards the subsystem until the peer answers (DR-34, specification Transport rules, rule 11), checked by the transport model, the transport unit bench and the cases silent_peer_giveup, silent_peer_mid_request, silent_peer_late_ack and silent_peer_rejoin. Their timing windows (498 to 500 us, 705 us) were set before the RTL existed and pass on it. The testbench's checks for a confirmation given twice or a message left open were never seen to fail on a bad input. Since the receiver now drops its queued STATUS on a SYNC (DR-48), silent_peer_late_ack's old STATUS can no longer come from a peer built from this RTL. The model checks one direction of one port with 3 messages, and plant runs take up to 186 s of the 300 s limit on a busy machine. |
-| USB command framing | A command stalled 1 ms between bytes is dropped and counted in CMD_DROPPED, and CORE_RESET waits for the reply crossing to empty (DR-43, DR-44). The timeout rests on FT232H and USB 2.0 figures that could not be checked against those documents, and holds at high speed only, so the host program refuses a slower link (DR-49); that refusal has never run against a device. A WRITE_BURST of more than 16,382 words spans several libftdi transfers and is dropped if the host pauses over 999 us between them. While the host does not read, a CORE_RESET waits without limit, and only the button ends that wait. The top-level cases of these rules were being written when this was recorded and have not landed. |
-| PHY link status and MDIO | The port has link only at 1000 Mb/s full duplex, holds every in-band status for three receive cycles so a one-cycle status always reaches the core, and latches any loss of the link until the transmitter goes down (DR-41, DR-46, DR-47). Each MDIO input passes a synchronizer (DR-42). The synchronizers are checked on seed 3 of 671bd89 (2,079 crossing bits), before the status hold of DR-47, which has not been routed. PORT_STATUS[6:3] cross one bit per synchronizer, so a read within one core cycle of a change can mix two statuses. Frames received at 10 or 100 Mb/s are dropped at the delimiter and counted nowhere, and the peer model sends none. After a short loss our receiver drops the peer's WRITEs until the peer's own acknowledgement timeout. |
+| USB command framing | A command stalled 1 ms between bytes is dropped and counted in CMD_DROPPED, and CORE_RESET waits for the reply crossing to empty (DR-43, DR-44). The timeout rests on FT232H and USB 2.0 figures that could not be checked against those documents, and holds at high speed only, so the host program refuses a slower link (DR-49); that refusal has never run against a device. A WRITE_BURST of more than 16,382 words spans several libftdi transfers and is dropped if the host pauses over 999 us between them. While the host does not read, a CORE_RESET waits without limit, and only the button ends that wait. The top-level cases usb_cut_command and usb_core_reset_replies (CI set) and usb_gap_under_timeout pass, each fails on RTL copies with its rule undone, and a timeout one tick late is caught only on some of the cuts. In release 1.2 the bridge reads nothing while TXE# refuses a reply byte, so a host that leaves replies unread for over 1 ms while a command of its own is half sent has that command dropped (DR-50, case usb_write_behind_held_reply). The host program stays inside the FT232H's 1 KB transmit buffer by a data sheet figure that was not checked, so it does not meet this. bc39884 keeps the refused byte and reads on, which passes the case and the USB unit bench, but has not been routed in a release run. |
+| PHY link status and MDIO | The port has link only at 1000 Mb/s full duplex, holds every in-band status for three receive cycles so a one-cycle status always reaches the core, and latches any loss of the link until the transmitter goes down (DR-41, DR-46, DR-47). Each MDIO input passes a synchronizer (DR-42). The synchronizers are checked on the four routed seeds of release 1.2 (2,079 crossing bits). PORT_STATUS[6:3] cross one bit per synchronizer, so a read within one core cycle of a change can mix two statuses. Frames received at 10 or 100 Mb/s are dropped at the delimiter and counted nowhere, and the peer model sends none. After a short loss our receiver drops the peer's WRITEs until the peer's own acknowledgement timeout. |
 | ECC injection replay | A one-cycle move of the arm is seen only if it crosses a partial-parity write of the chosen output, so a late move and any move of the single-bit arm replay as a pass. The double-bit case catches an early move with a poll count found by trial (39). The uncorrectable capture ends before any output byte leaves. |
 | Trace | An entry rate of one per cycle or more over a long stretch cannot be recorded at any queue depth, and the overflow flag reports it. The testbench's peer models cannot take a core reset after a cable pull within one run, so each pull has a simulation of its own. |
 | Netlist simulation | The PLLs, DELAYG and DCCA are models driven from time, and the DP16KD model follows Yosys's own mapping rules (tb/netlist/README.md). `flow/check_undefined.py` does not treat the undefined values that read_slang puts on unassigned mux branches as sources, so only the four-state run would see one reaching a register. |
-| CI time | `make test` took 1,269 s in the release run of 671bd89 beside six routes, and 1,313 s on main at 671bd89 beside the release run and other simulations. A clean clone of 4c04bba passed `.ci/run` in 749 s on an idle machine. |
+| CI time | `make test` took 664 s in the release run of 5a2cc2a beside five routes, and 844 s on ca4d0fa with `JOBS=6` beside three routes and the release run. The two USB cases added after the release add about a minute of one job. A clean clone of 4c04bba passed `.ci/run` in 749 s on an idle machine. |
 | FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
 | Per-strip checksum | The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset during a record write is tested at every cycle in the subsystem testbench, with behavioral engines, but only 12, 30 and 37 cycles after the accept at the top level. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |

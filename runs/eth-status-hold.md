@@ -43,12 +43,15 @@ The two cases of a status inside a hold also pass without the hold, since the ol
 | With the hold, default seed | 80.51 MHz | 167.06 MHz | 196.19 MHz | 2,385 | 1,536 |
 | Before, seed 2 | 80.83 MHz | 177.97 MHz | 190.66 MHz | | |
 | With the hold, seed 2 | 79.92 MHz | 175.87 MHz | 186.50 MHz | | |
+| With the hold and the transport's link-loss latch (ca4d0fa), default seed | 77.96 MHz | 170.30 MHz | 197.16 MHz | 2,417 | 1,542 |
 
 ```
 Info: Max frequency for clock    'tx_clk': 167.06 MHz (PASS at 167.00 MHz)
 Info: Max frequency for clock 'rgmii_rxc': 196.19 MHz (PASS at 167.00 MHz)
 Info: Max frequency for clock  'core_clk': 80.51 MHz (PASS at 67.00 MHz)
 ```
+
+The last row is the port as released, with the transport's link-loss latch and STATUS drop of DR-46 and DR-48 (`make -C tb/unit/eth ooc` on ca4d0fa, default seed only). Each clock keeps its third of margin, tx_clk by 3.30 MHz.
 
 The worst receive-clock path runs in `rx_mac` or `rx_crossing` in all four runs, never through the monitor. The tx_clk side did not change, and its worst path on the default seed (`tx_mac` CRC into `tx_crossing`, 5.99 ns) is placement spread. That run leaves tx_clk only 0.06 MHz above its target, and seed 2 puts it at 175.87 MHz.
 

@@ -92,7 +92,7 @@ expect_register 0018 FFFFFFFF 0
 2719100000 FAIL register 0x0018 is 0x00000001, expected 0x00000000 under 0xffffffff
 ```
 
-The case is tests/cases/usb_write_behind_held_reply.case, in the full set, where it fails on this RTL and is listed as a known miss (DR-50). The RTL was not changed. The fix is for the FIFO interface to keep a reply byte that TXE# has refused and go back to reading while TXE# is high, or for the decoder's gap timer to stop while the interface holds such a byte.
+The case is tests/cases/usb_write_behind_held_reply.case, in the full set. It failed on the RTL of ca4d0fa as above. The FIFO interface now keeps a reply byte that TXE# refuses while RXF# is low and goes back to reading (DR-50), and the case passes, in 32 s, together with usb_cut_command, usb_core_reset_replies, usb_gap_under_timeout, usb_reset_completion, reset_alone_usb and register_fields (7 passed, 0 failed, `JOBS=7`).
 
 ## Not run
 
