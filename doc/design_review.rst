@@ -524,8 +524,12 @@ was run and failed is marked "fails".
        counts it empty. The FIFO interface runs on the USB reset alone, so the byte it
        holds still goes out.
      - ``tb/unit/usb`` bridge case "every reply byte delivered across CORE_RESET", with
-       the host not reading for 1.5 ms, passes, and fails with the wait removed (36 of
-       38 reply bytes). Top-level case ``usb_core_reset_replies`` (CI) passes: CORE_RESET
+       the host not reading for 1.5 ms, passes, and failed with the wait removed (36 of
+       38 reply bytes) before the DR-50 fix. Since that fix the interface drains the
+       crossing faster and that case no longer sees the wait removed, and the case
+       "CORE_RESET behind a held reply", with 3 reply bytes left in the crossing behind
+       a held TXE#, catches it instead (run record "USB FIFO interface keeps a refused
+       reply byte"). Top-level case ``usb_core_reset_replies`` (CI) passes: CORE_RESET
        behind three READs with TXE# held for 40 us, and behind an 8-word READ_BURST with
        TXE# held after 10 reply bytes until released. All 35 and 38 reply bytes arrive
        in order, the core reset starts 0.42 and 0.83 us after the release with every
@@ -689,7 +693,19 @@ was run and failed is marked "fails".
        failed on the RTL of release 1.2 (the WRITE dropped, CMD_DROPPED 1) and passes
        with the fix, as do the other USB cases. ``check_txe_cone.py`` still finds TXE#
        outside the bus enable's fan-in, and its plant now releases the bus in the new
-       exit. Not routed
+       exit. Bridge unit bench cases "WRITE in pieces behind a held READ reply",
+       "WRITE_BURST in pieces behind a held READ reply" and "POST in pieces behind a
+       held READ reply" hold TXE# for 1.5 ms from a reply byte on while the command
+       arrives in pieces 100 us apart. Each is done during the hold with CMD_DROPPED
+       unchanged, and once TXE# falls every reply byte reaches the host once and in
+       order, the refused one first. The cases with the host-byte crossing full,
+       CORE_RESET behind a held reply, a USB reset with a byte set aside and two runs of
+       random commands sent in pieces with TXE# at random also pass, with 138 refused
+       bytes set aside on seed 1. On the FIFO interface before the fix 48 of these
+       checks fail, and the planted faults keep-never, kept-byte-forgotten,
+       newer-byte-first and kept-across-usb-reset are each caught (run record "USB FIFO
+       interface keeps a refused reply byte"). Routed on the committed seed only
+       (ROUTE_USBFIX)
    * - DR-51
      - After the k register, the accept still drives the enables of about 45 flops of
        the completion queue (the header, the sequence registers, the write index and

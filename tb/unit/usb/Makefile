@@ -93,16 +93,19 @@ lint:
 	yosys -q -p "read_slang $(TRACE_RTL) --top gdg_trace; hierarchy -top gdg_trace; proc; check -assert"
 	$(foreach b,$(BENCHES),$(VERILATOR) --lint-only --timing --timescale 1ns/1ps -Wno-ZERODLY --top-module tb_$(b) $(SOURCES_$(b)) &&) true
 
-# Each decoder rule undone in a copy of the RTL: the bench must then fail
+# Each decoder, FIFO interface or register rule undone in a copy of the RTL: the bench
+# must then fail
 PLANTS := no-timeout timer-in-every-state early-timeout reset-without-drain wrapping-count \
   count-kept-by-usb-reset
+FIFO_PLANTS := keep-never kept-byte-forgotten newer-byte-first kept-across-usb-reset
 REGS_PLANTS := no-cmd-dropped
 
 plant:
 	@mkdir -p $(BUILD)/plant
-	@status=0; for p in $(PLANTS) $(REGS_PLANTS); do \
+	@status=0; for p in $(PLANTS) $(FIFO_PLANTS) $(REGS_PLANTS); do \
 	  case " $(REGS_PLANTS) " in *" $$p "*) bench=regs; file=$(ROOT)/rtl/proto/regs/gdg_regs.sv;; \
 	    *) bench=usb_bridge; file=$(ROOT)/rtl/proto/usb/gdg_usb_command.sv;; esac; \
+	  case " $(FIFO_PLANTS) " in *" $$p "*) file=$(ROOT)/rtl/proto/usb/gdg_usb_fifo_if.sv;; esac; \
 	  dir=$(BUILD)/plant/$$p; mkdir -p $$dir; \
 	  python3 plant.py $$p $$file $$dir/$$(basename $$file) || { status=1; continue; }; \
 	  sources="$$(echo $(SOURCES_usb_bridge) | sed "s|$$file|$$dir/$$(basename $$file)|")"; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of a decoder or register block source with one rule undone: plant.py NAME SOURCE OUT"""
+"""Write a copy of a decoder, FIFO interface or register block source with one rule undone: plant.py NAME SOURCE OUT"""
 import sys
 
 PLANTS = {
@@ -24,11 +24,35 @@ PLANTS = {
     "no-cmd-dropped": (
         "        8'h18: plain_rdata = {16'd0, cmd_dropped_count};\n",
         ""),
+    "keep-never": (
+        "assign keep_byte = state == WRITE",
+        "assign keep_byte = 1'b0 && state == WRITE"),
+    "kept-byte-forgotten": (
+        "else if (keep_byte)  byte_kept <= 1'b1;",
+        "else if (1'b0)       byte_kept <= 1'b1;"),
+    "kept-across-usb-reset": (
+        "if (rst)             byte_kept <= 1'b0;",
+        "if (rst)             byte_kept <= byte_kept;"),
+    # the newer byte is taken and loaded over the kept one
+    "newer-byte-first": [
+        ("assign tx_ready   = state == WRITE && ((usb_wr_n && !byte_kept) || byte_taken);",
+         "assign tx_ready   = state == WRITE && (usb_wr_n || byte_taken);"),
+        ("        if (byte_kept && usb_wr_n) begin\n          usb_wr_n_next = 1'b0;\n"
+         "        end else if (tx_valid && tx_ready) begin\n          usb_data_out_next = tx_data;\n"
+         "          usb_wr_n_next     = 1'b0;\n        end else if",
+         "        if (tx_valid && tx_ready) begin\n          usb_data_out_next = tx_data;\n"
+         "          usb_wr_n_next     = 1'b0;\n        end else if (byte_kept && usb_wr_n) begin\n"
+         "          usb_wr_n_next = 1'b0;\n        end else if"),
+    ],
 }
 
 name, source, out = sys.argv[1:4]
-old, new = PLANTS[name]
+edits = PLANTS[name]
+if isinstance(edits, tuple):
+    edits = [edits]
 text = open(source).read()
-if text.count(old) != 1:
-    sys.exit(f"{name}: the line to change is not in {source} exactly once")
-open(out, "w").write(text.replace(old, new))
+for old, new in edits:
+    if text.count(old) != 1:
+        sys.exit(f"{name}: the line to change is not in {source} exactly once")
+    text = text.replace(old, new)
+open(out, "w").write(text)

@@ -141,6 +141,26 @@ module tb_usb_bridge;
   bit last_was_write = 1'b0;
   bit oe_was_low = 1'b0;
 
+  // TXE# held high from the first edge that offers reply byte txe_hold_from on, as by a
+  // host that leaves its replies unread, and TXE# let low for the edge after every
+  // refusal
+  bit txe_hold = 1'b0;
+  bit hold_started = 1'b0;
+  int txe_hold_from = 0;
+  int hold_refusals = 0;
+  bit txe_low_after_refusal = 1'b0;
+
+  // A refused reply byte that WR# gives up must be the next byte written.
+  bit         refused = 1'b0;
+  logic [7:0] refused_byte;
+  bit         byte_set_aside = 1'b0;
+  logic [7:0] set_aside_byte;
+  bit         read_while_aside = 1'b0;
+  int set_aside_count = 0;
+  int reads_while_aside = 0;
+  int set_aside_errors = 0;
+  int refusals_without_room = 0;
+
   task automatic pin_error(input string what);
     pin_errors++;
     if (pin_errors <= 5) $display("pin protocol at %0t: %s", $realtime, what);
@@ -174,6 +194,33 @@ module tb_usb_bridge;
     if (!usb_wr_n) last_was_write = 1'b1;
     else if (!usb_oe_n) last_was_write = 1'b0;
 
+    // refused bytes given up and written later
+    if (usb_rst) begin
+      refused = 1'b0;
+      byte_set_aside = 1'b0;
+    end else begin
+      if (refused && usb_wr_n) begin
+        set_aside_count++;
+        if (!byte_set_aside) begin
+          byte_set_aside = 1'b1;
+          set_aside_byte = refused_byte;
+          read_while_aside = 1'b0;
+        end else if (refused_byte !== set_aside_byte) set_aside_errors++;
+      end
+      if (byte_set_aside && read_taken && !read_while_aside) begin
+        read_while_aside = 1'b1;
+        reads_while_aside++;
+      end
+      if (byte_set_aside && write_taken) begin
+        if (written !== set_aside_byte) set_aside_errors++;
+        byte_set_aside = 1'b0;
+      end
+      refused = !usb_wr_n && usb_txe_n;
+      refused_byte = usb_data;
+      if (refused && hold_started) hold_refusals++;
+      if (refused && !dut.pins.usb_rxf_n_q && !dut.pins.room) refusals_without_room++;
+    end
+
     // a byte read from the FT232H must find room in the crossing
     if (dut.host_valid && !dut.skid.wr_ready) bytes_lost++;
 
@@ -185,6 +232,11 @@ module tb_usb_bridge;
     end
     usb_rxf_n = !(to_device_rd != to_device_wr && ($urandom % 100) >= rxf_gap);
     usb_txe_n = !(($urandom % 100) >= txe_gap);
+    if (txe_low_after_refusal && refused) usb_txe_n = 1'b0;
+    if (txe_hold && to_host_wr >= txe_hold_from && (!usb_wr_n || hold_started)) begin
+      usb_txe_n = 1'b1;
+      hold_started = 1'b1;
+    end
   end
 
   // register responder
@@ -297,9 +349,28 @@ module tb_usb_bridge;
   int reply_base = 0;
   int desc_base = 0;
 
+  // bytes held back by the host and sent later in pieces
+  bit         staging = 1'b0;
+  logic [7:0] staged [0:4095];
+  int staged_count = 0;
+  int staged_sent = 0;
+
   task automatic put(input logic [7:0] value);
-    to_device[to_device_wr[15:0]] = value;
-    to_device_wr++;
+    if (staging) begin
+      staged[staged_count] = value;
+      staged_count++;
+    end else begin
+      to_device[to_device_wr[15:0]] = value;
+      to_device_wr++;
+    end
+  endtask
+
+  task automatic send_staged(input int count);
+    for (int i = 0; i < count && staged_sent < staged_count; i++) begin
+      to_device[to_device_wr[15:0]] = staged[staged_sent];
+      to_device_wr++;
+      staged_sent++;
+    end
   endtask
 
   task automatic put16(input logic [15:0] value);
@@ -444,6 +515,7 @@ module tb_usb_bridge;
     check({name, ": register bus handshake"}, 32'(bus_errors), 32'd0);
     check({name, ": FT232H pins"}, 32'(pin_errors), 32'd0);
     check({name, ": host bytes lost at the crossing"}, 32'(bytes_lost), 32'd0);
+    check({name, ": refused byte written next"}, 32'(set_aside_errors), 32'd0);
     start_next();
   endtask
 
@@ -458,6 +530,7 @@ module tb_usb_bridge;
     bus_errors = 0;
     pin_errors = 0;
     bytes_lost = 0;
+    set_aside_errors = 0;
   endtask
 
   // USB reset of a few cycles, with the host dropping what it had not sent
@@ -516,6 +589,56 @@ module tb_usb_bridge;
       quiet = to_host_wr == seen ? quiet + 1 : 0;
     end
     start_next();
+  endtask
+
+  // TXE# refuses reply byte `taken` of this step and everything after it
+  task automatic hold_replies(input int taken);
+    txe_hold_from = reply_base + taken;
+    hold_refusals = 0;
+    hold_started = 1'b0;
+    txe_hold = 1'b1;
+  endtask
+
+  // wait for the first reply byte that the hold refuses
+  task automatic wait_refusal(input string name);
+    int cycles;
+    cycles = 0;
+    while (hold_refusals == 0 && cycles < 20000) begin
+      @(posedge usb_clk);
+      cycles++;
+    end
+    check({name, ": reply byte refused by the hold"}, 32'(hold_refusals > 0), 32'd1);
+  endtask
+
+  // The host stops taking replies after `taken` bytes, sends the staged bytes in pieces
+  // of `size` 100 us apart, the first of them before the hold, and takes replies again
+  // 1.5 ms after the first refusal. Everything staged must be done during the hold.
+  task automatic pieces_behind_held_reply(input string name, input int taken, input int size);
+    logic [15:0] dropped_at_start;
+    int aside_at_start;
+    longint hold_start;
+    dropped_at_start = cmd_dropped;
+    aside_at_start = set_aside_count;
+    hold_replies(taken);
+    send_staged(size);
+    wait_refusal(name);
+    hold_start = core_cycle;
+    while (staged_sent < staged_count) begin
+      wait_core(5000);
+      send_staged(size);
+    end
+    while (core_cycle - hold_start < 75000) @(posedge core_clk);
+    check({name, ": register accesses made during the hold"}, 32'(log_count - log_base), 32'(expect_count));
+    check({name, ": descriptor words during the hold"}, 32'(desc_words - desc_base), 32'(expect_desc_words));
+    check({name, ": host bytes read during the hold"}, 32'(to_device_wr - to_device_rd), 32'd0);
+    check({name, ": reply bytes at the host during the hold"}, 32'(to_host_wr - reply_base), 32'(taken));
+    check({name, ": CMD_DROPPED unchanged"}, 32'(cmd_dropped), 32'(dropped_at_start));
+    check({name, ": refused byte set aside"}, 32'(set_aside_count > aside_at_start), 32'd1);
+    $display("%s: %0d refused bytes set aside", name, set_aside_count - aside_at_start);
+    txe_hold = 1'b0;
+    settle(name);
+    staged_count = 0;
+    staged_sent = 0;
   endtask
 
   // watchdog
@@ -930,12 +1053,192 @@ module tb_usb_bridge;
       rxf_gap = 20;
     end
 
+    // Replies left unread for 1.5 ms while the host sends a command in pieces. The
+    // refused reply byte must be set aside so that the pieces are read at once, and it
+    // must reach the host first when TXE# falls.
+    command_read(16'h0610);
+    staging = 1'b1;
+    command_write(16'h0614, 32'h8D7C_6B5A);
+    command_read(16'h0618);
+    staging = 1'b0;
+    pieces_behind_held_reply("WRITE in pieces behind a held READ reply", 3, 3);
+
+    command_read(16'h0620);
+    staging = 1'b1;
+    command_write_burst(16'h0624, 8);
+    command_read(16'h0628);
+    staging = 1'b0;
+    pieces_behind_held_reply("WRITE_BURST in pieces behind a held READ reply", 1, 7);
+
+    command_read(16'h0630);
+    staging = 1'b1;
+    command_post(1'b1);
+    staging = 1'b0;
+    pieces_behind_held_reply("POST in pieces behind a held READ reply", 4, 200);
+
+    // The decoder waits for reply room inside a READ_BURST while its reply is held, so
+    // the host-byte crossing fills up behind it. Reading stops with bytes left in the
+    // FT232H, and none is lost or dropped.
+    begin : held_without_room
+      logic [15:0] dropped_at_start;
+      int aside_at_start;
+      int without_room_at_start;
+      longint hold_start;
+      dropped_at_start = cmd_dropped;
+      aside_at_start = set_aside_count;
+      command_read_burst(16'h0640, 40);
+      staging = 1'b1;
+      command_write_burst(16'h0644, 16);
+      command_read(16'h0648);
+      staging = 1'b0;
+      hold_replies(3);
+      wait_refusal("held READ_BURST reply");
+      hold_start = core_cycle;
+      while (staged_sent < staged_count) begin
+        send_staged(24);
+        wait_core(5000);
+      end
+      while (core_cycle - hold_start < 75000) @(posedge core_clk);
+      check("held READ_BURST reply: host bytes left in the FT232H", 32'(to_device_wr - to_device_rd > 0), 32'd1);
+      check("held READ_BURST reply: reply bytes at the host during the hold", 32'(to_host_wr - reply_base), 32'd3);
+      check("held READ_BURST reply: CMD_DROPPED unchanged", 32'(cmd_dropped), 32'(dropped_at_start));
+      check("held READ_BURST reply: refused byte set aside", 32'(set_aside_count > aside_at_start), 32'd1);
+      $display("held READ_BURST reply: %0d of %0d host bytes read during the hold",
+               staged_count - (to_device_wr - to_device_rd), staged_count);
+
+      // TXE# at random from here, so that some bytes are refused with the crossing full
+      without_room_at_start = refusals_without_room;
+      txe_gap = 70;
+      txe_hold = 1'b0;
+      settle("WRITE_BURST behind a READ_BURST reply held for 1.5 ms");
+      check("held READ_BURST reply: refusals with host bytes waiting and no room",
+            32'(refusals_without_room > without_room_at_start), 32'd1);
+      $display("held READ_BURST reply: %0d refusals with host bytes waiting and no room",
+               refusals_without_room - without_room_at_start);
+      txe_gap = 20;
+      staged_count = 0;
+      staged_sent = 0;
+    end
+
+    // CORE_RESET read behind a held READ reply while three of its bytes are still in
+    // the reply crossing: the core reset must wait until TXE# falls and they have left.
+    begin : core_reset_behind_hold
+      int resets_at_start;
+      int aside_at_start;
+      int at_host;
+      longint hold_start;
+      resets_at_start = core_reset_count;
+      aside_at_start = set_aside_count;
+      command_read(16'h0658);
+      hold_replies(1);
+      wait_refusal("CORE_RESET behind a held reply");
+      hold_start = core_cycle;
+      command_core_reset();
+      command_read(16'h065C);
+      while (core_cycle - hold_start < 75000) @(posedge core_clk);
+      check("CORE_RESET behind a held reply: host bytes read during the hold", 32'(to_device_wr - to_device_rd), 32'd0);
+      check("CORE_RESET behind a held reply: refused byte set aside", 32'(set_aside_count > aside_at_start), 32'd1);
+      check("CORE_RESET behind a held reply: no core reset during the hold", 32'(core_reset_count - resets_at_start), 32'd0);
+      txe_hold = 1'b0;
+      cycles = 0;
+      while (core_reset_count == resets_at_start && cycles < 10000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      at_host = to_host_wr - reply_base;
+      check("CORE_RESET behind a held reply: core reset once TXE# falls", 32'(core_reset_count - resets_at_start), 32'd1);
+      check("CORE_RESET behind a held reply: first READ's reply out before the core reset", 32'(at_host >= 4), 32'd1);
+      $display("CORE_RESET behind a held reply: %0d of 5 reply bytes at the host when the core reset started", at_host);
+      settle("READ, CORE_RESET and READ behind a held reply");
+    end
+
+    // CORE_RESET and a READ sent while the last reply byte before them waits on TXE#.
+    // The reply crossing is empty, so the core reset goes ahead, and the byte set aside
+    // still reaches the host ahead of the second READ's reply.
+    begin : core_reset_behind_refusal
+      int resets_at_start;
+      int aside_at_start;
+      longint hold_start;
+      resets_at_start = core_reset_count;
+      aside_at_start = set_aside_count;
+      command_read(16'h0650);
+      hold_replies(4);
+      wait_refusal("CORE_RESET behind a refused byte");
+      hold_start = core_cycle;
+      command_core_reset();
+      command_read(16'h0654);
+      while (core_cycle - hold_start < 75000) @(posedge core_clk);
+      check("CORE_RESET behind a refused byte: byte set aside", 32'(set_aside_count > aside_at_start), 32'd1);
+      check("CORE_RESET behind a refused byte: core reset during the hold", 32'(core_reset_count - resets_at_start), 32'd1);
+      check("CORE_RESET behind a refused byte: reply bytes at the host during the hold", 32'(to_host_wr - reply_base), 32'd4);
+      txe_hold = 1'b0;
+      settle("READ, CORE_RESET and READ behind a refused byte");
+    end
+
+    // A USB reset drops the byte set aside with the rest of the reply. TXE# stays high
+    // until the step has restarted, so a byte kept through the reset would be counted.
+    begin : usb_reset_with_byte_aside
+      int aside_at_start;
+      command_read(16'h0660);
+      hold_replies(2);
+      wait_refusal("USB reset with a byte set aside");
+      aside_at_start = set_aside_count;
+      put(8'h01);
+      put16(16'h0664);
+      cycles = 0;
+      while (set_aside_count == aside_at_start && cycles < 10000) begin
+        @(posedge usb_clk);
+        cycles++;
+      end
+      check("USB reset with a byte set aside: byte set aside", 32'(set_aside_count > aside_at_start), 32'd1);
+      usb_reset(1'b1);
+      wait_core(100);
+      start_next();
+      txe_hold = 1'b0;
+      wait_core(500);
+      check("no reply byte after a USB reset dropped the byte set aside", 32'(to_host_wr - reply_base), 32'd0);
+      command_read(16'h0668);
+      settle("READ after a USB reset with a byte set aside");
+    end
+
+    // Commands sent a few at a time while TXE# changes at random, so that reply bytes
+    // are refused with host bytes waiting, then again with TXE# low on the edge right
+    // after each refusal, where the interface has just given the byte up.
+    begin : random_pieces
+      int aside_at_start;
+      int reads_at_start;
+      rxf_gap = 10;
+      txe_gap = 60;
+      for (int pass = 0; pass < 2; pass++) begin
+        string name;
+        name = pass == 0 ? "commands in pieces, TXE# at random" : "commands in pieces, TXE# low after each refusal";
+        txe_low_after_refusal = pass == 1;
+        aside_at_start = set_aside_count;
+        reads_at_start = reads_while_aside;
+        for (int i = 0; i < 150; i++) begin
+          command_random();
+          wait_core($urandom % 40);
+        end
+        settle(name);
+        check({name, ": refused bytes set aside"}, 32'(set_aside_count - aside_at_start > 0), 32'd1);
+        check({name, ": host bytes read while a byte was set aside"}, 32'(reads_while_aside - reads_at_start > 0), 32'd1);
+        $display("%s: %0d refused bytes set aside, %0d with host bytes read meanwhile", name,
+                 set_aside_count - aside_at_start, reads_while_aside - reads_at_start);
+      end
+      txe_low_after_refusal = 1'b0;
+      rxf_gap = 20;
+      txe_gap = 20;
+    end
+
     // the flags must really have dropped under an active strobe
     check("RXF# rose under RD#", 32'(rxf_under_strobe > 10), 32'd1);
     check("TXE# rose under WR#", 32'(txe_under_strobe > 10), 32'd1);
     check("bus turned from write to read", 32'(turnarounds > 10), 32'd1);
+    check("refused reply bytes set aside", 32'(set_aside_count > 0), 32'd1);
     $display("strobe cycles with the flag high: RD# %0d, WR# %0d, turnarounds %0d",
              rxf_under_strobe, txe_under_strobe, turnarounds);
+    $display("refused reply bytes set aside: %0d, %0d of them with host bytes read meanwhile",
+             set_aside_count, reads_while_aside);
 
     $display("usb_bridge: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "usb bridge testbench failed");

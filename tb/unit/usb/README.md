@@ -34,6 +34,22 @@ by a USB reset and by a core reset. A CORE_RESET sent behind that backed-up READ
 must wait until the host has taken all 33 reply bytes, and the READ behind it must be
 answered after the reset.
 
+Replies that the host leaves unread are checked with TXE# held. The FT232H model can
+refuse one reply byte and every byte after it until it is released, as an FT232H with a
+full transmit buffer does. It also watches WR# for a refused byte that the bridge gives
+up, and fails the step if the next byte written is any other. A READ's reply is held for
+1.5 ms while a WRITE, a WRITE_BURST and a POST behind it arrive in pieces 100 us apart,
+the first piece before the hold. Each must be done during the hold with CMD_DROPPED
+unchanged and every host byte read, and once TXE# falls every reply byte must reach the
+host once and in order. A WRITE_BURST sent behind a held READ_BURST reply fills the
+host-byte crossing, so reading stops with bytes left in the FT232H, and none may be lost.
+A CORE_RESET read behind a held READ reply must wait while three of its bytes are still
+in the reply crossing. One sent when the only byte left is the one at the pins starts at
+once, and that byte must still reach the host ahead of the next reply. A USB reset drops
+a byte that was set aside. Two runs of 150 random commands, sent a few at a time with
+TXE# at random, the second with TXE# low on the edge right after each refusal, must each
+set refused bytes aside and read host bytes meanwhile. The bench prints both counts.
+
 `tb_regs` reads every register after reset, writes every RW register and reads it back,
 and checks the pulses and handshakes that `gdg_regs` drives. The completion head and
 the trace read data come from stubs that answer exactly one cycle after their index or
@@ -58,25 +74,29 @@ last entry reads entry 0.
 | `make test` | Builds the three benches with Verilator and runs them, then prints the total `N passed, N failed` and fails on any failure |
 | `make icarus` | Runs the same benches under Icarus Verilog |
 | `make corrupt` | Runs every bench with each expected value inverted (`+corrupt`) and fails unless every check then fails |
-| `make plant` | Undoes one rule of the decoder or the register block at a time in a copy of the RTL (`plant.py`) and fails unless the bench then fails |
+| `make plant` | Undoes one rule of the decoder, the FIFO interface or the register block at a time in a copy of the RTL (`plant.py`) and fails unless the bench then fails |
 | `make ooc` | Places and routes the bridge alone on seeds 1 and 2 side by side (`OOC_SEEDS`) and fails unless both clocks pass on every seed (runs/unit-ooc.md) |
 
 `SEED=n` picks another random seed for `make test`. Builds go to `build/usbtest/`.
 
 ## Planted faults
 
-`make plant` builds the bench once per fault. Each of these was caught on seed 1, with
-the first failing check named.
+`make plant` builds the bench once per fault. The last four are made in the FIFO
+interface. Each of these was caught on seed 1, with the first failing check named.
 
 | Fault | Bench | First failing check |
 |---|---|---|
 | no timeout | bridge | WRITE cut in its data: dropped |
 | timer running in every state but COMMAND | bridge | no command dropped while the reply backs up |
 | timeout one tick early | bridge | WRITE cut in its data: dropped 999 to 1,000 us after the last byte |
-| CORE_RESET without waiting for the reply crossing | bridge | every reply byte delivered across CORE_RESET (36 of 38 bytes) |
+| CORE_RESET without waiting for the reply crossing | bridge | CORE_RESET behind a held reply: no core reset during the hold |
 | count that wraps | bridge | CMD_DROPPED saturates at 65,535 |
 | count cleared by a core reset only | bridge | CMD_DROPPED cleared by a USB reset |
 | CMD_DROPPED left out of the decode | registers | CMD_DROPPED (0x0018) |
+| refused reply byte never kept (`keep-never`) | bridge | WRITE in pieces behind a held READ reply: register accesses made during the hold |
+| kept byte forgotten, so the next reply byte is loaded over it (`kept-byte-forgotten`) | bridge | random commands, busy flags: finished in time, then refused byte written next |
+| newer reply byte taken and loaded ahead of the kept one (`newer-byte-first`) | bridge | random commands, busy flags: finished in time, then refused byte written next |
+| kept flag left set by a USB reset (`kept-across-usb-reset`) | bridge | no reply byte after a USB reset dropped the byte set aside |
 
 ## Misses found and fixed
 
