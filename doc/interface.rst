@@ -442,8 +442,8 @@ been accepted or its last reply byte has entered the reply crossing, which holds
 bytes. CORE_RESET waits until the reply crossing is empty, that is until the USB side
 has taken every reply byte of the commands before it, and only then starts the core
 reset. A core reset does not touch the FIFO interface on the USB side, so the byte that
-it holds for the FT232H goes out as well, and every reply sent before a CORE_RESET
-reaches the host whole. For example, a READ_BURST of 8 words followed at once by
+it holds or has set aside for the FT232H goes out as well, possibly after the core reset
+has started, and every reply sent before a CORE_RESET reaches the host whole. For example, a READ_BURST of 8 words followed at once by
 CORE_RESET and a READ gives the host all 33 bytes of the burst reply, then the 5 bytes
 of the READ after the reset. While the host does not read, the FT232H's transmit buffer
 stays full and the core reset waits for as long as that lasts. A host that reads always
@@ -674,7 +674,9 @@ A completion read across a USB reset
 
 CORE_RESET behind replies that the host has not read
    The order is fixed. Every reply byte of the commands before CORE_RESET reaches the
-   host first, and the core reset starts only once the reply crossing is empty, so a
+   host ahead of any reply of a command behind it, and the core reset starts only once
+   the reply crossing is empty (the byte that the FIFO interface holds may still be on
+   its way), so a
    completion word read just before the reset arrives whole although the reset then
    empties the completion queue. Commands behind CORE_RESET are taken after the reset.
 
