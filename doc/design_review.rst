@@ -704,8 +704,10 @@ was run and failed is marked "fails".
        bytes set aside on seed 1. On the FIFO interface before the fix 48 of these
        checks fail, and the planted faults keep-never, kept-byte-forgotten,
        newer-byte-first and kept-across-usb-reset are each caught (run record "USB FIFO
-       interface keeps a refused reply byte"). Routed on the committed seed only
-       (ROUTE_USBFIX)
+       interface keeps a refused reply byte"). Routed on the committed seed only: every
+       bound met but core_clk at +2.712 ns, TXE# with 1.40 ns of setup on the assumed
+       figures (0.48 ns less than the release), ``make netlist`` and ``make replay``
+       pass
    * - DR-51
      - After the k register, the accept still drives the enables of about 45 flops of
        the completion queue (the header, the sequence registers, the write index and

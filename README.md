@@ -37,7 +37,7 @@ The board's host program for the trace is in host/ (README there), and the repla
 
 Release 1.2 is commit 5a2cc2a: release 1.1 (2be6fb8, runs/release-1.1.md) with the give-up on a silent peer, link only at 1000 Mb/s full duplex with each in-band status held three receive cycles, the transport's link-loss latch, the MDIO synchronizer, the USB command timeout and reply delivery across CORE_RESET, the readout start for every record that ran with k in a register of its own, the SDRAM command RAM sites, engine 3's RAMs on row 82 and the committed seed 3. Its run, `make release` from a clean clone on five seeds, passed (runs/release-1.2.md, runs/pnr-release-1.2-placement.png): seeds 3, 2, 4 and 6 meet every clock with hold, every net and every crossing bit, with core_clk +3.068 ns or more, and seed 5 was stopped by the iteration rule. The committed seed has core_clk +4.037 ns and sdram_clk +1.178 ns. A first candidate, 671bd89, missed the core_clk bar on four seeds (runs/release-1.2-candidate.md).
 
-The commits after 5a2cc2a add top-level cases of the USB command timeout, of CORE_RESET behind unread replies and of a core reset during a checksum readout, and the subsystem testbench's core reset in every cycle of a record write. Up to ca4d0fa they change no synthesized logic (its netlist equals the release's cell for cell), and `make test` passed on ca4d0fa. One of the new cases, usb_write_behind_held_reply, failed on the release RTL: the USB FIFO interface read nothing while TXE# refused a reply byte, so a host that left replies unread could have its own half-sent command dropped by the 1 ms timeout (DR-50). bc39884 fixes that in the FIFO interface, and that change has not been through a release run. Rows below name the commit or run of their figures.
+The commits after 5a2cc2a add top-level cases of the USB command timeout, of CORE_RESET behind unread replies and of a core reset during a checksum readout, and the subsystem testbench's core reset in every cycle of a record write. Up to ca4d0fa they change no synthesized logic (its netlist equals the release's cell for cell), and `make test` passed on ca4d0fa. One of the new cases, usb_write_behind_held_reply, failed on the release RTL: the USB FIFO interface read nothing while TXE# refused a reply byte, so a host that left replies unread could have its own half-sent command dropped by the 1 ms timeout (DR-50). bc39884 fixes that in the FIFO interface. That change has not been through a release run. Routed on the committed seed it meets every bound, but with core_clk at +2.712 ns, under the release's +3.0 ns bar, in the same accept cone (runs/usb-kept-reply.md, runs/pnr-kept-reply-placement.png). Rows below name the commit or run of their figures.
 
 | Target | State |
 |---|---|
@@ -59,7 +59,7 @@ The commits after 5a2cc2a add top-level cases of the USB command timeout, of COR
 | No undefined bit reaching a flop, memory, I/O cell or output | met: `flow/check_undefined.py` passes on every synthesis, and the 97 named nets with undefined bits of dccf3f4 are classified, none of them dropped logic (runs/netlist-audit.md) |
 | No unknown control output after reset (Icarus, four-state) | met on 5a2cc2a for 100 us after reset, 2,500 samples (`make xcheck`, release run) |
 | Line coverage of the RTL by the top-level testbench | met on 5a2cc2a: 97.2 %, 3,147 of 3,237 lines (`make coverage`, release run) |
-| Every unit alone with a third of margin | met: runs/unit-ooc.md, with the engine (93.50 MHz) timed again on b4c7433, the subsystem on c89d7b2 with the k register (106.2 MHz against 67, runs/subsys-timing.md), the Ethernet port on ca4d0fa with the status hold and the link-loss latch (core_clk 77.96, tx_clk 170.30 and receive clock 197.16 MHz against 67, 167 and 167, runs/eth-status-hold.md), the register block with the in-band status and MDIO changes (runs/eth-link-status.md), and the USB bridge without its pin cells on the RTL with the command timeout (usb_clk 188.43 and core_clk 172.62 MHz, the worse of seeds 1 and 2) |
+| Every unit alone with a third of margin | met: runs/unit-ooc.md, with the engine (93.50 MHz) timed again on b4c7433, the subsystem on c89d7b2 with the k register (106.2 MHz against 67, runs/subsys-timing.md), the Ethernet port on ca4d0fa with the status hold and the link-loss latch (core_clk 77.96, tx_clk 170.30 and receive clock 197.16 MHz against 67, 167 and 167, runs/eth-status-hold.md), the register block with the in-band status and MDIO changes (runs/eth-link-status.md), and the USB bridge without its pin cells, with the kept reply byte of bc39884 (usb_clk 168.55 and core_clk 181.92 MHz, the worse of seeds 1 and 2, against 80 and 75, runs/usb-kept-reply.md) |
 | Each engine's partial-parity RAMs near its array | met on release 1.2: every RAM of every engine within 9 tiles of its array on all four routed seeds (runs/release-1.2.md) |
 | Place and route on four seeds, every clock met on the committed seed and one other | met on release 1.2: the committed seed 3 and seeds 2, 4 and 6 meet every clock with hold, every net and every crossing bit, and seed 5 was stopped by the iteration rule with 17,520 arcs left. Router1 took 4,112 to 4,365 s (runs/release-1.2.md, runs/pnr-release-1.2-placement.png) |
 | Every net routed, every global buffer on a network | met on the four routed seeds of release 1.2 (flow/check_routing.py) |
@@ -77,8 +77,8 @@ Every missed target, failing test and part not yet built is listed here with its
 
 | Item | State and reason |
 |---|---|
-| Routing time | Router1 took 4,112 to 4,365 s on the routed seeds of release 1.2. Seed 5 of that run was stopped by the iteration rule at 17,520 arcs after 916,000 iterations, so the bar that every seed finishes inside the routing limit is missed, as on the first candidate (seed 4 at 23,649 arcs) and release 1.1 (seed 2). Seed 5 is being routed again with the window rule off, to learn whether it stalls or only slows (runs/release-1.2.md). Seed 1 crawled on the netlist of c89d7b2 at 18 to 344 s per thousand iterations with 219,327 arcs left, and that run was stopped by hand, so the committed seed moved to 3 and the release run routes seeds 2 to 6. router1's log gives no place for the overuse, and router2, whose heat maps would, does not converge on this design (runs/pnr-first.md), so no fix aimed at the cause has been tried. A seed that crawls does not fill the 50,000-iteration window and is ended only by the 14,400 s limit (runs/router-stop-rule.md). |
-| core_clk margin | Met on release 1.2 (+3.068 ns at the worst). Every endpoint under +4.0 ns still starts at the power-on reset flop and passes port 0's reset-gated `link_up` and the completion check, and ends at the completion queue's header register enable, the completion unit's retire or an engine's issue flag. DR-51 describes how the accept could lose most of its loads, which was checked in simulation and by an equivalence proof but not routed. |
+| Routing time | Router1 took 4,112 to 4,365 s on the routed seeds of release 1.2. Seed 5 of that run was stopped by the iteration rule at 17,520 arcs after 916,000 iterations, so the bar that every seed finishes inside the routing limit is missed, as on the first candidate (seed 4 at 23,649 arcs) and release 1.1 (seed 2). Routed again with the window rule off, seed 5 crawled on from there at 50 to 370 s per thousand iterations, with the arcs left rising to 20,621 at iteration 940,000 after 6,971 s, so it is a real stall (runs/release-1.2.md). Seed 1 crawled on the netlist of c89d7b2 at 18 to 344 s per thousand iterations with 219,327 arcs left, and that run was stopped by hand, so the committed seed moved to 3 and the release run routes seeds 2 to 6. router1's log gives no place for the overuse, and router2, whose heat maps would, does not converge on this design (runs/pnr-first.md), so no fix aimed at the cause has been tried. A seed that crawls does not fill the 50,000-iteration window and is ended only by the 14,400 s limit (runs/router-stop-rule.md). |
+| core_clk margin | Met on release 1.2 (+3.068 ns at the worst). Every endpoint under +4.0 ns still starts at the power-on reset flop and passes port 0's reset-gated `link_up` and the completion check, and ends at the completion queue's header register enable, the completion unit's retire or an engine's issue flag. DR-51 describes how the accept could lose most of its loads, which was checked in simulation and by an equivalence proof but not routed. The margin is not robust: a route of bc39884 on seed 3, whose only logic change is in the USB FIFO interface, has +2.712 ns at the same cone. |
 | Interface budgets | The SDRAM, RGMII PHY and MDIO figures were compared with the public data sheets that could be reached (runs/datasheet-check.md): SDRAM tOH and tHZ and the PHY's transmit hold requirement were corrected, and no worst slack changed sign. Those parts are not chosen, so the figures come from -7 grade SDRAMs of other densities and from a PHY data sheet's copy of the RGMII v2.0 table. The FT232H and ECP5 data sheet figures could not be reached and stay assumed, among them the tSU_DEL on which the TXE# result rests, and so do the board figures. The RGMII receive figures rest on the SCLK_CENTERED definition, since nextpnr does not model the DELAYG. |
 | Transmit crossing reset | Fixed in release 1.1: every FIFO reset synchronizer is driven by one flop (DR-40, runs/fifo-reset-inputs.md, checked on every synthesis), and port 0's transmit crossing reset release, which failed its 8 ns bound on two seeds of release 1.0, takes 1.309 to 1.855 ns. Reset synchronizers outside the FIFOs still take an OR of resets, as the specification allows. |
 | Engine 3's block RAM sites | Moved to row 82 after release 1.1. On every routed seed of release 1.2 every RAM of every engine lies within 9 tiles of its array. |
@@ -87,12 +87,12 @@ Every missed target, failing test and part not yet built is listed here with its
 | Utilization | 66,750 logic cells (79 %), 43,732 flip-flops and 159 of 208 block RAMs in release 1.2 (66,503, 43,620 and 159 in release 1.1), against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are over their estimates, for the reasons in the specification's resources section. |
 | Interface questions | All 120 have an outcome stated. 28 outcomes are read from the RTL with no check, three are checked only in part because a top-level testbench cannot place a register write to the exact cycle, and the memory window's wait has no bound (runs/interface-review.md, part 3). The random meeting case, the reopen cases, core_reset_checksum_readout and usb_core_reset_replies watch internal names, so they fail in a netlist build. The 72 us landing bound after a port reset is derived, and no case makes the landing owe all 16 slots on one channel. |
 | Peer that never answers SYNC | The transmitter gives up on such a peer 500 us after the exchange started, and the port then acts as down towards the subsystem until the peer answers (DR-34, specification Transport rules, rule 11), checked by the transport model, the transport unit bench and the cases silent_peer_giveup, silent_peer_mid_request, silent_peer_late_ack and silent_peer_rejoin. Their timing windows (498 to 500 us, 705 us) were set before the RTL existed and pass on it. The testbench's checks for a confirmation given twice or a message left open were never seen to fail on a bad input. Since the receiver now drops its queued STATUS on a SYNC (DR-48), silent_peer_late_ack's old STATUS can no longer come from a peer built from this RTL. The model checks one direction of one port with 3 messages, and plant runs take up to 186 s of the 300 s limit on a busy machine. |
-| USB command framing | A command stalled 1 ms between bytes is dropped and counted in CMD_DROPPED, and CORE_RESET waits for the reply crossing to empty (DR-43, DR-44). The timeout rests on FT232H and USB 2.0 figures that could not be checked against those documents, and holds at high speed only, so the host program refuses a slower link (DR-49); that refusal has never run against a device. A WRITE_BURST of more than 16,382 words spans several libftdi transfers and is dropped if the host pauses over 999 us between them. While the host does not read, a CORE_RESET waits without limit, and only the button ends that wait. The top-level cases usb_cut_command and usb_core_reset_replies (CI set) and usb_gap_under_timeout pass, each fails on RTL copies with its rule undone, and a timeout one tick late is caught only on some of the cuts. In release 1.2 the bridge reads nothing while TXE# refuses a reply byte, so a host that leaves replies unread for over 1 ms while a command of its own is half sent has that command dropped (DR-50, case usb_write_behind_held_reply). The host program stays inside the FT232H's 1 KB transmit buffer by a data sheet figure that was not checked, so it does not meet this. bc39884 keeps the refused byte and reads on, which passes the case and the USB unit bench, but has not been routed in a release run. |
+| USB command framing | A command stalled 1 ms between bytes is dropped and counted in CMD_DROPPED, and CORE_RESET waits for the reply crossing to empty (DR-43, DR-44). The timeout rests on FT232H and USB 2.0 figures that could not be checked against those documents, and holds at high speed only, so the host program refuses a slower link (DR-49); that refusal has never run against a device. A WRITE_BURST of more than 16,382 words spans several libftdi transfers and is dropped if the host pauses over 999 us between them. While the host does not read, a CORE_RESET waits without limit, and only the button ends that wait. The top-level cases usb_cut_command and usb_core_reset_replies (CI set) and usb_gap_under_timeout pass, each fails on RTL copies with its rule undone, and a timeout one tick late is caught only on some of the cuts. In release 1.2 the bridge reads nothing while TXE# refuses a reply byte, so a host that leaves replies unread for over 1 ms while a command of its own is half sent has that command dropped (DR-50, case usb_write_behind_held_reply). The host program stays inside the FT232H's 1 KB transmit buffer by a data sheet figure that was not checked, so it does not meet this. bc39884 keeps the refused byte and reads on, which passes the case, the USB unit bench, `make full`, `make replay` and `make netlist`. It deepens the TXE# cone (WR# from 2 to 4 LUT levels in synthesis), and on one routed seed TXE# keeps 1.40 ns of setup on the assumed figures, 0.48 ns less than the release. The old CORE_RESET unit check no longer sees its plant after the fix, and a new step catches it. It has not been through a release run. |
 | PHY link status and MDIO | The port has link only at 1000 Mb/s full duplex, holds every in-band status for three receive cycles so a one-cycle status always reaches the core, and latches any loss of the link until the transmitter goes down (DR-41, DR-46, DR-47). Each MDIO input passes a synchronizer (DR-42). The synchronizers are checked on the four routed seeds of release 1.2 (2,079 crossing bits). PORT_STATUS[6:3] cross one bit per synchronizer, so a read within one core cycle of a change can mix two statuses. Frames received at 10 or 100 Mb/s are dropped at the delimiter and counted nowhere, and the peer model sends none. After a short loss our receiver drops the peer's WRITEs until the peer's own acknowledgement timeout. |
 | ECC injection replay | A one-cycle move of the arm is seen only if it crosses a partial-parity write of the chosen output, so a late move and any move of the single-bit arm replay as a pass. The double-bit case catches an early move with a poll count found by trial (39). The uncorrectable capture ends before any output byte leaves. |
 | Trace | An entry rate of one per cycle or more over a long stretch cannot be recorded at any queue depth, and the overflow flag reports it. The testbench's peer models cannot take a core reset after a cable pull within one run, so each pull has a simulation of its own. |
 | Netlist simulation | The PLLs, DELAYG and DCCA are models driven from time, and the DP16KD model follows Yosys's own mapping rules (tb/netlist/README.md). `flow/check_undefined.py` does not treat the undefined values that read_slang puts on unassigned mux branches as sources, so only the four-state run would see one reaching a register. |
-| CI time | `make test` took 664 s in the release run of 5a2cc2a beside five routes, and 844 s on ca4d0fa with `JOBS=6` beside three routes and the release run. The two USB cases added after the release add about a minute of one job. A clean clone of 4c04bba passed `.ci/run` in 749 s on an idle machine. |
+| CI time | `make test` took 664 s in the release run of 5a2cc2a beside five routes, and 844 s on ca4d0fa with `JOBS=6` beside three routes and the release run. The two USB cases added after the release add about a minute of one job. On 981a092 `make test` with `JOBS=6` passed in 489 s, with a build folder that kept the stages whose inputs had not changed. A clean clone of 4c04bba passed `.ci/run` in 749 s on an idle machine. |
 | FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
 | Per-strip checksum | The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset during a record write is tested at every cycle in the subsystem testbench, with behavioral engines, but only 12, 30 and 37 cycles after the accept at the top level. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |

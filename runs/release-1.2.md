@@ -54,7 +54,7 @@ The flop above is a status bit of the header register, which the netlist names a
 
 sdram_clk keeps +1.178 ns on the committed seed, against the +1.0 ns bar. Its worst path there is inside channel B's controller, from its state register through 8 LUTs back to it, and not the command FIFO flag of DR-45.
 
-Seed 5 fell to 17,289 arcs by iteration 866,000 and then rose to 17,520 by 916,000, which the iteration rule stops (runs/router-stop-rule.md). It was routed again from the same netlist with the window rule off and the 14,400 s limit (`PNR_STALL_WINDOW=0 flow/pnr.sh 5`), which repeats the stopped route line for line and had reached iteration 544,000 with 59,965 arcs left after 1,534 s when this was recorded. Seed 1, the committed seed before, was left out of this run because it crawled on this netlist in a first run of c89d7b2 (runs/router-stop-rule.md).
+Seed 5 fell to 17,289 arcs by iteration 866,000 and then rose to 17,520 by 916,000, which the iteration rule stops (runs/router-stop-rule.md). It was routed again from the same netlist with the window rule off and the 14,400 s limit (`PNR_STALL_WINDOW=0 flow/pnr.sh 5`). It repeated the stopped route line for line to iteration 916,000 and then crawled: 50 to 370 s per thousand iterations, with the arcs left rising to 20,621 at iteration 940,000 after 6,971 s of routing, where it was stopped by hand. So seed 5 is a stall of the crawling kind, and the iteration rule stopped it about 2,500 s before it showed as one. Seed 1, the committed seed before, was left out of this run because it crawled on this netlist in a first run of c89d7b2 (runs/router-stop-rule.md).
 
 ## Against the first candidate and release 1.1
 
@@ -77,7 +77,7 @@ Seed 5 fell to 17,289 arcs by iteration 866,000 and then rose to 17,520 by 916,0
 
 ## After the release commit
 
-The commits after 5a2cc2a add tests and text only, apart from the completion queue's `checksum_end` assertion, which now compares in four states, and a comment. A synthesis of ca4d0fa gave the same netlist as the release run, cell for cell and net for net, compared on type, parameters and connections with attributes left out. They add the top-level cases usb_cut_command and usb_core_reset_replies to the CI set and usb_gap_under_timeout, core_reset_checksum_readout and usb_write_behind_held_reply to the full set, and the subsystem testbench's core reset in every cycle of a record write. usb_write_behind_held_reply fails on the release RTL (DR-50), and bc39884 changes the USB FIFO interface so that it passes. A route of bc39884 on the committed seed was running when this was recorded, and the change has not been through a release run. `make test` on ca4d0fa passed in 844 s with `JOBS=6` beside three routes and the release run, and `make model` passed in 383 s with its 17 plants caught and plant 9 equivalent.
+The commits after 5a2cc2a add tests and text only, apart from the completion queue's `checksum_end` assertion, which now compares in four states, and a comment. A synthesis of ca4d0fa gave the same netlist as the release run, cell for cell and net for net, compared on type, parameters and connections with attributes left out. They add the top-level cases usb_cut_command and usb_core_reset_replies to the CI set and usb_gap_under_timeout, core_reset_checksum_readout and usb_write_behind_held_reply to the full set, and the subsystem testbench's core reset in every cycle of a record write. usb_write_behind_held_reply fails on the release RTL (DR-50), and bc39884 changes the USB FIFO interface so that it passes. A route of bc39884 on the committed seed meets every bound but has core_clk +2.712 ns, under the +3.0 ns bar, at the same accept cone (runs/usb-kept-reply.md), and `make netlist` and `make replay` of bc39884 pass. The change has not been through a release run. `make test` on ca4d0fa passed in 844 s with `JOBS=6` beside three routes and the release run, and `make model` passed in 383 s with its 17 plants caught and plant 9 equivalent.
 
 ## Not checked
 

@@ -71,6 +71,8 @@ So both seeds that the seconds rule stopped were slow stretches and not stalls: 
 
 The first release run of c89d7b2 (the completion queue's k register) routed seeds 1 to 6 of its netlist. Seed 1 fell as the others did to 218,602 arcs at iteration 128,000 after 140 s of routing and then crawled: 1.75 s for the thousand iterations to 128,000, then 18 to 344 s for each thousand after, and 219,327 arcs left at iteration 138,000 after 1,105 s. At that point seeds 2 to 6 were at iterations 367,000 to 543,000 with 55,071 to 102,734 arcs left. The crawl is the kind that release 1.0's seed 1 never left, and the iteration rule would hold such a seed to the 14,400 s limit. That run was stopped there. The committed seed is now 3 (flow/seed), flow/extra_seeds holds 2, 4 and 5, and the release run routes seeds 2 to 6 by default.
 
+In the release run of 5a2cc2a the iteration rule stopped seed 5 at 17,520 arcs after iteration 916,000. Routed again with the window off, the same seed repeated those lines and then crawled at 50 to 370 s per thousand iterations, with the arcs left rising to 20,621 at iteration 940,000 after 6,971 s, where it was stopped by hand. The rule stopped a real stall there.
+
 ## Self-test
 
 `flow/test_signoff_checks.sh` applies the rule with its default figures to router lines trimmed from the logs above (tests/cases/router_stall, each with a header line naming its run):

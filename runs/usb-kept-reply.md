@@ -114,3 +114,16 @@ The FIFO interface was also checked alone with SymbiYosys (yices, BMC of 40 and 
 - TXE# timing was counted in LUT levels from synthesis only, not placed or routed with its pin cells.
 - The bench keeps the FT232H's TXE# hold in whole cycles. Setup and hold of TXE# around the edge on which the interface decides to keep a byte are in the USB interface budget only.
 - The FT232H and USB figures behind the 1 ms timeout are the specification's assumed ones.
+
+## Routed on the committed seed
+
+bc39884 was synthesized and placed and routed on the committed seed 3 (`make pnr` on a fresh clone, 6,059 s, router1 5,284 s) beside other runs. Every clock, hold, net (2,079 crossing bits) and floorplan bound is met, with core_clk 57.84 MHz (+2.712 ns), sdram_clk 175.72 MHz (+1.809 ns), usb_clk 147.75 MHz, and 66,729 logic cells and 43,733 flip-flops. `flow/pin_paths.py` walks TXE# to 41 endpoints, against 39 on seed 3 of release 1.2:
+
+| TXE# on seed 3 | Release 1.2 (5a2cc2a) | bc39884 |
+|---|---|---|
+| Latest, data output register | 4.652 ns | 5.129 ns |
+| WR# output register | 3.657 ns | 4.448 ns |
+| Earliest, fabric flop | 1.468 ns | 2.171 ns |
+| Setup slack at the pins (6.53 ns less the latest) | 1.88 ns | 1.40 ns |
+
+With the budget's assumed FT232H and ECP5 figures (runs/usb-interface-budget.md) TXE# keeps 1.40 ns of setup, 0.48 ns less than on the release. The core_clk slack of this route is under the +3.0 ns bar of the release. Its worst endpoints are the same accept cone as on the release's seeds (an engine's issue flag at +2.712 ns and the completion queue's header register at +2.819 ns), which the USB change does not touch. The netlist changed, so the placement moved, and the margin of that cone (DR-51) is not robust to such a move. `make netlist` (smoke, planted late reads 323 failed, r0c3 capture 48 passed) and `make replay` (801 patterns, largest trace 4,010 entries) of bc39884 passed in the same clone. Only one seed was routed.
