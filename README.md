@@ -92,7 +92,7 @@ Every missed target, failing test and part not yet built is listed here with its
 | ECC injection replay | A one-cycle move of the arm is seen only if it crosses a partial-parity write of the chosen output, so a late move and any move of the single-bit arm replay as a pass. The double-bit case catches an early move with a poll count found by trial (39). The uncorrectable capture ends before any output byte leaves. |
 | Trace | An entry rate of one per cycle or more over a long stretch cannot be recorded at any queue depth, and the overflow flag reports it. The testbench's peer models cannot take a core reset after a cable pull within one run, so each pull has a simulation of its own. |
 | Netlist simulation | The PLLs, DELAYG and DCCA are models driven from time, and the DP16KD model follows Yosys's own mapping rules (tb/netlist/README.md). `flow/check_undefined.py` does not treat the undefined values that read_slang puts on unassigned mux branches as sources, so only the four-state run would see one reaching a register. |
-| CI time | `make test` took 664 s in the release run of 5a2cc2a beside five routes, and 844 s on ca4d0fa with `JOBS=6` beside three routes and the release run. The two USB cases added after the release add about a minute of one job. On 981a092 `make test` with `JOBS=6` passed in 489 s, with a build folder that kept the stages whose inputs had not changed. A clean clone of 4c04bba passed `.ci/run` in 749 s on an idle machine. |
+| CI time | `make test` took 664 s in the release run of 5a2cc2a beside five routes, and 844 s on ca4d0fa with `JOBS=6` beside three routes and the release run. The two USB cases added after the release add about a minute of one job. On 981a092 `make test` with `JOBS=6` passed in 489 s, with a build folder that kept the stages whose inputs had not changed. A clean clone of 1fef263 passed `.ci/run` in 520 s with an empty HOME on an almost idle machine (15 cores). |
 | FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
 | Per-strip checksum | The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset during a record write is tested at every cycle in the subsystem testbench, with behavioral engines, but only 12, 30 and 37 cycles after the accept at the top level. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |
