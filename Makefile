@@ -41,7 +41,7 @@ model-test:
 
 # unit testbenches
 unit:
-	for dir in tb/unit/*/; do $(MAKE) -C $$dir test || exit 1; done
+	for dir in tb/unit/*/; do $(MAKE) -C $$dir test BUILD=$(abspath $(BUILD))/unit/$$(basename $$dir) || exit 1; done
 
 # top-level testbench, short cases
 sim:
@@ -103,6 +103,7 @@ pins-check:
 	python3 flow/check_pins.py --lpf constraints/gudgeon_pins.lpf --selftest
 	python3 flow/make_pin_table.py --check
 	python3 flow/check_clocks.py
+	python3 flow/check_budget.py --selftest
 
 # smoke case on the synthesized netlist, the same case failing on late block RAM reads, and a
 # netlist capture replayed on the RTL (outside CI)

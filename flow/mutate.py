@@ -118,7 +118,9 @@ def run(args):
         os.makedirs(work)
         for item in COPY:
             if os.path.isdir(item):
-                shutil.copytree(item, os.path.join(work, item), symlinks=True)
+                # build folders of unit benches may be written while they are copied
+                shutil.copytree(item, os.path.join(work, item), symlinks=True,
+                                ignore=shutil.ignore_patterns("build"))
             elif os.path.exists(item):
                 shutil.copy(item, work)
         target = os.path.join(work, row["file"])
