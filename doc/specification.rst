@@ -73,14 +73,14 @@ VCO range, so there are two. Both use CLKOP as feedback.
    A          CLKOS2                       4             5        125 MHz ``tx_clk_90``, +2 ns
    B          CLKOP     3          16      4             1        133.33 MHz ``sdram_clk``
    B          CLKOS                        4             2        133.33 MHz ``sdram_clk_pin``,
-                                                                  FPHASE 5, 146 degrees
+                                                                  FPHASE 6, 157.5 degrees
    =========  ========  =========  ======  ============  =======  ==============================
 
 PLL A has a 500 MHz VCO (25 x 2 x 10) and PLL B a 533.33 MHz VCO (25 / 3 x 16 x 4). A
 CPHASE step is one VCO period, 2 ns (90 degrees of 125 MHz) on PLL A and 1.875 ns on PLL
 B, and an FPHASE step is an eighth of that. The SDRAM pin clock leaves through an
 ODDRX1F and takes its phase from two parameters. The top level sets ``PIN_CPHASE`` 2 and
-``PIN_FPHASE`` 5, which puts its edges 146 degrees (3.05 ns) after those of
+``PIN_FPHASE`` 6, which puts its edges 157.5 degrees (3.28 ns) after those of
 ``sdram_clk``, the phase of the SDRAM interface budget
 (``runs/sdram-interface-budget.md``).
 

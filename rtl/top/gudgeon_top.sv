@@ -80,9 +80,9 @@ module gudgeon_top (
     .clk_ref(clk25), .core_clk, .tx_clk(tx_clk_pll), .tx_clk_90(tx_clk_90_pll),
     .locked(pll_core_locked));
 
-  // The pin clock lags sdram_clk by 146 degrees, which splits the margin between
-  // command setup and read setup in the SDRAM interface budget.
-  gdg_pll_sdram #(.PIN_CPHASE(2), .PIN_FPHASE(5)) pll_sdram (
+  // The pin clock lags sdram_clk by 157.5 degrees (3.28 ns), the phase with the
+  // largest worst slack over every path of the SDRAM interface budget.
+  gdg_pll_sdram #(.PIN_CPHASE(2), .PIN_FPHASE(6)) pll_sdram (
     .clk_ref(clk25), .sdram_clk, .sdram_clk_pin(sdram_clk_pin_pll), .locked(pll_sdram_locked));
 
   // Global buffers of the clocks that reach clock pins only. nextpnr 0.11.1 hands out

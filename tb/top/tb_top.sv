@@ -84,9 +84,9 @@ module tb_top;
 
   // The simulation I/O cells have no output delay, so the clock reaches the SDRAM
   // models 3.25 ns after the pin clock to stand for the ODDRX1F, the output buffer
-  // and the board (assumed typical figures), 6.3 ns after sdram_clk in all. Without
+  // and the board (assumed typical figures), 6.53 ns after sdram_clk in all. Without
   // it, read data would arrive before the controller's capture edge instead of
-  // around it. It must stay under 3.65 ns, or the models see command hold fail.
+  // around it. It must stay under 3.42 ns, or the models see command hold fail.
   localparam real BOARD_CLOCK_DELAY = 3.25;
 
   logic sdram_clk_board [2];

@@ -5,7 +5,7 @@ module tb_sdram;
 
   // The pin clock lags sdram_clk by the PLL phase plus the clock pin's output
   // delay, because the I/O model itself has no delays.
-  localparam real PIN_CLOCK_DELAY = 6.3;
+  localparam real PIN_CLOCK_DELAY = 6.53;
 
   localparam logic [1:0] MODE_IDLE             = 2'd0;
   localparam logic [1:0] MODE_RANDOM           = 2'd1;

@@ -6,7 +6,7 @@ The simulator is Verilator with `--binary --timing`. The models are also tested 
 
 ## Models
 
-The SDRAM model is 16M x 32 in 4 banks at CL 3. Its memory is indexed by the word address {row, bank, column}, which is also the channel byte address divided by 4, so the backdoor (`peek_byte`, `poke_byte`) uses the same addresses as the controller. Every byte written at the pins is logged with its time (`byte_written_at`). Read data is held for tOH after the clock edge, is inverted until tAC and then valid, so a controller that samples at the wrong phase reads wrong data in a two-state simulator. The timing figures are assumed -7 grade values. The simulation I/O cells have no output delay, so the testbench delays the clock into each SDRAM model by 3.25 ns after the pin clock, for the ODDRX1F, the output buffer and the board (assumed typical figures). With the pin clock at 146 degrees the SDRAM then sees its clock 6.3 ns after `sdram_clk`, and read data is valid from 26.7 ns to 31.5 ns after a READ leaves the controller, around the capture edge at 30 ns.
+The SDRAM model is 16M x 32 in 4 banks at CL 3. Its memory is indexed by the word address {row, bank, column}, which is also the channel byte address divided by 4, so the backdoor (`peek_byte`, `poke_byte`) uses the same addresses as the controller. Every byte written at the pins is logged with its time (`byte_written_at`). Read data is held for tOH after the clock edge, is inverted until tAC and then valid, so a controller that samples at the wrong phase reads wrong data in a two-state simulator. The timing figures are assumed -7 grade values. The simulation I/O cells have no output delay, so the testbench delays the clock into each SDRAM model by 3.25 ns after the pin clock, for the ODDRX1F, the output buffer and the board (assumed typical figures). With the pin clock at 157.5 degrees (3.28 ns) the SDRAM then sees its clock 6.53 ns after `sdram_clk`, and read data is valid from 26.93 ns to 31.53 ns after a READ leaves the controller, around the capture edge at 30 ns.
 
 | Check | Limit |
 |---|---|
