@@ -194,6 +194,41 @@ def same_bank_errors(banks):
     return errors
 
 
+def expand(cell):
+    """Signals named in a cell as `name[high:low]` or `name[index]`."""
+    signals = set()
+    for name, high, low in re.findall(r"`(\w+)\[(\d+)(?::(\d+))?\]`", cell):
+        low = high if low == "" else low
+        for index in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+            signals.add(f"{name}[{index}]")
+    return signals
+
+
+def pin_table_errors(budget, banks, located):
+    errors = []
+    _, rows = table_rows(budget, "Channel")
+    table = {row[0]: row for row in rows}
+    for channel in CHANNELS:
+        letter = channel[-1].upper()
+        clock = f"{channel}_clk"
+        row = table.get(letter)
+        if row is None or len(row) < 4:
+            errors.append(f"pin table has no row for channel {letter}")
+            continue
+        if row[1] != f"{located[clock]}, bank {banks[clock]}":
+            errors.append(f"pin table: channel {letter} clock '{row[1]}', pin plan {located[clock]}, bank {banks[clock]}")
+        data = {signal for signal in banks if base_name(signal) == f"{channel}_dq"}
+        outside = {signal for signal in data if banks[signal] != banks[clock]}
+        if expand(row[2]) != data - outside:
+            errors.append(f"pin table: channel {letter} data bits in the clock's bank differ from the pin plan")
+        if expand(row[3]) != outside:
+            errors.append(f"pin table: channel {letter} data bits in the other bank differ from the pin plan")
+        other_banks = sorted({banks[signal] for signal in outside})
+        if outside and not row[3].endswith(", ".join(f"bank {bank}" for bank in other_banks)):
+            errors.append(f"pin table: channel {letter} other bank is {other_banks} in the pin plan")
+    return errors
+
+
 def rtl_phase(top_text):
     match = re.search(r"gdg_pll_sdram\s*#\(\s*\.PIN_CPHASE\((\d+)\),\s*\.PIN_FPHASE\((\d+)\)\s*\)", top_text)
     if not match:
@@ -208,8 +243,8 @@ def localparam(text, name, where):
     return float(match.group(1))
 
 
-def check(budget, banks, top_text, unit_tb_text, top_tb_text):
-    errors = []
+def check(budget, banks, top_text, unit_tb_text, top_tb_text, located):
+    errors = pin_table_errors(budget, banks, located)
     figures = read_figures(budget)
     needed = paths_of_pin_plan(banks)
 
@@ -245,7 +280,7 @@ def check(budget, banks, top_text, unit_tb_text, top_tb_text):
             value = numbers(row[position])
             computed = slack(figures, key[0], key[1], phase_delay(figures, *phase))
             if not value or abs(value[0] - computed) > TOLERANCE:
-                errors.append(f"{row[0]}, {row[1]}, at {phase[0]}, {phase[1]}: budget {row[position]},"
+                errors.append(f"{row[0]}, {row[1]}, at {phase[0]}, {phase[1]}: budget {row[position].strip('*')},"
                               f" figures give {computed:.2f} ns")
     for key in sorted(needed):
         if key not in listed:
@@ -268,7 +303,7 @@ def check(budget, banks, top_text, unit_tb_text, top_tb_text):
             value = numbers(worst_row[position])
             computed = worst(phase)[0]
             if not value or abs(value[0] - computed) > TOLERANCE:
-                errors.append(f"Worst at {phase[0]}, {phase[1]}: budget {worst_row[position]},"
+                errors.append(f"Worst at {phase[0]}, {phase[1]}: budget {worst_row[position].strip('*')},"
                               f" pin plan and figures give {computed:.2f} ns")
     stated_worst = re.search(r"The worst slack is then (-?[\d.]+) ns", budget)
     best_worst, best_path, best_other = worst(chosen)
@@ -310,7 +345,8 @@ def check(budget, banks, top_text, unit_tb_text, top_tb_text):
 def run(texts, banks):
     try:
         pins = pin_banks(texts["lpf"], banks)
-        return check(texts["budget"], pins, texts["top"], texts["unit_tb"], texts["top_tb"])[0]
+        located = dict(re.findall(r'LOCATE COMP "([^"]+)" SITE "([^"]+)";', texts["lpf"]))
+        return check(texts["budget"], pins, texts["top"], texts["unit_tb"], texts["top_tb"], located)[0]
     except BudgetError as error:
         return [str(error)]
 
@@ -334,7 +370,8 @@ def main():
     errors = run(texts, banks)
     if not errors:
         pins = pin_banks(texts["lpf"], banks)
-        _, worst, path, other = check(texts["budget"], pins, texts["top"], texts["unit_tb"], texts["top_tb"])
+        located = dict(re.findall(r'LOCATE COMP "([^"]+)" SITE "([^"]+)";', texts["lpf"]))
+        _, worst, path, other = check(texts["budget"], pins, texts["top"], texts["unit_tb"], texts["top_tb"], located)
         print(f"ok: budget matches the pin plan, worst slack {worst:.2f} ns on {path.lower()}"
               f" ({'other bank' if other else 'clock' + chr(39) + 's bank'})")
     for error in errors:
@@ -364,6 +401,8 @@ def main():
                                                                   lambda m: m.group(1) + earlier, texts["top"])),
         "a command pin in the data bank": dict(texts, lpf=lpf.replace(
             f'"sdrama_we_n" SITE "{located["sdrama_we_n"]}"', f'"sdrama_we_n" SITE "{located["sdrama_dq[31]"]}"')),
+        "a data bit moved into the clock's bank": dict(texts, lpf=lpf.replace(
+            f'"sdrama_dq[31]" SITE "{located["sdrama_dq[31]"]}"', f'"sdrama_dq[31]" SITE "{located["sdrama_a[0]"]}"')),
         "an RGMII data pin off its clock's bank": dict(texts, lpf=lpf.replace(
             f'"eth0_txd[0]" SITE "{located["eth0_txd[0]"]}"', f'"eth0_txd[0]" SITE "{located["usb_data[0]"]}"')),
         "unit testbench delay of the old phase": dict(texts, unit_tb=re.sub(

@@ -28,7 +28,7 @@ The transmit side was not redone on the routed design. `tx_clk` and `tx_clk_90` 
 
 ## Receive, at our IDDRX1F inputs
 
-The PHY drives RXC centred in the eye. RXC enters on a primary clock pin (`eth0_rxc` B12, `eth1_rxc` D11), passes a DCCA of its own (`DCC_ETH0_RXC`, `DCC_ETH1_RXC`) onto a primary clock network and clocks the IDDRX1F of each data and RX_CTL pin. Every data and RX_CTL input passes a DELAYG first, whose SCLK_CENTERED mode is meant to delay the data by as much as the clock network delays RXC, so that the centred edge stays centred at the IDDRX1F (ECP5 and ECP5-5G High-Speed I/O Interface, input delay modes).
+The PHY drives RXC centred in the eye. RXC and the five inputs it clocks are in bank 1, like the transmit pins, so no skew between banks enters. RXC enters on a primary clock pin (`eth0_rxc` B12, `eth1_rxc` D11), passes a DCCA of its own (`DCC_ETH0_RXC`, `DCC_ETH1_RXC`) onto a primary clock network and clocks the IDDRX1F of each data and RX_CTL pin. Every data and RX_CTL input passes a DELAYG first, whose SCLK_CENTERED mode is meant to delay the data by as much as the clock network delays RXC, so that the centred edge stays centred at the IDDRX1F (ECP5 and ECP5-5G High-Speed I/O Interface, input delay modes).
 
 ### Cells
 

@@ -1,6 +1,6 @@
 # Slow pins
 
-Thirteen pins are on no fast interface. None of them has a timing constraint of its own, and none needs one: each is either static for milliseconds, sequenced by software through register writes that are microseconds apart, or captured through a synchronizer. The table says how each is timed and why that is enough. Figures marked (A) are assumed and must be checked against the PHY and board actually fitted.
+Thirteen pins are on no fast interface. None of them has a timing constraint of its own, and none needs one: each is either static for milliseconds, sequenced by software through register writes that are microseconds apart, or captured through a synchronizer. The table says how each is timed and why that is enough. The only pair timed against each other, MDC and MDIO, shares bank 1. Figures marked (A) are assumed and must be checked against the PHY and board actually fitted.
 
 | Pin | Direction, bank | Driven or captured by | How it is timed |
 |---|---|---|---|

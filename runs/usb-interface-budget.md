@@ -2,7 +2,7 @@
 
 The FT232H runs in FT245-style synchronous FIFO mode and drives CLKOUT at 60 MHz (16.67 ns). CLKOUT enters on `usb_clk` (B11, PCLKT0_0), passes the DCCA `DCC_USB_CLK` and clocks every register of the interface from a primary clock network. RD#, WR#, OE# and the data outputs leave from the output registers of their I/O cells, the data output enables from the tristate registers, and the data bus and RXF# are captured in the input registers of their I/O cells behind a DELAYG in SCLK_ZEROHOLD mode (`gdg_usb_io`). TXE# passes the same delay but goes to the fabric unregistered, because the FT232H takes a byte on the edge where WR# and TXE# are both low, and we must know in the same cycle whether it did. The budget does not close on TXE#. Its worst slack is -0.51 ns, at the tristate registers of the data bus, in the placement estimate of the RTL of 24d9d76 (seed 1), and -0.07 ns at the fabric copy of the bus enable in the earlier estimate of fc0c6e5. Every path without TXE# in it has at least 0.53 ns.
 
-All times are relative to a rising edge of CLKOUT at the FT232H pin (time 0). The next edge is at 16.67 ns.
+All times are relative to a rising edge of CLKOUT at the FT232H pin (time 0). The next edge is at 16.67 ns. Every pin of the interface, CLKOUT included, is in bank 0, so no skew between banks enters.
 
 ## Figures used
 

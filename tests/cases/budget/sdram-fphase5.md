@@ -1,8 +1,13 @@
 # SDRAM interface budget at FPHASE 5, every data bit taken in the clock pin's bank
 
-Test input of `flow/check_budget.py`. It carries the figures, chosen phase and slacks of the SDRAM budget as it stood at FPHASE 5, in the layout that the check reads. That budget gave write data and DQM the command slack and had no row for the data bits outside the clock pin's bank, so the check must fail on it.
+Test input of `flow/check_budget.py`. It carries the figures, chosen phase and slacks of the SDRAM budget as it stood at FPHASE 5, in the layout that the check reads, with the pin plan's banks. That budget gave write data and DQM the command slack and had no row for the data bits outside the clock pin's bank, so the check must fail on it.
 
 We choose CPHASE 2 and FPHASE 5 (φ = 3.05 ns, 146 degrees). The worst slack is then 0.57 ns, on command setup at the SDRAM.
+
+| Channel | Clock pin | In the clock's bank | In the other bank |
+|---|---|---|---|
+| A | A4, bank 7 | commands, address, DQM, `sdrama_dq[6:0]` | `sdrama_dq[31:7]`, bank 6 |
+| B | C18, bank 2 | commands, address, DQM, `sdramb_dq[8:0]` | `sdramb_dq[31:9]`, bank 3 |
 
 | Figure | Value | Source |
 |---|---|---|
