@@ -78,11 +78,11 @@ with channel or port 0 in the low bits (``mem_req_addr[21:0]`` is channel A,
    Memory request, per       ``mem_req_valid``, ``mem_req_ready``,       out    Valid and ready, one beat per transfer.
    channel                   ``mem_req_write``, ``mem_req_addr[21:0]``,         Header fields on the first beat, and
                              ``mem_req_beats[3:0]``,                            ``beats`` is the burst length minus 1. A
-                             ``mem_req_tag[5:0]``,                              read is one beat. A write is ``beats`` + 1
-                             ``mem_req_data[127:0]``,                           beats, and valid stays high from the
-                             ``mem_req_strb[15:0]``, ``mem_req_last``           first to the last. Ready comes from the
-                                                                                arbiter's edge buffer and can fall in
-                                                                                mid-burst.
+                             ``mem_req_tag[5:0]``,                              read is one beat, with ``mem_req_last``
+                             ``mem_req_data[127:0]``,                           1. A write is ``beats`` + 1 beats, and
+                             ``mem_req_strb[15:0]``, ``mem_req_last``           valid stays high from the first to the
+                                                                                last. Ready comes from the arbiter's
+                                                                                edge buffer and can fall in mid-burst.
    Read data, per channel    ``mem_rd_valid``, ``mem_rd_data[127:0]``,   in     No ready. A burst comes on consecutive
                              ``mem_rd_tag[5:0]``, ``mem_rd_last``,              cycles, with tag and ``err`` on every beat.
                              ``mem_rd_err``
@@ -97,9 +97,9 @@ with channel or port 0 in the low bits (``mem_req_addr[21:0]`` is channel A,
                              ``msg_conf_status[2:0]``
    Link, per port            ``link_up``                                 in     Level.
    ECC injection             ``ecc_inject[5:0]``, ``ecc_inject_arm``     in     The arm pulse takes ``ecc_inject``.
-   Status                    ``engine_busy[3:0]``,                       out    Levels.
-                             ``ecc_corrected_count[15:0]``,
-                             ``desc_rejected_count[15:0]``
+   Status                    ``engine_busy[3:0]``,                       out    Levels. ``engine_busy[e]`` is
+                             ``ecc_corrected_count[15:0]``,                     ENGINE_STATUS bit e, with the same
+                             ``desc_rejected_count[15:0]``                      timing against ``cpl_count``.
    Housekeeping              ``hk_tick``                                 in     High one cycle in 50.
    ========================  ==========================================  =====  ==========================================
 
@@ -137,11 +137,15 @@ the first beat, ``msg_strb`` marks the message bytes, the length is 1 to 1,024 a
 message lies inside one aligned 1 KB block of remote address space. ``msg_valid`` never
 drops in the middle of a message.
 
-The local part of a message id counts an engine's messages modulo 16, so it is not
-unique while a message is open. A port can hold up to 24 unconfirmed messages (8 in its
-message queue, one at its head and 15 in the transmit window), and one engine can own all
-of them. The subsystem counts confirmations by the engine bits alone, so a repeated id is
-harmless, and a port only returns the id it was given.
+The local part of a message id comes from the same count as the engine's write tags,
+which goes up by one for every write burst and message of the engine, modulo 16 from the
+core reset. It is therefore not unique while a message is open, and a request's first
+message need not have local id 0. For example, an engine that has sent 16 messages and
+then 68 write bursts since the reset gives its next message local id 4. A port can hold
+up to 24 unconfirmed messages (8 in its message queue, one at its head and 15 in the
+transmit window), and one engine can own all of them. The subsystem counts confirmations
+by the engine bits alone, so a repeated id is harmless, and a port only returns the id
+it was given.
 
 The request queue frames descriptors by ``desc_last`` alone. ``desc_ready`` is 1 from
 the second cycle after a core reset on, even while the queue is full, and ``desc_valid``
@@ -249,7 +253,8 @@ uses only its named bits, so CPL_ACK compares bits 15:0 alone.
    0x0220 + 256p   PORT_PEER_HI       RW      0x00000247   peer MAC [47:32] in [15:0]
    0x0400          TRACE_CONTROL      RW      0            write: [0] arm, [1] trigger now, [2] trigger on the
                                                            first descriptor, [3] clear. Read: [0] armed,
-                                                           [1] triggered, [2] trigger on a descriptor chosen
+                                                           [1] triggered, [2] the last arm waits for a
+                                                           descriptor (bit 2 set and bit 1 clear)
    0x0404          TRACE_STATUS       RO      0            [0] armed, [1] triggered, [2] full, [3] overflow,
                                                            [31:16] entries used
    0x0408          TRACE_READ_ADDR    RW      0            [15:0] entry index for readout, bits 12:0 select
@@ -389,15 +394,17 @@ wins over every other bit of the same write, so arming after a clear takes a sec
 write. Arm (bit 0) with bit 2 set and bit 1 clear waits for the first descriptor word
 accepted at the boundary, and any other arm triggers in the next cycle. The trigger
 cycle writes a start entry. A write without arm (0x2, 0x4, 0x6) does nothing. Armed and
-triggered stay 1 after the trigger and after the memory is full, until a clear, and
-TRACE_CONTROL read bit 2 keeps the choice of the last arm, also after the trigger and
-the clear. Arming again without a clear changes nothing, and the capture goes on at the
-next entry. Clear also empties the entries used and the full and overflow flags, and
-leaves TRACE_READ_ADDR and the trace memory as they are. After an overflow, recording
-goes on, and overflow stays 1 until a clear. To read the trace, write TRACE_READ_ADDR,
-then read TRACE_DATA_LO and TRACE_DATA_HI for each entry in turn. TRACE_READ_ADDR goes
-from 8,191 to 8,192, which reads entry 0 again. An entry at or above the entries used
-holds whatever the memory held before (undefined after power-on).
+triggered stay 1 after the trigger and after the memory is full, until a clear.
+TRACE_CONTROL read bit 2 changes only with an arm, so it keeps its value after the
+trigger and the clear, and a write of 0x7 reads back 0x3. An arm while the trace waits
+for a descriptor replaces that choice, so a following 0x1 triggers in the next cycle.
+Once the trace has triggered, arming again without a clear changes only read bit 2, and
+the capture goes on at the next entry. Clear also empties the entries used and the full
+and overflow flags, and leaves TRACE_READ_ADDR and the trace memory as they are. After
+an overflow, recording goes on, and overflow stays 1 until a clear. To read the trace,
+write TRACE_READ_ADDR, then read TRACE_DATA_LO and TRACE_DATA_HI for each entry in turn.
+TRACE_READ_ADDR goes from 8,191 to 8,192, which reads entry 0 again. An entry at or
+above the entries used holds whatever the memory held before (undefined after power-on).
 
 USB commands
 ============
@@ -688,10 +695,12 @@ A command cut by the inter-byte timeout against the next command
 
 An acknowledgement against a record being written
    A record is not the head until all 36 of its words are written, so an
-   acknowledgement of its sequence number during those cycles, or in the cycle that
-   ``cpl_count`` rises, finds the queue empty or another head and is ignored. An engine
-   waiting on a full queue writes its record from the cycle after the acknowledgement
-   that makes room.
+   acknowledgement of its sequence number offered while they are written finds the
+   queue empty or another head and is ignored. This includes one offered in the last
+   cycle before ``cpl_count`` shows the record, which is taken at the edge at which the
+   count rises. One offered in the first cycle that shows the record removes it if it
+   is the head. An engine waiting on a full queue writes its record from the cycle
+   after the acknowledgement that makes room.
 
 Dispatch against a completing engine
    The head request goes to the lowest-numbered engine that is free in the cycle of the

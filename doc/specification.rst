@@ -628,7 +628,9 @@ ends, segment ends and aligned blocks (256 bytes for host memory, 1 KB for a pee
 rotates each piece into the memory lanes of its address with byte strobes, and collects
 whole bursts in its 256-beat buffer. A burst or message is offered only when all its
 beats are buffered, because it must then move back to back. Write tags are local 0 to 15
-and wrap, and the channel mux lets an engine have at most 16 writes open. A peer message
+and wrap, and the channel mux lets an engine have at most 16 writes open. The channels
+answer independently, so a tag can come again while a write with it is still open.
+Write responses are counted by engine, and their tags are not decoded. A peer message
 carries at most 1,024 bytes and lies inside one aligned 1 KB block of remote address
 space.
 
@@ -732,8 +734,8 @@ REMOTE_MEMORY_ERROR.
 
 Codes 0x01 to 0x07 are decided on the descriptor alone and 0x08 at dispatch. Codes 0x08
 to 0x0C can also arise while a request runs. The first one recorded is the status, and
-later errors of the same request are ignored. If several arrive in one cycle, the order
-is LINK_DOWN, ECC_ERROR, MEMORY_ERROR, then the message result.
+later errors of the same request are ignored. If several are taken in one cycle, the
+order is LINK_DOWN, ECC_ERROR, MEMORY_ERROR, then the message result.
 
 Lifecycle
 ---------
@@ -750,9 +752,24 @@ fully returned, write bursts sent and not yet answered, and messages admitted by
 and not yet confirmed. It also keeps a done flag (the scatter has sent the last byte),
 ``aborted`` and the first error status. Any error latches ``aborted``, which makes the
 engine drop its remaining lanes and start nothing new, while read data that still
-returns is absorbed and discarded. A port that goes down latches an abort with LINK_DOWN
-on every running request whose destination is that port, whether or not it has messages
-open, and a rejoin does not clear it.
+returns is absorbed and discarded. A read, write burst or message that the engine has
+already raised is still started, because a raised request is held until it is taken, so
+up to three of each can start after the latch (one raised and two in the engine's hub
+edge buffer). A port that goes down latches an abort with LINK_DOWN on every running
+request whose destination is that port, whether or not it has messages open, and a
+rejoin does not clear it.
+
+An error counts from the edge at which the completion unit takes it: the first edge for
+a link loss, the third after the boundary for a confirmation (input register, event
+register) and the fifth for a read beat or a write response (the return router's two
+registers, the engine's return register, the event register). A read beat or write
+response from channel B can wait longer, queued in the return router behind channel A's
+returns for the same engine and behind the returns of other engines queued ahead of it.
+While one engine runs, a read beat waits at most 242 cycles longer and a write response
+at most 39, and with four engines a read beat waits at most 962. Until the error counts
+the engine runs on. After a read error it can start at most one read on each of its
+other 7 tags, because the failed burst keeps its own, and it goes on writing what it
+drains, offering at most one write burst or message every two cycles.
 
 A request completes only when it is done or aborted, all three counts are zero and the
 engine is idle. Only then are the engine and its tags free. This holds for errors too,
@@ -948,9 +965,15 @@ the open state writes an open row, and the cycle before a start is never in that
    3      3      6      2      9      2      2      3      950 cycles (7.125 us)
    =====  =====  =====  =====  =====  =====  =====  =====  ====================
 
-The device needs 8,192 refreshes in 64 ms, one per 7.8 us (1,040 cycles). A refresh
-waits for the end of the burst in progress, at most 74 cycles, so we request one every
-950 cycles and the worst interval is 950 + 74 = 1,024 cycles.
+The device needs 8,192 refreshes in 64 ms, one per 7.8 us (1,040 cycles). We request a
+refresh every 950 cycles, and the REFRESH follows its request after 2 cycles at the
+soonest (controller idle, every bank closed) and 76 at the latest (a 16-beat burst with a
+row miss that started in the cycle of the request, then precharge-all and tRP). The worst
+interval between two periodic refreshes is therefore 950 + 76 - 2 = 1,024 cycles. The
+first interval after an initialization is longer. It starts at the second REFRESH of the
+initialization, 10 cycles before the mode register write that starts the refresh timer
+(tRFC and one state cycle), so it is at most 10 + 950 + 76 = 1,036 cycles, still under
+1,040.
 
 At power-up, and after PLL B loses lock, the controller waits 13,334 cycles (100 us) and
 then runs precharge-all, two refreshes and the mode register write. A reset with the
@@ -974,7 +997,9 @@ big-endian.
    Byte    Field      Meaning
    ======  =========  ====================================================================
    0       opcode     0x01 WRITE, 0x02 ACK, 0x03 NACK, 0x04 SYNC, 0x05 SYNC_ACK, 0x06 STATUS
-   1       epoch      epoch of the sender's sequence state
+   1       epoch      WRITE and SYNC: the sender's transmit epoch. ACK and NACK: its receive
+                      epoch, taken from the peer's last SYNC. STATUS: the epoch of the
+                      frame it names. SYNC_ACK: the epoch of the SYNC it answers
    2, 3    sequence   WRITE: the frame's number. ACK: the highest number of the landed
                       prefix. NACK: the first lost number. STATUS: the failed frame
    4 to 7  address    WRITE: remote byte address of the first payload byte
@@ -1010,10 +1035,12 @@ Transport rules
 The transport has no replay. A failed message fails its request, and the host retries
 the request. The rules are the same at both ends, since we own both.
 
-1. Every frame carries the sender's epoch and the receiver drops frames of any other
-   epoch. WRITE frames are numbered from 0 after each SYNC exchange. At most 15 are
-   unacknowledged at once, in a window indexed by the low four sequence bits, so a
-   cumulative acknowledgement is never ambiguous.
+1. Every frame carries the epoch that the frame format table gives for its opcode. The
+   receiver drops a WRITE whose epoch is not its receive epoch, and the transmitter
+   drops an ACK, NACK, STATUS or SYNC_ACK whose epoch is not its transmit epoch. A SYNC
+   is taken in any epoch (rule 8). WRITE frames are numbered from 0 after each SYNC
+   exchange. At most 15 are unacknowledged at once, in a window indexed by the low four
+   sequence bits, so a cumulative acknowledgement is never ambiguous.
 2. The receiver lands WRITE frames of the current epoch in sequence order. The landed
    prefix is the run of frames from 0 up in which every frame has landed with all its
    write responses back, and an ACK names the highest number in it, so an
