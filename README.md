@@ -75,7 +75,7 @@ Every missed target, failing test and part not yet built is listed here with its
 
 | Item | State and reason |
 |---|---|
-| Routing time | Router1 took 2,701 to 7,098 s on the routed seeds of release 1.3. Seed 2 of that run was stopped by the iteration rule at 56,086 arcs after 706,000 iterations, so the bar that every seed finishes inside the routing limit is missed, as in releases 1.1 and 1.2 (seed 5 of release 1.2 at 17,520 arcs, which crawled on to 20,621 arcs at iteration 940,000 when routed again without the rule). Seed 6 of release 1.3 went through a similar rise (151,154 to 153,032 arcs over 15,000 iterations at up to 160 s per thousand) and then routed to the end, so a rise alone does not mark a stall. Seed 2 was routed again without the rule after the release run (runs/release-1.3.md). router1's log gives no place for the overuse, and router2, whose heat maps would, does not converge on this design (runs/pnr-first.md), so no fix aimed at the cause has been tried. A seed that crawls does not fill the 50,000-iteration window and is ended only by the 14,400 s limit (runs/router-stop-rule.md). |
+| Routing time | Router1 took 2,701 to 7,098 s on the routed seeds of release 1.3. Seed 2 of that run was stopped by the iteration rule at 56,086 arcs after 706,000 iterations, so the bar that every seed finishes inside the routing limit is missed, as in releases 1.1 and 1.2 (seed 5 of release 1.2 at 17,520 arcs, which crawled on to 20,621 arcs at iteration 940,000 when routed again without the rule). Seed 6 of release 1.3 went through a similar rise (151,154 to 153,032 arcs over 15,000 iterations at up to 160 s per thousand) and then routed to the end, so a rise alone does not mark a stall. Seed 2 routed again without the rule crawled for about 25,000 iterations past the stop, with the arcs left rising to 57,929, and then routed to the end in 9,390 s with every bound met (core_clk +3.083 ns, runs/release-1.3.md). So the iteration rule stopped a slow stretch, the rule was not changed, and release 1.2's seed 5 remains a real stall. router1's log gives no place for the overuse, and router2, whose heat maps would, does not converge on this design (runs/pnr-first.md), so no fix aimed at the cause has been tried. A seed that crawls does not fill the 50,000-iteration window and is ended only by the 14,400 s limit (runs/router-stop-rule.md). |
 | core_clk margin | Met on release 1.3 with +2.712 ns at the worst, under the +3.0 ns of release 1.2. Every endpoint under +3.5 ns starts at the power-on reset flop and passes port 0's reset-gated `link_up` and the completion check, and ends at an engine's issue flag or the completion queue's header register enable. The release's only logic change is in the USB clock domain, so the margin moved with the placement. DR-51 describes how the accept could lose most of its loads, which was checked in simulation and by an equivalence proof but neither made nor routed. |
 | Interface budgets | The SDRAM, RGMII PHY and MDIO figures were compared with the public data sheets that could be reached (runs/datasheet-check.md): SDRAM tOH and tHZ and the PHY's transmit hold requirement were corrected, and no worst slack changed sign. Those parts are not chosen, so the figures come from -7 grade SDRAMs of other densities and from a PHY data sheet's copy of the RGMII v2.0 table. The FT232H and ECP5 data sheet figures could not be reached and stay assumed, among them the tSU_DEL on which the TXE# result rests, and so do the board figures. The RGMII receive figures rest on the SCLK_CENTERED definition, since nextpnr does not model the DELAYG. The SDRAM budget's worst slack rests on an assumed 0.3 ns of extra skew between two banks, which the 48 data bits outside their clock pin's bank take, and `flow/check_budget.py` recomputes the budget's arithmetic from its figures without testing the formulas against a timing tool |
 | Transmit crossing reset | Fixed in release 1.1: every FIFO reset synchronizer is driven by one flop (DR-40, runs/fifo-reset-inputs.md, checked on every synthesis), and port 0's transmit crossing reset release, which failed its 8 ns bound on two seeds of release 1.0, takes 1.309 to 1.855 ns. Reset synchronizers outside the FIFOs still take an OR of resets, as the specification allows. |

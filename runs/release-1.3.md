@@ -1,6 +1,6 @@
 # Release 1.3
 
-Release 1.3 is commit 75f0ed3: release 1.2 (5a2cc2a) with the USB FIFO interface that keeps a refused reply byte and reads on (DR-50, bc39884), the SDRAM pin clock at FPHASE 6 (157.5 degrees, 3.28 ns, runs/sdram-budget-check.md), the budget check and the tests and documents added since. Its run is `make release JOBS=6` (flow/release.sh) on a fresh clone of that commit, with build/ linked to an empty folder, an empty HOME and a bare PATH, started at 22:15 UTC on 2026-12-24 on this machine (15 cores) and finished at 00:32 UTC, 8,242 s. It routed the default five seeds, committed seed 3 first. Beside it ran only a docutils pass over the documents and, after seed 2 was stopped, a route of seed 2 with no stop rule. Its verdict (flow/release_summary.py) is "release run passed".
+Release 1.3 is commit 75f0ed3: release 1.2 (5a2cc2a) with the USB FIFO interface that keeps a refused reply byte and reads on (DR-50, bc39884), the SDRAM pin clock at FPHASE 6 (157.5 degrees, 3.28 ns, runs/sdram-budget-check.md), the budget check and the tests and documents added since. Its run is `make release JOBS=6` (flow/release.sh) on a fresh clone of that commit, with build/ linked to an empty folder, an empty HOME and a bare PATH, started at 22:15 UTC on 2026-12-24 on this machine (15 cores) and finished at 00:32 UTC, 8,242 s. It routed the default five seeds, committed seed 3 first. Beside it ran only a docutils pass over the documents and, from near its end, a route of seed 2 with no stop rule. Its verdict (flow/release_summary.py) is "release run passed".
 
 | Step | Result | Time |
 |---|---|---|
@@ -48,7 +48,18 @@ The DR-50 change is in the USB clock domain and adds nothing to this cone, so th
 
 ## Stopped seed
 
-Seed 2 fell to 54,814 arcs at iteration 699,000 and rose to 56,086 at 706,000, where the iteration rule stopped it (runs/router-stop-rule.md). Seed 6 went through a similar stretch: from 151,154 arcs at iteration 287,000 to 153,032 at 302,000, at 50 to 160 s per thousand iterations, and then fell steadily to 0, routing in 7,098 s. Seed 2 was routed again from the same netlist with the window rule off (`PNR_STALL_WINDOW=0 flow/pnr.sh 2`) after the release run had finished; its outcome is in the next section.
+Seed 2 fell to 54,814 arcs at iteration 699,000 and rose to 56,086 at 706,000, where the iteration rule stopped it (runs/router-stop-rule.md). Seed 6 went through a similar stretch: from 151,154 arcs at iteration 287,000 to 153,032 at 302,000, at 50 to 160 s per thousand iterations, and then fell steadily to 0, routing in 7,098 s. Seed 2 was routed again from the same netlist with the window rule off and the 14,400 s limit (`PNR_STALL_WINDOW=0 flow/pnr.sh 2`), starting when the release run was near its end. It repeated the stopped route line for line to iteration 706,000, crawled on at up to 106 s per thousand iterations with the arcs left rising to 57,929 at iteration 731,000, and then fell steadily to 0. Router1 took 8,868 s and the whole seed 9,390 s, inside the limit, and every bound is met:
+
+| Seed | core_clk MHz (slack ns) | sdram_clk | eth0_rxc | eth1_rxc | tx_clk | usb_clk | Router1 s | Farthest RAM, tiles | TXE# latest, setup |
+|---|---|---|---|---|---|---|---|---|---|
+| 2, no window rule | 59.11 (+3.083) | 178.28 (+1.891) | 172.09 | 179.60 | 167.00 | 131.51 | 8,868 | 7 | 4.871 ns, 1.66 ns |
+
+```
+2079 crossing bits in 86 synchronizers and 12 FIFO memories, 0 failures
+12 global buffers on networks, every net routed
+```
+
+So the iteration rule stopped a slow stretch, not a stall. Seed 6 escaped the rule only because its rise was shorter than the 50,000-iteration window. With the second route all five seeds meet every bound and finish inside the routing limit, but in the release run itself seed 2 stands as stopped, since the rule was not changed.
 
 ## Against release 1.2
 
