@@ -355,7 +355,8 @@ void Recorder::observe() {
             }
             msg_ready_[p] = !last;
         } else if (!in_message_[p]) {
-            msg_ready_[p] = valid && link_[p] && random_() % 4 == 0;
+            // A port that is down still admits whole messages and confirms each with link down.
+            msg_ready_[p] = valid && (!link_[p] || random_() % 4 == 0);
         }
         if ((dut.msg_conf_valid >> p) & 1) confirmations_[p].pop_front();
     }
