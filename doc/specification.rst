@@ -751,13 +751,21 @@ The completion unit keeps, for each engine, the count of read bursts sent and no
 fully returned, write bursts sent and not yet answered, and messages admitted by a port
 and not yet confirmed. It also keeps a done flag (the scatter has sent the last byte),
 ``aborted`` and the first error status. Any error latches ``aborted``, which makes the
-engine drop its remaining lanes and start nothing new, while read data that still
-returns is absorbed and discarded. A read, write burst or message that the engine has
-already raised is still started, because a raised request is held until it is taken, so
-up to three of each can start after the latch (one raised and two in the engine's hub
-edge buffer). A port that goes down latches an abort with LINK_DOWN on every running
-request whose destination is that port, whether or not it has messages open, and a
-rejoin does not clear it.
+engine drop its remaining lanes and stop raising requests, while read data that still
+returns is absorbed and discarded. The gather raises no read after the edge of the
+latch, and the scatter no write burst or message after the edge that follows it. A
+raised request is held until it is taken, and neither the channel mux, the message
+router nor the hub edge buffers look at the abort, so whatever was raised still leaves
+the subsystem. After the latch, up to 7 reads and up to 7 write bursts of the request
+can start at the subsystem boundary: one raised by the engine, two in the engine's edge
+buffer and two in each channel's edge buffer. Up to 5 messages can: one raised, two in
+the engine's edge buffer and two in the port's. The channel edge buffers hold reads and
+write beats alike, so reads and write bursts together are at most 10. An edge buffer
+holds the first beats of two write bursts or messages only when the older of the two
+is a single beat. Of these starts, the channel mux and the message router take at most
+three of each kind after the latch, and the rest before it. A port that goes down
+latches an abort with LINK_DOWN on every running request whose destination is that
+port, whether or not it has messages open, and a rejoin does not clear it.
 
 An error counts from the edge at which the completion unit takes it: the first edge for
 a link loss, the third after the boundary for a confirmation (input register, event
@@ -767,9 +775,15 @@ response from channel B can wait longer, queued in the return router behind chan
 returns for the same engine and behind the returns of other engines queued ahead of it.
 While one engine runs, a read beat waits at most 242 cycles longer and a write response
 at most 39, and with four engines a read beat waits at most 962. Until the error counts
-the engine runs on. After a read error it can start at most one read on each of its
-other 7 tags, because the failed burst keeps its own, and it goes on writing what it
-drains, offering at most one write burst or message every two cycles.
+the engine runs on. After a read error the channel mux takes at most one read on each
+of the engine's other 7 tags, because the failed burst keeps its tag until after the
+latch and every read older than it passed the mux before it. At the boundary, at most 9
+reads of the request start after the cycle of the error beat: a read older than the
+failed burst can still wait in the other channel's edge buffer, which holds two, and
+such a read can start, return and have its tag issued again before the error counts, so
+each of up to two tags starts twice. The scatter goes on writing what it drains and
+offers at most one write burst or message every two cycles, while those already in the
+edge buffers can start at the boundary back to back.
 
 A request completes only when it is done or aborted, all three counts are zero and the
 engine is idle. Only then are the engine and its tags free. This holds for errors too,
@@ -2115,10 +2129,10 @@ find obvious.
 1. Validation runs on the request at the head of the queue before an engine is chosen,
    so a bad request, or a peer request whose port is down, completes without waiting for
    an engine, and completions leave in any order.
-2. After an abort the engine finishes a write burst or message it has started, because
-   neither may stop in the middle, and starts no new one. The completion unit waits for
-   the engine to report idle, and frees the engine and its tags in the cycle the
-   completion record is written.
+2. After an abort the engine finishes a write burst or message that it has begun to
+   offer, because neither may stop in the middle, and what it had raised still starts
+   (Lifecycle). The completion unit waits for the engine to report idle, and frees the
+   engine and its tags in the cycle the completion record is written.
 3. A read return, write response or confirmation for an idle engine, or one whose count
    is already zero, is a design error. The RTL asserts it in simulation and never clamps
    a count.

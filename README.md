@@ -35,7 +35,7 @@ The board's host program for the trace is in host/ (README there), and the repla
 
 ## Status
 
-Release 1.3 is commit 75f0ed3: release 1.2 (5a2cc2a, runs/release-1.2.md) with the USB FIFO interface that keeps a refused reply byte and reads on (DR-50), the SDRAM pin clock at FPHASE 6, the phase chosen on every pin of the SDRAM budget with each data bit in its own bank (DR-20, runs/sdram-budget-check.md), and the top-level cases of the USB command timeout, of CORE_RESET behind unread replies and of a core reset during a checksum readout. Its run, `make release` from a clean clone on five seeds, passed in 8,242 s (runs/release-1.3.md, runs/pnr-release-1.3-placement.png): seeds 3, 4, 5 and 6 meet every clock with hold, every net and every crossing bit, with core_clk +2.712 ns or more and sdram_clk +1.761 ns or more, and seed 2 was stopped by the iteration rule. The commits after 75f0ed3 change documents, run records and the budget check, and no RTL. Rows below name the commit or run of their figures.
+Release 1.3 is commit 75f0ed3: release 1.2 (5a2cc2a, runs/release-1.2.md) with the USB FIFO interface that keeps a refused reply byte and reads on (DR-50), the SDRAM pin clock at FPHASE 6, the phase chosen on every pin of the SDRAM budget with each data bit in its own bank (DR-20, runs/sdram-budget-check.md), and the top-level cases of the USB command timeout, of CORE_RESET behind unread replies and of a core reset during a checksum readout. Its run, `make release` from a clean clone on five seeds, passed in 8,242 s (runs/release-1.3.md, runs/pnr-release-1.3-placement.png): seeds 3, 4, 5 and 6 meet every clock with hold, every net and every crossing bit, with core_clk +2.712 ns or more and sdram_clk +1.761 ns or more, and seed 2 was stopped by the iteration rule. The commits after 75f0ed3 change documents, run records, the budget check and the trace recorder's port model, and no RTL. Rows below name the commit or run of their figures.
 
 | Target | State |
 |---|---|
@@ -84,6 +84,7 @@ Every missed target, failing test and part not yet built is listed here with its
 | Floorplan | `constraints/engine_rams.py` binds the 64 partial-parity RAMs to sites chosen from earlier placements of this netlist. It stops with an error if the RAM names change. The 12-tile limit of `flow/floorplan_report.py` is our reading of "near", since the requirements give no figure. |
 | Utilization | 66,750 logic cells (79 %), 43,732 flip-flops and 159 of 208 block RAMs in release 1.2 (66,503, 43,620 and 159 in release 1.1), against the requirements' estimate of 47,800 LUTs. The engines, gather and scatter, and the Ethernet ports are over their estimates, for the reasons in the specification's resources section. |
 | Interface questions | All 120 have an outcome stated. 28 outcomes are read from the RTL with no check, three are checked only in part because a top-level testbench cannot place a register write to the exact cycle, and the memory window's wait has no bound (runs/interface-review.md, part 3). The random meeting case, the reopen cases, core_reset_checksum_readout and usb_core_reset_replies watch internal names, so they fail in a netlist build. The 72 us landing bound after a port reset is derived, and no case makes the landing owe all 16 slots on one channel. |
+| Errors and aborts at the boundary | When each error takes effect and what still starts after the abort is latched are read from the RTL (specification, Lifecycle; runs/error-timing.md). A probe of the trace recorder reached the 7 reads that can start at the boundary after a latch. No run reaches the 7 write bursts or 5 messages after a latch, the 9 reads after a read error beat, or the return router waits of 242, 39 and 962 cycles. The same probe found the recorder's port refusing messages while its link was down, so 228 of 20,000 recordings stopped without a completion, and the recorder now admits them as a down port does. |
 | Peer that never answers SYNC | The transmitter gives up on such a peer 500 us after the exchange started, and the port then acts as down towards the subsystem until the peer answers (DR-34, specification Transport rules, rule 11), checked by the transport model, the transport unit bench and the cases silent_peer_giveup, silent_peer_mid_request, silent_peer_late_ack and silent_peer_rejoin. Their timing windows (498 to 500 us, 705 us) were set before the RTL existed and pass on it. The testbench's checks for a confirmation given twice or a message left open were never seen to fail on a bad input. Since the receiver now drops its queued STATUS on a SYNC (DR-48), silent_peer_late_ack's old STATUS can no longer come from a peer built from this RTL. The model checks one direction of one port with 3 messages, and plant runs take up to 186 s of the 300 s limit on a busy machine. |
 | USB command framing | A command stalled 1 ms between bytes is dropped and counted in CMD_DROPPED, and CORE_RESET waits for the reply crossing to empty (DR-43, DR-44). The timeout rests on FT232H and USB 2.0 figures that could not be checked against those documents, and holds at high speed only, so the host program refuses a slower link (DR-49); that refusal has never run against a device. A WRITE_BURST of more than 16,382 words spans several libftdi transfers and is dropped if the host pauses over 999 us between them. While the host does not read, a CORE_RESET waits without limit, and only the button ends that wait. The top-level cases usb_cut_command and usb_core_reset_replies (CI set) and usb_gap_under_timeout pass, each fails on RTL copies with its rule undone, and a timeout one tick late is caught only on some of the cuts. Since release 1.3 the bridge keeps a reply byte that TXE# refuses and reads on, so a host that leaves replies unread no longer has its own half-sent command dropped (DR-50, case usb_write_behind_held_reply). That deepens the TXE# cone (WR# from 2 to 4 LUT levels in synthesis), and TXE# keeps 1.40 to 2.15 ns of setup on the assumed figures over the four routed seeds of release 1.3, against 1.88 ns on the committed seed of release 1.2. The old CORE_RESET unit check no longer sees its plant after the fix, and a new step catches it. |
 | PHY link status and MDIO | The port has link only at 1000 Mb/s full duplex, holds every in-band status for three receive cycles so a one-cycle status always reaches the core, and latches any loss of the link until the transmitter goes down (DR-41, DR-46, DR-47). Each MDIO input passes a synchronizer (DR-42). The synchronizers are checked on the four routed seeds of release 1.2 (2,079 crossing bits). PORT_STATUS[6:3] cross one bit per synchronizer, so a read within one core cycle of a change can mix two statuses. Frames received at 10 or 100 Mb/s are dropped at the delimiter and counted nowhere, and the peer model sends none. After a short loss our receiver drops the peer's WRITEs until the peer's own acknowledgement timeout. |

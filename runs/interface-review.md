@@ -125,7 +125,7 @@ The first part lists the checks that the documents decide, so a verification eng
 | IF-MREQ-5 | One engine, 17th write while 16 are open | Not offered until a response returns [S: Scatter] |
 | IF-MREQ-6 | Write beat byte lanes | Byte i of `mem_req_data` is channel byte 16 x beat + i, `mem_req_strb` marks exactly the bytes of the output stream |
 | IF-MRD-1 | Memory model returns a read burst | Beats on consecutive cycles, tag and `err` on each, `mem_rd_last` on the last, in request order per channel [I: Subsystem boundary; S: Burst rules] |
-| IF-MRD-2 | `mem_rd_err` = 1 on a read burst of a running request | Request completes MEMORY_ERROR once all counts are zero, no output byte written after the abort except a started burst [S: Lifecycle; Model checking 2] |
+| IF-MRD-2 | `mem_rd_err` = 1 on a read burst of a running request | Request completes MEMORY_ERROR once all counts are zero, no write burst starts at the boundary after the latch except those that Lifecycle still lets start (up to 7) [S: Lifecycle; Model checking 2] |
 | IF-MWR-1 | `mem_wr_resp_err` = 1 | Request completes MEMORY_ERROR |
 | IF-MWR-2 | Completion of a host request | Record written only after the last write response of the request [R; S: Lifecycle] |
 
