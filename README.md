@@ -14,7 +14,7 @@ The machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, I
 make test
 ```
 
-That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing and the boundary protocol checker), five trace captures through the host program with their replay on the subsystem alone and the replay's failing cases (among them a pulled cable with a full window and both ECC injections), Yosys synthesis of the whole design with the undefined-bit check and its self-test, nextpnr packing with the pin check and the I/O register check of every SDRAM and USB pin, the pin-plan, pin-table, clock-constraint and SDRAM budget checks, the sign-off checks against small routed designs with planted hold, crossing and floorplan faults, and the planted-fault runs of flow/mutations.tsv. `flow/ci.sh` runs these stages in five lanes side by side (the top-level cases and the replay on `JOBS` cores; lint, the model and the unit testbenches; synthesis, packing and the pin checks; the sign-off self-tests; the planted faults), logs each stage to build/ci and ends with a table of verdicts and times. From an empty build folder and an empty HOME, on a fresh clone of aae7a60 with one route beside it, `.ci/run` took 345 s on this machine (15 cores). The top-level cases with the replay were the longest lane (284 s and 60 s), then synthesis with packing (240 s and 25 s) and the unit lane (lint 3 s, model 12 s, unit testbenches 196 s). Before the lanes, on 16eb7f8, the stages ran one after another and took 31 minutes 25 seconds here beside three routes, and 36 minutes 28 seconds in the CI run of that landing.
+That runs Verilator lint of the prototype and of the silicon subsystem, the reference model's unit tests, every unit testbench under tb/unit, the top-level testbench's CI cases (with the reset checker on every crossing and the boundary protocol checker), five trace captures through the host program with their replay on the subsystem alone and the replay's failing cases (among them a pulled cable with a full window and both ECC injections), Yosys synthesis of the whole design with the undefined-bit check and its self-test, nextpnr packing with the pin check and the I/O register check of every SDRAM and USB pin, the pin-plan, pin-table, clock-constraint and SDRAM budget checks, the sign-off checks against small routed designs with planted hold, crossing and floorplan faults, and the planted-fault runs of flow/mutations.tsv. `flow/ci.sh` runs these stages in five lanes side by side (the top-level cases and the replay on `JOBS` cores; lint, the model and the unit testbenches; synthesis, packing and the pin checks; the sign-off self-tests; the planted faults), logs each stage to build/ci and ends with a table of verdicts and times. From an empty build folder and an empty HOME, on a fresh clone of 320ffdb with nothing beside it, `.ci/run` took 398 s on this machine (15 cores). The top-level cases with the replay were the longest lane (331 s and 67 s), then synthesis with packing (291 s and 25 s) and the unit lane (lint 5 s, model 12 s, unit testbenches 219 s). Before the lanes, on 16eb7f8, the stages ran one after another and took 31 minutes 25 seconds here beside three routes, and 36 minutes 28 seconds in the CI run of that landing.
 
 Longer runs are outside CI:
 
@@ -91,7 +91,7 @@ Every missed target, failing test and part not yet built is listed here with its
 | ECC injection replay | A one-cycle move of the arm is seen only if it crosses a partial-parity write of the chosen output, so a late move and any move of the single-bit arm replay as a pass. The double-bit case catches an early move with a poll count found by trial (39). The uncorrectable capture ends before any output byte leaves. |
 | Trace | An entry rate of one per cycle or more over a long stretch cannot be recorded at any queue depth, and the overflow flag reports it. The testbench's peer models cannot take a core reset after a cable pull within one run, so each pull has a simulation of its own. |
 | Netlist simulation | The PLLs, DELAYG and DCCA are models driven from time, and the DP16KD model follows Yosys's own mapping rules (tb/netlist/README.md). `flow/check_undefined.py` does not treat the undefined values that read_slang puts on unassigned mux branches as sources, so only the four-state run would see one reaching a register. |
-| CI time | `make test` took 515 s in the release run of 75f0ed3 beside five routes, with `JOBS=6`. A clean clone of aae7a60 passed `.ci/run` in 345 s with an empty HOME beside one route (15 cores). |
+| CI time | `make test` took 515 s in the release run of 75f0ed3 beside five routes, with `JOBS=6`. A clean clone of 320ffdb passed `.ci/run` in 398 s with an empty HOME (15 cores). |
 | FT232H link of the host program | Compiled against libftdi1 but never run against a device, since no board exists. CI builds only the pipe link of the simulation. |
 | Receive ring after a lost receive clock | The ring itself is cleared only by a port or core reset. A link loss drops the receive sequence state, so whole frames left in the ring are refused until the next SYNC (case link_loss_queued). |
 | Per-strip checksum | The function is our own (a GF(2) checksum of each strip's 32-bit words, P = 0x00080087), since CRC-32C at 16 bytes per cycle would cost about 1,010 logic cells against the gather's 209 of margin. It misses three burst patterns at every word boundary and errors whose bits cancel when folded (specification, Per-strip checksum), and its known answers come from a second implementation, as no published check values exist. Every readout reads all 32 rows and zeroes those past k. A core reset during a record write is tested at every cycle in the subsystem testbench, with behavioral engines, but only 12, 30 and 37 cycles after the accept at the top level. The replay ties a record to its request by tag, and its older output check assumes that completions come in posting order. |
